@@ -1,0 +1,505 @@
+..  ===========================================================================
+..  interface.rst: ports, formats, registers and ordering rules
+..  ===========================================================================
+
+=================================
+Dongying-SRE interface definition
+=================================
+
+The stripe reassembly engine (SRE) takes fragments from sixteen channel
+lanes, reassembles them into stripes of eight 2 KiB chunks, rebuilds a
+single erased chunk by XOR and drains every chunk on a 256-bit AXI4-Stream
+port. This document gives what is seen at the ports of both levels, the
+formats of every word, the configuration registers and the outcome wherever
+two requests meet on one address or resource. It is the reference for the
+reference model and the testbench.
+
+Bit fields are given as ``[msb:lsb]``. Reserved fields are driven as zero
+and ignored on input.
+
+1 Top level ports
+=================
+
+1.1 Clocks and resets
+---------------------
+
+The clock and reset ports of ``sre_top`` are listed below. All resets are
+asynchronous and active low. Each is synchronized inside the level that
+uses it, so it may be asserted and released at any time.
+
+=================  =====  =============================================
+Port               Dir    Description
+=================  =====  =============================================
+``core_clk``       in     Core clock, 1.0625 GHz (0.941 ns)
+``core_rst_n``     in     Core reset
+``laneN_clk``      in     Forwarded clock of lane N (N = 0 to 15), 200 MHz
+``laneN_rst_n``    in     Reset of lane N
+``scan_clk``       in     Scan shift clock, 100 MHz
+``test_mode``      in     Selects ``scan_clk`` at every clock entry and
+                          bypasses the reset synchronizers
+``scan_en``        in     Scan shift enable
+``scan_in[9:0]``   in     Scan chain inputs
+``scan_out[9:0]``  out    Scan chain outputs
+=================  =====  =============================================
+
+In functional mode ``test_mode`` and ``scan_en`` are held low. Scan chains
+``[2p+1:2p]`` belong to partition ``u_channelp`` (p = 0 to 3) and chains
+``[9:8]`` to the top level's own registers.
+
+1.2 Lanes
+---------
+
+Each lane N (0 to 15) has the ports below, all timed by ``laneN_clk``.
+
+====================  =====  ==========================================
+Port                  Dir    Description
+====================  =====  ==========================================
+``laneN_data[63:0]``  in     Fragment word
+``laneN_valid``       in     Word is valid
+``laneN_first``       in     First word of a fragment (header)
+``laneN_last``        in     Last word of a fragment (CRC word)
+``laneN_credit``      out    Credit toggle, from a lane-clock register
+====================  =====  ==========================================
+
+Lane N is served by partition ``u_channel(N/4)`` as its lane ``N mod 4``.
+
+1.3 Command, status and drain
+-----------------------------
+
+The core-clock stream ports are listed below. Every stream uses the
+AXI4-Stream rule: a word moves in a cycle where valid and ready are both
+high, and a source that raised valid keeps valid and its data until the
+word moves.
+
+=========================  =====  =====================================
+Port                       Dir    Description
+=========================  =====  =====================================
+``cmd_valid``              in     Command word valid
+``cmd_data[63:0]``         in     Command word (section 4)
+``cmd_ready``              out    Engine accepts a command
+``sts_valid``              out    Status word valid
+``sts_data[31:0]``         out    Status word (section 5)
+``sts_ready``              in     Host accepts a status word
+``m_axis_tvalid``          out    Drain beat valid
+``m_axis_tdata[255:0]``    out    Drain beat, two buffer beats
+``m_axis_tlast``           out    Last beat of a chunk
+``m_axis_tuser[7:0]``      out    Chunk descriptor (section 6)
+``m_axis_tready``          in     Drain beat accepted
+=========================  =====  =====================================
+
+All outputs of this group are driven from registers. ``cmd_ready``,
+``sts_valid`` and ``m_axis_tvalid`` are low while the core reset is
+asserted and in the first cycle after it is released.
+
+2 Fragments on a lane
+=====================
+
+2.1 Framing
+-----------
+
+A fragment is 66 words on one lane: a header word, 64 data words
+(512 bytes) and a CRC word. ``laneN_first`` is high on the header word only
+and ``laneN_last`` on the CRC word only. Words of one fragment may be
+separated by idle cycles (``laneN_valid`` low). Fragments never interleave
+on one lane.
+
+The header word is laid out as follows.
+
+===========  ================================================================
+Bits         Field
+===========  ================================================================
+``[2:0]``    Chunk number (0 to 6 data, 7 parity)
+``[3]``      Stripe slot (0 or 1)
+``[5:4]``    Decode status: 0 clean, 1 corrected, 2 and 3 failed
+``[31:6]``   Reserved
+``[63:32]``  LBA tag of the 512-byte sector that the fragment carries
+===========  ================================================================
+
+The fragment number within its chunk is ``tag[1:0]``. Data word j (0 to 63)
+of a fragment carries bytes 8j to 8j+7 of its sector, byte 8j+i in bits
+``[8i+7:8i]``.
+
+2.2 Tag rule
+------------
+
+A stripe is opened with a base LBA ``B`` (section 4). Chunk c of the stripe
+holds sectors ``B + 4c`` to ``B + 4c + 3``, the parity chunk included
+(c = 7). A header passes the tag check when::
+
+    tag[31:2] == (B[31:2] + c) mod 2^30
+
+``B[1:0]`` is ignored.
+
+2.3 Scrambling
+--------------
+
+Data words arrive scrambled by an additive keystream and are descrambled in
+the partition. The keystream of a fragment starts from a 64-bit state::
+
+    S0   = {cfg_seed[31:0], tag[31:0]}
+    S1+j = xs(Sj)
+    xs(x): x ^= x << 13 ; x ^= x >> 7 ; x ^= x << 17   (64-bit, logical shifts)
+
+Clear data word j is the received word XOR ``Sj``. ``cfg_seed`` is the
+SCRAMBLE_SEED register (section 4.2), sampled when the header is read out
+of the lane FIFO.
+
+2.4 CRC word
+------------
+
+Bits ``[31:0]`` of the CRC word hold the CRC-32 of the 512 clear bytes in
+order: polynomial 0x04C11DB7, bit-reflected, initial value 0xFFFFFFFF and
+final XOR 0xFFFFFFFF (the CRC of IEEE 802.3 and zlib). Bits ``[63:32]`` are
+ignored.
+
+2.5 Verdict
+-----------
+
+A fragment that passes its header checks is written to the stripe buffer
+and ends with a completion record. It is good when its decode status is
+clean or corrected, its CRC matches, no framing fault ended it and its slot
+stayed open for the whole fragment. Otherwise it is bad.
+
+2.6 Credits
+-----------
+
+``laneN_credit`` is a level that toggles once for every eight FIFO entries
+that the lane returns to the channel engine, at most once in a lane cycle.
+After a lane reset the engine holds no credit. Once both sides of the lane
+FIFO are out of reset the lane makes eight toggles, one for each free
+group of eight entries in the 64-entry FIFO, and afterwards one for each
+eight words read from the FIFO. The engine sends at most eight words for
+each toggle that it has seen since the lane reset, and answers a toggle
+within 16 lane cycles. A core reset alone leaves the credits as they are.
+
+2.7 Framing faults
+------------------
+
+The lane capture expects ``first`` exactly on word 0 and ``last`` exactly
+on word 65 of every fragment. Any other pattern is a framing fault. The
+lane then stops: it drops every later word, completes a fragment that was
+in progress in its FIFO with filler words and a CRC word flagged as a
+framing fault, and stays stopped until its lane reset. Exactly one FRAMING
+event is reported for each stop, whether or not a fragment was in progress.
+
+3 Partition ports
+=================
+
+``sre_channel`` has the lane, clock, reset and test ports of four lanes
+(``lane0`` to ``lane3``, ``scan_in[1:0]``, ``scan_out[1:0]``, where chain 0
+holds core-clock registers and chain 1 lane-clock registers), and the
+core-clock ports below on its north edge.
+
+=====================  =====  ==============================================
+Port                   Dir    Description
+=====================  =====  ==============================================
+``core_clk``           in     Core clock, from the top's clock mux
+``core_rst_n``         in     Core reset
+``wr_valid``           out    Write port word valid
+``wr_kind[1:0]``       out    0 data beat, 1 completion, 2 event, 3 unused
+``wr_addr[11:0]``      out    Buffer address (3.1)
+``wr_data[127:0]``     out    Beat data or record (3.2)
+``wr_credit``          in     One-cycle pulse: one write port credit returned
+``slot_open[1:0]``     in     Slot is filling, one bit per slot
+``slot_gen[1:0]``      in     Generation bit per slot, flipped at each
+                              STRIPE_OPEN of that slot
+``slot_tag0[31:0]``    in     Base LBA of slot 0
+``slot_tag1[31:0]``    in     Base LBA of slot 1
+``cfg_seed[31:0]``     in     SCRAMBLE_SEED register
+=====================  =====  ==============================================
+
+The partition starts with no write port credit. It sends a word only while
+it holds a credit, and each word uses one. The top returns four credits
+after its core reset ends, and one for each word that its allocator takes
+from that partition's source queue.
+
+3.1 Write address
+-----------------
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+``[4:0]``  Beat within the fragment (0 to 31); zero in records
+``[6:5]``  Fragment (tag[1:0])
+``[9:7]``  Chunk
+``[10]``   Slot
+``[11]``   Generation bit latched from ``slot_gen`` at the header
+=========  ======================================================
+
+3.2 Write data
+--------------
+
+A data beat carries clear words 2b and 2b+1 of the fragment in bits
+``[63:0]`` and ``[127:64]``. A completion record follows the fragment's
+last data beat on the same port, and is laid out as follows.
+
+===========  ==================================================
+Bits         Field
+===========  ==================================================
+``[0]``      Good (2.5)
+``[1]``      CRC matched
+``[3:2]``    Decode status from the header
+``[4]``      Framing fault
+``[5]``      Slot closed or changed generation during the fragment
+``[7:6]``    Lane within the partition
+===========  ==================================================
+
+An event record carries the event code in ``[3:0]``, the lane within the
+partition in ``[7:6]``, and the header word in ``[127:64]`` where the event
+concerns a fragment. Its address holds the header's slot, chunk and
+fragment. Partition events are HDR_SLOT, HDR_TAG, FRAMING and LATE
+(section 5.2).
+
+3.3 Header checks in the partition
+----------------------------------
+
+A header is checked when it is read from the lane FIFO. It is dropped,
+with all of its words and without a completion record, when its slot's
+``slot_open`` bit is low (event HDR_SLOT) or when its tag fails the rule of
+2.2 against ``slot_tagS`` (event HDR_TAG). A passing header latches
+``slot_gen`` of its slot. If ``slot_open`` of that slot falls, or its
+``slot_gen`` changes, before the fragment's CRC word is read, the rest of
+the fragment is dropped and its completion record is replaced by a LATE
+event.
+
+4 Commands and configuration
+============================
+
+4.1 Command word
+----------------
+
+Each command is one word on the command stream. Its opcode is in
+``cmd_data[63:60]``.
+
+======  ===============  ====================================================
+Opcode  Command          Fields
+======  ===============  ====================================================
+1       STRIPE_OPEN      ``[32]`` slot, ``[31:0]`` base LBA B
+2       STRIPE_CLOSE     ``[32]`` slot
+3       CONFIG_WRITE     ``[47:40]`` register, ``[31:0]`` value
+======  ===============  ====================================================
+
+STRIPE_OPEN of a free slot sets its base LBA, flips its generation bit,
+clears its fill timer and fragment bits and starts filling. STRIPE_CLOSE of
+a filling slot closes it at once. A command that cannot be carried out
+(another opcode, STRIPE_OPEN of a slot that is not free, STRIPE_CLOSE of a
+slot that is not filling, CONFIG_WRITE of an unknown register) changes
+nothing and is reported by a CMD_REJECT event.
+
+4.2 Configuration registers
+---------------------------
+
+The registers are written by CONFIG_WRITE and cleared by the core reset.
+
+========  ================  ============================================
+Register  Name              Use
+========  ================  ============================================
+0x00      FILL_TIMEOUT      Core cycles from STRIPE_OPEN to an automatic
+                            close; 0 disables the timeout
+0x01      SCRAMBLE_SEED     ``cfg_seed`` of the descrambler (2.3)
+========  ================  ============================================
+
+A new SCRAMBLE_SEED applies to headers read from a lane FIFO from the
+fourth core cycle after the command is accepted. A new FILL_TIMEOUT applies
+to slots that are filling from the next cycle on, counted from their open.
+
+5 Status stream
+===============
+
+5.1 Stripe result
+-----------------
+
+When the last chunk of a slot has left the drain, the slot's result word is
+queued on the status stream, and the slot becomes free when that word is
+accepted. ``sts_data[31:28]`` holds the word type: 0 for a stripe result
+and 1 for an event.
+
+===========  =========================================================
+Bits         Field (stripe result)
+===========  =========================================================
+``[0]``      Slot
+``[1]``      Uncorrectable: two or more chunks erased
+``[2]``      One chunk was rebuilt
+``[5:3]``    Rebuilt chunk
+``[7:6]``    Close cause: 0 all fragments received, 1 STRIPE_CLOSE,
+             2 fill timeout
+``[15:8]``   Erased chunks, one bit per chunk, before any rebuild
+``[16]``     Generation bit of the stripe
+``[27:17]``  Reserved
+``[31:28]``  0
+===========  =========================================================
+
+5.2 Events
+----------
+
+Events are reported by event words.
+
+===========  =========================================================
+Bits         Field (event)
+===========  =========================================================
+``[3:0]``    Event code
+``[7:4]``    Lane (0 to 15) for lane events, else 0
+``[8]``      Slot
+``[11:9]``   Chunk
+``[13:12]``  Fragment
+``[15:14]``  Discard reason for DISCARD: 0 slot not filling,
+             1 generation mismatch, 2 fragment already good;
+             for CMD_REJECT the command opcode's low two bits
+``[16]``     Events were lost before this one
+``[27:17]``  Reserved
+``[31:28]``  1
+===========  =========================================================
+
+The event codes are listed below.
+
+====  ============  =======================================================
+Code  Name          Raised when
+====  ============  =======================================================
+1     HDR_SLOT      A header names a slot that is not filling
+2     HDR_TAG       A header fails the tag rule
+3     FRAMING       A lane stopped on a framing fault
+4     LATE          A fragment's slot closed or changed generation before
+                    its CRC word
+5     DISCARD       A completion record was discarded at the top, once for
+                    each fragment
+6     CMD_REJECT    A command could not be carried out
+====  ============  =======================================================
+
+Result words are never lost. Event words wait in a status queue of eight
+entries, and an event that finds the queue full is dropped and sets bit 16
+of the next event word.
+
+6 Drain stream
+==============
+
+Each chunk leaves as 64 beats of 256 bits. Beat j carries buffer beats
+2j and 2j+1 of the chunk, where buffer beat k is data beat ``k mod 32`` of
+fragment ``k / 32``: ``tdata[127:0]`` holds buffer beat 2j and
+``tdata[255:128]`` buffer beat 2j+1. ``m_axis_tlast`` marks beat 63.
+``m_axis_tuser`` is constant over a chunk.
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+``[2:0]``  Chunk
+``[3]``    Parity chunk (chunk 7)
+``[4]``    Rebuilt
+``[5]``    Erased: uncorrectable, the data is not valid
+``[6]``    Slot
+``[7]``    Reserved
+=========  ====================================================
+
+A chunk whose four fragments are received good is queued for the drain at
+once, even while its slot is filling. When a slot closes, a single erased
+chunk, data or parity, is rebuilt from the other seven and then drained
+with the rebuilt flag. With two or more erased chunks each erased chunk is
+drained with the erased flag. Chunks leave in the order in which they
+become ready, so chunks of the two slots can alternate; the order of
+chunks that become ready in the same cycle is free. Beats of one chunk are
+never interleaved with beats of another. The result word of a slot follows
+its last chunk.
+
+7 Stripe buffer rules
+=====================
+
+7.1 Which writes count
+----------------------
+
+A write port word counts by its source.
+
+* A partition's data beat or completion record counts only while its slot
+  is filling, its generation bit equals the slot's, and its fragment has
+  not yet been received good.
+* A rebuild beat counts only while its slot is rebuilding.
+
+A word that does not count is granted and discarded. A discarded
+completion record raises one DISCARD event, so each discarded fragment is
+reported once.
+
+A counting completion record sets the fragment's received bit, and sets or
+clears its bad bit by the record's verdict. A repeat of a bad fragment
+therefore replaces it, data and verdict. A repeat of a good fragment is
+discarded whole.
+
+7.2 Slot life
+-------------
+
+A slot is free, filling, rebuilding, draining or reporting. It leaves
+filling when all 32 fragments are received good or bad, or at STRIPE_CLOSE,
+or when its fill timeout expires; every fragment not yet received then
+counts as bad, and a chunk is erased when any of its fragments is bad.
+With one erased chunk the slot rebuilds it, with none or more it drains
+what remains. The slot reports once its last chunk has been drained, and is
+free when its result word has been accepted.
+
+7.3 Requests that meet
+----------------------
+
+The outcome where requests meet on one address or resource is given below.
+
+=============================================  ==============================
+Case                                           Outcome
+=============================================  ==============================
+Two or more sources request one bank in a      One is granted, round robin
+cycle                                          over the five sources of that
+                                               bank; the others wait in their
+                                               source queues in order
+A read and a write want one bank in a cycle    The read wins; its claim is
+                                               made a cycle ahead
+Several completion records in one cycle        One is taken a cycle, round
+                                               robin; order between
+                                               partitions is free
+Completion of the last fragment and            The completion is applied
+STRIPE_CLOSE or the timeout in one cycle       first; a close that then
+                                               finds the slot not filling is
+                                               rejected (CMD_REJECT), the
+                                               timeout does nothing
+Repeat of a good fragment                      Discarded, one DISCARD event
+Repeat of a bad fragment                       Replaces the first copy
+Beat for a slot that is not filling            Discarded; DISCARD at its
+                                               record
+Beat with an old generation                    Discarded; DISCARD at its
+                                               record
+STRIPE_OPEN of a slot that is not free         Rejected, CMD_REJECT
+A header read while its slot is not filling    Dropped, HDR_SLOT
+A slot that closes during a fragment           The lane drops the rest,
+                                               LATE; beats already written
+                                               are discarded at the top if
+                                               they arrive after the close
+=============================================  ==============================
+
+8 Resets
+========
+
+8.1 Core reset
+--------------
+
+``core_rst_n`` clears the top level and the core group of every partition:
+all slots become free, the source queues, allocator, drain, status queue,
+command decoder and configuration registers are cleared, and every
+partition loses its write port credits until the top returns four. The
+lane groups are not touched, so the lane FIFOs keep their contents and
+their pointers, and the lanes keep capturing until their FIFOs fill and
+credits stop. After the reset each lane's core side discards the rest of a
+fragment that was in progress and resumes at the next header. Stripes that
+were open are lost, and the host opens them again. No command is accepted
+and no status or drain word is offered while the reset is asserted.
+
+8.2 Lane reset
+--------------
+
+``laneN_rst_n`` clears the lane group of lane N: its capture registers,
+write pointer and credit register in the lane domain, and its read
+pointer, word counter, write pointer synchronizer and empty flag in the
+core domain. The fragment in progress on that lane is abandoned and never
+reported complete; beats of it already written stay in the buffer and the
+fragment counts as missing. The lane accepts no word while the lane reset
+is asserted, and makes its eight initial credit toggles once both sides of
+its FIFO are out of reset.
+
+8.3 Test mode
+-------------
+
+With ``test_mode`` high every register is clocked by ``scan_clk`` and the
+reset synchronizers are bypassed, so the reset ports reach the registers
+directly. Scan shift uses ``scan_en`` with ``test_mode`` high.

@@ -1,0 +1,104 @@
+# sre_top: limits of the top level, from the specification
+
+kind = "block"
+kit  = "asap7"
+cells = 38000                          # ceiling: twice the planned 19,000 of the top's own
+
+[limits]
+ir_drop_pct = 2.0                      # top share of the 3% per rail
+
+[routing]
+top_layer = "M7"
+
+# Clocks, functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "lane*_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.100]
+
+# Clocks, scan shift mode
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.100]
+
+# Lanes: forwarded clock, window at the pin
+[[timing.port]]
+name = "lane*_credit"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+against = "pin"
+
+[[timing.port]]
+name = "lane*_data*"
+modes = ["func"]
+input_ns = [0.4, 4.6]
+against = "pin"
+
+[[timing.port]]
+name = "lane*_valid"
+modes = ["func"]
+input_ns = [0.4, 4.6]
+against = "pin"
+
+[[timing.port]]
+name = "lane*_first"
+modes = ["func"]
+input_ns = [0.4, 4.6]
+against = "pin"
+
+[[timing.port]]
+name = "lane*_last"
+modes = ["func"]
+input_ns = [0.4, 4.6]
+against = "pin"
+
+# Command stream
+[[timing.port]]
+name = "cmd_ready"
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+# Status stream
+[[timing.port]]
+name = "sts_ready"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+# Drain stream
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+# Bench figures
+[[goal]]
+figure = "bench_throughput_mb_per_s"   # 16 lanes x 8 bytes x 200 MHz, no lane cycle lost
+min = 25600
+
+[[goal]]
+figure = "bench_rebuild_cycles"
+max = 1000
