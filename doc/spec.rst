@@ -1,0 +1,730 @@
+..  ===========================================================================
+..  spec.rst: specification of the stripe reassembly engine
+..  ===========================================================================
+
+============================
+Dongying-SRE specification
+============================
+
+The stripe reassembly engine (SRE) of the 16-channel SSD controller takes
+LDPC-decoded fragments from sixteen channel lanes, writes them into a
+stripe buffer of ``BANKS`` single-port banks, marks chunks that failed
+decode, CRC or tag checks as erasures, rebuilds a single erased chunk from
+the other seven by XOR and drains every chunk on a 256-bit AXI4-Stream
+port. The controller holds one instance. It is built in ASAP7 at a core
+clock of 1.0625 GHz (941 ps).
+
+Port formats, register fields, ordering rules and the outcome of colliding
+requests are given in the *Dongying-SRE interface definition*, which is
+binding. This document gives the structure, the pipelines, the floorplan
+and clocking, and the derivation of the main sizes and margins.
+
+1 Design
+========
+
+1.1 Levels and instances
+------------------------
+
+The design has two levels, listed below. The module and instance names are
+fixed, because the sign-off limits refer to them.
+
+=========  ===============  =================================  ==========  =============================
+Level      Module           Instances                          Planned     Macros
+                                                               cells
+=========  ===============  =================================  ==========  =============================
+Partition  ``sre_channel``  ``u_channel0`` to ``u_channel3``   22,000      4 ``fakeregfile_64x64``
+Top        ``sre_top``      one                                19,000      8 ``fakeram_256x128``
+=========  ===============  =================================  ==========  =============================
+
+The cell counts are planning figures for placed cells. The whole design
+holds about 107,000 placed cells and 24 SRAM macros. Top lane 4p + k is
+lane k of ``u_channelp``. The top drives the core reset of every partition
+from its own ``core_rst_n`` port and the lane ports straight from its lane
+ports.
+
+The parameter ``BANKS`` (legal 8 to 12, default 8) sets the number of
+stripe buffer banks. It is the only sizing parameter. Every bank mapping is
+written modulo ``BANKS``, so nothing else in this document changes with it.
+Its value is chosen after the first synthesis and placement (section 8.9).
+
+1.2 Fragments, chunks and stripes
+---------------------------------
+
+A fragment is 66 words of 64 bits on one lane: a header word, 64 data words
+(512 bytes) and a CRC word. A chunk is 2 KiB and holds four fragments. The
+LBA tag in the header addresses a 512-byte sector, so its two low bits give
+the fragment number within the chunk. A stripe holds eight chunks, seven
+data chunks and one XOR parity chunk (chunk 7). Every copy of a fragment
+returns on the lane of the channel that stores it, so all copies of one
+fragment arrive on one lane, in order.
+
+The stripe buffer holds two stripes (slots 0 and 1). A chunk occupies 128
+buffer beats of 128 bits. A stripe is opened with a base LBA B, and chunk c
+holds sectors B + 4c to B + 4c + 3, the parity chunk included. A header
+therefore passes the tag check when tag[31:2] equals B[31:2] + c.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below. Each clock has one entry port, where a scan
+clock mux (``sre_clock_mux``, selected by ``test_mode``) puts ``scan_clk``
+in its place.
+
+=========  =============  =========  ===================  ===================================
+Clock      Port           Period     Uncertainty          Scan clock mux
+                                     (setup / hold)
+=========  =============  =========  ===================  ===================================
+Core       ``core_clk``   941 ps     30 / 8 ps            top, at the ``core_clk`` port
+Lane N     ``laneN_clk``  5.0 ns     100 / 8 ps           partition, at the lane clock pin
+Scan       ``scan_clk``   10.0 ns    100 / 8 ps           feeds every mux
+=========  =============  =========  ===================  ===================================
+
+The sixteen lane clocks are forwarded with their data. Their phases are
+unrelated to one another and to the core clock. The read clock of each lane
+FIFO macro is the core clock gated to read cycles through
+``sre_clock_gate`` (section 8.11).
+
+2.2 Modes and corners
+---------------------
+
+The two modes are listed below.
+
+=========  =============  ===========  =========================================
+Mode       ``test_mode``  ``scan_en``  Clocking
+=========  =============  ===========  =========================================
+func       0              0            core and lane clocks
+shift      1              1            every register on ``scan_clk``
+=========  =============  ===========  =========================================
+
+Both modes are timed at SS (0.63 V, 100 C, maximum RC) for setup and hold
+and at FF (minimum RC) for hold. On-chip variation is 5% on cells and nets
+and 10% on the SRAM macros, which have a typical view only.
+
+2.3 Reset synchronizers
+-----------------------
+
+The resets ``core_rst_n`` and ``laneN_rst_n`` are asynchronous and active
+low. Each level synchronizes each reset into every clock domain that uses
+it with ``sre_reset_sync``. Its two outputs are used as follows.
+
+==================  =============================================  ==================================================
+Output              Behaviour                                      Used by
+==================  =============================================  ==================================================
+``rst_async_n``     asserts at once, releases after two flops      lane-domain flops of a lane group, which clear
+                                                                   asynchronously and are non-scan
+``rst_sync_n``      ``rst_async_n`` delayed by two plain flops     every synchronous reset
+==================  =============================================  ==================================================
+
+Most registers use a synchronous reset because no ASAP7 scan flop has an
+asynchronous one. The two plain flops after the synchronizer are needed
+because an asynchronous assertion can fall anywhere in a cycle. Fed
+straight into synchronous resets, it can be taken by some flops of a
+counter at one edge and by the rest at the next, which misaligns a lane's
+word counter or corrupts the FIFO empty flag. After the two flops it
+changes only on a clock edge. In test mode both outputs follow the reset
+port, so the reset ports reach the registers directly.
+
+2.4 Reset groups
+----------------
+
+The registers fall into the reset groups listed below. The lane group of a
+lane holds every register that must agree across that lane's FIFO
+crossing.
+
+==========  ======  ==============================================  =====================================
+Group       Domain  Registers                                       Cleared by
+==========  ======  ==============================================  =====================================
+Lane        lane    capture state, write pointer, credit register   lane reset, asynchronously
+Lane        core    read pointer, word counter (0 to 65),           lane reset, through a core-domain
+                    write-pointer synchronizer, empty flag          synchronizer
+Core        core    everything else in the partition and the top    core reset
+==========  ======  ==============================================  =====================================
+
+The write-pointer synchronizer has three stages. A lane reset clears the
+lane-side write pointer at once, so several Gray bits can change together
+and the core side can sample a false pointer value. The same reset reaches
+the core side through the reset synchronizer and its two plain flops. The
+false value takes a longer path (the lane-side clear, the Gray register
+and the bus) and cannot enter the first stage before the reset enters the
+first plain flop. Both then take two more edges. With three stages the
+clear is applied at the latest at the edge where a false value could first
+reach the output, and the empty flag never sees it. With two stages it
+could reach the empty flag a cycle before the clear.
+
+2.5 Reset of one domain alone
+-----------------------------
+
+A reset of one domain alone has the effects listed below.
+
+============  ==============================================================
+Reset         Effect
+============  ==============================================================
+Core          Clears the top and the core group of every partition. Every
+              slot becomes free and every partition loses its write port
+              credits. The lane groups keep their state, so the lanes keep
+              capturing until their FIFOs fill and credits stop. After the
+              reset each lane's core side discards the rest of a fragment
+              that was in progress and resumes at the next header, which
+              its word counter locates. Stripes that were open are lost and
+              are opened again by the host.
+Lane N        Clears the lane group of lane N on both sides. The fragment in
+              progress is abandoned and never reported complete. Beats of
+              it already written stay in the buffer, and the fragment counts
+              as missing. Other lanes and the core group are not affected.
+============  ==============================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+ports are held as listed below.
+
+=========================  ===============================================================
+Port                       Held while in reset
+=========================  ===============================================================
+Lane N                     no word is accepted during the lane reset, the engine holds no
+                           credit after it, and the eight initial toggles start only once
+                           both sides of the FIFO are out of reset
+Command                    ``cmd_ready`` low during the core reset and the first cycle after
+Status, drain              ``sts_valid`` and ``m_axis_tvalid`` low during the core reset
+                           and the first cycle after
+Partition write port       the partition sends nothing until the top returns four credits
+                           after its own reset
+=========================  ===============================================================
+
+The four credits pass the pin registers on both sides of the boundary
+before they reach the partition's counter. A partition that leaves reset a
+cycle after the top therefore still counts all four.
+
+The core side of a lane leaves a lane reset before the lane side can
+write. The core-side release takes four core cycles (3.8 ns), the
+lane-side release at least two lane cycles (10 ns), and the lane gives no
+credit until it has seen the core side out of reset through its own
+synchronizer.
+
+3 Interfaces
+============
+
+3.1 Top
+-------
+
+The top interfaces are listed below. Word formats and the stream rules are
+in sections 1 to 6 of the *Dongying-SRE interface definition*. The lane
+window and the credit delay are given against the lane clock at its pin.
+
+=========  ====================================================  ==========  =====================================  =========
+Interface  Ports                                                 Clock       Budget                                 Edge
+=========  ====================================================  ==========  =====================================  =========
+Lane N     ``laneN_data[63:0]``, ``_valid``, ``_first``,         laneN_clk   data valid 400 ps before to 400 ps     south,
+           ``_last``, ``_rst_n`` in, ``_credit`` out                         after the rising edge, credit          lane
+                                                                             output delay 2.0 ns                    order
+Command    ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_ready``      core        inputs 470 ps, outputs 425 ps          north
+Status     ``sts_valid``, ``sts_data[31:0]``, ``sts_ready``      core        inputs 470 ps, outputs 425 ps          north
+Drain      ``m_axis_tvalid``, ``_tdata[255:0]``, ``_tlast``,     core        inputs 470 ps, outputs 425 ps          north
+           ``_tuser[7:0]``, ``_tready``
+Test       ``scan_clk``, ``test_mode``, ``scan_en``,             scan        not budgeted                           west
+           ``scan_in[9:0]``, ``scan_out[9:0]``
+=========  ====================================================  ==========  =====================================  =========
+
+Lanes are placed west to east in lane order. Scan chains are inserted after
+synthesis. In the RTL ``scan_out`` is tied low and ``scan_in`` and
+``scan_en`` are unread.
+
+3.2 Partition
+-------------
+
+The partition has the lane, clock, reset and test ports of its four lanes
+and the core-clock ports below on its north edge.
+
+==========================================  ==========================================
+Ports                                       Use
+==========================================  ==========================================
+``wr_valid``, ``wr_kind[1:0]``,             write port, one word for each credit
+``wr_addr[11:0]``, ``wr_data[127:0]``
+``wr_credit``                               one credit returned with each pulse
+``slot_open[1:0]``, ``slot_gen[1:0]``       slot filling, generation bit of each slot
+``slot_tag0[31:0]``, ``slot_tag1[31:0]``    base LBA of each slot
+``cfg_seed[31:0]``                          descrambler seed
+==========================================  ==========================================
+
+Every partition port on the core clock is registered next to its pin on
+both sides of the boundary, except the write port. Its top-side registers
+are the source queue entry above the partition and the allocator's address
+copy at the centre (section 5.1). A core path that crosses the boundary is
+given 40% of the period (376 ps) inside the partition and 60% (565 ps) at
+the top. For the write port the top's share covers about 250 um of
+repeated wire.
+
+4 Partition data flow
+=====================
+
+4.1 Lane pipeline
+-----------------
+
+Each lane has the stages below, in order.
+
+=====  ======  ===============================================================
+Stage  Clock   Contents
+=====  ======  ===============================================================
+1      lane    capture registers next to the pins (data, valid, first, last)
+2      lane    framing check, FIFO write, write pointer and its Gray code
+3      both    ``fakeregfile_64x64`` behind ``sre_lane_fifo_ram``, 64 words
+               of 64 bits, 7-bit Gray pointers
+4      core    three-stage write-pointer synchronizer, empty flag, read
+               pointer, word counter, FIFO read register
+5      core    header checks, generation latch and slot watch
+6      core    descrambler, 64 bits a cycle
+7      core    CRC-32 over the 512 clear bytes
+8      core    pairing of clear words into 128-bit beats, completion record
+=====  ======  ===============================================================
+
+The read pointer returns to the lane side through a two-stage synchronizer.
+Only Gray codes cross. The read clock of the FIFO macro runs only in read
+cycles, and a lane reads its FIFO only when its downstream stage has room.
+
+4.2 Header checks and the slot watch
+------------------------------------
+
+A header is checked when it is read from the FIFO. It is dropped with all
+of its words and without a completion record when its slot is not filling
+(HDR_SLOT) or its tag fails the tag rule of section 1.2 (HDR_TAG). A
+passing header latches ``slot_gen`` of its slot, and the keystream is seeded
+from ``cfg_seed`` and the tag.
+
+Until the CRC word is read the lane watches ``slot_open`` and ``slot_gen``
+of that slot. If the slot closes or its generation bit changes, the lane
+drops the rest of the fragment and sends a LATE event in place of the
+completion record. A single generation bit cannot tell a stripe from the
+one two opens later, so this watch is what keeps a paused fragment out of
+a later stripe of its slot.
+
+4.3 Records and the staging queue
+---------------------------------
+
+After the CRC word the lane appends a completion record (slot, chunk,
+fragment, decode status, CRC result, framing flag) behind the fragment's
+last data beat, so no completion can overtake its data. Events (HDR_SLOT,
+HDR_TAG, FRAMING, LATE) travel as event records on the same port. A
+staging queue of eight entries merges the four lanes round robin and feeds
+the port register, which sends a word only while the partition holds a
+credit.
+
+4.4 Framing
+-----------
+
+The lane expects ``first`` only on word 0 and ``last`` only on word 65. A
+framing fault stops the lane. It drops every later word, completes a
+fragment in progress in its FIFO with filler words and a CRC word flagged
+as a framing fault, and stays stopped until its lane reset. The stop is
+also a level that reaches the core side through its own synchronizer, so
+exactly one FRAMING event is raised for each stop, also when no fragment
+was in progress.
+
+5 Top data flow
+===============
+
+5.1 Write path
+--------------
+
+The write path has the stages below. A beat reaches its SRAM write four
+core cycles after the partition's port register when it meets no bank
+conflict.
+
+====  ===============================================================  =================================
+Edge  Stage                                                            Place
+====  ===============================================================  =================================
+E0    partition port register                                          partition north edge
+E1    source queue write (four entries, one queue for each partition   above each partition, allocator
+      and one for the rebuild sequencer) and the allocator's copy of   copy at the centre
+      the address fields, both loaded straight from E0
+E2    allocator: bank decode and round robin over five sources for     centre
+      each bank, registered grant, queue head advance, ``wr_credit``
+E3    bank input register, loaded through the crossbar by the grant    beside each bank
+E4    SRAM write                                                       bank
+====  ===============================================================  =================================
+
+The allocator is one cycle by architecture, from registered requests to
+registered grants. The wide routes between E0, E1 and E3 cannot be given
+more pipeline stages without missing the four cycles.
+
+The bank of a beat is (chunk + fragment + beat) mod ``BANKS`` and its row
+is {slot, chunk, fragment, beat[4:3]}. The eight chunks of one beat
+therefore lie in eight different banks, and two consecutive buffer beats of
+a chunk lie in two. A completion or event record takes a virtual ninth
+bank, one record a cycle, and goes to the scoreboard.
+
+The allocator decides whether a word counts, by its source. A partition's
+beat or record counts only while its slot is filling, its generation bit
+equals the slot's and its fragment has not yet been received good. A
+rebuild beat counts only while its slot is rebuilding. Any other word is
+granted with its write suppressed, and its fragment is reported once with a
+DISCARD event.
+
+5.2 Reads and the drain
+-----------------------
+
+Reads are claimed one stage ahead of the allocator. The read scheduler
+registers a bank claim mask at E1, the allocator leaves claimed banks out
+at E2, and the read loads the bank input register at E3. Read data is
+registered beside each bank. The drain reads two banks a cycle, buffer
+beats 2j and 2j+1 of a chunk, and sends a chunk as 64 beats of 256 bits.
+
+Chunks leave in the order in which they become ready. A chunk whose four
+fragments are received good is queued for the drain at once and is never
+written again.
+
+5.3 Scoreboard and rebuild
+--------------------------
+
+The scoreboard keeps, for each slot, its state (free, filling, rebuilding,
+draining, reporting), the base LBA, the generation bit, a fill timer, and a
+received bit and a bad bit for each of its 32 fragments. A slot leaves
+filling when all 32 fragments are received, at STRIPE_CLOSE, or when its
+fill timeout expires. Every fragment not yet received then counts as bad.
+
+A single erased chunk, data or parity, is rebuilt and then drained with
+the rebuilt flag. With two or more erased chunks each erased chunk is
+drained with the erased flag. While it runs, the rebuild sequencer takes
+one cycle in four, and the drain pauses in that cycle. It reads the seven
+surviving chunks of one buffer beat, which lie in seven different banks,
+XORs them and writes the result through its own source queue.
+
+After the slot's last chunk its result word goes out on the status stream,
+and the slot is free once that word is accepted.
+
+6 Floorplan and clocking
+========================
+
+6.1 Floorplans
+--------------
+
+The planned floorplans are given below. They are starting values and are
+fixed after the first synthesis.
+
+=========  ================  ==============================================================
+Level      Outline           Contents
+=========  ================  ==============================================================
+Partition  130 x 65 um,      lane k in the k-th quarter from the west, its pins at the
+           2:1, 50% start    middle of that quarter's south edge with the clock pin at
+           utilization       their centre, capture registers next to the pins, FIFO macro
+                             above them with its pin edge facing the lane logic, core-side
+                             lane logic above, staging queue and port register along the
+                             north edge, core clock pin at the north edge centre, test
+                             pins on the west edge
+Top        580 x 190 um      four partitions in a row on the south edge with 12 um
+                             channels, source queues above each partition, allocator and
+                             scoreboard at the centre, eight banks in four mirrored pairs
+                             behind them with pin edges facing the crossbar logic between
+                             each pair, drain, command and status on the north edge, core
+                             clock entry at the north edge centre, test pins on the west
+                             edge
+=========  ================  ==============================================================
+
+Partitions route on M1 to M6 and keep a third of the M6 tracks free, in
+horizontal bands that their abstracts leave open, for top buses passing
+over them. The top routes on M1 to M7 and takes its supply from bumps on
+M9. SLVT cells are at most 28% of the cells of each level.
+
+6.2 Clock trees
+---------------
+
+The clock trees have the targets below, at SS.
+
+=====================  ========================  =====================================
+Tree                   Insertion                 Skew
+=====================  ========================  =====================================
+Core, top root         at most 595 ps            80 ps in a partition, 100 ps across
+                                                 the hierarchy
+Core, in a partition   about 200 ps              80 ps
+Lane N                 at most 350 ps, built to  80 ps within the lane
+                       about 250 ps
+=====================  ========================  =====================================
+
+The partition's core insertion is held near 200 ps so that the top can
+balance its own sinks to the partition's within 595 ps. Each lane tree
+starts at its clock pin between the lane's data pins and reaches only that
+lane's capture and lane-side registers (section 8.7).
+
+7 Sizes
+=======
+
+The main sizes are listed below. Cell counts are planning figures and the
+macro areas are those of the macros' abstracts.
+
+=============================  ===========================================
+Item                           Size
+=============================  ===========================================
+Placed cells                   about 107,000 (4 x 22,000 + 19,000)
+Lane FIFO macro                64 x 64 bits, 8.36 x 28.0 um, 16 in all
+Stripe buffer bank             256 x 128 bits, 16.72 x 84.0 um, ``BANKS``
+Stripe buffer                  2 slots x 8 chunks x 128 beats of 128 bits
+Staging queue                  8 entries of 128 bits in each partition
+Source queue                   4 entries, 5 queues
+Status queue                   8 event entries
+=============================  ===========================================
+
+8 Derived sizes and margins
+===========================
+
+8.1 Throughput
+--------------
+
+The sixteen lanes deliver 16 x 8 bytes x 200 MHz = 25.6 GB/s. In 128-bit
+beats this is 1.6 x 10^9 beats a second, or 1.506 beats a core cycle.
+Header and CRC words are not written, so the payload is 64/66 of it, 1.460
+beats a cycle. A stripe (1,024 payload beats) arrives in 701 core cycles at
+full rate.
+
+The throughput figure (``throughput_mb_per_s``) counts lane bytes accepted,
+header and CRC words included, over a window of whole stripes, from integer
+counts. Its goal is 25,600 MB/s, which means that no lane cycle is lost.
+Full load is this traffic, which the workload run produces:
+
+* every lane sends a word in every lane cycle that its credits allow,
+* the 32 fragments of each stripe are spread two to a lane,
+* stripes follow one another on every lane and use the two slots in turn,
+* the host opens a slot within 100 core cycles of accepting its result
+  word,
+* every fragment decodes and passes its CRC, and
+* ``m_axis_tready`` and ``sts_ready`` are held high.
+
+Chunks drain as they become ready, at 64 cycles a chunk. When one chunk is
+left to complete at the end of a stripe, the slot is free about 100 cycles
+after the stripe's last fragment. In the worst spread all eight chunks become ready with the
+stripe's last fragments, and the slot is free about 530 cycles later. With
+the reopen it is ready again within about 630 cycles, inside the 701
+cycles in which the other slot fills. A stripe with a rebuild holds its
+slot about 120 cycles longer than that in the worst spread, which no longer
+fits. Full load is therefore defined without erasures.
+
+8.2 Bank occupancy
+------------------
+
+The bank accesses per core cycle are given below for full traffic into one
+slot with a rebuild running in the other, the busiest case.
+
+=========================  ==================
+Access                     Per core cycle
+=========================  ==================
+Partition writes           1.46
+Drain reads                1.46
+Rebuild reads              1.75 (7 in 4 cycles)
+Rebuild writes             0.25
+Total                      4.92
+=========================  ==================
+
+Eight banks offer eight accesses a cycle, so they are at most 62% busy, and
+less with more banks. The drain needs 0.73 of its 256-bit port. During a
+rebuild the drain has three cycles in four, 1.5 buffer beats a cycle,
+against the 1.46 that full load needs.
+
+8.3 Write port credits
+----------------------
+
+A partition sends 32 data beats and one completion record for each
+fragment, that is 33 port words for each 66 lane words. Four lanes at full
+rate need 4 x 200 MHz / 1.0625 GHz x 33/66 = 0.377 words a core cycle,
+events aside.
+
+A credit comes back after the round trip below.
+
+=====  ===================================================
+Cycle  Step
+=====  ===================================================
+0      word in the port register (E0), credit spent
+1      source queue entry (E1)
+2      grant and ``wr_credit`` registered (E2)
+3      ``wr_credit`` in the partition's pin register
+4      credit counter updated
+5      next word in the port register, or 6 when it waits
+=====  ===================================================
+
+Four credits over a round trip of five or six cycles allow 0.67 to 0.8
+words a cycle, about 0.7. This is 1.8 times the need, and the margin
+covers bank conflicts, which lengthen the loop of the waiting word only.
+
+8.4 Lane credits and FIFO depth
+-------------------------------
+
+A lane toggle returns eight FIFO entries, and the 64-entry FIFO gives eight
+toggles. The loop from a word's write to the arrival of the words that its
+credit allows is given below, in 5 ns lane cycles, for the first word of a
+group of eight at full rate.
+
+==============================================================  ===========
+Step                                                            Lane cycles
+==============================================================  ===========
+pin to FIFO write (capture register, framing check)             2
+write pointer to the core side (0.9 ns bus, three core          2
+stages), empty flag and read
+read pointer to the lane side (0.9 ns bus, two lane stages)     3
+rest of the group of eight written and read                     7
+credit toggle register                                          1
+engine answer, 2.0 ns output delay included                     16
+Total                                                           31
+==============================================================  ===========
+
+A lane at full rate therefore needs 31 words, four toggles, in flight. The
+other 33 entries let the core side stop reading a lane for 33 lane cycles
+(about 175 core cycles) before the lane loses a cycle. Such a hold-up can
+come from the staging queue, from write port credits or from bank
+conflicts.
+
+8.5 Write path latency
+----------------------
+
+Without a conflict the write takes four cycles from E0 (section 5.1). A
+fifth register at the top's side of the write port would push the SRAM
+write to E5. The source queue entry and the allocator's copy are therefore
+the top-side registers of the write port. The path from E0 to E1 has the
+budget of section 3.2, and it is listed as an exception in the floorplan
+check.
+
+8.6 Rebuild time
+----------------
+
+A chunk holds 128 buffer beats and the sequencer handles one beat in four
+cycles, which takes 512 cycles. The read, XOR and write through the
+rebuild source queue add about ten cycles. A rebuild therefore takes about
+520 cycles, against the limit of 1,000 cycles. The rest of the limit
+covers bank conflicts of the rebuild's writes. The erasure run reports the
+longest rebuild as ``rebuild_cycles``.
+
+8.7 Lane capture window
+-----------------------
+
+The lane data is valid from 400 ps before to 400 ps after the rising edge
+of its clock at the pin. Let I be the clock insertion at a capture
+register and D the data delay from the pin to it. With setup uncertainty
+of 100 ps and hold uncertainty of 8 ps the margins are::
+
+    setup margin = 400 ps + I - D - 100 ps - t_setup - OCV
+    hold margin  = 400 ps + D - I -   8 ps - t_hold  - OCV
+
+Both must be at least 100 ps. Setup is easy to meet. With I = 250 ps and
+a short data path its margin is close to 500 ps.
+Hold needs I - D under about 280 ps at SS once the flop's hold time and 5%
+OCV on the clock path are taken off. A tree of 340 ps would meet the
+insertion limit of 350 ps and leave only about 51 ps of hold margin. The
+lane tree is therefore built to about 250 ps at SS with the capture
+registers next to the pins, or the data is delayed to match. Skew within a
+lane is at most 80 ps over the 67 capture registers. The window margins are
+reported for every lane at SS and FF.
+
+8.8 Gray pointer bound
+----------------------
+
+Each Gray bus that crosses between a lane and the core is bounded to
+900 ps (``set_max_delay 0.9 ns``), and its bit spread to 150 ps. A Gray
+pointer changes one bit at each source edge. The read pointer changes at
+most once a core cycle, so a spread under 941 ps keeps at most one bit in
+flight and every sampled value is the old or the new pointer. The 150 ps
+spread leaves most of that period free. The 900 ps bound keeps the bus
+under one core period, which the synchronizer delays of section 8.4
+assume.
+
+8.9 Cell count and BANKS
+------------------------
+
+``BANKS`` is set from the placed cell count of the first placement, with
+the hold buffers that the SRAM inputs will need counted in. Those inputs
+need about 50 ps of hold at every corner, which takes about 11,800 buffers
+for the whole design. The value that comes nearest to 107,000 placed cells
+is chosen, and ``BANKS`` stays 8 if eight banks already reach that count.
+
+8.10 IR drop
+------------
+
+The drops of the two levels add, because the partition's grid is fed from
+the top's grid. The static IR limit of 3% per rail is shared out as 1.0%
+for the partition and 2.0% for the top, which are 7 mV and 14 mV of the
+0.7 V typical supply.
+
+8.11 Macro power
+----------------
+
+The power check takes 6 mW for each bank and 2 mW for each FIFO macro. The
+sign-off power adds ``macro_mw`` to the power of the macro's Liberty view.
+``macro_mw`` is therefore the figure above less the Liberty power that the
+workload gives, and never below zero.
+
+The Liberty views charge 1.345 pJ for each clock edge, 2.69 pJ a cycle,
+and little for the other pins. The figures below are estimates, because
+they rest on a typical-only SRAM model.
+
+======================  =========================  =============  ============
+Macro                   Clocks                     Liberty power  ``macro_mw``
+======================  =========================  =============  ============
+Bank                    core clock, every cycle    about 3 mW     about 3 mW
+FIFO, free read clock   core clock, lane clock     about 3.5 mW   0
+FIFO, gated read clock  core clock in 19% of       about 1.1 mW   about 0.9 mW
+                        cycles, lane clock
+======================  =========================  =============  ============
+
+With a free-running read clock the Liberty power of a FIFO macro alone
+would exceed the 2 mW taken for it. Its read clock is therefore gated to
+read cycles, which at full load are 200 MHz / 1.0625 GHz = 19% of the core
+cycles. The final ``macro_mw`` figures are set from the power report of the
+workload run.
+
+9 Timing targets
+================
+
+The targets are listed below. Those that the sign-off command does not
+measure are measured by the project's own scripts.
+
+===============================  ===============================  ==========================
+Target                           Figure                           Measured by
+===============================  ===============================  ==========================
+Lane capture window margin,      at least 100 ps                  per-lane window report
+setup at SS, hold at SS and FF
+Lane clock insertion, skew       at most 350 ps, 80 ps            own script
+Core insertion from top root     at most 595 ps                   own script, flat timing
+Core skew per partition,         at most 80 ps, 100 ps            own script, flat timing
+across the hierarchy
+Gray bus bit spread, each bit    at most 150 ps, 900 ps           own script, sign-off
+Throughput                       25,600 MB/s                      ``throughput_mb_per_s``
+Rebuild time per chunk           at most 1,000 cycles             ``rebuild_cycles``
+Static IR drop                   partition 1.0%, top 2.0%         sign-off
+===============================  ===============================  ==========================
+
+10 Verification
+===============
+
+The reference model and the self-checking testbench are written from this
+document and the interface definition, by an author other than the RTL's.
+The testbench has the runs below, selected by name.
+
+=================  ===================================================================
+Run                Content
+=================  ===================================================================
+workload           at least ten stripes at full load (section 8.1), prints
+                   ``throughput_mb_per_s`` and the lane cycles lost to missing
+                   credits, and gives the activity for power
+erasure            single data, parity-only and double erasures by failed decode and
+                   bad CRC, prints ``rebuild_cycles``
+conflict           completion bursts of several lanes onto the same banks
+backpressure       drain and status back-pressure
+header_errors      HDR_SLOT, HDR_TAG with the tag rule for every chunk, CMD_REJECT,
+                   failed decode and bad CRC
+repeats            repeats of good and bad fragments, old generations, a repeat that
+                   straddles a drain and the reopen of its slot
+framing            framing faults at words 0, 40 and 65 and inside a dropped fragment
+config             SCRAMBLE_SEED and FILL_TIMEOUT changes under traffic
+core_reset         a core reset alone in mid-traffic, idle and busy lanes, and a
+                   transfer in the first cycle after it ends
+lane_reset         each lane reset alone in mid-traffic, a pulse shorter than one lane
+                   period, a stopped lane clock, a fragment abandoned and closed by the
+                   timeout and by STRIPE_CLOSE, a transfer in the first cycle after
+uneven             an uneven spread of fragments over lanes, every stripe delivered
+late               a fragment paused while its slot closes and reopens twice with the
+                   same generation bit, dropped with a LATE event
+=================  ===================================================================
+
+Every run sends the fragments of a chunk out of order and checks the
+result against the model. Scan is inserted after synthesis with SDFH
+flops. Each chain stays within one clock tree, with a lockup latch where a
+chain passes between lane trees, and no chain ends on a synchronizer's
+first stage. Besides the testbench, a scan shift simulation runs through
+every chain, and a four-state simulation checks that no control output is
+unknown after reset.
