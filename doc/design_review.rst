@@ -1,0 +1,206 @@
+..  ===========================================================================
+..  design_review.rst: review findings, fixes and covering runs
+..  ===========================================================================
+
+==========================
+Dongying-SRE design review
+==========================
+
+Before design work started, the plan of the block was reviewed by
+reviewers who had no part in it and were given only the requirements and
+the plan. They worked concrete cases through it and reported only the
+faults they could show. A second reading of the plan found four more cases.
+Every fix is part of the *Dongying-SRE specification* and the
+*Dongying-SRE interface definition*.
+
+The covering runs are the testbench runs named in section 10 of the
+specification, and the layout runs named below.
+
+1 Findings of the review
+========================
+
+The findings of the review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Slot 0 closes with chunk 3 failed and starts its rebuild. The rebuilt
+       beats arrive for a slot that is no longer filling and are discarded,
+       and the failed data drains marked as rebuilt. A late completion
+       record can also clear a bad bit after the slot has left filling.
+     - high
+     - A word counts by its source. A partition's word counts only while
+       its slot fills, its generation matches and its fragment is not yet
+       good. A rebuild beat counts only while its slot rebuilds.
+     - erasure
+   * - R2
+     - A repeat passes its header check just before slot 0 finishes
+       draining. Its later beats and record land after the host has
+       reopened slot 0 with a new tag, and the new stripe drains data of
+       two stripes.
+     - medium
+     - ``slot_open`` is high only while a slot fills. A generation bit per
+       slot flips at each STRIPE_OPEN, is latched at the header, travels
+       in ``wr_addr`` and is compared at the top.
+     - repeats
+   * - R3
+     - With a whole stripe drained at once, a stripe sent as one fragment
+       on lane 1 and three on lane 0 leaves lane 1 idle for at least 201
+       cycles, which gives about 25,140 MB/s.
+     - medium
+     - A chunk drains as soon as its four fragments are good. The
+       specification defines the full-load traffic.
+     - workload, uneven
+   * - R4
+     - The header carries no fragment number. The four fragments of a
+       chunk have equal headers, write the same rows, and the slot never
+       completes.
+     - medium
+     - The LBA tag addresses a 512-byte sector and ``tag[1:0]`` is the
+       fragment number. The tag check uses ``tag[31:2]``.
+     - every run, with the fragments of a chunk out of order and checked
+       against the model
+   * - R5
+     - A core reset alone with both FIFO pointers of an idle lane at 20
+       clears the write-pointer synchronizer but keeps the read pointer.
+       The FIFO looks non-empty in the first cycle after the reset and the
+       word counter stays out of phase.
+     - high
+     - The read pointer, word counter, write-pointer synchronizer and empty
+       flag belong to the lane reset group and are not touched by the core
+       reset.
+     - core_reset
+   * - R6
+     - A lane reset at data word 30 abandons a fragment and nothing closes
+       its slot. The lanes fall to about 57% of their rate, and stop once
+       both slots hang.
+     - high
+     - A fill timeout set by CONFIG_WRITE and the STRIPE_CLOSE command
+       close a slot. Missing fragments then count as bad and the slot
+       rebuilds or drains flagged.
+     - lane_reset
+   * - R7
+     - A repeat of a good fragment with a transfer error overwrites ten
+       beats. The 32nd completion starts the drain, the repeat's bad record
+       is dropped, and corrupt data drains as good.
+     - high
+     - A fragment received good is never written again. Every copy of a
+       fragment comes on one lane in order, and the generation check
+       applies.
+     - repeats
+   * - R8
+     - A lane reset pulse of 3 ns, or a lane clock stopped during the
+       reset, leaves the write pointer at 45 while the core side restarts
+       at 0 and reads stale entries. The late clear of the credit register
+       counts as a toggle.
+     - medium
+     - The lane-side write pointer and credit register clear
+       asynchronously and are non-scan. The core-side write-pointer
+       synchronizer is in the lane reset group.
+     - lane_reset
+   * - R9
+     - A fragment of 67 words puts ``last`` on word 0 of the next one. No
+       CRC word carries the flag and the lane stops without a report.
+     - medium
+     - The stop is a level synchronized into the core domain, which raises
+       one FRAMING event in every case.
+     - framing
+   * - R10
+     - Registering every partition port on both sides puts a top-side pin
+       register ahead of the allocator's copy of the address. The SRAM
+       write moves to E5 against the required four cycles.
+     - high
+     - The source queue entry and the allocator's copy are the top-side
+       registers of the write port. The path has a budget of 40% of the
+       period in the partition and about 250 um of repeated wire at the
+       top, and is an exception in the floorplan check.
+     - placed timing at SS, and the floorplan check
+   * - R11
+     - Two lane cycles lost in each stripe still give 25,527 MB/s, which
+       passes a line at 25,500 MB/s but misses 25.6 GB/s.
+     - medium
+     - The goal is 25,600 MB/s from integer counts over whole stripes, and
+       the run also prints the lane cycles lost.
+     - workload
+   * - R12
+     - ``BANKS`` is chosen from the synthesized cell count while the target
+       counts placed cells. The SRAM inputs need about 50 ps of hold at
+       every corner, about 11,800 buffers, so 12 banks chosen after
+       synthesis would place about 121,500 cells.
+     - medium
+     - ``BANKS`` is set from the placed count with the hold buffers counted,
+       and stays 8 if eight banks already reach 107,000 cells.
+     - cell counts of the first synthesis and placement
+   * - R13
+     - The power check adds ``macro_mw`` to the Liberty power, about 3 mW
+       for a bank and 3.5 mW for a FIFO macro with a free-running read
+       clock. Taking 6 and 2 mW as ``macro_mw`` models 9 and 5.5 mW.
+     - medium
+     - ``macro_mw`` is the required figure less the Liberty power that the
+       workload gives, never below zero. The FIFO read clock is gated to
+       read cycles.
+     - the power and IR checks
+   * - R14
+     - A lane tree of 340 ps meets the insertion limit of 350 ps but leaves
+       about 51 ps of hold margin at SS, because the margin needs clock
+       insertion less data delay under about 280 ps.
+     - medium
+     - The lane tree is kept to about 250 ps at SS, or the data is delayed
+       to match.
+     - the per-lane window report at SS and FF
+
+2 Findings of the second reading
+================================
+
+The four cases found in the second reading of the plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A fragment pauses on its lane while its slot closes, drains, reopens,
+       closes and reopens again. The single generation bit is then back at
+       the value latched at the header, and the rest of the fragment writes
+       into the later stripe.
+     - high
+     - The lane watches ``slot_open`` and ``slot_gen`` of the fragment's
+       slot until its CRC word, and drops the rest of the fragment with a
+       LATE event when either changes.
+     - late
+   * - N2
+     - A reset that asserts asynchronously into the synchronous resets of
+       running logic can be taken by some flops at one edge and by the
+       rest at the next. A lane's word counter ends out of phase, or the
+       empty flag takes a false write-pointer value.
+     - high
+     - Synchronous resets take the synchronizer output through two more
+       plain flops. The core-side write-pointer synchronizer has a third
+       stage, so a lane clear arrives before any false pointer value.
+     - core_reset, lane_reset
+   * - N3
+     - The tag rule compares ``tag[31:2]`` with the slot's base LBA alone.
+       Only chunk 0 passes, and every other chunk is dropped with HDR_TAG.
+     - high
+     - A header passes when ``tag[31:2]`` equals ``base[31:2]`` plus the
+       chunk number, the parity chunk included.
+     - header_errors, and every run
+   * - N4
+     - A stripe whose only erased chunk is the parity chunk has no defined
+       outcome, because only the rebuild of a data chunk is described.
+     - medium
+     - A single erased chunk, data or parity, is rebuilt and drained with
+       the rebuilt flag.
+     - erasure
