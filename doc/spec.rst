@@ -2,9 +2,9 @@
 ..  spec.rst: specification of the stripe reassembly engine
 ..  ===========================================================================
 
-============================
+==========================
 Dongying-SRE specification
-============================
+==========================
 
 The stripe reassembly engine (SRE) of the 16-channel SSD controller takes
 LDPC-decoded fragments from sixteen channel lanes, writes them into a
