@@ -16,8 +16,7 @@ clock of 1.0625 GHz (941 ps).
 
 Port formats, register fields, ordering rules and the outcome of colliding
 requests are given in the *Dongying-SRE interface definition*, which is
-binding. This document gives the structure, the pipelines, the floorplan
-and clocking, and the derivation of the main sizes and margins.
+binding where the two documents differ.
 
 1 Design
 ========
@@ -61,7 +60,8 @@ fragment arrive on one lane, in order.
 The stripe buffer holds two stripes (slots 0 and 1). A chunk occupies 128
 buffer beats of 128 bits. A stripe is opened with a base LBA B, and chunk c
 holds sectors B + 4c to B + 4c + 3, the parity chunk included. A header
-therefore passes the tag check when tag[31:2] equals B[31:2] + c.
+therefore passes the tag check when tag[31:2] equals B[31:2] + c, modulo
+2^30.
 
 2 Clocks, resets and modes
 ==========================
