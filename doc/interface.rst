@@ -89,7 +89,9 @@ Port                       Dir    Description
 
 All outputs of this group are driven from registers. ``cmd_ready``,
 ``sts_valid`` and ``m_axis_tvalid`` are low while the core reset is
-asserted and in the first cycle after it is released.
+asserted and until the released reset has passed the synchronizer of
+section 8.4, at most six core cycles after ``core_rst_n`` rises. A host
+must therefore wait for ``cmd_ready`` after a reset, as at any other time.
 
 2 Fragments on a lane
 =====================
@@ -503,3 +505,20 @@ its FIFO are out of reset.
 With ``test_mode`` high every register is clocked by ``scan_clk`` and the
 reset synchronizers are bypassed, so the reset ports reach the registers
 directly. Scan shift uses ``scan_en`` with ``test_mode`` high.
+
+8.4 Reset synchronizers
+-----------------------
+
+Each reset is synchronized into every clock domain that uses it. The
+synchronizer asserts its output asynchronously and releases it after two
+flops of the receiving clock. Registers with an asynchronous clear (the
+lane-side registers of the lane group) take that output. Synchronous
+resets take it after two more plain flops, so that the assertion, which
+can fall anywhere in a cycle, reaches synchronous logic on a clock edge.
+
+The lane's write pointer crosses into the core domain through a
+three-stage synchronizer. A lane reset clears the write pointer at once,
+so its cleared value reaches the core side no earlier than the third core
+edge, while the core-side lane group is already held in reset from the
+second, and no false pointer value is ever compared with the read pointer.
+
