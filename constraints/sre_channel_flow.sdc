@@ -1,0 +1,41 @@
+# ============================================================================
+# sre_channel_flow.sdc: partition constraints for synthesis and layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold   8 [get_clocks core_clk]
+
+foreach lane {0 1 2 3} {
+  create_clock -name lane${lane}_clk -period 5000 [get_ports lane${lane}_clk]
+}
+set_clock_uncertainty -setup 100 [get_clocks lane*_clk]
+set_clock_uncertainty -hold    8 [get_clocks lane*_clk]
+
+# test_mode is left free, so the scan clock reaches every lane tree through
+# its mux and the core tree through the core clock pin, and shift paths get
+# hold repair with the functional ones.
+create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk core_clk}]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold    8 [get_clocks scan_clk]
+
+# Scan and functional clocks never run together: the muxes pass one or the
+# other, and the core clock pin carries one or the other.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk lane*_clk}]
+
+source [file join [file dirname [info script]] sre_channel_common.sdc]
+source [file join [file dirname [info script]] sre_channel_interfaces.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+set tester_inputs [get_ports {scan_en scan_in*}]
+
+set_input_delay  -clock scan_clk      5000 $tester_inputs
+set_output_delay -clock scan_clk -max 5000 [get_ports scan_out*]
+set_output_delay -clock scan_clk -min    0 [get_ports scan_out*]

@@ -1,0 +1,54 @@
+# ============================================================================
+# sre_channel_interfaces.sdc: partition functional port budgets and crossings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Lane ports, against the lane clock pin
+# ----------------------------------------------------------------------------
+
+foreach lane {0 1 2 3} {
+  set lane_clock  [get_clocks lane${lane}_clk]
+  set lane_inputs [get_ports "lane${lane}_data* lane${lane}_valid lane${lane}_first lane${lane}_last"]
+  set_input_delay  -clock $lane_clock -max 4600 $lane_inputs
+  set_input_delay  -clock $lane_clock -min  400 $lane_inputs
+  set_output_delay -clock $lane_clock -max 2000 [get_ports lane${lane}_credit]
+  set_output_delay -clock $lane_clock -min    0 [get_ports lane${lane}_credit]
+}
+
+# ----------------------------------------------------------------------------
+# Core ports, against the mean core clock arrival
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set core_inputs  [get_ports {wr_credit slot_open* slot_gen* slot_tag0* slot_tag1* cfg_seed*}]
+set core_outputs [get_ports {wr_valid wr_kind* wr_addr* wr_data*}]
+
+set_input_delay  {*}$core_outside -max 565 $core_inputs
+set_input_delay  {*}$core_outside -min   0 $core_inputs
+set_output_delay {*}$core_outside -max 565 $core_outputs
+set_output_delay {*}$core_outside -min   0 $core_outputs
+
+# ----------------------------------------------------------------------------
+# Lane and core clock crossings
+# ----------------------------------------------------------------------------
+
+foreach lane {0 1 2 3} {
+  set lane_clock [get_clocks lane${lane}_clk]
+
+  # The lane clock is asynchronous to the core clock, and every path from it
+  # ends on a synchronizer (Gray write pointer, framing stop). The bound keeps
+  # each bit within one core cycle.
+  set_max_delay 900 -ignore_clock_latency -from $lane_clock -to [get_clocks core_clk]
+
+  # Core to lane paths end on synchronizers too (Gray read pointer, lane
+  # ready flag), so they are bounded the same way.
+  set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_clock
+
+  # Edges of asynchronous clocks have no hold relation
+  set_false_path -hold -from $lane_clock -to [get_clocks core_clk]
+
+  # Edges of asynchronous clocks have no hold relation
+  set_false_path -hold -from [get_clocks core_clk] -to $lane_clock
+}
