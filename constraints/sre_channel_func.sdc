@@ -26,6 +26,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan flops take their functional data
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan clock and scan inputs are held low in functional mode. Behind the
+# muxes and scan_en they reach nothing that is timed.
+set_case_analysis 0 [get_ports scan_clk]
+set_case_analysis 0 [get_ports scan_in*]
+
 source [file join [file dirname [info script]] sre_channel_common.sdc]
 source [file join [file dirname [info script]] sre_channel_interfaces.sdc]
 
@@ -33,18 +38,8 @@ source [file join [file dirname [info script]] sre_channel_interfaces.sdc]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-
-# The scan ports are idle in functional mode and belong to no functional
-# clock, so they are bounded like any other asynchronous port.
-set_max_delay 900 -ignore_clock_latency -from $scan_inputs
-
-# An idle scan input has no hold relation to a functional edge
-set_false_path -hold -from $scan_inputs
-
-# The last flop of a chain drives its scan output, idle in functional mode
-set_max_delay 900 -ignore_clock_latency -to $scan_outputs
-
-# An idle scan output has no hold relation to a functional edge
-set_false_path -hold -to $scan_outputs
+# In functional mode a scan output shows the last register of its chain.
+# Chain 0 ends on a core clock register and chain 1 in lane 3, and neither
+# output has a receiver, so each gets the whole period of its clock.
+set_output_delay {*}[at_mean_arrival core_clk]  0 [get_ports scan_out[0]]
+set_output_delay {*}[at_mean_arrival lane3_clk] 0 [get_ports scan_out[1]]
