@@ -1,0 +1,34 @@
+# ============================================================================
+# tools.mk: commands of synthesis, layout and equivalence tools
+# ============================================================================
+# The Makefile names no tool. It calls the commands below, so a change of
+# tools stays inside this folder.
+
+TOOLS_DIR   := $(CURDIR)/tools
+FLOW_HOOKS  := $(TOOLS_DIR)/hooks
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call run_synthesis,OUT_DIR): the SYNTH_* variables come from the Makefile
+run_synthesis = gatesyn --run-record $(1)/synth.run.json $(TOOLS_DIR)/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call run_layout,SCRIPT): one stage in a fresh session
+run_layout = laypnr -threads $(THREADS) -no_init -exit $(1)
+
+# Log lines by which a stage is judged beside its own checks: warnings about
+# constraints or objects that match nothing, and errors
+LAYOUT_LOG_FAULTS := \[(WARNING|ERROR) (STA|ORD|ODB|PPL|PDN|DPL)-[0-9]+\]
+
+# $(call check_layout_log,LOG)
+check_layout_log = ! grep -En '$(LAYOUT_LOG_FAULTS)' $(1)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(call run_equivalence,WORK_DIR,LEVEL): reference from the RTL, job file,
+# proof of the placed netlist
+run_equivalence = $(TOOLS_DIR)/equiv.sh $(1) $(2)
