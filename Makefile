@@ -1,0 +1,182 @@
+# ============================================================================
+# Makefile: synthesis and layout flow of both levels
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LEVEL   ?= sre_channel
+THREADS ?= 8
+BANKS   ?= 8
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PARTITION    := sre_channel
+SIGNOFF_SDC_DIR ?= /opt/signoff
+TOP          := sre_top
+
+include tools/tools.mk
+
+B    := $(CURDIR)/build/$(LEVEL)
+LOGS := $(B)/logs
+TIME := /usr/bin/time -f 'elapsed %e s, peak %M kB'
+
+# ----------------------------------------------------------------------------
+# Inputs by level
+# ----------------------------------------------------------------------------
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC     ?= $(CURDIR)/constraints/$(LEVEL)_flow.sdc
+REPORT_SDC   ?= $(firstword $(wildcard $(CURDIR)/constraints/$(LEVEL)_func.sdc) $(FLOW_SDC))
+ABSTRACT_SDC ?= $(B)/abstract/abstract.sdc
+
+PARTITION_ABSTRACT := $(CURDIR)/build/$(PARTITION)/abstract
+PARTITION_LEF      := $(PARTITION_ABSTRACT)/$(PARTITION).lef
+PARTITION_LIB_SS   := $(PARTITION_ABSTRACT)/$(PARTITION)_SS.lib
+PARTITION_LIB_FF   := $(PARTITION_ABSTRACT)/$(PARTITION)_FF.lib
+
+ifeq ($(LEVEL),$(PARTITION))
+MACRO_MASTERS    := fakeregfile_64x64
+SYNTH_PARAMETERS :=
+SYNTH_BLACKBOXES :=
+LEVEL_VIEWS      :=
+else ifeq ($(LEVEL),$(TOP))
+MACRO_MASTERS    := fakeram_256x128
+SYNTH_PARAMETERS := BANKS=$(BANKS)
+SYNTH_BLACKBOXES := $(PARTITION)
+LEVEL_VIEWS      := $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF)
+else
+$(error LEVEL must be $(PARTITION) or $(TOP))
+endif
+
+MACRO_LEFS := $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# SLVT pricing in synthesis, held so that SLVT stays under 28% of the cells
+SLVT_LEAK_PRICE ?= 0.04
+
+export LEVEL THREADS PLATFORM_DIR FLOW_SDC REPORT_SDC FLOW_HOOKS
+export FLOW_DIR     := $(CURDIR)/flow
+export BUILD_DIR    := $(B)
+export FLOW_THREADS := $(THREADS)
+export NETLIST      := $(B)/synth/netlist.v
+export PARTITION_LEF PARTITION_LIB_SS PARTITION_LIB_FF
+export REPORT_STAGE := place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs or settings changes, not
+# their dates: each stamp is rewritten only when its hash moves.
+define stamp_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
+endef
+
+FLOW_COMMON := flow/common.tcl flow/settings/$(LEVEL).tcl tools/tools.mk \
+               $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk \
+                    $(MACRO_LIBS) $(MACRO_LEFS) $(if $(SYNTH_BLACKBOXES),$(PARTITION_LIB_SS))
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(FLOW_COMMON) flow/floorplan.tcl \
+                    flow/floorplan/$(LEVEL).tcl $(LEVEL_VIEWS)
+PDN_INPUTS       := $(B)/floorplan/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/pdn/$(LEVEL).tcl
+SCAN_INPUTS      := $(B)/pdn/pdn.odb $(FLOW_COMMON) flow/scan.tcl
+PLACE_INPUTS     := $(B)/scan/scan.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl
+REPORT_INPUTS    := $(B)/place/place.odb $(REPORT_SDC) $(FLOW_COMMON) flow/report.tcl
+ABSTRACT_INPUTS  := $(B)/place/place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/abstract.tcl
+
+$(eval $(call stamp_rule,$(B)/synth/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_PARAMETERS) $(SLVT_LEAK_PRICE)))
+$(eval $(call stamp_rule,$(B)/floorplan/inputs.sha,$(FLOORPLAN_INPUTS),))
+$(eval $(call stamp_rule,$(B)/pdn/inputs.sha,$(PDN_INPUTS),))
+$(eval $(call stamp_rule,$(B)/scan/inputs.sha,$(SCAN_INPUTS),))
+$(eval $(call stamp_rule,$(B)/place/inputs.sha,$(PLACE_INPUTS),))
+$(eval $(call stamp_rule,$(B)/reports/inputs.sha,$(REPORT_INPUTS),))
+$(eval $(call stamp_rule,$(B)/abstract/inputs.sha,$(ABSTRACT_INPUTS),))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: FORCE synth floorplan pdn scan place report abstract partition-views
+
+synth:     $(NETLIST)
+floorplan: $(B)/floorplan/floorplan.odb
+pdn:       $(B)/pdn/pdn.odb
+scan:      $(B)/scan/scan.odb
+place:     $(B)/reports/place.figures
+abstract:
+	$(MAKE) LEVEL=$(PARTITION) partition-views
+
+# The top reads the partition's views, which its own flow keeps current
+ifeq ($(LEVEL),$(TOP))
+$(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF): partition-views
+partition-views:
+	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) $(PARTITION_ABSTRACT)/views.done
+else
+partition-views: $(B)/abstract/views.done
+endif
+
+$(NETLIST): $(B)/synth/inputs.sha
+	@mkdir -p $(LOGS)
+	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(B)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(if $(SYNTH_BLACKBOXES),$(PARTITION_LIB_SS))" \
+	SYNTH_MACRO_LEFS="$(MACRO_LEFS) $(if $(SYNTH_BLACKBOXES),$(PARTITION_LEF))" \
+	SYNTH_LEAK_PRICE=$(SLVT_LEAK_PRICE) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(TIME) $(call run_synthesis,$(B)/synth) 2>&1 | tee $(LOGS)/synth.log
+	python3 scripts/cell_mix.py --netlist $@ --top $(LEVEL) --max-slvt 28 | tee $(B)/synth/cell_mix.txt
+
+# $(call layout_stage,SCRIPT,LOG)
+define layout_stage
+	@mkdir -p $(LOGS)
+	$(TIME) $(call run_layout,$(1)) 2>&1 | tee $(LOGS)/$(2).log
+	$(call check_layout_log,$(LOGS)/$(2).log)
+endef
+
+$(B)/floorplan/floorplan.odb: $(B)/floorplan/inputs.sha
+	$(call layout_stage,flow/floorplan.tcl,floorplan)
+
+$(B)/pdn/pdn.odb: $(B)/pdn/inputs.sha
+	$(call layout_stage,flow/pdn.tcl,pdn)
+
+$(B)/scan/scan.odb: $(B)/scan/inputs.sha
+	$(call layout_stage,flow/scan.tcl,scan)
+
+$(B)/place/place.odb: $(B)/place/inputs.sha
+	$(call layout_stage,flow/place.tcl,place)
+
+$(B)/reports/place.figures: $(B)/reports/inputs.sha
+	$(call layout_stage,flow/report.tcl,report)
+
+$(B)/abstract/views.done: $(B)/abstract/inputs.sha
+	$(call layout_stage,flow/abstract.tcl,abstract)
+	for corner in SS FF; do \
+	  ABSTRACT_CORNER=$$corner $(call run_layout,flow/abstract_timing.tcl) \
+	    2>&1 | tee $(LOGS)/abstract_$$corner.log; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan check-floorplan-bad ci-flow equiv
+
+check-floorplan: $(B)/reports/place.figures
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(B)/place/place.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) \
+	  --figures $< --settings flow/settings/$(LEVEL).tcl
+
+# The checker must reject a small floorplan with known faults
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --level $(PARTITION) \
+	  --def tests/cases/floorplan_bad/bad.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  --settings flow/settings/$(PARTITION).tcl
+
+ci-flow:
+	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) place check-floorplan check-floorplan-bad
+
+equiv:
+	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) place
+	$(call run_equivalence,$(realpath build)/$(PARTITION)/equiv,$(PARTITION))

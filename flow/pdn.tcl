@@ -1,0 +1,23 @@
+# ============================================================================
+# pdn.tcl: power grid and supply connections
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/pdn/$level.tcl
+
+read_db $build_dir/floorplan/floorplan.odb
+read_timing_views SS
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_level_grid
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $build_dir/pdn/$net.errors
+}
+
+save_stage pdn

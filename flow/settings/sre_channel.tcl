@@ -1,0 +1,46 @@
+# ============================================================================
+# sre_channel.tcl: flow settings of the channel partition
+# ============================================================================
+
+set top_module     sre_channel
+set macro_masters  {fakeregfile_64x64}
+set block_lefs     {}
+set block_liberty  [dict create]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization 0.50
+set aspect_ratio       2.0
+set core_margin        1.08
+set macro_halo         2.0
+set min_row_width      14.0
+set tap_distance       25.0
+set pin_layer_h        M4
+set pin_layer_v        M5
+set lane_pin_pitch     0.192
+set north_pin_pitch    0.384
+
+# A third of the M6 tracks stays free for top buses, as three bands
+set m6_band_count      3
+set m6_band_share      [expr {1.0 / 3.0}]
+
+# ----------------------------------------------------------------------------
+# Routing and supply
+# ----------------------------------------------------------------------------
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+set supply_top_layer   M6
+
+# M6 straps: a VDD and VSS pair each pitch, whose pair spans this set width
+set m6_strap_width     0.288
+set m6_strap_spacing   0.096
+set m6_strap_pitch     2.700
+set m6_strap_offset    0.513
+set m6_strap_set       [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.62
+set setup_target_ps    -47
