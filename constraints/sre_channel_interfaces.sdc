@@ -52,3 +52,21 @@ foreach lane {0 1 2 3} {
   # Edges of asynchronous clocks have no hold relation
   set_false_path -hold -from [get_clocks core_clk] -to $lane_clock
 }
+
+# ----------------------------------------------------------------------------
+# Scan lockup latches
+# ----------------------------------------------------------------------------
+
+# Chain 1 passes from lane to lane through lockup latches, each on the clock
+# of the lane before it. Only the stitched netlist has them.
+set lockup_latches [get_cells -quiet -filter "ref_name =~ DLL*" *]
+set lane_clocks    [get_clocks lane*_clk]
+
+if {[llength $lockup_latches]} {
+  # With scan_en low the next lane's scan input is ignored, so the hop is a
+  # lane to lane crossing that carries no data. It keeps the crossing bound.
+  set_max_delay 900 -ignore_clock_latency -from $lockup_latches -to $lane_clocks
+
+  # Edges of asynchronous clocks have no hold relation
+  set_false_path -hold -from $lockup_latches -to $lane_clocks
+}

@@ -6,7 +6,7 @@ include = "signoff/sre_channel.limits.toml"
 design  = "designs/sre_channel.json"
 
 [files]
-synth = "build/sre_channel/synth.v"
+synth = "build/sre_channel/synth/netlist.v"
 def   = "build/sre_channel/final.def"
 gds   = "build/sre_channel/final.gds"
 
@@ -94,3 +94,79 @@ input_pct = [0, 60]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_lane*.u_write.async_write_gray"]
+stages   = 3
+gated_by = ["u_lane*.u_group_reset.clean_stage"]
+reason   = "Gray write pointer into the core domain, three stages so that a lane clear arrives ahead of older pointer values"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_lane*.u_read.read_gray_q"]
+gated_by = ["u_lane*.u_write_reset.clean_stage"]
+reason   = "Gray read pointer into the lane domain, where it sets the credit count"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_lane*.u_write.async_stop"]
+gated_by = ["u_lane*.u_group_reset.clean_stage"]
+reason   = "framing stop, a level held until the lane reset"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_lane*.u_group_reset.clean_stage"]
+gated_by = ["u_lane*.u_write_reset.clean_stage"]
+reason   = "lane ready flag, high once the core side of the lane group has left reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "lane*_rst_n"]
+to     = ["u_core_reset.release_stage", "u_core_reset.clean_stage", "u_lane*.u_write_reset.release_stage", "u_lane*.u_write_reset.clean_stage", "u_lane*.u_group_reset.release_stage", "u_lane*.u_group_reset.clean_stage"]
+modes  = ["func"]
+reason = "asynchronous resets into their reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["lane*_rst_n"]
+to     = ["u_lane*.u_write.async_*"]
+modes  = ["func"]
+reason = "the lane-side registers of the lane group clear at once through the release flop of the lane reset synchronizer and leave reset two lane clocks after it"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lane*_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives each reset straight to its registers"
+
+# ----------------------------------------------------------------------------
+# Structure and scan
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["slot_tag0[0]", "slot_tag0[1]", "slot_tag1[0]", "slot_tag1[1]"]
+reason = "the tag rule compares the base LBA without its two low bits"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Each FIFO macro is taken at 2 mW. Its Liberty power at full load is about
+# 1.3 mW (lane write clock 0.54, read clock gated to read cycles 0.54,
+# leakage 0.13, pins), so 0.7 mW is added. This rests on the typical-only
+# model and is an estimate until the workload run gives the Liberty power.
+[power]
+workload = "test=workload"
+macro_mw.fakeregfile_64x64 = 0.7
