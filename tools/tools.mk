@@ -19,9 +19,10 @@ run_synthesis = gatesyn --run-record $(1)/synth.run.json $(TOOLS_DIR)/synth.tcl
 # $(call run_layout,SCRIPT): one stage in a fresh session
 run_layout = laypnr -threads $(THREADS) -no_init -exit $(1)
 
-# Log lines by which a stage is judged beside its own checks: warnings about
-# constraints or objects that match nothing, and errors
-LAYOUT_LOG_FAULTS := \[(WARNING|ERROR) (STA|ORD|ODB|PPL|PDN|DPL)-[0-9]+\]
+# Log lines by which a stage is judged beside its own checks: errors, and
+# warnings of the database, pins, power grid, legalizer and taps. Constraint
+# warnings stop the stage itself while it reads the SDC.
+LAYOUT_LOG_FAULTS := \[ERROR |\[WARNING (ODB|PPL|PDN|DPL|TAP)-[0-9]+\]
 
 # $(call check_layout_log,LOG)
 check_layout_log = ! grep -En '$(LAYOUT_LOG_FAULTS)' $(1)
