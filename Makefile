@@ -3,6 +3,7 @@
 # ============================================================================
 
 SHELL       := /bin/bash
+.DELETE_ON_ERROR:
 .SHELLFLAGS := -o pipefail -c
 
 LEVEL   ?= sre_channel
@@ -24,9 +25,9 @@ TIME := /usr/bin/time -f 'elapsed %e s, peak %M kB'
 # Inputs by level
 # ----------------------------------------------------------------------------
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
-FLOW_SDC     ?= $(CURDIR)/constraints/$(LEVEL)_flow.sdc
-REPORT_SDC   ?= $(firstword $(wildcard $(CURDIR)/constraints/$(LEVEL)_func.sdc) $(FLOW_SDC))
-ABSTRACT_SDC ?= $(B)/abstract/abstract.sdc
+FLOW_SDC     := $(CURDIR)/constraints/$(LEVEL)_flow.sdc
+REPORT_SDC   := $(firstword $(wildcard $(CURDIR)/constraints/$(LEVEL)_func.sdc) $(FLOW_SDC))
+ABSTRACT_SDC := $(CURDIR)/constraints/$(LEVEL)_views.sdc
 
 PARTITION_ABSTRACT := $(CURDIR)/build/$(PARTITION)/abstract
 PARTITION_LEF      := $(PARTITION_ABSTRACT)/$(PARTITION).lef
@@ -53,7 +54,7 @@ MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 # SLVT pricing in synthesis, held so that SLVT stays under 28% of the cells
 SLVT_LEAK_PRICE ?= 0.04
 
-export LEVEL THREADS PLATFORM_DIR FLOW_SDC REPORT_SDC FLOW_HOOKS
+export LEVEL THREADS PLATFORM_DIR FLOW_SDC REPORT_SDC ABSTRACT_SDC FLOW_HOOKS
 export FLOW_DIR     := $(CURDIR)/flow
 export BUILD_DIR    := $(B)
 export FLOW_THREADS := $(THREADS)
@@ -84,7 +85,8 @@ PDN_INPUTS       := $(B)/floorplan/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flo
 SCAN_INPUTS      := $(B)/pdn/pdn.odb $(FLOW_COMMON) flow/scan.tcl
 PLACE_INPUTS     := $(B)/scan/scan.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl
 REPORT_INPUTS    := $(B)/place/place.odb $(REPORT_SDC) $(FLOW_COMMON) flow/report.tcl
-ABSTRACT_INPUTS  := $(B)/place/place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/abstract.tcl
+ABSTRACT_INPUTS  := $(B)/place/place.odb $(FLOW_SDC) $(ABSTRACT_SDC) $(FLOW_COMMON) \
+                    flow/abstract.tcl flow/abstract_timing.tcl
 
 $(eval $(call stamp_rule,$(B)/synth/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_PARAMETERS) $(SLVT_LEAK_PRICE)))
 $(eval $(call stamp_rule,$(B)/floorplan/inputs.sha,$(FLOORPLAN_INPUTS),))
@@ -151,10 +153,10 @@ $(B)/reports/place.figures: $(B)/reports/inputs.sha
 
 $(B)/abstract/views.done: $(B)/abstract/inputs.sha
 	$(call layout_stage,flow/abstract.tcl,abstract)
-	for corner in SS FF; do \
-	  ABSTRACT_CORNER=$$corner $(call run_layout,flow/abstract_timing.tcl) \
-	    2>&1 | tee $(LOGS)/abstract_$$corner.log; \
-	done
+	ABSTRACT_CORNER=SS $(call run_layout,flow/abstract_timing.tcl) 2>&1 | tee $(LOGS)/abstract_SS.log
+	$(call check_layout_log,$(LOGS)/abstract_SS.log)
+	ABSTRACT_CORNER=FF $(call run_layout,flow/abstract_timing.tcl) 2>&1 | tee $(LOGS)/abstract_FF.log
+	$(call check_layout_log,$(LOGS)/abstract_FF.log)
 	touch $@
 
 # ----------------------------------------------------------------------------

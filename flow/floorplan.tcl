@@ -60,6 +60,13 @@ puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.
 place_level_macros
 place_level_pins
 
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set status [[lindex [$bterm getBPins] 0] getPlacementStatus]
+  if {$status ni {PLACED FIRM FIXED LOCKED COVER}} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "ports without a pin: [lrange $unplaced 0 9]" }
+
 # ----------------------------------------------------------------------------
 # Rows, keep-outs and taps
 # ----------------------------------------------------------------------------

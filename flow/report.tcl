@@ -24,9 +24,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Paths
 # ----------------------------------------------------------------------------
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.rpt
 
 # Worst endpoints with their depth in cells, for the RTL owners
@@ -48,16 +48,25 @@ close $summary
 # Checks
 # ----------------------------------------------------------------------------
 # SI pins of scan flops have no driver until the chains are stitched, so
-# they are listed apart and do not count as unconstrained endpoints here.
+# they are counted apart. Pins of a partition's timing view are listed as
+# unconstrained by their checks against scan_clk, which has no clock in
+# functional mode, so they are counted apart too; their functional checks
+# are timed and reported with the other paths.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
 set unconstrained 0
 set open_scan_inputs 0
+set block_pins 0
 foreach line [split $text "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string match -nocase "*unconstrained endpoints*" $line]} { continue }
   if {[string match */SI $line]} { incr open_scan_inputs; continue }
+  set pin [get_pins -quiet $line]
+  if {[llength $pin] && [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} {
+    incr block_pins
+    continue
+  }
   if {$unconstrained < 20} { puts "Unconstrained endpoint: $line" }
   incr unconstrained
 }
@@ -109,7 +118,8 @@ set figures [dict create \
   slvt_pct        [format %.1f [expr {100.0 * [dict get $vt_count SL] / max(1, $cells)}]] \
   lvt_pct         [format %.1f [expr {100.0 * [dict get $vt_count L] / max(1, $cells)}]] \
   unconstrained   $unconstrained \
-  open_scan_inputs $open_scan_inputs]
+  open_scan_inputs $open_scan_inputs \
+  block_pins_in_scan_checks $block_pins]
 
 set file [open $reports/${stage}.figures w]
 dict for {key value} $figures {
@@ -118,4 +128,4 @@ dict for {key value} $figures {
 }
 close $file
 
-if {$unconstrained > 0} { error "$unconstrained unconstrained endpoints" }
+if {$unconstrained > 0 && $unconstrained_is_error} { error "$unconstrained unconstrained endpoints" }

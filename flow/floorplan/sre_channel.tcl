@@ -123,20 +123,28 @@ proc place_level_pins {} {
 # M6 bands for the top
 # ----------------------------------------------------------------------------
 # Routing obstructions on M6 in horizontal bands hold a third of its tracks
-# free. Band edges fall midway between two sets of M6 supply straps, so no
-# strap is cut along its length and every strap keeps its vias.
+# free. A band edge that would fall on a set of M6 supply straps moves out to
+# the edge of that set, so no strap is cut along its length and loses vias.
+proc clear_of_straps {y direction} {
+  global core_lly m6_strap_pitch m6_strap_offset m6_strap_set
+  set margin 0.1
+  set phase [expr {$core_lly + $m6_strap_offset}]
+  set k [expr {floor(($y - $phase + $margin) / $m6_strap_pitch)}]
+  set set_low  [expr {$phase + $k * $m6_strap_pitch - $margin}]
+  set set_high [expr {$phase + $k * $m6_strap_pitch + $m6_strap_set + $margin}]
+  if {$y <= $set_low || $y >= $set_high} { return $y }
+  return [expr {$direction < 0 ? $set_low : $set_high}]
+}
+
 proc m6_bands {} {
-  global die_height core_lly m6_band_count m6_band_share m6_strap_pitch m6_strap_offset m6_strap_set
+  global die_height m6_band_count m6_band_share
   set period [expr {$die_height / $m6_band_count}]
   set band_height [expr {$die_height * $m6_band_share / $m6_band_count}]
-  set edge_phase [expr {$core_lly + $m6_strap_offset + $m6_strap_set + ($m6_strap_pitch - $m6_strap_set) / 2.0}]
   set bands {}
   for {set i 0} {$i < $m6_band_count} {incr i} {
     set centre [expr {$period * ($i + 0.5)}]
-    set low  [expr {$centre - $band_height / 2.0}]
-    set high [expr {$centre + $band_height / 2.0}]
-    set low  [expr {floor(($low - $edge_phase) / $m6_strap_pitch) * $m6_strap_pitch + $edge_phase}]
-    set high [expr {ceil(($high - $edge_phase) / $m6_strap_pitch) * $m6_strap_pitch + $edge_phase}]
+    set low  [clear_of_straps [expr {$centre - $band_height / 2.0}] -1]
+    set high [clear_of_straps [expr {$centre + $band_height / 2.0}] 1]
     lappend bands [list $low $high]
   }
   return $bands

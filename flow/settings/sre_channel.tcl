@@ -44,3 +44,6 @@ set m6_strap_set       [expr {2 * $m6_strap_width + $m6_strap_spacing}]
 # ----------------------------------------------------------------------------
 set place_density      0.62
 set setup_target_ps    -47
+
+# Continuous integration holds the partition to fully constrained endpoints
+set unconstrained_is_error 1

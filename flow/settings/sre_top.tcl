@@ -32,8 +32,26 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set supply_top_layer   M9
 
+# M6 straps: a VDD and VSS pair each pitch, whose pair spans this set width
+set m6_strap_width     0.288
+set m6_strap_spacing   0.096
+set m6_strap_pitch     5.400
+set m6_strap_offset    0.513
+set m6_strap_set       [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+
+# M7 straps, upright over the whole top, partitions included
+set m7_strap_width     0.544
+set m7_strap_spacing   0.320
+set m7_strap_pitch     10.800
+set m7_strap_offset    2.000
+set m7_strap_set       [expr {2 * $m7_strap_width + $m7_strap_spacing}]
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.60
 set setup_target_ps    -47
+
+# The top reports its unconstrained endpoints without stopping, since its
+# functional constraints leave the partitions' scan outputs unbounded
+set unconstrained_is_error 0
