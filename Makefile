@@ -164,16 +164,19 @@ $(B)/abstract/views.done: $(B)/abstract/inputs.sha
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-bad ci-flow equiv
 
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 check-floorplan: $(B)/reports/place.figures
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(B)/place/place.def \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) \
-	  --figures $< --settings flow/settings/$(LEVEL).tcl
+	  --lef $(KIT_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_LEF)) \
+	  --settings flow/settings/$(LEVEL).tcl | tee $(B)/reports/check_floorplan.txt
 
 # The checker must reject a small floorplan with known faults
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --level $(PARTITION) \
 	  --def tests/cases/floorplan_bad/bad.def \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	  --settings flow/settings/$(PARTITION).tcl
 
 ci-flow:

@@ -9,6 +9,86 @@ set_dont_use $dont_use_cells
 flow_hook place
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers of the north-edge core ports are held in small regions along
+# that edge, each over a run of neighbouring pins and a margin, so that every
+# port is registered next to its pin as the boundary budgets assume. Other
+# cells may share the regions.
+proc registers_of_port {bterm} {
+  set found [dict create]
+  set nets [list [$bterm getNet]]
+  for {set hop 0} {$hop < 3} {incr hop} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} { continue }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          dict set found [$inst getName] $inst
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne $net && $other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $found]
+}
+
+if {[info exists port_register_band] && $port_register_band > 0} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($port_register_margin * $dbu)}]
+  set y_low [expr {[$core yMax] - round($port_register_band * $dbu)}]
+
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $port_register_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend ports [list [[lindex [$bterm getBPins] 0] getBBox] $bterm]
+        break
+      }
+    }
+  }
+  set ports [lsort -integer -index 0 [lmap entry $ports {
+    list [[lindex $entry 0] xCenter] [lindex $entry 1]
+  }]]
+
+  set held 0
+  set region_count 0
+  for {set first 0} {$first < [llength $ports]} {incr first $port_register_group} {
+    set run [lrange $ports $first [expr {$first + $port_register_group - 1}]]
+    set registers [dict create]
+    foreach entry $run {
+      foreach inst [registers_of_port [lindex $entry 1]] {
+        if {[$inst getGroup] eq "NULL"} { dict set registers [$inst getName] $inst }
+      }
+    }
+    if {[dict size $registers] == 0} { continue }
+    set name port_registers_$region_count
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region \
+      [expr {max([$core xMin], [lindex $run 0 0] - $margin)}] $y_low \
+      [expr {min([$core xMax], [lindex $run end 0] + $margin)}] [$core yMax]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    dict for {inst_name inst} $registers { $group addInst $inst }
+    incr held [dict size $registers]
+    incr region_count
+  }
+  puts [format "Placement: %d port registers held in %d regions within %.1f um of the north edge" \
+    $held $region_count $port_register_band]
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density

@@ -43,6 +43,14 @@ set m6_strap_set       [expr {2 * $m6_strap_width + $m6_strap_spacing}]
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.62
+
+# Registers of the north-edge core ports are held in regions along that
+# edge, one for each run of this many neighbouring pins
+set port_register_band   6.0
+set port_register_margin 3.0
+set port_register_group  16
+set port_register_ports  {wr_* slot_* cfg_seed*}
+set port_register_reach 20.0
 set setup_target_ps    -47
 
 # Continuous integration holds the partition to fully constrained endpoints
