@@ -172,12 +172,21 @@ check-floorplan: $(B)/reports/place.figures
 	  --lef $(KIT_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_LEF)) \
 	  --settings flow/settings/$(LEVEL).tcl | tee $(B)/reports/check_floorplan.txt
 
-# The checker must reject a small floorplan with known faults
+# The checker must reject a small floorplan with known faults: a FIFO macro
+# turned away from its lane, a cell and a row in a keep-out, a lane pin on
+# the north edge, no M6 bands and a scan flop without scan enable
+BAD_FLOORPLAN := tests/cases/floorplan_bad/bad.def
+
 check-floorplan-bad:
-	! python3 scripts/check_floorplan.py --level $(PARTITION) \
-	  --def tests/cases/floorplan_bad/bad.def \
+	@mkdir -p $(B)/tests
+	python3 scripts/check_floorplan.py --level $(PARTITION) --def $(BAD_FLOORPLAN) \
 	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-	  --settings flow/settings/$(PARTITION).tcl
+	  --settings flow/settings/$(PARTITION).tcl > $(B)/tests/floorplan_bad.txt; \
+	  status=$$?; cat $(B)/tests/floorplan_bad.txt; test $$status -eq 1
+	for check in 'macro orientation' 'keep-outs' 'rows beside macros' 'pin sides' 'M6 bands' 'scan enable'; do \
+	  grep -q "^FAIL $$check:" $(B)/tests/floorplan_bad.txt || { echo "not caught: $$check"; exit 1; }; \
+	done
+	@echo "The floorplan check rejects the faulty floorplan"
 
 ci-flow:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) place check-floorplan check-floorplan-bad
