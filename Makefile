@@ -191,6 +191,17 @@ check-floorplan-bad:
 ci-flow:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) place check-floorplan check-floorplan-bad
 
+# The last netlist of the continuous-integration flow against the RTL. The
+# ports named are the clocks of the partition; scan enable is held low.
+EQUIV_CLOCKS ?= core_clk, lane0_clk, lane1_clk, lane2_clk, lane3_clk, scan_clk
+EQUIV_WALL_S ?= 1800
+
 equiv:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) place
-	$(call run_equivalence,$(realpath build)/$(PARTITION)/equiv,$(PARTITION))
+	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) equiv-run
+
+.PHONY: equiv-run
+equiv-run:
+	RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MACRO_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(TIME) $(call run_equivalence,$(realpath build)/$(LEVEL)/equiv,$(LEVEL)) 2>&1 | tee $(LOGS)/equiv.log
