@@ -8,7 +8,9 @@ SHELL       := /bin/bash
 
 LEVEL   ?= sre_channel
 THREADS ?= 8
-BANKS   ?= 8
+# Bank count of the top: 12 places nearest 107,000 cells with the expected
+# SRAM hold buffers counted
+BANKS   ?= 12
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PARTITION    := sre_channel
@@ -205,3 +207,10 @@ equiv-run:
 	RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MACRO_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
 	EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	$(TIME) $(call run_equivalence,$(realpath build)/$(LEVEL)/equiv,$(LEVEL)) 2>&1 | tee $(LOGS)/equiv.log
+
+# ----------------------------------------------------------------------------
+# Run records
+# ----------------------------------------------------------------------------
+.PHONY: record-run
+record-run: $(B)/reports/place.figures
+	python3 scripts/record_run.py --run $(RUN) --level $(LEVEL) --stage place --figures $<

@@ -1,0 +1,6 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
+partition_no_port_regions,31a6f63,sre_channel,place,0.0,0.0,-5.5,n/a,n/a,10826,1841.2
+partition_port_regions,31a6f63,sre_channel,place,0.0,0.0,-5.2,n/a,n/a,10857,1841.8
+top_banks8,31a6f63,sre_top,place,-231.6,-2710.7,19.2,n/a,n/a,38285,6221.4
+top_banks10,31a6f63,sre_top,place,-151.9,-4541.4,19.7,n/a,n/a,42977,6833.9
+top_banks12,31a6f63,sre_top,place,-181.2,-8457.3,18.5,n/a,n/a,46550,7317.9
