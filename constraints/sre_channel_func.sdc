@@ -39,7 +39,9 @@ source [file join [file dirname [info script]] sre_channel_interfaces.sdc]
 # ----------------------------------------------------------------------------
 
 # In functional mode a scan output shows the last register of its chain.
-# Chain 0 ends on a core clock register and chain 1 in lane 3, and neither
-# output has a receiver, so each gets the whole period of its clock.
-set_output_delay {*}[at_mean_arrival core_clk]  0 [get_ports scan_out[0]]
-set_output_delay {*}[at_mean_arrival lane3_clk] 0 [get_ports scan_out[1]]
+# Chain 0 ends on a core clock register and chain 1 in lane 3. Neither
+# output has a receiver, so each keeps a nominal budget of 100 ps.
+set_output_delay {*}[at_mean_arrival core_clk]  -max 100 [get_ports scan_out[0]]
+set_output_delay {*}[at_mean_arrival core_clk]  -min   0 [get_ports scan_out[0]]
+set_output_delay {*}[at_mean_arrival lane3_clk] -max 100 [get_ports scan_out[1]]
+set_output_delay {*}[at_mean_arrival lane3_clk] -min   0 [get_ports scan_out[1]]

@@ -30,11 +30,12 @@ source [file join [file dirname [info script]] sre_top_common.sdc]
 source [file join [file dirname [info script]] sre_top_interfaces.sdc]
 
 # ----------------------------------------------------------------------------
-# Scan ports
+# Scan ports, against the mean scan clock arrival
 # ----------------------------------------------------------------------------
 
+set tester_clock  [at_mean_arrival scan_clk]
 set tester_inputs [get_ports {scan_en scan_in*}]
 
-set_input_delay  -clock scan_clk      5000 $tester_inputs
-set_output_delay -clock scan_clk -max 5000 [get_ports scan_out*]
-set_output_delay -clock scan_clk -min    0 [get_ports scan_out*]
+set_input_delay  {*}$tester_clock      5000 $tester_inputs
+set_output_delay {*}$tester_clock -max 5000 [get_ports scan_out*]
+set_output_delay {*}$tester_clock -min    0 [get_ports scan_out*]

@@ -27,6 +27,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan flops take their functional data
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan clock and scan inputs are held low in functional mode. Behind the
+# muxes and scan_en they reach nothing that is timed.
+set_case_analysis 0 [get_ports scan_clk]
+set_case_analysis 0 [get_ports scan_in*]
+
 source [file join [file dirname [info script]] sre_top_common.sdc]
 source [file join [file dirname [info script]] sre_top_interfaces.sdc]
 
@@ -34,18 +39,17 @@ source [file join [file dirname [info script]] sre_top_interfaces.sdc]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# In functional mode a scan output shows the last register of its chain.
+# Chains 2p and 8 to 9 end on core clock registers and chain 2p+1 in lane 3
+# of partition p. No output has a receiver, so each keeps a nominal budget
+# of 100 ps.
+set core_chains [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[9]}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 100 $core_chains
+set_output_delay {*}[at_mean_arrival core_clk] -min   0 $core_chains
 
-# The scan ports are idle in functional mode and belong to no functional
-# clock, so they are bounded like any other asynchronous port.
-set_max_delay 900 -ignore_clock_latency -from $scan_inputs
-
-# An idle scan input has no hold relation to a functional edge
-set_false_path -hold -from $scan_inputs
-
-# The last flop of a chain drives its scan output, idle in functional mode
-set_max_delay 900 -ignore_clock_latency -to $scan_outputs
-
-# An idle scan output has no hold relation to a functional edge
-set_false_path -hold -to $scan_outputs
+foreach partition {0 1 2 3} {
+  set chain_output [get_ports scan_out[[expr {2 * $partition + 1}]]]
+  set lane_clock   lane[expr {4 * $partition + 3}]_clk
+  set_output_delay {*}[at_mean_arrival $lane_clock] -max 100 $chain_output
+  set_output_delay {*}[at_mean_arrival $lane_clock] -min   0 $chain_output
+}

@@ -20,16 +20,23 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan flops take their scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# The functional clocks are held low in shift mode. Behind the clock muxes
+# they reach nothing that is timed.
+set_case_analysis 0 [get_ports core_clk]
+set_case_analysis 0 [get_ports lane*_clk]
+
 source [file join [file dirname [info script]] sre_top_common.sdc]
 
 # ----------------------------------------------------------------------------
-# Tester timing
+# Tester timing, against the mean scan clock arrival
 # ----------------------------------------------------------------------------
 
 # The tester drives every input at the middle of the scan period and
 # strobes every output at its end.
+source /opt/signoff/sdc.tcl
+set tester_clock  [at_mean_arrival scan_clk]
 set tester_inputs [get_ports {lane*_data* lane*_valid lane*_first lane*_last cmd_valid cmd_data* sts_ready m_axis_tready scan_in*}]
 
-set_input_delay  -clock scan_clk      5000 $tester_inputs
-set_output_delay -clock scan_clk -max 5000 [all_outputs]
-set_output_delay -clock scan_clk -min    0 [all_outputs]
+set_input_delay  {*}$tester_clock      5000 $tester_inputs
+set_output_delay {*}$tester_clock -max 5000 [all_outputs]
+set_output_delay {*}$tester_clock -min    0 [all_outputs]

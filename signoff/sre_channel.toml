@@ -39,6 +39,12 @@ modes     = ["shift"]
 input_ns  = [5.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# A scan output has no receiver in functional mode
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.1]
+
 # Lane window of 400 ps each side of the rising edge at the pin
 [[timing.port]]
 name     = "lane*_data*"
