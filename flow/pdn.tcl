@@ -8,8 +8,6 @@ source $flow_dir/pdn/$level.tcl
 read_db $build_dir/floorplan/floorplan.odb
 read_timing_views SS
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

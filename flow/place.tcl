@@ -92,6 +92,7 @@ if {[info exists port_register_band] && $port_register_band > 0} {
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+global_connect
 check_supply_pins
 save_stage global_place
 
