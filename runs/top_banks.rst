@@ -61,8 +61,20 @@ which reaches the synchronous reset of every core-group register::
                       900.0  900.0   max_delay
                      -664.5  235.5   library setup time   (an earlier view)
 
-With ``test_mode`` at 0 that path does not exist. Views written with the
-functional case analysis, or a partition reset budget, would remove it.
+With ``test_mode`` at 0 that path does not exist. A scratch view written
+from the same constraints with ``set_case_analysis 0`` on ``test_mode``
+confirmed it (12 banks, the same placed top):
+
+==============================  ===============  ===============
+Figure                          View as written  Functional view
+==============================  ===============  ===============
+Setup of ``core_rst_n`` (SS)    810.1 ps         138.8 ps
+``core_rst_n`` into partitions  -181.2 ps        +490.2 ps
+Worst setup slack of the top    -181.2 ps        -78.1 ps
+==============================  ===============  ===============
+
+Views written per mode (functional views with ``test_mode`` at 0), or an
+exception on the bypass in the view constraints, would remove it.
 
 The drain path misses at 12 banks. ``m_axis_tready`` arrives 470 ps into the
 cycle and selects the data of every output bit of ``sre_drain``, through a
