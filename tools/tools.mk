@@ -5,7 +5,6 @@
 # tools stays inside this folder.
 
 TOOLS_DIR   := $(CURDIR)/tools
-FLOW_HOOKS  := $(TOOLS_DIR)/hooks
 
 # ----------------------------------------------------------------------------
 # Synthesis
