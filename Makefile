@@ -56,7 +56,7 @@ MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 # SLVT pricing in synthesis, held so that SLVT stays under 28% of the cells
 SLVT_LEAK_PRICE ?= 0.04
 
-export LEVEL THREADS PLATFORM_DIR FLOW_SDC REPORT_SDC ABSTRACT_SDC FLOW_HOOKS
+export LEVEL THREADS PLATFORM_DIR FLOW_SDC REPORT_SDC ABSTRACT_SDC
 export FLOW_DIR     := $(CURDIR)/flow
 export BUILD_DIR    := $(B)
 export FLOW_THREADS := $(THREADS)
@@ -76,8 +76,7 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings/$(LEVEL).tcl tools/tools.mk \
-               $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings/$(LEVEL).tcl tools/tools.mk
 
 SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk \
                     $(MACRO_LIBS) $(MACRO_LEFS) $(if $(SYNTH_BLACKBOXES),$(PARTITION_LIB_SS))

@@ -106,25 +106,12 @@ proc save_stage {name} {
   write_def $build_dir/$name/$name.def
 }
 
-# Tool-specific settings of a stage live beside the tool, outside the flow
-proc flow_hook {name} {
-  if {[info exists ::env(FLOW_HOOKS)]} {
-    set hook $::env(FLOW_HOOKS)/$name.tcl
-    if {[file exists $hook]} { uplevel #0 [list source $hook] }
-  }
-}
-
-# Snap a length to the placement grid
-proc snap {value pitch} {
-  return [expr {round($value / $pitch) * $pitch}]
-}
-
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
 # ----------------------------------------------------------------------------
-# Timing and cells
+# Cells
 # ----------------------------------------------------------------------------
 # Thin cells crowd the lower metals; flops without a scan twin, and scan
 # flops, latches and clock gates outside the scan stage, are not added

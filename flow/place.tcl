@@ -6,7 +6,6 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage scan
 set_dont_use $dont_use_cells
-flow_hook place
 
 # ----------------------------------------------------------------------------
 # Port registers
