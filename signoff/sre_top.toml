@@ -71,8 +71,16 @@ lib  = { slow = "build/sre_channel/abstract/sre_channel_SS.lib", fast = "build/s
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.release_stage", "u_core_reset_sync.clean_stage"]
 modes  = ["func"]
 reason = "asynchronous core reset into the top's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_command.cmd_ready", "u_drain.m_axis_tvalid", "u_status_queue.sts_valid"]
+modes  = ["func"]
+reason = "the stream handshake outputs clear at once through the release flop of the core reset synchronizer, so no transfer is offered in reset, and leave reset with the synchronizer"
 
 [[crossing]]
 scheme = "other"
