@@ -208,6 +208,15 @@ equiv-run:
 	$(TIME) $(call run_equivalence,$(realpath build)/$(LEVEL)/equiv,$(LEVEL)) 2>&1 | tee $(LOGS)/equiv.log
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+.PHONY: picture
+picture: $(B)/place/place.odb
+	PICTURE_LEFS="$(KIT_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_LEF))" \
+	PICTURE_DEF=$(B)/place/place.def PICTURE_PNG=$(B)/reports/place.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
 # Run records
 # ----------------------------------------------------------------------------
 .PHONY: record-run

@@ -128,4 +128,10 @@ dict for {key value} $figures {
 }
 close $file
 
+set worst_ps [expr {$worst_setup * 1e12}]
+puts [format "Target: worst setup slack %.1f ps against %.1f ps, %s" $worst_ps $setup_target_ps \
+  [expr {$worst_ps >= $setup_target_ps ? "met" : "missed"}]]
+
+set slvt [expr {100.0 * [dict get $vt_count SL] / max(1, $cells)}]
+if {$slvt > $max_slvt_pct} { error [format "SLVT cells are %.1f%% of the cells, over %.0f%%" $slvt $max_slvt_pct] }
 if {$unconstrained > 0 && $unconstrained_is_error} { error "$unconstrained unconstrained endpoints" }

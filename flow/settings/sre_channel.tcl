@@ -52,6 +52,7 @@ set port_register_group  16
 set port_register_ports  {wr_* slot_* cfg_seed*}
 set port_register_reach 20.0
 set setup_target_ps    -47
+set max_slvt_pct       28
 
 # Continuous integration holds the partition to fully constrained endpoints
 set unconstrained_is_error 1

@@ -15,7 +15,6 @@ set die_width          580.0
 set die_height         190.0
 set core_margin        2.16
 set partition_channel  12.0
-set partition_inset    2.0
 set macro_halo         2.0
 set bank_pair_gap      20.0
 set bank_north_margin  12.0
@@ -51,6 +50,7 @@ set m7_strap_set       [expr {2 * $m7_strap_width + $m7_strap_spacing}]
 # ----------------------------------------------------------------------------
 set place_density      0.60
 set setup_target_ps    -47
+set max_slvt_pct       28
 
 # The top reports its unconstrained endpoints without stopping, since its
 # functional constraints leave the partitions' scan outputs unbounded
