@@ -3,8 +3,8 @@
 # ============================================================================
 
 SHELL       := /bin/bash
-.DELETE_ON_ERROR:
 .SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
 
 LEVEL   ?= sre_channel
 THREADS ?= 8
@@ -12,10 +12,10 @@ THREADS ?= 8
 # SRAM hold buffers counted
 BANKS   ?= 12
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-PARTITION    := sre_channel
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR ?= /opt/signoff
-TOP          := sre_top
+PARTITION       := sre_channel
+TOP             := sre_top
 
 include tools/tools.mk
 
@@ -86,7 +86,7 @@ PDN_INPUTS       := $(B)/floorplan/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flo
 SCAN_INPUTS      := $(B)/pdn/pdn.odb $(FLOW_COMMON) flow/scan.tcl
 PLACE_INPUTS     := $(B)/scan/scan.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl
 REPORT_INPUTS    := $(B)/place/place.odb $(REPORT_SDC) $(FLOW_COMMON) flow/report.tcl
-ABSTRACT_INPUTS  := $(B)/place/place.odb $(FLOW_SDC) $(ABSTRACT_SDC) $(FLOW_COMMON) \
+ABSTRACT_INPUTS  := $(B)/place/place.odb $(ABSTRACT_SDC) $(FLOW_COMMON) \
                     flow/abstract.tcl flow/abstract_timing.tcl
 
 $(eval $(call stamp_rule,$(B)/synth/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_PARAMETERS) $(SLVT_LEAK_PRICE)))
@@ -108,7 +108,7 @@ pdn:       $(B)/pdn/pdn.odb
 scan:      $(B)/scan/scan.odb
 place:     $(B)/reports/place.figures
 abstract:
-	$(MAKE) LEVEL=$(PARTITION) partition-views
+	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) partition-views
 
 # The top reads the partition's views, which its own flow keeps current
 ifeq ($(LEVEL),$(TOP))
@@ -221,4 +221,5 @@ picture: $(B)/place/place.odb
 # ----------------------------------------------------------------------------
 .PHONY: record-run
 record-run: $(B)/reports/place.figures
+	test -n "$(RUN)" || { echo "name the run: make record-run RUN=NAME"; exit 1; }
 	python3 scripts/record_run.py --run $(RUN) --level $(LEVEL) --stage place --figures $<
