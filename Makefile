@@ -175,7 +175,8 @@ check-floorplan: $(B)/reports/place.figures
 
 # The checker must reject a small floorplan with known faults: a FIFO macro
 # turned away from its lane, a cell and a row in a keep-out, a lane pin on
-# the north edge, no M6 bands and a scan flop without scan enable
+# the north edge, two pins one track apart, no M6 bands and a scan flop
+# without scan enable
 BAD_FLOORPLAN := tests/cases/floorplan_bad/bad.def
 
 check-floorplan-bad:
@@ -184,7 +185,8 @@ check-floorplan-bad:
 	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	  --settings flow/settings/$(PARTITION).tcl > $(B)/tests/floorplan_bad.txt; \
 	  status=$$?; cat $(B)/tests/floorplan_bad.txt; test $$status -eq 1
-	for check in 'macro orientation' 'keep-outs' 'rows beside macros' 'pin sides' 'M6 bands' 'scan enable'; do \
+	for check in 'macro orientation' 'keep-outs' 'rows beside macros' 'pin sides' 'pin spacing' \
+	    'M6 bands' 'scan enable'; do \
 	  grep -q "^FAIL $$check:" $(B)/tests/floorplan_bad.txt || { echo "not caught: $$check"; exit 1; }; \
 	done
 	@echo "The floorplan check rejects the faulty floorplan"

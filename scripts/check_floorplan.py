@@ -331,6 +331,22 @@ def check_common(report, design, macros, settings, layers):
                       f"signal wires and pins up to {top_signal}, supply up to {top_supply}"
                       + (f"; above them: {', '.join(faults)}" if faults else ""))
 
+    # pins apart from each other along every edge
+    by_edge = defaultdict(list)
+    for name, pin in design.pins.items():
+        if pin:
+            edge = edge_of(design, pin[1], pin[2])
+            by_edge[(edge, pin[0])].append((pin[1] if edge in ("north", "south") else pin[2], name))
+    least = settings.get("min_pin_spacing", 0.096)
+    crowded = []
+    for (edge, layer), entries in by_edge.items():
+        entries.sort()
+        for (a, first), (b, second) in zip(entries, entries[1:]):
+            if b - a < least - 0.001:
+                crowded.append(f"{first} and {second} {b - a:.3f} um apart on the {edge} edge")
+    report.result("pin spacing", not crowded, f"{len(crowded)} pairs closer than {least} um"
+                  + (f", such as {crowded[0]}" if crowded else ""))
+
     # utilization of the core by cells and macros
     core = (min(r[0] for r in design.rows), min(r[1] for r in design.rows),
             max(r[2] for r in design.rows), max(r[1] for r in design.rows) + row_height) if design.rows else design.die

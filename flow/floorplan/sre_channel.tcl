@@ -78,6 +78,15 @@ proc place_edge_row {ports edge x_centre pitch} {
   }
 }
 
+# The widest pitch up to the preferred one at which a group of pins fits in
+# a span, on whole M5 tracks; a group that fits at no pitch stops the stage
+proc fitting_pitch {preferred span count} {
+  set track 0.048
+  set pitch [expr {min($preferred, floor($span / ($count + 1) / $track) * $track)}]
+  if {$pitch < 2 * $track} { error "$count pins do not fit in $span um" }
+  return $pitch
+}
+
 proc bus {name high {low 0}} {
   set bits {}
   for {set i $low} {$i <= $high} {incr i} { lappend bits "$name\[$i\]" }
@@ -94,21 +103,22 @@ proc place_level_pins {} {
     set centre [expr {$core_llx + $quarter * ($lane + 0.5)}]
     set west [concat lane${lane}_rst_n lane${lane}_valid lane${lane}_first [bus lane${lane}_data 31]]
     set east [concat [bus lane${lane}_data 63 32] lane${lane}_last lane${lane}_credit]
-    place_edge_row [concat $west lane${lane}_clk $east] south $centre $lane_pin_pitch
+    set group [concat $west lane${lane}_clk $east]
+    place_edge_row $group south $centre [fitting_pitch $lane_pin_pitch $quarter [llength $group]]
   }
 
-  # north edge: slot state west of the core clock, write port east of it
+  # north edge: slot state west of the core clock, write port east of it,
+  # both at the pitch at which the longer one fits in its half of the edge
   set middle [expr {$die_width / 2.0}]
   set slot_state [concat core_rst_n [bus slot_open 1] [bus slot_gen 1] \
     [bus slot_tag0 31] [bus slot_tag1 31] [bus cfg_seed 31]]
   set write_port [concat wr_credit wr_valid [bus wr_kind 1] [bus wr_addr 11] [bus wr_data 127]]
-  place_edge_row core_clk north $middle $north_pin_pitch
   set west_count [llength $slot_state]
-  place_edge_row $slot_state north \
-    [expr {$middle - $north_pin_pitch * ($west_count + 1) / 2.0}] $north_pin_pitch
   set east_count [llength $write_port]
-  place_edge_row $write_port north \
-    [expr {$middle + $north_pin_pitch * ($east_count + 1) / 2.0}] $north_pin_pitch
+  set pitch [fitting_pitch $north_pin_pitch [expr {$middle - $core_llx}] [expr {max($west_count, $east_count)}]]
+  place_edge_row core_clk north $middle $pitch
+  place_edge_row $slot_state north [expr {$middle - $pitch * ($west_count + 1) / 2.0}] $pitch
+  place_edge_row $write_port north [expr {$middle + $pitch * ($east_count + 1) / 2.0}] $pitch
 
   # test pins on the west edge
   set test_ports [concat scan_clk test_mode scan_en [bus scan_in 1] [bus scan_out 1]]

@@ -132,7 +132,7 @@ proc place_north_row {ports x_start pitch} {
 }
 
 proc place_level_pins {} {
-  global partition_master die_width die_height north_pin_pitch pin_layer_v pin_layer_h
+  global partition_master die_width die_height north_pin_pitch pin_layer_v pin_layer_h core_llx
 
   # each lane pin straight below the partition pin that it feeds
   foreach entry [instances_of $partition_master {u_channel([0-9]+)}] {
@@ -153,6 +153,10 @@ proc place_level_pins {} {
   set middle [expr {$die_width / 2.0}]
   set west [concat cmd_valid [bus cmd_data 63] cmd_ready sts_valid [bus sts_data 31] sts_ready core_rst_n]
   set east [concat m_axis_tvalid m_axis_tready m_axis_tlast [bus m_axis_tuser 7] [bus m_axis_tdata 255]]
+  set longest [expr {max([llength $west], [llength $east])}]
+  if {$north_pin_pitch * ($longest + 1) > $middle - $core_llx} {
+    error "the north ports need [expr {$north_pin_pitch * ($longest + 1)}] um on each side of the clock"
+  }
   place_north_row core_clk $middle $north_pin_pitch
   place_north_row $west [expr {$middle - $north_pin_pitch * [llength $west]}] $north_pin_pitch
   place_north_row $east [expr {$middle + $north_pin_pitch}] $north_pin_pitch

@@ -16,7 +16,7 @@ COMPONENTS 8 ;
     - u_lane0.capture_valid SDFHx1_ASAP7_75t_R + PLACED ( 5000 1080 ) N ;
     - u_lane1.keep_out_fault INVx1_ASAP7_75t_R + PLACED ( 35000 10000 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 4 ;
     - lane0_valid + NET lane0_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 0 ) ( 12 48 )
@@ -29,6 +29,10 @@ PINS 3 ;
       + PORT
         + LAYER M5 ( -12 -48 ) ( 12 0 )
         + FIXED ( 65000 65000 ) S ;
+    - wr_valid + NET wr_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -48 ) ( 12 0 )
+        + FIXED ( 65048 65000 ) S ;
 END PINS
 NETS 2 ;
     - lane0_valid ( PIN lane0_valid ) ( u_lane0.capture_valid D ) + USE SIGNAL ;
