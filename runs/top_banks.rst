@@ -89,6 +89,30 @@ At 8 banks the same path met (-3 ps in the first run). A skid register on
 steers the data multiplexer, would take it off the path. The status queue
 path from ``sts_ready`` (15 levels, -26 ps) is within the -47 ps target.
 
+Later run
+---------
+
+After the partition's north pin row was refitted to its outline (its last
+pins had been packed at the corner) and the top constraints bounded the
+partition reset pins, the top at 12 banks placed as listed below. The RTL
+was the same.
+
+================================================  ==========  ==========
+Worst paths (slack in ps, levels)                 First run   Later run
+================================================  ==========  ==========
+``m_axis_tready`` to ``u_drain.m_axis_tdata``     -78.1, 14   -36.7, 15
+``sts_ready`` to ``u_status_queue.entry_bits``    (not in      -28.4, 17
+                                                  the 20)
+``core_rst_n`` to ``u_channel0/core_rst_n``       -181.2, 10  -17.3, 7
+Worst setup slack of the top                      -181.2      -36.7
+Placed cells                                      46,550      46,111
+================================================  ==========  ==========
+
+The top now meets the -47 ps target at placement. The drain path moved by
+41 ps between two placements of the same RTL, so it stays the one to watch:
+its select tree from ``m_axis_tready`` is still the case for a skid register.
+The partition's view now charges ``core_rst_n`` with 697 ps of setup.
+
 Not checked
 -----------
 
