@@ -2,11 +2,8 @@
 # ============================================================================
 # equiv.sh: equivalence of a placed netlist with its RTL
 # ============================================================================
-# equiv.sh WORK_DIR LEVEL, from the repository root, with the variables that
-# the Makefile exports (BUILD_DIR, FLOW_DIR, PLATFORM_DIR, THREADS, RTL_FILES,
-# MACRO_LIBS, EQUIV_WALL_S). The checker refuses paths through symbolic links
-# and inputs in its own folder, so it runs in the real work folder with its
-# inputs one folder below.
+# The checker refuses paths through a symbolic link and inputs in its own
+# folder, so it runs in the real work folder with its inputs one below.
 
 set -euo pipefail
 

@@ -1,9 +1,6 @@
 # ============================================================================
 # synth.tcl: synthesis of one level at the slow corner
 # ============================================================================
-# Driven by tools.mk through the environment. Every input is named there so
-# that the make stamp covers it.
-
 proc env_list {name} {
   if {[info exists ::env($name)]} { return $::env($name) }
   return {}
