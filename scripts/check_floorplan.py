@@ -2,11 +2,7 @@
 # ============================================================================
 # check_floorplan.py: placed design against the floorplan and scan rules
 # ============================================================================
-"""Holds a placed DEF, and the flow settings of its level, to the floorplan
-and scan targets: outline and utilization, macro keep-outs, rows and taps,
-pin sides, macro orientation, port registers next to their pins, the M6
-bands of the partition, routing layers and scan chains. Each check prints
-PASS, FAIL or SKIP with its reason, and any FAIL ends with exit status 1."""
+"""Checks a placed DEF against the floorplan and scan rules of its level."""
 
 import argparse
 import math
@@ -607,7 +603,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--figures", help="figures of the timing report, for the record")
     args = parser.parse_args()
 
     layers, macros = read_lef(args.lef)
