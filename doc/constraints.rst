@@ -1,0 +1,208 @@
+..  ===========================================================================
+..  constraints.rst: timing budgets and exceptions of both levels
+..  ===========================================================================
+
+===============================
+Dongying-SRE timing constraints
+===============================
+
+Both levels are timed in functional mode and in scan shift mode, at the
+slow and fast corners with 5% on-chip variation. The core clock runs at
+1.0625 GHz (941 ps), the sixteen lane clocks at 200 MHz with unrelated
+phases, and the scan clock at 100 MHz. This note derives the budgets that
+the constraint files state and gives the reason for every exception. Times
+in the files are in ps and loads in fF.
+
+1 Constraint files
+==================
+
+Each level has one file for each timed mode, one for synthesis and layout,
+and shared parts that these read. The files are listed below.
+
+==============================  =========  ===================================================
+File                            Level      Use
+==============================  =========  ===================================================
+``sre_channel_func.sdc``        partition  functional mode
+``sre_channel_shift.sdc``       partition  shift mode
+``sre_channel_flow.sdc``        partition  synthesis and layout, both modes at once
+``sre_channel_views.sdc``       partition  timing views, the layout set without port drivers
+``sre_channel_common.sdc``      partition  drivers, loads, derates, reset bounds (shared)
+``sre_channel_interfaces.sdc``  partition  functional port budgets, crossings (shared)
+``sre_top_func.sdc``            top        functional mode
+``sre_top_shift.sdc``           top        shift mode
+``sre_top_flow.sdc``            top        synthesis and layout, both modes at once
+``sre_top_common.sdc``          top        drivers, loads, derates, reset bounds (shared)
+``sre_top_interfaces.sdc``      top        functional port budgets (shared)
+==============================  =========  ===================================================
+
+The layout sets leave ``test_mode`` and ``scan_en`` free, so the scan
+clock and the functional clocks reach the registers together and shift
+paths are repaired for hold with the functional ones. The two clock kinds
+are then logically exclusive behind the clock muxes. Port budgets that
+count from the mean clock arrival take their reference register from the
+sign-off helper, so the layout flow reads its set again once the clock
+tree is built.
+
+2 Clocks
+========
+
+The clocks are listed below with their entry points.
+
+=============  ===========  ==============  ==================================================
+Clock          Period (ps)  Uncertainty     Entry
+                            setup / hold
+=============  ===========  ==============  ==================================================
+``core_clk``   941          30 / 8          top port, through the top's scan clock mux
+``laneN_clk``  5,000        100 / 8         lane clock pin of the partition, through the
+                                            partition's scan clock mux
+``scan_clk``   10,000       100 / 8         every scan clock mux
+=============  ===========  ==============  ==================================================
+
+In shift mode the top's mux drives the scan clock into the partition's
+``core_clk`` pin. The partition's shift set therefore defines ``scan_clk``
+on both its ``scan_clk`` and ``core_clk`` pins.
+
+3 Modes
+=======
+
+Each mode is set by case analysis on the test ports. Clock and scan ports
+that a mode's muxes leave unused are held low, so that every input is
+either timed or constant. The settings are listed below.
+
+=====  ================  ===============  =====================================
+Mode   ``test_mode``     ``scan_en``      Also held low
+=====  ================  ===============  =====================================
+func   0                 0                ``scan_clk``, ``scan_in``
+shift  1                 1                ``laneN_clk`` (both levels),
+                                          ``core_clk`` (top)
+=====  ================  ===============  =====================================
+
+4 Port budgets
+==============
+
+4.1 Lanes
+---------
+
+Lane data, valid, first and last are valid from 400 ps before to 400 ps
+after the rising edge of the lane clock at the pin. Against that clock the
+input delay is therefore 5,000 - 400 = 4,600 ps at most and 400 ps at
+least. The credit toggle has an output delay of 2,000 ps, which leaves
+2,900 ps after the setup uncertainty for the credit flop and its wire.
+Both are counted from the lane clock at its pin, not from the mean clock
+arrival, because the clock is forwarded with the data.
+
+4.2 Command, status and drain
+-----------------------------
+
+The stream ports of the top are counted from the mean core clock arrival
+at the registers. The budgets are derived below.
+
+======================  ============  ===================================
+Ports                   Outside (ps)  Inside, after 30 ps uncertainty (ps)
+======================  ============  ===================================
+inputs (``cmd_valid``,  470           441, port to register setup
+``cmd_data``,
+``sts_ready``,
+``m_axis_tready``)
+outputs                 425           486, register clock to port
+======================  ============  ===================================
+
+The minimum delays are 0 ps in both directions.
+
+4.3 Partition core ports
+------------------------
+
+A core path that crosses the partition boundary gets 40% of the period
+inside the partition and 60% at the top. With 941 ps these are 376.4 ps
+and 564.6 ps, and the partition's input and output delays are set to the
+rounded 565 ps against the mean core clock arrival. Every partition port
+is registered next to its pin on both sides except the write port
+(``wr_valid``, ``wr_kind``, ``wr_addr``, ``wr_data``), whose top-side
+registers are the source queue entry above the partition and the
+allocator's address copy at the centre. The top's 565 ps, less 30 ps of
+uncertainty and the register setup, therefore covers about 250 um of
+repeated wire to the allocator. The minimum delays are 0 ps.
+
+4.4 Scan ports
+--------------
+
+In shift mode the tester drives every input at the middle of the scan
+period and strobes every output at its end, so every input has a delay of
+5,000 ps and every output 5,000 ps at most and 0 ps at least, against the
+mean scan clock arrival. In functional mode the scan inputs are held low.
+A scan output then shows the last register of its chain and has no
+receiver. It keeps a nominal output delay of 100 ps against the clock of
+that register, which is the core clock for chains 2p, 8 and 9 and the
+clock of lane 3 of the partition for chain 2p+1.
+
+5 Crossings and resets
+======================
+
+Every lane clock is asynchronous to the core clock and to every other
+lane. Each path between them ends on a synchronizer and keeps a bound of
+900 ps (``set_max_delay -ignore_clock_latency``) with its hold check
+removed. The bound is the specification's limit for every crossing. It
+lies under the core period, so a Gray pointer bit, the framing stop and the
+lane ready flag each settle within one core cycle and at most one Gray bit
+is in flight when the destination samples.
+
+The resets are asynchronous inputs. They take the same bound from the port
+to every register they reach, and no hold check. At the top the lane
+resets only pass to the partitions, so they are bounded up to the
+partition reset pins. In test mode the reset synchronizers are bypassed
+and the bound then covers the path to every register.
+
+6 Drivers, loads and derates
+============================
+
+Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_R``.
+Outputs carry 5 fF at the partition and 10 fF at the top. The timing
+views of the partition are written without port drivers, because the
+driver's delay would otherwise enter every arc of the view.
+
+Cell and net delays are derated by 5% early and late. The SRAM macros
+(``fakeram_256x128``, ``fakeregfile_64x64``) have a typical view only and
+are derated by 10%. The partition is timed at the top by its own views of
+each corner, so it takes the 5% of other cells.
+
+7 Exceptions
+============
+
+Every exception in the constraint files is listed below with its reason.
+Each also has its reason in a comment beside it.
+
+============================================  =========  ===============================================
+Exception                                     Modes      Reason
+============================================  =========  ===============================================
+case analysis on ``test_mode``,               func,      selects the mode
+``scan_en``                                   shift
+case analysis on ``scan_clk``, ``scan_in``    func       unused behind the clock muxes and ``scan_en``
+case analysis on ``laneN_clk``,               shift      unused behind the clock muxes
+``core_clk`` (top)
+``set_max_delay 900`` and hold cut between    func,      asynchronous clocks, every path ends on a
+each lane clock and the core clock            layout     synchronizer (section 5)
+``set_max_delay 900`` and hold cut from the   all        asynchronous inputs into reset synchronizers,
+resets, and at the top to the partition                  or straight to the registers in test mode
+reset pins
+``set_max_delay 900`` and hold cut from the   func,      with ``scan_en`` low the next lane ignores
+lockup latches to the lane clocks             layout     its scan input, so the hop is a lane to lane
+                                                         crossing that carries no data
+logically exclusive scan and functional       layout     the muxes pass one clock kind at a time
+clock groups
+============================================  =========  ===============================================
+
+The lockup latch bound applies only where the netlist holds the stitched
+chains. Every bound is 900 ps, the longest ``set_max_delay`` that the
+specification allows. No path has a full false path, a multicycle path or
+an asynchronous clock group.
+
+8 Checks run
+============
+
+An early sign-off run on the synthesized netlist of each level passes the
+sdc, constrained and exceptions checks in both modes, and so does one on
+the placed partition, whose taps pass too. The crossings check passes on
+the placed partition and, with the partition as a black box, on a
+synthesized top. The stitched scan chains, the partition's timing views at
+the top and the routed database of either level have not been checked
+against these constraints yet.
