@@ -6,3 +6,4 @@ top_banks10,31a6f63,sre_top,place,-151.9,-4541.4,19.7,n/a,n/a,42977,6833.9
 top_banks12,31a6f63,sre_top,place,-181.2,-8457.3,18.5,n/a,n/a,46550,7317.9
 partition_pin_fit,d58c303,sre_channel,place,0.0,0.0,-5.4,n/a,n/a,10857,1842.6
 top_banks12_pin_fit,d58c303,sre_top,place,-36.7,-1838.2,19.8,n/a,n/a,46111,7280.2
+top_queue_regions,675d73f+queue-regions,sre_top,place,-117.4,-927.3,19.8,n/a,n/a,46301,7323.7
