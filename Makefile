@@ -225,3 +225,9 @@ picture: $(B)/place/place.odb
 record-run: $(B)/reports/place.figures
 	test -n "$(RUN)" || { echo "name the run: make record-run RUN=NAME"; exit 1; }
 	python3 scripts/record_run.py --run $(RUN) --level $(LEVEL) --stage place --figures $<
+
+# ----------------------------------------------------------------------------
+# Project checks and continuous integration
+# ----------------------------------------------------------------------------
+-include scripts/checks.mk
+-include scripts/ci.mk
