@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh: checks run at every landing
+# ============================================================================
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: pass"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "--- $name: FAIL (last lines of $out/$name.log)"
+  fi
+  tail -n 15 "$out/$name.log"
+}
+
+# function of both levels: lock, design, bench and mutants
+step function_sre_top     signoff run signoff/sre_top.toml     --only lock,design,bench,mutants -j 4 --out "$out/sre_top.function"
+step function_sre_channel signoff run signoff/sre_channel.toml --only lock,design,bench         -j 4 --out "$out/sre_channel.function"
+
+# partition flow through global placement, floorplan check, equivalence
+step flow_sre_channel     make ci-flow THREADS=8
+step equiv_sre_channel    make equiv   THREADS=8 LEVEL=sre_channel
+
+# constraints of both levels before routing
+step early_sre_channel    signoff run signoff/sre_channel.toml --early build/sre_channel/place/place.def -j 4 --out "$out/sre_channel.early"
+step synth_sre_top        make synth   THREADS=8 LEVEL=sre_top
+step early_sre_top        signoff run signoff/sre_top.toml     --early build/sre_top/synth/netlist.v     -j 4 --out "$out/sre_top.early"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failed_steps[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
