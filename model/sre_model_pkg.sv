@@ -128,27 +128,28 @@ package sre_model_pkg;
     longint      end_lane_cycle;
     longint      start_count;
     longint      end_count;
-    longint      end_core_cycle;
+    longint      start_stalls;
+    longint      end_stalls;
 
     // Clear words come from an xorshift sequence of the pattern, so that a
     // repeat with another pattern carries other data under the same header.
-    function new(logic [31:0] seed, int slot, int chunk, int fragment, int status,
-                 logic [31:0] tag, logic [63:0] pattern, bit crc_error);
+    function new(logic [31:0] seed, int slot_number, int chunk_number, int fragment_number,
+                 int decode_status, logic [31:0] lba_tag, logic [63:0] pattern, bit crc_error);
       logic [63:0] key;
       logic [63:0] clear;
       logic [63:0] source;
       logic [31:0] crc;
 
-      this.slot     = slot;
-      this.chunk    = chunk;
-      this.fragment = fragment;
-      this.status   = status;
-      this.tag      = tag;
-      this.stripe   = -1;
-      length        = FRAGMENT_WORDS;
-      hold_at       = -1;
-      idle_at       = -1;
-      idle_cycles   = 0;
+      slot        = slot_number;
+      chunk       = chunk_number;
+      fragment    = fragment_number;
+      status      = decode_status;
+      tag         = lba_tag;
+      stripe      = -1;
+      length      = FRAGMENT_WORDS;
+      hold_at     = -1;
+      idle_at     = -1;
+      idle_cycles = 0;
 
       word[0]  = header_word(slot, chunk, status, tag);
       key      = {seed, tag};
@@ -671,6 +672,15 @@ package sre_model_pkg;
 
     function bit slot_filling(int slot);
       return state[slot] == SLOT_FILLING;
+    endfunction
+
+    function bit slot_drained(int slot);
+      for (int c = 0; c < CHUNKS; c++) begin
+        if (!drained[slot][c]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
     endfunction
 
     function int events_left();
