@@ -1,0 +1,1667 @@
+// ============================================================================
+// sre_tb.sv: self-checking top-level testbench of sre_top
+// ============================================================================
+`timescale 1ns/1ps
+
+module sre_tb;
+  import sre_model_pkg::*;
+  import sre_tb_pkg::*;
+
+  localparam int OPEN_MARGIN  = 40;
+  localparam int QUIET_MARGIN = 300;
+  localparam int ERROR_LIMIT  = 20;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+  real          core_period_ns;
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         scan_clk;
+  logic         lane_clk [LANES];
+  logic         lane_rst_n [LANES];
+  bit           lane_clock_run [LANES];
+
+  logic [63:0]  lane_data [LANES];
+  logic         lane_valid [LANES];
+  logic         lane_first [LANES];
+  logic         lane_last [LANES];
+  logic         lane_credit [LANES];
+  logic         lane_valid_pin [LANES];
+  int           lane_epoch [LANES];
+  int           lane_word_epoch [LANES];
+
+  logic         cmd_valid;
+  logic [63:0]  cmd_data;
+  logic         cmd_ready;
+  logic         sts_valid;
+  logic [31:0]  sts_data;
+  logic         sts_ready;
+  logic         m_axis_tvalid;
+  logic [255:0] m_axis_tdata;
+  logic         m_axis_tlast;
+  logic [7:0]   m_axis_tuser;
+  logic         m_axis_tready;
+  logic         test_mode;
+  logic         scan_en;
+  logic [9:0]   scan_in;
+  logic [9:0]   scan_out;
+
+  // A word driven before a lane reset leaves the pins at the reset, as the
+  // engine is reset with the lane.
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_pins
+    assign lane_valid_pin[n] = lane_valid[n] && (lane_word_epoch[n] == lane_epoch[n]);
+  end
+
+  sre_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .lane0_clk      (lane_clk[0]),
+    .lane0_rst_n    (lane_rst_n[0]),
+    .lane0_data     (lane_data[0]),
+    .lane0_valid    (lane_valid_pin[0]),
+    .lane0_first    (lane_first[0]),
+    .lane0_last     (lane_last[0]),
+    .lane0_credit   (lane_credit[0]),
+    .lane1_clk      (lane_clk[1]),
+    .lane1_rst_n    (lane_rst_n[1]),
+    .lane1_data     (lane_data[1]),
+    .lane1_valid    (lane_valid_pin[1]),
+    .lane1_first    (lane_first[1]),
+    .lane1_last     (lane_last[1]),
+    .lane1_credit   (lane_credit[1]),
+    .lane2_clk      (lane_clk[2]),
+    .lane2_rst_n    (lane_rst_n[2]),
+    .lane2_data     (lane_data[2]),
+    .lane2_valid    (lane_valid_pin[2]),
+    .lane2_first    (lane_first[2]),
+    .lane2_last     (lane_last[2]),
+    .lane2_credit   (lane_credit[2]),
+    .lane3_clk      (lane_clk[3]),
+    .lane3_rst_n    (lane_rst_n[3]),
+    .lane3_data     (lane_data[3]),
+    .lane3_valid    (lane_valid_pin[3]),
+    .lane3_first    (lane_first[3]),
+    .lane3_last     (lane_last[3]),
+    .lane3_credit   (lane_credit[3]),
+    .lane4_clk      (lane_clk[4]),
+    .lane4_rst_n    (lane_rst_n[4]),
+    .lane4_data     (lane_data[4]),
+    .lane4_valid    (lane_valid_pin[4]),
+    .lane4_first    (lane_first[4]),
+    .lane4_last     (lane_last[4]),
+    .lane4_credit   (lane_credit[4]),
+    .lane5_clk      (lane_clk[5]),
+    .lane5_rst_n    (lane_rst_n[5]),
+    .lane5_data     (lane_data[5]),
+    .lane5_valid    (lane_valid_pin[5]),
+    .lane5_first    (lane_first[5]),
+    .lane5_last     (lane_last[5]),
+    .lane5_credit   (lane_credit[5]),
+    .lane6_clk      (lane_clk[6]),
+    .lane6_rst_n    (lane_rst_n[6]),
+    .lane6_data     (lane_data[6]),
+    .lane6_valid    (lane_valid_pin[6]),
+    .lane6_first    (lane_first[6]),
+    .lane6_last     (lane_last[6]),
+    .lane6_credit   (lane_credit[6]),
+    .lane7_clk      (lane_clk[7]),
+    .lane7_rst_n    (lane_rst_n[7]),
+    .lane7_data     (lane_data[7]),
+    .lane7_valid    (lane_valid_pin[7]),
+    .lane7_first    (lane_first[7]),
+    .lane7_last     (lane_last[7]),
+    .lane7_credit   (lane_credit[7]),
+    .lane8_clk      (lane_clk[8]),
+    .lane8_rst_n    (lane_rst_n[8]),
+    .lane8_data     (lane_data[8]),
+    .lane8_valid    (lane_valid_pin[8]),
+    .lane8_first    (lane_first[8]),
+    .lane8_last     (lane_last[8]),
+    .lane8_credit   (lane_credit[8]),
+    .lane9_clk      (lane_clk[9]),
+    .lane9_rst_n    (lane_rst_n[9]),
+    .lane9_data     (lane_data[9]),
+    .lane9_valid    (lane_valid_pin[9]),
+    .lane9_first    (lane_first[9]),
+    .lane9_last     (lane_last[9]),
+    .lane9_credit   (lane_credit[9]),
+    .lane10_clk     (lane_clk[10]),
+    .lane10_rst_n   (lane_rst_n[10]),
+    .lane10_data    (lane_data[10]),
+    .lane10_valid   (lane_valid_pin[10]),
+    .lane10_first   (lane_first[10]),
+    .lane10_last    (lane_last[10]),
+    .lane10_credit  (lane_credit[10]),
+    .lane11_clk     (lane_clk[11]),
+    .lane11_rst_n   (lane_rst_n[11]),
+    .lane11_data    (lane_data[11]),
+    .lane11_valid   (lane_valid_pin[11]),
+    .lane11_first   (lane_first[11]),
+    .lane11_last    (lane_last[11]),
+    .lane11_credit  (lane_credit[11]),
+    .lane12_clk     (lane_clk[12]),
+    .lane12_rst_n   (lane_rst_n[12]),
+    .lane12_data    (lane_data[12]),
+    .lane12_valid   (lane_valid_pin[12]),
+    .lane12_first   (lane_first[12]),
+    .lane12_last    (lane_last[12]),
+    .lane12_credit  (lane_credit[12]),
+    .lane13_clk     (lane_clk[13]),
+    .lane13_rst_n   (lane_rst_n[13]),
+    .lane13_data    (lane_data[13]),
+    .lane13_valid   (lane_valid_pin[13]),
+    .lane13_first   (lane_first[13]),
+    .lane13_last    (lane_last[13]),
+    .lane13_credit  (lane_credit[13]),
+    .lane14_clk     (lane_clk[14]),
+    .lane14_rst_n   (lane_rst_n[14]),
+    .lane14_data    (lane_data[14]),
+    .lane14_valid   (lane_valid_pin[14]),
+    .lane14_first   (lane_first[14]),
+    .lane14_last    (lane_last[14]),
+    .lane14_credit  (lane_credit[14]),
+    .lane15_clk     (lane_clk[15]),
+    .lane15_rst_n   (lane_rst_n[15]),
+    .lane15_data    (lane_data[15]),
+    .lane15_valid   (lane_valid_pin[15]),
+    .lane15_first   (lane_first[15]),
+    .lane15_last    (lane_last[15]),
+    .lane15_credit  (lane_credit[15]),
+    .cmd_valid       (cmd_valid),
+    .cmd_data        (cmd_data),
+    .cmd_ready       (cmd_ready),
+    .sts_valid       (sts_valid),
+    .sts_data        (sts_data),
+    .sts_ready       (sts_ready),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tuser    (m_axis_tuser),
+    .m_axis_tready   (m_axis_tready),
+    .scan_clk        (scan_clk),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // core clock, period from +period_ns
+  initial begin
+    int period_ps;
+    int high_ps;
+    core_period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    period_ps = int'(core_period_ns * 1000.0);
+    high_ps   = period_ps / 2;
+    core_clk  = 1'b0;
+    #0.5;
+    forever begin
+      core_clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      core_clk = 1'b0;
+      #(real'(period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0;
+      scan_clk = !scan_clk;
+    end
+  end
+
+  // lane clocks, each with its own phase; a stopped clock rests low
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_clock
+    initial begin
+      lane_clk[n] = 1'b0;
+      #(1.0 + 0.293 * n);
+      forever begin
+        while (!lane_clock_run[n]) begin
+          #1.0;
+        end
+        lane_clk[n] = 1'b1;
+        #2.5;
+        lane_clk[n] = 1'b0;
+        #2.5;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Model, engines and bookkeeping
+  // ==========================================================================
+  sre_model       model;
+  sre_lane_engine engine [LANES];
+
+  longint         cycle;
+  int             errors;
+  string          test_name;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR at %0t ps, core cycle %0d: %s", $time, cycle, text);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic abort(string text);
+    fail(text);
+    finish_bench();
+  endtask
+
+  // ==========================================================================
+  // Lane drivers
+  // ==========================================================================
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_driver
+    always @(posedge lane_clk[n]) begin
+      logic [63:0] data;
+      bit          first;
+      bit          last;
+      if (engine[n] != null) begin
+        if (engine[n].step(lane_credit[n], lane_rst_n[n], data, first, last)) begin
+          lane_data[n]       <= data;
+          lane_valid[n]      <= 1'b1;
+          lane_first[n]      <= first;
+          lane_last[n]       <= last;
+          lane_word_epoch[n] <= lane_epoch[n];
+          model.lane_word(n, data, first, last);
+        end else begin
+          lane_data[n]       <= {$urandom, $urandom};
+          lane_valid[n]      <= 1'b0;
+          lane_first[n]      <= 1'b0;
+          lane_last[n]       <= 1'b0;
+          lane_word_epoch[n] <= lane_epoch[n];
+        end
+        if (engine[n].credit_faults != 0) begin
+          fail($sformatf("lane %0d returned %0d toggles for %0d words sent since its reset",
+                         n, engine[n].toggles, engine[n].sent));
+          engine[n].credit_faults = 0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Core side: commands, status, drain and reset checks
+  // ==========================================================================
+  logic [63:0]  command_queue [$];
+  int           commands_pushed;
+  int           commands_done;
+  bit           command_enable;
+  longint       command_accepted_at;
+
+  int           drain_mode;
+  int           status_mode;
+  bit           hold_ready;
+
+  int           drain_count;
+  logic [7:0]   drain_user_seen;
+  logic [255:0] drain_beats [DRAIN_BEATS];
+  bit           drain_waiting;
+  logic [255:0] drain_held_data;
+  logic [7:0]   drain_held_user;
+  logic         drain_held_last;
+  bit           status_waiting;
+  logic [31:0]  status_held;
+  longint       rebuild_cycles_max;
+  int           rebuilds_measured;
+  longint       result_accepted_at [SLOTS];
+  longint       beats_drained;
+
+  int           reset_edges;
+  int           release_edges;
+
+  function automatic bit next_ready(int mode);
+    if (mode == 0) begin
+      return 1'b1;
+    end else if (mode == 1) begin
+      return $urandom_range(99) < 50;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    string text;
+    cycle++;
+    model.advance(cycle);
+
+    // reset: outputs low from the third edge of the reset to the second after it
+    if (core_rst_n !== 1'b1) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges > 3 && (cmd_ready !== 1'b0 || sts_valid !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+        fail("cmd_ready, sts_valid or m_axis_tvalid is not low during the core reset");
+      end
+    end else begin
+      release_edges++;
+      if (release_edges <= 2 && reset_edges > 0 &&
+          (cmd_ready !== 1'b0 || sts_valid !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+        fail("cmd_ready, sts_valid or m_axis_tvalid is not low in the first cycle after the core reset");
+      end
+      if (release_edges > 8 && $isunknown({cmd_ready, sts_valid, m_axis_tvalid})) begin
+        fail("a control output is unknown after the core reset");
+      end
+    end
+
+    if (core_rst_n === 1'b1 && release_edges > 2) begin
+      // drain stream
+      if (drain_waiting && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== drain_held_data ||
+                            m_axis_tuser !== drain_held_user || m_axis_tlast !== drain_held_last)) begin
+        fail("drain beat changed or was withdrawn before it was accepted");
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        beats_drained++;
+        if (drain_count == 0) begin
+          drain_user_seen = m_axis_tuser;
+        end else if (m_axis_tuser !== drain_user_seen) begin
+          fail($sformatf("TUSER changed from %02h to %02h inside a chunk", drain_user_seen, m_axis_tuser));
+        end
+        drain_beats[drain_count] = m_axis_tdata;
+        if (m_axis_tlast !== (drain_count == DRAIN_BEATS - 1)) begin
+          fail($sformatf("TLAST is %b on beat %0d of a chunk", m_axis_tlast, drain_count));
+          drain_count = -1;
+        end
+        drain_count++;
+        if (drain_count == DRAIN_BEATS) begin
+          int slot;
+          slot = int'(drain_user_seen[6]);
+          text = model.take_chunk(drain_user_seen, drain_beats);
+          if (text != "") begin
+            fail(text);
+          end
+          if (drain_user_seen[4]) begin
+            rebuilds_measured++;
+            if (cycle - model.closed_at[slot] > rebuild_cycles_max) begin
+              rebuild_cycles_max = cycle - model.closed_at[slot];
+            end
+          end
+          drain_count = 0;
+        end
+      end
+      drain_waiting   = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+      drain_held_data = m_axis_tdata;
+      drain_held_user = m_axis_tuser;
+      drain_held_last = m_axis_tlast;
+
+      // status stream
+      if (status_waiting && (sts_valid !== 1'b1 || sts_data !== status_held)) begin
+        fail("status word changed or was withdrawn before it was accepted");
+      end
+      if (sts_valid === 1'b1 && sts_ready === 1'b1) begin
+        text = model.take_status(sts_data);
+        if (text != "") begin
+          fail(text);
+        end
+        if (sts_data[31:28] == 4'd0) begin
+          result_accepted_at[sts_data[0]] = cycle;
+        end
+      end
+      status_waiting = sts_valid === 1'b1 && sts_ready !== 1'b1;
+      status_held    = sts_data;
+    end else begin
+      drain_waiting  = 1'b0;
+      status_waiting = 1'b0;
+    end
+
+    // command stream
+    if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+      if (core_rst_n !== 1'b1) begin
+        fail("a command was accepted during the core reset");
+      end
+      model.command(cmd_data);
+      void'(command_queue.pop_front());
+      commands_done++;
+      command_accepted_at = cycle;
+    end
+    if (command_enable && command_queue.size() != 0) begin
+      cmd_valid <= 1'b1;
+      cmd_data  <= command_queue[0];
+    end else begin
+      cmd_valid <= 1'b0;
+      cmd_data  <= {$urandom, $urandom};
+    end
+
+    m_axis_tready <= !hold_ready && next_ready(drain_mode);
+    sts_ready     <= !hold_ready && next_ready(status_mode);
+
+    if (errors > ERROR_LIMIT) begin
+      finish_bench();
+    end
+  end
+
+  // ==========================================================================
+  // Host and engine tasks
+  // ==========================================================================
+  logic [31:0]  stripe_base [SLOTS];
+  logic [31:0]  engine_seed;
+  sre_fragment  stripe [FRAGMENTS];
+  int           stripe_slot;
+  int           stripe_count;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic issue(logic [63:0] word);
+    int id;
+    int waited;
+    command_queue.push_back(word);
+    commands_pushed++;
+    id     = commands_pushed;
+    waited = 0;
+    while (commands_done < id) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 5000) begin
+        abort($sformatf("command %016h was not accepted within 5000 cycles", word));
+      end
+    end
+  endtask
+
+  task automatic wait_free(int slot, int limit = 30000);
+    int waited;
+    waited = 0;
+    while (!model.slot_free(slot)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        abort($sformatf("slot %0d gave no result within %0d cycles (expected %08h)", slot, limit,
+                        model.expected_result(slot)));
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int slot, int limit = 30000);
+    int waited;
+    waited = 0;
+    while (!model.slot_drained(slot)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        abort($sformatf("slot %0d did not drain within %0d cycles", slot, limit));
+      end
+    end
+  endtask
+
+  // Waits for every lane outside the mask to send all it holds, then for
+  // the words to pass the FIFOs and the write path.
+  task automatic wait_lanes_idle(int margin = QUIET_MARGIN, bit [LANES-1:0] skip = '0, int limit = 60000);
+    int waited;
+    bit busy;
+    waited = 0;
+    forever begin
+      busy = 1'b0;
+      for (int n = 0; n < LANES; n++) begin
+        if (!skip[n] && engine[n].busy()) begin
+          busy = 1'b1;
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        abort("lanes did not finish sending within the limit");
+      end
+    end
+    wait_cycles(margin);
+  endtask
+
+  task automatic wait_holding(int lane, int limit = 60000);
+    int waited;
+    waited = 0;
+    while (!engine[lane].holding) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        abort($sformatf("lane %0d never reached its hold", lane));
+      end
+    end
+  endtask
+
+  task automatic wait_word(int lane, int word, int limit = 60000);
+    int waited;
+    waited = 0;
+    while (engine[lane].current == null || engine[lane].index < word) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        abort($sformatf("lane %0d never reached word %0d", lane, word));
+      end
+    end
+  endtask
+
+  task automatic wait_initial_credits(int lane);
+    int waited;
+    waited = 0;
+    while (engine[lane].toggles < 8) begin
+      @(posedge lane_clk[lane]);
+      waited++;
+      if (waited > 200) begin
+        abort($sformatf("lane %0d made %0d of its eight initial credit toggles", lane, engine[lane].toggles));
+      end
+    end
+  endtask
+
+  task automatic open_slot(int slot, logic [31:0] base);
+    issue(open_command(slot, base));
+    if (!model.slot_filling(slot)) begin
+      fail($sformatf("STRIPE_OPEN of slot %0d was not taken", slot));
+    end
+    stripe_base[slot] = base;
+    wait_cycles(OPEN_MARGIN);
+  endtask
+
+  function automatic logic [31:0] random_base();
+    return {$urandom};
+  endfunction
+
+  function automatic sre_fragment fragment_of(int slot, int chunk, int fragment, int status = 0, bit crc_error = 1'b0);
+    sre_fragment item;
+    logic [31:0] tag;
+    logic [63:0] pattern;
+    // One simulator passes a function result given straight to a
+    // constructor as zero, so both values go through locals.
+    tag     = chunk_tag(stripe_base[slot], chunk, fragment);
+    pattern = {$urandom, $urandom};
+    item = new(engine_seed, slot, chunk, fragment, status, tag, pattern, crc_error);
+    item.stripe = stripe_count;
+    return item;
+  endfunction
+
+  function automatic void build_stripe(int slot);
+    stripe_count++;
+    stripe_slot = slot;
+    for (int i = 0; i < FRAGMENTS; i++) begin
+      stripe[i] = fragment_of(slot, i / 4, i % 4);
+    end
+  endfunction
+
+  function automatic void replace(int chunk, int fragment, int status, bit crc_error);
+    stripe[chunk * 4 + fragment] = fragment_of(stripe_slot, chunk, fragment, status, crc_error);
+  endfunction
+
+  function automatic void shuffle(ref int items [$]);
+    int pick;
+    int keep;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      pick        = $urandom_range(i);
+      keep        = items[i];
+      items[i]    = items[pick];
+      items[pick] = keep;
+    end
+  endfunction
+
+  // Chunks 0 to 3 go out first and 4 to 7 second, each fragment of a round
+  // on a shuffled lane, so a chunk's fragments complete out of order.
+  function automatic void spread_even();
+    int order [$];
+    for (int round = 0; round < 2; round++) begin
+      order.delete();
+      for (int i = 0; i < 16; i++) begin
+        order.push_back(round * 16 + i);
+      end
+      shuffle(order);
+      for (int n = 0; n < LANES; n++) begin
+        if (stripe[order[n]] != null) begin
+          engine[n].queue.push_back(stripe[order[n]]);
+        end
+      end
+    end
+  endfunction
+
+  // the stripe's fragments in shuffled order onto the given lane slots
+  function automatic void spread_list(int lanes [$]);
+    int order [$];
+    for (int i = 0; i < FRAGMENTS; i++) begin
+      if (stripe[i] != null) begin
+        order.push_back(i);
+      end
+    end
+    shuffle(order);
+    for (int k = 0; k < order.size(); k++) begin
+      engine[lanes[k % lanes.size()]].queue.push_back(stripe[order[k]]);
+    end
+  endfunction
+
+  function automatic void spread_except(bit [LANES-1:0] skip);
+    int lanes [$];
+    for (int n = 0; n < LANES; n++) begin
+      if (!skip[n]) begin
+        lanes.push_back(n);
+      end
+    end
+    spread_list(lanes);
+  endfunction
+
+  task automatic reset_lane(int lane, real width_ns, bit stop_clock, bit resend);
+    @(posedge lane_clk[lane]);
+    #1.3;
+    if (stop_clock) begin
+      lane_clock_run[lane] = 1'b0;
+      #6.0;
+    end
+    lane_rst_n[lane] = 1'b0;
+    lane_epoch[lane]++;
+    model.reset_lane(lane);
+    engine[lane].reset();
+    if (resend && engine[lane].abandoned != null) begin
+      engine[lane].queue.push_front(engine[lane].abandoned);
+    end
+    #(width_ns);
+    lane_rst_n[lane] = 1'b1;
+    if (stop_clock) begin
+      #7.0;
+      lane_clock_run[lane] = 1'b1;
+    end
+    wait_initial_credits(lane);
+  endtask
+
+  // The bench stops taking drain and status words a cycle ahead of the
+  // reset, so that no word is taken while the reset reaches the outputs.
+  task automatic reset_core(int cycles, logic [63:0] first_command, bit [LANES-1:0] first_lanes,
+                            sre_fragment first_fragment [LANES]);
+    if (command_queue.size() != 0) begin
+      abort("core reset with commands still queued");
+    end
+    hold_ready = 1'b1;
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n     = 1'b0;
+    command_enable = 1'b0;
+    model.reset_core();
+    drain_count    = 0;
+    repeat (cycles - 1) @(posedge core_clk);
+
+    // a command is offered from the last cycle of the reset on
+    if (first_command != '0) begin
+      command_queue.push_back(first_command);
+      commands_pushed++;
+    end
+    command_enable = 1'b1;
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+    hold_ready = 1'b0;
+
+    // lane words from the first lane edge after the reset
+    for (int n = 0; n < LANES; n++) begin
+      if (first_lanes[n]) begin
+        engine[n].queue.push_back(first_fragment[n]);
+      end
+    end
+  endtask
+
+  // Releases every lane that holds at the start of a fragment at once, a
+  // round at a time, until no lane has anything left.
+  task automatic release_in_bursts();
+    bit all_holding;
+    bit any_busy;
+    forever begin
+      all_holding = 1'b1;
+      any_busy    = 1'b0;
+      for (int n = 0; n < LANES; n++) begin
+        if (engine[n].busy()) begin
+          any_busy = 1'b1;
+          if (!engine[n].holding) begin
+            all_holding = 1'b0;
+          end
+        end
+      end
+      if (!any_busy) begin
+        break;
+      end
+      if (all_holding) begin
+        for (int n = 0; n < LANES; n++) begin
+          if (engine[n].holding) begin
+            engine[n].release_hold();
+          end
+        end
+        wait_cycles(20);
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Start and end of a run
+  // ==========================================================================
+  task automatic start_up();
+    core_rst_n     = 1'b0;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+    command_enable = 1'b1;
+    hold_ready     = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      lane_rst_n[n] = 1'b0;
+    end
+    #40.0;
+    for (int n = 0; n < LANES; n++) begin
+      #1.7;
+      lane_rst_n[n] = 1'b1;
+    end
+    #13.0;
+    core_rst_n = 1'b1;
+    for (int n = 0; n < LANES; n++) begin
+      wait_initial_credits(n);
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic finish_run();
+    wait_lanes_idle();
+    for (int s = 0; s < SLOTS; s++) begin
+      wait_free(s);
+    end
+    wait_cycles(QUIET_MARGIN);
+
+    if (model.events_left() != 0) begin
+      fail($sformatf("%0d expected events were not seen:%s", model.events_left(), model.describe_expected_events()));
+    end
+    if (drain_count != 0) begin
+      fail($sformatf("the drain stopped after beat %0d of a chunk", drain_count));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (!model.stopped[n] && engine[n].toggles != 8 + engine[n].sent / 8) begin
+        fail($sformatf("lane %0d made %0d credit toggles for %0d words, expected %0d",
+                       n, engine[n].toggles, engine[n].sent, 8 + engine[n].sent / 8));
+      end
+    end
+    $display("run %s: %0d stripes, %0d chunks, %0d events checked, %0d core cycles",
+             test_name, model.stripes_done, model.chunks_done, model.events_seen, cycle);
+    finish_bench();
+  endtask
+
+  // watchdog
+  initial begin
+    #2_000_000.0;
+    abort("watchdog: the run did not end within 2 ms of simulated time");
+  end
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  task automatic run_workload();
+    sre_fragment window_first [LANES];
+    sre_fragment window_last [LANES];
+    longint      reopen_latest;
+    longint      sum;
+    longint      lost;
+    longint      starved;
+    longint      words;
+    longint      cycles;
+    int          slot;
+
+    reopen_latest = 0;
+    for (int s = 0; s < 12; s++) begin
+      slot = s % 2;
+      if (s >= 2) begin
+        wait_free(slot);
+      end
+      open_slot(slot, random_base());
+      if (s >= 2 && command_accepted_at - result_accepted_at[slot] > reopen_latest) begin
+        reopen_latest = command_accepted_at - result_accepted_at[slot];
+      end
+      build_stripe(slot);
+      spread_even();
+      for (int n = 0; n < LANES; n++) begin
+        if (s == 1) begin
+          window_first[n] = engine[n].queue[engine[n].queue.size() - 2];
+        end
+        if (s == 10) begin
+          window_last[n] = engine[n].queue[engine[n].queue.size() - 1];
+        end
+      end
+    end
+    wait_lanes_idle();
+
+    // stripes 1 to 10 on every lane, header and CRC words included
+    sum     = 0;
+    lost    = 0;
+    starved = 0;
+    for (int n = 0; n < LANES; n++) begin
+      words   = window_last[n].end_count - window_first[n].start_count;
+      cycles  = window_last[n].end_lane_cycle - window_first[n].start_lane_cycle + 1;
+      sum     = sum + words * 1_600_000 / cycles;
+      lost    = lost + window_last[n].end_stalls - window_first[n].start_stalls;
+      starved = starved + cycles - words - (window_last[n].end_stalls - window_first[n].start_stalls);
+    end
+    $display("FIGURE throughput_mb_per_s %0d", sum / 1000);
+    $display("FIGURE lane_cycles_lost %0d", lost);
+    $display("workload: %0d lane cycles without a fragment to send, slots reopened at most %0d cycles after their result",
+             starved, reopen_latest);
+    if (reopen_latest > 100) begin
+      fail($sformatf("a slot was reopened %0d cycles after its result, not within 100", reopen_latest));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: erasure
+  // ==========================================================================
+  task automatic run_erasure();
+    // data chunk erased by a failed decode in one slot, by a bad CRC in the other
+    open_slot(0, random_base());
+    build_stripe(0);
+    replace(2, 1, 2, 1'b0);
+    spread_even();
+    open_slot(1, random_base());
+    build_stripe(1);
+    replace(5, 3, 0, 1'b1);
+    spread_even();
+    wait_free(0);
+
+    // parity chunk alone
+    open_slot(0, random_base());
+    build_stripe(0);
+    replace(7, 0, 3, 1'b0);
+    spread_even();
+    wait_free(1);
+
+    // two chunks erased: drained with the erased flag
+    open_slot(1, random_base());
+    build_stripe(1);
+    replace(1, 2, 2, 1'b0);
+    replace(6, 0, 0, 1'b1);
+    spread_even();
+    wait_free(0);
+    wait_free(1);
+
+    // a missing fragment, closed by STRIPE_CLOSE
+    open_slot(0, random_base());
+    build_stripe(0);
+    stripe[4*4+1] = null;
+    spread_even();
+    wait_lanes_idle();
+    issue(close_command(0));
+    wait_free(0);
+
+    // a missing fragment and a bad one in another chunk
+    open_slot(1, random_base());
+    build_stripe(1);
+    stripe[0*4+3] = null;
+    replace(3, 3, 0, 1'b1);
+    spread_even();
+    wait_lanes_idle();
+    issue(close_command(1));
+    wait_free(1);
+
+    // two rebuilds at once, one per slot
+    open_slot(0, random_base());
+    build_stripe(0);
+    stripe[6*4+1] = null;
+    spread_even();
+    open_slot(1, random_base());
+    build_stripe(1);
+    stripe[2*4+2] = null;
+    spread_even();
+    wait_lanes_idle();
+    issue(close_command(0));
+    issue(close_command(1));
+    wait_free(0);
+    wait_free(1);
+
+    if (rebuilds_measured != 6) begin
+      fail($sformatf("%0d rebuilt chunks drained, expected 6", rebuilds_measured));
+    end
+    $display("rebuild time: from the slot's close (STRIPE_CLOSE accepted, or the last fragment's CRC word sent) to the rebuilt chunk's last beat drained");
+    $display("FIGURE rebuild_cycles %0d", rebuild_cycles_max);
+  endtask
+
+  // ==========================================================================
+  // Run: conflict
+  // ==========================================================================
+  // Fragments with equal (chunk + fragment) mod 8 go to lane k of all four
+  // partitions in the same round, so their beats ask for the same banks in
+  // the same cycles. Every fragment waits at its header for a common start.
+  function automatic void spread_conflict(sre_fragment items [$]);
+    sre_fragment sorted [$];
+    int          next;
+    for (int residue = 0; residue < 8; residue++) begin
+      foreach (items[i]) begin
+        if ((items[i].chunk + items[i].fragment) % 8 == residue) begin
+          sorted.push_back(items[i]);
+        end
+      end
+    end
+    next = 0;
+    while (next < sorted.size()) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (next < sorted.size()) begin
+            sorted[next].hold_at = 0;
+            engine[4*p + k].queue.push_back(sorted[next]);
+            next++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void collect(ref sre_fragment items [$]);
+    for (int i = 0; i < FRAGMENTS; i++) begin
+      if (stripe[i] != null) begin
+        items.push_back(stripe[i]);
+      end
+    end
+  endfunction
+
+  task automatic run_conflict();
+    sre_fragment items [$];
+
+    // two stripes in four bursts
+    open_slot(0, random_base());
+    build_stripe(0);
+    collect(items);
+    open_slot(1, random_base());
+    build_stripe(1);
+    collect(items);
+    spread_conflict(items);
+    release_in_bursts();
+    wait_free(0);
+    wait_free(1);
+
+    // a rebuild in one slot while bursts write the other
+    items.delete();
+    open_slot(0, random_base());
+    open_slot(1, random_base());
+    build_stripe(0);
+    stripe[3*4+1] = null;
+    collect(items);
+    spread_conflict(items);
+    release_in_bursts();
+    wait_lanes_idle();
+    issue(close_command(0));
+    items.delete();
+    build_stripe(1);
+    collect(items);
+    spread_conflict(items);
+    release_in_bursts();
+    wait_free(0);
+    wait_free(1);
+
+    // same again with the slots swapped and a bad fragment in each
+    items.delete();
+    open_slot(0, random_base());
+    open_slot(1, random_base());
+    build_stripe(1);
+    replace(0, 2, 2, 1'b0);
+    collect(items);
+    build_stripe(0);
+    replace(5, 1, 0, 1'b1);
+    collect(items);
+    spread_conflict(items);
+    release_in_bursts();
+    wait_free(0);
+    wait_free(1);
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+  task automatic run_backpressure();
+    int slot;
+    for (int n = 0; n < LANES; n++) begin
+      engine[n].credit_delay = n;
+    end
+
+    // drain and status ready toggling
+    drain_mode  = 1;
+    status_mode = 1;
+    for (int s = 0; s < 4; s++) begin
+      slot = s % 2;
+      if (s >= 2) begin
+        wait_free(slot);
+      end
+      open_slot(slot, random_base());
+      build_stripe(slot);
+      if (s == 2) begin
+        replace(5, 2, 2, 1'b0);
+      end
+      spread_even();
+    end
+    wait_free(0);
+    wait_free(1);
+
+    // drain held low while both slots fill
+    drain_mode = 2;
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_even();
+    open_slot(1, random_base());
+    build_stripe(1);
+    replace(3, 0, 0, 1'b1);
+    spread_even();
+    wait_lanes_idle(2000);
+
+    // status held low: results wait, a few events queue behind them
+    status_mode = 2;
+    drain_mode  = 1;
+    wait_drained(0);
+    wait_drained(1);
+    engine[3].queue.push_back(fragment_of(0, 1, 1));
+    engine[8].queue.push_back(fragment_of(1, 2, 0));
+    issue(open_command(0, random_base()));
+    wait_lanes_idle(1500);
+    status_mode = 1;
+    wait_free(0);
+    wait_free(1);
+
+    // both held low, then released together
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_even();
+    drain_mode  = 2;
+    status_mode = 2;
+    wait_lanes_idle(1000);
+    drain_mode  = 0;
+    status_mode = 0;
+    wait_free(0);
+  endtask
+
+  // ==========================================================================
+  // Run: header_errors
+  // ==========================================================================
+  function automatic sre_fragment fragment_with_tag(int slot, int chunk, int fragment, logic [31:0] tag);
+    sre_fragment item;
+    logic [63:0] pattern;
+    pattern = {$urandom, $urandom};
+    item = new(engine_seed, slot, chunk, fragment, 0, tag, pattern, 1'b0);
+    return item;
+  endfunction
+
+  task automatic run_header_errors();
+    int lost;
+
+    // the base's two low bits are ignored
+    open_slot(0, random_base() | 32'h3);
+
+    // slot 1 is free
+    engine[0].queue.push_back(fragment_of(1, 3, 0));
+    engine[5].queue.push_back(fragment_of(1, 6, 2));
+
+    // every chunk with the tag of its neighbour, fragment number varied
+    for (int c = 1; c < CHUNKS; c++) begin
+      engine[c + 7].queue.push_back(fragment_with_tag(0, c, c % 4, chunk_tag(stripe_base[0], c - 1, c % 4)));
+    end
+    engine[1].queue.push_back(fragment_with_tag(0, 0, 2, chunk_tag(stripe_base[0], 8, 2)));
+    engine[2].queue.push_back(fragment_with_tag(0, 5, 1, chunk_tag(stripe_base[0] ^ 32'h0100_0000, 5, 1)));
+    wait_lanes_idle();
+
+    // corrected decode is good; failed decodes and a bad CRC erase chunk 3
+    build_stripe(0);
+    replace(0, 1, 1, 1'b0);
+    replace(6, 3, 1, 1'b0);
+    replace(3, 0, 2, 1'b0);
+    replace(3, 2, 3, 1'b0);
+    replace(3, 3, 0, 1'b1);
+    spread_even();
+    wait_free(0);
+
+    // a base whose chunk tags wrap past 2^32
+    open_slot(1, 32'hFFFF_FFF4);
+    build_stripe(1);
+    spread_even();
+    wait_free(1);
+
+    // commands that cannot be carried out
+    open_slot(0, random_base());
+    issue(64'h0000_0000_0000_0001);
+    issue({4'd4, 60'd1});
+    issue({4'd15, 60'd0});
+    issue(open_command(0, random_base()));
+    issue(close_command(1));
+    issue(config_command(8'h02, 32'd5));
+    issue(config_command(8'hFF, 32'd5));
+
+    // a closed slot that cannot drain: close, open and headers are refused
+    drain_mode = 2;
+    build_stripe(0);
+    spread_even();
+    wait_lanes_idle();
+    issue(close_command(0));
+    issue(open_command(0, random_base()));
+    engine[4].queue.push_back(fragment_of(0, 2, 1));
+    wait_lanes_idle();
+
+    // a slot waiting for its result to be taken is not free
+    status_mode = 2;
+    drain_mode  = 0;
+    wait_drained(0);
+    wait_cycles(100);
+    issue(open_command(0, random_base()));
+    status_mode = 0;
+    wait_free(0);
+    wait_cycles(QUIET_MARGIN);
+
+    // events beyond the status queue are lost and flagged on the next one
+    status_mode = 2;
+    for (int n = 0; n < 12; n++) begin
+      engine[n].queue.push_back(fragment_of(1, n % 8, n % 4));
+    end
+    wait_lanes_idle(600);
+    status_mode = 0;
+    wait_cycles(QUIET_MARGIN);
+    lost = model.forgive_lost_events();
+    $display("header_errors: %0d of 12 events kept while the status stream was held", 12 - lost);
+    if (12 - lost < 8 || 12 - lost > 9) begin
+      fail($sformatf("%0d of 12 events were kept by an eight-entry status queue", 12 - lost));
+    end
+    engine[14].queue.push_back(fragment_of(1, 0, 0));
+    wait_lanes_idle();
+  endtask
+
+  // ==========================================================================
+  // Run: repeats
+  // ==========================================================================
+  task automatic run_repeats();
+    sre_fragment first_copy;
+    sre_fragment again;
+    sre_fragment late_piece;
+
+    // good repeat and bad repeat of a good fragment, good repeat of a bad one
+    open_slot(0, random_base());
+    build_stripe(0);
+    engine[3].queue.push_back(stripe[1*4+2]);
+    engine[3].queue.push_back(fragment_of(0, 1, 2));
+    engine[3].queue.push_back(fragment_of(0, 1, 2, 2));
+    engine[9].queue.push_back(fragment_of(0, 4, 0, 0, 1'b1));
+    engine[9].queue.push_back(stripe[4*4+0]);
+    wait_lanes_idle();
+    stripe[1*4+2] = null;
+    stripe[4*4+0] = null;
+    spread_except(16'h0208);
+    wait_free(0);
+
+    // a repeat that straddles the drain and the reopen of its slot
+    open_slot(1, random_base());
+    build_stripe(1);
+    first_copy     = stripe[0];
+    again          = fragment_of(1, 0, 0);
+    again.hold_at  = 30;
+    late_piece     = stripe[31];
+    stripe[0]      = null;
+    stripe[31]     = null;
+    engine[5].queue.push_back(first_copy);
+    engine[5].queue.push_back(again);
+    spread_except(16'h0030);
+    wait_holding(5);
+    wait_lanes_idle(QUIET_MARGIN, 16'h0020);
+    engine[4].queue.push_back(late_piece);
+    wait_free(1);
+    open_slot(1, random_base());
+    engine[5].release_hold();
+    wait_lanes_idle();
+    build_stripe(1);
+    spread_even();
+    wait_free(1);
+
+    // words of an old generation after a close by command and a reopen
+    open_slot(0, random_base());
+    build_stripe(0);
+    again         = stripe[6*4+2];
+    again.hold_at = 10;
+    stripe[6*4+2] = null;
+    spread_except(16'h1000);
+    engine[12].queue.push_back(again);
+    wait_holding(12);
+    wait_lanes_idle(QUIET_MARGIN, 16'h1000);
+    issue(close_command(0));
+    wait_free(0);
+    open_slot(0, random_base());
+    engine[12].release_hold();
+    wait_lanes_idle();
+    build_stripe(0);
+    spread_even();
+    wait_free(0);
+  endtask
+
+  // ==========================================================================
+  // Run: framing
+  // ==========================================================================
+  task automatic run_framing();
+    sre_fragment faulty;
+    sre_fragment earlier;
+    sre_fragment later;
+
+    open_slot(0, random_base());
+    open_slot(1, random_base());
+
+    // word 40 carries first: the fragment ends bad and the slot still fills
+    build_stripe(0);
+    faulty           = stripe[3*4+1];
+    faulty.first[40] = 1'b1;
+    stripe[3*4+1]    = null;
+    spread_except(16'h0004);
+    engine[2].queue.push_back(faulty);
+    wait_free(0);
+    wait_lanes_idle();
+    reset_lane(2, 12.0, 1'b0, 1'b0);
+
+    // word 65 lacks last
+    build_stripe(1);
+    faulty           = stripe[5*4+2];
+    faulty.last[65]  = 1'b0;
+    stripe[5*4+2]    = null;
+    spread_except(16'h0040);
+    engine[6].queue.push_back(faulty);
+    wait_free(1);
+    wait_lanes_idle();
+    reset_lane(6, 12.0, 1'b0, 1'b0);
+
+    // last inside a fragment that its header check drops
+    faulty          = fragment_of(1, 4, 1);
+    faulty.last[20] = 1'b1;
+    engine[13].queue.push_back(faulty);
+    wait_lanes_idle();
+    reset_lane(13, 12.0, 1'b0, 1'b0);
+
+    // word 0 without first, then a good fragment that the stopped lane drops
+    open_slot(0, random_base());
+    build_stripe(0);
+    earlier         = stripe[0];
+    later           = stripe[2*4+2];
+    faulty          = fragment_of(0, 2, 2);
+    faulty.first[0] = 1'b0;
+    stripe[0]       = null;
+    stripe[2*4+2]   = null;
+    spread_except(16'h0400);
+    engine[10].queue.push_back(earlier);
+    engine[10].queue.push_back(faulty);
+    engine[10].queue.push_back(later);
+    wait_lanes_idle(QUIET_MARGIN, 16'h0400);
+    wait_cycles(QUIET_MARGIN);
+    engine[10].queue.delete();
+    reset_lane(10, 12.0, 1'b0, 1'b0);
+    engine[10].queue.push_back(later);
+    wait_free(0);
+  endtask
+
+  // ==========================================================================
+  // Run: config
+  // ==========================================================================
+  task automatic run_config();
+    logic [31:0] first_seed;
+    logic [31:0] second_seed;
+    first_seed  = {$urandom} | 32'h1;
+    second_seed = {$urandom} | 32'h2;
+
+    // traffic under the reset value of the seed
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_even();
+    wait_free(0);
+
+    // new seed between stripes; one fragment still scrambled with the old one
+    issue(config_command(REG_SCRAMBLE_SEED, first_seed));
+    wait_cycles(OPEN_MARGIN);
+    engine_seed = first_seed;
+    open_slot(1, random_base());
+    build_stripe(1);
+    engine_seed = '0;
+    replace(2, 2, 0, 1'b0);
+    engine_seed = first_seed;
+    spread_even();
+    wait_free(1);
+
+    // new seed while every lane is inside a fragment of the first round
+    open_slot(0, random_base());
+    build_stripe(0);
+    engine_seed = second_seed;
+    for (int i = 16; i < FRAGMENTS; i++) begin
+      stripe[i] = fragment_of(0, i / 4, i % 4);
+    end
+    spread_even();
+    wait_word(0, 20);
+    issue(config_command(REG_SCRAMBLE_SEED, second_seed));
+    for (int n = 0; n < LANES; n++) begin
+      if (engine[n].current == null || engine[n].index < 8 || engine[n].index > 58) begin
+        fail($sformatf("lane %0d was not inside a fragment when the seed changed", n));
+      end
+    end
+    wait_free(0);
+
+    // fill timeout closes a slot with a chunk missing
+    issue(config_command(REG_FILL_TIMEOUT, 32'd2500));
+    open_slot(1, random_base());
+    build_stripe(1);
+    for (int f = 0; f < 4; f++) begin
+      stripe[6*4+f] = null;
+    end
+    spread_even();
+    wait_free(1);
+    if (result_accepted_at[1] - model.opened_at[1] < 2500) begin
+      fail("the fill timeout closed the slot early");
+    end
+
+    // timeout disabled, then set below the time already spent
+    issue(config_command(REG_FILL_TIMEOUT, 32'd0));
+    open_slot(0, random_base());
+    build_stripe(0);
+    stripe[2*4+1] = null;
+    spread_even();
+    wait_lanes_idle(3000);
+    if (!model.slot_filling(0)) begin
+      fail("slot 0 closed with the fill timeout disabled");
+    end
+    issue(config_command(REG_FILL_TIMEOUT, 32'd1000));
+    wait_free(0);
+
+    // traffic after
+    issue(config_command(REG_FILL_TIMEOUT, 32'd20000));
+    open_slot(1, random_base());
+    build_stripe(1);
+    spread_even();
+    wait_free(1);
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+  task automatic run_core_reset();
+    sre_fragment first_fragment [LANES];
+    sre_fragment sent_first [LANES];
+    sre_fragment sent_second [LANES];
+    logic [31:0] base;
+    int          busy_lanes [$];
+
+    // move every FIFO pointer away from zero
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_even();
+    open_slot(1, random_base());
+    build_stripe(1);
+    spread_even();
+    wait_free(0);
+    wait_free(1);
+
+    // lanes 0 to 7 busy with four fragments each, lanes 8 to 15 idle
+    base = random_base();
+    open_slot(0, base);
+    build_stripe(0);
+    for (int n = 0; n < 8; n++) begin
+      busy_lanes.push_back(n);
+    end
+    spread_list(busy_lanes);
+    for (int n = 0; n < 8; n++) begin
+      sent_first[n]  = engine[n].queue[0];
+      sent_second[n] = engine[n].queue[1];
+    end
+    while (engine[0].queue.size() > 2 || engine[0].index < 25) begin
+      @(posedge core_clk);
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (engine[n].current != sent_second[n] || engine[n].index < 10 || engine[n].index > 56) begin
+        fail($sformatf("lane %0d was not inside its second fragment at the core reset", n));
+      end
+    end
+
+    // reset; a command and lane words in the first cycle after it
+    for (int n = 8; n < LANES; n++) begin
+      first_fragment[n] = fragment_of(1, n % 8, n % 4);
+    end
+    reset_core(12, open_command(0, base), 16'hFF00, first_fragment);
+    stripe_base[0] = base;
+
+    // the open stripe was lost: what was sent of it goes again
+    for (int n = 0; n < 8; n++) begin
+      engine[n].queue.push_back(sent_first[n]);
+      engine[n].queue.push_back(sent_second[n]);
+    end
+    wait_free(0);
+
+    // a second reset with every lane idle
+    wait_lanes_idle();
+    for (int n = 12; n < LANES; n++) begin
+      first_fragment[n] = fragment_of(1, n % 8, 3);
+    end
+    base = random_base();
+    reset_core(6, open_command(0, base), 16'hF000, first_fragment);
+    stripe_base[0] = base;
+    while (commands_done < commands_pushed) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(OPEN_MARGIN);
+    if (!model.slot_filling(0)) begin
+      fail("STRIPE_OPEN offered at the end of the core reset was not taken");
+    end
+    build_stripe(0);
+    spread_even();
+    open_slot(1, random_base());
+    build_stripe(1);
+    spread_even();
+    wait_free(0);
+    wait_free(1);
+  endtask
+
+  // ==========================================================================
+  // Run: lane_reset
+  // ==========================================================================
+  task automatic run_lane_reset();
+    // one lane of each partition reset in mid-fragment and resent
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_even();
+    wait_word(1, 30);
+    reset_lane(1, 15.0, 1'b0, 1'b1);
+    wait_word(6, 30);
+    reset_lane(6, 2.0, 1'b0, 1'b1);
+    wait_free(0);
+
+    open_slot(1, random_base());
+    build_stripe(1);
+    spread_even();
+    wait_word(11, 30);
+    reset_lane(11, 10.0, 1'b1, 1'b1);
+    wait_word(12, 30);
+    reset_lane(12, 15.0, 1'b0, 1'b1);
+    wait_free(1);
+
+    // abandoned with no resend, closed by the fill timeout
+    issue(config_command(REG_FILL_TIMEOUT, 32'd4000));
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_even();
+    wait_word(5, 30);
+    reset_lane(5, 15.0, 1'b0, 1'b0);
+    wait_free(0);
+    issue(config_command(REG_FILL_TIMEOUT, 32'd0));
+
+    // abandoned with no resend, closed by STRIPE_CLOSE
+    open_slot(1, random_base());
+    build_stripe(1);
+    spread_even();
+    wait_word(14, 30);
+    reset_lane(14, 15.0, 1'b0, 1'b0);
+    wait_lanes_idle();
+    issue(close_command(1));
+    wait_free(1);
+
+    // every lane carries a stripe after its reset
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_even();
+    wait_free(0);
+  endtask
+
+  // ==========================================================================
+  // Run: uneven
+  // ==========================================================================
+  task automatic run_uneven();
+    int lanes [$];
+    for (int n = 0; n < LANES; n++) begin
+      engine[n].credit_delay = (n * 5) % 17;
+    end
+
+    // three fragments on lane 0, one on lane 1, two on every other lane
+    open_slot(0, random_base());
+    build_stripe(0);
+    lanes = '{0, 0, 0, 1};
+    for (int n = 2; n < LANES; n++) begin
+      lanes.push_back(n);
+      lanes.push_back(n);
+    end
+    spread_list(lanes);
+
+    // the whole stripe on the four lanes of one partition
+    open_slot(1, random_base());
+    build_stripe(1);
+    lanes = '{0, 1, 2, 3};
+    spread_list(lanes);
+    wait_free(0);
+
+    // each fragment on a random lane
+    open_slot(0, random_base());
+    build_stripe(0);
+    lanes.delete();
+    for (int i = 0; i < FRAGMENTS; i++) begin
+      lanes.push_back($urandom_range(LANES - 1));
+    end
+    spread_list(lanes);
+    wait_free(1);
+
+    // the upper half of the lanes only, unevenly
+    open_slot(1, random_base());
+    build_stripe(1);
+    lanes.delete();
+    for (int i = 0; i < FRAGMENTS; i++) begin
+      lanes.push_back(8 + $urandom_range(i % 3 == 0 ? 1 : 7));
+    end
+    spread_list(lanes);
+    wait_free(0);
+    wait_free(1);
+  endtask
+
+  // ==========================================================================
+  // Run: late
+  // ==========================================================================
+  task automatic run_late();
+    sre_fragment paused;
+    sre_fragment copy;
+    logic [31:0] base;
+
+    // a fragment paused after its header and 19 data words
+    base = random_base();
+    open_slot(0, base);
+    build_stripe(0);
+    paused         = stripe[2*4+3];
+    paused.hold_at = 20;
+    stripe[2*4+3]  = null;
+    spread_except(16'h0080);
+    engine[7].queue.push_back(paused);
+    wait_holding(7);
+    wait_lanes_idle(QUIET_MARGIN, 16'h0080);
+
+    // close, drain and reopen twice, so the generation bit comes back
+    issue(close_command(0));
+    wait_free(0);
+    open_slot(0, base);
+    issue(close_command(0));
+    wait_free(0);
+    open_slot(0, base);
+    if (model.generation[0] != model.latched_generation[7]) begin
+      fail("the third stripe of slot 0 has another generation bit than the paused fragment");
+    end
+
+    // the paused words arrive in the new stripe, whose own copy is bad
+    engine[7].release_hold();
+    wait_lanes_idle();
+    build_stripe(0);
+    replace(2, 3, 2, 1'b0);
+    copy          = stripe[2*4+3];
+    stripe[2*4+3] = null;
+    spread_except(16'h0080);
+    engine[7].queue.push_back(copy);
+    wait_free(0);
+
+    // same on slot 1 with the new stripe's copy missing, closed by command
+    base = random_base();
+    open_slot(1, base);
+    build_stripe(1);
+    paused         = stripe[5*4+0];
+    paused.hold_at = 45;
+    stripe[5*4+0]  = null;
+    spread_except(16'h2000);
+    engine[13].queue.push_back(paused);
+    wait_holding(13);
+    wait_lanes_idle(QUIET_MARGIN, 16'h2000);
+    issue(close_command(1));
+    wait_free(1);
+    open_slot(1, base);
+    issue(close_command(1));
+    wait_free(1);
+    open_slot(1, base);
+    engine[13].release_hold();
+    wait_lanes_idle();
+    build_stripe(1);
+    stripe[5*4+0] = null;
+    spread_even();
+    wait_lanes_idle();
+    issue(close_command(1));
+    wait_free(1);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    model = new();
+    for (int n = 0; n < LANES; n++) begin
+      engine[n]          = new(n);
+      lane_clock_run[n]  = 1'b1;
+      lane_epoch[n]      = 0;
+    end
+    cmd_valid     = 1'b0;
+    cmd_data      = '0;
+    sts_ready     = 1'b0;
+    m_axis_tready = 1'b0;
+    engine_seed   = '0;
+    drain_mode    = 0;
+    status_mode   = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    start_up();
+    if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "erasure") begin
+      run_erasure();
+    end else if (test_name == "conflict") begin
+      run_conflict();
+    end else if (test_name == "backpressure") begin
+      run_backpressure();
+    end else if (test_name == "header_errors") begin
+      run_header_errors();
+    end else if (test_name == "repeats") begin
+      run_repeats();
+    end else if (test_name == "framing") begin
+      run_framing();
+    end else if (test_name == "config") begin
+      run_config();
+    end else if (test_name == "core_reset") begin
+      run_core_reset();
+    end else if (test_name == "lane_reset") begin
+      run_lane_reset();
+    end else if (test_name == "uneven") begin
+      run_uneven();
+    end else if (test_name == "late") begin
+      run_late();
+    end else begin
+      abort($sformatf("unknown run %s", test_name));
+    end
+    finish_run();
+  end
+
+endmodule
