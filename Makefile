@@ -85,6 +85,10 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(FLOW_COMMON) flow/floorplan.tcl \
 PDN_INPUTS       := $(B)/floorplan/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/pdn/$(LEVEL).tcl
 SCAN_INPUTS      := $(B)/pdn/pdn.odb $(FLOW_COMMON) flow/scan.tcl
 PLACE_INPUTS     := $(B)/scan/scan.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl
+STITCH_INPUTS    := $(B)/place/place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/stitch.tcl \
+                    flow/stitch/$(LEVEL).tcl
+CTS_INPUTS       := $(B)/stitch/stitch.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl \
+                    flow/cts/$(LEVEL).tcl $(LEVEL_VIEWS)
 REPORT_INPUTS    := $(B)/place/place.odb $(REPORT_SDC) $(FLOW_COMMON) flow/report.tcl
 ABSTRACT_INPUTS  := $(B)/place/place.odb $(ABSTRACT_SDC) $(FLOW_COMMON) \
                     flow/abstract.tcl flow/abstract_timing.tcl
@@ -94,19 +98,23 @@ $(eval $(call stamp_rule,$(B)/floorplan/inputs.sha,$(FLOORPLAN_INPUTS),))
 $(eval $(call stamp_rule,$(B)/pdn/inputs.sha,$(PDN_INPUTS),))
 $(eval $(call stamp_rule,$(B)/scan/inputs.sha,$(SCAN_INPUTS),))
 $(eval $(call stamp_rule,$(B)/place/inputs.sha,$(PLACE_INPUTS),))
+$(eval $(call stamp_rule,$(B)/stitch/inputs.sha,$(STITCH_INPUTS),))
+$(eval $(call stamp_rule,$(B)/cts/inputs.sha,$(CTS_INPUTS),))
 $(eval $(call stamp_rule,$(B)/reports/inputs.sha,$(REPORT_INPUTS),))
 $(eval $(call stamp_rule,$(B)/abstract/inputs.sha,$(ABSTRACT_INPUTS),))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan pdn scan place report abstract partition-views
+.PHONY: FORCE synth floorplan pdn scan place stitch cts report abstract partition-views
 
 synth:     $(NETLIST)
 floorplan: $(B)/floorplan/floorplan.odb
 pdn:       $(B)/pdn/pdn.odb
 scan:      $(B)/scan/scan.odb
 place:     $(B)/reports/place.figures
+stitch:    $(B)/stitch/stitch.odb
+cts:       $(B)/cts/cts.odb
 abstract:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) partition-views
 
@@ -148,6 +156,12 @@ $(B)/scan/scan.odb: $(B)/scan/inputs.sha
 
 $(B)/place/place.odb: $(B)/place/inputs.sha
 	$(call layout_stage,flow/place.tcl,place)
+
+$(B)/stitch/stitch.odb: $(B)/stitch/inputs.sha
+	$(call layout_stage,flow/stitch.tcl,stitch)
+
+$(B)/cts/cts.odb: $(B)/cts/inputs.sha
+	$(call layout_stage,flow/cts.tcl,cts)
 
 $(B)/reports/place.figures: $(B)/reports/inputs.sha
 	$(call layout_stage,flow/report.tcl,report)

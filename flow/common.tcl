@@ -96,7 +96,48 @@ proc read_constraints {sdc} {
   puts -nonewline $text
   if {$failed} { error "constraints $sdc: $message" }
   set faults [regexp -all -line -nocase {^\s*\[?(warning|error)} $text]
+  # Reading the constraints again once the tree is built defines the clocks
+  # anew, which is the purpose of that reading
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    incr faults -[regexp -all -line {^\[WARNING STA-9735\]} $text]
+  }
   if {$faults > 0} { error "constraints $sdc: $faults lines did not apply" }
+}
+
+# Both corners, for stages whose repairs must hold at each: SS for setup,
+# FF for hold, every view read at both
+set corners {SS FF}
+
+proc read_corner_views {} {
+  global corners block_liberty
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [cell_liberty $corner] { read_liberty -corner $corner $lib }
+    foreach lib [macro_liberty] { read_liberty -corner $corner $lib }
+    if {[dict exists $block_liberty $corner]} {
+      foreach lib [dict get $block_liberty $corner] { read_liberty -corner $corner $lib }
+    }
+  }
+}
+
+# Clock wires are estimated on M5, where the tree is routed, in place of the
+# platform's average clock wire, which has more than twice M5's resistance
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# A stage after the clock tree: port budgets count from the built tree, so
+# the constraints are read with the tree marked as built
+proc load_built_stage {name} {
+  global build_dir
+  read_db $build_dir/$name/$name.odb
+  read_corner_views
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set_wire_values
 }
 
 proc save_stage {name} {
@@ -104,6 +145,66 @@ proc save_stage {name} {
   file mkdir $build_dir/$name
   write_db  $build_dir/$name/$name.odb
   write_def $build_dir/$name/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Reports after the tree
+# ----------------------------------------------------------------------------
+# Insertion and skew of every clock at each corner, at register clock pins
+proc report_clock_figures {file_name} {
+  global corners
+  file mkdir [file dirname $file_name]
+  set text ""
+  foreach corner $corners {
+    append text "Corner $corner\n"
+    sta::redirect_string_begin
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1
+    report_clock_skew -hold -corner $corner -digits 1
+    append text [sta::redirect_string_end]
+  }
+  set file [open $file_name w]
+  puts -nonewline $file $text
+  close $file
+  puts -nonewline $text
+}
+
+# Worst and total slack at each corner in ps, written as figures of the stage
+proc report_stage_timing {stage} {
+  global build_dir corners
+  set reports $build_dir/reports
+  file mkdir $reports
+  set figures [dict create]
+  foreach corner $corners {
+    set setup [worst_slack -max -corner $corner]
+    set hold  [worst_slack -min -corner $corner]
+    dict set figures setup_slack_${corner}_ps [format %.1f $setup]
+    dict set figures setup_tns_${corner}_ps   [format %.1f [total_negative_slack -max -corner $corner]]
+    dict set figures hold_slack_${corner}_ps  [format %.1f $hold]
+    dict set figures hold_tns_${corner}_ps    [format %.1f [total_negative_slack -min -corner $corner]]
+  }
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
+    incr cells
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  dict set figures cells $cells
+  dict set figures area_um2 [format %.1f $area]
+
+  set file [open $reports/$stage.figures w]
+  dict for {key value} $figures {
+    puts $file "$key $value"
+    puts [format "Figure %-18s %s" $key $value]
+  }
+  close $file
+
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $reports/${stage}_hold.rpt
 }
 
 proc microns {dbu} {
@@ -116,6 +217,9 @@ proc microns {dbu} {
 # Thin cells crowd the lower metals; flops without a scan twin, and scan
 # flops, latches and clock gates outside the scan stage, are not added
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* ICG*}
+
+# Clock pins of the kit's SRAM views, whose LEF marks them as signals
+set macro_clock_pins {clk wclk rclk}
 
 # Every cell must reach both supplies once it is inserted
 proc check_supply_pins {} {

@@ -1,0 +1,108 @@
+# ============================================================================
+# cts.tcl: clock trees, timing and hold repair at both corners
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/cts/$level.tcl
+
+read_db $build_dir/stitch/stitch.odb
+read_corner_views
+read_constraints $::env(FLOW_SDC)
+set_wire_values
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder gives macro clock pins a tree of their own, clocked well
+# ahead of the registers. They are taken off their nets while the tree is
+# built and joined to the register tree afterwards. A pin behind a clock
+# gate stays, since the gate is itself a sink of the register tree.
+proc clock_driver_master {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+  }
+  return ""
+}
+
+set detached {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    if {[string match ICG* [clock_driver_master $net]]} { continue }
+    lappend detached [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $detached] macro clock pins held off the tree"
+
+set register_clock_nets [dict create]
+foreach entry $detached {
+  set net_name [lindex $entry 1]
+  set registers {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} { lappend registers [$inst getName] }
+  }
+  dict set register_clock_nets $net_name $registers
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+level_clock_tree
+
+# Each detached pin joins the leaf net of the nearest register on the clock
+# that its old net carried. That register's clock pin, before the tree, was
+# on the same net.
+proc leaf_net_near {old_net_name x y} {
+  global register_clock_nets
+  set best ""
+  set best_distance 1e30
+  foreach inst_name [dict get $register_clock_nets $old_net_name] {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [[$inst findITerm CLK] getNet]
+    }
+  }
+  if {$best eq ""} { error "no register found on $old_net_name" }
+  return $best
+}
+
+foreach entry $detached {
+  lassign $entry iterm old_net_name
+  set box [[$iterm getInst] getBBox]
+  set net [leaf_net_near $old_net_name [$box xMin] [$box yCenter]]
+  $iterm connect $net
+  puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Timing against the built tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_figures $build_dir/cts/clocks_built.rpt
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_supply_pins
+
+estimate_parasitics -placement
+report_clock_figures $build_dir/cts/clocks.rpt
+report_stage_timing cts
+
+save_stage cts
