@@ -1,0 +1,97 @@
+// ============================================================================
+// sre_command.sv: command port, decoder and configuration registers
+// ============================================================================
+module sre_command (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_async_n,
+
+  // command stream
+  input  logic        cmd_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] cmd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        cmd_ready,
+
+  // decoded command, one cycle
+  output logic        command_valid,
+  output logic        command_open,
+  output logic        command_close,
+  output logic        command_invalid,
+  output logic [1:0]  command_code,
+  output logic        command_slot,
+  output logic [31:0] command_base,
+
+  // configuration registers
+  output logic [31:0] fill_timeout,
+  output logic [31:0] scramble_seed
+);
+
+  localparam logic [3:0] OPCODE_OPEN   = 4'd1;
+  localparam logic [3:0] OPCODE_CLOSE  = 4'd2;
+  localparam logic [3:0] OPCODE_CONFIG = 4'd3;
+
+  localparam logic [7:0] REGISTER_FILL_TIMEOUT  = 8'h00;
+  localparam logic [7:0] REGISTER_SCRAMBLE_SEED = 8'h01;
+
+  logic [3:0]  opcode;
+  logic [7:0]  register_number;
+  logic        slot;
+  logic [31:0] value;
+  logic        config_write;
+  logic        known_register;
+
+  // cmd_ready is cleared at once by the reset and rises one cycle after the
+  // synchronous reset ends.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= rst_n;
+    end
+  end
+
+  // command register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= cmd_valid & cmd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      opcode          <= cmd_data[63:60];
+      register_number <= cmd_data[47:40];
+      slot            <= cmd_data[32];
+      value           <= cmd_data[31:0];
+    end
+  end
+
+  // decode
+  assign command_open    = opcode == OPCODE_OPEN;
+  assign command_close   = opcode == OPCODE_CLOSE;
+  assign config_write    = opcode == OPCODE_CONFIG;
+  assign known_register  = (register_number == REGISTER_FILL_TIMEOUT) | (register_number == REGISTER_SCRAMBLE_SEED);
+  assign command_invalid = ~(command_open | command_close | config_write) | (config_write & ~known_register);
+  assign command_code    = opcode[1:0];
+  assign command_slot    = slot & (command_open | command_close);
+  assign command_base    = value;
+
+  // configuration registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_timeout  <= '0;
+      scramble_seed <= '0;
+    end else if (command_valid && config_write) begin
+      if (register_number == REGISTER_FILL_TIMEOUT) begin
+        fill_timeout <= value;
+      end
+      if (register_number == REGISTER_SCRAMBLE_SEED) begin
+        scramble_seed <= value;
+      end
+    end
+  end
+
+endmodule
