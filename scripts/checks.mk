@@ -1,0 +1,157 @@
+# ============================================================================
+# checks.mk: the project's own checks of both levels
+# ============================================================================
+
+CHECK_DIR     := $(CURDIR)/build/checks
+CHECK_SCRIPTS := scripts/checks
+CHECK_CASES   := tests/cases/checks
+CHECK_THREADS ?= 4
+
+# final: the sign-off run's netlists and extracted parasitics.
+# place: netlists and estimated parasitics of the placed levels, with ideal
+# clocks, for use until the levels are routed.
+CHECK_STAGE ?= final
+
+SIGNOFF_OUT := build/signoff
+
+FIFO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Inputs by stage
+# ----------------------------------------------------------------------------
+ifeq ($(CHECK_STAGE),final)
+CHANNEL_NETLIST  ?= $(SIGNOFF_OUT)/$(PARTITION)/layout/final.v
+TOP_NETLIST      ?= $(SIGNOFF_OUT)/$(TOP)/layout/final.v
+CHANNEL_SPEF_SS  ?= $(SIGNOFF_OUT)/$(PARTITION)/parasitics/SS.spef
+CHANNEL_SPEF_FF  ?= $(SIGNOFF_OUT)/$(PARTITION)/parasitics/FF.spef
+TOP_SPEF_SS      ?= $(SIGNOFF_OUT)/$(TOP)/parasitics/SS.spef
+TOP_SPEF_FF      ?= $(SIGNOFF_OUT)/$(TOP)/parasitics/FF.spef
+CHECK_CLOCKS     ?= propagated
+CHECK_PREPARE    :=
+else ifeq ($(CHECK_STAGE),place)
+STANDIN_DIR      := $(CHECK_DIR)/standin
+CHANNEL_NETLIST  ?= $(STANDIN_DIR)/$(PARTITION)/netlist.v
+TOP_NETLIST      ?= $(STANDIN_DIR)/$(TOP)/netlist.v
+CHANNEL_SPEF_SS  ?= $(STANDIN_DIR)/$(PARTITION)/estimated.spef
+CHANNEL_SPEF_FF  ?= $(CHANNEL_SPEF_SS)
+TOP_SPEF_SS      ?= $(STANDIN_DIR)/$(TOP)/estimated.spef
+TOP_SPEF_FF      ?= $(TOP_SPEF_SS)
+CHECK_CLOCKS     ?= ideal
+CHECK_PREPARE    := check-standins
+else
+$(error CHECK_STAGE must be final or place)
+endif
+
+# ----------------------------------------------------------------------------
+# Timing views by level
+# ----------------------------------------------------------------------------
+# A key names the design that a timing session reads: the partition alone,
+# or the top with the partition's netlist and parasitics in each instance.
+channel_TOP        := $(PARTITION)
+channel_NETLISTS    = $(CHANNEL_NETLIST)
+channel_SPEF_SS     = $(CHANNEL_SPEF_SS)
+channel_SPEF_FF     = $(CHANNEL_SPEF_FF)
+channel_SDC_func   := constraints/$(PARTITION)_func.sdc
+channel_SDC_shift  := constraints/$(PARTITION)_shift.sdc
+channel_MACRO_LIBS := $(FIFO_LIB)
+channel_CLOCKS      = $(CHECK_CLOCKS)
+channel_LANES      := 4
+
+flat_TOP            := $(TOP)
+flat_NETLISTS        = $(CHANNEL_NETLIST) $(TOP_NETLIST)
+flat_SPEF_SS         = $(TOP_SPEF_SS)
+flat_SPEF_FF         = $(TOP_SPEF_FF)
+flat_BLOCK_SPEF_SS   = $(CHANNEL_SPEF_SS)
+flat_BLOCK_SPEF_FF   = $(CHANNEL_SPEF_FF)
+flat_INSTANCES      := u_channel0 u_channel1 u_channel2 u_channel3
+flat_SDC_func       := constraints/$(TOP)_func.sdc $(CHECK_SCRIPTS)/flat_common.sdc \
+                       $(CHECK_SCRIPTS)/flat_crossings.sdc
+flat_SDC_shift      := constraints/$(TOP)_shift.sdc $(CHECK_SCRIPTS)/flat_common.sdc
+flat_MACRO_LIBS     := $(BANK_LIB) $(FIFO_LIB)
+flat_CLOCKS          = $(CHECK_CLOCKS)
+flat_LANES          := 16
+
+check_key_$(PARTITION) := channel
+check_key_$(TOP)       := flat
+
+# $(call timing_session,SCRIPT,KEY,CORNER,MODE,TABLE): one corner of one
+# design in a fresh session. A session that stops leaves no table, which the
+# judge then reports.
+define timing_session
+	@rm -f $(5)
+	CHECK_TOP=$($(2)_TOP) CHECK_NETLISTS="$($(2)_NETLISTS)" \
+	CHECK_SPEF=$($(2)_SPEF_$(3)) CHECK_BLOCK_SPEF=$($(2)_BLOCK_SPEF_$(3)) \
+	CHECK_BLOCK_INSTANCES="$($(2)_INSTANCES)" CHECK_SDC="$($(2)_SDC_$(4))" \
+	CHECK_MACRO_LIBS="$($(2)_MACRO_LIBS)" CHECK_CLOCKS=$($(2)_CLOCKS) CHECK_LANES=$($(2)_LANES) \
+	CHECK_CORNER=$(3) CHECK_OUT=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call run_layout,$(1)) > $(5:.tsv=.log) 2>&1 || grep -h '^FAIL' $(5:.tsv=.log) || tail -n 5 $(5:.tsv=.log)
+endef
+
+CHECK_TARGETS := check-lane-window
+BAD_TARGETS   := check-lane-window-bad
+
+.PHONY: own-checks checks-bad check-standins $(CHECK_TARGETS) $(BAD_TARGETS)
+
+$(CHECK_TARGETS) $(BAD_TARGETS) check-standins: THREADS = $(CHECK_THREADS)
+
+# Every check runs, and the run fails if any of them does
+own-checks:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/*.figures
+	$(MAKE) -k THREADS=$(CHECK_THREADS) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_TARGETS); \
+	  status=$$?; grep -H '^RESULT' $(CHECK_DIR)/*.figures; exit $$status
+
+checks-bad:
+	$(MAKE) -k THREADS=$(CHECK_THREADS) $(BAD_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Placed stand-ins
+# ----------------------------------------------------------------------------
+check-standins: $(CHECK_DIR)/standin/$(PARTITION)/netlist.v $(CHECK_DIR)/standin/$(TOP)/netlist.v
+
+$(CHECK_DIR)/standin/%/netlist.v: FORCE
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ] || [ build/$*/place/place.odb -nt $@ ]; then \
+	  STANDIN_DB=build/$*/place/place.odb STANDIN_OUT=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  STANDIN_LIBS="$(FIFO_LIB) $(BANK_LIB) $(wildcard $(PARTITION_LIB_SS))" \
+	  $(call run_layout,$(CHECK_SCRIPTS)/standin.tcl) > $(@D).log 2>&1 || \
+	  { grep -h '^FAIL' $(@D).log || tail -n 5 $(@D).log; exit 1; }; \
+	fi
+
+# ----------------------------------------------------------------------------
+# 1. Lane capture window, lane clock insertion and skew
+# ----------------------------------------------------------------------------
+check-lane-window: lane-window-$(PARTITION) lane-window-$(TOP)
+
+.PHONY: lane-window-$(PARTITION) lane-window-$(TOP)
+lane-window-$(PARTITION) lane-window-$(TOP): lane-window-%: $(CHECK_PREPARE)
+	@mkdir -p $(CHECK_DIR)/lane_window_$*
+	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,$(check_key_$*),SS,func,$(CHECK_DIR)/lane_window_$*/SS.tsv)
+	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,$(check_key_$*),FF,func,$(CHECK_DIR)/lane_window_$*/FF.tsv)
+	python3 $(CHECK_SCRIPTS)/timing_judge.py lane-window --name lane_window_$* --level $* \
+	  --figures $(CHECK_DIR)/lane_window_$*.figures \
+	  --tables $(CHECK_DIR)/lane_window_$*/SS.tsv $(CHECK_DIR)/lane_window_$*/FF.tsv
+
+# Three faulty lanes: a slow tree with a late register, late data, no tree
+bad_lane_TOP        := lane_window_bad
+bad_lane_NETLISTS   := $(CHECK_CASES)/lane_window/bad.v
+bad_lane_SPEF_SS    := $(CHECK_CASES)/lane_window/bad.spef
+bad_lane_SPEF_FF    := $(CHECK_CASES)/lane_window/bad.spef
+bad_lane_SDC_func   := $(CHECK_CASES)/lane_window/bad.sdc
+bad_lane_CLOCKS     := propagated
+bad_lane_LANES      := 3
+
+check-lane-window-bad:
+	@mkdir -p $(CHECK_DIR)/tests/lane_window
+	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,bad_lane,SS,func,$(CHECK_DIR)/tests/lane_window/SS.tsv)
+	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,bad_lane,FF,func,$(CHECK_DIR)/tests/lane_window/FF.tsv)
+	python3 $(CHECK_SCRIPTS)/timing_judge.py lane-window --name lane_window_bad --level lane_window_bad \
+	  --figures $(CHECK_DIR)/tests/lane_window.figures \
+	  --tables $(CHECK_DIR)/tests/lane_window/SS.tsv $(CHECK_DIR)/tests/lane_window/FF.tsv \
+	  > $(CHECK_DIR)/tests/lane_window.txt; status=$$?; cat $(CHECK_DIR)/tests/lane_window.txt; test $$status -eq 1
+	for fault in 'lane 0: hold margin' 'lane 0: clock insertion' 'lane 0: skew' 'lane 1: setup margin' \
+	    'lane 2: 3 of 3 registers'; do \
+	  grep -q "^FAIL: $$fault" $(CHECK_DIR)/tests/lane_window.txt || { echo "not caught: $$fault"; exit 1; }; \
+	done
+	@echo "The lane window check rejects the faulty lanes"
