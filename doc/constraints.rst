@@ -199,10 +199,11 @@ an asynchronous clock group.
 8 Checks run
 ============
 
-An early sign-off run on the synthesized netlist of each level passes the
-sdc, constrained and exceptions checks in both modes, and so does one on
-the placed partition, whose taps pass too. The crossings check passes on
-the placed partition and, with the partition as a black box, on a
-synthesized top. The stitched scan chains, the partition's timing views at
-the top and the routed database of either level have not been checked
-against these constraints yet.
+An early sign-off run passes the sdc, constrained and exceptions checks in
+both modes on the synthesized netlist of each level, and on the partition
+after clock tree synthesis with its chains stitched, where the lockup
+latch bounds match their paths and the taps pass too. The crossings check
+passes on that partition and, with the partition's placed views, on a
+synthesized top, except for the partition scan outputs, which the views
+written before stitching do not yet time. The routed database of either
+level has not been checked against these constraints yet.

@@ -159,6 +159,11 @@ what   = "unread_input"
 names  = ["slot_tag0[0]", "slot_tag0[1]", "slot_tag1[0]", "slot_tag1[1]"]
 reason = "the tag rule compares the base LBA without its two low bits"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where chain 1 passes from one lane tree to the next"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
