@@ -7,6 +7,7 @@ module sre_descrambler (
   input  logic [63:0] seed,
   input  logic        advance,
   input  logic [63:0] word_in,
+  output logic [63:0] word_clear,
   output logic [63:0] word_out
 );
 
@@ -28,8 +29,10 @@ module sre_descrambler (
     end
   end
 
+  assign word_clear = word_in ^ state;
+
   always_ff @(posedge clk) begin
-    word_out <= word_in ^ state;
+    word_out <= word_clear;
   end
 
 endmodule

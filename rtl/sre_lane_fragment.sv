@@ -103,7 +103,8 @@ module sre_lane_fragment #(
   assign header_status = header[5:4];
   assign header_tag    = header[63:32];
 
-  // Tag sum in the first check cycle, compare in the second
+  // Slot base taken with the header, sum in the first check cycle and
+  // compare in the second
   logic        check1;
   logic        check2;
   logic [29:0] tag_base;
@@ -112,7 +113,6 @@ module sre_lane_fragment #(
   logic        generation;
   logic        header_pass;
 
-  assign tag_base    = header_slot ? slot_base1 : slot_base0;
   assign header_pass = open_at_header && (tag_sum == header_tag[31:2]);
 
   always_ff @(posedge core_clk) begin
@@ -126,6 +126,7 @@ module sre_lane_fragment #(
   end
 
   always_ff @(posedge core_clk) begin
+    tag_base       <= s2_word[3] ? slot_base1 : slot_base0;
     tag_sum        <= tag_base + {27'd0, header_chunk};
     open_at_header <= slot_open[header_slot];
     if (check1) begin
@@ -176,6 +177,7 @@ module sre_lane_fragment #(
   // Descrambler and CRC
   // --------------------------------------------------------------------------
 
+  logic [63:0] clear_next;
   logic [63:0] clear;
   logic [63:0] seed;
   logic [31:0] checksum;
@@ -183,19 +185,21 @@ module sre_lane_fragment #(
   assign seed = {cfg_seed, s2_word[63:32]};
 
   sre_descrambler u_descrambler (
-    .clk      (core_clk),
-    .load     (s2_header),
-    .seed     (seed),
-    .advance  (s2_data),
-    .word_in  (s2_word),
-    .word_out (clear)
+    .clk        (core_clk),
+    .load       (s2_header),
+    .seed       (seed),
+    .advance    (s2_data),
+    .word_in    (s2_word),
+    .word_clear (clear_next),
+    .word_out   (clear)
   );
 
+  // The CRC takes the clear word in stage 2 and folds it in with stage 3
   sre_crc32 u_crc32 (
     .clk      (core_clk),
     .init     (s2_header),
+    .data     (clear_next),
     .update   (s3_data),
-    .data     (clear),
     .checksum (checksum)
   );
 

@@ -56,16 +56,17 @@ module sre_lane_read (
   // Read decision
   // --------------------------------------------------------------------------
 
-  logic [6:0] read_pointer;
+  logic [5:0] read_pointer;
   logic [6:0] read_gray_q;
   logic [6:0] word_count;
+  logic       reserves;
   logic       not_empty;
   logic       framing_done;
 
-  assign word_reserves = !word_count[0] || (word_count == 7'd65);
-  assign fifo_read     = not_empty && lane_rst_n && core_up && !hold && (room || !word_reserves);
-  assign fifo_addr     = read_pointer[5:0];
+  assign fifo_read     = not_empty && lane_rst_n && core_up && !hold && (room || !reserves);
+  assign fifo_addr     = read_pointer;
   assign word_index    = word_count;
+  assign word_reserves = reserves;
 
   // Macro read clock runs only in read cycles
   sre_clock_gate u_read_gate (
@@ -79,23 +80,31 @@ module sre_lane_read (
   // Read pointer, word count and empty flag
   // --------------------------------------------------------------------------
 
+  // The incremented pointer and the reservation of the next word are kept
+  // in registers of their own, to keep adders and compares off the read path.
+  // Headers, data words 1, 3 .. 63 and CRC words reserve a staging entry.
   logic [6:0] read_next;
   logic [6:0] read_gray_next;
+  logic [6:0] count_next;
 
-  assign read_next      = read_pointer + 7'd1;
   assign read_gray_next = read_next ^ (read_next >> 1);
+  assign count_next     = (word_count == 7'd65) ? 7'd0 : word_count + 7'd1;
 
   always_ff @(posedge core_clk) begin
     if (!lane_rst_n) begin
-      read_pointer <= 7'd0;
+      read_pointer <= 6'd0;
+      read_next    <= 7'd1;
       read_gray_q  <= 7'd0;
       word_count   <= 7'd0;
+      reserves     <= 1'b1;
       not_empty    <= 1'b0;
     end else begin
       if (fifo_read) begin
-        read_pointer <= read_next;
+        read_pointer <= read_next[5:0];
+        read_next    <= read_next + 7'd1;
         read_gray_q  <= read_gray_next;
-        word_count   <= (word_count == 7'd65) ? 7'd0 : word_count + 7'd1;
+        word_count   <= count_next;
+        reserves     <= !count_next[0] || (count_next == 7'd65);
         not_empty    <= (read_gray_next != write_gray_sync);
       end else begin
         not_empty    <= (read_gray_q != write_gray_sync);

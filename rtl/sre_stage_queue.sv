@@ -72,14 +72,16 @@ module sre_stage_queue (
 
   logic [1:0] last_lane;
   logic [1:0] grant_lane;
+  logic [1:0] candidate;
   logic       request;
 
   always_comb begin
     grant_lane = last_lane;
     request    = 1'b0;
     for (int step = 1; step <= 4; step++) begin
-      if (!request && head_valid[2'(int'(last_lane) + step)]) begin
-        grant_lane = 2'(int'(last_lane) + step);
+      candidate = last_lane + 2'(step);
+      if (!request && head_valid[candidate]) begin
+        grant_lane = candidate;
         request    = 1'b1;
       end
     end
