@@ -89,6 +89,8 @@ STITCH_INPUTS    := $(B)/place/place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/stitch.
                     flow/stitch/$(LEVEL).tcl
 CTS_INPUTS       := $(B)/stitch/stitch.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl \
                     flow/cts/$(LEVEL).tcl $(LEVEL_VIEWS)
+GRT_INPUTS       := $(B)/cts/cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/grt.tcl $(LEVEL_VIEWS)
+ROUTE_INPUTS     := $(B)/grt/grt.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl $(LEVEL_VIEWS)
 REPORT_INPUTS    := $(B)/place/place.odb $(REPORT_SDC) $(FLOW_COMMON) flow/report.tcl
 ABSTRACT_INPUTS  := $(B)/place/place.odb $(ABSTRACT_SDC) $(FLOW_COMMON) \
                     flow/abstract.tcl flow/abstract_timing.tcl
@@ -100,13 +102,15 @@ $(eval $(call stamp_rule,$(B)/scan/inputs.sha,$(SCAN_INPUTS),))
 $(eval $(call stamp_rule,$(B)/place/inputs.sha,$(PLACE_INPUTS),))
 $(eval $(call stamp_rule,$(B)/stitch/inputs.sha,$(STITCH_INPUTS),))
 $(eval $(call stamp_rule,$(B)/cts/inputs.sha,$(CTS_INPUTS),))
+$(eval $(call stamp_rule,$(B)/grt/inputs.sha,$(GRT_INPUTS),))
+$(eval $(call stamp_rule,$(B)/route/inputs.sha,$(ROUTE_INPUTS),))
 $(eval $(call stamp_rule,$(B)/reports/inputs.sha,$(REPORT_INPUTS),))
 $(eval $(call stamp_rule,$(B)/abstract/inputs.sha,$(ABSTRACT_INPUTS),))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan pdn scan place stitch cts report abstract partition-views
+.PHONY: FORCE synth floorplan pdn scan place stitch cts grt route report abstract partition-views
 
 synth:     $(NETLIST)
 floorplan: $(B)/floorplan/floorplan.odb
@@ -115,6 +119,8 @@ scan:      $(B)/scan/scan.odb
 place:     $(B)/reports/place.figures
 stitch:    $(B)/stitch/stitch.odb
 cts:       $(B)/cts/cts.odb
+grt:       $(B)/grt/grt.odb
+route:     $(B)/route/route.odb
 abstract:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) partition-views
 
@@ -162,6 +168,12 @@ $(B)/stitch/stitch.odb: $(B)/stitch/inputs.sha
 
 $(B)/cts/cts.odb: $(B)/cts/inputs.sha
 	$(call layout_stage,flow/cts.tcl,cts)
+
+$(B)/grt/grt.odb: $(B)/grt/inputs.sha
+	$(call layout_stage,flow/grt.tcl,grt)
+
+$(B)/route/route.odb: $(B)/route/inputs.sha
+	$(call layout_stage,flow/route.tcl,route)
 
 $(B)/reports/place.figures: $(B)/reports/inputs.sha
 	$(call layout_stage,flow/report.tcl,report)

@@ -101,6 +101,10 @@ proc read_constraints {sdc} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     incr faults -[regexp -all -line {^\[WARNING STA-9735\]} $text]
   }
+  # The port budgets time the design while the constraints are read. With
+  # both corners loaded, the FF library's XOR cells lack an arc of the SS
+  # ones, which the timer reports then and passes by.
+  incr faults -[regexp -all -line {^\[WARNING STA-1122\] \S+_FF_\S+/X(N?)OR2x[12]_} $text]
   if {$faults > 0} { error "constraints $sdc: $faults lines did not apply" }
 }
 
@@ -207,6 +211,18 @@ proc report_stage_timing {stage} {
     -digits 1 > $reports/${stage}_hold.rpt
 }
 
+# Global routing overflow, from the congestion report, stops a stage: its
+# wires would only be guesses
+proc check_route_overflow {report} {
+  if {![file exists $report]} { error "no congestion report $report" }
+  set file [open $report r]
+  set text [read $file]
+  close $file
+  set overflows [regexp -all -line -nocase {overflow} $text]
+  if {$overflows > 0} { error "global route overflows, see $report" }
+  puts "Global route: no overflow"
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -217,6 +233,15 @@ proc microns {dbu} {
 # Thin cells crowd the lower metals; flops without a scan twin, and scan
 # flops, latches and clock gates outside the scan stage, are not added
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* ICG*}
+
+# Fillers of every row, with the decaps among them. Each threshold voltage
+# has its own implant, so a gap next to a cell is filled from its own set.
+set fill_cells {}
+foreach vt $vt_tags {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
 
 # Clock pins of the kit's SRAM views, whose LEF marks them as signals
 set macro_clock_pins {clk wclk rclk}

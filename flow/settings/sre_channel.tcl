@@ -65,3 +65,10 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_max_skew     40
 set setup_margin       10
 set hold_margin        20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_layers               M2-M6
+set route_layer_adjustment     0.25
+set detail_route_setup_floor   -20
