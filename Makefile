@@ -35,6 +35,7 @@ PARTITION_ABSTRACT := $(CURDIR)/build/$(PARTITION)/abstract
 PARTITION_LEF      := $(PARTITION_ABSTRACT)/$(PARTITION).lef
 PARTITION_LIB_SS   := $(PARTITION_ABSTRACT)/$(PARTITION)_SS.lib
 PARTITION_LIB_FF   := $(PARTITION_ABSTRACT)/$(PARTITION)_FF.lib
+PARTITION_LIB_TT   := $(PARTITION_ABSTRACT)/$(PARTITION)_TT.lib
 
 ifeq ($(LEVEL),$(PARTITION))
 MACRO_MASTERS    := fakeregfile_64x64
@@ -51,6 +52,12 @@ $(error LEVEL must be $(PARTITION) or $(TOP))
 endif
 
 MACRO_LEFS := $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Cell layouts for the GDS merge. The kit's SRAMs have no layout and stay
+# empty cells, which signoff takes as black boxes.
+GDS_FILES       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                   $(if $(filter $(TOP),$(LEVEL)),$(CURDIR)/build/$(PARTITION)/final.gds)
+GDS_ALLOW_EMPTY := fake.*
 MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # SLVT pricing in synthesis, held so that SLVT stays under 28% of the cells
@@ -91,8 +98,11 @@ CTS_INPUTS       := $(B)/stitch/stitch.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.t
                     flow/cts/$(LEVEL).tcl $(LEVEL_VIEWS)
 GRT_INPUTS       := $(B)/cts/cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/grt.tcl $(LEVEL_VIEWS)
 ROUTE_INPUTS     := $(B)/grt/grt.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl $(LEVEL_VIEWS)
+ECO_INPUTS       := $(B)/route/route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl $(LEVEL_VIEWS)
+FINAL_INPUTS     := $(B)/eco/eco.odb $(FLOW_SDC) $(FLOW_COMMON) flow/final.tcl $(LEVEL_VIEWS)
+GDS_INPUTS       := $(B)/final.def flow/gds.py $(GDS_FILES)
 REPORT_INPUTS    := $(B)/place/place.odb $(REPORT_SDC) $(FLOW_COMMON) flow/report.tcl
-ABSTRACT_INPUTS  := $(B)/place/place.odb $(ABSTRACT_SDC) $(FLOW_COMMON) \
+ABSTRACT_INPUTS  := $(B)/final.def $(ABSTRACT_SDC) $(FLOW_COMMON) \
                     flow/abstract.tcl flow/abstract_timing.tcl
 
 $(eval $(call stamp_rule,$(B)/synth/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_PARAMETERS) $(SLVT_LEAK_PRICE)))
@@ -104,13 +114,16 @@ $(eval $(call stamp_rule,$(B)/stitch/inputs.sha,$(STITCH_INPUTS),))
 $(eval $(call stamp_rule,$(B)/cts/inputs.sha,$(CTS_INPUTS),))
 $(eval $(call stamp_rule,$(B)/grt/inputs.sha,$(GRT_INPUTS),))
 $(eval $(call stamp_rule,$(B)/route/inputs.sha,$(ROUTE_INPUTS),))
+$(eval $(call stamp_rule,$(B)/eco/inputs.sha,$(ECO_INPUTS),))
+$(eval $(call stamp_rule,$(B)/final/inputs.sha,$(FINAL_INPUTS),))
+$(eval $(call stamp_rule,$(B)/gds/inputs.sha,$(GDS_INPUTS),$(GDS_ALLOW_EMPTY)))
 $(eval $(call stamp_rule,$(B)/reports/inputs.sha,$(REPORT_INPUTS),))
 $(eval $(call stamp_rule,$(B)/abstract/inputs.sha,$(ABSTRACT_INPUTS),))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan pdn scan place stitch cts grt route report abstract partition-views
+.PHONY: FORCE synth floorplan pdn scan place stitch cts grt route eco final gds report abstract partition-views
 
 synth:     $(NETLIST)
 floorplan: $(B)/floorplan/floorplan.odb
@@ -121,12 +134,15 @@ stitch:    $(B)/stitch/stitch.odb
 cts:       $(B)/cts/cts.odb
 grt:       $(B)/grt/grt.odb
 route:     $(B)/route/route.odb
+eco:       $(B)/eco/eco.odb
+final:     $(B)/final.def
+gds:       $(B)/final.gds
 abstract:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) partition-views
 
 # The top reads the partition's views, which its own flow keeps current
 ifeq ($(LEVEL),$(TOP))
-$(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF): partition-views
+$(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT): partition-views
 partition-views:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) $(PARTITION_ABSTRACT)/views.done
 else
@@ -175,15 +191,33 @@ $(B)/grt/grt.odb: $(B)/grt/inputs.sha
 $(B)/route/route.odb: $(B)/route/inputs.sha
 	$(call layout_stage,flow/route.tcl,route)
 
+$(B)/eco/eco.odb: $(B)/eco/inputs.sha
+	$(call layout_stage,flow/eco.tcl,eco)
+
+$(B)/final.def: $(B)/final/inputs.sha
+	$(call layout_stage,flow/final.tcl,final)
+
+# The merge reads every view by its full path: the technology file would
+# look for its LEF beside the DEF
+$(B)/final.gds: $(B)/gds/inputs.sha
+	@mkdir -p $(LOGS)
+	$(TIME) klayout -zz -r flow/gds.py -rd design=$(LEVEL) -rd def_file=$(B)/final.def \
+	  -rd lef_files="$(KIT_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_LEF))" \
+	  -rd gds_files="$(GDS_FILES)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd out_file=$@ -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(LOGS)/gds.log
+
 $(B)/reports/place.figures: $(B)/reports/inputs.sha
 	$(call layout_stage,flow/report.tcl,report)
 
+# Views of the routed partition: the LEF, then Liberty of each corner in a
+# session of its own
 $(B)/abstract/views.done: $(B)/abstract/inputs.sha
 	$(call layout_stage,flow/abstract.tcl,abstract)
-	ABSTRACT_CORNER=SS $(call run_layout,flow/abstract_timing.tcl) 2>&1 | tee $(LOGS)/abstract_SS.log
-	$(call check_layout_log,$(LOGS)/abstract_SS.log)
-	ABSTRACT_CORNER=FF $(call run_layout,flow/abstract_timing.tcl) 2>&1 | tee $(LOGS)/abstract_FF.log
-	$(call check_layout_log,$(LOGS)/abstract_FF.log)
+	for corner in SS FF TT; do \
+	  ABSTRACT_CORNER=$$corner $(call run_layout,flow/abstract_timing.tcl) 2>&1 \
+	    | tee $(LOGS)/abstract_$$corner.log || exit 1; \
+	  $(call check_layout_log,$(LOGS)/abstract_$$corner.log) || exit 1; \
+	done
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build_dir/place/place.odb
+read_db $build_dir/final/final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out_dir $build_dir/abstract

@@ -25,6 +25,12 @@ puts "Detailed route: $antenna_faults antenna violations"
 global_connect
 check_supply_pins
 
+# Extraction drops the router's patches, so the stage is saved before it
+save_stage route
+if {$violations > 0 || $wiring_faults > 0} {
+  error "routing left $violations violations and $wiring_faults wiring faults"
+}
+
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
@@ -36,8 +42,3 @@ puts $file "route_violations $violations"
 puts $file "wiring_faults $wiring_faults"
 puts $file "antenna_violations $antenna_faults"
 close $file
-
-save_stage route
-if {$violations > 0 || $wiring_faults > 0} {
-  error "routing left $violations violations and $wiring_faults wiring faults"
-}

@@ -72,3 +72,9 @@ set hold_margin        20
 set route_layers               M2-M6
 set route_layer_adjustment     0.25
 set detail_route_setup_floor   -20
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+set eco_rounds         3
+set eco_hold_margin    10
