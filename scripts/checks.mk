@@ -84,12 +84,21 @@ define timing_session
 	CHECK_SPEF=$($(2)_SPEF_$(3)) CHECK_BLOCK_SPEF=$($(2)_BLOCK_SPEF_$(3)) \
 	CHECK_BLOCK_INSTANCES="$($(2)_INSTANCES)" CHECK_SDC="$($(2)_SDC_$(4))" \
 	CHECK_MACRO_LIBS="$($(2)_MACRO_LIBS)" CHECK_CLOCKS=$($(2)_CLOCKS) CHECK_LANES=$($(2)_LANES) \
-	CHECK_CORNER=$(3) CHECK_OUT=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_CORNER=$(3) CHECK_MODE=$(4) CHECK_OUT=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call run_layout,$(1)) > $(5:.tsv=.log) 2>&1 || grep -h '^FAIL' $(5:.tsv=.log) || tail -n 5 $(5:.tsv=.log)
 endef
 
-CHECK_TARGETS := check-lane-window
-BAD_TARGETS   := check-lane-window-bad
+# $(call expect_rejection,COMMAND,REPORT,FAULTS): the command must exit 1
+# and name every fault
+define expect_rejection
+	$(1) > $(2); status=$$?; cat $(2); test $$status -eq 1
+	for fault in $(3); do \
+	  grep -q "^FAIL: $$fault" $(2) || { echo "not caught: $$fault"; exit 1; }; \
+	done
+endef
+
+CHECK_TARGETS := check-lane-window check-core-clock check-gray-buses check-flat-timing
+BAD_TARGETS   := check-lane-window-bad check-core-clock-bad check-gray-buses-bad check-flat-timing-bad
 
 .PHONY: own-checks checks-bad check-standins $(CHECK_TARGETS) $(BAD_TARGETS)
 
@@ -129,7 +138,7 @@ lane-window-$(PARTITION) lane-window-$(TOP): lane-window-%: $(CHECK_PREPARE)
 	@mkdir -p $(CHECK_DIR)/lane_window_$*
 	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,$(check_key_$*),SS,func,$(CHECK_DIR)/lane_window_$*/SS.tsv)
 	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,$(check_key_$*),FF,func,$(CHECK_DIR)/lane_window_$*/FF.tsv)
-	python3 $(CHECK_SCRIPTS)/timing_judge.py lane-window --name lane_window_$* --level $* \
+	python3 $(CHECK_SCRIPTS)/timing_judge.py lane-window --name lane_window_$* --stage $(CHECK_STAGE) --level $* \
 	  --figures $(CHECK_DIR)/lane_window_$*.figures \
 	  --tables $(CHECK_DIR)/lane_window_$*/SS.tsv $(CHECK_DIR)/lane_window_$*/FF.tsv
 
@@ -146,12 +155,113 @@ check-lane-window-bad:
 	@mkdir -p $(CHECK_DIR)/tests/lane_window
 	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,bad_lane,SS,func,$(CHECK_DIR)/tests/lane_window/SS.tsv)
 	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,bad_lane,FF,func,$(CHECK_DIR)/tests/lane_window/FF.tsv)
-	python3 $(CHECK_SCRIPTS)/timing_judge.py lane-window --name lane_window_bad --level lane_window_bad \
-	  --figures $(CHECK_DIR)/tests/lane_window.figures \
-	  --tables $(CHECK_DIR)/tests/lane_window/SS.tsv $(CHECK_DIR)/tests/lane_window/FF.tsv \
-	  > $(CHECK_DIR)/tests/lane_window.txt; status=$$?; cat $(CHECK_DIR)/tests/lane_window.txt; test $$status -eq 1
-	for fault in 'lane 0: hold margin' 'lane 0: clock insertion' 'lane 0: skew' 'lane 1: setup margin' \
-	    'lane 2: 3 of 3 registers'; do \
-	  grep -q "^FAIL: $$fault" $(CHECK_DIR)/tests/lane_window.txt || { echo "not caught: $$fault"; exit 1; }; \
-	done
+	$(call expect_rejection,python3 $(CHECK_SCRIPTS)/timing_judge.py lane-window --name lane_window_bad \
+	  --level lane_window_bad --figures $(CHECK_DIR)/tests/lane_window.figures \
+	  --tables $(CHECK_DIR)/tests/lane_window/SS.tsv $(CHECK_DIR)/tests/lane_window/FF.tsv,\
+	  $(CHECK_DIR)/tests/lane_window.txt,\
+	  'lane 0: hold margin' 'lane 0: clock insertion' 'lane 0: skew' 'lane 1: setup margin' 'lane 2: 3 of 3')
 	@echo "The lane window check rejects the faulty lanes"
+
+# ----------------------------------------------------------------------------
+# 2. Core clock insertion and skew, on flat timing
+# ----------------------------------------------------------------------------
+check-core-clock: $(CHECK_PREPARE)
+	@mkdir -p $(CHECK_DIR)/core_clock
+	$(call timing_session,$(CHECK_SCRIPTS)/core_clock.tcl,flat,SS,func,$(CHECK_DIR)/core_clock/SS.tsv)
+	python3 $(CHECK_SCRIPTS)/timing_judge.py core-clock --name core_clock --stage $(CHECK_STAGE) --level $(TOP) \
+	  --figures $(CHECK_DIR)/core_clock.figures --tables $(CHECK_DIR)/core_clock/SS.tsv
+
+# ----------------------------------------------------------------------------
+# 3. Gray pointer buses of every lane
+# ----------------------------------------------------------------------------
+check-gray-buses: $(CHECK_PREPARE)
+	@mkdir -p $(CHECK_DIR)/gray_buses
+	$(call timing_session,$(CHECK_SCRIPTS)/gray_buses.tcl,channel,SS,func,$(CHECK_DIR)/gray_buses/SS.tsv)
+	python3 $(CHECK_SCRIPTS)/timing_judge.py gray-buses --name gray_buses --stage $(CHECK_STAGE) --level $(PARTITION) \
+	  --figures $(CHECK_DIR)/gray_buses.figures --tables $(CHECK_DIR)/gray_buses/SS.tsv
+
+# ----------------------------------------------------------------------------
+# 4. Flat timing across the hierarchy, both modes at SS and FF
+# ----------------------------------------------------------------------------
+check-flat-timing: $(CHECK_PREPARE)
+	@mkdir -p $(CHECK_DIR)/flat_timing
+	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,flat,SS,func,$(CHECK_DIR)/flat_timing/func_SS.tsv)
+	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,flat,FF,func,$(CHECK_DIR)/flat_timing/func_FF.tsv)
+	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,flat,SS,shift,$(CHECK_DIR)/flat_timing/shift_SS.tsv)
+	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,flat,FF,shift,$(CHECK_DIR)/flat_timing/shift_FF.tsv)
+	python3 $(CHECK_SCRIPTS)/timing_judge.py flat-timing --name flat_timing --stage $(CHECK_STAGE) --level $(TOP) \
+	  --figures $(CHECK_DIR)/flat_timing.figures --tables $(CHECK_DIR)/flat_timing/*.tsv
+
+# ----------------------------------------------------------------------------
+# Faulty cases of checks 2 to 4
+# ----------------------------------------------------------------------------
+# A slow trunk and a late partition register, and a top register on the pin
+bad_core_TOP            := core_bad
+bad_core_NETLISTS       := $(CHECK_CASES)/core_clock/bad.v
+bad_core_SPEF_SS        := $(CHECK_CASES)/core_clock/bad_top.spef
+bad_core_BLOCK_SPEF_SS  := $(CHECK_CASES)/core_clock/bad_block.spef
+bad_core_INSTANCES      := u_channel0
+bad_core_SDC_func       := $(CHECK_CASES)/core_clock/bad.sdc
+bad_core_CLOCKS         := propagated
+
+check-core-clock-bad:
+	@mkdir -p $(CHECK_DIR)/tests/core_clock
+	$(call timing_session,$(CHECK_SCRIPTS)/core_clock.tcl,bad_core,SS,func,$(CHECK_DIR)/tests/core_clock/SS.tsv)
+	$(call expect_rejection,python3 $(CHECK_SCRIPTS)/timing_judge.py core-clock --name core_clock_bad \
+	  --level core_bad --partitions 1 --figures $(CHECK_DIR)/tests/core_clock.figures \
+	  --tables $(CHECK_DIR)/tests/core_clock/SS.tsv,$(CHECK_DIR)/tests/core_clock.txt,\
+	  'core insertion' 'core skew across' 'core skew in u_channel0' 'top: 1 of 1')
+	@echo "The core clock check rejects the faulty tree"
+
+# One slow bit of the write pointer, and no read pointer
+bad_gray_TOP       := gray_bad
+bad_gray_NETLISTS  := $(CHECK_CASES)/gray_buses/bad.v
+bad_gray_SPEF_SS   := $(CHECK_CASES)/gray_buses/bad.spef
+bad_gray_SDC_func  := $(CHECK_CASES)/gray_buses/bad.sdc
+bad_gray_CLOCKS    := propagated
+bad_gray_LANES     := 1
+
+check-gray-buses-bad:
+	@mkdir -p $(CHECK_DIR)/tests/gray_buses
+	$(call timing_session,$(CHECK_SCRIPTS)/gray_buses.tcl,bad_gray,SS,func,$(CHECK_DIR)/tests/gray_buses/SS.tsv)
+	$(call expect_rejection,python3 $(CHECK_SCRIPTS)/timing_judge.py gray-buses --name gray_buses_bad \
+	  --level gray_bad --lanes 1 --figures $(CHECK_DIR)/tests/gray_buses.figures \
+	  --tables $(CHECK_DIR)/tests/gray_buses/SS.tsv,$(CHECK_DIR)/tests/gray_buses.txt,\
+	  'lane 0: write pointer bit 3' 'lane 0: write pointer bits spread' 'lane 0: no register of the read')
+	@echo "The Gray bus check rejects the faulty buses"
+
+# A partition path longer than the core period, then the same design with
+# its partition parasitics missing
+bad_flat_TOP            := flat_bad
+bad_flat_NETLISTS       := $(CHECK_CASES)/flat_timing/bad.v
+bad_flat_SPEF_SS        := $(CHECK_CASES)/flat_timing/bad_top.spef
+bad_flat_SPEF_FF        := $(CHECK_CASES)/flat_timing/bad_top.spef
+bad_flat_BLOCK_SPEF_SS  := $(CHECK_CASES)/flat_timing/bad_block.spef
+bad_flat_BLOCK_SPEF_FF  := $(CHECK_CASES)/flat_timing/bad_block.spef
+bad_flat_INSTANCES      := u_channel0
+bad_flat_SDC_func       := $(CHECK_CASES)/flat_timing/bad_func.sdc
+bad_flat_SDC_shift      := $(CHECK_CASES)/flat_timing/bad_shift.sdc
+bad_flat_CLOCKS         := propagated
+
+bad_unread_TOP            := flat_bad
+bad_unread_NETLISTS       := $(CHECK_CASES)/flat_timing/bad.v
+bad_unread_SPEF_SS        := $(CHECK_CASES)/flat_timing/bad_top.spef
+bad_unread_BLOCK_SPEF_SS  := $(CHECK_CASES)/flat_timing/missing.spef
+bad_unread_INSTANCES      := u_channel0
+bad_unread_SDC_func       := $(CHECK_CASES)/flat_timing/bad_func.sdc
+bad_unread_CLOCKS         := propagated
+
+check-flat-timing-bad:
+	@mkdir -p $(CHECK_DIR)/tests/flat_timing
+	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,bad_flat,SS,func,$(CHECK_DIR)/tests/flat_timing/func_SS.tsv)
+	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,bad_flat,FF,func,$(CHECK_DIR)/tests/flat_timing/func_FF.tsv)
+	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,bad_flat,SS,shift,$(CHECK_DIR)/tests/flat_timing/shift_SS.tsv)
+	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,bad_flat,FF,shift,$(CHECK_DIR)/tests/flat_timing/shift_FF.tsv)
+	$(call expect_rejection,python3 $(CHECK_SCRIPTS)/timing_judge.py flat-timing --name flat_timing_bad \
+	  --level flat_bad --figures $(CHECK_DIR)/tests/flat_timing.figures \
+	  --tables $(CHECK_DIR)/tests/flat_timing/*.tsv,$(CHECK_DIR)/tests/flat_timing.txt,\
+	  'setup slack')
+	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,bad_unread,SS,func,$(CHECK_DIR)/tests/flat_timing/unread.tsv)
+	grep -q '^FAIL: parasitics .*missing.spef does not exist' $(CHECK_DIR)/tests/flat_timing/unread.log
+	test ! -e $(CHECK_DIR)/tests/flat_timing/unread.tsv
+	@echo "The flat timing check rejects a negative slack and missing parasitics"

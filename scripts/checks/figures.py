@@ -10,9 +10,10 @@ import sys
 class Check:
     """Collects the figures and faults of one check and writes its verdict."""
 
-    def __init__(self, name, figures_path):
+    def __init__(self, name, figures_path, stage=None):
         self.name = name
         self.figures_path = figures_path
+        self.stage = stage
         self.figures = []
         self.faults = []
         self.notes = []
@@ -39,6 +40,8 @@ class Check:
         if self.figures_path:
             os.makedirs(os.path.dirname(os.path.abspath(self.figures_path)), exist_ok=True)
             with open(self.figures_path, "w") as output:
+                if self.stage:
+                    output.write(f"STAGE {self.stage}\n")
                 for key, value in self.figures:
                     output.write(f"FIGURE {key} {value}\n")
                 for fault in self.faults:
