@@ -97,8 +97,10 @@ define expect_rejection
 	done
 endef
 
-CHECK_TARGETS := check-lane-window check-core-clock check-gray-buses check-flat-timing
-BAD_TARGETS   := check-lane-window-bad check-core-clock-bad check-gray-buses-bad check-flat-timing-bad
+CHECK_TARGETS := check-lane-window check-core-clock check-gray-buses check-flat-timing check-slvt \
+                 check-ir-sum
+BAD_TARGETS   := check-lane-window-bad check-core-clock-bad check-gray-buses-bad check-flat-timing-bad \
+                 check-slvt-bad check-ir-sum-bad
 
 .PHONY: own-checks checks-bad check-standins $(CHECK_TARGETS) $(BAD_TARGETS)
 
@@ -265,3 +267,45 @@ check-flat-timing-bad:
 	grep -q '^FAIL: parasitics .*missing.spef does not exist' $(CHECK_DIR)/tests/flat_timing/unread.log
 	test ! -e $(CHECK_DIR)/tests/flat_timing/unread.tsv
 	@echo "The flat timing check rejects a negative slack and missing parasitics"
+
+# ----------------------------------------------------------------------------
+# 5. SLVT share of each level
+# ----------------------------------------------------------------------------
+slvt_netlist_$(PARTITION) = $(CHANNEL_NETLIST)
+slvt_netlist_$(TOP)       = $(TOP_NETLIST)
+
+check-slvt: slvt-$(PARTITION) slvt-$(TOP)
+
+.PHONY: slvt-$(PARTITION) slvt-$(TOP)
+slvt-$(PARTITION) slvt-$(TOP): slvt-%: $(CHECK_PREPARE)
+	python3 $(CHECK_SCRIPTS)/slvt_share.py --name slvt_$* --stage $(CHECK_STAGE) --level $* \
+	  --input $(slvt_netlist_$*) --figures $(CHECK_DIR)/slvt_$*.figures
+
+check-slvt-bad:
+	@mkdir -p $(CHECK_DIR)/tests
+	$(call expect_rejection,python3 $(CHECK_SCRIPTS)/slvt_share.py --name slvt_bad --level slvt_bad \
+	  --input $(CHECK_CASES)/slvt_share/bad.v --figures $(CHECK_DIR)/tests/slvt.figures,\
+	  $(CHECK_DIR)/tests/slvt.txt,'SLVT cells are 40.0%')
+	@echo "The SLVT check rejects the faulty level"
+
+# ----------------------------------------------------------------------------
+# 6. Static IR drop of the two levels added per rail
+# ----------------------------------------------------------------------------
+CHANNEL_REPORT ?= $(SIGNOFF_OUT)/$(PARTITION)/report.json
+TOP_REPORT     ?= $(SIGNOFF_OUT)/$(TOP)/report.json
+
+check-ir-sum:
+	@mkdir -p $(CHECK_DIR)
+	python3 $(CHECK_SCRIPTS)/ir_sum.py --name ir_sum --partition $(CHANNEL_REPORT) --top $(TOP_REPORT) \
+	  --figures $(CHECK_DIR)/ir_sum.figures
+
+# Drops that add to 3.3% on one rail, then a report of an early run
+check-ir-sum-bad:
+	@mkdir -p $(CHECK_DIR)/tests
+	$(call expect_rejection,python3 $(CHECK_SCRIPTS)/ir_sum.py --name ir_sum_bad \
+	  --partition $(CHECK_CASES)/ir_sum/partition.json --top $(CHECK_CASES)/ir_sum/top.json \
+	  --figures $(CHECK_DIR)/tests/ir_sum.figures,$(CHECK_DIR)/tests/ir_sum.txt,'rail VDD')
+	$(call expect_rejection,python3 $(CHECK_SCRIPTS)/ir_sum.py --name ir_sum_early \
+	  --partition $(CHECK_CASES)/ir_sum/partition.json --top $(CHECK_CASES)/ir_sum/early.json \
+	  --figures $(CHECK_DIR)/tests/ir_sum_early.figures,$(CHECK_DIR)/tests/ir_sum_early.txt,'.*early run')
+	@echo "The IR check rejects the faulty reports"
