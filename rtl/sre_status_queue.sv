@@ -36,67 +36,84 @@ module sre_status_queue (
   logic                   lost;
 
   logic                   pop;
-  logic [3:0]             base;
-  logic                   result_push;
+  logic [1:0]             result_push;
+  logic [1:0]             record_push;
+  logic [1:0]             command_push;
+  logic [1:0][3:0]        record_position;
+  logic [1:0][3:0]        command_position;
+  logic [1:0][3:0]        count_next;
   logic                   result_slot;
-  logic [3:0]             record_position;
-  logic                   record_push;
-  logic [3:0]             command_position;
-  logic                   command_push;
-  logic [3:0]             count_next;
   logic [16:0]            record_bits;
-  logic [16:0]            command_bits;
+  logic [1:0][16:0]       command_bits;
 
   // ==========================================================================
   // Push positions
   // ==========================================================================
-  // A result goes first in its cycle and waits while the queue is full.
+  // sts_ready arrives late in the cycle, so the positions are worked out for
+  // both outcomes of the handshake (index 1 with a pop) and picked at the
+  // end. A result goes first in its cycle and waits while the queue is full.
   assign pop         = sts_valid & sts_ready;
-  assign base        = count - {3'd0, pop};
   assign result_slot = ~result_pending[0];
-  assign result_push = (|result_pending) & (base < 4'(SIZE));
 
-  assign result_taken[0] = result_push & ~result_slot;
-  assign result_taken[1] = result_push & result_slot;
+  for (genvar k = 0; k < 2; k++) begin : g_outcome
+    logic [3:0] base;
 
-  assign record_position  = base + {3'd0, result_push};
-  assign record_push      = record_event_valid & (record_position < 4'(SIZE));
-  assign command_position = record_position + {3'd0, record_push};
-  assign command_push     = command_event_valid & (command_position < 4'(SIZE));
-  assign count_next       = command_position + {3'd0, command_push};
+    assign base                = count - 4'(k);
+    assign result_push[k]      = (|result_pending) & (base < 4'(SIZE));
+    assign record_position[k]  = base + {3'd0, result_push[k]};
+    assign record_push[k]      = record_event_valid & (record_position[k] < 4'(SIZE));
+    assign command_position[k] = record_position[k] + {3'd0, record_push[k]};
+    assign command_push[k]     = command_event_valid & (command_position[k] < 4'(SIZE));
+    assign count_next[k]       = command_position[k] + {3'd0, command_push[k]};
+    assign command_bits[k]     = {lost & ~record_push[k], command_event_word};
+  end
 
-  assign record_bits  = {lost, record_event_word};
-  assign command_bits = {lost & ~record_push, command_event_word};
+  assign record_bits     = {lost, record_event_word};
+  assign result_taken[0] = result_push[pop] & ~result_slot;
+  assign result_taken[1] = result_push[pop] & result_slot;
 
   // ==========================================================================
   // Entries
   // ==========================================================================
   for (genvar i = 0; i < SIZE; i++) begin : g_entry
-    logic        shifted_type;
-    logic [16:0] shifted_bits;
+    logic [1:0]       next_type;
+    logic [1:0][16:0] next_bits;
 
-    if (i == SIZE - 1) begin : g_last
-      assign shifted_type = entry_type[i];
-      assign shifted_bits = entry_bits[i];
-    end else begin : g_inner
-      assign shifted_type = pop ? entry_type[i+1] : entry_type[i];
-      assign shifted_bits = pop ? entry_bits[i+1] : entry_bits[i];
+    for (genvar k = 0; k < 2; k++) begin : g_outcome
+      logic        shifted_type;
+      logic [16:0] shifted_bits;
+
+      if (k == 1 && i < SIZE - 1) begin : g_shift
+        assign shifted_type = entry_type[i+1];
+        assign shifted_bits = entry_bits[i+1];
+      end else begin : g_hold
+        assign shifted_type = entry_type[i];
+        assign shifted_bits = entry_bits[i];
+      end
+
+      always_comb begin
+        if (4'(i) < count - 4'(k)) begin
+          next_type[k] = shifted_type;
+          next_bits[k] = shifted_bits;
+        end else if (result_push[k] && 4'(i) == count - 4'(k)) begin
+          next_type[k] = TYPE_RESULT;
+          next_bits[k] = result_word[result_slot];
+        end else if (record_push[k] && 4'(i) == record_position[k]) begin
+          next_type[k] = TYPE_EVENT;
+          next_bits[k] = record_bits;
+        end else if (command_push[k] && 4'(i) == command_position[k]) begin
+          next_type[k] = TYPE_EVENT;
+          next_bits[k] = command_bits[k];
+        end else begin
+          next_type[k] = shifted_type;
+          next_bits[k] = shifted_bits;
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
-      if (4'(i) < base) begin
-        entry_type[i] <= shifted_type;
-        entry_bits[i] <= shifted_bits;
-      end else if (result_push && 4'(i) == base) begin
-        entry_type[i] <= TYPE_RESULT;
-        entry_bits[i] <= result_word[result_slot];
-      end else if (record_push && 4'(i) == record_position) begin
-        entry_type[i] <= TYPE_EVENT;
-        entry_bits[i] <= record_bits;
-      end else if (command_push && 4'(i) == command_position) begin
-        entry_type[i] <= TYPE_EVENT;
-        entry_bits[i] <= command_bits;
-      end
+      entry_type[i] <= next_type[pop];
+      entry_bits[i] <= next_bits[pop];
     end
   end
 
@@ -105,10 +122,10 @@ module sre_status_queue (
       count <= '0;
       lost  <= 1'b0;
     end else begin
-      count <= count_next;
-      lost  <= (lost & ~record_push & ~command_push)
-             | (record_event_valid & ~record_push)
-             | (command_event_valid & ~command_push);
+      count <= count_next[pop];
+      lost  <= (lost & ~record_push[pop] & ~command_push[pop])
+             | (record_event_valid & ~record_push[pop])
+             | (command_event_valid & ~command_push[pop]);
     end
   end
 
@@ -121,7 +138,7 @@ module sre_status_queue (
     end else if (!rst_n) begin
       sts_valid <= 1'b0;
     end else begin
-      sts_valid <= count_next != 4'd0;
+      sts_valid <= count_next[pop] != 4'd0;
     end
   end
 
