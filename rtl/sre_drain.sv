@@ -40,7 +40,7 @@ module sre_drain #(
 
   localparam int BANK_BITS   = $clog2(BANKS);
   localparam int GROUPS      = 16;
-  localparam int OUTPUT_SIZE = 8;
+  localparam int OUTPUT_SIZE = 6;
   localparam int STAGES      = 5;
 
   // ==========================================================================
