@@ -88,19 +88,19 @@ define timing_session
 	$(call run_layout,$(1)) > $(5:.tsv=.log) 2>&1 || grep -h '^FAIL' $(5:.tsv=.log) || tail -n 5 $(5:.tsv=.log)
 endef
 
-# $(call expect_rejection,COMMAND,REPORT,FAULTS): the command must exit 1
+# $(call expect_rejection,COMMAND,REPORT,FAULTS): the command must fail
 # and name every fault
 define expect_rejection
-	$(1) > $(2); status=$$?; cat $(2); test $$status -eq 1
+	$(1) > $(2); status=$$?; cat $(2); test $$status -ne 0
 	for fault in $(3); do \
 	  grep -q "^FAIL: $$fault" $(2) || { echo "not caught: $$fault"; exit 1; }; \
 	done
 endef
 
 CHECK_TARGETS := check-lane-window check-core-clock check-gray-buses check-flat-timing check-slvt \
-                 check-ir-sum
+                 check-ir-sum check-reset-sim check-scan-shift
 BAD_TARGETS   := check-lane-window-bad check-core-clock-bad check-gray-buses-bad check-flat-timing-bad \
-                 check-slvt-bad check-ir-sum-bad
+                 check-slvt-bad check-ir-sum-bad check-reset-sim-bad check-scan-shift-bad
 
 .PHONY: own-checks checks-bad check-standins $(CHECK_TARGETS) $(BAD_TARGETS)
 
@@ -309,3 +309,90 @@ check-ir-sum-bad:
 	  --partition $(CHECK_CASES)/ir_sum/partition.json --top $(CHECK_CASES)/ir_sum/early.json \
 	  --figures $(CHECK_DIR)/tests/ir_sum_early.figures,$(CHECK_DIR)/tests/ir_sum_early.txt,'.*early run')
 	@echo "The IR check rejects the faulty reports"
+
+# ----------------------------------------------------------------------------
+# Netlist simulations
+# ----------------------------------------------------------------------------
+# The simulator's command comes from the tool commands. Without it the
+# simulations fail and say so.
+SIMULATE = $(if $(value run_simulation),$(call run_simulation,$(1),$(2)),echo "FAIL: the tool commands define no run_simulation"; false)
+
+sim_tb_$(PARTITION)     := channel_tb
+sim_tb_$(TOP)           := top_tb
+sim_macros_$(PARTITION) := macros/fakeregfile_64x64.v
+sim_macros_$(TOP)       := macros/fakeregfile_64x64.v macros/fakeram_256x128.v
+sim_scan_$(PARTITION)   := $(PARTITION)=1
+sim_scan_$(TOP)         := $(PARTITION)=4 $(TOP)=1
+
+# $(call netlist_simulation,NAME,TESTBENCH,NETLISTS,MACROS,VERDICT,OPTIONS,FIGURES)
+define netlist_simulation
+	@rm -rf $(CHECK_DIR)/$(1) && mkdir -p $(CHECK_DIR)/$(1)
+	python3 $(CHECK_SCRIPTS)/simulation.py prepare --platform $(PLATFORM_DIR) --out $(CHECK_DIR)/$(1) \
+	  --netlists $(3) --macros $(4) --testbench $(CHECK_SCRIPTS)/scan_flush.sv $(CHECK_SCRIPTS)/$(2).sv \
+	  $(6) > $(CHECK_DIR)/$(1)/prepare.log; \
+	prepared=$$?; cat $(CHECK_DIR)/$(1)/prepare.log; \
+	if [ $$prepared -eq 0 ]; then \
+	  ( cd $(CHECK_DIR)/$(1) && $(call SIMULATE,files.f,$(2)) ) > $(CHECK_DIR)/$(1)/simulation.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|FIGURE|[A-Z]+ CHECK)' $(CHECK_DIR)/$(1)/simulation.log; \
+	else status=1; fi; \
+	python3 $(CHECK_SCRIPTS)/simulation.py judge --name $(1) --stage $(CHECK_STAGE) --verdict '$(5)' \
+	  --status $$status --figures $(7) --scan-count $(CHECK_DIR)/$(1)/scan.count \
+	  --log $(CHECK_DIR)/$(1)/prepare.log $$( [ $$prepared -eq 0 ] && echo $(CHECK_DIR)/$(1)/simulation.log )
+endef
+
+# ----------------------------------------------------------------------------
+# 7. Four-state reset simulation of each level's netlist
+# ----------------------------------------------------------------------------
+ifeq ($(CHECK_STAGE),final)
+RESET_CHANNEL_NETLIST ?= $(CHANNEL_NETLIST)
+RESET_TOP_NETLIST     ?= $(TOP_NETLIST)
+else
+RESET_CHANNEL_NETLIST ?= build/$(PARTITION)/synth/netlist.v
+RESET_TOP_NETLIST     ?= build/$(TOP)/synth/netlist.v
+endif
+reset_netlists_$(PARTITION) = $(RESET_CHANNEL_NETLIST)
+reset_netlists_$(TOP)       = $(RESET_CHANNEL_NETLIST) $(RESET_TOP_NETLIST)
+
+check-reset-sim: reset-sim-$(PARTITION) reset-sim-$(TOP)
+
+.PHONY: reset-sim-$(PARTITION) reset-sim-$(TOP)
+reset-sim-$(PARTITION) reset-sim-$(TOP): reset-sim-%:
+	$(call netlist_simulation,reset_$*,$(sim_tb_$*),$(reset_netlists_$*),$(sim_macros_$*),RESET CHECK,,\
+	  $(CHECK_DIR)/reset_sim_$*.figures)
+
+# A partition whose lane0_credit comes from a flop without reset
+check-reset-sim-bad:
+	$(call expect_rejection,$(MAKE) --no-print-directory reset-sim-bad-run,$(CHECK_DIR)/tests/reset_sim.txt,\
+	  'lane0_credit is x')
+	@echo "The reset simulation rejects the faulty partition"
+
+.PHONY: reset-sim-bad-run
+reset-sim-bad-run:
+	@mkdir -p $(CHECK_DIR)/tests
+	$(call netlist_simulation,tests/reset_sim,channel_tb,$(CHECK_CASES)/netlist_sim/bad.v,\
+	  macros/fakeregfile_64x64.v,RESET CHECK,,$(CHECK_DIR)/tests/reset_sim.figures)
+
+# ----------------------------------------------------------------------------
+# 8. Scan shift through every chain of each level
+# ----------------------------------------------------------------------------
+scan_netlists_$(PARTITION) = $(CHANNEL_NETLIST)
+scan_netlists_$(TOP)       = $(CHANNEL_NETLIST) $(TOP_NETLIST)
+
+check-scan-shift: scan-shift-$(PARTITION) scan-shift-$(TOP)
+
+.PHONY: scan-shift-$(PARTITION) scan-shift-$(TOP)
+scan-shift-$(PARTITION) scan-shift-$(TOP): scan-shift-%: $(CHECK_PREPARE)
+	$(call netlist_simulation,scan_$*,$(sim_tb_$*),$(scan_netlists_$*),$(sim_macros_$*),SCAN CHECK,\
+	  --scan $(sim_scan_$*),$(CHECK_DIR)/scan_shift_$*.figures)
+
+# A partition whose second chain is open after its first flop
+check-scan-shift-bad:
+	$(call expect_rejection,$(MAKE) --no-print-directory scan-shift-bad-run,$(CHECK_DIR)/tests/scan_shift.txt,\
+	  'chain 1: scan_out.1. stays unknown' '1 of 6 scan flops have no scan input')
+	@echo "The scan shift simulation rejects the faulty chain"
+
+.PHONY: scan-shift-bad-run
+scan-shift-bad-run:
+	@mkdir -p $(CHECK_DIR)/tests
+	$(call netlist_simulation,tests/scan_shift,channel_tb,$(CHECK_CASES)/netlist_sim/bad.v,\
+	  macros/fakeregfile_64x64.v,SCAN CHECK,--scan $(PARTITION)=1,$(CHECK_DIR)/tests/scan_shift.figures)
