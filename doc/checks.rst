@@ -1,0 +1,213 @@
+..  ===========================================================================
+..  checks.rst: the project's own checks beside sign-off
+..  ===========================================================================
+
+=========================
+Dongying-SRE own checks
+=========================
+
+The sign-off command measures timing per level, layout, power, IR drop,
+DRC and LVS. The targets of the *Dongying-SRE specification* (section 9)
+that it does not measure, and the flat and simulated views that it does not
+take, are covered by eight short checks of the project. Each prints its
+figures as ``FIGURE name value`` lines, writes them with its verdict to
+``build/checks/NAME.figures``, and exits with status 1 when a target is
+missed or an input is missing or unreadable. A check that cannot run fails.
+
+1 Running the checks
+====================
+
+``make own-checks`` runs every check, goes on past a failure, and fails if
+any check failed. Each check also has its own target. The inputs are chosen
+by ``CHECK_STAGE``, as listed below.
+
+===========  ==================================================  ==========================
+Stage        Netlists and parasitics                             Clocks
+===========  ==================================================  ==========================
+``final``    each level's ``layout/final.v`` and                 propagated through the
+(default)    ``parasitics/SS.spef`` and ``FF.spef`` from its     built trees
+             sign-off run under ``build/signoff/NAME/``
+``place``    netlist and parasitics estimated from each          ideal
+             level's placed database (``check-standins``),
+             synthesized netlists for the reset simulation
+===========  ==================================================  ==========================
+
+Every input can also be named on the command line, for example
+``CHANNEL_NETLIST``, ``TOP_NETLIST``, ``CHANNEL_SPEF_SS``, ``TOP_SPEF_FF``,
+``CHANNEL_REPORT`` and ``TOP_REPORT``. The timing checks run one corner in
+each session of the layout tool with four threads (``CHECK_THREADS``). The
+simulations need the simulator command ``run_simulation`` of the tool
+commands, and fail while it is not defined.
+
+Figures taken at the ``place`` stage rest on estimated parasitics and ideal
+clocks and are estimates. The checks of clock trees fail there by design.
+
+2 Checks
+========
+
+The checks, their inputs and their targets are listed below.
+
+====  ======================  ===============================  =======================================
+No.   Target                  Inputs                           Pass figures
+====  ======================  ===============================  =======================================
+1     ``check-lane-window``   partition alone (4 lanes), top   setup margin at SS and hold margin at
+                              flat (16 lanes), SS and FF       SS and FF at least 100 ps, lane
+                                                               insertion at most 350 ps and skew
+                                                               within a lane at most 80 ps at SS
+2     ``check-core-clock``    top flat, SS                     insertion at most 595 ps, skew at most
+                                                               80 ps in each partition and 100 ps
+                                                               across the hierarchy
+3     ``check-gray-buses``    partition alone, SS              each bit at most 900 ps, bit spread at
+                                                               most 150 ps, both buses of every lane
+4     ``check-flat-timing``   top flat, func and shift, SS     no negative setup or hold slack
+                              and FF
+5     ``check-slvt``          netlist of each level            SLVT at most 28% of the cells
+6     ``check-ir-sum``        sign-off reports of both levels  partition and top drops at most 3% on
+                                                               every rail together
+7     ``check-reset-sim``     netlist of each level            no control output unknown after reset
+8     ``check-scan-shift``    stitched netlist of each level   every chain shifts the pattern, and
+                                                               the chains hold every scan flop
+====  ======================  ===============================  =======================================
+
+2.1 Lane capture window
+-----------------------
+
+The margins are the slacks of the paths from each lane's data, valid, first
+and last pins to its capture registers, under the sign-off constraints of
+functional mode. Those set the window of 400 ps on each side of the rising
+edge at the pin as input delays of 4.6 ns and 0.4 ns, with 100 ps of setup
+and 8 ps of hold uncertainty and 5% derates, so a slack is the margin of
+the *Dongying-SRE specification*, section 8.7. Setup is judged at SS and
+hold at SS and FF. Insertion is the latest arrival, late derate included,
+over every register of the lane clock. Skew is the spread of those arrivals
+over the lane's capture registers. The table gives one row for each lane
+and corner. A register whose clock net is driven by the clock mux or a pin
+instead of a clock buffer means that no tree is built, which fails.
+
+The aim of about 250 ps of insertion is noted, not judged.
+
+2.2 Core clock
+--------------
+
+The top is timed flat, with the partition's netlist and parasitics read
+into ``u_channel0`` to ``u_channel3``. Insertion and skew are taken as for
+the lanes, over every register clocked by ``core_clk``, from the top's
+clock pin. Skew is reported for the top's own registers, for each
+partition and for all of them together. Macro clock pins are left out.
+
+2.3 Gray pointer buses
+----------------------
+
+For each lane the write pointer (``async_write_gray`` to the first stage
+of ``u_write_sync``) and the read pointer (``read_gray_q`` to the first
+stage of ``u_read_sync``) are found by register name. The delay of a bit is
+the arrival at the first synchronizer stage on the path of its
+``set_max_delay -ignore_clock_latency`` bound, so it runs from the
+launching clock pin. The spread is the slowest bit less the fastest. The
+sign-off timing check also holds every bit to the bound.
+
+2.4 Flat timing
+---------------
+
+Both netlists are linked with the hierarchy kept, and each level's
+parasitics are read (the partition's with ``-path`` for each instance).
+The top's constraints of each mode are read, followed by the partition
+lines that a flat design needs (``scripts/checks/flat_common.sdc``, and in
+functional mode ``flat_crossings.sdc``). These add the FIFO macro derates,
+the lane reset bounds and the lane to core crossing bounds of the
+partition, with the same reasons as in the partition's own constraints.
+Worst slack, total negative slack and the count of failing endpoints are
+reported for setup and hold, and the five worst paths of each side are
+written beside the table.
+
+2.5 SLVT share
+--------------
+
+Cells are counted in the module of the level from its netlist or DEF.
+Taps, fillers and decaps are not counted, and macros and partitions are
+listed apart.
+
+2.6 IR drop across the levels
+-----------------------------
+
+The partition's grid is fed from the top's, so their drops add. The check
+reads ``ir_drop_pct`` from the ``report.json`` of each level's sign-off run
+and adds the two for each rail. Where a report gives only its worst rail,
+that figure is taken for every rail. A report of an early run, or one
+without the figure, fails.
+
+2.7 Reset simulation
+--------------------
+
+The netlist of the level runs in four states with the kit's cell models
+and the macro models. All data inputs are held at 0. Core and lane clocks
+run at unrelated phases, the resets are asserted for 40 core cycles and
+released, the core first and each lane on its own edge, and the run goes on
+for 400 core cycles. The control outputs listed below are sampled on every
+falling core clock edge from the 20th cycle of reset on, and one unknown
+sample fails.
+
+=========  =====================================================================
+Level      Control outputs
+=========  =====================================================================
+Partition  ``lane0_credit`` to ``lane3_credit``, ``wr_valid``
+Top        ``lane0_credit`` to ``lane15_credit``, ``cmd_ready``, ``sts_valid``,
+           ``m_axis_tvalid``, ``m_axis_tlast``
+=========  =====================================================================
+
+2.8 Scan shift
+--------------
+
+The run holds ``test_mode`` and ``scan_en`` high and the functional clocks
+low, and shifts a pseudo-random pattern into every ``scan_in`` on the scan
+clock. All registers start unknown, so the first known bit at a
+``scan_out`` gives the length of its chain. The next 64 bits must follow
+the input delayed by that length. The inversion through the chain (each
+SDFH flop passes its scan input to ``QN``) is found from the first bit and
+reported. A chain fails when its output stays unknown, is known before any
+input can reach it, or leaves the pattern. The chain lengths must add up to
+the scan flops of the netlists, the partition's counted four times at the
+top, and every scan flop must have a scan input. A netlist whose chains are
+not stitched fails before the simulation.
+
+3 Faulty cases
+==============
+
+Each check is shown to reject a small faulty input from
+``tests/cases/checks/``. ``make checks-bad`` runs them all, and each target
+passes only if its check fails and names every fault listed below.
+
+============================  ================================================================
+Target                        Faults named
+============================  ================================================================
+``check-lane-window-bad``     hold margin, insertion and skew of a slow lane tree, setup
+                              margin of late data, a lane with no tree
+``check-core-clock-bad``      insertion, partition skew and hierarchy skew of a slow trunk, a
+                              top register on the clock pin
+``check-gray-buses-bad``      a bit over 900 ps, a spread over 150 ps, a missing read pointer
+``check-flat-timing-bad``     a partition path longer than the period, missing parasitics
+``check-slvt-bad``            40% SLVT cells
+``check-ir-sum-bad``          drops adding to 3.3% on one rail, a report of an early run
+``check-reset-sim-bad``       a credit output from a flop without reset
+``check-scan-shift-bad``      a chain open after its first flop
+============================  ================================================================
+
+4 Limits
+========
+
+The checks do not cover the following.
+
+* Timing is taken one corner at a time, with the sign-off constraints. The
+  lane and core trees are judged at SS only. Crosstalk is not included.
+* The core clock check leaves out macro clock pins, whose latency the
+  sign-off clock checks judge at each level.
+* The Gray bus check finds its registers by name, so renamed registers
+  fail the check rather than pass it.
+* The reset simulation holds every data input at 0 and runs without
+  timing. It shows only that the control outputs are known, not that they
+  hold the values of the *Dongying-SRE interface definition*.
+* The scan shift simulation runs without timing. It finds no hold fault on
+  a shift path, which the sign-off timing of shift mode covers, and it
+  tests no capture cycle.
+* The IR check adds the two reported drops. It does not analyze the
+  combined grid.
