@@ -38,16 +38,20 @@ module sre_command (
   logic [7:0]  register_number;
   logic        slot;
   logic [31:0] value;
+  logic        accept_ready;
   logic        config_write;
   logic        known_register;
 
   // cmd_ready is cleared at once by the reset and rises one cycle after the
-  // synchronous reset ends.
+  // synchronous reset ends. It is kept twice, so that the port flop drives
+  // the pin alone.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      cmd_ready <= 1'b0;
+      accept_ready <= 1'b0;
+      cmd_ready    <= 1'b0;
     end else begin
-      cmd_ready <= rst_n;
+      accept_ready <= rst_n;
+      cmd_ready    <= rst_n;
     end
   end
 
@@ -56,12 +60,12 @@ module sre_command (
     if (!rst_n) begin
       command_valid <= 1'b0;
     end else begin
-      command_valid <= cmd_valid & cmd_ready;
+      command_valid <= cmd_valid & accept_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
+    if (cmd_valid && accept_ready) begin
       opcode          <= cmd_data[63:60];
       register_number <= cmd_data[47:40];
       slot            <= cmd_data[32];

@@ -218,6 +218,7 @@ module sre_drain #(
   logic [2:0]              store_read_pointer;
   logic [2:0]              store_count;
 
+  logic                    output_valid;
   logic                    handshake;
   logic                    output_free;
   logic                    output_from_store;
@@ -231,8 +232,8 @@ module sre_drain #(
   endfunction
 
   assign push_word         = stage_valid[STAGES-1];
-  assign handshake         = m_axis_tvalid & m_axis_tready;
-  assign output_free       = ~m_axis_tvalid | m_axis_tready;
+  assign handshake         = output_valid & m_axis_tready;
+  assign output_free       = ~output_valid | m_axis_tready;
   assign output_from_store = output_free & (store_count != 3'd0);
   assign output_from_pipe  = output_free & (store_count == 3'd0) & push_word;
   assign store_push        = push_word & ~output_from_pipe;
@@ -262,12 +263,17 @@ module sre_drain #(
   end
 
   // output register
+  // The valid flag is kept twice, so that the port flop drives the pin
+  // alone. Both clear at once with the reset.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
+      output_valid  <= 1'b0;
       m_axis_tvalid <= 1'b0;
     end else if (!rst_n) begin
+      output_valid  <= 1'b0;
       m_axis_tvalid <= 1'b0;
     end else if (output_free) begin
+      output_valid  <= output_from_store | output_from_pipe;
       m_axis_tvalid <= output_from_store | output_from_pipe;
     end
   end

@@ -143,7 +143,10 @@ module sre_scoreboard (
     logic [31:0] fragment_bit;
     logic [31:0] received_next;
     logic [31:0] bad_next;
-    logic [31:0] good_next;
+    logic [31:0] good_now;
+    logic [7:0]  chunk_good;
+    logic [7:0]  others_good;
+    logic        record_chunk_good;
     logic        all_received;
     logic [7:0]  erased_next;
     logic        erased_none;
@@ -161,15 +164,36 @@ module sre_scoreboard (
     assign fragment_bit  = 32'd1 << record_index;
     assign received_next = apply ? (received[s] | fragment_bit) : received[s];
     assign bad_next      = apply ? ((bad[s] & ~fragment_bit) | (record_code[0] ? 32'd0 : fragment_bit)) : bad[s];
-    assign good_next     = received_next & ~bad_next;
     assign all_received  = &received_next;
-    assign chunk_ready[s] = apply & record_code[0] & (&good_next[record_chunk*4 +: 4]);
+
+    // The record changes one fragment, so each chunk's verdict is formed
+    // from the registered bits and only the record's chunk is corrected.
+    assign good_now = received[s] & ~bad[s];
+
+    always_comb begin
+      for (int c = 0; c < 8; c++) begin
+        chunk_good[c]  = &good_now[c*4 +: 4];
+        others_good[c] = 1'b1;
+        for (int f = 0; f < 4; f++) begin
+          if (2'(f) != record_fragment) begin
+            others_good[c] = others_good[c] & good_now[c*4+f];
+          end
+        end
+      end
+    end
+
+    assign record_chunk_good = others_good[record_chunk] & record_code[0];
+    assign chunk_ready[s]    = apply & record_chunk_good;
 
     // erased chunks at a close
     always_comb begin
       erased_index = '0;
       for (int c = 0; c < 8; c++) begin
-        erased_next[c] = ~&good_next[c*4 +: 4];
+        if (apply && record_chunk == 3'(c)) begin
+          erased_next[c] = ~record_chunk_good;
+        end else begin
+          erased_next[c] = ~chunk_good[c];
+        end
         if (erased_next[c]) begin
           erased_index = 3'(c);
         end

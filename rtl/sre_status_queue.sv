@@ -36,6 +36,7 @@ module sre_status_queue (
   logic                   lost;
 
   logic                   pop;
+  logic                   queue_valid;
   logic [1:0]             result_push;
   logic [1:0]             record_push;
   logic [1:0]             command_push;
@@ -52,7 +53,7 @@ module sre_status_queue (
   // sts_ready arrives late in the cycle, so the positions are worked out for
   // both outcomes of the handshake (index 1 with a pop) and picked at the
   // end. A result goes first in its cycle and waits while the queue is full.
-  assign pop         = sts_valid & sts_ready;
+  assign pop         = queue_valid & sts_ready;
   assign result_slot = ~result_pending[0];
 
   for (genvar k = 0; k < 2; k++) begin : g_outcome
@@ -132,13 +133,18 @@ module sre_status_queue (
   // ==========================================================================
   // Status port
   // ==========================================================================
+  // The valid flag is kept twice, so that the port flop drives the pin
+  // alone. Both clear at once with the reset.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      sts_valid <= 1'b0;
+      queue_valid <= 1'b0;
+      sts_valid   <= 1'b0;
     end else if (!rst_n) begin
-      sts_valid <= 1'b0;
+      queue_valid <= 1'b0;
+      sts_valid   <= 1'b0;
     end else begin
-      sts_valid <= count_next[pop] != 4'd0;
+      queue_valid <= count_next[pop] != 4'd0;
+      sts_valid   <= count_next[pop] != 4'd0;
     end
   end
 
