@@ -313,6 +313,9 @@ module sre_tb;
   bit           status_waiting;
   logic [31:0]  status_held;
   longint       rebuild_cycles_max;
+  longint       rebuild_wait_max;
+  longint       rebuild_start;
+  longint       rebuild_drained_at;
   int           rebuilds_measured;
   longint       result_accepted_at [SLOTS];
   longint       beats_drained;
@@ -334,11 +337,11 @@ module sre_tb;
     cycle++;
     model.advance(cycle);
 
-    // reset: outputs low from the third edge of the reset to the second after it
+    // reset: outputs low from the reset to the second edge after it
     if (core_rst_n !== 1'b1) begin
       reset_edges++;
       release_edges = 0;
-      if (reset_edges > 3 && (cmd_ready !== 1'b0 || sts_valid !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+      if (cmd_ready !== 1'b0 || sts_valid !== 1'b0 || m_axis_tvalid !== 1'b0) begin
         fail("cmd_ready, sts_valid or m_axis_tvalid is not low during the core reset");
       end
     end else begin
@@ -378,11 +381,20 @@ module sre_tb;
           if (text != "") begin
             fail(text);
           end
+          // A rebuild that waits for the other slot's is timed from the
+          // end of that one, as the limit is per chunk.
           if (drain_user_seen[4]) begin
+            rebuild_start = model.closed_at[slot] > rebuild_drained_at ? model.closed_at[slot] : rebuild_drained_at;
+            $display("rebuilt chunk %0d of slot %0d drained %0d cycles after the close, %0d after its start",
+                     drain_user_seen[2:0], slot, cycle - model.closed_at[slot], cycle - rebuild_start);
             rebuilds_measured++;
-            if (cycle - model.closed_at[slot] > rebuild_cycles_max) begin
-              rebuild_cycles_max = cycle - model.closed_at[slot];
+            if (cycle - rebuild_start > rebuild_cycles_max) begin
+              rebuild_cycles_max = cycle - rebuild_start;
             end
+            if (cycle - model.closed_at[slot] > rebuild_wait_max) begin
+              rebuild_wait_max = cycle - model.closed_at[slot];
+            end
+            rebuild_drained_at = cycle;
           end
           drain_count = 0;
         end
@@ -915,7 +927,9 @@ module sre_tb;
     if (rebuilds_measured != 6) begin
       fail($sformatf("%0d rebuilt chunks drained, expected 6", rebuilds_measured));
     end
-    $display("rebuild time: from the slot's close (STRIPE_CLOSE accepted, or the last fragment's CRC word sent) to the rebuilt chunk's last beat drained");
+    $display("rebuild time: from the slot's close (STRIPE_CLOSE accepted, or the last fragment's CRC word sent),");
+    $display("or from the previous rebuilt chunk's last beat where rebuilds queue, to the rebuilt chunk's last beat drained");
+    $display("erasure: longest time from a close to its rebuilt chunk's last beat, queueing included, %0d cycles", rebuild_wait_max);
     $display("FIGURE rebuild_cycles %0d", rebuild_cycles_max);
   endtask
 
