@@ -105,7 +105,10 @@ module sre_lane_write (
 
   assign expect_first = (async_word_count == 7'd0);
   assign expect_last  = (async_word_count == 7'd65);
-  assign accept       = async_capture_valid && ready && !async_stop;
+  // The ready synchronizer holds a stale value until its clear has been
+  // clocked, which takes two lane edges after a reset with a stopped clock,
+  // so the lane also waits for its own synchronous reset to end.
+  assign accept       = async_capture_valid && ready && rst_sync_n && !async_stop;
   assign fault        = accept && ((async_capture_first != expect_first) || (async_capture_last != expect_last));
   assign full         = ((async_write_pointer ^ read_pointer) == 7'b1000000);
 
@@ -114,7 +117,12 @@ module sre_lane_write (
 
   assign fifo_write = (accept && !fault) || fill;
   assign fifo_addr  = async_write_pointer[5:0];
-  assign fifo_data  = async_stop ? {31'd0, expect_last, 32'd0} : capture_data;
+  // Bits 63 to 32 of a CRC word are ignored on the lane, and bit 32 carries
+  // the framing flag from here on
+  logic [63:0] word_data;
+
+  assign word_data  = expect_last ? {32'd0, capture_data[31:0]} : capture_data;
+  assign fifo_data  = async_stop ? {31'd0, expect_last, 32'd0} : word_data;
 
   // --------------------------------------------------------------------------
   // Word count and write pointer
@@ -155,7 +163,7 @@ module sre_lane_write (
   logic       credit_due;
 
   assign credit_limit = read_pointer[6:3] + 4'd8;
-  assign credit_due   = ready && (async_credit_count != credit_limit);
+  assign credit_due   = ready && rst_sync_n && (async_credit_count != credit_limit);
 
   always_ff @(posedge lane_clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
