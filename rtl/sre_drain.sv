@@ -281,10 +281,19 @@ module sre_drain #(
   always_ff @(posedge clk) begin
     if (output_from_store) begin
       m_axis_tdata <= store_data[store_read_pointer];
+    end else if (output_from_pipe) begin
+      m_axis_tdata <= pair_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_user  <= '0;
+      m_axis_tlast <= 1'b0;
+    end else if (output_from_store) begin
       output_user  <= store_user[store_read_pointer];
       m_axis_tlast <= store_last[store_read_pointer];
     end else if (output_from_pipe) begin
-      m_axis_tdata <= pair_data;
       output_user  <= stage_user[STAGES-1];
       m_axis_tlast <= stage_last[STAGES-1];
     end
