@@ -30,7 +30,6 @@ module sre_lane_write (
   logic [6:0]  async_write_pointer;
   logic [6:0]  async_write_gray;
   logic [3:0]  async_credit_count;
-  logic        async_credit_toggle;
 
   logic [63:0] capture_data;
 
@@ -157,8 +156,9 @@ module sre_lane_write (
   // Credit toggles
   // --------------------------------------------------------------------------
 
-  // Toggles run up to eight groups ahead of the read pointer, which gives the
-  // eight initial toggles after a lane reset and one per eight words read.
+  // The count runs up to eight groups ahead of the read pointer, which gives
+  // the eight initial toggles after a lane reset and one per eight words
+  // read. Its low bit is the toggle.
   logic [3:0] credit_limit;
   logic       credit_due;
 
@@ -167,14 +167,12 @@ module sre_lane_write (
 
   always_ff @(posedge lane_clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      async_credit_count  <= 4'd0;
-      async_credit_toggle <= 1'b0;
+      async_credit_count <= 4'd0;
     end else if (credit_due) begin
-      async_credit_count  <= async_credit_count + 4'd1;
-      async_credit_toggle <= !async_credit_toggle;
+      async_credit_count <= async_credit_count + 4'd1;
     end
   end
 
-  assign lane_credit = async_credit_toggle;
+  assign lane_credit = async_credit_count[0];
 
 endmodule
