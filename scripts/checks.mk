@@ -111,7 +111,13 @@ own-checks:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/*.figures
 	$(MAKE) -k THREADS=$(CHECK_THREADS) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_TARGETS); \
-	  status=$$?; grep -H '^RESULT' $(CHECK_DIR)/*.figures; exit $$status
+	status=$$?; \
+	echo "Own checks, stage $(CHECK_STAGE):"; \
+	for file in $(CHECK_DIR)/*.figures; do \
+	  printf '  %-26s %-5s %s\n' "$$(basename $$file .figures)" "$$(sed -n 's/^RESULT //p' $$file)" \
+	    "$$(sed -n '0,/^FAIL /s/^FAIL //p' $$file)"; \
+	done; \
+	exit $$status
 
 checks-bad:
 	$(MAKE) -k THREADS=$(CHECK_THREADS) $(BAD_TARGETS)
@@ -192,7 +198,8 @@ check-flat-timing: $(CHECK_PREPARE)
 	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,flat,SS,shift,$(CHECK_DIR)/flat_timing/shift_SS.tsv)
 	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,flat,FF,shift,$(CHECK_DIR)/flat_timing/shift_FF.tsv)
 	python3 $(CHECK_SCRIPTS)/timing_judge.py flat-timing --name flat_timing --stage $(CHECK_STAGE) --level $(TOP) \
-	  --figures $(CHECK_DIR)/flat_timing.figures --tables $(CHECK_DIR)/flat_timing/*.tsv
+	  --figures $(CHECK_DIR)/flat_timing.figures \
+	  --tables $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECK_DIR)/flat_timing/$(run).tsv)
 
 # ----------------------------------------------------------------------------
 # Faulty cases of checks 2 to 4
@@ -261,7 +268,8 @@ check-flat-timing-bad:
 	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,bad_flat,FF,shift,$(CHECK_DIR)/tests/flat_timing/shift_FF.tsv)
 	$(call expect_rejection,python3 $(CHECK_SCRIPTS)/timing_judge.py flat-timing --name flat_timing_bad \
 	  --level flat_bad --figures $(CHECK_DIR)/tests/flat_timing.figures \
-	  --tables $(CHECK_DIR)/tests/flat_timing/*.tsv,$(CHECK_DIR)/tests/flat_timing.txt,\
+	  --tables $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECK_DIR)/tests/flat_timing/$(run).tsv),\
+	  $(CHECK_DIR)/tests/flat_timing.txt,\
 	  'setup slack')
 	$(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,bad_unread,SS,func,$(CHECK_DIR)/tests/flat_timing/unread.tsv)
 	grep -q '^FAIL: parasitics .*missing.spef does not exist' $(CHECK_DIR)/tests/flat_timing/unread.log

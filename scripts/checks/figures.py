@@ -53,7 +53,12 @@ class Check:
 def read_table(path, check):
     """Rows of a tab-separated table written by a timing script."""
     if not os.path.isfile(path):
-        check.fail(f"table {path} was not written")
+        reasons = []
+        log = os.path.splitext(path)[0] + ".log"
+        if os.path.isfile(log):
+            with open(log, errors="replace") as session:
+                reasons = [line[len("FAIL: "):].strip() for line in session if line.startswith("FAIL: ")]
+        check.fail(f"{reasons[0]}, so {path} was not written" if reasons else f"table {path} was not written")
         return []
     with open(path) as source:
         rows = list(csv.DictReader(source, delimiter="\t"))
