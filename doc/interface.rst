@@ -301,8 +301,10 @@ Register  Name              Use
 0x01      SCRAMBLE_SEED     ``cfg_seed`` of the descrambler (2.3)
 ========  ================  ============================================
 
-A new SCRAMBLE_SEED applies to headers read from a lane FIFO from the
-fourth core cycle after the command is accepted. A new FILL_TIMEOUT applies
+A new SCRAMBLE_SEED applies to every header read from a lane FIFO from the
+fourth core cycle after the command is accepted. A header read within those
+four cycles may take either value, so the host changes the seed only while
+no header is waiting in a lane FIFO. A new FILL_TIMEOUT applies
 to slots that are filling from the next cycle on, counted from their open.
 
 5 Status stream
