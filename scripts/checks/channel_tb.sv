@@ -51,6 +51,9 @@ module channel_tb;
 
   always #CORE_HALF_PS if (functional) core_clk = !core_clk;
 
+  // In shift mode the top's clock mux drives the scan clock into core_clk
+  always @(scan_clk) if (!functional) core_clk = scan_clk;
+
   initial begin
     #1300 forever #LANE_HALF_PS if (functional) lane0_clk = !lane0_clk;
   end

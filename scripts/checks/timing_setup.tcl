@@ -59,7 +59,9 @@ if {[catch {link_design -hier $check_top} message]} { check_fail "link of $check
 # Parasitics
 # ----------------------------------------------------------------------------
 # A parasitics file that names nets the design lacks belongs to another
-# netlist, so any warning while it is read fails the check.
+# netlist, so a warning while it is read fails the check. The one exception
+# is a port net that the file names after its port (STA-3499), which the
+# timer finds by its pins.
 proc read_parasitics {path args} {
   input_file $path parasitics
   sta::redirect_string_begin
@@ -67,8 +69,10 @@ proc read_parasitics {path args} {
   set text [sta::redirect_string_end]
   puts -nonewline $text
   if {$failed} { check_fail "parasitics $path: $message" }
-  if {[regexp -line -nocase {^\s*\[?(warning|error)[^\n]*} $text line]} {
-    check_fail "parasitics $path do not fit the netlist: $line"
+  foreach line [split $text \n] {
+    if {[regexp -nocase {^\s*\[?(warning|error)} $line] && ![string match *STA-3499* $line]} {
+      check_fail "parasitics $path do not fit the netlist: $line"
+    }
   }
 }
 
