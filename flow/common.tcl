@@ -243,6 +243,8 @@ foreach vt $vt_tags {
   }
 }
 
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
 # Clock pins of the kit's SRAM views, whose LEF marks them as signals
 set macro_clock_pins {clk wclk rclk}
 

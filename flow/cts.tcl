@@ -57,10 +57,10 @@ foreach entry $detached {
 # ----------------------------------------------------------------------------
 level_clock_tree
 
-# Each detached pin joins the leaf net of the nearest register on the clock
-# that its old net carried. That register's clock pin, before the tree, was
-# on the same net.
-proc leaf_net_near {old_net_name x y} {
+# Each detached pin gets a buffer of its own beside the leaf buffer of the
+# nearest register on its old clock, driven from the same parent net, so the
+# macro is clocked at the registers' level without loading their leaf.
+proc leaf_buffer_near {old_net_name x y} {
   global register_clock_nets
   set best ""
   set best_distance 1e30
@@ -70,20 +70,38 @@ proc leaf_net_near {old_net_name x y} {
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best [[$inst findITerm CLK] getNet]
+      set best $inst
     }
   }
   if {$best eq ""} { error "no register found on $old_net_name" }
-  return $best
+  set leaf_net [[$best findITerm CLK] getNet]
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "the clock net of [$best getName] has no driver"
 }
 
 foreach entry $detached {
   lassign $entry iterm old_net_name
-  set box [[$iterm getInst] getBBox]
-  set net [leaf_net_near $old_net_name [$box xMin] [$box yCenter]]
+  set macro [$iterm getInst]
+  set pin_name [[$iterm getMTerm] getName]
+  set box [$iterm getBBox]
+  set leaf [leaf_buffer_near $old_net_name [$box xCenter] [$box yCenter]]
+  set parent [[$leaf findITerm A] getNet]
+
+  set name [string map {. _ / _ [ _ ] _} [$macro getName]]_$pin_name
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
+  $buffer setLocation [$box xMin] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+  puts "Clock tree: [$macro getName]/$pin_name from [$buffer getName] beside [$leaf getName]"
 }
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing against the built tree

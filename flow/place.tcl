@@ -88,6 +88,13 @@ if {[info exists port_register_band] && $port_register_band > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets a cell of its own, so its load and drive do not
+# depend on the logic behind it. Clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
