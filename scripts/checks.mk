@@ -75,6 +75,10 @@ flat_LANES          := 16
 check_key_$(PARTITION) := channel
 check_key_$(TOP)       := flat
 
+# Every session of the layout tool and every simulation takes the checks'
+# own thread count, whatever the flow's is
+check_layout = $(let THREADS,$(CHECK_THREADS),$(call run_layout,$(1)))
+
 # $(call timing_session,SCRIPT,KEY,CORNER,MODE,TABLE): one corner of one
 # design in a fresh session. A session that stops leaves no table, which the
 # judge then reports.
@@ -85,7 +89,7 @@ define timing_session
 	CHECK_BLOCK_INSTANCES="$($(2)_INSTANCES)" CHECK_SDC="$($(2)_SDC_$(4))" \
 	CHECK_MACRO_LIBS="$($(2)_MACRO_LIBS)" CHECK_CLOCKS=$($(2)_CLOCKS) CHECK_LANES=$($(2)_LANES) \
 	CHECK_CORNER=$(3) CHECK_MODE=$(4) CHECK_OUT=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(call run_layout,$(1)) > $(5:.tsv=.log) 2>&1 || grep -h '^FAIL' $(5:.tsv=.log) || tail -n 5 $(5:.tsv=.log)
+	$(call check_layout,$(1)) > $(5:.tsv=.log) 2>&1 || grep -h '^FAIL' $(5:.tsv=.log) || tail -n 5 $(5:.tsv=.log)
 endef
 
 # $(call expect_rejection,COMMAND,REPORT,FAULTS): the command must fail
@@ -104,13 +108,11 @@ BAD_TARGETS   := check-lane-window-bad check-core-clock-bad check-gray-buses-bad
 
 .PHONY: own-checks checks-bad check-standins $(CHECK_TARGETS) $(BAD_TARGETS)
 
-$(CHECK_TARGETS) $(BAD_TARGETS) check-standins: THREADS = $(CHECK_THREADS)
-
 # Every check runs, and the run fails if any of them does
 own-checks:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/*.figures
-	$(MAKE) -k THREADS=$(CHECK_THREADS) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_TARGETS); \
+	$(MAKE) -k CHECK_STAGE=$(CHECK_STAGE) $(CHECK_TARGETS); \
 	status=$$?; \
 	echo "Own checks, stage $(CHECK_STAGE):"; \
 	for file in $(CHECK_DIR)/*.figures; do \
@@ -120,7 +122,7 @@ own-checks:
 	exit $$status
 
 checks-bad:
-	$(MAKE) -k THREADS=$(CHECK_THREADS) $(BAD_TARGETS)
+	$(MAKE) -k $(BAD_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Placed stand-ins
@@ -132,7 +134,7 @@ $(CHECK_DIR)/standin/%/netlist.v: FORCE
 	@if [ ! -f $@ ] || [ build/$*/place/place.odb -nt $@ ]; then \
 	  STANDIN_DB=build/$*/place/place.odb STANDIN_OUT=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  STANDIN_LIBS="$(FIFO_LIB) $(BANK_LIB) $(wildcard $(PARTITION_LIB_SS))" \
-	  $(call run_layout,$(CHECK_SCRIPTS)/standin.tcl) > $(@D).log 2>&1 || \
+	  $(call check_layout,$(CHECK_SCRIPTS)/standin.tcl) > $(@D).log 2>&1 || \
 	  { grep -h '^FAIL' $(@D).log || tail -n 5 $(@D).log; exit 1; }; \
 	fi
 
@@ -323,7 +325,8 @@ check-ir-sum-bad:
 # ----------------------------------------------------------------------------
 # The simulator's command comes from the tool commands. Without it the
 # simulations fail and say so.
-SIMULATE = $(if $(value run_simulation),$(call run_simulation,$(1),$(2)),echo "FAIL: the tool commands define no run_simulation"; false)
+SIMULATE = $(if $(value run_simulation),$(let THREADS,$(CHECK_THREADS),$(call run_simulation,$(1),$(2))),\
+  echo "FAIL: the tool commands define no run_simulation"; false)
 
 sim_tb_$(PARTITION)     := channel_tb
 sim_tb_$(TOP)           := top_tb
