@@ -34,6 +34,7 @@
   "bench": {
     "top": "sre_tb",
     "files": [
+      "macros/fakeram_256x128.v",
       "rtl/sre_bank_ram.sv",
       "rtl/sre_bank_slice.sv",
       "rtl/sre_channel_port.sv",
