@@ -29,7 +29,7 @@ TIME := /usr/bin/time -f 'elapsed %e s, peak %M kB'
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC     := $(CURDIR)/constraints/$(LEVEL)_flow.sdc
 REPORT_SDC   := $(firstword $(wildcard $(CURDIR)/constraints/$(LEVEL)_func.sdc) $(FLOW_SDC))
-ABSTRACT_SDC := $(CURDIR)/constraints/$(LEVEL)_views.sdc
+ABSTRACT_SDC := $(firstword $(wildcard $(CURDIR)/constraints/$(LEVEL)_views.sdc) $(REPORT_SDC))
 
 PARTITION_ABSTRACT := $(CURDIR)/build/$(PARTITION)/abstract
 PARTITION_LEF      := $(PARTITION_ABSTRACT)/$(PARTITION).lef
@@ -68,7 +68,7 @@ export FLOW_DIR     := $(CURDIR)/flow
 export BUILD_DIR    := $(B)
 export FLOW_THREADS := $(THREADS)
 export NETLIST      := $(B)/synth/netlist.v
-export PARTITION_LEF PARTITION_LIB_SS PARTITION_LIB_FF
+export PARTITION_LEF PARTITION_LIB_SS PARTITION_LIB_FF PARTITION_LIB_TT
 export REPORT_STAGE := place
 
 # ----------------------------------------------------------------------------
@@ -270,13 +270,69 @@ equiv-run:
 	$(TIME) $(call run_equivalence,$(realpath build)/$(LEVEL)/equiv,$(LEVEL)) 2>&1 | tee $(LOGS)/equiv.log
 
 # ----------------------------------------------------------------------------
+# Views of the current level and hand-off
+# ----------------------------------------------------------------------------
+.PHONY: views handoff handoff-level
+
+views: $(B)/abstract/views.done
+
+# GDS, LEF, Liberty of each corner, netlist, SPEF and the constraints of
+# both modes, for each level
+HANDOFF := $(CURDIR)/build/handoff
+
+handoff:
+	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) handoff-level
+	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) handoff-level
+
+handoff-level: $(B)/final.gds $(B)/abstract/views.done
+	@mkdir -p $(HANDOFF)/$(LEVEL)
+	cp $(B)/final.gds $(B)/final.v $(B)/final.spef $(B)/final.def $(HANDOFF)/$(LEVEL)/
+	cp $(B)/abstract/$(LEVEL).lef $(B)/abstract/$(LEVEL)_SS.lib $(B)/abstract/$(LEVEL)_FF.lib \
+	  $(B)/abstract/$(LEVEL)_TT.lib $(HANDOFF)/$(LEVEL)/
+	cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc constraints/$(LEVEL)_common.sdc \
+	  $(wildcard constraints/$(LEVEL)_interfaces.sdc) $(HANDOFF)/$(LEVEL)/
+	@ls -l $(HANDOFF)/$(LEVEL)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level is rebuilt to GDS, ECO included, then signed off one at a
+# time, the partition first, and the project's own checks run on the
+# sign-off results. A failing step does not stop the later ones; the target
+# fails at the end if any did.
+.PHONY: signoff signoff-build
+
+SIGNOFF_TOP_CORES ?= 4
+
+signoff-build:
+	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) gds views
+	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) gds
+
+signoff: signoff-build
+	@status=0; \
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) || status=1; \
+	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
+	  $(MAKE) own-checks || status=1; \
+	else \
+	  echo "FAIL own checks: scripts/checks.mk has no own-checks target"; status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-.PHONY: picture
+.PHONY: picture picture-final
+PICTURE_LEFS = $(KIT_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_LEF))
+
 picture: $(B)/place/place.odb
-	PICTURE_LEFS="$(KIT_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_LEF))" \
-	PICTURE_DEF=$(B)/place/place.def PICTURE_PNG=$(B)/reports/place.png QT_QPA_PLATFORM=offscreen \
-	openroad -exit scripts/layout_picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(B)/place/place.def PICTURE_PNG=$(B)/reports/place.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+
+# The routed level, as doc/LEVEL.png shows it
+picture-final: $(B)/final.def
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(B)/final.def PICTURE_PNG=$(B)/reports/final.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------
 # Run records

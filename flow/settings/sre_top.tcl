@@ -6,7 +6,8 @@ set top_module     sre_top
 set macro_masters  {fakeram_256x128}
 set partition_master sre_channel
 set block_lefs     [list $::env(PARTITION_LEF)]
-set block_liberty  [dict create SS [list $::env(PARTITION_LIB_SS)] FF [list $::env(PARTITION_LIB_FF)]]
+set block_liberty  [dict create SS [list $::env(PARTITION_LIB_SS)] FF [list $::env(PARTITION_LIB_FF)] \
+                    TT [list $::env(PARTITION_LIB_TT)]]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -55,3 +56,25 @@ set max_slvt_pct       28
 # The top reports its unconstrained endpoints without stopping, since its
 # functional constraints leave the partitions' scan outputs unbounded
 set unconstrained_is_error 0
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_max_skew     40
+set setup_margin       10
+set hold_margin        20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_layers               M2-M7
+set route_layer_adjustment     0.25
+set detail_route_setup_floor   -30
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+set eco_rounds         3
+set eco_hold_margin    10
