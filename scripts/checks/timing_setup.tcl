@@ -51,9 +51,13 @@ foreach netlist $netlists {
   read_verilog [input_file $netlist netlist]
 }
 
-# The hierarchy is kept, so that each partition instance can take its own
-# parasitics by read_spef -path
-if {[catch {link_design -hier $check_top} message]} { check_fail "link of $check_top: $message" }
+# Linked from Liberty alone, the design keeps its hierarchy, so each
+# partition instance can take its own parasitics by read_spef -path. A cell
+# that no netlist or Liberty defines must stop the check, not become an
+# empty box.
+if {[catch {link_design -no_black_boxes $check_top} linked] || !$linked} {
+  check_fail "$check_top does not link from [join $netlists {, }]: a module or cell is missing"
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics
