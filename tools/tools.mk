@@ -32,3 +32,9 @@ check_layout_log = ! grep -En '$(LAYOUT_LOG_FAULTS)' $(1)
 # $(call run_equivalence,WORK_DIR,LEVEL): reference from the RTL, job file,
 # proof of the placed netlist
 run_equivalence = $(TOOLS_DIR)/equiv.sh $(1) $(2)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call run_simulation,FILE_LIST,TOP): four-state netlist run, exit 1 on $error
+run_simulation = poppy sim -nospecify --seed 1 --threads $(THREADS) -f $(1) --top $(2)
