@@ -225,11 +225,18 @@ package sre_model_pkg;
     bit          lost_flag_due;
 
     function new();
-      reset_core();
       for (int n = 0; n < LANES; n++) begin
         reset_lane(n);
       end
-      now = 0;
+      reset_core();
+      now          = 0;
+      stripes_done = 0;
+      chunks_done  = 0;
+      events_seen  = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        opened_at[s] = 0;
+        closed_at[s] = 0;
+      end
     endfunction
 
     // ------------------------------------------------------------------------

@@ -322,6 +322,7 @@ module sre_tb;
 
   int           reset_edges;
   int           release_edges;
+  bit           power_on;
 
   function automatic bit next_ready(int mode);
     if (mode == 0) begin
@@ -337,14 +338,16 @@ module sre_tb;
     cycle++;
     model.advance(cycle);
 
-    // reset: outputs low from the reset to the second edge after it
+    // Outputs are low from the reset to the second edge after it. At power
+    // on the registers take the reset at the first edges, not before.
     if (core_rst_n !== 1'b1) begin
       reset_edges++;
       release_edges = 0;
-      if (cmd_ready !== 1'b0 || sts_valid !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      if ((reset_edges > 2 || !power_on) && (cmd_ready !== 1'b0 || sts_valid !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
         fail("cmd_ready, sts_valid or m_axis_tvalid is not low during the core reset");
       end
     end else begin
+      power_on = 1'b0;
       release_edges++;
       if (release_edges <= 2 && reset_edges > 0 &&
           (cmd_ready !== 1'b0 || sts_valid !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
@@ -1630,6 +1633,28 @@ module sre_tb;
   // Main
   // ==========================================================================
   initial begin
+    cycle               = 0;
+    errors              = 0;
+    commands_pushed     = 0;
+    commands_done       = 0;
+    command_accepted_at = 0;
+    drain_count         = 0;
+    drain_waiting       = 1'b0;
+    status_waiting      = 1'b0;
+    rebuild_cycles_max  = 0;
+    rebuild_wait_max    = 0;
+    rebuild_drained_at  = 0;
+    rebuilds_measured   = 0;
+    beats_drained       = 0;
+    reset_edges         = 0;
+    release_edges       = 0;
+    power_on            = 1'b1;
+    stripe_count        = 0;
+    stripe_slot         = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      stripe_base[s]        = '0;
+      result_accepted_at[s] = 0;
+    end
     model = new();
     for (int n = 0; n < LANES; n++) begin
       engine[n]          = new(n);

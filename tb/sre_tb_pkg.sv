@@ -38,8 +38,9 @@ package sre_tb_pkg;
     longint      first_toggle_cycle;
 
     function new(int lane_number);
-      lane         = lane_number;
-      credit_delay = 0;
+      lane          = lane_number;
+      credit_delay  = 0;
+      credit_faults = 0;
       total_sent   = 0;
       stalls       = 0;
       starved      = 0;
