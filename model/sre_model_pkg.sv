@@ -116,7 +116,6 @@ package sre_model_pkg;
     int          fragment;
     int          status;
     logic [31:0] tag;
-    int          stripe;
 
     // engine controls
     int          hold_at;
@@ -145,7 +144,6 @@ package sre_model_pkg;
       fragment    = fragment_number;
       status      = decode_status;
       tag         = lba_tag;
-      stripe      = -1;
       length      = FRAGMENT_WORDS;
       hold_at     = -1;
       idle_at     = -1;

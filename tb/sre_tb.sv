@@ -318,7 +318,6 @@ module sre_tb;
   longint       rebuild_drained_at;
   int           rebuilds_measured;
   longint       result_accepted_at [SLOTS];
-  longint       beats_drained;
 
   int           reset_edges;
   int           release_edges;
@@ -365,7 +364,6 @@ module sre_tb;
         fail("drain beat changed or was withdrawn before it was accepted");
       end
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-        beats_drained++;
         if (drain_count == 0) begin
           drain_user_seen = m_axis_tuser;
         end else if (m_axis_tuser !== drain_user_seen) begin
@@ -460,7 +458,6 @@ module sre_tb;
   logic [31:0]  engine_seed;
   sre_fragment  stripe [FRAGMENTS];
   int           stripe_slot;
-  int           stripe_count;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -590,12 +587,10 @@ module sre_tb;
     tag     = chunk_tag(stripe_base[slot], chunk, fragment);
     pattern = {$urandom, $urandom};
     item = new(engine_seed, slot, chunk, fragment, status, tag, pattern, crc_error);
-    item.stripe = stripe_count;
     return item;
   endfunction
 
   function automatic void build_stripe(int slot);
-    stripe_count++;
     stripe_slot = slot;
     for (int i = 0; i < FRAGMENTS; i++) begin
       stripe[i] = fragment_of(slot, i / 4, i % 4);
@@ -1515,6 +1510,16 @@ module sre_tb;
   // ==========================================================================
   // Run: uneven
   // ==========================================================================
+  // idle cycles inside every third fragment
+  function automatic void add_gaps();
+    for (int i = 0; i < FRAGMENTS; i += 3) begin
+      if (stripe[i] != null) begin
+        stripe[i].idle_at     = 1 + $urandom_range(FRAGMENT_WORDS - 2);
+        stripe[i].idle_cycles = 1 + $urandom_range(5);
+      end
+    end
+  endfunction
+
   task automatic run_uneven();
     int lanes [$];
     for (int n = 0; n < LANES; n++) begin
@@ -1524,6 +1529,7 @@ module sre_tb;
     // three fragments on lane 0, one on lane 1, two on every other lane
     open_slot(0, random_base());
     build_stripe(0);
+    add_gaps();
     lanes = '{0, 0, 0, 1};
     for (int n = 2; n < LANES; n++) begin
       lanes.push_back(n);
@@ -1534,6 +1540,7 @@ module sre_tb;
     // the whole stripe on the four lanes of one partition
     open_slot(1, random_base());
     build_stripe(1);
+    add_gaps();
     lanes = '{0, 1, 2, 3};
     spread_list(lanes);
     wait_free(0);
@@ -1541,6 +1548,7 @@ module sre_tb;
     // each fragment on a random lane
     open_slot(0, random_base());
     build_stripe(0);
+    add_gaps();
     lanes.delete();
     for (int i = 0; i < FRAGMENTS; i++) begin
       lanes.push_back($urandom_range(LANES - 1));
@@ -1551,6 +1559,7 @@ module sre_tb;
     // the upper half of the lanes only, unevenly
     open_slot(1, random_base());
     build_stripe(1);
+    add_gaps();
     lanes.delete();
     for (int i = 0; i < FRAGMENTS; i++) begin
       lanes.push_back(8 + $urandom_range(i % 3 == 0 ? 1 : 7));
@@ -1645,11 +1654,9 @@ module sre_tb;
     rebuild_wait_max    = 0;
     rebuild_drained_at  = 0;
     rebuilds_measured   = 0;
-    beats_drained       = 0;
     reset_edges         = 0;
     release_edges       = 0;
     power_on            = 1'b1;
-    stripe_count        = 0;
     stripe_slot         = 0;
     for (int s = 0; s < SLOTS; s++) begin
       stripe_base[s]        = '0;

@@ -33,9 +33,6 @@ package sre_tb_pkg;
     longint      cycle;
     longint      total_sent;
     longint      stalls;
-    longint      starved;
-    longint      reset_cycle;
-    longint      first_toggle_cycle;
 
     function new(int lane_number);
       lane          = lane_number;
@@ -43,7 +40,6 @@ package sre_tb_pkg;
       credit_faults = 0;
       total_sent   = 0;
       stalls       = 0;
-      starved      = 0;
       cycle        = 0;
       reset();
     endfunction
@@ -63,8 +59,6 @@ package sre_tb_pkg;
       hold_passed        = 1'b0;
       releases           = 0;
       idle_left          = 0;
-      reset_cycle        = cycle;
-      first_toggle_cycle = -1;
     endfunction
 
     function bit busy();
@@ -94,9 +88,6 @@ package sre_tb_pkg;
         toggles++;
         last_credit = credit_level;
         toggle_ready.push_back(cycle + credit_delay);
-        if (first_toggle_cycle < 0) begin
-          first_toggle_cycle = cycle;
-        end
         if (toggles > 8 + sent / 8) begin
           credit_faults++;
         end
@@ -114,7 +105,6 @@ package sre_tb_pkg;
         hold_passed = 1'b0;
       end
       if (current == null) begin
-        starved++;
         return 1'b0;
       end
       if (index == current.hold_at && !hold_passed) begin
