@@ -162,7 +162,7 @@ proc report_clock_figures {file_name} {
   foreach corner $corners {
     append text "Corner $corner\n"
     sta::redirect_string_begin
-    report_clock_latency -corner $corner -digits 1
+    report_clock_latency -corner $corner -digits 1 -include_internal_latency
     report_clock_skew -corner $corner -digits 1
     report_clock_skew -hold -corner $corner -digits 1
     append text [sta::redirect_string_end]

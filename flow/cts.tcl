@@ -59,7 +59,9 @@ level_clock_tree
 
 # Each detached pin gets a buffer of its own beside the leaf buffer of the
 # nearest register on its old clock, driven from the same parent net, so the
-# macro is clocked at the registers' level without loading their leaf.
+# macro is clocked at the registers' level without loading their leaf. The
+# buffer stands by the leaf buffer and drives the way to the macro pin
+# alone, so the parent net and the registers' leaves keep their load.
 proc leaf_buffer_near {old_net_name x y} {
   global register_clock_nets
   set best ""
@@ -90,8 +92,8 @@ foreach entry $detached {
   set parent [[$leaf findITerm A] getNet]
 
   set name [string map {. _ / _ [ _ ] _} [$macro getName]]_$pin_name
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
-  $buffer setLocation [$box xMin] [$box yCenter]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_$name]
+  $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   set net [odb::dbNet_create $block clknet_$name]

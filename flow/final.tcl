@@ -32,7 +32,7 @@ set physical_cells $fill_cells
 foreach vt $vt_tags { lappend physical_cells TAPCELL_ASAP7_75t_$vt }
 write_verilog -remove_cells $physical_cells $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_spef $build_dir/final.spef
 
 # ----------------------------------------------------------------------------

@@ -7,3 +7,5 @@ top_banks12,31a6f63,sre_top,place,-181.2,-8457.3,18.5,n/a,n/a,46550,7317.9
 partition_pin_fit,d58c303,sre_channel,place,0.0,0.0,-5.4,n/a,n/a,10857,1842.6
 top_banks12_pin_fit,d58c303,sre_top,place,-36.7,-1838.2,19.8,n/a,n/a,46111,7280.2
 top_queue_regions,675d73f+queue-regions,sre_top,place,-117.4,-927.3,19.8,n/a,n/a,46301,7323.7
+partition_routed_first,3348754+rtl,sre_channel,final,0.0,0.0,17.8,0,0,17336,3047.7
+partition_port_buffers,cadffd6+rtl,sre_channel,final,0.0,0.0,18.0,0,0,18092,3064.6

@@ -62,6 +62,7 @@ set unconstrained_is_error 0
 # ----------------------------------------------------------------------------
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew     40
 set setup_margin       10
 set hold_margin        20
