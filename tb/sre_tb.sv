@@ -1167,7 +1167,7 @@ module sre_tb;
     wait_cycles(QUIET_MARGIN);
     lost = model.forgive_lost_events();
     $display("header_errors: %0d of 12 events kept while the status stream was held", 12 - lost);
-    if (12 - lost < 8 || 12 - lost > 9) begin
+    if (12 - lost != 8) begin
       fail($sformatf("%0d of 12 events were kept by an eight-entry status queue", 12 - lost));
     end
     engine[14].queue.push_back(fragment_of(1, 0, 0));
