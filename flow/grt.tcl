@@ -26,8 +26,16 @@ report_stage_timing grt_before_repair
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Electrical repair runs only where a limit is broken. Run on every net, it
+# also sharpens the edges of every net over a partition against coupling
+# that no limit asks for, which at the top added 24,000 buffers and cost
+# 30 ps of setup.
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "Global route: $limit_misses slew, capacitance and fanout violations"
+
 global_route -start_incremental
-repair_design
+if {$limit_misses > 0} { repair_design }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
