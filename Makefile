@@ -303,6 +303,8 @@ handoff-level: $(B)/final.gds $(B)/abstract/views.done
 .PHONY: signoff signoff-build
 
 SIGNOFF_TOP_CORES ?= 4
+# --record renews runs/signoff.csv, which the record check compares with
+SIGNOFF_ARGS      ?=
 
 signoff-build:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) gds views
@@ -310,8 +312,8 @@ signoff-build:
 
 signoff: signoff-build
 	@status=0; \
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) || status=1; \
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) || status=1; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
 	  $(MAKE) own-checks || status=1; \
 	else \
