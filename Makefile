@@ -145,6 +145,10 @@ ifeq ($(LEVEL),$(TOP))
 $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT): partition-views
 partition-views:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) $(PARTITION_ABSTRACT)/views.done
+
+# The top's GDS takes in the partition's
+$(CURDIR)/build/$(PARTITION)/final.gds: FORCE
+	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) gds
 else
 partition-views: $(B)/abstract/views.done
 endif
