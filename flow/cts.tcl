@@ -91,7 +91,8 @@ foreach entry $detached {
   set leaf [leaf_buffer_near $old_net_name [$box xCenter] [$box yCenter]]
   set parent [[$leaf findITerm A] getNet]
 
-  set name [string map {. _ / _ [ _ ] _} [$macro getName]]_$pin_name
+  # plain characters only, since escaped brackets in a net name break SPEF
+  regsub -all {[^A-Za-z0-9_]+} [$macro getName]_$pin_name _ name
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_$name]
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
