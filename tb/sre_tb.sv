@@ -1246,6 +1246,8 @@ module sre_tb;
     sre_fragment faulty;
     sre_fragment earlier;
     sre_fragment later;
+    sre_fragment withheld;
+    int          order [$];
 
     open_slot(0, random_base());
     open_slot(1, random_base());
@@ -1298,6 +1300,50 @@ module sre_tb;
     reset_lane(10, 12.0, 1'b0, 1'b0);
     engine[10].queue.push_back(later);
     wait_free(0);
+
+    // A fault on every lane, at words that step through the fragment. The
+    // faulty copies carry other data than the good ones sent after the
+    // resets, and one fragment is held back until the resends are in.
+    open_slot(1, random_base());
+    build_stripe(1);
+    withheld   = stripe[31];
+    stripe[31] = null;
+    order.delete();
+    for (int i = 0; i < FRAGMENTS - 1; i++) begin
+      order.push_back(i);
+    end
+    shuffle(order);
+    for (int n = 0; n < LANES; n++) begin
+      engine[n].queue.push_back(stripe[order[n]]);
+      if (n < LANES - 1) begin
+        faulty = fragment_of(1, order[16+n] / 4, order[16+n] % 4);
+      end else begin
+        faulty = fragment_of(0, 1, 1);
+      end
+      case (n % 6)
+        0: faulty.first[0] = 1'b0;
+        1: faulty.first[1 + (n * 7) % 63] = 1'b1;
+        2: faulty.last[40] = 1'b1;
+        3: faulty.last[65] = 1'b0;
+        4: faulty.first[65] = 1'b1;
+        default: faulty.last[64] = 1'b1;
+      endcase
+      engine[n].queue.push_back(faulty);
+    end
+
+    // a stopped lane takes no credit back, so an engine may stall in its
+    // faulty fragment; every lane is reset after a fixed wait
+    wait_cycles(4 * FRAGMENT_WORDS * 6);
+    for (int n = 0; n < LANES; n++) begin
+      engine[n].queue.delete();
+      reset_lane(n, 12.0, 1'b0, 1'b0);
+    end
+    for (int n = 0; n < LANES - 1; n++) begin
+      engine[n].queue.push_back(stripe[order[16+n]]);
+    end
+    wait_lanes_idle();
+    engine[15].queue.push_back(withheld);
+    wait_free(1);
   endtask
 
   // ==========================================================================
@@ -1381,12 +1427,60 @@ module sre_tb;
   // ==========================================================================
   // Run: core_reset
   // ==========================================================================
-  task automatic run_core_reset();
+  // Eight lanes are inside their second of four fragments of a stripe when
+  // the core reset comes; the other eight get a header for the other slot
+  // in the first cycle after it, and the stripe's slot is opened again by a
+  // command offered from the last cycle of the reset.
+  task automatic reset_while_busy(int slot, int first_busy);
     sre_fragment first_fragment [LANES];
     sre_fragment sent_first [LANES];
     sre_fragment sent_second [LANES];
     logic [31:0] base;
     int          busy_lanes [$];
+    bit [LANES-1:0] idle_lanes;
+
+    base = random_base();
+    open_slot(slot, base);
+    build_stripe(slot);
+    idle_lanes = '1;
+    for (int n = first_busy; n < first_busy + 8; n++) begin
+      busy_lanes.push_back(n);
+      idle_lanes[n] = 1'b0;
+    end
+    spread_list(busy_lanes);
+    foreach (busy_lanes[i]) begin
+      sent_first[busy_lanes[i]]  = engine[busy_lanes[i]].queue[0];
+      sent_second[busy_lanes[i]] = engine[busy_lanes[i]].queue[1];
+    end
+    while (engine[first_busy].queue.size() > 2 || engine[first_busy].index < 25) begin
+      @(posedge core_clk);
+    end
+    foreach (busy_lanes[i]) begin
+      if (engine[busy_lanes[i]].current != sent_second[busy_lanes[i]] ||
+          engine[busy_lanes[i]].index < 10 || engine[busy_lanes[i]].index > 56) begin
+        fail($sformatf("lane %0d was not inside its second fragment at the core reset", busy_lanes[i]));
+      end
+    end
+
+    for (int n = 0; n < LANES; n++) begin
+      if (idle_lanes[n]) begin
+        first_fragment[n] = fragment_of(1 - slot, n % 8, n % 4);
+      end
+    end
+    reset_core(12, open_command(slot, base), idle_lanes, first_fragment);
+    stripe_base[slot] = base;
+
+    // the open stripe was lost: what was sent of it goes again
+    foreach (busy_lanes[i]) begin
+      engine[busy_lanes[i]].queue.push_back(sent_first[busy_lanes[i]]);
+      engine[busy_lanes[i]].queue.push_back(sent_second[busy_lanes[i]]);
+    end
+    wait_free(slot);
+    wait_lanes_idle();
+  endtask
+
+  task automatic run_core_reset();
+    sre_fragment first_fragment [LANES];
 
     // move every FIFO pointer away from zero
     open_slot(0, random_base());
@@ -1398,56 +1492,27 @@ module sre_tb;
     wait_free(0);
     wait_free(1);
 
-    // lanes 0 to 7 busy with four fragments each, lanes 8 to 15 idle
-    base = random_base();
-    open_slot(0, base);
-    build_stripe(0);
-    for (int n = 0; n < 8; n++) begin
-      busy_lanes.push_back(n);
-    end
-    spread_list(busy_lanes);
-    for (int n = 0; n < 8; n++) begin
-      sent_first[n]  = engine[n].queue[0];
-      sent_second[n] = engine[n].queue[1];
-    end
-    while (engine[0].queue.size() > 2 || engine[0].index < 25) begin
-      @(posedge core_clk);
-    end
-    for (int n = 0; n < 8; n++) begin
-      if (engine[n].current != sent_second[n] || engine[n].index < 10 || engine[n].index > 56) begin
-        fail($sformatf("lane %0d was not inside its second fragment at the core reset", n));
+    reset_while_busy(0, 0);
+    reset_while_busy(1, 8);
+
+    // Every lane idle, and headers captured during a long reset. They are
+    // read after it while no slot is open, with tags that pass against the
+    // cleared base of slot 0, and a CONFIG_WRITE is offered meanwhile.
+    fork
+      reset_core(60, config_command(REG_FILL_TIMEOUT, 32'd0), '0, first_fragment);
+      begin
+        wait (core_rst_n === 1'b0);
+        for (int n = 4; n < 12; n++) begin
+          engine[n].queue.push_back(fragment_with_tag(0, n % 8, n % 4, chunk_tag(32'd0, n % 8, n % 4)));
+        end
       end
-    end
-
-    // reset; a command and lane words in the first cycle after it
-    for (int n = 8; n < LANES; n++) begin
-      first_fragment[n] = fragment_of(1, n % 8, n % 4);
-    end
-    reset_core(12, open_command(0, base), 16'hFF00, first_fragment);
-    stripe_base[0] = base;
-
-    // the open stripe was lost: what was sent of it goes again
-    for (int n = 0; n < 8; n++) begin
-      engine[n].queue.push_back(sent_first[n]);
-      engine[n].queue.push_back(sent_second[n]);
-    end
-    wait_free(0);
-
-    // a second reset with every lane idle
+    join
     wait_lanes_idle();
-    for (int n = 12; n < LANES; n++) begin
-      first_fragment[n] = fragment_of(1, n % 8, 3);
+    if (commands_done != commands_pushed) begin
+      fail("CONFIG_WRITE offered at the end of the core reset was not taken");
     end
-    base = random_base();
-    reset_core(6, open_command(0, base), 16'hF000, first_fragment);
-    stripe_base[0] = base;
-    while (commands_done < commands_pushed) begin
-      @(posedge core_clk);
-    end
-    wait_cycles(OPEN_MARGIN);
-    if (!model.slot_filling(0)) begin
-      fail("STRIPE_OPEN offered at the end of the core reset was not taken");
-    end
+
+    open_slot(0, random_base());
     build_stripe(0);
     spread_even();
     open_slot(1, random_base());
@@ -1500,11 +1565,35 @@ module sre_tb;
     issue(close_command(1));
     wait_free(1);
 
+    // the other ten lanes in turn, each with four fragments to carry
+    reset_in_turn(0, '{0, 2, 3, 4, 7});
+    reset_in_turn(1, '{8, 9, 10, 13, 15});
+
     // every lane carries a stripe after its reset
     open_slot(0, random_base());
     build_stripe(0);
     spread_even();
     wait_free(0);
+  endtask
+
+  task automatic reset_in_turn(int slot, int lanes [$]);
+    int targets [$];
+    open_slot(slot, random_base());
+    build_stripe(slot);
+    foreach (lanes[i]) begin
+      repeat (4) targets.push_back(lanes[i]);
+    end
+    for (int n = 0; targets.size() < FRAGMENTS; n = (n + 1) % LANES) begin
+      if (!(n inside {lanes})) begin
+        targets.push_back(n);
+      end
+    end
+    spread_list(targets);
+    foreach (lanes[i]) begin
+      wait_word(lanes[i], 20);
+      reset_lane(lanes[i], 15.0, 1'b0, 1'b1);
+    end
+    wait_free(slot);
   endtask
 
   // ==========================================================================
