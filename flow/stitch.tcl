@@ -9,6 +9,15 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# The port register regions have served placement, and later legalizers
+# don't keep to them
+foreach group [$block getGroups] {
+  if {[$group getRegion] ne "NULL"} { odb::dbGroup_destroy $group }
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
@@ -111,18 +120,53 @@ proc new_net {name} {
 }
 
 # Port of a chain: scan_in ports drive a buffer, scan_out ports are driven by
-# one, so that every switching port has a cell of its own.
+# one, so that every switching port has a cell of its own. The port keeps a
+# net of its own name, since readers of the layout join a port to the net of
+# that name. The RTL ties scan outputs low, so whatever drove the port's net
+# before is cut off it, and cells left with nothing to drive are removed.
 proc port_net {port_name} {
-  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL"} { error "no port $port_name" }
+
   set net [$bterm getNet]
-  if {$net ne "NULL"} {
-    $bterm disconnect
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+  set named [$block findNet $port_name]
+  if {$net eq "NULL"} { set net $named }
+  if {$net eq "NULL"} { set net [new_net $port_name] }
+  if {$named ne "NULL" && $named ne $net} { error "port $port_name is on [$net getName], not on its own net" }
+  if {[$bterm getNet] eq "NULL"} { $bterm connect $net }
+
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    remove_if_unused $inst
   }
-  set net [new_net [string map {[ _ ] {}} $port_name]_port]
-  $bterm connect $net
   return $net
+}
+
+# A cell whose outputs drive nothing is removed, and its input nets are
+# followed back to remove tie cells that fed only it.
+proc remove_if_unused {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} { continue }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads 0
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other ne $iterm} { incr loads }
+      }
+      if {$loads || [llength [[$iterm getNet] getBTerms]]} { return }
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} { continue }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] { remove_if_unused [$iterm getInst] }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+  }
 }
 
 set port_buffer BUFx2_ASAP7_75t_R
