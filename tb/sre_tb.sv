@@ -1301,9 +1301,10 @@ module sre_tb;
     engine[10].queue.push_back(later);
     wait_free(0);
 
-    // A fault on every lane, at words that step through the fragment. The
-    // faulty copies carry other data than the good ones sent after the
-    // resets, and one fragment is held back until the resends are in.
+    // A fault inside a fragment on every lane, at words that step through
+    // it, so every lane completes one with filler words. The faulty copies
+    // carry other data than the good ones sent after the resets, and one
+    // fragment is held back until the resends are in.
     open_slot(1, random_base());
     build_stripe(1);
     withheld   = stripe[31];
@@ -1320,12 +1321,11 @@ module sre_tb;
       end else begin
         faulty = fragment_of(0, 1, 1);
       end
-      case (n % 6)
-        0: faulty.first[0] = 1'b0;
-        1: faulty.first[1 + (n * 7) % 63] = 1'b1;
-        2: faulty.last[40] = 1'b1;
-        3: faulty.last[65] = 1'b0;
-        4: faulty.first[65] = 1'b1;
+      case (n % 5)
+        0: faulty.first[1 + (n * 7) % 63] = 1'b1;
+        1: faulty.last[40] = 1'b1;
+        2: faulty.last[65] = 1'b0;
+        3: faulty.first[65] = 1'b1;
         default: faulty.last[64] = 1'b1;
       endcase
       engine[n].queue.push_back(faulty);
