@@ -88,8 +88,8 @@ Port                       Dir    Description
 =========================  =====  =====================================
 
 All outputs of this group are driven from registers. ``cmd_ready``,
-``sts_valid`` and ``m_axis_tvalid`` are low while the core reset is
-asserted and until the released reset has passed the synchronizer of
+``sts_valid`` and ``m_axis_tvalid`` are low from the first core clock edge
+after ``core_rst_n`` falls, while the core reset is asserted and until the released reset has passed the synchronizer of
 section 8.4, at most six core cycles after ``core_rst_n`` rises. A host
 must therefore wait for ``cmd_ready`` after a reset, as at any other time.
 
@@ -281,7 +281,8 @@ Opcode  Command          Fields
 3       CONFIG_WRITE     ``[47:40]`` register, ``[31:0]`` value
 ======  ===============  ====================================================
 
-STRIPE_OPEN of a free slot sets its base LBA, flips its generation bit,
+STRIPE_OPEN of a free slot sets its base LBA, flips its generation bit
+(cleared by the core reset, so a slot's first stripe has generation 1),
 clears its fill timer and fragment bits and starts filling. STRIPE_CLOSE of
 a filling slot closes it at once. A command that cannot be carried out
 (another opcode, STRIPE_OPEN of a slot that is not free, STRIPE_CLOSE of a
@@ -342,7 +343,8 @@ Events are reported by event words.
 Bits         Field (event)
 ===========  =========================================================
 ``[3:0]``    Event code
-``[7:4]``    Lane (0 to 15) for lane events, else 0
+``[7:4]``    Lane (0 to 15) for HDR_SLOT, HDR_TAG, FRAMING, LATE and
+             DISCARD, else 0
 ``[8]``      Slot
 ``[11:9]``   Chunk
 ``[13:12]``  Fragment
