@@ -28,9 +28,9 @@ step() {
   tail -n 15 "$out/$name.log"
 }
 
-# function of both levels: lock, design, bench and mutants
-step function_sre_top     signoff run signoff/sre_top.toml     --only lock,design,bench,mutants -j 4 --out "$out/sre_top.function"
-step function_sre_channel signoff run signoff/sre_channel.toml --only lock,design,bench         -j 4 --out "$out/sre_channel.function"
+# function of both levels: lock, design, bench, coverage and mutants
+step function_sre_top     signoff run signoff/sre_top.toml     --only lock,design,bench,coverage,mutants -j 4 --out "$out/sre_top.function"
+step function_sre_channel signoff run signoff/sre_channel.toml --only lock,design,bench,coverage -j 4 --out "$out/sre_channel.function"
 
 # partition flow through global placement, floorplan check, equivalence
 step flow_sre_channel     make ci-flow THREADS=8
