@@ -97,9 +97,10 @@ proc read_constraints {sdc} {
   if {$failed} { error "constraints $sdc: $message" }
   set faults [regexp -all -line -nocase {^\s*\[?(warning|error)} $text]
   # Reading the constraints again once the tree is built defines the clocks
-  # anew, which is the purpose of that reading
+  # anew, which is the purpose of that reading. A port delay read again
+  # without -add_delay also replaces those that later lines add once more.
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    incr faults -[regexp -all -line {^\[WARNING STA-9735\]} $text]
+    incr faults -[regexp -all -line {^\[WARNING STA-973[58]\]} $text]
   }
   # The port budgets time the design while the constraints are read. With
   # both corners loaded, the FF library's XOR cells lack an arc of the SS
