@@ -87,6 +87,39 @@ if {[info exists port_register_band] && $port_register_band > 0} {
     $held $region_count $port_register_band]
 }
 
+# Lane credit registers get a region at their own south-edge pin. The credit
+# register is a bit of the credit counter, whose other bits pull it away
+# from the pin unless it is held.
+if {[info exists credit_register_ports] && [llength $credit_register_ports]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set half_width [expr {round($credit_register_half_width * $dbu)}]
+  set y_high [expr {[$core yMin] + round($credit_register_band * $dbu)}]
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $credit_register_ports {
+      if {[string match $pattern [$bterm getName]]} { set matched 1 }
+    }
+    if {!$matched} { continue }
+    set x [[[lindex [$bterm getBPins] 0] getBBox] xCenter]
+    set name credit_register_[string map {[ _ ] {}} [$bterm getName]]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {max([$core xMin], $x - $half_width)}] [$core yMin] \
+      [expr {min([$core xMax], $x + $half_width)}] $y_high
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [registers_of_port $bterm] {
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr held
+      }
+    }
+  }
+  puts [format "Placement: %d lane credit registers held at their pins" $held]
+}
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------

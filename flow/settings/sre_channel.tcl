@@ -51,6 +51,11 @@ set port_register_margin 3.0
 set port_register_group  16
 set port_register_ports  {wr_* slot_* cfg_seed*}
 set port_register_reach 20.0
+
+# Lane credit registers, held within this box at their own pins
+set credit_register_ports      {lane*_credit}
+set credit_register_band       8.0
+set credit_register_half_width 6.0
 set setup_target_ps    -47
 set max_slvt_pct       28
 
