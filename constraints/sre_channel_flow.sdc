@@ -40,3 +40,10 @@ set tester_inputs [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$tester_clock      5000 $tester_inputs
 set_output_delay {*}$tester_clock -max 5000 [get_ports scan_out*]
 set_output_delay {*}$tester_clock -min    0 [get_ports scan_out*]
+
+# The functional budget of the scan outputs is added here as well, so that
+# repair sees the same budget as sign-off in functional mode
+set_output_delay {*}[at_mean_arrival core_clk]  -max 100 -add_delay [get_ports scan_out[0]]
+set_output_delay {*}[at_mean_arrival core_clk]  -min   0 -add_delay [get_ports scan_out[0]]
+set_output_delay {*}[at_mean_arrival lane3_clk] -max 100 -add_delay [get_ports scan_out[1]]
+set_output_delay {*}[at_mean_arrival lane3_clk] -min   0 -add_delay [get_ports scan_out[1]]
