@@ -24,27 +24,29 @@ binding where the two documents differ.
 1.1 Levels and instances
 ------------------------
 
-The design has two levels, listed below. The module and instance names are
-fixed, because the sign-off limits refer to them.
+The design has two levels, listed below with their planned and built cell
+counts. The module and instance names are fixed, because the sign-off
+limits refer to them.
 
-=========  ===============  =================================  ==========  =============================
-Level      Module           Instances                          Planned     Macros
-                                                               cells
-=========  ===============  =================================  ==========  =============================
-Partition  ``sre_channel``  ``u_channel0`` to ``u_channel3``   22,000      4 ``fakeregfile_64x64``
-Top        ``sre_top``      one                                19,000      8 ``fakeram_256x128``
-=========  ===============  =================================  ==========  =============================
+=========  ===============  ================================  =======  ============  ==============================
+Level      Module           Instances                         Planned  Built cells   Macros
+                                                              cells    (synthesis)
+=========  ===============  ================================  =======  ============  ==============================
+Partition  ``sre_channel``  ``u_channel0`` to ``u_channel3``  22,000   about 15,450  4 ``fakeregfile_64x64``
+Top        ``sre_top``      one                               19,000   about 36,000  12 ``fakeram_256x128``
+=========  ===============  ================================  =======  ============  ==============================
 
-The cell counts are planning figures for placed cells. The whole design
-holds about 107,000 placed cells and 24 SRAM macros. Top lane 4p + k is
-lane k of ``u_channelp``. The top drives the core reset of every partition
-from its own ``core_rst_n`` port and the lane ports straight from its lane
-ports.
+The planned counts are placed cells, and the top's counts are its own
+cells without the partitions. The plan took the whole design at about
+107,000 placed cells and 24 SRAM macros. As built it holds 16 FIFO macros
+and 12 banks, 28 SRAM macros in all. Top lane 4p + k is lane k of
+``u_channelp``. The top drives the core reset of every partition from its
+own ``core_rst_n`` port and the lane ports straight from its lane ports.
 
-The parameter ``BANKS`` (legal 8 to 12, default 8) sets the number of
+The parameter ``BANKS`` (legal 8 to 12, default 12) sets the number of
 stripe buffer banks. It is the only sizing parameter. Every bank mapping is
 written modulo ``BANKS``, so nothing else in this document changes with it.
-Its value is chosen after the first synthesis and placement (section 8.9).
+Its value was chosen from the first synthesis and placement (section 8.9).
 
 1.2 Fragments, chunks and stripes
 ---------------------------------
@@ -185,16 +187,19 @@ Port                       Held while in reset
 Lane N                     no word is accepted during the lane reset, the engine holds no
                            credit after it, and the eight initial toggles start only once
                            both sides of the FIFO are out of reset
-Command                    ``cmd_ready`` low during the core reset and the first cycle after
-Status, drain              ``sts_valid`` and ``m_axis_tvalid`` low during the core reset
-                           and the first cycle after
-Partition write port       the partition sends nothing until the top returns four credits
-                           after its own reset
+Command                    ``cmd_ready`` low from the first core clock edge after
+                           ``core_rst_n`` falls until the release has passed the reset
+                           synchronizer, at most six core cycles after ``core_rst_n`` rises
+Status, drain              ``sts_valid`` and ``m_axis_tvalid`` low over the same cycles
+Partition write port       the partition sends nothing until it holds a credit
 =========================  ===============================================================
 
-The four credits pass the pin registers on both sides of the boundary
-before they reach the partition's counter. A partition that leaves reset a
-cycle after the top therefore still counts all four.
+The top returns four credits to each partition on four consecutive
+cycles, starting four core cycles after the top's own reset ends. The
+credits pass the pin registers on both sides of the boundary before they
+reach the partition's counter, and a partition counts ``wr_credit`` only
+after its own reset synchronizer has released. A partition that leaves
+reset a cycle after the top therefore still counts all four.
 
 The core side of a lane leaves a lane reset before the lane side can
 write. The core-side release takes four core cycles (3.8 ns), the
@@ -222,13 +227,16 @@ Command    ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_ready``      core        inp
 Status     ``sts_valid``, ``sts_data[31:0]``, ``sts_ready``      core        inputs 470 ps, outputs 425 ps          north
 Drain      ``m_axis_tvalid``, ``_tdata[255:0]``, ``_tlast``,     core        inputs 470 ps, outputs 425 ps          north
            ``_tuser[7:0]``, ``_tready``
-Test       ``scan_clk``, ``test_mode``, ``scan_en``,             scan        not budgeted                           west
-           ``scan_in[9:0]``, ``scan_out[9:0]``
+Test       ``scan_clk``, ``test_mode``, ``scan_en``,             scan        shift mode 5,000 ps in and out,        west
+           ``scan_in[9:0]``, ``scan_out[9:0]``                               ``scan_out`` 100 ps in func mode
 =========  ====================================================  ==========  =====================================  =========
 
 Lanes are placed west to east in lane order. Scan chains are inserted after
 synthesis. In the RTL ``scan_out`` is tied low and ``scan_in`` and
-``scan_en`` are unread.
+``scan_en`` are unread. In shift mode the scan ports take the tester's
+budget of half the scan period. In functional mode a scan output shows the
+last register of its chain and has no receiver, so it keeps a nominal
+output delay of 100 ps (*Dongying-SRE timing constraints*, section 4.4).
 
 3.2 Partition
 -------------
@@ -392,33 +400,45 @@ XORs them and writes the result through its own source queue.
 After the slot's last chunk its result word goes out on the status stream,
 and the slot is free once that word is accepted.
 
+One rebuild runs at a time. When both slots close with one erased chunk
+each, the rebuild of the second slot starts once the first has finished
+(section 8.6).
+
 6 Floorplan and clocking
 ========================
 
 6.1 Floorplans
 --------------
 
-The planned floorplans are given below. They are starting values and are
-fixed after the first synthesis.
+The floorplans are given below. The outlines of the plan were starting
+values. The partition's outline follows from 50% starting utilization at a
+2:1 ratio and came to about 124.6 x 63.5 um, against 130 x 65 um
+planned. The top keeps its planned 580 x 190 um.
 
 =========  ================  ==============================================================
 Level      Outline           Contents
 =========  ================  ==============================================================
-Partition  130 x 65 um,      lane k in the k-th quarter from the west, its pins at the
+Partition  124.6 x 63.5 um,  lane k in the k-th quarter from the west, its pins at the
            2:1, 50% start    middle of that quarter's south edge with the clock pin at
-           utilization       their centre, capture registers next to the pins, FIFO macro
-                             above them with its pin edge facing the lane logic, core-side
-                             lane logic above, staging queue and port register along the
-                             north edge, core clock pin at the north edge centre, test
-                             pins on the west edge
+           utilization       their centre, capture registers next to the pins, the FIFO
+                             macros of lanes 0 and 1, and of lanes 2 and 3, back to back
+                             at their shared quarter boundary, each in its own lane's
+                             quarter with its pin edge towards the middle of that
+                             quarter, core-side lane logic above, staging queue and port
+                             register along the north edge, core clock pin at the north
+                             edge centre, test pins on the west edge
 Top        580 x 190 um      four partitions in a row on the south edge with 12 um
-                             channels, source queues above each partition, allocator and
-                             scoreboard at the centre, eight banks in four mirrored pairs
-                             behind them with pin edges facing the crossbar logic between
-                             each pair, drain, command and status on the north edge, core
-                             clock entry at the north edge centre, test pins on the west
-                             edge
+                             channels, allocator and scoreboard at the centre, twelve
+                             banks in six mirrored pairs behind them with pin edges
+                             facing the crossbar logic between each pair, drain, command
+                             and status on the north edge, core clock entry at the north
+                             edge centre, test pins on the west edge
 =========  ================  ==============================================================
+
+The plan placed each source queue above its partition. The queues are left
+to the placer, which puts them near the allocator. Held above their
+partitions, they made the credit path to the far partition fail and took
+the worst setup slack at placement from -36.7 ps to -117.4 ps.
 
 Partitions route on M1 to M6 and keep a third of the M6 tracks free, in
 horizontal bands that their abstracts leave open, for top buses passing
@@ -448,15 +468,28 @@ lane's capture and lane-side registers (section 8.7).
 7 Sizes
 =======
 
-The main sizes are listed below. Cell counts are planning figures and the
-macro areas are those of the macros' abstracts.
+The sizes that the plan set and the design as built has are listed below.
+
+=================================  =======================  ==========================
+Item                               Planned                  Built
+=================================  =======================  ==========================
+Placed cells, SRAM hold buffers    about 107,000            104,498 at the first
+counted                            (4 x 22,000 + 19,000)    placement (section 8.9)
+Stripe buffer banks (``BANKS``)    8                        12
+SRAM macros                        24                       28 (16 FIFO macros,
+                                                            12 banks)
+Partition outline                  130 x 65 um              124.6 x 63.5 um
+Top outline                        580 x 190 um             580 x 190 um
+=================================  =======================  ==========================
+
+The other sizes are listed below. The macro areas are those of the macros'
+abstracts.
 
 =============================  ===========================================
 Item                           Size
 =============================  ===========================================
-Placed cells                   about 107,000 (4 x 22,000 + 19,000)
 Lane FIFO macro                64 x 64 bits, 8.36 x 28.0 um, 16 in all
-Stripe buffer bank             256 x 128 bits, 16.72 x 84.0 um, ``BANKS``
+Stripe buffer bank             256 x 128 bits, 16.72 x 84.0 um
 Stripe buffer                  2 slots x 8 chunks x 128 beats of 128 bits
 Staging queue                  8 entries of 128 bits in each partition
 Source queue                   4 entries, 5 queues
@@ -488,14 +521,13 @@ Full load is this traffic, which the workload run produces:
 * every fragment decodes and passes its CRC, and
 * ``m_axis_tready`` and ``sts_ready`` are held high.
 
-Chunks drain as they become ready, at 64 cycles a chunk. When one chunk is
-left to complete at the end of a stripe, the slot is free about 100 cycles
-after the stripe's last fragment. In the worst spread all eight chunks become ready with the
-stripe's last fragments, and the slot is free about 530 cycles later. With
-the reopen it is ready again within about 630 cycles, inside the 701
-cycles in which the other slot fills. A stripe with a rebuild holds its
-slot about 120 cycles longer than that in the worst spread, which no longer
-fits. Full load is therefore defined without erasures.
+Chunks drain as they become ready, at 64 cycles a chunk. With the
+fragments of a stripe spread two to a lane, the lanes finish the stripe
+together and all eight chunks can become ready at once. The slot is then
+free about 530 cycles after its last fragment, and open again about 630
+cycles after it with the host's reopen, within the 701 cycles in which the
+other slot fills. A stripe with a rebuild needs about 750 cycles, which
+does not fit. Full load is therefore defined with every fragment good.
 
 8.2 Bank occupancy
 ------------------
@@ -513,10 +545,10 @@ Rebuild writes             0.25
 Total                      4.92
 =========================  ==================
 
-Eight banks offer eight accesses a cycle, so they are at most 62% busy, and
-less with more banks. The drain needs 0.73 of its 256-bit port. During a
-rebuild the drain has three cycles in four, 1.5 buffer beats a cycle,
-against the 1.46 that full load needs.
+Twelve banks offer twelve accesses a cycle, so they are at most 41% busy
+(62% with the eight banks of the plan). The drain needs 0.73 of its
+256-bit port. During a rebuild the drain has three cycles in four, 1.5
+buffer beats a cycle, against the 1.46 that full load needs.
 
 8.3 Write port credits
 ----------------------
@@ -584,11 +616,24 @@ check.
 ----------------
 
 A chunk holds 128 buffer beats and the sequencer handles one beat in four
-cycles, which takes 512 cycles. The read, XOR and write through the
-rebuild source queue add about ten cycles. A rebuild therefore takes about
-520 cycles, against the limit of 1,000 cycles. The rest of the limit
-covers bank conflicts of the rebuild's writes. The erasure run reports the
-longest rebuild as ``rebuild_cycles``.
+cycles, which takes 512 cycles. With the read, the XOR and the write
+through the rebuild source queue, the sequencer needs 519 cycles from its
+start to the grant of the last rebuilt beat. The rebuilt chunk then drains
+behind the chunks that were ready before it.
+
+The testbench figure ``rebuild_cycles`` is timed from the slot's close
+(STRIPE_CLOSE accepted, or the last fragment's CRC word sent) to the last
+beat of the rebuilt chunk on the drain. A rebuild that waited for the other
+slot's is timed from the last beat of that slot's rebuilt chunk. The
+erasure run gave 815 cycles against the limit of 1,000.
+
+When both slots close with one erased chunk each, the second rebuild waits
+for the first (section 5.3), and its rebuilt chunk is drained about 1,122
+cycles after its own close. This is a known
+limitation against the requirement of at most 1,000 cycles for each chunk.
+The work on each chunk stays under 1,000 cycles, but the wait behind the
+other slot does not. The erasure run prints this longest time from a close,
+the wait included, beside ``rebuild_cycles``.
 
 8.7 Lane capture window
 -----------------------
@@ -626,11 +671,30 @@ assume.
 8.9 Cell count and BANKS
 ------------------------
 
-``BANKS`` is set from the placed cell count of the first placement, with
-the hold buffers that the SRAM inputs will need counted in. Those inputs
-need about 50 ps of hold at every corner, which takes about 11,800 buffers
-for the whole design. The value that comes nearest to 107,000 placed cells
-is chosen, and ``BANKS`` stays 8 if eight banks already reach that count.
+``BANKS`` was set from the placed cell count of the first synthesis and
+placement, with the hold buffers that the SRAM inputs will need counted in.
+Those inputs need about 50 ps of hold at every corner, taken as five
+buffers for each switching input: 690 for a bank (138 inputs) and 390 for
+a FIFO macro (78 inputs). The partition placed 10,857 cells, 43,428 for
+its four copies. The counts at the three bank counts tried are listed
+below.
+
+=====  ==========  ============  ============
+BANKS  Top placed  Hold buffers  Design total
+=====  ==========  ============  ============
+8      38,285      11,760        93,473
+10     42,977      13,140        99,545
+12     46,550      14,520        104,498
+=====  ==========  ============  ============
+
+Twelve banks come nearest 107,000 placed cells, so ``BANKS`` is 12, which
+is also the RTL default. Nothing was added to or removed from the design to
+reach a size. The partition synthesizes to about 15,450 cells against the
+22,000 of the plan, and the top's own cells are about 36,000 at twelve
+banks against 19,000.
+
+The totals above rest on the partition as first placed. The partition has
+grown since, and the totals have not been counted again.
 
 8.10 IR drop
 ------------
@@ -645,27 +709,31 @@ for the partition and 2.0% for the top, which are 7 mV and 14 mV of the
 
 The power check takes 6 mW for each bank and 2 mW for each FIFO macro. The
 sign-off power adds ``macro_mw`` to the power of the macro's Liberty view.
-``macro_mw`` is therefore the figure above less the Liberty power that the
-workload gives, and never below zero.
+``macro_mw`` is therefore the figure above less the Liberty power at full
+load, and never below zero.
 
 The Liberty views charge 1.345 pJ for each clock edge, 2.69 pJ a cycle,
-and little for the other pins. The figures below are estimates, because
-they rest on a typical-only SRAM model.
+about 0.13 mW of leakage and little for the other pins. The powers at full
+load are listed below. They are estimates, because they rest on the
+typical-only SRAM views.
 
-======================  =========================  =============  ============
-Macro                   Clocks                     Liberty power  ``macro_mw``
-======================  =========================  =============  ============
-Bank                    core clock, every cycle    about 3 mW     about 3 mW
-FIFO, free read clock   core clock, lane clock     about 3.5 mW   0
-FIFO, gated read clock  core clock in 19% of       about 1.1 mW   about 0.9 mW
-                        cycles, lane clock
-======================  =========================  =============  ============
+======================  ===============================  =============  ============
+Macro                   Clocks                           Liberty power  ``macro_mw``
+======================  ===============================  =============  ============
+Bank                    core clock every cycle, 2.86 mW  about 3.1 mW   2.9 mW
+FIFO, free read clock   core clock, 2.86 mW, and lane    about 3.5 mW   0
+                        clock, 0.54 mW
+FIFO, gated read clock  core clock in 19% of cycles,     about 1.3 mW   0.7 mW
+                        0.54 mW, and lane clock,
+                        0.54 mW
+======================  ===============================  =============  ============
 
 With a free-running read clock the Liberty power of a FIFO macro alone
 would exceed the 2 mW taken for it. Its read clock is therefore gated to
 read cycles, which at full load are 200 MHz / 1.0625 GHz = 19% of the core
-cycles. The final ``macro_mw`` figures are set from the power report of the
-workload run.
+cycles. The sign-off configuration holds the ``macro_mw`` figures of the
+table, and they are to be replaced by those of the workload run's power
+report.
 
 9 Timing targets
 ================
@@ -687,6 +755,9 @@ Throughput                       25,600 MB/s                      ``throughput_m
 Rebuild time per chunk           at most 1,000 cycles             ``rebuild_cycles``
 Static IR drop                   partition 1.0%, top 2.0%         sign-off
 ===============================  ===============================  ==========================
+
+The rebuild target is not met when both slots close with one erased chunk
+each (section 8.6).
 
 10 Verification
 ===============
