@@ -13,27 +13,32 @@ controller holds one instance, placed facing the sixteen channel engines.
 Its function and sizes are given in the *Dongying-SRE specification* and
 its ports and formats in the *Dongying-SRE interface definition*.
 
-The layout is in progress. No level has been routed or signed off yet, and
-this note gives no measured figure.
+Both levels have been routed to GDS, the top at twelve banks on the routed
+partition's views, and checked with the slack, electrical and clocks groups
+of the sign-off command. Neither level is signed off. The run records hold
+what was run and its figures, and the README of the repository gives the
+sign-off figures.
 
 1 Deliverables
 ==============
 
 The deliverables are listed below with their state.
 
-=========================================  ===========  ==================
+=========================================  ===========  ================================
 Deliverable                                Levels       State
-=========================================  ===========  ==================
-GDS                                        top,         not built yet
+=========================================  ===========  ================================
+GDS                                        top,         routed and merged, not signed
+                                           partition    off
+Partition abstract (LEF) with the M6       partition    built from the routed partition
+bands open for top buses                                and read by the top's flow
+Partition timing views at SS, TT and FF    partition    built from the routed partition,
+                                                        functional mode only
+Constraints for the func and shift modes   top,         in place
                                            partition
-Partition abstract (LEF) with the M6       partition    not built yet
-bands open for top buses
-Partition timing views at SS, TT and FF    partition    not built yet
-Constraints for the func and shift modes   top,         in progress
-                                           partition
-Per-lane report of window margin and       top          not built yet
-lane skew at SS and FF
-=========================================  ===========  ==================
+Per-lane report of window margin and       top          written by the project's lane
+lane skew at SS and FF                                  window check, not yet run on
+                                                        the routed levels
+=========================================  ===========  ================================
 
 2 Pins
 ======
@@ -53,7 +58,7 @@ West   ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[9:0]``,
 =====  ======================================================================
 
 The supplies come from bumps on M9. The top routes signals on M1 to M7.
-The partition (about 130 x 65 um) has its lane pins on the south edge,
+The partition (about 124.6 x 63.5 um) has its lane pins on the south edge,
 its core-clock ports on the north edge and its test pins on the west edge.
 It routes on M1 to M6 and leaves a third of the M6 tracks free in
 horizontal bands for top buses.
@@ -110,7 +115,10 @@ shift  1              1            scan shift, every register on
 =====  =============  ===========  =======================================
 
 Only these two modes are timed. Capture with ``scan_en`` low and
-``test_mode`` high is not timed yet.
+``test_mode`` high is not timed yet. In shift mode the scan inputs and
+outputs have the tester's budget of 5,000 ps. In functional mode a scan
+output has no receiver and keeps a nominal output delay of 100 ps (section
+4.4 of the *Dongying-SRE timing constraints*).
 
 The chains are listed below.
 
@@ -135,25 +143,40 @@ The block has one supply pair, VDD and VSS, at 0.7 V typical and 0.63 V
 at the slow corner. The static IR limit of 3% per rail is shared as 1.0%
 for the partition and 2.0% for the top. The partition's grid is fed from
 the top's grid on M6, and the top's grid from the bumps on M9. The power
-check takes 6 mW for each of the eight banks and 2 mW for each of the
-sixteen FIFO macros, as derived in section 8.11 of the specification. The
-block's total power has not been measured yet.
+check takes 6 mW for each of the twelve banks and 2 mW for each of the
+sixteen FIFO macros. To reach those figures the sign-off configuration adds
+2.9 mW to the Liberty power of each bank and 0.7 mW to that of each FIFO
+macro. These are estimates from the typical-only SRAM views, derived in
+section 8.11 of the specification, until the workload run gives the
+macros' power. The block's total power has not been measured yet.
 
 6 Hand-off views
 ================
 
-The views below are built by the Makefile for chip integration. The
-targets that write them are not in place yet, and none of the views has
-been built.
+``make handoff`` builds the views below into ``build/handoff/``, one folder
+for each level (``sre_channel`` and ``sre_top``), and builds a level to GDS
+first where it needs to. ``make signoff`` rebuilds both levels to GDS, the
+ECO stage included, runs the sign-off command on each level and then the
+project's own checks. No run record covers either target yet.
 
-=========  ======================================  =====================
-View       Content                                 Levels
-=========  ======================================  =====================
-GDS        layout, macros merged                   top, partition
-LEF        abstract                                top, partition
-Liberty    timing model at SS, TT and FF           top, partition
-Netlist    routed gate-level Verilog               top, partition
-SPEF       parasitics at maximum and minimum RC    top, partition
-SDC        constraints of the func and shift       top, partition
-           modes
-=========  ======================================  =====================
+=========  ==============================================  =====================================
+View       Content                                         Files in each level's folder
+=========  ==============================================  =====================================
+GDS        routed layout with the cell layouts merged      ``final.gds``
+DEF        routed layout                                   ``final.def``
+LEF        abstract                                        ``LEVEL.lef``
+Liberty    timing model at SS, FF and TT, functional mode  ``LEVEL_SS.lib``, ``LEVEL_FF.lib``,
+                                                           ``LEVEL_TT.lib``
+Netlist    routed gate-level Verilog without taps and      ``final.v``
+           fillers
+SPEF       parasitics of the routed level, from the        ``final.spef``
+           flow's extraction for timing
+SDC        constraints of the func and shift modes and     ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,
+           the shared files that they read                 ``LEVEL_common.sdc``,
+                                                           ``LEVEL_interfaces.sdc``
+=========  ==============================================  =====================================
+
+The kit's SRAM macros have no layout, so they stay empty cells in the GDS.
+The Liberty views are written with ``test_mode`` at 0. The top's shift mode
+therefore does not time the lane-clock chains inside the partitions, which
+the partition's own shift mode times.
