@@ -56,7 +56,9 @@ The findings of the review are listed below.
        cycles, which gives about 25,140 MB/s.
      - medium
      - A chunk drains as soon as its four fragments are good. The
-       specification defines the full-load traffic.
+       specification defines the full-load traffic, with every fragment
+       good, because a stripe with a rebuild holds its slot for about 750
+       cycles, longer than the 701 cycles in which a stripe arrives.
      - workload, uneven
    * - R4
      - The header carries no fragment number. The four fragments of a
@@ -137,7 +139,8 @@ The findings of the review are listed below.
      - medium
      - ``BANKS`` is set from the placed count with the hold buffers counted,
        and stays 8 if eight banks already reach 107,000 cells.
-     - cell counts of the first synthesis and placement
+     - cell counts of the first synthesis and placement at 8, 10 and 12
+       banks, which set ``BANKS`` to 12
    * - R13
      - The power check adds ``macro_mw`` to the Liberty power, about 3 mW
        for a bank and 3.5 mW for a FIFO macro with a free-running read
@@ -145,7 +148,9 @@ The findings of the review are listed below.
      - medium
      - ``macro_mw`` is the required figure less the Liberty power that the
        workload gives, never below zero. The FIFO read clock is gated to
-       read cycles.
+       read cycles. Until the workload run gives the power, ``macro_mw`` is
+       0.7 mW for a FIFO macro and 2.9 mW for a bank, estimates from the
+       Liberty tables.
      - the power and IR checks
    * - R14
      - A lane tree of 340 ps meets the insertion limit of 350 ps but leaves
@@ -204,3 +209,30 @@ The four cases found in the second reading of the plan are listed below.
      - A single erased chunk, data or parity, is rebuilt and drained with
        the rebuilt flag.
      - erasure
+
+3 Known limitation
+==================
+
+The case below is not fixed. It is listed with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - Slots 0 and 1 close with one erased chunk each. Only one rebuild
+       runs at a time, so the second waits for the first, and its rebuilt
+       chunk is drained about 1,122 cycles after its own close against the
+       limit of 1,000 cycles per chunk.
+     - medium
+     - None. The work on each chunk stays under 1,000 cycles (519 cycles
+       in the sequencer, ``rebuild_cycles`` 815 in the erasure run), and
+       only the wait behind the other slot goes over. The specification
+       states it as a known limitation.
+     - erasure, which also prints the longest time from a close with the
+       wait included
