@@ -18,6 +18,9 @@ run_synthesis = gatesyn --run-record $(1)/synth.run.json $(TOOLS_DIR)/synth.tcl
 # $(call run_layout,SCRIPT): one stage in a fresh session
 run_layout = laypnr -threads $(THREADS) -no_init -exit $(1)
 
+# Settings of the layout tool's own, which the floorplan stage applies
+export LAYOUT_HOOKS := $(TOOLS_DIR)/layout_hooks.tcl
+
 # Log lines by which a stage is judged beside its own checks: errors, and
 # warnings of the database, pins, power grid, legalizer and taps. Constraint
 # warnings stop the stage itself while it reads the SDC.
