@@ -83,7 +83,7 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings/$(LEVEL).tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings/$(LEVEL).tcl tools/tools.mk tools/layout_hooks.tcl
 
 SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk \
                     $(MACRO_LIBS) $(MACRO_LEFS) $(if $(SYNTH_BLACKBOXES),$(PARTITION_LIB_SS))

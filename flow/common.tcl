@@ -11,6 +11,11 @@ set thread_count $::env(FLOW_THREADS)
 set_thread_count $thread_count
 source $flow_dir/settings/$level.tcl
 
+# Settings that only the layout tool in use has come from its own file
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------

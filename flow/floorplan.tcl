@@ -10,6 +10,7 @@ read_timing_views SS
 read_verilog $::env(NETLIST)
 link_design $top_module
 read_constraints $::env(FLOW_SDC)
+if {[llength [info procs layout_tool_settings]]} { layout_tool_settings }
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -541,7 +541,7 @@ def check_top(report, design, macros, settings, blocks, cells):
         if box is None:
             faults.append(f"{name} is not a block")
             continue
-        if box[1] - lly > settings.get("core_margin", 2.2) + 0.5:
+        if box[1] - lly > settings.get("core_margin", 2.2) + settings.get("partition_south_gap", 0.0) + 1.5:
             faults.append(f"{name} is not on the south edge")
         if design.components[name][4] != "N":
             faults.append(f"{name} is turned ({design.components[name][4]})")

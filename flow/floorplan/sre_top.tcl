@@ -54,6 +54,18 @@ proc clear_of_m6_straps {y height} {
   error "no bank position clear of the M6 straps below $y"
 }
 
+proc clear_of_m6_straps_above {y height} {
+  global core_lly row_height m6_strap_pitch m6_strap_offset m6_strap_set
+  set phase [expr {$core_lly + $m6_strap_offset}]
+  for {set step 0} {$step * $row_height < 2 * $m6_strap_pitch} {incr step} {
+    set low [expr {$y + $step * $row_height}]
+    if {[edges_clear [list $low [expr {$low + $height}]] $phase $m6_strap_pitch $m6_strap_set]} {
+      return $low
+    }
+  }
+  error "no partition position clear of the M6 straps above $y"
+}
+
 proc clear_of_m7_straps {x width count channel} {
   global core_llx site_width m7_strap_pitch m7_strap_offset m7_strap_set
   set phase [expr {$core_llx + $m7_strap_offset}]
@@ -74,9 +86,11 @@ proc clear_of_m7_straps {x width count channel} {
 # ----------------------------------------------------------------------------
 proc place_level_macros {} {
   global core_llx core_lly core_urx core_ury core_width
-  global partition_master partition_channel bank_pair_gap bank_north_margin
+  global partition_master partition_channel partition_south_gap bank_pair_gap bank_north_margin
 
-  # partitions flush with the south core edge, centred, in channel order
+  # partitions along the south core edge, centred, in channel order, raised
+  # over a few rows that the halo leaves free beneath them: the top's lane
+  # port buffers stand there, between each lane pin and its partition pin
   set partitions [instances_of $partition_master {u_channel([0-9]+)}]
   if {[llength $partitions] != 4} { error "expected four partitions, found [llength $partitions]" }
   set master [[lindex $partitions 0 1] getMaster]
@@ -85,9 +99,11 @@ proc place_level_macros {} {
   if {$row_width > $core_width} { error "the partitions need $row_width um, the core has $core_width" }
   set x [clear_of_m7_straps [expr {$core_llx + ($core_width - $row_width) / 2.0}] \
     $width 4 $partition_channel]
+  set height [microns [$master getHeight]]
+  set y [clear_of_m6_straps_above [expr {$core_lly + $partition_south_gap}] $height]
   foreach entry $partitions {
     set inst [lindex $entry 1]
-    place_macro -macro_name [$inst getName] -location [list $x $core_lly] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     set x [expr {$x + $width + $partition_channel}]
   }
 

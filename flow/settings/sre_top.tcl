@@ -16,6 +16,9 @@ set die_width          580.0
 set die_height         190.0
 set core_margin        2.16
 set partition_channel  12.0
+# Rows kept under the partitions for the lane port buffers: the macro halo
+# and three rows, 11 rows in all
+set partition_south_gap 2.970
 set macro_halo         2.0
 set bank_pair_gap      20.0
 set bank_north_margin  12.0
