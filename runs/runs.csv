@@ -9,3 +9,7 @@ top_banks12_pin_fit,d58c303,sre_top,place,-36.7,-1838.2,19.8,n/a,n/a,46111,7280.
 top_queue_regions,675d73f+queue-regions,sre_top,place,-117.4,-927.3,19.8,n/a,n/a,46301,7323.7
 partition_routed_first,3348754+rtl,sre_channel,final,0.0,0.0,17.8,0,0,17336,3047.7
 partition_port_buffers,cadffd6+rtl,sre_channel,final,0.0,0.0,18.0,0,0,18092,3064.6
+top_grt_full_repair,bbda42e+rtl,sre_top,grt,-60.4,-7668.6,21.7,0,n/a,91352,11148.6
+top_grt_limits_only,982a0d2+rtl,sre_top,final,-190.0,-190.0,16.4,0,0,68432,9557.1
+top_partitions_raised,b191068+raised,sre_top,final,0.0,0.0,27.3,0,0,85892,10875.0
+top_no_coupling_cures,f48062c+rtl,sre_top,final,0.0,0.0,19.5,0,0,58772,8221.2
