@@ -10,7 +10,7 @@ LEVEL   ?= sre_channel
 THREADS ?= 8
 # Bank count of the top: 12 places nearest 107,000 cells with the expected
 # SRAM hold buffers counted
-BANKS   ?= 12
+BANKS   ?= 8
 
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR ?= /opt/signoff

@@ -2,7 +2,7 @@
 // sre_top.sv: stripe reassembly engine top level
 // ============================================================================
 module sre_top #(
-  parameter int BANKS = 12
+  parameter int BANKS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

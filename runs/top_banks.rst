@@ -38,6 +38,28 @@ build the top with the same value.
 The partition is well under its planned 22,000 cells and the top's own cells
 over their planned 19,000. If the partition grows, this choice is made again.
 
+Recount after the RTL's timing fixes
+------------------------------------
+
+The partition grew from 10,857 to 16,990 placed cells (15,450 synthesized)
+once its core paths were shortened for 941 ps at SS and its registers kept
+by name, and the top's own logic grew with the stream port copies. The
+choice was made again from placements of the same commit (3793ede), with
+the same five hold buffers for each SRAM input.
+
+=====  ============  ============  ============  =============  ============
+BANKS  Top synth     Top placed    Partitions    Hold buffers   Design total
+=====  ============  ============  ============  =============  ============
+8      32,002        51,976        67,960        11,760         131,696
+12     34,798        60,713        67,960        14,520         143,193
+=====  ============  ============  ============  =============  ============
+
+Eight banks already reach 107,000 placed cells, so ``BANKS`` is 8 again, in
+the RTL and in the flow. The design is 23% over the planned count at the
+smallest accepted bank count. Nothing was removed to come nearer to it.
+Placed at eight banks, the top's worst setup slack was -3.4 ps (TNS
+-3.4 ps), and -42.8 ps (TNS -371.9 ps) at twelve.
+
 Timing at SS, functional mode
 -----------------------------
 
