@@ -139,8 +139,9 @@ The findings of the review are listed below.
      - medium
      - ``BANKS`` is set from the placed count with the hold buffers counted,
        and stays 8 if eight banks already reach 107,000 cells.
-     - cell counts of the first synthesis and placement at 8, 10 and 12
-       banks, which set ``BANKS`` to 12
+     - cell counts of the first placements at 8, 10 and 12 banks, which
+       chose 12, and of the recount at 8 and 12 banks after the partition's
+       timing fixes, which set ``BANKS`` to 8 (131,696 placed cells)
    * - R13
      - The power check adds ``macro_mw`` to the Liberty power, about 3 mW
        for a bank and 3.5 mW for a FIFO macro with a free-running read

@@ -13,11 +13,13 @@ controller holds one instance, placed facing the sixteen channel engines.
 Its function and sizes are given in the *Dongying-SRE specification* and
 its ports and formats in the *Dongying-SRE interface definition*.
 
-Both levels have been routed to GDS, the top at twelve banks on the routed
-partition's views, and checked with the slack, electrical and clocks groups
-of the sign-off command. Neither level is signed off. The run records hold
-what was run and its figures, and the README of the repository gives the
-sign-off figures.
+The stripe buffer has eight banks (``BANKS`` = 8). Both levels have been
+routed to GDS and checked with the slack, electrical and clocks groups of
+the sign-off command, the top on the routed partition's views. Those routed
+tops were built at twelve banks, the count first chosen. The top at eight
+banks has been placed but not yet routed. Neither level is signed off. The
+run records hold what was run and its figures, and the README of the
+repository gives the sign-off figures.
 
 1 Deliverables
 ==============
@@ -143,7 +145,7 @@ The block has one supply pair, VDD and VSS, at 0.7 V typical and 0.63 V
 at the slow corner. The static IR limit of 3% per rail is shared as 1.0%
 for the partition and 2.0% for the top. The partition's grid is fed from
 the top's grid on M6, and the top's grid from the bumps on M9. The power
-check takes 6 mW for each of the twelve banks and 2 mW for each of the
+check takes 6 mW for each of the eight banks and 2 mW for each of the
 sixteen FIFO macros. To reach those figures the sign-off configuration adds
 2.9 mW to the Liberty power of each bank and 0.7 mW to that of each FIFO
 macro. These are estimates from the typical-only SRAM views, derived in

@@ -33,20 +33,20 @@ Level      Module           Instances                         Planned  Built cel
                                                               cells    (synthesis)
 =========  ===============  ================================  =======  ============  ==============================
 Partition  ``sre_channel``  ``u_channel0`` to ``u_channel3``  22,000   about 15,450  4 ``fakeregfile_64x64``
-Top        ``sre_top``      one                               19,000   about 36,000  12 ``fakeram_256x128``
+Top        ``sre_top``      one                               19,000   about 32,000  8 ``fakeram_256x128``
 =========  ===============  ================================  =======  ============  ==============================
 
 The planned counts are placed cells, and the top's counts are its own
 cells without the partitions. The plan took the whole design at about
 107,000 placed cells and 24 SRAM macros. As built it holds 16 FIFO macros
-and 12 banks, 28 SRAM macros in all. Top lane 4p + k is lane k of
+and 8 banks, the planned 24 SRAM macros. Top lane 4p + k is lane k of
 ``u_channelp``. The top drives the core reset of every partition from its
 own ``core_rst_n`` port and the lane ports straight from its lane ports.
 
-The parameter ``BANKS`` (legal 8 to 12, default 12) sets the number of
+The parameter ``BANKS`` (legal 8 to 12, default 8) sets the number of
 stripe buffer banks. It is the only sizing parameter. Every bank mapping is
 written modulo ``BANKS``, so nothing else in this document changes with it.
-Its value was chosen from the first synthesis and placement (section 8.9).
+Its value was chosen from placed cell counts (section 8.9).
 
 1.2 Fragments, chunks and stripes
 ---------------------------------
@@ -428,11 +428,14 @@ Partition  124.6 x 63.5 um,  lane k in the k-th quarter from the west, its pins 
                              register along the north edge, core clock pin at the north
                              edge centre, test pins on the west edge
 Top        580 x 190 um      four partitions in a row on the south edge with 12 um
-                             channels, allocator and scoreboard at the centre, twelve
-                             banks in six mirrored pairs behind them with pin edges
-                             facing the crossbar logic between each pair, drain, command
-                             and status on the north edge, core clock entry at the north
-                             edge centre, test pins on the west edge
+                             channels, raised a few rows for the lane port buffers,
+                             allocator and scoreboard at the centre, eight banks in four
+                             mirrored pairs 12 um below the north core edge, each pair
+                             centred in its quarter of the width with the pin edges of
+                             its two banks facing the crossbar logic in the 20 um gap
+                             between them, drain, command and status on the north edge,
+                             core clock entry at the north edge centre, test pins on the
+                             west edge
 =========  ================  ==============================================================
 
 The plan placed each source queue above its partition. The queues are left
@@ -473,11 +476,11 @@ The sizes that the plan set and the design as built has are listed below.
 =================================  =======================  ==========================
 Item                               Planned                  Built
 =================================  =======================  ==========================
-Placed cells, SRAM hold buffers    about 107,000            104,498 at the first
-counted                            (4 x 22,000 + 19,000)    placement (section 8.9)
-Stripe buffer banks (``BANKS``)    8                        12
-SRAM macros                        24                       28 (16 FIFO macros,
-                                                            12 banks)
+Placed cells, SRAM hold buffers    about 107,000            131,696 (section 8.9)
+counted                            (4 x 22,000 + 19,000)
+Stripe buffer banks (``BANKS``)    8                        8
+SRAM macros                        24                       24 (16 FIFO macros,
+                                                            8 banks)
 Partition outline                  130 x 65 um              124.6 x 63.5 um
 Top outline                        580 x 190 um             580 x 190 um
 =================================  =======================  ==========================
@@ -545,8 +548,8 @@ Rebuild writes             0.25
 Total                      4.92
 =========================  ==================
 
-Twelve banks offer twelve accesses a cycle, so they are at most 41% busy
-(62% with the eight banks of the plan). The drain needs 0.73 of its
+Eight banks offer eight accesses a cycle, so they are at most 62% busy,
+or 58% without the rebuild writes. The drain needs 0.73 of its
 256-bit port. During a rebuild the drain has three cycles in four, 1.5
 buffer beats a cycle, against the 1.46 that full load needs.
 
@@ -671,30 +674,33 @@ assume.
 8.9 Cell count and BANKS
 ------------------------
 
-``BANKS`` was set from the placed cell count of the first synthesis and
-placement, with the hold buffers that the SRAM inputs will need counted in.
-Those inputs need about 50 ps of hold at every corner, taken as five
-buffers for each switching input: 690 for a bank (138 inputs) and 390 for
-a FIFO macro (78 inputs). The partition placed 10,857 cells, 43,428 for
-its four copies. The counts at the three bank counts tried are listed
-below.
+``BANKS`` is set from the placed cell count, with the hold buffers that the
+SRAM inputs will need counted in. Those inputs need about 50 ps of hold at
+every corner, taken as five buffers for each switching input: 690 for a bank
+(138 inputs) and 390 for a FIFO macro (78 inputs). The bank count that
+comes nearest 107,000 placed cells is chosen, and it stays 8 once eight
+banks already reach that count.
 
-=====  ==========  ============  ============
-BANKS  Top placed  Hold buffers  Design total
-=====  ==========  ============  ============
-8      38,285      11,760        93,473
-10     42,977      13,140        99,545
-12     46,550      14,520        104,498
-=====  ==========  ============  ============
+The first placements, with the partition at 10,857 placed cells, gave
+design totals of 104,498 at twelve banks and 93,473 at eight, and chose
+twelve. The partition then grew to 16,990 placed cells (about 15,450
+synthesized) with its timing fixes, and the count was made again from new
+placements at eight and twelve banks. The figures are listed below.
 
-Twelve banks come nearest 107,000 placed cells, so ``BANKS`` is 12, which
-is also the RTL default. Nothing was added to or removed from the design to
-reach a size. The partition synthesizes to about 15,450 cells against the
-22,000 of the plan, and the top's own cells are about 36,000 at twelve
-banks against 19,000.
+=====  ===============  ==========  ==========  ============  ============
+BANKS  Top synthesized  Top placed  Partitions  Hold buffers  Design total
+=====  ===============  ==========  ==========  ============  ============
+8      32,002           51,976      67,960      11,760        131,696
+12     34,798           60,713      67,960      14,520        143,193
+=====  ===============  ==========  ==========  ============  ============
 
-The totals above rest on the partition as first placed. The partition has
-grown since, and the totals have not been counted again.
+Eight banks already exceed 107,000 placed cells, so ``BANKS`` is 8, the RTL
+default, and the flow builds the top with the same value. The design is 23%
+over the planned count at the smallest accepted bank count. Nothing was
+added to or removed from the design to reach a size. The partition places
+16,990 cells against the 22,000 of the plan, and the top's own cells at
+eight banks are 32,002 synthesized and 51,976 placed against 19,000. The
+hold buffers are estimates, not placed cells.
 
 8.10 IR drop
 ------------
