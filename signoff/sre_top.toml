@@ -78,9 +78,10 @@ reason = "asynchronous core reset into the top's reset synchronizer"
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n"]
-to     = ["u_command.cmd_ready", "u_drain.m_axis_tvalid", "u_status_queue.sts_valid"]
+to     = ["u_command.cmd_ready", "u_drain.m_axis_tvalid", "u_status_queue.sts_valid",
+          "u_command.accept_ready", "u_drain.output_valid", "u_status_queue.queue_valid"]
 modes  = ["func"]
-reason = "the stream handshake outputs clear at once through the release flop of the core reset synchronizer, so no transfer is offered in reset, and leave reset with the synchronizer"
+reason = "the stream handshake outputs and their internal copies clear at once through the release flop of the core reset synchronizer, so no transfer is offered in reset, and leave reset with the synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -104,6 +105,30 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Reserved fields
+# ----------------------------------------------------------------------------
+
+# The interface definition drives reserved fields as zero: TUSER bit 7, bits
+# 27 to 17 of every status word, and the top three bits of the status word
+# type, which is 0 or 1.
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tuser[7]", "sts_data[17]", "sts_data[18]", "sts_data[19]", "sts_data[20]",
+          "sts_data[21]", "sts_data[22]", "sts_data[23]", "sts_data[24]", "sts_data[25]",
+          "sts_data[26]", "sts_data[27]", "sts_data[29]", "sts_data[30]", "sts_data[31]"]
+reason = "reserved output fields, driven as zero by the interface definition"
+
+# Bits 39 to 33 and 59 to 48 of a command word are reserved in every command
+# and ignored on input.
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]",
+          "cmd_data[38]", "cmd_data[39]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]",
+          "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]",
+          "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "reserved command fields, ignored on input by the interface definition"
 
 # ----------------------------------------------------------------------------
 # Power
