@@ -12,6 +12,6 @@ partition_port_buffers,cadffd6+rtl,sre_channel,final,0.0,0.0,18.0,0,0,18092,3064
 top_grt_full_repair,bbda42e+rtl,sre_top,grt,-60.4,-7668.6,21.7,0,n/a,91352,11148.6
 top_grt_limits_only,982a0d2+rtl,sre_top,final,-190.0,-190.0,16.4,0,0,68432,9557.1
 top_partitions_raised,b191068+raised,sre_top,final,0.0,0.0,27.3,0,0,85892,10875.0
-top_no_coupling_cures,f48062c+rtl,sre_top,final,0.0,0.0,19.5,0,0,58772,8221.2
+top_no_coupling_cures_banks8,f48062c+rtl,sre_top,final,0.0,0.0,20.3,0,0,58772,8221.2
 top_banks8_recount,3793ede,sre_top,place,-3.4,-3.4,23.0,n/a,n/a,51976,7323.0
 top_banks12_recount,3793ede,sre_top,place,-42.8,-371.9,31.3,n/a,n/a,60713,8668.6

@@ -1,15 +1,16 @@
 ..  ===========================================================================
-..  top_routed.rst: first routed tops at twelve banks
+..  top_routed.rst: first routed tops
 ..  ===========================================================================
 
 =======================
 First routed top levels
 =======================
 
-The top at twelve banks was taken from placement to GDS on the routed
-partition's views: a LEF with the M6 bands open and Liberty of SS, FF and
+The top was taken from placement to GDS on the routed partition's views: a LEF with the M6 bands open and Liberty of SS, FF and
 TT, each corner written in its own session with ``test_mode`` at 0. The RTL
-was that of the working tree at the time.
+was that of the working tree at the time. Every run below had twelve banks
+but the last, which had eight, since ``BANKS`` was set back to 8 from a
+recount of the placed cells between the two runs of the last table.
 
 Electrical repair at global route
 ---------------------------------
@@ -97,30 +98,34 @@ With the partitions raised, one slew violation at global route let
 electrical repair run again, and it sharpened 21,065 nets over the
 partitions with 26,068 buffers. The layout tool's own setting for these
 cures is now off from the floorplan on (the tools' hook file), since
-sign-off judges no coupling. The runs are compared below.
+sign-off judges no coupling. The runs are compared below. The second had
+eight banks against twelve, so only the repair counts compare directly.
 
-============================  ================  ================
-Figure                        Cures on          Cures off
-============================  ================  ================
-Buffers of electrical repair  26,068            209
-Setup slack at route, SS      +1.6 ps           +12.7 ps
-Hold slack at route, FF       +27.3 ps          +19.5 ps
-Cells                         85,892            58,772
-Cell area                     10,875 um2        8,221 um2
-Router violations             0                 0
-============================  ================  ================
+==================================  ================  ================
+Figure                              Cures on, 12      Cures off, 8
+==================================  ================  ================
+Limit violations at global route    1                 85
+Buffers of electrical repair        26,068            209
+Cells before and after repair       61,029 / 84,646   53,393 / 58,772
+Setup slack at route, SS            +1.6 ps           +12.7 ps
+Hold slack at route, FF             +27.3 ps          +19.5 ps
+Router violations                   0                 0
+==================================  ================  ================
 
-The partition pins were reached at 281 to 295 ps and the top's registers
-at 433 to 474 ps (SS, after the tree, placement estimates), so with the
-partition's 151 ps of insertion the two levels met within about 40 ps.
-The bank clock pins, each driven by a buffer of its own, came 80 to 110 ps
-after the registers, because every bank's clock pin sits at its top corner,
-about 100 um from the nearest register.
+Sign-off's slack and electrical groups passed on the second run, at
++27.9 ps setup (SS, func) and +20.3 ps hold (FF). Its placement, grid,
+macros, LVS and routing checks passed too.
 
 Not checked
 -----------
 
-Flat timing across the levels and the own checks were not run. The
+Flat timing across the levels and the own checks were not run. The DRC
+deck of the second run was stopped at 192 of about 220 windows by the
+time limit of the run, so DRC is unchecked at the top. Outside the stock
+rules its windows held 430 M4.S.2 and 7 M2.A.1 markers, which sign-off
+had not judged yet; the first ones looked at end 24 nm from M4 wires that
+stop at x = 252.056 um, with no shape at the other edge. The
+clocks group was last run on the first routed top, where it passed. The
 partition's views are functional, with ``test_mode`` at 0, so their lane
 chains are related to the lane clock pins, which shift mode holds low: the
 top's shift mode does not time the partitions' lane chains.
