@@ -111,6 +111,9 @@ proc read_constraints {sdc} {
   # both corners loaded, the FF library's XOR cells lack an arc of the SS
   # ones, which the timer reports then and passes by.
   incr faults -[regexp -all -line {^\[WARNING STA-1122\] \S+_FF_\S+/X(N?)OR2x[12]_} $text]
+  # Case analysis on a partition's pins, as the top's functional mode sets
+  # it, is not traced inside the partition's timing model
+  incr faults -[regexp -all -line {^\[WARNING STA-3793\] tied pins may make gates within a model} $text]
   if {$faults > 0} { error "constraints $sdc: $faults lines did not apply" }
 }
 
