@@ -113,6 +113,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[llength [info procs level_after_tree]]} { level_after_tree }
 
 report_clock_figures $build_dir/cts/clocks_built.rpt
 

@@ -12,3 +12,44 @@ proc level_clock_tree {} {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew
 }
+
+# ----------------------------------------------------------------------------
+# Scan clock at the partitions
+# ----------------------------------------------------------------------------
+# In shift mode the scan clock reaches each partition twice: at its core
+# clock pin through the top's scan clock mux and core tree, and at its scan
+# clock pin, which feeds the lane trees, straight from the scan clock port.
+# The second came about 40 ps sooner at SS, which the partition alone never
+# sees, and the lane-to-core synchronizer paths lost that much hold when
+# timed flat. Delay buffers ahead of each scan clock pin bring it level.
+proc scan_clock_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene SS -digits 1 [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no scan clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc level_after_tree {} {
+  global partition_master scan_clock_delay_cell scan_clock_tolerance scan_clock_most_cells
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} { continue }
+    set name [$inst getName]
+    set count 0
+    set gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
+    set first_gap $gap
+    while {$gap > $scan_clock_tolerance} {
+      if {$count == $scan_clock_most_cells} { error "$name: scan clock pin still $gap ps early" }
+      set buffer [insert_buffer -buffer_cell $scan_clock_delay_cell -load_pins [get_pins $name/scan_clk] \
+        -buffer_name ${name}_scan_clk_delay -net_name ${name}_scan_clk_delay]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      incr count
+      set gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
+    }
+    puts [format "Clock tree: %s scan clock pin %.1f ps before its core clock pin, %.1f ps behind %d delay cells" \
+      $name $first_gap $gap $count]
+  }
+}

@@ -66,6 +66,12 @@ set unconstrained_is_error 0
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Delay cells ahead of each partition's scan clock pin, added one at a time
+# until it is within the tolerance (ps) of the partition's core clock pin
+set scan_clock_delay_cell BUFx2_ASAP7_75t_R
+set scan_clock_tolerance  8.0
+set scan_clock_most_cells 8
 set clock_max_skew     40
 set setup_margin       10
 set hold_margin        20
