@@ -15,3 +15,4 @@ top_partitions_raised,b191068+raised,sre_top,final,0.0,0.0,27.3,0,0,85892,10875.
 top_no_coupling_cures_banks8,f48062c+rtl,sre_top,final,0.0,0.0,20.3,0,0,58772,8221.2
 top_banks8_recount,3793ede,sre_top,place,-3.4,-3.4,23.0,n/a,n/a,51976,7323.0
 top_banks12_recount,3793ede,sre_top,place,-42.8,-371.9,31.3,n/a,n/a,60713,8668.6
+partition_signoff_pass,8b66fcc,sre_channel,signoff,0.0,0.0,19.3,0,0,18212,3094.8
