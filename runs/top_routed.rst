@@ -116,6 +116,25 @@ Sign-off's slack and electrical groups passed on the second run, at
 +27.9 ps setup (SS, func) and +20.3 ps hold (FF). Its placement, grid,
 macros, LVS and routing checks passed too.
 
+Scan clock at the partitions
+----------------------------
+
+Flat timing of the whole design in shift mode found -6.5 ps of hold at FF
+on the write-pointer Gray bits of ``u_channel0`` into their first
+synchronizer stage, where the partition alone has +19.3 ps. In shift mode
+the routed top brought the scan clock to each partition's scan clock pin,
+which feeds the lane trees, 35 to 45 ps before its core clock pin, which
+it reaches through the top's scan clock mux and core tree (SS, mean of
+early and late)::
+
+    u_channel0/core_clk: (scan_clk ^) r 328.7:382.9
+    u_channel0/scan_clk: (scan_clk ^) r 293.1:333.8
+
+The clock stage now puts delay buffers ahead of each scan clock pin after
+the tree until the two arrivals are within 8 ps. On the placed top one
+BUFx2 a partition left them 7.4 ps apart at most. Flat timing has not been
+run on a top built with it.
+
 Not checked
 -----------
 
