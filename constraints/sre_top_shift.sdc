@@ -20,6 +20,12 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan flops take their scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# Shift mode: the scan protocol holds every reset inactive while the chains
+# shift, as the scan shift simulation does. Through the test-mode bypass a
+# reset would otherwise reach every register's synchronous reset, which the
+# scan enable keeps away from the flops while they shift.
+set_case_analysis 1 [get_ports {core_rst_n lane*_rst_n}]
+
 # The functional clocks are held low in shift mode. Behind the clock muxes
 # they reach nothing that is timed.
 set_case_analysis 0 [get_ports core_clk]

@@ -158,8 +158,8 @@ Top        ``lane0_credit`` to ``lane15_credit``, ``cmd_ready``, ``sts_valid``,
 2.8 Scan shift
 --------------
 
-The run holds ``test_mode`` and ``scan_en`` high and the functional clocks
-low, and shifts a pseudo-random pattern into every ``scan_in`` on the scan
+The run holds ``test_mode``, ``scan_en`` and every reset high and the
+functional clocks low, as shift mode's constraints do, and shifts a pseudo-random pattern into every ``scan_in`` on the scan
 clock. All registers start unknown, so the first known bit at a
 ``scan_out`` gives the length of its chain. The next 64 bits must follow
 the input delayed by that length. The inversion through the chain (each

@@ -149,8 +149,13 @@ is in flight when the destination samples.
 The resets are asynchronous inputs. They take the same bound from the port
 to every register they reach, and no hold check. At the top the lane
 resets only pass to the partitions, so they are bounded up to the
-partition reset pins. In test mode the reset synchronizers are bypassed
-and the bound then covers the path to every register.
+partition reset pins. In test mode the reset synchronizers are bypassed.
+Shift mode holds every reset inactive by case analysis, as the scan
+protocol does and the scan shift simulation drives them: with the scan
+enable high no flop takes its functional input, so a reset during shift
+could only upset the chains. The bypass paths from the reset ports are
+therefore timed in no mode. A capture mode that pulses a reset would need
+them timed against the tester, and has not been defined.
 
 6 Drivers, loads and derates
 ============================
@@ -179,11 +184,13 @@ case analysis on ``test_mode``,               func,      selects the mode
 case analysis on ``scan_clk``, ``scan_in``    func       unused behind the clock muxes and ``scan_en``
 case analysis on ``laneN_clk``,               shift      unused behind the clock muxes
 ``core_clk`` (top)
+case analysis 1 on ``core_rst_n``,            shift      the scan protocol holds every reset inactive
+``laneN_rst_n``                                          while the chains shift (section 5)
 ``set_max_delay 900`` and hold cut between    func,      asynchronous clocks, every path ends on a
 each lane clock and the core clock            layout     synchronizer (section 5)
-``set_max_delay 900`` and hold cut from the   all        asynchronous inputs into reset synchronizers,
-resets, and at the top to the partition                  or straight to the registers in test mode
-reset pins
+``set_max_delay 900`` and hold cut from the   func,      asynchronous inputs into reset synchronizers,
+resets, and at the top to the partition       layout     or straight to the registers in test mode
+reset pins                                               while the layout leaves ``test_mode`` free
 ``set_max_delay 900`` and hold cut from the   func,      with ``scan_en`` low the next lane ignores
 lockup latches to the lane clocks             layout     its scan input, so the hop is a lane to lane
                                                          crossing that carries no data

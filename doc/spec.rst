@@ -127,7 +127,8 @@ straight into synchronous resets, it can be taken by some flops of a
 counter at one edge and by the rest at the next, which misaligns a lane's
 word counter or corrupts the FIFO empty flag. After the two flops it
 changes only on a clock edge. In test mode both outputs follow the reset
-port, so the reset ports reach the registers directly.
+port, so the reset ports reach the registers directly. While the scan
+chains shift, every reset is held inactive.
 
 2.4 Reset groups
 ----------------

@@ -144,12 +144,6 @@ to     = ["u_lane*.u_write.async_*"]
 modes  = ["func"]
 reason = "the lane-side registers of the lane group clear at once through the release flop of the lane reset synchronizer and leave reset two lane clocks after it"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "lane*_rst_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the tester drives each reset straight to its registers"
-
 # ----------------------------------------------------------------------------
 # Structure and scan
 # ----------------------------------------------------------------------------

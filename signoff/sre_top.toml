@@ -90,12 +90,6 @@ to     = ["u_channel*.core_rst_n", "u_channel*.lane*_rst_n"]
 modes  = ["func"]
 reason = "each partition synchronizes its own resets, which its own crossings check covers"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "lane*_rst_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the tester drives each reset straight to its registers"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
