@@ -62,8 +62,16 @@ failed two checks on listings that the configuration lacked::
 The outputs and inputs are the reserved fields of the interface
 definition, and the three registers are internal copies of the stream
 valids, cleared with them. Both are listed in the configuration since
-``9492036``. The DRC and mutant checks of the top had not ended when this
-record was written.
+``9492036``. The DRC and mutant checks of the top ended after this record
+was first written, and both passed::
+
+    PASS  drc      ran 258 rules on 236 of the die's 1180 windows; 144,819
+                   markers lie in 16 rules that stock blocks break too
+    PASS  mutants  90 % (at least 85), 27 of 30 caught; control 85 %,
+                   17 of 20 caught
+
+The top's verdict was SIGNOFF FAIL on ``structure`` and ``crossings``
+alone. Its IR drop was 1.57% on VDD and 1.39% on VSS (limit 2.0%).
 
 Own checks
 ----------

@@ -132,8 +132,21 @@ early and late)::
 
 The clock stage now puts delay buffers ahead of each scan clock pin after
 the tree until the two arrivals are within 8 ps. On the placed top one
-BUFx2 a partition left them 7.4 ps apart at most. Flat timing has not been
-run on a top built with it.
+BUFx2 a partition left them 7.4 ps apart at most.
+
+Flat timing on the routed top built with it (commit ``bf63467``, sign-off
+netlists and parasitics of a run with ``--only`` into
+``build/signoff_try/sre_top``) passed in both modes, with shift mode
+holding every reset inactive::
+
+    mode   corner  setup_worst_ps  hold_worst_ps
+    func   SS      46.8            49.5
+    func   FF      214.0           19.3
+    shift  SS      4034.9          34.9
+    shift  FF      4460.6          4.7
+
+The hold paths of ``u_channel0``'s write-pointer Gray bits went from
+-6.5 ps to +4.7 ps at FF.
 
 Not checked
 -----------
