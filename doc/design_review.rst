@@ -234,6 +234,8 @@ The case below is not fixed. It is listed with the reason.
      - None. The work on each chunk stays under 1,000 cycles (519 cycles
        in the sequencer, ``rebuild_cycles`` 815 in the erasure run), and
        only the wait behind the other slot goes over. The specification
-       states it as a known limitation.
+       states it as a known limitation. A double-rate rebuild while a
+       second waits was tried (902 and 1,044 cycles from the close) and
+       not kept, since the drain order still sets the conflict case.
      - erasure, which also prints the longest time from a close with the
        wait included

@@ -637,7 +637,13 @@ cycles after its own close. This is a known
 limitation against the requirement of at most 1,000 cycles for each chunk.
 The work on each chunk stays under 1,000 cycles, but the wait behind the
 other slot does not. The erasure run prints this longest time from a close,
-the wait included, beside ``rebuild_cycles``.
+the wait included, beside ``rebuild_cycles``. In the conflict run, where
+both slots close with their good chunks still queued at the drain, the
+second rebuilt chunk drains 1,207 cycles after its close. A rebuild at
+twice the rate while a second one waits brought these to 902 and 1,044
+cycles on the bench. It was not kept, because the drain order still sets
+the conflict case and the rate change would need a fresh review of the
+bank budget.
 
 8.7 Lane capture window
 -----------------------
