@@ -16,3 +16,5 @@ top_no_coupling_cures_banks8,f48062c+rtl,sre_top,final,0.0,0.0,20.3,0,0,58772,82
 top_banks8_recount,3793ede,sre_top,place,-3.4,-3.4,23.0,n/a,n/a,51976,7323.0
 top_banks12_recount,3793ede,sre_top,place,-42.8,-371.9,31.3,n/a,n/a,60713,8668.6
 partition_signoff_pass,8b66fcc,sre_channel,signoff,0.0,0.0,19.3,0,0,18212,3094.8
+release_e5d4e78_channel,e5d4e78,sre_channel,signoff,0.0,0.0,19.3,0,0,18503,3094.8
+release_e5d4e78_top,e5d4e78,sre_top,signoff,0.0,0.0,19.3,0,0,49311,6864.0

@@ -5,13 +5,29 @@ sre_channel,bench_throughput_mb_per_s,25600
 sre_channel,cell_area_um2,3094.77
 sre_channel,core_area_um2,7506.31
 sre_channel,die_area_um2,7907.9
-sre_channel,excepted_endpoints,3966
-sre_channel,exceptions,15
+sre_channel,excepted_endpoints,466
+sre_channel,exceptions,16
 sre_channel,hold_slack_ns,0.019258
 sre_channel,max_delays_ns,0.9
 sre_channel,period_ns,0.941
 sre_channel,power_mw,16.4161
 sre_channel,setup_slack_ns,0.071336
 sre_channel,synth_cells,15450
-sre_channel,timed_endpoints,17391
+sre_channel,timed_endpoints,17244
 sre_channel,wire_length_um,148555
+sre_top,bench_lane_cycles_lost,0
+sre_top,bench_rebuild_cycles,815
+sre_top,bench_throughput_mb_per_s,25600
+sre_top,cell_area_um2,6864.03
+sre_top,core_area_um2,106941
+sre_top,die_area_um2,110249
+sre_top,excepted_endpoints,70
+sre_top,exceptions,13
+sre_top,hold_slack_ns,0.01934
+sre_top,max_delays_ns,0.9
+sre_top,period_ns,0.941
+sre_top,power_mw,137.59
+sre_top,setup_slack_ns,0.047836
+sre_top,synth_cells,32234
+sre_top,timed_endpoints,40127
+sre_top,wire_length_um,963583
