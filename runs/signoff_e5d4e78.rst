@@ -69,12 +69,12 @@ both   4, 2,   ``test_mode`` stuck at 1, or the reset input inverted, in the
        101     test-mode branch of a reset synchronizer: the functional bench
                never sets ``test_mode``
 top    16      ``scan_clk`` stuck at 1 in a lane clock mux, test mode only
-part.  17      the lane reset term of the read side's clear in lane 3, which
-               the lane group's own synchronizer also clears
+part.  17      the write-pointer synchronizer of lane 3 is not cleared by the
+               lane reset; not analysed further
 part.  25      the round-robin pointer of the stage queue moves without a
                send, which changes only the order of equal-priority lanes
-part.  27      bit 9 of a header event record, which the bench does not
-               compare
+part.  27      bit 9 of a header event record, a reserved bit that the bench
+               does not compare
 top    14      reset value of ``slot_open_in`` in ``u_channel2``, seen only
                while the core reset is asserted
 top    96      the close result of slot 0 loads in every cycle but the
@@ -86,7 +86,7 @@ top    106     reset value of ``active`` in ``u_channel0.u_lane3``, cleared
                by the next CRC word before it matters
 =====  ======  ==============================================================
 
-The reasons for 17, 25, 96 and 106 come from reading the RTL, not from a
+The reasons for 25, 96, 100 and 106 come from reading the RTL, not from a
 proof. None of them has a better test yet.
 
 Own checks
