@@ -707,7 +707,9 @@ over the planned count at the smallest accepted bank count. Nothing was
 added to or removed from the design to reach a size. The partition places
 16,990 cells against the 22,000 of the plan, and the top's own cells at
 eight banks are 32,002 synthesized and 51,976 placed against 19,000. The
-hold buffers are estimates, not placed cells.
+hold buffers are estimates, not placed cells. As routed and signed off,
+the design places 123,323 cells (18,503 in each partition and 49,311 in the
+top), 15% over the plan.
 
 8.10 IR drop
 ------------
