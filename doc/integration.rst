@@ -117,7 +117,10 @@ shift  1              1            scan shift, every register on
 =====  =============  ===========  =======================================
 
 Only these two modes are timed. Capture with ``scan_en`` low and
-``test_mode`` high is not timed yet. In shift mode the scan inputs and
+``test_mode`` high is not timed yet. The tester must hold
+``core_rst_n`` and every ``laneN_rst_n`` high while the chains shift,
+because shift mode is timed with the resets held inactive and the test-mode
+reset bypass is timed in no mode. In shift mode the scan inputs and
 outputs have the tester's budget of 5,000 ps. In functional mode a scan
 output has no receiver and keeps a nominal output delay of 100 ps (section
 4.4 of the *Dongying-SRE timing constraints*).
