@@ -1246,8 +1246,9 @@ module sre_tb;
     sre_fragment faulty;
     sre_fragment earlier;
     sre_fragment later;
-    sre_fragment withheld;
     int          order [$];
+    int          good_order [$];
+    int          chunks [$];
 
     open_slot(0, random_base());
     open_slot(1, random_base());
@@ -1302,25 +1303,30 @@ module sre_tb;
     wait_free(0);
 
     // A fault inside a fragment on every lane, at words that step through
-    // it, so every lane completes one with filler words. The faulty copies
-    // carry other data than the good ones sent after the resets, and one
-    // fragment is held back until the resends are in.
+    // it. Each faulty fragment is the only copy of its fragment, so the slot
+    // completes on its own only if every lane closes its cut fragment with
+    // filler words and a flagged CRC word. Four chunks arrive good and four
+    // are erased.
     open_slot(1, random_base());
     build_stripe(1);
-    withheld   = stripe[31];
-    stripe[31] = null;
-    order.delete();
-    for (int i = 0; i < FRAGMENTS - 1; i++) begin
-      order.push_back(i);
+    chunks.delete();
+    for (int c = 0; c < CHUNKS; c++) begin
+      chunks.push_back(c);
     end
+    shuffle(chunks);
+    good_order.delete();
+    order.delete();
+    for (int k = 0; k < CHUNKS / 2; k++) begin
+      for (int f = 0; f < 4; f++) begin
+        good_order.push_back(chunks[k] * 4 + f);
+        order.push_back(chunks[CHUNKS / 2 + k] * 4 + f);
+      end
+    end
+    shuffle(good_order);
     shuffle(order);
     for (int n = 0; n < LANES; n++) begin
-      engine[n].queue.push_back(stripe[order[n]]);
-      if (n < LANES - 1) begin
-        faulty = fragment_of(1, order[16+n] / 4, order[16+n] % 4);
-      end else begin
-        faulty = fragment_of(0, 1, 1);
-      end
+      engine[n].queue.push_back(stripe[good_order[n]]);
+      faulty = stripe[order[n]];
       case (n % 5)
         0: faulty.first[1 + (n * 7) % 63] = 1'b1;
         1: faulty.last[40] = 1'b1;
@@ -1330,20 +1336,14 @@ module sre_tb;
       endcase
       engine[n].queue.push_back(faulty);
     end
+    wait_free(1, 6000);
 
     // a stopped lane takes no credit back, so an engine may stall in its
-    // faulty fragment; every lane is reset after a fixed wait
-    wait_cycles(4 * FRAGMENT_WORDS * 6);
+    // faulty fragment
     for (int n = 0; n < LANES; n++) begin
       engine[n].queue.delete();
       reset_lane(n, 12.0, 1'b0, 1'b0);
     end
-    for (int n = 0; n < LANES - 1; n++) begin
-      engine[n].queue.push_back(stripe[order[16+n]]);
-    end
-    wait_lanes_idle();
-    engine[15].queue.push_back(withheld);
-    wait_free(1);
   endtask
 
   // ==========================================================================
