@@ -795,7 +795,9 @@ header_errors      HDR_SLOT, HDR_TAG with the tag rule for every chunk, CMD_REJE
                    failed decode and bad CRC
 repeats            repeats of good and bad fragments, old generations, a repeat that
                    straddles a drain and the reopen of its slot
-framing            framing faults at words 0, 40 and 65 and inside a dropped fragment
+framing            framing faults at words 0, 40 and 65 and inside a dropped fragment,
+                   and a stripe that completes from fragments cut by a fault on every
+                   lane, with no close
 config             SCRAMBLE_SEED and FILL_TIMEOUT changes under traffic
 core_reset         a core reset alone in mid-traffic, idle and busy lanes, and a
                    transfer in the first cycle after it ends
