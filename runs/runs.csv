@@ -18,3 +18,5 @@ top_banks12_recount,3793ede,sre_top,place,-42.8,-371.9,31.3,n/a,n/a,60713,8668.6
 partition_signoff_pass,8b66fcc,sre_channel,signoff,0.0,0.0,19.3,0,0,18212,3094.8
 release_e5d4e78_channel,e5d4e78,sre_channel,signoff,0.0,0.0,19.3,0,0,18503,3094.8
 release_e5d4e78_top,e5d4e78,sre_top,signoff,0.0,0.0,19.3,0,0,49311,6864.0
+release_5798185_channel,5798185,sre_channel,signoff,0.0,0.0,19.3,0,0,18503,3094.8
+release_5798185_top,5798185,sre_top,signoff,0.0,0.0,19.3,0,0,49311,6864.0
