@@ -2,7 +2,7 @@
 
 kind = "block"
 kit  = "asap7"
-cells = 44000                          # ceiling: twice the planned 22,000
+cells = 44000                          # twice the estimated 22,000; synthesized cells may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 1.0                      # partition share of the 3% per rail
@@ -33,3 +33,39 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.100]
+
+# Lanes at the partition pins: forwarded clock, window at the pin
+[[timing.port]]
+name = "lane*_credit"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+against = "pin"
+
+[[timing.port]]
+name = "lane*_data*"
+modes = ["func"]
+input_ns = [0.4, 4.6]
+against = "pin"
+
+[[timing.port]]
+name = "lane*_valid"
+modes = ["func"]
+input_ns = [0.4, 4.6]
+against = "pin"
+
+[[timing.port]]
+name = "lane*_first"
+modes = ["func"]
+input_ns = [0.4, 4.6]
+against = "pin"
+
+[[timing.port]]
+name = "lane*_last"
+modes = ["func"]
+input_ns = [0.4, 4.6]
+against = "pin"
+
+# Outline at RTL freeze: 2:1 at 50% starting utilization, 124.632 x 63.450 um
+[[goal]]
+figure = "die_area_um2"
+max = 7908

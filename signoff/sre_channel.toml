@@ -45,36 +45,8 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.1]
 
-# Lane window of 400 ps each side of the rising edge at the pin
-[[timing.port]]
-name     = "lane*_data*"
-modes    = ["func"]
-input_ns = [0.4, 4.6]
-against  = "pin"
-
-[[timing.port]]
-name     = "lane*_valid"
-modes    = ["func"]
-input_ns = [0.4, 4.6]
-against  = "pin"
-
-[[timing.port]]
-name     = "lane*_first"
-modes    = ["func"]
-input_ns = [0.4, 4.6]
-against  = "pin"
-
-[[timing.port]]
-name     = "lane*_last"
-modes    = ["func"]
-input_ns = [0.4, 4.6]
-against  = "pin"
-
-[[timing.port]]
-name      = "lane*_credit"
-modes     = ["func"]
-output_ns = [0.0, 2.0]
-against   = "pin"
+# The lane window (0.4 to 4.6 ns at the lane clock pin) and the credit
+# output budget (2.0 ns at the pin) are stated in the locked limits.
 
 # Core ports: 40% of the period inside the partition, 60% at the top
 [[timing.port]]

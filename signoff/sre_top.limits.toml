@@ -2,7 +2,7 @@
 
 kind = "block"
 kit  = "asap7"
-cells = 38000                          # ceiling: twice the planned 19,000 of the top's own
+cells = 38000                          # twice the estimated 19,000 of the top's own; synthesized cells may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 2.0                      # top share of the 3% per rail
@@ -102,3 +102,8 @@ min = 25600
 [[goal]]
 figure = "bench_rebuild_cycles"
 max = 1000
+
+# Outline at RTL freeze: 580.014 x 190.080 um
+[[goal]]
+figure = "die_area_um2"
+max = 110250
