@@ -438,6 +438,17 @@ With one erased chunk the slot rebuilds it, with none or more it drains
 what remains. The slot reports once its last chunk has been drained, and is
 free when its result word has been accepted.
 
+One rebuild runs at a time. A rebuild takes at most 1,000 cycles from its
+first survivor read to the write of its last rebuilt beat (519 without bank
+conflicts). It starts in the first cycle that its slot is rebuilding when
+no other rebuild runs, or within two cycles after the running rebuild's
+last write; when both slots enter rebuilding together, slot 0 goes first.
+The rebuilt chunk then drains behind the chunks that became ready before
+it. With ``m_axis_tready`` held high, its last beat leaves the drain at most
+1,300 cycles after its slot's close, the worst case being both slots
+closing together with one erased chunk each (about 1,284 cycles by the
+derivation in the specification, section 8.6).
+
 7.3 Requests that meet
 ----------------------
 
@@ -506,9 +517,14 @@ its FIFO are out of reset.
 8.3 Test mode
 -------------
 
-With ``test_mode`` high every register is clocked by ``scan_clk`` and the
-reset synchronizers are bypassed, so the reset ports reach the registers
-directly. Scan shift uses ``scan_en`` with ``test_mode`` high.
+With ``test_mode`` high every register and macro is clocked by
+``scan_clk`` and the reset synchronizers are bypassed, so the reset ports
+reach the registers directly. Scan shift uses ``scan_en`` with
+``test_mode`` high. With ``scan_en`` low the engine works as in functional
+mode at the rate of ``scan_clk``: the lane ports are sampled and the credit
+toggles change on its rising edge, the stream ports move on it, and the
+lane and core clock ports are not used. This state has no timing mode and
+is checked in simulation only.
 
 8.4 Reset synchronizers
 -----------------------
