@@ -1,22 +1,22 @@
-run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
-partition_no_port_regions,31a6f63,sre_channel,place,0.0,0.0,-5.5,n/a,n/a,10826,1841.2
-partition_port_regions,31a6f63,sre_channel,place,0.0,0.0,-5.2,n/a,n/a,10857,1841.8
+run,commit,level,stage,setup_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
+partition_no_port_regions,31a6f63,sre_channel,place,31.2,0.0,-5.5,n/a,n/a,10826,1841.2
+partition_port_regions,31a6f63,sre_channel,place,41.6,0.0,-5.2,n/a,n/a,10857,1841.8
 top_banks8,31a6f63,sre_top,place,-231.6,-2710.7,19.2,n/a,n/a,38285,6221.4
 top_banks10,31a6f63,sre_top,place,-151.9,-4541.4,19.7,n/a,n/a,42977,6833.9
 top_banks12,31a6f63,sre_top,place,-181.2,-8457.3,18.5,n/a,n/a,46550,7317.9
-partition_pin_fit,d58c303,sre_channel,place,0.0,0.0,-5.4,n/a,n/a,10857,1842.6
+partition_pin_fit,d58c303,sre_channel,place,n/a,0.0,-5.4,n/a,n/a,10857,1842.6
 top_banks12_pin_fit,d58c303,sre_top,place,-36.7,-1838.2,19.8,n/a,n/a,46111,7280.2
 top_queue_regions,675d73f+queue-regions,sre_top,place,-117.4,-927.3,19.8,n/a,n/a,46301,7323.7
-partition_routed_first,3348754+rtl,sre_channel,final,0.0,0.0,17.8,0,0,17336,3047.7
-partition_port_buffers,cadffd6+rtl,sre_channel,final,0.0,0.0,18.0,0,0,18092,3064.6
+partition_routed_first,3348754+rtl,sre_channel,final,51.8,0.0,17.8,0,0,17336,3047.7
+partition_port_buffers,cadffd6+rtl,sre_channel,final,100.5,0.0,18.0,0,0,18092,3064.6
 top_grt_full_repair,bbda42e+rtl,sre_top,grt,-60.4,-7668.6,21.7,0,n/a,91352,11148.6
 top_grt_limits_only,982a0d2+rtl,sre_top,final,-190.0,-190.0,16.4,0,0,68432,9557.1
-top_partitions_raised,b191068+raised,sre_top,final,0.0,0.0,27.3,0,0,85892,10875.0
-top_no_coupling_cures_banks8,f48062c+rtl,sre_top,final,0.0,0.0,20.3,0,0,58772,8221.2
+top_partitions_raised,b191068+raised,sre_top,final,1.6,0.0,27.3,0,0,85892,10875.0
+top_no_coupling_cures_banks8,f48062c+rtl,sre_top,final,27.9,0.0,20.3,0,0,58772,8221.2
 top_banks8_recount,3793ede,sre_top,place,-3.4,-3.4,23.0,n/a,n/a,51976,7323.0
 top_banks12_recount,3793ede,sre_top,place,-42.8,-371.9,31.3,n/a,n/a,60713,8668.6
-partition_signoff_pass,8b66fcc,sre_channel,signoff,0.0,0.0,19.3,0,0,18212,3094.8
-release_e5d4e78_channel,e5d4e78,sre_channel,signoff,0.0,0.0,19.3,0,0,18503,3094.8
-release_e5d4e78_top,e5d4e78,sre_top,signoff,0.0,0.0,19.3,0,0,49311,6864.0
-release_5798185_channel,5798185,sre_channel,signoff,0.0,0.0,19.3,0,0,18503,3094.8
-release_5798185_top,5798185,sre_top,signoff,0.0,0.0,19.3,0,0,49311,6864.0
+partition_signoff_pass,8b66fcc,sre_channel,signoff,71.3,0.0,19.3,0,0,18212,3094.8
+release_e5d4e78_channel,e5d4e78,sre_channel,signoff,71.3,0.0,19.3,0,0,18503,3094.8
+release_e5d4e78_top,e5d4e78,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0
+release_5798185_channel,5798185,sre_channel,signoff,71.3,0.0,19.3,0,0,18503,3094.8
+release_5798185_top,5798185,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0

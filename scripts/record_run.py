@@ -3,8 +3,9 @@
 # record_run.py: one row of runs/runs.csv from a stage's figures
 # ============================================================================
 """Appends a run to runs/runs.csv from the figures file that the timing
-report writes. Figures of stages that the run did not reach (global route
-overflow, DRC count) are written as n/a."""
+report writes. Setup and hold are the worst slacks, signed, so that a row
+shows the margin as well as a miss. Figures of stages that the run did not
+reach (global route overflow, DRC count) are written as n/a."""
 
 import argparse
 import csv
@@ -12,7 +13,7 @@ import os
 import subprocess
 import sys
 
-COLUMNS = ["run", "commit", "level", "stage", "wns_ps", "tns_ps", "hold_ps",
+COLUMNS = ["run", "commit", "level", "stage", "setup_ps", "tns_ps", "hold_ps",
            "overflow", "drc", "cells", "area_um2"]
 
 
@@ -32,7 +33,7 @@ def main():
             words = line.split()
             if len(words) == 2:
                 figures[words[0]] = words[1]
-    missing = [key for key in ("wns_ps", "tns_ps", "hold_ps", "cells", "area_um2") if key not in figures]
+    missing = [key for key in ("worst_slack_ps", "tns_ps", "hold_ps", "cells", "area_um2") if key not in figures]
     if missing:
         print(f"{args.figures} lacks {', '.join(missing)}")
         return 1
@@ -41,7 +42,8 @@ def main():
                                            capture_output=True, text=True, check=True).stdout.strip()
     row = {"run": args.run, "commit": commit, "level": args.level, "stage": args.stage,
            "overflow": figures.get("overflow", "n/a"), "drc": figures.get("drc", "n/a")}
-    for key in ("wns_ps", "tns_ps", "hold_ps", "cells", "area_um2"):
+    row["setup_ps"] = figures["worst_slack_ps"]
+    for key in ("tns_ps", "hold_ps", "cells", "area_um2"):
         row[key] = figures[key]
 
     new_table = not os.path.exists(args.table)
