@@ -39,5 +39,6 @@ run_equivalence = $(TOOLS_DIR)/equiv.sh $(1) $(2)
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
-# $(call run_simulation,FILE_LIST,TOP): four-state netlist run, exit 1 on $error
-run_simulation = poppy sim -nospecify --seed 1 --threads $(THREADS) -f $(1) --top $(2)
+# $(call run_simulation,FILE_LIST,TOP): four-state run, exit 1 on $error. The
+# build takes every core unless it is capped as well.
+run_simulation = poppy sim -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
