@@ -102,9 +102,9 @@ define expect_rejection
 endef
 
 CHECK_TARGETS := check-lane-window check-core-clock check-gray-buses check-flat-timing check-slvt \
-                 check-ir-sum check-reset-sim check-scan-shift
+                 check-ir-sum check-reset-sim check-scan-shift check-rebuild
 BAD_TARGETS   := check-lane-window-bad check-core-clock-bad check-gray-buses-bad check-flat-timing-bad \
-                 check-slvt-bad check-ir-sum-bad check-reset-sim-bad check-scan-shift-bad
+                 check-slvt-bad check-ir-sum-bad check-reset-sim-bad check-scan-shift-bad check-rebuild-bad
 
 .PHONY: own-checks checks-bad check-standins $(CHECK_TARGETS) $(BAD_TARGETS)
 
@@ -407,3 +407,53 @@ scan-shift-bad-run:
 	@mkdir -p $(CHECK_DIR)/tests
 	$(call netlist_simulation,tests/scan_shift,channel_tb,$(CHECK_CASES)/netlist_sim/bad.v,\
 	  macros/fakeregfile_64x64.v,SCAN CHECK,--scan $(PARTITION)=1,$(CHECK_DIR)/tests/scan_shift.figures)
+
+# ----------------------------------------------------------------------------
+# 9. Rebuild time and start rules, checker bound into the RTL testbench
+# ----------------------------------------------------------------------------
+# The bench runs that rebuild, and the kit's clock gate cell, which the RTL
+# instantiates
+REBUILD_RUNS     := erasure conflict backpressure header_errors repeats framing config lane_reset late
+REBUILD_BAD_RUNS := erasure conflict
+REBUILD_BENCH    := sre_tb
+REBUILD_CELLS    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+REBUILD_CHECKER  := $(CHECK_SCRIPTS)/rebuild_checker.sv
+
+# $(call rebuild_simulation,OUT_DIR,RTL_DIR,RUNS,NAME,FIGURES)
+define rebuild_simulation
+	python3 $(CHECK_SCRIPTS)/rebuild_runs.py prepare --design design.json --rtl $(2) \
+	  --cells $(REBUILD_CELLS) --macros $(sim_macros_$(TOP)) --checker $(REBUILD_CHECKER) \
+	  --runs $(3) --out $(1) > $(1)/prepare.log; \
+	prepared=$$?; cat $(1)/prepare.log; \
+	for run in $(3); do \
+	  [ $$prepared -eq 0 ] || break; \
+	  ( cd $(1)/$$run && $(call SIMULATE,files.f,$(REBUILD_BENCH)) ) > $(1)/$$run/simulation.log 2>&1; \
+	  echo $$? > $(1)/$$run/status; \
+	  grep -E '^(FAIL|REBUILD (FAIL|CHECK)|BENCH)' $(1)/$$run/simulation.log | sed "s/^/$$run: /"; \
+	done; \
+	python3 $(CHECK_SCRIPTS)/rebuild_runs.py judge --name $(4) --dir $(1) --runs $(3) \
+	  --log $(1)/prepare.log --figures $(5)
+endef
+
+check-rebuild:
+	@rm -rf $(CHECK_DIR)/rebuild && mkdir -p $(CHECK_DIR)/rebuild
+	$(call rebuild_simulation,$(CHECK_DIR)/rebuild,rtl,$(REBUILD_RUNS),rebuild,$(CHECK_DIR)/rebuild.figures)
+
+# Copies of the RTL with the sequencer slowed to one credit of its source
+# queue, and with its start held three cycles after each rebuild
+check-rebuild-bad:
+	@mkdir -p $(CHECK_DIR)/tests
+	$(call expect_rejection,$(MAKE) --no-print-directory rebuild-bad-run REBUILD_FAULT=slow,\
+	  $(CHECK_DIR)/tests/rebuild_slow.txt,'erasure: rebuild time' 'conflict: rebuild time')
+	$(call expect_rejection,$(MAKE) --no-print-directory rebuild-bad-run REBUILD_FAULT=late_start,\
+	  $(CHECK_DIR)/tests/rebuild_late_start.txt,'erasure: queued start' 'conflict: queued start')
+	@echo "The rebuild check rejects the slow rebuild and the late queued start"
+
+.PHONY: rebuild-bad-run
+rebuild-bad-run: REBUILD_COPY = $(CHECK_DIR)/tests/rebuild_$(REBUILD_FAULT)
+rebuild-bad-run:
+	@rm -rf $(REBUILD_COPY) && mkdir -p $(REBUILD_COPY)
+	cp -r rtl $(REBUILD_COPY)/rtl
+	patch -s -d $(REBUILD_COPY) -p1 < $(CHECK_CASES)/rebuild/$(REBUILD_FAULT).patch
+	$(call rebuild_simulation,$(REBUILD_COPY),$(REBUILD_COPY)/rtl,$(REBUILD_BAD_RUNS),rebuild_$(REBUILD_FAULT),\
+	  $(REBUILD_COPY).figures)
