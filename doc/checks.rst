@@ -9,7 +9,7 @@ Dongying-SRE own checks
 The sign-off command measures timing per level, layout, power, IR drop,
 DRC and LVS. The targets of the *Dongying-SRE specification* (section 9)
 that it does not measure, and the flat and simulated views that it does not
-take, are covered by eight short checks of the project. Each prints its
+take, are covered by nine short checks of the project. Each prints its
 figures as ``FIGURE name value`` lines, writes them with its verdict to
 ``build/checks/NAME.figures``, and exits with status 1 when a target is
 missed or an input is missing or unreadable. A check that cannot run fails.
@@ -67,6 +67,9 @@ No.   Target                  Inputs                           Pass figures
 7     ``check-reset-sim``     netlist of each level            no control output unknown after reset
 8     ``check-scan-shift``    stitched netlist of each level   every chain shifts the pattern, and
                                                                the chains hold every scan flop
+9     ``check-rebuild``       RTL testbench, the nine runs     each rebuild at most 1,000 cycles from
+                              that rebuild, checker bound      its first survivor read to its last
+                              into the top                     write, and the start rules of a rebuild
 ====  ======================  ===============================  =======================================
 
 2.1 Lane capture window
@@ -170,6 +173,77 @@ the scan flops of the netlists, the partition's counted four times at the
 top, and every scan flop must have a scan input. A netlist whose chains are
 not stitched fails before the simulation.
 
+2.9 Rebuild time and start order
+--------------------------------
+
+The testbench sees only the ports, so it cannot time a rebuild from its
+first survivor read. This check simulates the RTL testbench again with the
+checker ``scripts/checks/rebuild_checker.sv`` bound into ``sre_top``, where
+it watches the nets between the scoreboard, the rebuild sequencer, the read
+scheduler and the allocator. The design and testbench files are those of
+``design.json``. The nine runs that rebuild (erasure, conflict,
+backpressure, header_errors, repeats, framing, config, lane_reset and late)
+are simulated one by one. Each must end normally with ``BENCH PASS`` as the
+testbench's last line, pass the checker and check at least one rebuild. The
+workload, core_reset and uneven runs have no rebuild and are not simulated
+here.
+
+The checker takes the cycles of a rebuild as listed below.
+
+===================  ========================================================
+Event                Cycle
+===================  ========================================================
+Start                ``rebuild_start_accept`` is high
+First survivor read  the first ``rebuild_claim`` after the start
+Write of a beat      the bank input register holds a rebuilt beat whose
+                     registered grant (``bank_grant``) counted as a write
+                     (``bank_write``), two cycles after the rebuild queue's
+                     grant, and the SRAM takes it at the next edge (E4)
+Last write           the 128th write after the start
+===================  ========================================================
+
+A rebuild runs from its start to its last write. The checker asserts the
+rules of the *Dongying-SRE specification*, section 8.6.
+
+* A rebuild takes at most 1,000 cycles from its first survivor read to its
+  last write. A rebuild without its last write 1,000 cycles after its first
+  survivor read fails in that cycle.
+* A slot that enters rebuilding while no rebuild runs starts in that cycle.
+* A slot still waiting at the running rebuild's last write starts one or
+  two cycles after it.
+* When both slots enter rebuilding in the same cycle, slot 0 starts.
+
+It also fails a start while a rebuild runs, a start with no slot waiting, a
+rebuilt beat granted with its write suppressed, and a rebuild that has not
+started or ended when the run ends. A core reset ends the running rebuild
+without timing it.
+
+The check on the RTL of commit 341326b gave the figures below, over the
+nine runs.
+
+==========================  =====  ========================================
+Figure                      Value  Limit
+==========================  =====  ========================================
+``rebuilds_checked``        24     at least one in each run
+``rebuilds_queued``         2
+``rebuild_time_max``        518    1,000
+``rebuild_time_min``        517
+``idle_start_delay_max``    0      0, from entering rebuilding
+``queued_start_delay_max``  1      2, from the running rebuild's last write
+``rebuild_ties``            0
+==========================  =====  ========================================
+
+The erasure run checks six rebuilds and the conflict run three, one of them
+queued in each. Without a conflict a rebuild takes 517 cycles. The 128
+survivor reads lie four cycles apart (508 cycles), and the last beat is
+written nine cycles after its read. In two rebuilds a bank conflict delayed
+the grant of the last beat by one cycle, which gives 518.
+
+On the faulty copies of section 3 the slowed sequencer takes 1,533 cycles
+for every rebuild, and the held start comes four cycles after the last
+write. The testbench ends with ``BENCH PASS`` on both copies, and only the
+checker fails them.
+
 3 Faulty cases
 ==============
 
@@ -190,6 +264,9 @@ Target                        Faults named
 ``check-ir-sum-bad``          drops adding to 3.3% on one rail, a report of an early run
 ``check-reset-sim-bad``       a credit output from a flop without reset
 ``check-scan-shift-bad``      a chain open after its first flop
+``check-rebuild-bad``         a sequencer slowed to one credit of its source queue, a queued
+                              start held three cycles after each rebuild, each in the erasure
+                              and conflict runs on a patched copy of the RTL
 ============================  ================================================================
 
 4 Limits
@@ -211,3 +288,7 @@ The checks do not cover the following.
   tests no capture cycle.
 * The IR check adds the two reported drops. It does not analyze the
   combined grid.
+* No testbench run makes both slots enter rebuilding in the same cycle, so
+  the rebuild check asserts the slot order of a tie but never sees one. It
+  runs on the RTL only, and it finds the top's nets by name, so a renamed
+  net stops the simulation rather than passing it.
