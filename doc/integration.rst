@@ -8,152 +8,454 @@ Dongying-SRE integration notes
 
 The stripe reassembly engine is delivered as one hardened block,
 ``sre_top``, which holds four placed copies of the hardened partition
-``sre_channel``. It is built in ASAP7 for a core clock of 1.0625 GHz. The
-controller holds one instance, placed facing the sixteen channel engines.
-Its function and sizes are given in the *Dongying-SRE specification* and
-its ports and formats in the *Dongying-SRE interface definition*.
+``sre_channel`` and eight stripe buffer banks. It is built in ASAP7 for a
+core clock of 1.0625 GHz (941 ps). The controller holds one instance,
+placed with its south edge facing the sixteen channel engines. Its function
+is given in the *Dongying-SRE specification* and its ports and word formats
+in the *Dongying-SRE interface definition*.
 
-The stripe buffer has eight banks (``BANKS`` = 8). Both levels have been
-routed to GDS and checked with the slack, electrical and clocks groups of
-the sign-off command, the top on the routed partition's views. Those routed
-tops were built at twelve banks, the count first chosen. The top at eight
-banks has been placed but not yet routed. Neither level is signed off. The
-run records hold what was run and its figures, and the README of the
-repository gives the sign-off figures.
+Both levels are signed off. ``make signoff`` from a clean checkout of
+commit ``5798185`` gave SIGNOFF PASS for ``sre_channel`` and for
+``sre_top``, and every one of the project's own checks passed in the same
+run (run record at 5798185). Figures below come from that run unless the
+text names another source. The release run, in which the sign-off command
+also applies its release bars, has not been made yet. Its figures will
+replace these where they differ.
 
-1 Deliverables
-==============
+1 Outline and pins
+==================
 
-The deliverables are listed below with their state.
+1.1 Outline
+-----------
 
-=========================================  ===========  ================================
-Deliverable                                Levels       State
-=========================================  ===========  ================================
-GDS                                        top,         routed and merged, not signed
-                                           partition    off
-Partition abstract (LEF) with the M6       partition    built from the routed partition
-bands open for top buses                                and read by the top's flow
-Partition timing views at SS, TT and FF    partition    built from the routed partition,
-                                                        functional mode only
-Constraints for the func and shift modes   top,         in place
-                                           partition
-Per-lane report of window margin and       top          written by the project's lane
-lane skew at SS and FF                                  window check, not yet run on
-                                                        the routed levels
-=========================================  ===========  ================================
+The two levels are listed below. Positions in this section were read from
+the routed layouts signed off at 5798185 by
+``scripts/integration_tables.py``, which prints the placement, pin and M6
+band tables of this section, the chain lengths of section 3.2 and the
+supply pins of section 4.1.
 
-2 Pins
-======
+===============  =================  ===========  ==============  ===========  =================================
+Level            Die (um)           Core margin  Signal routing  Supply pins  Macros
+                                    (um)
+===============  =================  ===========  ==============  ===========  =================================
+``sre_top``      580.014 x 190.080  2.160        M2 to M7        M9           4 ``sre_channel``,
+                                                                              8 ``fakeram_256x128``
+``sre_channel``  124.632 x 63.450   1.080        M2 to M6        M6           4 ``fakeregfile_64x64``
+===============  =================  ===========  ==============  ===========  =================================
 
-The pin sides of the top are listed below. The outline is about 580 x 190
-um.
+M1 carries only the cell rails at both levels. The top's abstract blocks
+every layer from M1 to M9 over its whole outline, so no chip wiring can
+pass over the block.
 
-=====  ======================================================================
-Edge   Pins
-=====  ======================================================================
-South  lanes 0 to 15 in order from west to east, each under its partition,
-       with the lane clock at the centre of the lane's pins
-North  command, status and drain streams, ``core_clk`` at the centre,
-       ``core_rst_n``
-West   ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[9:0]``,
-       ``scan_out[9:0]``
-=====  ======================================================================
+The macros of the top are placed as listed below, each at the lower left
+corner of its placed outline. The partitions stand in channel order from
+the west, in a row along the south edge with channels of 12.024 um, raised
+by eleven rows that hold the top's lane port buffers. The banks stand in
+four mirrored pairs about 12.8 um below the north core edge. The west bank
+of each pair is mirrored (``FN``), so that the pin edges of both banks face
+the crossbar logic in the 20 um gap between them.
 
-The supplies come from bumps on M9. The top routes signals on M1 to M7.
-The partition (about 124.6 x 63.5 um) has its lane pins on the south edge,
-its core-clock ports on the north edge and its test pins on the west edge.
-It routes on M1 to M6 and leaves a third of the M6 tracks free in
-horizontal bands for top buses.
+==================================  ===============  =======  ======  ===========
+Instance                            Master           x (um)   y (um)  Orientation
+==================================  ===============  =======  ======  ===========
+u_channel0                          sre_channel      25.248   5.136   N
+u_channel1                          sre_channel      161.904  5.136   N
+u_channel2                          sre_channel      298.512  5.136   N
+u_channel3                          sre_channel      435.168  5.136   N
+g_bank[0].u_bank_slice.u_ram.u_ram  fakeram_256x128  47.402   91.152  FN
+g_bank[1].u_bank_slice.u_ram.u_ram  fakeram_256x128  84.122   91.152  N
+g_bank[2].u_bank_slice.u_ram.u_ram  fakeram_256x128  191.325  91.152  FN
+g_bank[3].u_bank_slice.u_ram.u_ram  fakeram_256x128  228.045  91.152  N
+g_bank[4].u_bank_slice.u_ram.u_ram  fakeram_256x128  335.249  91.152  FN
+g_bank[5].u_bank_slice.u_ram.u_ram  fakeram_256x128  371.969  91.152  N
+g_bank[6].u_bank_slice.u_ram.u_ram  fakeram_256x128  479.172  91.152  FN
+g_bank[7].u_bank_slice.u_ram.u_ram  fakeram_256x128  515.892  91.152  N
+==================================  ===============  =======  ======  ===========
 
-3 Clocks and resets
-===================
+1.2 Pins of the top
+-------------------
 
-The clocks are listed below. Each enters through a scan clock mux that
-selects ``scan_clk`` while ``test_mode`` is high.
+Every signal pin of the top lies on a die edge, in the groups listed below.
+Positions are pin centres along the edge, x from the west on the south and
+north edges and y from the south on the west edge. Each lane's pins lie
+straight below the matching pins of its partition, from west to east in
+the order reset, valid, first, data bits 0 to 31, clock, data bits 32 to
+63, last and credit. On the north edge the command, status and core reset
+pins run from west to east up to ``core_clk``, and the drain pins follow
+it with ``m_axis_tvalid``, ``_tready``, ``_tlast``, ``_tuser`` and
+``_tdata``. On the west edge ``scan_clk``, ``test_mode``, ``scan_en``,
+``scan_in[9:0]`` and ``scan_out[9:0]`` run from south to north. Buses run
+from bit 0 upwards.
 
-==============  ===========  ============================================================
-Clock           Frequency    Source
-==============  ===========  ============================================================
-``core_clk``    1.0625 GHz   core PLL, mux at the top's port, insertion at most 595 ps
-``laneN_clk``   200 MHz      forwarded by channel engine N with its data, phase unrelated
-                             to the core and to other lanes, mux at the partition's pin
-``scan_clk``    100 MHz      tester, shift mode only
-==============  ===========  ============================================================
+==========  =====  =====  =====  =========  =======  ==========  ================
+Pins        Count  Edge   Layer  From (um)  To (um)  Pitch (um)  Note
+==========  =====  =====  =====  =========  =======  ==========  ================
+Lane 0      70     south  M5     35.004     48.252   0.192       clock at 41.724
+Lane 1      70     south  M5     65.628     78.876   0.192       clock at 72.348
+Lane 2      70     south  M5     96.252     109.500  0.192       clock at 102.972
+Lane 3      70     south  M5     126.876    140.124  0.192       clock at 133.596
+Lane 4      70     south  M5     171.660    184.908  0.192       clock at 178.380
+Lane 5      70     south  M5     202.284    215.532  0.192       clock at 209.004
+Lane 6      70     south  M5     232.908    246.156  0.192       clock at 239.628
+Lane 7      70     south  M5     263.532    276.780  0.192       clock at 270.252
+Lane 8      70     south  M5     308.268    321.516  0.192       clock at 314.988
+Lane 9      70     south  M5     338.892    352.140  0.192       clock at 345.612
+Lane 10     70     south  M5     369.516    382.764  0.192       clock at 376.236
+Lane 11     70     south  M5     400.140    413.388  0.192       clock at 406.860
+Lane 12     70     south  M5     444.924    458.172  0.192       clock at 451.644
+Lane 13     70     south  M5     475.548    488.796  0.192       clock at 482.268
+Lane 14     70     south  M5     506.172    519.420  0.192       clock at 512.892
+Lane 15     70     south  M5     536.796    550.044  0.192       clock at 543.516
+Command     66     north  M5     231.852    269.292  0.576
+Status      34     north  M5     269.868    288.876  0.576
+Core reset  1      north  M5     289.452    289.452  -
+Core clock  1      north  M5     290.028    290.028  -
+Drain       267    north  M5     290.604    443.820  0.576
+Test        23     west   M4     90.636     99.084   0.384
+==========  =====  =====  =====  =========  =======  ==========  ================
 
-The lane data must be valid from 400 ps before to 400 ps after the rising
-edge of its lane clock at the pin. The credit toggle leaves a lane-clock
-register and is timed with an output delay of 2.0 ns. The core-clock
-streams have input delays of 470 ps and output delays of 425 ps.
+1.3 Pins of the partition
+-------------------------
+
+The partition's pins are listed below in its own coordinates. The lane
+groups keep the order of the top's. The north edge carries the slot state
+and seed inputs west of ``core_clk`` and the write port with ``wr_credit``
+east of it.
+
+==================  =====  =====  =====  =========  =======  ==========  ================
+Pins                Count  Edge   Layer  From (um)  To (um)  Pitch (um)  Note
+==================  =====  =====  =====  =========  =======  ==========  ================
+Lane 0              70     south  M5     9.756      23.004   0.192       clock at 16.476
+Lane 1              70     south  M5     40.380     53.628   0.192       clock at 47.100
+Lane 2              70     south  M5     71.004     84.252   0.192       clock at 77.724
+Lane 3              70     south  M5     101.628    114.876  0.192       clock at 108.348
+Core reset          1      north  M5     23.532     23.532   -
+Slot state, seed    100    north  M5     23.916     61.932   0.384
+Core clock          1      north  M5     62.316     62.316   -
+Write port, credit  144    north  M5     62.700     117.612  0.384
+Test                7      west   M4     30.396     32.700   0.384
+==================  =====  =====  =====  =========  =======  ==========  ================
+
+1.4 M6 bands over the partitions
+--------------------------------
+
+The partition's abstract blocks M6 except in three horizontal bands
+across its whole width, which are kept free of the partition's wiring and
+supply straps for the top's buses. They hold 334 of the partition's 991 M6
+tracks (33.7%). The bands and the top's own M6 wiring in them, summed over
+the four partitions, are listed below. The track use is that wire length
+over the length of all band tracks.
+
+================  ================  ======  ================  =========
+Partition y (um)  Top y (um)        Tracks  Top M6 wire (um)  Track use
+================  ================  ======  ================  =========
+6.893 to 14.100   12.029 to 19.236  113     4,266             7.6%
+28.200 to 35.250  33.336 to 40.386  110     920               1.7%
+49.350 to 56.400  54.486 to 61.536  111     2,733             4.9%
+================  ================  ======  ================  =========
+
+The bands belong to the top's routing. The chip cannot use them, because
+the top's abstract blocks M6 over the whole block.
+
+2 Clocks and port budgets
+=========================
+
+2.1 Clocks
+----------
+
+Each clock enters at one pin, where a scan clock mux puts ``scan_clk`` in
+its place while ``test_mode`` is high. The clocks are listed below with the
+insertion and skew that the project's own checks measured on the flat top
+at SS (run at 5798185). Insertion is the latest arrival at a register,
+with the late derate, and skew is the spread of the arrivals. Macro clock
+pins are left out.
+
+=============  =================  ========  ==========================  ============================
+Clock          Entry pin          Period    Insertion at SS             Skew at SS
+=============  =================  ========  ==========================  ============================
+``core_clk``   north at 290.028   941 ps    414.8 to 472.7 ps over all  9.4 ps within a partition,
+               um, mux at the               registers (own check        57.9 ps across the hierarchy
+               top's pin                    ``core_clock``)
+``laneN_clk``  south at the       5.0 ns    at most 247.3 ps, worst of  at most 3.8 ps within a lane
+               centre of lane               16 (own check
+               N's pins, mux in             ``lane_window``)
+               the partition
+``scan_clk``   west at 90.636 um  10.0 ns   not measured flat           not measured flat
+=============  =================  ========  ==========================  ============================
+
+The earliest core arrival, 414.8 ps, is the latest less the skew across
+the hierarchy. Neither tree was measured flat at FF. The layout flow's
+clock report of the same routed top, which ends at the partitions' clock
+pins and takes the bank clock pins in, gives the ranges below.
+
+=============  ===================  ===================
+Clock          SS                   FF
+=============  ===================  ===================
+``core_clk``   338.7 to 466.3 ps    203.4 to 295.0 ps
+``scan_clk``   436.0 to 576.4 ps    271.0 to 371.5 ps
+=============  ===================  ===================
+
+At chip level the registers that face the stream ports should be clocked
+with the block's port registers, because the stream budgets of section 2.2
+count from the mean core clock arrival at those registers. That arrival
+lies within the SS range of the first table. The run at 5798185 did not
+record it. The
+lane clocks need no balancing, since the lane window and the credit budget
+are set against the lane clock at the block's pin and each lane tree is
+inside the block. The scan ports take half the scan period each way, so
+the scan clock needs no balancing either.
+
+2.2 Port budgets
+----------------
+
+The functional budgets that the block is timed to are listed below. They
+are the locked limits of both levels and the constraints (*Dongying-SRE
+timing constraints*, section 4). A budget given against the mean clock
+arrival counts from the mean arrival of that clock at the block's port
+registers.
+
+=========================================  =========================  ==================  ==================
+Ports                                      Reference                  Input delay (ps)    Output delay (ps)
+=========================================  =========================  ==================  ==================
+``laneN_data``, ``_valid``, ``_first``,    ``laneN_clk`` at the pin   400 min, 4,600 max  -
+``_last``
+``laneN_credit``                           ``laneN_clk`` at the pin   -                   0 min, 2,000 max
+``cmd_valid``, ``cmd_data``,               mean ``core_clk`` arrival  0 min, 470 max      -
+``sts_ready``, ``m_axis_tready``
+``cmd_ready``, ``sts_valid``,              mean ``core_clk`` arrival  -                   0 min, 425 max
+``sts_data``, ``m_axis_tvalid``,
+``_tdata``, ``_tlast``, ``_tuser``
+=========================================  =========================  ==================  ==================
+
+The lane inputs must therefore be valid from 400 ps before to 400 ps after
+the rising edge of their lane clock at the pin. Every input is timed with a
+``BUFx2_ASAP7_75t_R`` driver and every output with a load of 10 fF, which
+the chip's load must not exceed. In functional mode the chip holds
+``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low, since the
+mode is timed with them constant. The scan ports' budgets are given in
+section 3.2.
+
+The measured margins at the ports are listed below (run at 5798185).
+
+================================  ==============================================
+Ports                             Margin
+================================  ==============================================
+Lane inputs, worst of 16 lanes    190.2 ps setup at SS, 260.8 ps hold at SS,
+                                  308.3 ps hold at FF (own check ``lane_window``)
+Every other port and path         top setup slack +47.8 ps at SS, hold slack
+                                  +19.3 ps at FF, the worst of the whole top
+================================  ==============================================
+
+The own check ``lane_window`` also writes the per-lane report of window
+margin and lane skew at SS and FF that the hand-off includes
+(*Dongying-SRE own checks*, section 2.1).
+
+Inside the block the partition's core-clock ports take 60% of the period
+outside the partition, 565 ps against its mean core clock arrival, and its
+lane ports have the same budgets as the top's. The top meets them with
+the partition's views.
+
+3 Reset and test
+================
+
+3.1 Resets
+----------
 
 The resets are listed below. All are asynchronous and active low, and may
-be asserted and released at any time and in any order.
+be asserted and released at any time and in any order. Each is bounded to
+900 ps from its pin to the synchronizers inside, with no hold check, so
+the chip needs no timing on them.
 
-===============  ==================================================================
-Reset            Synchronized into
-===============  ==================================================================
-``core_rst_n``   the core domain of the top and of each partition
-``laneN_rst_n``  the lane domain of lane N and the core domain of its partition
-===============  ==================================================================
+===============  ============================  ==========================================
+Reset            Synchronized into             Ports while in reset
+===============  ============================  ==========================================
+``core_rst_n``   core domain of the top and    ``cmd_ready``, ``sts_valid`` and
+                 of every partition            ``m_axis_tvalid`` low from the first core
+                                               clock edge after the fall until at most
+                                               six core cycles after the rise
+``laneN_rst_n``  lane domain of lane N and     lane N accepts no word, and gives its eight
+                 the core domain of its        initial credit toggles once both sides of
+                 partition                     its FIFO are out of reset
+===============  ============================  ==========================================
 
 Each synchronizer asserts at once and releases after two flops, and drives
 the synchronous resets through two more flops. In test mode the
 synchronizers are bypassed. A core reset alone and a lane reset alone are
 both legal in operation, with the effects given in section 2.5 of the
-specification. After a lane reset the channel engine must hold no credit,
-and it must answer every credit toggle within 16 lane cycles.
+*Dongying-SRE specification*. After a lane reset the channel engine holds
+no credit, and it must answer every credit toggle within 16 lane cycles.
 
-4 Test
-======
+3.2 Scan
+--------
 
-Scan chains are inserted after synthesis with SDFH flops. The scan modes
-are listed below.
+Scan flops (SDFH) are swapped in after the floorplan, and the chains are
+stitched by location after global placement. The ten chains of the top are
+listed below. Flop and latch counts come from the stitch lists of the
+routed layouts. The scan shift check of the run at 5798185 shifted a
+pattern through all ten and counted the same 24,505 scan flops.
 
-=====  =============  ===========  =======================================
-Mode   ``test_mode``  ``scan_en``  Use
-=====  =============  ===========  =======================================
-func   0              0            operation
-shift  1              1            scan shift, every register on
-                                   ``scan_clk`` at 100 MHz
-=====  =============  ===========  =======================================
+===========  ===============================  =====  =======  ============
+Chains       Clock tree while shifting        Flops  Lockup   Output
+                                                     latches
+===========  ===============================  =====  =======  ============
+0, 2, 4, 6   core tree of ``u_channelp``,     3,651  0        inverted
+             chain 2p
+1, 3, 5, 7   lane trees of ``u_channelp``,    328    3        not inverted
+             chain 2p+1, lanes 0 to 3 in
+             order, 82 flops each
+8            core tree of the top, the west   4,294  0        not inverted
+             half of its own flops
+9            core tree of the top, the east   4,295  0        inverted
+             half of its own flops
+===========  ===============================  =====  =======  ============
 
-Only these two modes are timed. Capture with ``scan_en`` low and
-``test_mode`` high is not timed yet. The tester must hold
-``core_rst_n`` and every ``laneN_rst_n`` high while the chains shift,
-because shift mode is timed with the resets held inactive and the test-mode
-reset bypass is timed in no mode. In shift mode the scan inputs and
-outputs have the tester's budget of 5,000 ps. In functional mode a scan
-output has no receiver and keeps a nominal output delay of 100 ps (section
-4.4 of the *Dongying-SRE timing constraints*).
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each SDFH flop passes
+its scan input to ``QN``, so a chain with an odd number of flops inverts
+the pattern, as the scan shift check also reports. A lockup latch
+(``DLLx1_ASAP7_75t_R``, clocked by the tree before it) joins each lane to
+the next in chains 2p+1, twelve in all. No chain ends on the first stage of
+a synchronizer. The lane-side registers of each lane reset group clear
+asynchronously and are not scan flops, and neither are the release flops of
+the reset synchronizers.
 
-The chains are listed below.
+The chains are shifted with the ports set as listed below. A full load
+takes 4,295 scan clock cycles, 43.0 us at 100 MHz.
 
-==================  ============================================================
-Chain               Registers
-==================  ============================================================
-``2p``              core-clock registers of partition ``u_channelp`` (p = 0 to 3)
-``2p+1``            lane-clock registers of partition ``u_channelp``, with a
-                    lockup latch where the chain passes between lane trees
-``8``, ``9``        registers of the top
-==================  ============================================================
+=================================  ===============================================
+Port                               While shifting
+=================================  ===============================================
+``test_mode``, ``scan_en``         high
+``core_rst_n``, ``laneN_rst_n``    high, because shift mode is timed with every
+                                   reset inactive
+``core_clk``, ``laneN_clk``        low
+``scan_clk``                       at most 100 MHz
+``scan_in[9:0]``                   driven at the middle of the scan period (input
+                                   delay 5,000 ps against the mean scan clock
+                                   arrival)
+``scan_out[9:0]``                  strobed at the end of the scan period (output
+                                   delay 0 to 5,000 ps)
+=================================  ===============================================
 
-The lane-domain registers of each lane reset group clear asynchronously
-and are left out of the chains, as are the release flops of the reset
-synchronizers. No chain ends on the first stage of a synchronizer. Chain
-lengths are known only after scan insertion.
+Shift mode passed sign-off with +4,095.0 ps setup slack at SS at the top
+and +4,641.6 ps in the partition (run at 5798185). In functional mode a
+scan output shows the last register of its chain and has no receiver, and
+it keeps a nominal output delay of 100 ps (*Dongying-SRE timing
+constraints*, section 4.4).
 
-5 Power
-=======
+With ``test_mode`` high and ``scan_en`` low the block works as in
+functional mode, with every register and macro on ``scan_clk`` and the
+lane and core clock pins unused (*Dongying-SRE specification*, section
+2.2). The lane pins are then sampled on the rising edge of ``scan_clk``,
+the credit toggles change on it, and each reset pin holds its registers in
+reset while it is low and releases them at once. A tester can therefore
+run functional cycles at the scan clock's rate between loads. This state
+is used in simulation only. No timing mode covers it, and the clocks of a
+capture at speed are not defined.
 
-The block has one supply pair, VDD and VSS, at 0.7 V typical and 0.63 V
-at the slow corner. The static IR limit of 3% per rail is shared as 1.0%
-for the partition and 2.0% for the top. The partition's grid is fed from
-the top's grid on M6, and the top's grid from the bumps on M9. The power
-check takes 6 mW for each of the eight banks and 2 mW for each of the
-sixteen FIFO macros. To reach those figures the sign-off configuration adds
-2.9 mW to the Liberty power of each bank and 0.7 mW to that of each FIFO
-macro. These are estimates from the typical-only SRAM views, derived in
-section 8.11 of the specification, until the workload run gives the
-macros' power. The block's total power has not been measured yet.
+4 Supply and power
+==================
+
+4.1 Supply grid
+---------------
+
+The block has one supply pair, VDD and VSS, at 0.7 V typical and 0.63 V at
+the slow corner. The chip's bumps land on the top's supply pins, which are
+M9 straps running from the south to the north core edge. The supply pins
+of both levels are listed below. The top's M7 straps join the partitions'
+M6 pins, which is the only feed of a partition's grid.
+
+=========  ========  =====  ==============  =========  ==========  ================
+Level      Nets      Layer  Straps per net  Direction  Width (um)  Least pitch (um)
+=========  ========  =====  ==============  =========  ==========  ================
+top        VDD, VSS  M9     27              upright    1.600       21.600
+partition  VDD, VSS  M6     14              level      0.288       2.700
+=========  ========  =====  ==============  =========  ==========  ================
+
+Each VSS strap of the top runs 3.2 um west of a VDD strap. The partition's
+straps leave out the M6 bands, so its pitch is wider across each band.
+
+The grid layers of both levels are listed below, as the supply grid
+scripts of each level draw them. The top keeps its M5 and M6 straps off
+the partitions.
+
+==========  ===========================================  ===========================================
+Layer       Top                                          Partition
+==========  ===========================================  ===========================================
+M1, M2      rails of 0.018 um on every row               rails of 0.018 um on every row
+M5          0.120 um straps, pairs at 5.4 um, and at     0.120 um straps, pairs at 5.4 um, and at
+            2.7 um over the bank supply pins on M4       2.7 um over the FIFO macro pins on M4
+M6          0.288 um straps, pairs at 5.4 um             0.288 um straps, pairs at 2.7 um, the
+                                                         supply pins
+M7          0.544 um straps, pairs at 10.8 um over the   none
+            whole top
+M8, M9      1.6 um straps, pairs at 21.6 um              none
+==========  ===========================================  ===========================================
+
+4.2 IR drop and power
+---------------------
+
+Static IR drop is judged at the workload's power, with each level fed at
+its supply pins on its top supply layer, the top on M9 and the partition
+on M6. The drop in the chip's bumps and package is therefore not part of
+these figures. The limit of 3% per rail is shared as 1.0% for the
+partition and 2.0% for the top, because the partition's grid is fed from
+the top's and their drops add (*Dongying-SRE specification*, section
+8.10). The figures are listed below (run at 5798185).
+
+=========  ===========  ===========================  ==================================
+Level      Limit        Static IR drop               Power, workload at TT
+=========  ===========  ===========================  ==================================
+partition  1.0%, 7 mV   0.69%, worst rail            16.4 mW
+top        2.0%, 14 mV  1.57%, worst rail            137.6 mW, the four partitions at
+                                                     16.4 mW each included
+sum        3% per rail  2.27% on VDD, 2.00% on VSS   -
+                        (own check ``ir_sum``)
+=========  ===========  ===========================  ==================================
+
+The power is that of the workload run, the testbench's full load of
+25,600 MB/s, with the parasitics of the routed layout. Each bank is taken
+at 6 mW and each FIFO macro at 2 mW, by adding 2.9 mW and 0.7 mW to the
+power of their Liberty views (*Dongying-SRE specification*, section 8.11).
+Those views are typical-only, so the power and the IR drop are estimates.
+
+5 What was not checked
+======================
+
+The sign-off and the project's own checks leave out the items below.
+
+==================================  ==============================================================
+Item                                State
+==================================  ==============================================================
+Release run                         Not made. The run at 5798185 ran without the release bars.
+DRC                                 The kit has no sign-off deck. The deck runs on the windows
+                                    that sign-off draws, 236 of the top's 1,180. Markers in rules
+                                    that stock blocks break too are not judged (146,098 in the
+                                    top's windows in the run at e5d4e78, whose figures the run at
+                                    5798185 repeated). The SRAM macros have no layout and enter
+                                    DRC as their LEF pins.
+SRAM views                          Typical only. The macros are timed with 10% derate at every
+                                    corner, and their power rests on the ``macro_mw`` estimates.
+Capture                             No capture mode is timed. Test mode with ``scan_en`` low is
+                                    simulated only, and the reset bypass of test mode is timed
+                                    in no mode.
+Test-mode logic in the testbench    The functional testbench never sets ``test_mode``, so
+                                    mutants of the clock muxes and of the reset bypass survive.
+                                    Test mode is exercised by the scan shift simulation only.
+Clock trees at FF                   Core and lane trees were measured flat at SS only. The FF
+                                    figures of section 2.1 come from the layout flow's report,
+                                    which ends at the partitions' clock pins.
+Crosstalk                           Not included in the project's own timing checks.
+Chip supply                         The IR figures start at the top's M9 pins, and the two
+                                    levels' drops are added, not solved as one grid.
+Antenna                             ASAP7 has no antenna rules, so the check had nothing to judge.
+Rebuild queued behind the other     Open in the sign-off's list of pending items. A rebuilt
+slot                                chunk that waits for the other slot's rebuild left the drain
+                                    1,207 core cycles after its slot's close in the conflict
+                                    run, against 1,000 a chunk. The rebuild itself meets its
+                                    1,000 cycles (815 from the close with the sequencer idle).
+                                    The *Dongying-SRE specification* derives about 1,284 cycles
+                                    for the worst wait (section 8.6).
+==================================  ==============================================================
 
 6 Hand-off views
 ================
