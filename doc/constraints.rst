@@ -214,3 +214,73 @@ passes on that partition and, with the partition's placed views, on a
 synthesized top, except for the partition scan outputs, which the views
 written before stitching do not yet time. The routed database of either
 level has not been checked against these constraints yet.
+
+9 Hand-off constraints
+======================
+
+The constraint files above source the sign-off helper for the mean clock
+arrival, which an integrator does not have. ``make handoff-sdc`` therefore
+writes one stand-alone file for each level and mode,
+``build/handoff/LEVEL/LEVEL_MODE.sdc``, from a timing session of the routed
+level (``build/LEVEL/final.v`` and ``final.spef``, with SS and FF loaded
+together). The top is timed with the partition's timing views of each
+corner, as sign-off times it. Every constraint that the project's file runs
+is written with its values as resolved, in ps and fF, under the section
+titles and with the reason comments of the project's files. A budget
+against the mean clock arrival is written with the register clock pin that
+the helper picked (``-reference_pin``), which is the register nearest the
+mean at both corners. The files name registers of the routed netlists, so
+they are written again for every new layout.
+
+9.1 Read-back check
+-------------------
+
+Each file is read back in a fresh session of the same kind, and so is the
+project's own file of that level and mode. The two sessions must give the
+same worst setup and hold slack at SS and FF within 0.1 ps. The constraints
+that the timer writes back from each session must be the same lines, and
+the hand-off file must add no warning to those of the project's file. A
+session that stops or leaves a table that cannot be read fails the check.
+The comparison is written to ``build/handoff/sdc_check.txt``. On the
+routed databases of both levels the check passed. Both files gave the
+worst slacks below, with a difference of 0.00 ps in every row.
+
+===========  =====  ======  ================  ===============
+Level        Mode   Corner  Setup slack (ps)  Hold slack (ps)
+===========  =====  ======  ================  ===============
+sre_channel  func   SS                 66.70            50.15
+sre_channel  func   FF                223.63            19.45
+sre_channel  shift  SS               4607.47            50.15
+sre_channel  shift  FF               4756.52            19.45
+sre_top      func   SS                 38.26            59.55
+sre_top      func   FF                211.50            20.96
+sre_top      shift  SS               4016.20            59.55
+sre_top      shift  FF               4456.73            20.96
+===========  =====  ======  ================  ===============
+
+The constraints written back were the same 1,665, 1,237, 4,576 and 3,406
+lines for the four files in the order above. ``make handoff-sdc-bad``
+shows the check failing on two faulty copies of the partition's functional
+file. With the input budget of the core ports raised from 565 to 700 ps,
+setup slack falls by 47.88 ps at SS and 106.37 ps at FF and 101 lines of the
+written-back constraints differ. A copy cut short inside a command cannot
+be read, and the check fails for want of a table.
+
+9.2 Limits of the comparison
+----------------------------
+
+Sign-off reads each corner in a session of its own, where the helper picks
+the register nearest that corner's mean, which is not always the register
+of the hand-off file. The common clock path to a different register moves
+the slack of port paths. Read in sessions of one corner, the two files gave
+the same worst hold slack, worst setup slack within 0.24 ps (on port paths
+with more than 200 ps of slack) and port path slack within 3.9 ps. These
+figures were taken once and are not part of the check.
+
+A flat session of the top, with the partition's netlist and parasitics in
+each instance, averages the core clock over the partitions' registers as
+well, so the project's top files pick a partition register there. Flat
+worst setup at FF in functional mode was then 213.4 ps with the project's
+file against 211.5 ps with the hand-off file. The top has no register on a
+lane clock, so the scan outputs of chains 2p+1 count from the lane clock
+pin in sign-off and in the hand-off file alike.
