@@ -30,23 +30,30 @@ RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC     := $(CURDIR)/constraints/$(LEVEL)_flow.sdc
 REPORT_SDC   := $(firstword $(wildcard $(CURDIR)/constraints/$(LEVEL)_func.sdc) $(FLOW_SDC))
 ABSTRACT_SDC := $(firstword $(wildcard $(CURDIR)/constraints/$(LEVEL)_views.sdc) $(REPORT_SDC))
+ABSTRACT_SHIFT_SDC := $(CURDIR)/constraints/$(LEVEL)_shift_views.sdc
 
 PARTITION_ABSTRACT := $(CURDIR)/build/$(PARTITION)/abstract
 PARTITION_LEF      := $(PARTITION_ABSTRACT)/$(PARTITION).lef
 PARTITION_LIB_SS   := $(PARTITION_ABSTRACT)/$(PARTITION)_SS.lib
 PARTITION_LIB_FF   := $(PARTITION_ABSTRACT)/$(PARTITION)_FF.lib
 PARTITION_LIB_TT   := $(PARTITION_ABSTRACT)/$(PARTITION)_TT.lib
+PARTITION_SHIFT_LIBS := $(PARTITION_ABSTRACT)/$(PARTITION)_shift_SS.lib $(PARTITION_ABSTRACT)/$(PARTITION)_shift_FF.lib
+
+# Timing views of each level, by mode and corner
+VIEW_NAMES := SS FF TT shift_SS shift_FF
 
 ifeq ($(LEVEL),$(PARTITION))
 MACRO_MASTERS    := fakeregfile_64x64
 SYNTH_PARAMETERS :=
 SYNTH_BLACKBOXES :=
 LEVEL_VIEWS      :=
+SHIFT_VIEWS      :=
 else ifeq ($(LEVEL),$(TOP))
 MACRO_MASTERS    := fakeram_256x128
 SYNTH_PARAMETERS := BANKS=$(BANKS)
 SYNTH_BLACKBOXES := $(PARTITION)
 LEVEL_VIEWS      := $(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF)
+SHIFT_VIEWS      := $(PARTITION_SHIFT_LIBS)
 else
 $(error LEVEL must be $(PARTITION) or $(TOP))
 endif
@@ -63,7 +70,7 @@ MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 # SLVT pricing in synthesis, held so that SLVT stays under 28% of the cells
 SLVT_LEAK_PRICE ?= 0.04
 
-export LEVEL THREADS PLATFORM_DIR FLOW_SDC REPORT_SDC ABSTRACT_SDC
+export LEVEL THREADS PLATFORM_DIR FLOW_SDC REPORT_SDC ABSTRACT_SDC ABSTRACT_SHIFT_SDC
 export FLOW_DIR     := $(CURDIR)/flow
 export BUILD_DIR    := $(B)
 export FLOW_THREADS := $(THREADS)
@@ -102,8 +109,8 @@ ECO_INPUTS       := $(B)/route/route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl
 FINAL_INPUTS     := $(B)/eco/eco.odb $(FLOW_SDC) $(FLOW_COMMON) flow/final.tcl $(LEVEL_VIEWS)
 GDS_INPUTS       := $(B)/final.def flow/gds.py $(GDS_FILES)
 REPORT_INPUTS    := $(B)/place/place.odb $(REPORT_SDC) $(FLOW_COMMON) flow/report.tcl
-ABSTRACT_INPUTS  := $(B)/final.def $(ABSTRACT_SDC) $(FLOW_COMMON) \
-                    flow/abstract.tcl flow/abstract_timing.tcl
+ABSTRACT_INPUTS  := $(B)/final.def $(ABSTRACT_SDC) $(ABSTRACT_SHIFT_SDC) $(FLOW_COMMON) \
+                    flow/abstract.tcl flow/abstract_timing.tcl $(SHIFT_VIEWS)
 
 $(eval $(call stamp_rule,$(B)/synth/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_PARAMETERS) $(SLVT_LEAK_PRICE)))
 $(eval $(call stamp_rule,$(B)/floorplan/inputs.sha,$(FLOORPLAN_INPUTS),))
@@ -142,7 +149,7 @@ abstract:
 
 # The top reads the partition's views, which its own flow keeps current
 ifeq ($(LEVEL),$(TOP))
-$(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT): partition-views
+$(PARTITION_LEF) $(PARTITION_LIB_SS) $(PARTITION_LIB_FF) $(PARTITION_LIB_TT) $(PARTITION_SHIFT_LIBS): partition-views
 partition-views:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) $(PARTITION_ABSTRACT)/views.done
 
@@ -213,14 +220,15 @@ $(B)/final.gds: $(B)/gds/inputs.sha
 $(B)/reports/place.figures: $(B)/reports/inputs.sha
 	$(call layout_stage,flow/report.tcl,report)
 
-# Views of the routed partition: the LEF, then Liberty of each corner in a
-# session of its own
+# Views of the routed level: the LEF, then Liberty of each mode and corner
+# in a session of its own
 $(B)/abstract/views.done: $(B)/abstract/inputs.sha
 	$(call layout_stage,flow/abstract.tcl,abstract)
-	for corner in SS FF TT; do \
-	  ABSTRACT_CORNER=$$corner $(call run_layout,flow/abstract_timing.tcl) 2>&1 \
-	    | tee $(LOGS)/abstract_$$corner.log || exit 1; \
-	  $(call check_layout_log,$(LOGS)/abstract_$$corner.log) || exit 1; \
+	for view in $(VIEW_NAMES); do \
+	  case $$view in shift_*) mode=shift;; *) mode=func;; esac; \
+	  ABSTRACT_MODE=$$mode ABSTRACT_CORNER=$${view#shift_} $(call run_layout,flow/abstract_timing.tcl) 2>&1 \
+	    | tee $(LOGS)/abstract_$$view.log || exit 1; \
+	  $(call check_layout_log,$(LOGS)/abstract_$$view.log) || exit 1; \
 	done
 	touch $@
 
