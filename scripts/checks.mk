@@ -146,6 +146,7 @@ check-lane-window: lane-window-$(PARTITION) lane-window-$(TOP)
 .PHONY: lane-window-$(PARTITION) lane-window-$(TOP)
 lane-window-$(PARTITION) lane-window-$(TOP): lane-window-%: $(CHECK_PREPARE)
 	@mkdir -p $(CHECK_DIR)/lane_window_$*
+	@rm -f $(CHECK_DIR)/lane_window_$*/lane_report.txt
 	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,$(check_key_$*),SS,func,$(CHECK_DIR)/lane_window_$*/SS.tsv)
 	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,$(check_key_$*),FF,func,$(CHECK_DIR)/lane_window_$*/FF.tsv)
 	python3 $(CHECK_SCRIPTS)/timing_judge.py lane-window --name lane_window_$* --stage $(CHECK_STAGE) --level $* \
@@ -163,6 +164,7 @@ bad_lane_LANES      := 3
 
 check-lane-window-bad:
 	@mkdir -p $(CHECK_DIR)/tests/lane_window
+	@rm -f $(CHECK_DIR)/tests/lane_window/lane_report.txt
 	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,bad_lane,SS,func,$(CHECK_DIR)/tests/lane_window/SS.tsv)
 	$(call timing_session,$(CHECK_SCRIPTS)/lane_window.tcl,bad_lane,FF,func,$(CHECK_DIR)/tests/lane_window/FF.tsv)
 	$(call expect_rejection,python3 $(CHECK_SCRIPTS)/timing_judge.py lane-window --name lane_window_bad \

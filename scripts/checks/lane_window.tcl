@@ -8,6 +8,7 @@ set lane_count [env_value CHECK_LANES]
 
 set table [open_table {lane corner setup_ps hold_ps insertion_ps insertion_min_ps skew_ps
                        capture_registers sinks sinks_off_tree clocks}]
+set report_rows {}
 
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set clock [get_clocks -quiet lane${lane}_clk]
@@ -45,8 +46,57 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     if {![on_clock_tree $pin]} { incr off_tree }
   }
 
+  set insertion [tcl::mathfunc::max {*}$sink_arrivals]
   puts $table [join [list $lane $check_corner [picoseconds $setup] [picoseconds $hold] \
-    [picoseconds [tcl::mathfunc::max {*}$sink_arrivals]] [picoseconds [tcl::mathfunc::min {*}$sink_arrivals]] \
+    [picoseconds $insertion] [picoseconds [tcl::mathfunc::min {*}$sink_arrivals]] \
     [picoseconds $skew] [dict size $capture_pins] [llength $sinks] $off_tree $check_clocks] \t]
+
+  # Partition instance of the lane, from its first capture register
+  set register [lindex [dict keys $capture_pins] 0]
+  set partition [expr {[string first / $register] > 0 ? [lindex [split $register /] 0] : $check_top}]
+  lappend report_rows [format "%4d  %-12s  %-6s  %12s  %11s  %9s  %6s" $lane $partition $check_corner \
+    [picoseconds $setup] [picoseconds $hold] [picoseconds $insertion] [picoseconds $skew]]
 }
 close $table
+
+# ----------------------------------------------------------------------------
+# Lane report
+# ----------------------------------------------------------------------------
+# One table of every lane at every corner run. Each session keeps the rows
+# and parasitics of the other corners already in the report, so the
+# report is complete once the last corner has run.
+set report_file [file join [file dirname $check_out] lane_report.txt]
+set parasitics "Parasitics at $check_corner: [env_value CHECK_SPEF]"
+if {[llength $block_instances]} {
+  append parasitics ", [env_value CHECK_BLOCK_SPEF] in [join $block_instances {, }]"
+}
+set parasitics_lines [list $parasitics]
+if {[file exists $report_file]} {
+  set input [open $report_file r]
+  foreach line [split [read $input] \n] {
+    if {[regexp {^\s*\d+\s+\S+\s+(\S+)\s} $line -> corner] && $corner ne $check_corner} {
+      lappend report_rows $line
+    } elseif {[regexp {^Parasitics at (\S+):} $line -> corner] && $corner ne $check_corner} {
+      lappend parasitics_lines $line
+    }
+  }
+  close $input
+}
+set report_rows [lsort -command {apply {{a b} {
+  set order [expr {[lindex $a 0] - [lindex $b 0]}]
+  if {$order == 0} { set order [string compare [lindex $a 2] [lindex $b 2]] }
+  return $order
+}}} $report_rows]
+
+set output [open $report_file w]
+puts $output "Lane window margins and lane clock trees of $check_top, functional mode"
+puts $output ""
+puts $output "Netlists: [join [env_value CHECK_NETLISTS] {, }]"
+puts $output [join [lsort $parasitics_lines] \n]
+puts $output "Clocks: $check_clocks"
+puts $output ""
+puts $output "Lane  Partition     Corner  Setup margin  Hold margin  Insertion    Skew"
+puts $output "                            (ps)          (ps)         (ps)         (ps)"
+puts $output "----  ------------  ------  ------------  -----------  ---------  ------"
+puts $output [join $report_rows \n]
+close $output
