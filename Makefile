@@ -284,26 +284,137 @@ equiv-run:
 # ----------------------------------------------------------------------------
 # Views of the current level and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: views handoff handoff-level
+.PHONY: views handoff handoff-level handoff-lanes handoff-manifest handoff-manifest-bad views-check \
+        views-check-bad
 
 views: $(B)/abstract/views.done
 
-# GDS, LEF, Liberty of each corner, netlist, SPEF and the constraints of
-# both modes, for each level
-HANDOFF := $(CURDIR)/build/handoff
+HANDOFF      := $(CURDIR)/build/handoff
+HANDOFF_WORK := $(CURDIR)/build/handoff_work
 
+# Stand-alone constraints of both modes, target handoff-sdc
+-include scripts/handoff_sdc.mk
+
+# Layouts, views and constraints from the routed databases in build/, then
+# the view check, the lane report and the manifest. A failing check does
+# not stop the later steps, so the folder is complete, and the target fails
+# at the end.
 handoff:
+	@grep -Eqs '^handoff-sdc *:' scripts/handoff_sdc.mk || \
+	  { echo "FAIL hand-off: scripts/handoff_sdc.mk defines no handoff-sdc target," \
+	    "so the constraints of the func and shift modes cannot be written"; exit 1; }
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) handoff-level
 	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) handoff-level
+	$(MAKE) THREADS=$(THREADS) handoff-sdc
+	@status=0; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) handoff-lanes || status=1; \
+	$(MAKE) handoff-manifest || status=1; \
+	exit $$status
 
 handoff-level: $(B)/final.gds $(B)/abstract/views.done
-	@mkdir -p $(HANDOFF)/$(LEVEL)
+	rm -rf $(HANDOFF)/$(LEVEL)
+	mkdir -p $(HANDOFF)/$(LEVEL)
 	cp $(B)/final.gds $(B)/final.v $(B)/final.spef $(B)/final.def $(HANDOFF)/$(LEVEL)/
-	cp $(B)/abstract/$(LEVEL).lef $(B)/abstract/$(LEVEL)_SS.lib $(B)/abstract/$(LEVEL)_FF.lib \
-	  $(B)/abstract/$(LEVEL)_TT.lib $(HANDOFF)/$(LEVEL)/
-	cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc constraints/$(LEVEL)_common.sdc \
-	  $(wildcard constraints/$(LEVEL)_interfaces.sdc) $(HANDOFF)/$(LEVEL)/
-	@ls -l $(HANDOFF)/$(LEVEL)
+	cp $(B)/abstract/$(LEVEL).lef $(foreach view,$(VIEW_NAMES),$(B)/abstract/$(LEVEL)_$(view).lib) \
+	  $(HANDOFF)/$(LEVEL)/
+
+# ----------------------------------------------------------------------------
+# Partition views against flat timing
+# ----------------------------------------------------------------------------
+# Named paths through the partition pins are timed on the top twice at each
+# corner: flat, with the partition's netlist and parasitics in each
+# instance, and with the partition's view. Both read the routed databases
+# in build/, so the difference is that of the view alone.
+VIEW_CHECK        := $(HANDOFF_WORK)/views/check
+VIEW_TOLERANCE_PS := 5
+
+VIEW_TOP_NETLIST     = $(CURDIR)/build/$(TOP)/final.v
+VIEW_TOP_SPEF        = $(CURDIR)/build/$(TOP)/final.spef
+VIEW_CHANNEL_NETLIST = $(CURDIR)/build/$(PARTITION)/final.v
+VIEW_CHANNEL_SPEF    = $(CURDIR)/build/$(PARTITION)/final.spef
+
+# $(call view_paths_flat,CORNER,TABLE): flat timing of the top
+define view_paths_flat
+	CHECK_TOP=$(TOP) CHECK_NETLISTS="$(VIEW_CHANNEL_NETLIST) $(VIEW_TOP_NETLIST)" \
+	CHECK_SPEF=$(VIEW_TOP_SPEF) CHECK_BLOCK_SPEF=$(VIEW_CHANNEL_SPEF) \
+	CHECK_BLOCK_INSTANCES="$(flat_INSTANCES)" CHECK_SDC="$(flat_SDC_func)" \
+	CHECK_MACRO_LIBS="$(BANK_LIB) $(FIFO_LIB)" CHECK_CLOCKS=propagated CHECK_CORNER=$(1) \
+	CHECK_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(call check_layout,scripts/view_paths.tcl) \
+	  > $(2:.tsv=.log) 2>&1 || grep -h '^FAIL' $(2:.tsv=.log) || tail -n 5 $(2:.tsv=.log)
+endef
+
+# $(call view_paths_view,CORNER,LIBERTY,TABLE): the top with the partition's view
+define view_paths_view
+	CHECK_TOP=$(TOP) CHECK_NETLISTS="$(VIEW_TOP_NETLIST)" CHECK_SPEF=$(VIEW_TOP_SPEF) \
+	CHECK_SDC="constraints/$(TOP)_func.sdc" CHECK_MACRO_LIBS="$(BANK_LIB) $(2)" \
+	CHECK_CLOCKS=propagated CHECK_CORNER=$(1) CHECK_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call check_layout,scripts/view_paths.tcl) \
+	  > $(3:.tsv=.log) 2>&1 || grep -h '^FAIL' $(3:.tsv=.log) || tail -n 5 $(3:.tsv=.log)
+endef
+
+views-check:
+	@rm -rf $(VIEW_CHECK) $(HANDOFF)/views_check.txt && mkdir -p $(VIEW_CHECK) $(HANDOFF)
+	$(call view_paths_flat,SS,$(VIEW_CHECK)/flat_SS.tsv)
+	$(call view_paths_view,SS,$(PARTITION_LIB_SS),$(VIEW_CHECK)/view_SS.tsv)
+	$(call view_paths_flat,FF,$(VIEW_CHECK)/flat_FF.tsv)
+	$(call view_paths_view,FF,$(PARTITION_LIB_FF),$(VIEW_CHECK)/view_FF.tsv)
+	$(call view_paths_flat,TT,$(VIEW_CHECK)/flat_TT.tsv)
+	$(call view_paths_view,TT,$(PARTITION_LIB_TT),$(VIEW_CHECK)/view_TT.tsv)
+	python3 scripts/views_check.py --dir $(VIEW_CHECK) --corners SS FF TT --top $(TOP) \
+	  --views "$(PARTITION_ABSTRACT)/$(PARTITION)_CORNER.lib" --tolerance $(VIEW_TOLERANCE_PS) \
+	  --out $(HANDOFF)/views_check.txt
+
+# The slow view read at the fast corner, as a view written with several
+# corners loaded would be: the check must name the paths that it moves
+views-check-bad:
+	@rm -rf $(VIEW_CHECK)_bad && mkdir -p $(VIEW_CHECK)_bad
+	$(call view_paths_flat,FF,$(VIEW_CHECK)_bad/flat_FF.tsv)
+	$(call view_paths_view,FF,$(PARTITION_LIB_SS),$(VIEW_CHECK)_bad/view_FF.tsv)
+	$(call expect_rejection,python3 scripts/views_check.py --dir $(VIEW_CHECK)_bad --corners FF --top $(TOP) \
+	  --views "$(PARTITION_LIB_SS) at FF" --tolerance $(VIEW_TOLERANCE_PS) \
+	  --out $(VIEW_CHECK)_bad/views_check.txt,$(VIEW_CHECK)_bad/rejection.txt,\
+	  'write_valid2 setup at FF' 'write_valid2 hold at FF' 'write_credit2 setup at FF')
+	@echo "The view check rejects the slow view at the fast corner"
+
+# ----------------------------------------------------------------------------
+# Lane report and manifest
+# ----------------------------------------------------------------------------
+# The lane window check runs on the handed-off netlists and parasitics, into
+# a folder of its own. Its report is collected whatever its verdict, which
+# the manifest gives.
+LANE_CHECK_DIR := $(HANDOFF_WORK)/checks
+
+handoff-lanes:
+	@mkdir -p $(HANDOFF)
+	@rm -f $(HANDOFF)/lane_report.txt
+	$(MAKE) --no-print-directory lane-window-$(TOP) CHECK_STAGE=final CHECK_DIR=$(LANE_CHECK_DIR) \
+	  CHANNEL_NETLIST=$(VIEW_CHANNEL_NETLIST) TOP_NETLIST=$(VIEW_TOP_NETLIST) \
+	  CHANNEL_SPEF_SS=$(VIEW_CHANNEL_SPEF) CHANNEL_SPEF_FF=$(VIEW_CHANNEL_SPEF) \
+	  TOP_SPEF_SS=$(VIEW_TOP_SPEF) TOP_SPEF_FF=$(VIEW_TOP_SPEF); \
+	status=$$?; \
+	cp $(LANE_CHECK_DIR)/lane_window_$(TOP)/lane_report.txt $(HANDOFF)/lane_report.txt || status=1; \
+	exit $$status
+
+handoff-manifest:
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff build/signoff \
+	  --levels $(PARTITION) $(TOP) --partition $(PARTITION) --top $(TOP) --lanes 16 \
+	  --lane-figures $(LANE_CHECK_DIR)/lane_window_$(TOP).figures
+
+# A copy of the hand-off folder, as links, without the top's fast shift view
+# and with the last lane cut from the lane report
+MANIFEST_BAD := $(HANDOFF_WORK)/manifest_bad
+
+handoff-manifest-bad:
+	@rm -rf $(MANIFEST_BAD) && mkdir -p $(MANIFEST_BAD)
+	cp -rs $(HANDOFF)/. $(MANIFEST_BAD)/
+	rm $(MANIFEST_BAD)/$(TOP)/$(TOP)_shift_FF.lib $(MANIFEST_BAD)/lane_report.txt $(MANIFEST_BAD)/MANIFEST
+	grep -v '^  15 ' $(HANDOFF)/lane_report.txt > $(MANIFEST_BAD)/lane_report.txt
+	$(call expect_rejection,python3 scripts/handoff_manifest.py --handoff $(MANIFEST_BAD) --signoff build/signoff \
+	  --levels $(PARTITION) $(TOP) --partition $(PARTITION) --top $(TOP) --lanes 16 \
+	  --lane-figures $(LANE_CHECK_DIR)/lane_window_$(TOP).figures,$(MANIFEST_BAD)/rejection.txt,\
+	  '$(TOP)/$(TOP)_shift_FF.lib is missing' 'lane report has no row of lane 15 at SS')
+	@echo "The manifest rejects a missing view and a lane report without lane 15"
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -24,7 +24,7 @@ set check_clocks   [env_value CHECK_CLOCKS propagated]
 set check_out      [env_value CHECK_OUT]
 set platform       [env_value PLATFORM_DIR]
 
-if {$check_corner ni {SS FF}} { check_fail "corner $check_corner is neither SS nor FF" }
+if {$check_corner ni {SS FF TT}} { check_fail "corner $check_corner is not SS, FF or TT" }
 if {$check_clocks ni {propagated ideal}} { check_fail "clocks must be propagated or ideal, not $check_clocks" }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_manifest.py: manifest of the hand-off folder
+# ============================================================================
+
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+
+def expected_files(level):
+    """(name, kind, corner, mode) of every file in a level's folder."""
+    files = [
+        ("final.gds", "GDS", "-", "-"),
+        ("final.def", "DEF", "-", "-"),
+        ("final.v", "netlist", "-", "-"),
+        ("final.spef", "SPEF", "all", "-"),
+        (f"{level}.lef", "LEF", "-", "-"),
+    ]
+    for corner in ("SS", "FF", "TT"):
+        files.append((f"{level}_{corner}.lib", "Liberty", corner, "func"))
+    for corner in ("SS", "FF"):
+        files.append((f"{level}_shift_{corner}.lib", "Liberty", corner, "shift"))
+    for mode in ("func", "shift"):
+        files.append((f"{level}_{mode}.sdc", "SDC", "all", mode))
+    return files
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def utc(seconds):
+    return datetime.datetime.fromtimestamp(seconds, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
+    if head.returncode != 0:
+        return None
+    changed = subprocess.run(["git", "diff", "--quiet", "HEAD", "--"]).returncode != 0
+    return head.stdout.strip() + ("-dirty" if changed else "")
+
+
+def signoff_line(level, report_path, handoff_dir):
+    """Verdict and time of the level's sign-off run, and whether it saw the handed-off layout."""
+    if not os.path.isfile(report_path):
+        return "no sign-off report in build/signoff"
+    with open(report_path) as source:
+        report = json.load(source)
+    verdict = report.get("verdict", "no verdict")
+    text = f"{verdict}, report written {utc(os.path.getmtime(report_path))}"
+    failed = [name for name, check in report.get("checks", {}).items()
+              if isinstance(check, dict) and check.get("status") in ("fail", "error")]
+    if failed:
+        text += f", checks failed: {', '.join(failed)}"
+    inputs = report.get("inputs", {})
+    compared = []
+    for name in ("final.def", "final.gds"):
+        signed = inputs.get(f"build/{level}/{name}")
+        handed = os.path.join(handoff_dir, level, name)
+        if signed is None or not os.path.isfile(handed):
+            compared.append(f"{name} not compared")
+        elif signed == sha256(handed):
+            compared.append(f"{name} the same")
+        else:
+            compared.append(f"{name} differs")
+    return text + f"; against the hand-off: {', '.join(compared)}"
+
+
+def lane_rows(path, lanes):
+    """Faults of the lane report: every lane at SS and FF."""
+    found = set()
+    with open(path) as report:
+        for line in report:
+            match = re.match(r"\s*(\d+)\s+\S+\s+(SS|FF)\s+-?\d", line)
+            if match:
+                found.add((int(match.group(1)), match.group(2)))
+    return [f"lane report has no row of lane {lane} at {corner}"
+            for lane in range(lanes) for corner in ("SS", "FF") if (lane, corner) not in found]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--partition", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--lane-figures", required=True)
+    args = parser.parse_args()
+
+    faults = []
+    rows = []
+    known = set()
+    for level in args.levels:
+        for name, kind, corner, mode in expected_files(level):
+            relative = f"{level}/{name}"
+            known.add(relative)
+            rows.append((relative, level, kind, corner, mode))
+    rows.append(("sdc_check.txt", "both", "SDC check", "SS FF", "both"))
+    rows.append(("views_check.txt", args.partition, "view check", "SS FF TT", "func"))
+    rows.append(("lane_report.txt", args.top, "lane report", "SS FF", "func"))
+    known.update(("sdc_check.txt", "views_check.txt", "lane_report.txt", "MANIFEST"))
+
+    listed = []
+    for relative, level, kind, corner, mode in rows:
+        path = os.path.join(args.handoff, relative)
+        if os.path.isfile(path):
+            listed.append(f"{relative:<38}  {level:<11}  {kind:<11}  {corner:<8}  {mode:<5}"
+                          f"  {os.path.getsize(path):>11}  {sha256(path)[:16]}")
+        else:
+            listed.append(f"{relative:<38}  {level:<11}  {kind:<11}  {corner:<8}  {mode:<5}"
+                          f"  {'missing':>11}")
+            faults.append(f"{relative} is missing")
+
+    others = []
+    for folder, _, names in os.walk(args.handoff):
+        for name in names:
+            relative = os.path.relpath(os.path.join(folder, name), args.handoff)
+            if relative not in known:
+                others.append(relative)
+
+    lane_report = os.path.join(args.handoff, "lane_report.txt")
+    if os.path.isfile(lane_report):
+        faults.extend(lane_rows(lane_report, args.lanes))
+    lane_verdict = "no verdict: the check wrote no figures"
+    if os.path.isfile(args.lane_figures):
+        with open(args.lane_figures) as figures:
+            text = figures.read()
+        result = re.search(r"^RESULT (\S+)", text, re.M)
+        misses = re.findall(r"^FAIL (.*)$", text, re.M)
+        if result:
+            lane_verdict = result.group(1) + (f" ({'; '.join(misses)})" if misses else "")
+    else:
+        faults.append(f"no figures of the lane window check in {args.lane_figures}")
+
+    views_verdict = "no verdict: the check wrote no table"
+    views_check = os.path.join(args.handoff, "views_check.txt")
+    if os.path.isfile(views_check):
+        with open(views_check) as table:
+            text = table.read()
+        result = re.search(r"^RESULT (\S+)", text, re.M)
+        misses = len(re.findall(r"^FAIL: ", text, re.M))
+        if result:
+            views_verdict = result.group(1) + (f" ({misses} paths over the tolerance or untimed)" if misses else "")
+
+    revision = commit()
+    if revision is None:
+        faults.append("the commit cannot be read: not a git checkout")
+
+    manifest = os.path.join(args.handoff, "MANIFEST")
+    with open(manifest, "w") as output:
+        output.write("Dongying-SRE hand-off\n\n")
+        output.write(f"Commit: {revision or 'unknown'}\n")
+        output.write(f"Written: {utc(datetime.datetime.now().timestamp())}\n\n")
+        output.write("Sign-off run of each level (build/signoff):\n\n")
+        for level in args.levels:
+            report = os.path.join(args.signoff, level, "report.json")
+            output.write(f"  {level:<11}  {signoff_line(level, report, args.handoff)}\n")
+        output.write(f"\nPartition views against flat timing: {views_verdict}\n")
+        output.write(f"Lane window check on the handed-off layout: {lane_verdict}\n\n")
+        output.write("SPEF: one extraction of each level, for every corner.\n")
+        output.write("SDC corner 'all': the constraints hold at every corner.\n\n")
+        output.write("File                                    Level        Kind         Corner    Mode"
+                     "         Bytes  SHA-256\n")
+        output.write("--------------------------------------  -----------  -----------  --------  -----"
+                     "  -----------  ----------------\n")
+        output.write("\n".join(listed) + "\n")
+        if others:
+            output.write("\nOther files in the folder:\n\n")
+            output.write("".join(f"  {name}\n" for name in sorted(others)))
+        if faults:
+            output.write("\n" + "".join(f"FAIL: {fault}\n" for fault in faults))
+
+    with open(manifest) as written:
+        sys.stdout.write(written.read())
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
