@@ -460,30 +460,151 @@ slot                                chunk that waits for the other slot's rebuil
 6 Hand-off views
 ================
 
-``make handoff`` builds the views below into ``build/handoff/``, one folder
-for each level (``sre_channel`` and ``sre_top``), and builds a level to GDS
-first where it needs to. ``make signoff`` rebuilds both levels to GDS, the
-ECO stage included, runs the sign-off command on each level and then the
-project's own checks. No run record covers either target yet.
+``make handoff`` collects the hand-off database in ``build/handoff/`` from
+the routed levels in ``build/``. It builds each level to GDS and its views
+first where they are out of date, writes the constraints of both modes with
+``make handoff-sdc``, runs the view check and the lane window check, and
+writes the manifest. A failing check does not stop the later steps, so the
+folder is complete, and the target then fails at the end.
 
-=========  ==============================================  =====================================
-View       Content                                         Files in each level's folder
-=========  ==============================================  =====================================
-GDS        routed layout with the cell layouts merged      ``final.gds``
-DEF        routed layout                                   ``final.def``
-LEF        abstract                                        ``LEVEL.lef``
-Liberty    timing model at SS, FF and TT, functional mode  ``LEVEL_SS.lib``, ``LEVEL_FF.lib``,
-                                                           ``LEVEL_TT.lib``
-Netlist    routed gate-level Verilog without taps and      ``final.v``
-           fillers
-SPEF       parasitics of the routed level, from the        ``final.spef``
-           flow's extraction for timing
-SDC        constraints of the func and shift modes and     ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,
-           the shared files that they read                 ``LEVEL_common.sdc``,
-                                                           ``LEVEL_interfaces.sdc``
-=========  ==============================================  =====================================
+The files in the folder of each level (``sre_channel/``, ``sre_top/``) are
+listed below.
 
-The kit's SRAM macros have no layout, so they stay empty cells in the GDS.
-The Liberty views are written with ``test_mode`` at 0. The top's shift mode
-therefore does not time the lane-clock chains inside the partitions, which
-the partition's own shift mode times.
+=======  =========================================  =========================  ======================
+View     Content                                    File                       Corners and modes
+=======  =========================================  =========================  ======================
+GDS      routed layout with the cell layouts        ``final.gds``              -
+         merged
+DEF      routed layout                              ``final.def``              -
+Netlist  routed Verilog without taps and fillers    ``final.v``                -
+SPEF     parasitics of the flow's extraction        ``final.spef``             one file for every
+                                                                               corner
+LEF      abstract, with the partition's M6 bands    ``LEVEL.lef``              -
+         open
+Liberty  timing view                                ``LEVEL_SS.lib``,          SS, FF and TT, func
+                                                    ``LEVEL_FF.lib``,
+                                                    ``LEVEL_TT.lib``
+Liberty  timing view                                ``LEVEL_shift_SS.lib``,    SS and FF, shift
+                                                    ``LEVEL_shift_FF.lib``
+SDC      stand-alone constraints                    ``LEVEL_func.sdc``,        func and shift, every
+                                                    ``LEVEL_shift.sdc``        corner
+=======  =========================================  =========================  ======================
+
+Beside the two folders lie ``sdc_check.txt``, the read-back of the
+constraints (*Dongying-SRE timing constraints*, section 9),
+``views_check.txt`` (section 6.2), ``lane_report.txt`` (section 6.3) and
+``MANIFEST`` (section 6.4). The kit's SRAM macros have no layout, so they
+stay empty cells in the GDS. Each level is extracted once with the kit's
+RC rules, and that one SPEF serves every corner, as in sign-off.
+
+6.1 Timing views
+----------------
+
+Each view is written from the routed level in a session with one corner
+loaded, because with several corners loaded the fast view took the slow
+clock-to-output. The constraints are those of the mode without port
+drivers, since a driver's delay would otherwise enter every arc. The
+session keeps the constraints that it applied beside the view, and it
+stops if any input has a driving cell.
+
+The functional views hold ``test_mode`` low and leave ``scan_en`` free, so
+the scan inputs keep their arcs. The top's flow and its sign-off read the
+partition's functional views in both modes. The shift views take the shift
+constraints. In the partition's shift view the scan clock at ``core_clk``
+is a clock of its own, because the view writer relates every arc of a
+clock to the first of its source pins and would otherwise give the core
+chains' arcs to ``scan_clk``. The top's shift view reads the partition's
+shift views, since its functional ones have no lane chain arcs.
+
+6.2 Views against flat timing
+-----------------------------
+
+``make views-check`` times five paths through the partition pins on the
+top, once flat with the partition's netlist and parasitics in each
+instance, and once with the partition's view, at SS, FF and TT. Both read
+the same routed levels, so the difference is that of the view alone. The
+view's slack less the flat slack must stay within 5 ps either way. Paths
+that differ in nothing but the view came within 3 ps, which the
+interpolation of the view's slew and load tables and the split of a net's
+parasitics at the partition pin account for. The faults that the check is
+meant to catch are far larger. The slow view read at FF, as a view written
+with several corners loaded behaves, moved the paths by 27 to 212 ps
+(``make views-check-bad``), and a port driver adds about 25 ps to every
+arc.
+
+The paths are listed below.
+
+=================  ================================================================
+Path               Course
+=================  ================================================================
+``lane5_data47``   ``lane5_data[47]`` to its capture register in ``u_channel1``
+``write_valid2``   ``u_channel2/wr_valid`` to the top's source queue
+``write_data2_2``  ``u_channel2/wr_data[2]`` to the allocator
+``write_credit2``  the top's credit register to ``u_channel2/wr_credit``
+``lane14_credit``  lane-clock register in ``u_channel3`` to ``lane14_credit``
+=================  ================================================================
+
+The differences measured on the routed levels are listed below, in ps. The
+check fails on the six rows over 5 ps.
+
+=================  =====  =====  =====  =====
+Path               Check  SS     FF     TT
+=================  =====  =====  =====  =====
+``lane5_data47``   setup  -11.3  -7.3   -9.1
+``lane5_data47``   hold   -0.1   0.0    0.0
+``write_valid2``   setup  -1.0   -0.6   -0.7
+``write_valid2``   hold   +0.6   +0.2   +0.2
+``write_data2_2``  setup  +0.5   +2.9   +2.3
+``write_data2_2``  hold   +0.4   -1.8   -0.9
+``write_credit2``  setup  +0.1   +0.1   +0.1
+``write_credit2``  hold   -0.1   -0.1   -0.1
+``lane14_credit``  setup  -1.0   -0.5   -0.6
+``lane14_credit``  hold   -10.8  -7.2   -8.8
+=================  =====  =====  =====  =====
+
+The views are pessimistic by 7 to 11 ps wherever the early arrival of a
+lane clock inside the partition counts, which is lane input setup and
+credit hold. The lane clock mux has a term that both ``scan_clk`` and the
+lane clock pass, and with ``scan_clk`` free in the view the early lane
+clock takes that faster term. The top's functional mode holds ``scan_clk``
+low, so flat timing does not. A functional view written with ``scan_clk``
+held low matched flat timing within 0.3 ps on both paths at SS. It was not
+adopted, because sign-off reads one view of each corner in both modes, and
+the top's shift mode would then lose the scan clock arcs of the lane pins
+and of the lane chain's scan pins. The lane margins exceed 200 ps, so the
+pessimism costs nothing there, but the check stays failed until it is
+resolved.
+
+6.3 Lane report
+---------------
+
+The lane window check (*Dongying-SRE own checks*, section 2.1) writes
+``lane_report.txt`` into its output folder, one row for each lane and
+corner with the setup and hold margin, the insertion of the lane clock and
+the skew over the lane's capture registers. ``make handoff`` runs the
+check on the handed-off netlists and parasitics, copies the report and
+gives the check's verdict in the manifest. On the routed levels the check
+passed with the worst figures below. They rest on the flow's extraction
+and differ from the sign-off figures of section 2.2 by up to 10 ps.
+
+==========================  ==========  =================
+Figure                      Value       Lanes
+==========================  ==========  =================
+Setup margin at SS          200.6 ps    12
+Hold margin at SS           261.5 ps    0
+Hold margin at FF           308.6 ps    0
+Lane clock insertion at SS  245.8 ps    5
+Skew within a lane at SS    4.0 ps      3, 7, 11 and 15
+==========================  ==========  =================
+
+6.4 Manifest
+------------
+
+``MANIFEST`` lists every file with its level, kind, corner, mode, size and
+the start of its SHA-256. It gives the commit, with ``-dirty`` where the
+work tree differs from it, the verdict and time of each level's sign-off
+report in ``build/signoff`` and whether that run read the handed-off
+``final.def`` and ``final.gds``, and the verdicts of the view and lane
+checks. Its script fails when a file is missing or the lane report lacks a
+lane at SS or FF (``make handoff-manifest-bad``). ``make handoff`` has not
+yet been run from a clean checkout.
