@@ -51,10 +51,11 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     [picoseconds $insertion] [picoseconds [tcl::mathfunc::min {*}$sink_arrivals]] \
     [picoseconds $skew] [dict size $capture_pins] [llength $sinks] $off_tree $check_clocks] \t]
 
-  # Partition instance of the lane, from its first capture register
-  set register [lindex [dict keys $capture_pins] 0]
-  set partition [expr {[string first / $register] > 0 ? [lindex [split $register /] 0] : $check_top}]
-  lappend report_rows [format "%4d  %-12s  %-6s  %12s  %11s  %9s  %6s" $lane $partition $check_corner \
+  # Partition instance of the lane, from the clock pin of its first capture
+  # register
+  set path [split [lindex [dict keys $capture_pins] 0] /]
+  set partition [expr {[llength $path] > 2 ? [lindex $path 0] : $check_top}]
+  lappend report_rows [format "%4d  %-15s  %-6s  %12s  %11s  %9s  %6s" $lane $partition $check_corner \
     [picoseconds $setup] [picoseconds $hold] [picoseconds $insertion] [picoseconds $skew]]
 }
 close $table
@@ -95,8 +96,8 @@ puts $output "Netlists: [join [env_value CHECK_NETLISTS] {, }]"
 puts $output [join [lsort $parasitics_lines] \n]
 puts $output "Clocks: $check_clocks"
 puts $output ""
-puts $output "Lane  Partition     Corner  Setup margin  Hold margin  Insertion    Skew"
-puts $output "                            (ps)          (ps)         (ps)         (ps)"
-puts $output "----  ------------  ------  ------------  -----------  ---------  ------"
+puts $output "Lane  Partition        Corner  Setup margin  Hold margin  Insertion    Skew"
+puts $output "                               (ps)          (ps)         (ps)         (ps)"
+puts $output "----  ---------------  ------  ------------  -----------  ---------  ------"
 puts $output [join $report_rows \n]
 close $output
