@@ -523,14 +523,13 @@ shift views, since its functional ones have no lane chain arcs.
 top, once flat with the partition's netlist and parasitics in each
 instance, and once with the partition's view, at SS, FF and TT. Both read
 the same routed levels, so the difference is that of the view alone. The
-view's slack less the flat slack must stay within 5 ps either way. Paths
-that differ in nothing but the view came within 3 ps, which the
-interpolation of the view's slew and load tables and the split of a net's
-parasitics at the partition pin account for. The faults that the check is
-meant to catch are far larger. The slow view read at FF, as a view written
-with several corners loaded behaves, moved the paths by 27 to 212 ps
-(``make views-check-bad``), and a port driver adds about 25 ps to every
-arc.
+view's slack less the flat slack must stay within 5 ps either way. The
+paths on the core clock came within 3 ps, the size expected from the
+interpolation of the view's slew and load tables and from the split of a
+net's parasitics at the partition pin. The faults that the check is meant
+to catch are far larger. The slow view read at FF, as a view written with
+several corners loaded behaves, moved the paths by 27 to 212 ps
+(``make views-check-bad``).
 
 The paths are listed below.
 
