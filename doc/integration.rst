@@ -528,7 +528,8 @@ paths on the core clock came within 3 ps, the size expected from the
 interpolation of the view's slew and load tables and from the split of a
 net's parasitics at the partition pin. The faults that the check is meant
 to catch are far larger. The slow view read at FF, as a view written with
-several corners loaded behaves, moved the paths by 27 to 212 ps
+several corners loaded behaves, moved eight of the ten rows at FF by 27
+to 212 ps and made hold optimistic by up to 178 ps
 (``make views-check-bad``).
 
 The paths are listed below.
