@@ -312,16 +312,62 @@ module sre_tb;
   logic         drain_held_last;
   bit           status_waiting;
   logic [31:0]  status_held;
-  longint       rebuild_cycles_max;
-  longint       rebuild_wait_max;
-  longint       rebuild_start;
-  longint       rebuild_drained_at;
   int           rebuilds_measured;
+  int           rebuilds_timed;
+  int           idle_rebuilds_timed;
+  longint       rebuild_cycles_max;
+  longint       close_latency_max;
+  longint       ready_low_cycles;
+  longint       noted_close [SLOTS];
+  bit           rebuild_pending [SLOTS];
+  bit           rebuild_waits [SLOTS];
+  longint       ready_low_at_close [SLOTS];
+  longint       rebuilt_drained_at [SLOTS];
   longint       result_accepted_at [SLOTS];
 
   int           reset_edges;
   int           release_edges;
   bit           power_on;
+
+  // The bench sees the ports only. A rebuild counts as waiting when the
+  // other slot's rebuilt chunk was still pending at its close or left the
+  // drain after it, which takes some idle rebuilds for waiting ones but
+  // never the reverse. Both bounds hold with m_axis_tready high, so a chunk
+  // whose drain was held after its close is not timed.
+  function automatic void time_rebuild(int slot, int chunk);
+    longint latency;
+    bit     waits;
+    latency = cycle - model.closed_at[slot];
+    waits   = rebuild_waits[slot] || rebuilt_drained_at[1 - slot] > model.closed_at[slot];
+    rebuilds_measured++;
+    rebuild_pending[slot]    = 1'b0;
+    rebuilt_drained_at[slot] = cycle;
+    if (ready_low_cycles != ready_low_at_close[slot]) begin
+      $display("rebuilt chunk %0d of slot %0d drained %0d cycles after the close, not timed (drain held)",
+               chunk, slot, latency);
+      return;
+    end
+    $display("rebuilt chunk %0d of slot %0d drained %0d cycles after the close (cycle %0d), sequencer %0s",
+             chunk, slot, latency, model.closed_at[slot], waits ? "busy" : "idle");
+    rebuilds_timed++;
+    if (latency > close_latency_max) begin
+      close_latency_max = latency;
+    end
+    if (latency > 1300) begin
+      fail($sformatf("rebuilt chunk %0d of slot %0d left the drain %0d cycles after the close, more than 1300",
+                     chunk, slot, latency));
+    end
+    if (!waits) begin
+      idle_rebuilds_timed++;
+      if (latency > rebuild_cycles_max) begin
+        rebuild_cycles_max = latency;
+      end
+      if (latency > 1000) begin
+        fail($sformatf("rebuild of chunk %0d of slot %0d, begun on an idle sequencer, left the drain %0d cycles after the close, more than 1000",
+                       chunk, slot, latency));
+      end
+    end
+  endfunction
 
   function automatic bit next_ready(int mode);
     if (mode == 0) begin
@@ -336,6 +382,18 @@ module sre_tb;
     string text;
     cycle++;
     model.advance(cycle);
+
+    // closes of slots with a chunk to rebuild
+    for (int s = 0; s < SLOTS; s++) begin
+      if (model.state[s] == SLOT_CLOSED && model.closed_at[s] != noted_close[s]) begin
+        noted_close[s] = model.closed_at[s];
+        if (model.rebuilt_chunk[s] >= 0) begin
+          rebuild_waits[s]      = rebuild_pending[1 - s];
+          rebuild_pending[s]    = 1'b1;
+          ready_low_at_close[s] = ready_low_cycles;
+        end
+      end
+    end
 
     // Outputs are low from the reset to the second edge after it. At power
     // on the registers take the reset at the first edges, not before.
@@ -382,20 +440,8 @@ module sre_tb;
           if (text != "") begin
             fail(text);
           end
-          // A rebuild that waits for the other slot's is timed from the
-          // end of that one, as the limit is per chunk.
           if (drain_user_seen[4]) begin
-            rebuild_start = model.closed_at[slot] > rebuild_drained_at ? model.closed_at[slot] : rebuild_drained_at;
-            $display("rebuilt chunk %0d of slot %0d drained %0d cycles after the close, %0d after its start",
-                     drain_user_seen[2:0], slot, cycle - model.closed_at[slot], cycle - rebuild_start);
-            rebuilds_measured++;
-            if (cycle - rebuild_start > rebuild_cycles_max) begin
-              rebuild_cycles_max = cycle - rebuild_start;
-            end
-            if (cycle - model.closed_at[slot] > rebuild_wait_max) begin
-              rebuild_wait_max = cycle - model.closed_at[slot];
-            end
-            rebuild_drained_at = cycle;
+            time_rebuild(slot, int'(drain_user_seen[2:0]));
           end
           drain_count = 0;
         end
@@ -443,6 +489,9 @@ module sre_tb;
       cmd_data  <= {$urandom, $urandom};
     end
 
+    if (m_axis_tready !== 1'b1) begin
+      ready_low_cycles++;
+    end
     m_axis_tready <= !hold_ready && next_ready(drain_mode);
     sts_ready     <= !hold_ready && next_ready(status_mode);
 
@@ -691,6 +740,9 @@ module sre_tb;
     command_enable = 1'b0;
     model.reset_core();
     drain_count    = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      rebuild_pending[s] = 1'b0;
+    end
     repeat (cycles - 1) @(posedge core_clk);
 
     // a command is offered from the last cycle of the reset on
@@ -788,6 +840,14 @@ module sre_tb;
         fail($sformatf("lane %0d made %0d credit toggles for %0d words, expected %0d",
                        n, engine[n].toggles, engine[n].sent, 8 + engine[n].sent / 8));
       end
+    end
+    // Times run from the slot's close (STRIPE_CLOSE accepted, timeout, or
+    // the last fragment's CRC word sent) to the rebuilt chunk's last beat.
+    if (idle_rebuilds_timed != 0) begin
+      $display("FIGURE rebuild_cycles %0d", rebuild_cycles_max);
+    end
+    if (rebuilds_timed != 0) begin
+      $display("FIGURE rebuild_close_latency %0d", close_latency_max);
     end
     $display("run %s: %0d stripes, %0d chunks, %0d events checked, %0d core cycles",
              test_name, model.stripes_done, model.chunks_done, model.events_seen, cycle);
@@ -925,10 +985,6 @@ module sre_tb;
     if (rebuilds_measured != 6) begin
       fail($sformatf("%0d rebuilt chunks drained, expected 6", rebuilds_measured));
     end
-    $display("rebuild time: from the slot's close (STRIPE_CLOSE accepted, or the last fragment's CRC word sent),");
-    $display("or from the previous rebuilt chunk's last beat where rebuilds queue, to the rebuilt chunk's last beat drained");
-    $display("erasure: longest time from a close to its rebuilt chunk's last beat, queueing included, %0d cycles", rebuild_wait_max);
-    $display("FIGURE rebuild_cycles %0d", rebuild_cycles_max);
   endtask
 
   // ==========================================================================
@@ -1739,10 +1795,12 @@ module sre_tb;
     drain_count         = 0;
     drain_waiting       = 1'b0;
     status_waiting      = 1'b0;
-    rebuild_cycles_max  = 0;
-    rebuild_wait_max    = 0;
-    rebuild_drained_at  = 0;
     rebuilds_measured   = 0;
+    rebuilds_timed      = 0;
+    idle_rebuilds_timed = 0;
+    rebuild_cycles_max  = 0;
+    close_latency_max   = 0;
+    ready_low_cycles    = 0;
     reset_edges         = 0;
     release_edges       = 0;
     power_on            = 1'b1;
@@ -1750,6 +1808,11 @@ module sre_tb;
     for (int s = 0; s < SLOTS; s++) begin
       stripe_base[s]        = '0;
       result_accepted_at[s] = 0;
+      noted_close[s]        = -1;
+      rebuild_pending[s]    = 1'b0;
+      rebuild_waits[s]      = 1'b0;
+      ready_low_at_close[s] = 0;
+      rebuilt_drained_at[s] = -1;
     end
     model = new();
     for (int n = 0; n < LANES; n++) begin
