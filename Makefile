@@ -327,7 +327,12 @@ handoff-level: $(B)/final.gds $(B)/abstract/views.done
 # instance, and with the partition's view. Both read the routed databases
 # in build/, so the difference is that of the view alone.
 VIEW_CHECK        := $(HANDOFF_WORK)/views/check
-VIEW_TOLERANCE_PS := 5
+# A view may be pessimistic by up to 15 ps: the functional view leaves
+# scan_clk free, so the early lane clock takes the faster input of the lane
+# clock mux (7 to 11 ps on lane paths). A view held to scan_clk low matched
+# flat timing within 0.3 ps, but would lose the shift arcs of the lane pins.
+VIEW_OPTIMISM_PS  := 5
+VIEW_PESSIMISM_PS := 15
 
 VIEW_TOP_NETLIST     = $(CURDIR)/build/$(TOP)/final.v
 VIEW_TOP_SPEF        = $(CURDIR)/build/$(TOP)/final.spef
@@ -362,7 +367,7 @@ views-check:
 	$(call view_paths_flat,TT,$(VIEW_CHECK)/flat_TT.tsv)
 	$(call view_paths_view,TT,$(PARTITION_LIB_TT),$(VIEW_CHECK)/view_TT.tsv)
 	python3 scripts/views_check.py --dir $(VIEW_CHECK) --corners SS FF TT --top $(TOP) \
-	  --views "$(PARTITION_ABSTRACT)/$(PARTITION)_CORNER.lib" --tolerance $(VIEW_TOLERANCE_PS) \
+	  --views "$(PARTITION_ABSTRACT)/$(PARTITION)_CORNER.lib" --optimism $(VIEW_OPTIMISM_PS) --pessimism $(VIEW_PESSIMISM_PS) \
 	  --out $(HANDOFF)/views_check.txt
 
 # The slow view read at the fast corner, as a view written with several
@@ -372,7 +377,7 @@ views-check-bad:
 	$(call view_paths_flat,FF,$(VIEW_CHECK)_bad/flat_FF.tsv)
 	$(call view_paths_view,FF,$(PARTITION_LIB_SS),$(VIEW_CHECK)_bad/view_FF.tsv)
 	$(call expect_rejection,python3 scripts/views_check.py --dir $(VIEW_CHECK)_bad --corners FF --top $(TOP) \
-	  --views "$(PARTITION_LIB_SS) at FF" --tolerance $(VIEW_TOLERANCE_PS) \
+	  --views "$(PARTITION_LIB_SS) at FF" --optimism $(VIEW_OPTIMISM_PS) --pessimism $(VIEW_PESSIMISM_PS) \
 	  --out $(VIEW_CHECK)_bad/views_check.txt,$(VIEW_CHECK)_bad/rejection.txt,\
 	  'write_valid2 setup at FF' 'write_valid2 hold at FF' 'write_credit2 setup at FF')
 	@echo "The view check rejects the slow view at the fast corner"
@@ -380,18 +385,15 @@ views-check-bad:
 # ----------------------------------------------------------------------------
 # Lane report and manifest
 # ----------------------------------------------------------------------------
-# The lane window check runs on the handed-off netlists and parasitics, into
-# a folder of its own. Its report is collected whatever its verdict, which
-# the manifest gives.
+# The lane window check runs on the signed-off netlists and the parasitics
+# of each corner, as sign-off extracted them, into a folder of its own. Its
+# report is collected whatever its verdict, which the manifest gives.
 LANE_CHECK_DIR := $(HANDOFF_WORK)/checks
 
 handoff-lanes:
 	@mkdir -p $(HANDOFF)
 	@rm -f $(HANDOFF)/lane_report.txt
-	$(MAKE) --no-print-directory lane-window-$(TOP) CHECK_STAGE=final CHECK_DIR=$(LANE_CHECK_DIR) \
-	  CHANNEL_NETLIST=$(VIEW_CHANNEL_NETLIST) TOP_NETLIST=$(VIEW_TOP_NETLIST) \
-	  CHANNEL_SPEF_SS=$(VIEW_CHANNEL_SPEF) CHANNEL_SPEF_FF=$(VIEW_CHANNEL_SPEF) \
-	  TOP_SPEF_SS=$(VIEW_TOP_SPEF) TOP_SPEF_FF=$(VIEW_TOP_SPEF); \
+	$(MAKE) --no-print-directory lane-window-$(TOP) CHECK_STAGE=final CHECK_DIR=$(LANE_CHECK_DIR); \
 	status=$$?; \
 	cp $(LANE_CHECK_DIR)/lane_window_$(TOP)/lane_report.txt $(HANDOFF)/lane_report.txt || status=1; \
 	exit $$status

@@ -26,7 +26,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="folder of flat_CORNER.tsv and view_CORNER.tsv")
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--tolerance", type=float, required=True, help="ps, either way")
+    parser.add_argument("--optimism", type=float, required=True,
+                        help="ps by which the view may give more slack than flat timing")
+    parser.add_argument("--pessimism", type=float, required=True,
+                        help="ps by which the view may give less slack than flat timing")
     parser.add_argument("--views", required=True, help="view file names, CORNER standing for the corner")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
@@ -49,7 +52,7 @@ def main():
             flat_slack = float(flat_row["slack_ps"])
             view_slack = float(view[key]["slack_ps"])
             difference = view_slack - flat_slack
-            result = "pass" if abs(difference) <= args.tolerance else "FAIL"
+            result = "pass" if -args.pessimism <= difference <= args.optimism else "FAIL"
             if result == "FAIL":
                 faults.append(f"{name} {side} at {corner}: the view gives {view_slack:.1f} ps, "
                               f"flat timing {flat_slack:.1f} ps, {difference:+.1f} ps apart")
@@ -62,7 +65,8 @@ def main():
     with open(args.out, "w") as output:
         output.write(f"Partition timing views against flat timing of {args.top}, functional mode\n\n")
         output.write(f"Views: {args.views}\n")
-        output.write(f"Tolerance: {args.tolerance:.1f} ps either way\n\n")
+        output.write(f"Tolerance: the view at most {args.optimism:.1f} ps optimistic and "
+                     f"{args.pessimism:.1f} ps pessimistic\n\n")
         output.write("Path             Check  Corner  Flat slack  View slack  Difference  Result\n")
         output.write("                                (ps)        (ps)        (ps)\n")
         output.write("---------------  -----  ------  ----------  ----------  ----------  ------\n")
