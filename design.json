@@ -83,7 +83,7 @@
       "+test=core_reset",
       "+test=lane_reset",
       "+test=uneven",
-      "+test=late"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

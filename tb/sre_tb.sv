@@ -16,6 +16,7 @@ module sre_tb;
   // ==========================================================================
   real          core_period_ns;
   logic         core_clk;
+  bit           core_clock_run;
   logic         core_rst_n;
   logic         scan_clk;
   logic         lane_clk [LANES];
@@ -46,6 +47,17 @@ module sre_tb;
   logic         scan_en;
   logic [9:0]   scan_in;
   logic [9:0]   scan_out;
+
+  // In the test-mode run every register runs on scan_clk, so the bench
+  // drives and samples every port on it too.
+  bit           test_run;
+  logic         host_clk;
+  logic         lane_drive_clk [LANES];
+
+  assign host_clk = test_run ? scan_clk : core_clk;
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_drive_clock
+    assign lane_drive_clk[n] = test_run ? scan_clk : lane_clk[n];
+  end
 
   // A word driven before a lane reset leaves the pins at the reset, as the
   // engine is reset with the lane.
@@ -186,7 +198,7 @@ module sre_tb;
     .scan_out        (scan_out)
   );
 
-  // core clock, period from +period_ns
+  // core clock, period from +period_ns; a stopped clock rests low
   initial begin
     int period_ps;
     int high_ps;
@@ -197,6 +209,9 @@ module sre_tb;
     core_clk  = 1'b0;
     #0.5;
     forever begin
+      if (!core_clock_run) begin
+        wait (core_clock_run);
+      end
       core_clk = 1'b1;
       #(real'(high_ps) / 1000.0);
       core_clk = 1'b0;
@@ -262,7 +277,7 @@ module sre_tb;
   // Lane drivers
   // ==========================================================================
   for (genvar n = 0; n < LANES; n++) begin : g_lane_driver
-    always @(posedge lane_clk[n]) begin
+    always @(posedge lane_drive_clk[n]) begin
       logic [63:0] data;
       bit          first;
       bit          last;
@@ -342,8 +357,8 @@ module sre_tb;
     rebuilds_measured++;
     rebuild_pending[slot]    = 1'b0;
     rebuilt_drained_at[slot] = cycle;
-    if (ready_low_cycles != ready_low_at_close[slot]) begin
-      $display("rebuilt chunk %0d of slot %0d drained %0d cycles after the close, not timed (drain held)",
+    if (test_run || ready_low_cycles != ready_low_at_close[slot]) begin
+      $display("rebuilt chunk %0d of slot %0d drained %0d cycles after the close, not timed (drain held or test mode)",
                chunk, slot, latency);
       return;
     end
@@ -378,7 +393,7 @@ module sre_tb;
     return 1'b0;
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge host_clk) begin
     string text;
     cycle++;
     model.advance(cycle);
@@ -396,7 +411,9 @@ module sre_tb;
     end
 
     // Outputs are low from the reset to the second edge after it. At power
-    // on the registers take the reset at the first edges, not before.
+    // on the registers take the reset at the first edges, not before. In
+    // test mode the reset ports reach the registers directly, so only the
+    // first edge after the release is checked.
     if (core_rst_n !== 1'b1) begin
       reset_edges++;
       release_edges = 0;
@@ -406,7 +423,7 @@ module sre_tb;
     end else begin
       power_on = 1'b0;
       release_edges++;
-      if (release_edges <= 2 && reset_edges > 0 &&
+      if (release_edges <= (test_run ? 1 : 2) && reset_edges > 0 &&
           (cmd_ready !== 1'b0 || sts_valid !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
         fail("cmd_ready, sts_valid or m_axis_tvalid is not low in the first cycle after the core reset");
       end
@@ -509,7 +526,7 @@ module sre_tb;
   int           stripe_slot;
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) @(posedge host_clk);
   endtask
 
   task automatic issue(logic [63:0] word);
@@ -520,7 +537,7 @@ module sre_tb;
     id     = commands_pushed;
     waited = 0;
     while (commands_done < id) begin
-      @(posedge core_clk);
+      @(posedge host_clk);
       waited++;
       if (waited > 5000) begin
         abort($sformatf("command %016h was not accepted within 5000 cycles", word));
@@ -532,7 +549,7 @@ module sre_tb;
     int waited;
     waited = 0;
     while (!model.slot_free(slot)) begin
-      @(posedge core_clk);
+      @(posedge host_clk);
       waited++;
       if (waited > limit) begin
         abort($sformatf("slot %0d gave no result within %0d cycles (expected %08h)", slot, limit,
@@ -545,7 +562,7 @@ module sre_tb;
     int waited;
     waited = 0;
     while (!model.slot_drained(slot)) begin
-      @(posedge core_clk);
+      @(posedge host_clk);
       waited++;
       if (waited > limit) begin
         abort($sformatf("slot %0d did not drain within %0d cycles", slot, limit));
@@ -569,7 +586,7 @@ module sre_tb;
       if (!busy) begin
         break;
       end
-      @(posedge core_clk);
+      @(posedge host_clk);
       waited++;
       if (waited > limit) begin
         abort("lanes did not finish sending within the limit");
@@ -582,7 +599,7 @@ module sre_tb;
     int waited;
     waited = 0;
     while (!engine[lane].holding) begin
-      @(posedge core_clk);
+      @(posedge host_clk);
       waited++;
       if (waited > limit) begin
         abort($sformatf("lane %0d never reached its hold", lane));
@@ -594,7 +611,7 @@ module sre_tb;
     int waited;
     waited = 0;
     while (engine[lane].current == null || engine[lane].index < word) begin
-      @(posedge core_clk);
+      @(posedge host_clk);
       waited++;
       if (waited > limit) begin
         abort($sformatf("lane %0d never reached word %0d", lane, word));
@@ -606,7 +623,7 @@ module sre_tb;
     int waited;
     waited = 0;
     while (engine[lane].toggles < 8) begin
-      @(posedge lane_clk[lane]);
+      @(posedge lane_drive_clk[lane]);
       waited++;
       if (waited > 200) begin
         abort($sformatf("lane %0d made %0d of its eight initial credit toggles", lane, engine[lane].toggles));
@@ -704,7 +721,7 @@ module sre_tb;
   endfunction
 
   task automatic reset_lane(int lane, real width_ns, bit stop_clock, bit resend);
-    @(posedge lane_clk[lane]);
+    @(posedge lane_drive_clk[lane]);
     #1.3;
     if (stop_clock) begin
       lane_clock_run[lane] = 1'b0;
@@ -728,14 +745,20 @@ module sre_tb;
 
   // The bench stops taking drain and status words a cycle ahead of the
   // reset, so that no word is taken while the reset reaches the outputs.
+  // With stop_clock the core clock rests low from before the reset until
+  // after it, so no register sees the reset before the clock runs again.
   task automatic reset_core(int cycles, logic [63:0] first_command, bit [LANES-1:0] first_lanes,
-                            sre_fragment first_fragment [LANES]);
+                            sre_fragment first_fragment [LANES], bit stop_clock = 1'b0);
     if (command_queue.size() != 0) begin
       abort("core reset with commands still queued");
     end
     hold_ready = 1'b1;
-    @(posedge core_clk);
+    @(posedge host_clk);
     #0.2;
+    if (stop_clock) begin
+      core_clock_run = 1'b0;
+      #2.0;
+    end
     core_rst_n     = 1'b0;
     command_enable = 1'b0;
     model.reset_core();
@@ -743,7 +766,11 @@ module sre_tb;
     for (int s = 0; s < SLOTS; s++) begin
       rebuild_pending[s] = 1'b0;
     end
-    repeat (cycles - 1) @(posedge core_clk);
+    if (stop_clock) begin
+      #(cycles * 1.0);
+    end else begin
+      repeat (cycles - 1) @(posedge host_clk);
+    end
 
     // a command is offered from the last cycle of the reset on
     if (first_command != '0) begin
@@ -751,9 +778,16 @@ module sre_tb;
       commands_pushed++;
     end
     command_enable = 1'b1;
-    @(posedge core_clk);
-    #0.2;
-    core_rst_n = 1'b1;
+    if (stop_clock) begin
+      #1.0;
+      core_rst_n = 1'b1;
+      #3.0;
+      core_clock_run = 1'b1;
+    end else begin
+      @(posedge host_clk);
+      #0.2;
+      core_rst_n = 1'b1;
+    end
     hold_ready = 1'b0;
 
     // lane words from the first lane edge after the reset
@@ -791,7 +825,7 @@ module sre_tb;
         end
         wait_cycles(20);
       end else begin
-        @(posedge core_clk);
+        @(posedge host_clk);
       end
     end
   endtask
@@ -799,15 +833,18 @@ module sre_tb;
   // ==========================================================================
   // Start and end of a run
   // ==========================================================================
+  // In test mode the lane clocks rest low and the core clock keeps its own
+  // period, and the resets act through the test-mode bypass on scan_clk.
   task automatic start_up();
     core_rst_n     = 1'b0;
-    test_mode      = 1'b0;
+    test_mode      = test_run;
     scan_en        = 1'b0;
     scan_in        = '0;
     command_enable = 1'b1;
     hold_ready     = 1'b0;
     for (int n = 0; n < LANES; n++) begin
-      lane_rst_n[n] = 1'b0;
+      lane_rst_n[n]     = 1'b0;
+      lane_clock_run[n] = !test_run;
     end
     #40.0;
     for (int n = 0; n < LANES; n++) begin
@@ -1486,8 +1523,11 @@ module sre_tb;
   // Eight lanes are inside their second of four fragments of a stripe when
   // the core reset comes; the other eight get a header for the other slot
   // in the first cycle after it, and the stripe's slot is opened again by a
-  // command offered from the last cycle of the reset.
-  task automatic reset_while_busy(int slot, int first_busy);
+  // command offered from the last cycle of the reset. With pause, the busy
+  // lanes hold inside their second fragment until their FIFOs are empty,
+  // because only then is the fragment that the core side has in progress
+  // known at the ports.
+  task automatic reset_while_busy(int slot, int first_busy, bit stop_clock = 1'b0, bit pause = 1'b0);
     sre_fragment first_fragment [LANES];
     sre_fragment sent_first [LANES];
     sre_fragment sent_second [LANES];
@@ -1507,9 +1547,18 @@ module sre_tb;
     foreach (busy_lanes[i]) begin
       sent_first[busy_lanes[i]]  = engine[busy_lanes[i]].queue[0];
       sent_second[busy_lanes[i]] = engine[busy_lanes[i]].queue[1];
+      if (pause) begin
+        sent_second[busy_lanes[i]].hold_at = 30;
+      end
+    end
+    if (pause) begin
+      foreach (busy_lanes[i]) begin
+        wait_holding(busy_lanes[i]);
+      end
+      wait_cycles(QUIET_MARGIN);
     end
     while (engine[first_busy].queue.size() > 2 || engine[first_busy].index < 25) begin
-      @(posedge core_clk);
+      @(posedge host_clk);
     end
     foreach (busy_lanes[i]) begin
       if (engine[busy_lanes[i]].current != sent_second[busy_lanes[i]] ||
@@ -1523,8 +1572,19 @@ module sre_tb;
         first_fragment[n] = fragment_of(1 - slot, n % 8, n % 4);
       end
     end
-    reset_core(12, open_command(slot, base), idle_lanes, first_fragment);
+    reset_core(12, open_command(slot, base), idle_lanes, first_fragment, stop_clock);
     stripe_base[slot] = base;
+    if (pause) begin
+      foreach (busy_lanes[i]) begin
+        engine[busy_lanes[i]].release_hold();
+      end
+      foreach (busy_lanes[i]) begin
+        while (engine[busy_lanes[i]].holding) begin
+          @(posedge host_clk);
+        end
+        sent_second[busy_lanes[i]].hold_at = -1;
+      end
+    end
 
     // the open stripe was lost: what was sent of it goes again
     foreach (busy_lanes[i]) begin
@@ -1550,6 +1610,9 @@ module sre_tb;
 
     reset_while_busy(0, 0);
     reset_while_busy(1, 8);
+
+    // a reset that begins and ends while the core clock is stopped
+    reset_while_busy(0, 8, 1'b1);
 
     // Every lane idle, and headers captured during a long reset. They are
     // read after it while no slot is open, with tags that pass against the
@@ -1715,9 +1778,9 @@ module sre_tb;
   endtask
 
   // ==========================================================================
-  // Run: late
+  // Run: repeats, late fragments
   // ==========================================================================
-  task automatic run_late();
+  task automatic late_fragments();
     sre_fragment paused;
     sre_fragment copy;
     logic [31:0] base;
@@ -1784,6 +1847,45 @@ module sre_tb;
   endtask
 
   // ==========================================================================
+  // Run: test_mode
+  // ==========================================================================
+  // The whole run is in test mode with scan_en low. Lane 3 is reset across
+  // one scan_clk edge and lane 9 across two, each inside its second
+  // fragment, and a core reset comes while eight lanes pause inside a
+  // fragment.
+  task automatic run_test_mode();
+    open_slot(0, random_base());
+    build_stripe(0);
+    replace(4, 2, 2, 1'b0);
+    spread_even();
+    engine[3].queue[1].hold_at = 30;
+    engine[9].queue[1].hold_at = 45;
+    open_slot(1, random_base());
+    build_stripe(1);
+    spread_even();
+    reset_paused_lane(3, 10.0);
+    reset_paused_lane(9, 20.0);
+    wait_free(0);
+    wait_free(1);
+
+    reset_while_busy(1, 0, 1'b0, 1'b1);
+  endtask
+
+  // The lane pauses inside its second fragment until its FIFO is empty,
+  // because words still in a FIFO at a lane reset are lost. The FIFO then
+  // holds words of the first fragment where the resent words will go, so a
+  // core side that reads ahead of the write pointer after the reset is seen.
+  task automatic reset_paused_lane(int lane, real width_ns);
+    sre_fragment paused;
+    wait_holding(lane);
+    wait_cycles(QUIET_MARGIN);
+    paused = engine[lane].current;
+    reset_lane(lane, width_ns, 1'b0, 1'b0);
+    paused.hold_at = -1;
+    engine[lane].queue.push_front(paused);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -1814,6 +1916,7 @@ module sre_tb;
       ready_low_at_close[s] = 0;
       rebuilt_drained_at[s] = -1;
     end
+    core_clock_run      = 1'b1;
     model = new();
     for (int n = 0; n < LANES; n++) begin
       engine[n]          = new(n);
@@ -1830,6 +1933,7 @@ module sre_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    test_run = test_name == "test_mode";
 
     start_up();
     if (test_name == "workload") begin
@@ -1844,6 +1948,7 @@ module sre_tb;
       run_header_errors();
     end else if (test_name == "repeats") begin
       run_repeats();
+      late_fragments();
     end else if (test_name == "framing") begin
       run_framing();
     end else if (test_name == "config") begin
@@ -1854,8 +1959,8 @@ module sre_tb;
       run_lane_reset();
     end else if (test_name == "uneven") begin
       run_uneven();
-    end else if (test_name == "late") begin
-      run_late();
+    end else if (test_name == "test_mode") begin
+      run_test_mode();
     end else begin
       abort($sformatf("unknown run %s", test_name));
     end
