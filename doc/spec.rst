@@ -822,26 +822,39 @@ workload           at least ten stripes at full load (section 8.1), prints
                    ``throughput_mb_per_s`` and the lane cycles lost to missing
                    credits, and gives the activity for power
 erasure            single data, parity-only and double erasures by failed decode and
-                   bad CRC, prints ``rebuild_cycles``
-conflict           completion bursts of several lanes onto the same banks
+                   bad CRC, and two rebuilds at once
+conflict           completion bursts of several lanes onto the same banks, and both
+                   slots closing together with a rebuild each
 backpressure       drain and status back-pressure
 header_errors      HDR_SLOT, HDR_TAG with the tag rule for every chunk, CMD_REJECT,
                    failed decode and bad CRC
 repeats            repeats of good and bad fragments, old generations, a repeat that
-                   straddles a drain and the reopen of its slot
+                   straddles a drain and the reopen of its slot, and a fragment
+                   paused while its slot closes and reopens twice with the same
+                   generation bit, dropped with a LATE event
 framing            framing faults at words 0, 40 and 65 and inside a dropped fragment,
                    and a stripe that completes from fragments cut by a fault on every
                    lane, with no close
 config             SCRAMBLE_SEED and FILL_TIMEOUT changes under traffic
-core_reset         a core reset alone in mid-traffic, idle and busy lanes, and a
+core_reset         a core reset alone in mid-traffic, idle and busy lanes, a reset
+                   that begins and ends while the core clock is stopped, and a
                    transfer in the first cycle after it ends
 lane_reset         each lane reset alone in mid-traffic, a pulse shorter than one lane
                    period, a stopped lane clock, a fragment abandoned and closed by the
                    timeout and by STRIPE_CLOSE, a transfer in the first cycle after
 uneven             an uneven spread of fragments over lanes, every stripe delivered
-late               a fragment paused while its slot closes and reopens twice with the
-                   same generation bit, dropped with a LATE event
+test_mode          test mode with ``scan_en`` low (section 2.2), the lane clocks
+                   stopped and the core clock at its own rate: resets through the
+                   bypass, a stripe with a rebuild beside a good one, a lane reset
+                   across one ``scan_clk`` edge and one across two inside a fragment,
+                   and a core reset while eight lanes pause inside a fragment
 =================  ===================================================================
+
+Every run that drains a rebuilt chunk with ``m_axis_tready`` held high
+since its close prints ``rebuild_cycles`` and ``rebuild_close_latency``
+and fails when either exceeds its bound (section 8.6), except test_mode,
+whose lanes run at the core's rate, so a fragment can wait in its FIFO
+long after its last word was sent.
 
 Every run sends the fragments of a chunk out of order and checks the
 result against the model. Scan is inserted after synthesis with SDFH
