@@ -666,8 +666,9 @@ cycles, of which 780 fit into the three cycles in four of the two rebuilds.
 The remaining 180 cycles and the 64 of the chunk itself give a latency of
 about 1,284 cycles, and at most 1,300 is required of the design. A chunk
 queued behind the drain can therefore leave it later than 1,000 cycles
-after its close, although its rebuild takes 519. No rebuild rate can bound
-that latency at 1,000, since sixteen chunks take 1,024 drain cycles alone.
+after its close, although its rebuild takes about 519. No rebuild rate can
+bound that latency at 1,000, since sixteen chunks take 1,024 drain cycles
+alone.
 
 The testbench sees only the ports. It times ``rebuild_cycles`` for each
 rebuild that found the sequencer idle, from the slot's close to the last
@@ -678,7 +679,9 @@ included, as ``rebuild_close_latency`` (1,207 cycles in the conflict run),
 and fails when either figure exceeds its bound. A simulation of the same
 testbench with a checker bound to the sequencer (section 10) times each
 rebuild from its first survivor read to its last write and checks the start
-rules above.
+rules above. It measured 517 cycles, or 518 where a bank conflict delayed
+the last write, and queued rebuilds that started one cycle after the last
+write of the running one.
 
 8.7 Lane capture window
 -----------------------
