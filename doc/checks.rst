@@ -84,7 +84,8 @@ the *Dongying-SRE specification*, section 8.7. Setup is judged at SS and
 hold at SS and FF. Insertion is the latest arrival, late derate included,
 over every register of the lane clock. Skew is the spread of those arrivals
 over the lane's capture registers. The table gives one row for each lane
-and corner. A register whose clock net is driven by the clock mux or a pin
+and corner, and the check writes it as ``lane_report.txt`` into its output
+folder, from which the hand-off takes it. A register whose clock net is driven by the clock mux or a pin
 instead of a clock buffer means that no tree is built, which fails.
 
 The aim of about 250 ps of insertion is noted, not judged.
@@ -182,8 +183,8 @@ checker ``scripts/checks/rebuild_checker.sv`` bound into ``sre_top``, where
 it watches the nets between the scoreboard, the rebuild sequencer, the read
 scheduler and the allocator. The design and testbench files are those of
 ``design.json``. The nine runs that rebuild (erasure, conflict,
-backpressure, header_errors, repeats, framing, config, lane_reset and late)
-are simulated one by one. Each must end normally with ``BENCH PASS`` as the
+backpressure, header_errors, repeats, framing, config, lane_reset and
+test_mode) are simulated one by one. Each must end normally with ``BENCH PASS`` as the
 testbench's last line, pass the checker and check at least one rebuild. The
 workload, core_reset and uneven runs have no rebuild and are not simulated
 here.
@@ -218,13 +219,13 @@ rebuilt beat granted with its write suppressed, and a rebuild that has not
 started or ended when the run ends. A core reset ends the running rebuild
 without timing it.
 
-The check on the RTL of commit 341326b gave the figures below, over the
-nine runs.
+The check on the RTL with the testbench of commit d564924 gave the figures
+below, over the nine runs.
 
 ==========================  =====  ========================================
 Figure                      Value  Limit
 ==========================  =====  ========================================
-``rebuilds_checked``        24     at least one in each run
+``rebuilds_checked``        25     at least one in each run
 ``rebuilds_queued``         2
 ``rebuild_time_max``        518    1,000
 ``rebuild_time_min``        517

@@ -415,7 +415,7 @@ scan-shift-bad-run:
 # ----------------------------------------------------------------------------
 # The bench runs that rebuild, and the kit's clock gate cell, which the RTL
 # instantiates
-REBUILD_RUNS     := erasure conflict backpressure header_errors repeats framing config lane_reset late
+REBUILD_RUNS     := erasure conflict backpressure header_errors repeats framing config lane_reset test_mode
 REBUILD_BAD_RUNS := erasure conflict
 REBUILD_BENCH    := sre_tb
 REBUILD_CELLS    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
