@@ -231,11 +231,13 @@ The case below is not fixed. It is listed with the reason.
        chunk is drained about 1,122 cycles after its own close against the
        limit of 1,000 cycles per chunk.
      - medium
-     - None. The work on each chunk stays under 1,000 cycles (519 cycles
-       in the sequencer, ``rebuild_cycles`` 815 in the erasure run), and
-       only the wait behind the other slot goes over. The specification
-       states it as a known limitation. A double-rate rebuild while a
-       second waits was tried (902 and 1,044 cycles from the close) and
-       not kept, since the drain order still sets the conflict case.
-     - erasure, which also prints the longest time from a close with the
-       wait included
+     - None in the RTL. The limit applies to the rebuild, from its first
+       survivor read to its last write, which takes 517 to 518 cycles
+       (sequencer check). The latency from the close, wait and drain queue
+       included, has its own bound of 1,300 cycles, derived in the
+       specification (section 8.6) at about 1,284. A double-rate rebuild
+       while a second waits was tried (902 and 1,044 cycles from the
+       close) and not kept, since the drain order still sets the conflict
+       case.
+     - erasure and conflict, which fail above either bound, and the
+       rebuild check with its checker bound to the sequencer

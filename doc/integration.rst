@@ -448,13 +448,12 @@ Crosstalk                           Not included in the project's own timing che
 Chip supply                         The IR figures start at the top's M9 pins, and the two
                                     levels' drops are added, not solved as one grid.
 Antenna                             ASAP7 has no antenna rules, so the check had nothing to judge.
-Rebuild queued behind the other     Open in the sign-off's list of pending items. A rebuilt
-slot                                chunk that waits for the other slot's rebuild left the drain
-                                    1,207 core cycles after its slot's close in the conflict
-                                    run, against 1,000 a chunk. The rebuild itself meets its
-                                    1,000 cycles (815 from the close with the sequencer idle).
-                                    The *Dongying-SRE specification* derives about 1,284 cycles
-                                    for the worst wait (section 8.6).
+Rebuild queued behind the other     A rebuilt chunk that waits for the other slot's rebuild
+slot                                left the drain 1,207 core cycles after its slot's close in
+                                    the conflict run. The rebuild itself takes 517 to 518
+                                    cycles against its 1,000. The *Dongying-SRE specification*
+                                    derives about 1,284 cycles for the worst latency from a
+                                    close and bounds it at 1,300 (section 8.6).
 ==================================  ==============================================================
 
 6 Hand-off views

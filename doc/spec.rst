@@ -673,7 +673,7 @@ alone.
 The testbench sees only the ports. It times ``rebuild_cycles`` for each
 rebuild that found the sequencer idle, from the slot's close to the last
 rebuilt beat on the drain. That interval holds the rebuild, so the figure
-is an upper bound of the rebuild time (815 cycles in the erasure run). It
+is an upper bound of the rebuild time (788 cycles in the erasure run). It
 prints the worst latency from the close of every rebuilt chunk, waits
 included, as ``rebuild_close_latency`` (1,207 cycles in the conflict run),
 and fails when either figure exceeds its bound. A simulation of the same
