@@ -20,3 +20,5 @@ release_e5d4e78_channel,e5d4e78,sre_channel,signoff,71.3,0.0,19.3,0,0,18503,3094
 release_e5d4e78_top,e5d4e78,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0
 release_5798185_channel,5798185,sre_channel,signoff,71.3,0.0,19.3,0,0,18503,3094.8
 release_5798185_top,5798185,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0
+release_1.0_channel,628be50,sre_channel,signoff,71.3,0.0,19.3,0,0,18503,3094.8
+release_1.0_top,628be50,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0
