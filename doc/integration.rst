@@ -14,13 +14,14 @@ placed with its south edge facing the sixteen channel engines. Its function
 is given in the *Dongying-SRE specification* and its ports and word formats
 in the *Dongying-SRE interface definition*.
 
-Both levels are signed off. ``make signoff`` from a clean checkout of
-commit ``5798185`` gave SIGNOFF PASS for ``sre_channel`` and for
-``sre_top``, and every one of the project's own checks passed in the same
-run (run record at 5798185). Figures below come from that run unless the
-text names another source. The release run, in which the sign-off command
-also applies its release bars, has not been made yet. Its figures will
-replace these where they differ.
+This document describes release 1.0, commit ``628be50``. ``make signoff``
+from a clean checkout of that commit gave SIGNOFF PASS for ``sre_channel``
+and for ``sre_top``, every one of the project's own checks passed in the
+same run. The sign-off command's release bars (``--release``) passed at
+both levels on that build, and the hand-off views were built from it
+(release run record). Figures below come from that run unless the text names another
+source. Its layouts are the same as those of the earlier run at
+``5798185``, whose figures it repeated.
 
 1 Outline and pins
 ==================
@@ -29,7 +30,7 @@ replace these where they differ.
 -----------
 
 The two levels are listed below. Positions in this section were read from
-the routed layouts signed off at 5798185 by
+the routed layouts of the release run by
 ``scripts/integration_tables.py``, which prints the placement, pin and M6
 band tables of this section, the chain lengths of section 3.2 and the
 supply pins of section 4.1.
@@ -166,7 +167,7 @@ the top's abstract blocks M6 over the whole block.
 Each clock enters at one pin, where a scan clock mux puts ``scan_clk`` in
 its place while ``test_mode`` is high. The clocks are listed below with the
 insertion and skew that the project's own checks measured on the flat top
-at SS (run at 5798185). Insertion is the latest arrival at a register,
+at SS (release run). Insertion is the latest arrival at a register,
 with the late derate, and skew is the spread of the arrivals. Macro clock
 pins are left out.
 
@@ -197,9 +198,9 @@ Clock          SS                   FF
 
 At chip level the registers that face the stream ports should be clocked
 with the block's port registers, because the stream budgets of section 2.2
-count from the mean core clock arrival at those registers. That arrival
-lies within the SS range of the first table. The run at 5798185 did not
-record it. The
+count from the mean core clock arrival at those registers. The top's
+sign-off run gave that mean arrival (its figure ``clock_arrival_core_clk``)
+as 390.8 ps at SS, 290.0 ps at TT and 234.4 ps at FF. The
 lane clocks need no balancing, since the lane window and the credit budget
 are set against the lane clock at the block's pin and each lane tree is
 inside the block. The scan ports take half the scan period each way, so
@@ -235,7 +236,7 @@ the chip's load must not exceed. In functional mode the chip holds
 mode is timed with them constant. The scan ports' budgets are given in
 section 3.2.
 
-The measured margins at the ports are listed below (run at 5798185).
+The measured margins at the ports are listed below (release run).
 
 ================================  ==============================================
 Ports                             Margin
@@ -291,8 +292,8 @@ no credit, and it must answer every credit toggle within 16 lane cycles.
 Scan flops (SDFH) are swapped in after the floorplan, and the chains are
 stitched by location after global placement. The ten chains of the top are
 listed below. Flop and latch counts come from the stitch lists of the
-routed layouts. The scan shift check of the run at 5798185 shifted a
-pattern through all ten and counted the same 24,505 scan flops.
+routed layouts. The scan shift check of the release run shifted a pattern
+through all ten and counted the same 24,505 scan flops.
 
 ===========  ===============================  =====  =======  ============
 Chains       Clock tree while shifting        Flops  Lockup   Output
@@ -337,7 +338,7 @@ Port                               While shifting
 =================================  ===============================================
 
 Shift mode passed sign-off with +4,095.0 ps setup slack at SS at the top
-and +4,641.6 ps in the partition (run at 5798185). In functional mode a
+and +4,641.6 ps in the partition (release run). In functional mode a
 scan output shows the last register of its chain and has no receiver, and
 it keeps a nominal output delay of 100 ps (*Dongying-SRE timing
 constraints*, section 4.4).
@@ -400,7 +401,7 @@ on M6. The drop in the chip's bumps and package is therefore not part of
 these figures. The limit of 3% per rail is shared as 1.0% for the
 partition and 2.0% for the top, because the partition's grid is fed from
 the top's and their drops add (*Dongying-SRE specification*, section
-8.10). The figures are listed below (run at 5798185).
+8.10). The figures are listed below (release run).
 
 =========  ===========  ===========================  ==================================
 Level      Limit        Static IR drop               Power, workload at TT
@@ -426,21 +427,21 @@ The sign-off and the project's own checks leave out the items below.
 ==================================  ==============================================================
 Item                                State
 ==================================  ==============================================================
-Release run                         Not made. The run at 5798185 ran without the release bars.
 DRC                                 The kit has no sign-off deck. The deck runs on the windows
-                                    that sign-off draws, 236 of the top's 1,180. Markers in rules
-                                    that stock blocks break too are not judged (146,098 in the
-                                    top's windows in the run at e5d4e78, whose figures the run at
-                                    5798185 repeated). The SRAM macros have no layout and enter
-                                    DRC as their LEF pins.
+                                    that sign-off draws, 36 of the partition's 91 and 236 of the
+                                    top's 1,180. Markers in rules that stock blocks break too are
+                                    not judged (15,076 and 146,098 in the release run). The SRAM
+                                    macros have no layout and enter DRC as their LEF pins.
 SRAM views                          Typical only. The macros are timed with 10% derate at every
                                     corner, and their power rests on the ``macro_mw`` estimates.
 Capture                             No capture mode is timed. Test mode with ``scan_en`` low is
                                     simulated only, and the reset bypass of test mode is timed
                                     in no mode.
-Test-mode logic in the testbench    The functional testbench never sets ``test_mode``, so
-                                    mutants of the clock muxes and of the reset bypass survive.
-                                    Test mode is exercised by the scan shift simulation only.
+Test-mode logic in the testbench    The testbench's test_mode run drives test mode with
+                                    ``scan_en`` low on ``scan_clk`` alone. One mutant of a reset
+                                    bypass survives, since in test mode its select is already
+                                    high and in functional mode it only brings the first credit
+                                    toggle earlier.
 Clock trees at FF                   Core and lane trees were measured flat at SS only. The FF
                                     figures of section 2.1 come from the layout flow's report,
                                     which ends at the partitions' clock pins.
@@ -583,17 +584,17 @@ The lane window check (*Dongying-SRE own checks*, section 2.1) writes
 corner with the setup and hold margin, the insertion of the lane clock and
 the skew over the lane's capture registers. ``make handoff`` runs the
 check on the netlists and parasitics of the sign-off run, copies the
-report and gives the check's verdict in the manifest. On the routed levels
+report and gives the check's verdict in the manifest. In the release run
 the check passed with the worst figures below.
 
 ==========================  ==========  =================
 Figure                      Value       Lanes
 ==========================  ==========  =================
-Setup margin at SS          200.6 ps    12
-Hold margin at SS           261.5 ps    0
-Hold margin at FF           308.6 ps    0
-Lane clock insertion at SS  245.8 ps    5
-Skew within a lane at SS    4.0 ps      3, 7, 11 and 15
+Setup margin at SS          190.2 ps    12
+Hold margin at SS           260.8 ps    0
+Hold margin at FF           308.3 ps    0
+Lane clock insertion at SS  247.3 ps    5
+Skew within a lane at SS    3.8 ps      0, 3, 4, 7, 8, 11, 12, 15
 ==========================  ==========  =================
 
 6.4 Manifest
@@ -605,5 +606,8 @@ work tree differs from it, the verdict and time of each level's sign-off
 report in ``build/signoff`` and whether that run read the handed-off
 ``final.def`` and ``final.gds``, and the verdicts of the view and lane
 checks. Its script fails when a file is missing or the lane report lacks a
-lane at SS or FF (``make handoff-manifest-bad``). ``make handoff`` has not
-yet been run from a clean checkout.
+lane at SS or FF (``make handoff-manifest-bad``). In the release run
+``make handoff`` ran on the build of a clean checkout, after ``make
+signoff``. Its manifest gives the commit as dirty, because ``--record``
+had renewed ``runs/signoff.csv`` in that tree, and gives both levels' GDS
+and DEF as the ones that sign-off read.
