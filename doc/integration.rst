@@ -16,12 +16,12 @@ in the *Dongying-SRE interface definition*.
 
 This document describes release 1.0, commit ``628be50``. ``make signoff``
 from a clean checkout of that commit gave SIGNOFF PASS for ``sre_channel``
-and for ``sre_top``, every one of the project's own checks passed in the
-same run. The sign-off command's release bars (``--release``) passed at
-both levels on that build, and the hand-off views were built from it
-(release run record). Figures below come from that run unless the text names another
-source. Its layouts are the same as those of the earlier run at
-``5798185``, whose figures it repeated.
+and for ``sre_top``, and every one of the project's own checks passed in
+the same run. The sign-off command's release bars (``--release``) passed
+at both levels on that build, and the hand-off views were built from it
+(release run record). Figures below come from that run unless the text
+names another source. Its layouts are the same as those of the earlier run
+at ``5798185``, whose figures it repeated.
 
 1 Outline and pins
 ==================
