@@ -521,7 +521,9 @@ shift views, since its functional ones have no lane chain arcs.
 
 ``make views-check`` times five paths through the partition pins on the
 top, once flat with the partition's netlist and parasitics in each
-instance, and once with the partition's view, at SS, FF and TT. Both read
+instance, and once with the partition's view, at SS, FF and TT. Only the
+functional views are compared; the shift views and the top's own views
+were not checked against flat timing. Both read
 the same routed levels, so the difference is that of the view alone. The
 view may give at most 5 ps more slack than flat timing, and at most 15 ps
 less. An optimistic view can hide a miss at the chip level, a pessimistic

@@ -202,3 +202,6 @@ Not run or not judged
 * The macro power rests on typical-only SRAM views, and is an estimate.
 * No capture mode is timed; test mode with ``scan_en`` low is simulated
   only.
+* Only the partition's functional views were compared with flat timing.
+  The shift views and the top's own views were written and read back by
+  the hand-off steps, but not compared with flat timing.
