@@ -203,5 +203,5 @@ Not run or not judged
 * No capture mode is timed; test mode with ``scan_en`` low is simulated
   only.
 * Only the partition's functional views were compared with flat timing.
-  The shift views and the top's own views were written and read back by
-  the hand-off steps, but not compared with flat timing.
+  The shift views and the top's own views were written by the hand-off
+  steps and are not compared with flat timing.
