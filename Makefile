@@ -8,8 +8,8 @@ SHELL       := /bin/bash
 
 LEVEL   ?= sre_channel
 THREADS ?= 8
-# Bank count of the top: 12 places nearest 107,000 cells with the expected
-# SRAM hold buffers counted
+# Bank count of the top: eight banks already exceed 107,000 placed cells
+# with the hold buffers counted, so the smallest accepted count is taken
 BANKS   ?= 8
 
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
@@ -422,8 +422,9 @@ handoff-manifest-bad:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level is rebuilt to GDS, ECO included, then signed off one at a
-# time, the partition first, and the project's own checks run on the
-# sign-off results. A failing step does not stop the later ones; the target
+# time, the partition first, then the top of release 1.0 and the ECO top of
+# release 1.1, and the project's own checks run on the sign-off results of
+# both releases. A failing step does not stop the later ones; the target
 # fails at the end if any did.
 .PHONY: signoff signoff-build
 
@@ -434,13 +435,16 @@ SIGNOFF_ARGS      ?=
 signoff-build:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) gds views
 	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) gds
+	$(MAKE) THREADS=$(THREADS) eco-layout
 
 signoff: signoff-build
 	@status=0; \
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) || status=1; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
 	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) own-checks-eco || status=1; \
 	else \
 	  echo "FAIL own checks: scripts/checks.mk has no own-checks target"; status=1; \
 	fi; \
@@ -474,3 +478,8 @@ record-run: $(B)/reports/place.figures
 # ----------------------------------------------------------------------------
 -include scripts/checks.mk
 -include scripts/ci.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.1: the event mask, as an ECO on the routed top
+# ----------------------------------------------------------------------------
+include eco/event_mask/eco.mk

@@ -420,10 +420,14 @@ REBUILD_BAD_RUNS := erasure conflict
 REBUILD_BENCH    := sre_tb
 REBUILD_CELLS    := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 REBUILD_CHECKER  := $(CHECK_SCRIPTS)/rebuild_checker.sv
+# The design and RTL that the bench runs on: those of release 1.0 unless a
+# patched copy is named
+REBUILD_DESIGN   ?= design.json
+REBUILD_RTL      ?= rtl
 
 # $(call rebuild_simulation,OUT_DIR,RTL_DIR,RUNS,NAME,FIGURES)
 define rebuild_simulation
-	python3 $(CHECK_SCRIPTS)/rebuild_runs.py prepare --design design.json --rtl $(2) \
+	python3 $(CHECK_SCRIPTS)/rebuild_runs.py prepare --design $(REBUILD_DESIGN) --rtl $(2) \
 	  --cells $(REBUILD_CELLS) --macros $(sim_macros_$(TOP)) --checker $(REBUILD_CHECKER) \
 	  --runs $(3) --out $(1) > $(1)/prepare.log; \
 	prepared=$$?; cat $(1)/prepare.log; \
@@ -439,7 +443,7 @@ endef
 
 check-rebuild:
 	@rm -rf $(CHECK_DIR)/rebuild && mkdir -p $(CHECK_DIR)/rebuild
-	$(call rebuild_simulation,$(CHECK_DIR)/rebuild,rtl,$(REBUILD_RUNS),rebuild,$(CHECK_DIR)/rebuild.figures)
+	$(call rebuild_simulation,$(CHECK_DIR)/rebuild,$(REBUILD_RTL),$(REBUILD_RUNS),rebuild,$(CHECK_DIR)/rebuild.figures)
 
 # Copies of the RTL with the sequencer slowed to one credit of its source
 # queue, and with its start held three cycles after each rebuild
