@@ -10,11 +10,15 @@ Before design work started, the plan of the block was reviewed by
 reviewers who had no part in it and were given only the requirements and
 the plan. They worked concrete cases through it and reported only the
 faults they could show. A second reading of the plan found four more cases.
-Every fix is part of the *Dongying-SRE specification* and the
-*Dongying-SRE interface definition*.
+The plan of release 1.1, the event mask, was reviewed in the same way
+against the requirements, the released interface definition and the RTL,
+and gave five findings (section 4). Every fix is part of the
+*Dongying-SRE specification* and the *Dongying-SRE interface definition*.
 
 The covering runs are the testbench runs named in section 10 of the
-specification, and the layout runs named below.
+specification, and the layout runs named below. For release 1.1 they are
+the runs of the patched testbench and the sign-off run of the ECO
+(*Dongying-SRE specification*, section 11.4).
 
 1 Findings of the review
 ========================
@@ -241,3 +245,66 @@ The case below is not fixed. It is listed with the reason.
        case.
      - erasure and conflict, which fail above either bound, and the
        rebuild check with its checker bound to the sequencer
+
+4 Findings of the review of release 1.1
+=======================================
+
+The findings of the review of the event mask are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - An HDR_TAG record raised at cycle n waits in the staging queue for a
+       credit. A mask write accepted at n+1 is in use from n+3, and the
+       record reaches the scoreboard near n+20 and is masked, although it
+       was raised before the write. A model that masks where an event is
+       raised disagrees with the RTL, and the start of masking cannot be
+       stated from the command.
+     - high
+     - The mask acts where the event word is formed at the scoreboard, from
+       the second cycle after the command is accepted. An event already on
+       its way from a partition may meet either mask, and that outcome is
+       free (*Dongying-SRE interface definition*, section 5.2).
+     - config, with a partition event in flight across a mask write,
+       checked against the model's rule for the free outcome
+   * - R16
+     - With the mask at 0x7E a lane stops on a framing fault. Its only
+       FRAMING event is gated without setting the lost flag, the mask is
+       later cleared, and the lane stays stopped unreported until a lane
+       reset. Every later stripe loses that lane's fragments without a
+       report.
+     - high
+     - Bit 3 of EVENT_MASK is ignored, so FRAMING can never be masked.
+     - config, with every mask bit set and a framing fault, which must
+       report FRAMING
+   * - R17
+     - A run of its own for the masking cases would be a thirteenth bench
+       run, against the twelve that the plan allows.
+     - medium
+     - The masking cases and their figure ``unmasked_events_lost`` go into
+       the config run.
+     - the patched testbench's run list, twelve runs with the masking cases
+       in config
+   * - R18
+     - The header_errors run of release 1.0 writes register 0x02 as its
+       unknown register and expects CMD_REJECT. On the patched RTL the
+       write loads the mask, which hides HDR_TAG for the rest of the run.
+     - medium
+     - The patched testbench takes register 0x03 for the reject case and
+       treats 0x02 as a mask write.
+     - the patched header_errors run, and config
+   * - R19
+     - The ECO replaces a decode gate. The gate is missing from the final
+       database, and the frozen placement check reports it as removed.
+     - medium
+     - The ECO stage adds new gates on the existing nets, or names each
+       replaced instance in ``frozen.except`` with its reason.
+     - the frozen check of the sign-off run ``sre_top_eco``, with the ECO
+       stage's rule on replaced instances

@@ -12,7 +12,8 @@ single erased chunk by XOR and drains every chunk on a 256-bit AXI4-Stream
 port. This document gives what is seen at the ports of both levels, the
 formats of every word, the configuration registers and the outcome wherever
 two requests meet on one address or resource. It is the reference for the
-reference model and the testbench.
+reference model and the testbench. It describes release 1.1, which adds an
+event mask to release 1.0 (section 9).
 
 Bit fields are given as ``[msb:lsb]``. Reserved fields are driven as zero
 and ignored on input.
@@ -287,7 +288,9 @@ clears its fill timer and fragment bits and starts filling. STRIPE_CLOSE of
 a filling slot closes it at once. A command that cannot be carried out
 (another opcode, STRIPE_OPEN of a slot that is not free, STRIPE_CLOSE of a
 slot that is not filling, CONFIG_WRITE of an unknown register) changes
-nothing and is reported by a CMD_REJECT event.
+nothing and is reported by a CMD_REJECT event. The known registers are
+0x00 to 0x02 (section 4.2), so a CONFIG_WRITE of register 0x03 or above is
+rejected.
 
 4.2 Configuration registers
 ---------------------------
@@ -300,13 +303,32 @@ Register  Name              Use
 0x00      FILL_TIMEOUT      Core cycles from STRIPE_OPEN to an automatic
                             close; 0 disables the timeout
 0x01      SCRAMBLE_SEED     ``cfg_seed`` of the descrambler (2.3)
+0x02      EVENT_MASK        Event codes kept off the status stream (5.2)
 ========  ================  ============================================
 
-A new SCRAMBLE_SEED applies to every header read from a lane FIFO from the
+The fields of EVENT_MASK are listed below. Bit n masks event code n.
+
+============  ================================================
+Bits          Field
+============  ================================================
+``[0]``       Ignored
+``[1]``       Mask HDR_SLOT (code 1)
+``[2]``       Mask HDR_TAG (code 2)
+``[3]``       Ignored, because FRAMING (code 3) is never masked
+``[4]``       Mask LATE (code 4)
+``[5]``       Mask DISCARD (code 5)
+``[6]``       Mask CMD_REJECT (code 6)
+``[31:7]``    Ignored
+============  ================================================
+
+Cycles after a command are counted from the core clock edge E at which it
+is accepted, the n-th cycle after it ending at edge E+n. A new
+SCRAMBLE_SEED applies to every header read from a lane FIFO from the
 fourth core cycle after the command is accepted. A header read within those
 four cycles may take either value, so the host changes the seed only while
 no header is waiting in a lane FIFO. A new FILL_TIMEOUT applies
 to slots that are filling from the next cycle on, counted from their open.
+A new EVENT_MASK applies as given in section 5.2.
 
 5 Status stream
 ===============
@@ -374,6 +396,47 @@ Code  Name          Raised when
 Result words are never lost. Event words wait in a status queue of eight
 entries, and an event that finds the queue full is dropped and sets bit 16
 of the next event word.
+
+An event whose code is masked by EVENT_MASK (section 4.2) is neither
+queued nor counted as lost, so it never sets bit 16 of a later event word.
+A loss recorded before it is still reported by the next event word that
+is queued. Result words are never masked. FRAMING cannot be masked,
+because its lane stays stopped until its lane reset and nothing else would
+report the stop. Masking changes nothing else. The write port, the
+scoreboard state, the drain, the ports and the pins are as in release 1.0.
+
+The mask acts where the event word is formed, in the scoreboard's event
+registers, from which the status queue takes the event. The timing of a
+mask change is listed below, for a CONFIG_WRITE of EVENT_MASK accepted at
+core clock edge E (``cmd_valid`` and ``cmd_ready`` both high at E).
+
+=====  ==============================================================
+Edge   Step
+=====  ==============================================================
+E      Command accepted and registered
+E+1    Mask registers loaded
+E+2    First event word formed under the new mask
+=====  ==============================================================
+
+Every event word formed at edge E+2 or later meets the new mask, and every
+word formed at E+1 or earlier meets the old one. In the counting of
+section 4.2 the new mask applies from the second cycle after the command
+is accepted. A CMD_REJECT word is formed one cycle after its command is
+accepted, so the CMD_REJECT of a command accepted after the mask write
+always meets the new mask, and that of a command accepted before it the
+old one.
+
+An event raised in a partition (HDR_SLOT, HDR_TAG or LATE) waits in the
+partition's staging queue and the top's source queue for a credit and a
+grant. So does the completion record behind a DISCARD, which the top
+raises when the record reaches the scoreboard. Such an event, raised or
+sent before the mask write, can reach the scoreboard after it and meet
+either mask, and which one it meets is free. An event caused by a command
+accepted after the mask write meets the new mask. Examples are the LATE
+and DISCARD events of fragments cut off when a later STRIPE_CLOSE closes
+their slot, and the HDR_SLOT events of the slot's later headers. A host
+that needs a definite outcome for every event writes the mask only while
+no fragment is in flight.
 
 6 Drain stream
 ==============
@@ -483,6 +546,11 @@ A slot that closes during a fragment           The lane drops the rest,
                                                LATE; beats already written
                                                are discarded at the top if
                                                they arrive after the close
+EVENT_MASK write and an event or completion    Either mask applies to the
+record sent by a partition before it           event (5.2)
+EVENT_MASK write and a CMD_REJECT              Old mask for a command
+                                               accepted before the write,
+                                               new mask after it (5.2)
 =============================================  ==============================
 
 8 Resets
@@ -493,7 +561,8 @@ A slot that closes during a fragment           The lane drops the rest,
 
 ``core_rst_n`` clears the top level and the core group of every partition:
 all slots become free, the source queues, allocator, drain, status queue,
-command decoder and configuration registers are cleared, and every
+command decoder and configuration registers are cleared (EVENT_MASK
+included, so every event is reported after the reset), and every
 partition loses its write port credits until the top returns four. The
 lane groups are not touched, so the lane FIFOs keep their contents and
 their pointers, and the lanes keep capturing until their FIFOs fill and
@@ -542,3 +611,18 @@ so its cleared value reaches the core side no earlier than the third core
 edge, while the core-side lane group is already held in reset from the
 second, and no false pointer value is ever compared with the read pointer.
 
+9 Release history
+=================
+
+The releases of the interface are listed below.
+
+=======  ====================================================================
+Release  Contents
+=======  ====================================================================
+1.0      First release. Ports, formats, commands and ordering rules as in
+         sections 1 to 8, with the registers FILL_TIMEOUT and SCRAMBLE_SEED.
+         A CONFIG_WRITE of register 0x02 is rejected.
+1.1      Adds the event mask, register 0x02 EVENT_MASK (sections 4.2 and
+         5.2). Built as a functional ECO on the top of release 1.0, with
+         the partition, the ports and the pins unchanged.
+=======  ====================================================================

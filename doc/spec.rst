@@ -12,7 +12,8 @@ stripe buffer of ``BANKS`` single-port banks, marks chunks that failed
 decode, CRC or tag checks as erasures, rebuilds a single erased chunk from
 the other seven by XOR and drains every chunk on a 256-bit AXI4-Stream
 port. The controller holds one instance. It is built in ASAP7 at a core
-clock of 1.0625 GHz (941 ps).
+clock of 1.0625 GHz (941 ps). Release 1.1 adds an event mask, built as an
+ECO on the signed-off top of release 1.0 (section 11).
 
 Port formats, register fields, ordering rules and the outcome of colliding
 requests are given in the *Dongying-SRE interface definition*, which is
@@ -859,6 +860,16 @@ and fails when either exceeds its bound (section 8.6), except test_mode,
 whose lanes run at the core's rate, so a fragment can wait in its FIFO
 long after its last word was sent.
 
+In release 1.1 the patched testbench keeps these twelve runs. The masking
+cases join the config run, among them a partition event in flight across
+a mask write and a framing fault with every mask bit set. The config run
+also prints ``unmasked_events_lost``, the number of events of unmasked
+codes lost at the status queue in those cases. The header_errors run takes
+register 0x03 as its unknown register, because 0x02 is EVENT_MASK in
+release 1.1. The patched model applies the mask where the event word is
+formed and accepts either outcome for a partition event in flight across
+a mask write (*Dongying-SRE interface definition*, section 5.2).
+
 Every run sends the fragments of a chunk out of order and checks the
 result against the model. Scan is inserted after synthesis with SDFH
 flops. Each chain stays within one clock tree, with a lockup latch where a
@@ -866,3 +877,162 @@ chain passes between lane trees, and no chain ends on a synchronizer's
 first stage. Besides the testbench, a scan shift simulation runs through
 every chain, and a four-state simulation checks that no control output is
 unknown after reset.
+
+11 Release 1.1: event mask
+==========================
+
+Release 1.1 lets the host mask event codes. A slot that closes early, by
+STRIPE_CLOSE or its fill timeout, turns every fragment still on its way
+into a LATE event at the partition and a DISCARD event at the top, and
+every later header of that slot into HDR_SLOT, up to 32 of each. Such a
+burst fills the eight-entry status queue and pushes out the HDR_TAG,
+FRAMING and CMD_REJECT events that firmware must act on. With the codes
+of the burst masked, those events keep their place in the queue. The
+register, its effect and the timing of a change are given in sections
+4.2 and 5.2 of the *Dongying-SRE interface definition*.
+
+Release 1.1 is a functional ECO on the routed, signed-off top database of
+release 1.0. The RTL, model, testbench, flow and constraints of release
+1.0 stay as they are, and ``make`` still rebuilds the 1.0 database from
+them.
+
+11.1 RTL change
+---------------
+
+The change is listed below by module.
+
+====================  ===========================================================
+Module                Change
+====================  ===========================================================
+``sre_command``       holds EVENT_MASK and decodes register 0x02, which is no
+                      longer rejected
+``sre_scoreboard``    gates the next state of ``record_event_valid`` and
+                      ``command_event_valid`` by the mask bit of the event's
+                      code, ahead of the existing event registers
+``sre_top``           connects the mask from ``sre_command`` to
+                      ``sre_scoreboard``
+``sre_status_queue``  unchanged
+``sre_channel``       unchanged
+====================  ===========================================================
+
+A DISCARD takes mask bit 5 and a partition event the bit of its own code.
+Bits 0 and 3 of the mask are constant zero, so FRAMING passes in every
+case. The event words themselves are registered as in release 1.0, and
+only their valid bits are gated. A masked event therefore never reaches
+the status queue, which neither queues it nor counts it as lost.
+
+The gate sits where the event word is formed, not where the event is
+raised, so that the mask acts at one point for every event and the
+reference model can mask at the same point. A gate in the status queue
+would lengthen its push logic, which already waits on the late
+``sts_ready`` input, so the queue is left as it is. The partition, every
+port and the pin plan are unchanged.
+
+The mask write follows the path of the other configuration registers. The
+command is registered at the edge E where it is accepted, the mask loads
+at E+1, and the event registers take the new mask at E+2. A CMD_REJECT is
+formed one cycle after its command is accepted, so only partition events
+and the completion records behind DISCARD events, which wait for credits
+and grants on their way to the scoreboard, can straddle a mask write.
+
+11.2 New state
+--------------
+
+The change adds five mask flops on the core clock, one for each maskable
+code (1, 2, 4, 5 and 6). The plan counted six mask flops, but EVENT_MASK
+defines five maskable codes, so five are built. They have a synchronous
+reset to zero from the core reset, like the other configuration
+registers, and are scan flops like every core register. They join the
+top's own scan chains (``scan_in[9:8]``), which grow by five flops in all.
+Each SDFH flop passes its scan input to ``QN``, so a chain that takes an
+odd number of mask flops changes the polarity of its output against the
+chain table of the *Dongying-SRE integration notes*, section 3.2.
+
+11.3 Build
+----------
+
+The RTL, model and testbench changes are patches in ``eco/event_mask/``.
+``make`` applies them to a copy of the released sources and builds
+release 1.1 from that copy. The patched top is synthesized as the
+reference for equivalence, and a scripted ECO stage then changes the
+routed top database of release 1.0 in the steps below.
+
+====  =======================================================================
+Step  Action
+====  =======================================================================
+1     Read the routed, signed-off top database of release 1.0.
+2     Apply the netlist change: the mask flops, the register decode, the
+      gating and any gate that they replace. New gates are added on the
+      existing nets. A replaced instance is named in ``frozen.except`` with
+      its reason.
+3     Legalize the new cells into free sites next to the logic that they
+      join. No placed cell of release 1.0 moves or is removed.
+4     Clock the mask flops from the nearest leaf buffer of the core tree.
+5     Stitch the mask flops into the nearest scan chain by a local
+      re-stitch.
+6     Route the touched nets incrementally.
+7     Repair timing by sizing and buffering, only on the nets that the
+      change touched.
+8     Insert fill and write the database and GDS.
+====  =======================================================================
+
+``make signoff`` builds both levels of release 1.0 and then the ECO, and
+runs the sign-off command on the partition, the top and the ECO top. The
+project's own checks run on the design that ships, the ECO top with its
+partitions. The hand-off of release 1.1 is built from the ECO database,
+and the partition's views are those of release 1.0.
+
+11.4 Sign-off of the ECO
+------------------------
+
+The ECO has its own sign-off configuration, ``sre_top_eco``. It includes
+the locked limits of the top unchanged and adds a ``[frozen]`` table,
+whose items are listed below.
+
+=============  ================================================================
+Item           Setting
+=============  ================================================================
+start          routed top database of release 1.0
+keep           ports, pins, pin order, outline and placement
+except         replaced instances, each with its reason
+=============  ================================================================
+
+Its own targets are the number of cells added and the number of nets
+rerouted (``cells_added`` and ``nets_rerouted`` of the frozen check),
+each derived in section 11.5 before the first run, and the bench figure
+``unmasked_events_lost`` of the config run (section 10). Every target of
+the top still holds for the ECO database: flat timing, clock insertion
+and skew, lane capture windows, Gray buses, IR drop, and scan shift
+through the changed chain.
+
+11.5 ECO size
+-------------
+
+The ECO's size follows from the change of section 11.1, gate by gate, in
+the kit's cells with ``QN`` outputs only, so each register is read as its
+complement. The cells are listed below.
+
+=================================================  =====  ==================================
+Function                                           Cells  Kind
+=================================================  =====  ==================================
+Mask write: registered CONFIG_WRITE of 0x02            6  AND5, AND4, NOR3, AND4, 2 INV
+Mask flops and their next state                       10  5 scan flops, 5 AOI221
+CMD_REJECT gate                                        1  AND3
+Record gate: code match, kind select, event gate      14  3 AND5, NOR3, AO22, AND2, 8 INV
+Logic of the change                                   31
+Timing repair on the touched nets, at most            10  buffers
+=================================================  =====  ==================================
+
+``cells_added`` may therefore reach 41. Fillers are not counted. The
+repair allowance covers a hold buffer on each of the five scan links and
+on each of the five mask flops' inputs.
+
+Each new cell drives one new net, 31 in all. The existing nets that gain
+or lose a pin are the command valid register, four opcode bits, eight
+register number bits, five value bits, four record code bits, bit 1 of
+the record kind, one copy of the core reset, the old next-state nets of
+the two event registers, the scan enable net, the scan link ahead of the
+re-stitched flop and at most five clock leaf nets, 34 at most. The change
+touches at most 65 nets. The router may rip up one neighbour for each
+touched net while it fits the new wires in, so ``nets_rerouted`` may
+reach 130.
