@@ -1019,8 +1019,31 @@ module sre_tb;
     wait_free(0);
     wait_free(1);
 
-    if (rebuilds_measured != 6) begin
-      fail($sformatf("%0d rebuilt chunks drained, expected 6", rebuilds_measured));
+    // Both slots enter rebuilding in the same cycle. Both have been filling
+    // longer than the new fill timeout, so both expire in the first cycle
+    // that it applies, and slot 0's rebuilt chunk must leave first.
+    open_slot(0, random_base());
+    build_stripe(0);
+    stripe[5*4+2] = null;
+    spread_even();
+    open_slot(1, random_base());
+    build_stripe(1);
+    stripe[1*4+0] = null;
+    spread_even();
+    wait_lanes_idle();
+    issue(config_command(REG_FILL_TIMEOUT, 32'd100));
+    wait_free(0);
+    wait_free(1);
+    if (model.close_cause[0] != CLOSE_TIMEOUT || model.close_cause[1] != CLOSE_TIMEOUT) begin
+      fail("both slots should have closed on the fill timeout");
+    end
+    if (rebuilt_drained_at[0] >= rebuilt_drained_at[1]) begin
+      fail($sformatf("rebuilt chunk of slot 1 left the drain at cycle %0d, not after slot 0's at cycle %0d",
+                     rebuilt_drained_at[1], rebuilt_drained_at[0]));
+    end
+
+    if (rebuilds_measured != 8) begin
+      fail($sformatf("%0d rebuilt chunks drained, expected 8", rebuilds_measured));
     end
   endtask
 
