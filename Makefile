@@ -292,6 +292,20 @@ views: $(B)/abstract/views.done
 HANDOFF      := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(CURDIR)/build/handoff_work
 
+# Release of the hand-off. The top of release 1.1 is the ECO database; the
+# partition is that of release 1.0 in both.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_TOP_BUILD   := $(CURDIR)/build/eco/event_mask/$(TOP)
+HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_eco
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_BUILD   := $(CURDIR)/build/$(TOP)
+HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)
+else
+$(error HANDOFF_RELEASE must be 1.0 or 1.1)
+endif
+HANDOFF_LEVEL_BUILD = $(if $(filter $(TOP),$(LEVEL)),$(HANDOFF_TOP_BUILD),$(B))
+
 # Stand-alone constraints of both modes, target handoff-sdc
 -include scripts/handoff_sdc.mk
 
@@ -312,11 +326,11 @@ handoff:
 	$(MAKE) handoff-manifest || status=1; \
 	exit $$status
 
-handoff-level: $(B)/final.gds $(B)/abstract/views.done
+handoff-level: $(HANDOFF_LEVEL_BUILD)/final.gds $(HANDOFF_LEVEL_BUILD)/abstract/views.done
 	rm -rf $(HANDOFF)/$(LEVEL)
 	mkdir -p $(HANDOFF)/$(LEVEL)
-	cp $(B)/final.gds $(B)/final.v $(B)/final.spef $(B)/final.def $(HANDOFF)/$(LEVEL)/
-	cp $(B)/abstract/$(LEVEL).lef $(foreach view,$(VIEW_NAMES),$(B)/abstract/$(LEVEL)_$(view).lib) \
+	cd $(HANDOFF_LEVEL_BUILD) && cp final.gds final.v final.spef final.def $(HANDOFF)/$(LEVEL)/
+	cd $(HANDOFF_LEVEL_BUILD)/abstract && cp $(LEVEL).lef $(foreach view,$(VIEW_NAMES),$(LEVEL)_$(view).lib) \
 	  $(HANDOFF)/$(LEVEL)/
 
 # ----------------------------------------------------------------------------
@@ -334,8 +348,8 @@ VIEW_CHECK        := $(HANDOFF_WORK)/views/check
 VIEW_OPTIMISM_PS  := 5
 VIEW_PESSIMISM_PS := 15
 
-VIEW_TOP_NETLIST     = $(CURDIR)/build/$(TOP)/final.v
-VIEW_TOP_SPEF        = $(CURDIR)/build/$(TOP)/final.spef
+VIEW_TOP_NETLIST     = $(HANDOFF_TOP_BUILD)/final.v
+VIEW_TOP_SPEF        = $(HANDOFF_TOP_BUILD)/final.spef
 VIEW_CHANNEL_NETLIST = $(CURDIR)/build/$(PARTITION)/final.v
 VIEW_CHANNEL_SPEF    = $(CURDIR)/build/$(PARTITION)/final.spef
 
@@ -393,13 +407,19 @@ LANE_CHECK_DIR := $(HANDOFF_WORK)/checks
 handoff-lanes:
 	@mkdir -p $(HANDOFF)
 	@rm -f $(HANDOFF)/lane_report.txt
-	$(MAKE) --no-print-directory lane-window-$(TOP) CHECK_STAGE=final CHECK_DIR=$(LANE_CHECK_DIR); \
+	$(MAKE) --no-print-directory lane-window-$(TOP) CHECK_STAGE=final CHECK_DIR=$(LANE_CHECK_DIR) \
+	  TOP_NETLIST=$(HANDOFF_TOP_SIGNOFF)/layout/final.v TOP_SPEF_SS=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
+	  TOP_SPEF_FF=$(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef; \
 	status=$$?; \
 	cp $(LANE_CHECK_DIR)/lane_window_$(TOP)/lane_report.txt $(HANDOFF)/lane_report.txt || status=1; \
 	exit $$status
 
+HANDOFF_MANIFEST_LEVELS = --report $(PARTITION)=build/signoff/$(PARTITION)/report.json \
+  $(TOP)=$(HANDOFF_TOP_SIGNOFF)/report.json \
+  --source $(PARTITION)=build/$(PARTITION) $(TOP)=$(patsubst $(CURDIR)/%,%,$(HANDOFF_TOP_BUILD))
+
 handoff-manifest:
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff build/signoff \
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --release $(HANDOFF_RELEASE) $(HANDOFF_MANIFEST_LEVELS) \
 	  --levels $(PARTITION) $(TOP) --partition $(PARTITION) --top $(TOP) --lanes 16 \
 	  --lane-figures $(LANE_CHECK_DIR)/lane_window_$(TOP).figures
 
@@ -412,7 +432,8 @@ handoff-manifest-bad:
 	cp -rs $(HANDOFF)/. $(MANIFEST_BAD)/
 	rm $(MANIFEST_BAD)/$(TOP)/$(TOP)_shift_FF.lib $(MANIFEST_BAD)/lane_report.txt $(MANIFEST_BAD)/MANIFEST
 	grep -v '^  15 ' $(HANDOFF)/lane_report.txt > $(MANIFEST_BAD)/lane_report.txt
-	$(call expect_rejection,python3 scripts/handoff_manifest.py --handoff $(MANIFEST_BAD) --signoff build/signoff \
+	$(call expect_rejection,python3 scripts/handoff_manifest.py --handoff $(MANIFEST_BAD) --release $(HANDOFF_RELEASE) \
+	  $(HANDOFF_MANIFEST_LEVELS) \
 	  --levels $(PARTITION) $(TOP) --partition $(PARTITION) --top $(TOP) --lanes 16 \
 	  --lane-figures $(LANE_CHECK_DIR)/lane_window_$(TOP).figures,$(MANIFEST_BAD)/rejection.txt,\
 	  '$(TOP)/$(TOP)_shift_FF.lib is missing' 'lane report has no row of lane 15 at SS')

@@ -51,10 +51,10 @@ def commit():
     return head.stdout.strip() + ("-dirty" if changed else "")
 
 
-def signoff_line(level, report_path, handoff_dir):
+def signoff_line(level, report_path, source, handoff_dir):
     """Verdict and time of the level's sign-off run, and whether it saw the handed-off layout."""
     if not os.path.isfile(report_path):
-        return "no sign-off report in build/signoff"
+        return f"no sign-off report {report_path}"
     with open(report_path) as source:
         report = json.load(source)
     verdict = report.get("verdict", "no verdict")
@@ -66,7 +66,7 @@ def signoff_line(level, report_path, handoff_dir):
     inputs = report.get("inputs", {})
     compared = []
     for name in ("final.def", "final.gds"):
-        signed = inputs.get(f"build/{level}/{name}")
+        signed = inputs.get(f"{source}/{name}")
         handed = os.path.join(handoff_dir, level, name)
         if signed is None or not os.path.isfile(handed):
             compared.append(f"{name} not compared")
@@ -92,15 +92,24 @@ def lane_rows(path, lanes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--report", nargs="+", required=True, metavar="LEVEL=REPORT",
+                        help="sign-off report of each level")
+    parser.add_argument("--source", nargs="+", required=True, metavar="LEVEL=FOLDER",
+                        help="folder of each level's signed-off layout, as sign-off names it")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--partition", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--lane-figures", required=True)
     args = parser.parse_args()
+    reports = dict(entry.split("=", 1) for entry in args.report)
+    sources = dict(entry.split("=", 1) for entry in args.source)
 
     faults = []
+    for level in args.levels:
+        if level not in reports or level not in sources:
+            faults.append(f"no sign-off report or layout folder is named for {level}")
     rows = []
     known = set()
     for level in args.levels:
@@ -161,13 +170,14 @@ def main():
 
     manifest = os.path.join(args.handoff, "MANIFEST")
     with open(manifest, "w") as output:
-        output.write("Dongying-SRE hand-off\n\n")
+        output.write(f"Dongying-SRE hand-off, release {args.release}\n\n")
         output.write(f"Commit: {revision or 'unknown'}\n")
         output.write(f"Written: {utc(datetime.datetime.now().timestamp())}\n\n")
-        output.write("Sign-off run of each level (build/signoff):\n\n")
+        output.write("Sign-off run of each level:\n\n")
         for level in args.levels:
-            report = os.path.join(args.signoff, level, "report.json")
-            output.write(f"  {level:<11}  {signoff_line(level, report, args.handoff)}\n")
+            report = reports.get(level, "")
+            line = signoff_line(level, report, sources.get(level, ""), args.handoff)
+            output.write(f"  {level:<11}  {os.path.dirname(report):<26}  {line}\n")
         output.write(f"\nPartition views against flat timing: {views_verdict}\n")
         output.write(f"Lane window check on the handed-off layout: {lane_verdict}\n\n")
         output.write("SPEF: one extraction of each level, for every corner.\n")

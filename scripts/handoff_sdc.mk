@@ -20,8 +20,8 @@ handoff_$(PARTITION)_VIEWS_SS :=
 handoff_$(PARTITION)_VIEWS_FF :=
 handoff_$(PARTITION)_KIND     := partition
 
-handoff_$(TOP)_NETLIST  := build/$(TOP)/final.v
-handoff_$(TOP)_SPEF     := build/$(TOP)/final.spef
+handoff_$(TOP)_NETLIST  := $(HANDOFF_TOP_BUILD)/final.v
+handoff_$(TOP)_SPEF     := $(HANDOFF_TOP_BUILD)/final.spef
 handoff_$(TOP)_MACROS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 handoff_$(TOP)_VIEWS_SS := $(PARTITION_LIB_SS)
 handoff_$(TOP)_VIEWS_FF := $(PARTITION_LIB_FF)

@@ -100,6 +100,21 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/final/inputs.sha
 	$(ECO_LAYOUT_ENV) $(TIME) $(call run_layout,flow/final.tcl) 2>&1 | tee $(ECO_TOP)/logs/final.log
 	$(call check_layout_log,$(ECO_TOP)/logs/final.log)
 
+# Views of the ECO top for the hand-off of release 1.1, each mode and corner
+# in a session of its own, as the 1.0 levels' views are written
+$(eval $(call stamp_rule,$(ECO_TOP)/abstract/inputs.sha,$(ECO_TOP)/final.def $(ABSTRACT_SDC) $(ABSTRACT_SHIFT_SDC) $(FLOW_COMMON) flow/abstract.tcl flow/abstract_timing.tcl $(SHIFT_VIEWS),))
+
+$(ECO_TOP)/abstract/views.done: $(ECO_TOP)/abstract/inputs.sha
+	$(ECO_LAYOUT_ENV) $(TIME) $(call run_layout,flow/abstract.tcl) 2>&1 | tee $(ECO_TOP)/logs/abstract.log
+	$(call check_layout_log,$(ECO_TOP)/logs/abstract.log)
+	for view in $(VIEW_NAMES); do \
+	  case $$view in shift_*) mode=shift;; *) mode=func;; esac; \
+	  $(ECO_LAYOUT_ENV) ABSTRACT_MODE=$$mode ABSTRACT_CORNER=$${view#shift_} $(call run_layout,flow/abstract_timing.tcl) 2>&1 \
+	    | tee $(ECO_TOP)/logs/abstract_$$view.log || exit 1; \
+	  $(call check_layout_log,$(ECO_TOP)/logs/abstract_$$view.log) || exit 1; \
+	done
+	touch $@
+
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds/inputs.sha
 	$(TIME) klayout -zz -r flow/gds.py -rd design=$(TOP) -rd def_file=$(ECO_TOP)/final.def \
 	  -rd lef_files="$(KIT_LEFS) $(MACRO_LEFS) $(PARTITION_LEF)" \

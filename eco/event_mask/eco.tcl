@@ -168,8 +168,10 @@ global_route -start_incremental
 set new_cells {}
 set touched_nets {}
 
+# Nets take the name of their driver with a suffix, since a netlist may not
+# give a cell and a net one name
 proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType SIGNAL
   lappend ::touched_nets $net
   return $net
