@@ -42,6 +42,13 @@ commands, and fail while it is not defined.
 Figures taken at the ``place`` stage rest on estimated parasitics and ideal
 clocks and are estimates. The checks of clock trees fail there by design.
 
+``make own-checks-eco`` runs the same checks on the design of release 1.1,
+the ECO top with the partitions of release 1.0. It takes the top's netlist,
+parasitics and report from the sign-off run of ``sre_top_eco`` under
+``build/signoff/sre_top_eco/``, runs the rebuild check on the patched RTL
+and testbench, and writes to ``build/checks_eco/``. ``make signoff`` runs
+both.
+
 2 Checks
 ========
 

@@ -826,9 +826,10 @@ workload           at least ten stripes at full load (section 8.1), prints
                    ``throughput_mb_per_s`` and the lane cycles lost to missing
                    credits, and gives the activity for power
 erasure            single data, parity-only and double erasures by failed decode and
-                   bad CRC, two rebuilds at once, and both slots entering
+                   bad CRC, two rebuilds at once, both slots entering
                    rebuilding in one cycle on the fill timeout, where slot 0's
-                   rebuilt chunk must drain first
+                   rebuilt chunk must drain first, and slot 1 closing one cycle
+                   ahead of slot 0, where slot 1's must
 conflict           completion bursts of several lanes onto the same banks, and both
                    slots closing together with a rebuild each
 backpressure       drain and status back-pressure

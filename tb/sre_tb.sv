@@ -1019,31 +1019,128 @@ module sre_tb;
     wait_free(0);
     wait_free(1);
 
-    // Both slots enter rebuilding in the same cycle. Both have been filling
-    // longer than the new fill timeout, so both expire in the first cycle
-    // that it applies, and slot 0's rebuilt chunk must leave first.
-    open_slot(0, random_base());
-    build_stripe(0);
-    stripe[5*4+2] = null;
-    spread_even();
-    open_slot(1, random_base());
-    build_stripe(1);
-    stripe[1*4+0] = null;
-    spread_even();
-    wait_lanes_idle();
-    issue(config_command(REG_FILL_TIMEOUT, 32'd100));
+    // both slots enter rebuilding in one cycle
+    rebuild_tie();
+
+    if (rebuilds_measured != 10) begin
+      fail($sformatf("%0d rebuilt chunks drained, expected 10", rebuilds_measured));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: erasure, rebuild tie
+  // ==========================================================================
+  task automatic wait_queued_drained(int limit = 30000);
+    int waited;
+    bit left;
+    waited = 0;
+    forever begin
+      left = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int c = 0; c < CHUNKS; c++) begin
+          if (model.queued[s][c] && !model.drained[s][c]) begin
+            left = 1'b1;
+          end
+        end
+      end
+      if (!left) begin
+        break;
+      end
+      @(posedge host_clk);
+      waited++;
+      if (waited > limit) begin
+        abort($sformatf("queued chunks did not leave the drain within %0d cycles", limit));
+      end
+    end
+  endtask
+
+  // The command is offered from the cycle before, so that it is accepted at
+  // the given cycle while cmd_ready is high.
+  task automatic issue_at(logic [63:0] word, longint wanted);
+    int id;
+    forever begin
+      @(posedge host_clk);
+      #0.1;
+      if (cycle >= wanted - 2) begin
+        break;
+      end
+    end
+    command_queue.push_back(word);
+    commands_pushed++;
+    id = commands_pushed;
+    while (commands_done < id) begin
+      @(posedge host_clk);
+    end
+    if (command_accepted_at != wanted) begin
+      fail($sformatf("command %016h accepted at cycle %0d, not %0d", word, command_accepted_at, wanted));
+    end
+  endtask
+
+  // Both slots fill with chunk 3 missing and drain every other chunk, then a
+  // lower fill timeout closes them. Both have been filling longer than it,
+  // so both close in the first cycle that it applies. With slot1_ahead,
+  // slot 1 is opened first and the timeout is set so that slot 0 reaches it
+  // one cycle later.
+  task automatic timeout_pair(bit slot1_ahead, output int first);
+    int     order [2];
+    longint wanted;
+    longint latency;
+    order = slot1_ahead ? '{1, 0} : '{0, 1};
+    foreach (order[i]) begin
+      open_slot(order[i], random_base());
+      build_stripe(order[i]);
+      for (int f = 0; f < 4; f++) begin
+        stripe[3*4+f] = null;
+      end
+      spread_even();
+    end
+    wait_lanes_idle(100);
+    wait_queued_drained();
+
+    wanted = cycle + 20;
+    if (slot1_ahead) begin
+      issue_at(config_command(REG_FILL_TIMEOUT, 32'(wanted + 2 - model.opened_at[0])), wanted);
+    end else begin
+      issue_at(config_command(REG_FILL_TIMEOUT, 32'd100), wanted);
+    end
+    while (model.slot_filling(0) || model.slot_filling(1)) begin
+      @(posedge host_clk);
+    end
+    wait_cycles(10);
+    issue(config_command(REG_FILL_TIMEOUT, 32'd0));
     wait_free(0);
     wait_free(1);
     if (model.close_cause[0] != CLOSE_TIMEOUT || model.close_cause[1] != CLOSE_TIMEOUT) begin
       fail("both slots should have closed on the fill timeout");
     end
-    if (rebuilt_drained_at[0] >= rebuilt_drained_at[1]) begin
-      fail($sformatf("rebuilt chunk of slot 1 left the drain at cycle %0d, not after slot 0's at cycle %0d",
-                     rebuilt_drained_at[1], rebuilt_drained_at[0]));
+
+    first   = rebuilt_drained_at[0] < rebuilt_drained_at[1] ? 0 : 1;
+    latency = rebuilt_drained_at[first] - model.closed_at[first];
+    $display("rebuild tie: slot 0 closed at cycle %0d, slot 1 at %0d, slot %0d rebuilt first, its chunk %0d cycles after its close",
+             model.closed_at[0], model.closed_at[1], first, latency);
+  endtask
+
+  // Both slots close in one cycle at the ports, the cycle that the interface
+  // gives the timeout, so they enter rebuilding together and slot 0 must go
+  // first. Slot 1 closing one cycle ahead must go first, which shows that
+  // the order follows the close cycle and is not fixed.
+  task automatic rebuild_tie();
+    int first;
+
+    timeout_pair(1'b0, first);
+    if (model.closed_at[0] != model.closed_at[1]) begin
+      fail("the two slots did not close in the same cycle");
+    end
+    if (first != 0) begin
+      fail("slot 1 rebuilt first although both slots entered rebuilding in the same cycle");
     end
 
-    if (rebuilds_measured != 8) begin
-      fail($sformatf("%0d rebuilt chunks drained, expected 8", rebuilds_measured));
+    timeout_pair(1'b1, first);
+    if (model.closed_at[0] != model.closed_at[1] + 1) begin
+      fail("slot 1 did not close one cycle before slot 0");
+    end
+    if (first != 1) begin
+      fail("slot 0 rebuilt first although slot 1 closed one cycle before it");
     end
   endtask
 
