@@ -442,10 +442,11 @@ handoff-manifest-bad:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level is rebuilt to GDS, ECO included, then signed off one at a
-# time, the partition first, then the top of release 1.0 and the ECO top of
-# release 1.1, and the project's own checks run on the sign-off results of
-# both releases. A failing step does not stop the later ones; the target
+# Every level is rebuilt to GDS, ECO included, then signed off: the
+# partition first, since both tops read its report, then the top of release
+# 1.0 and the ECO top of release 1.1 side by side, and the project's own
+# checks of both releases side by side on the sign-off results. Each run's
+# output is kept in build/logs and printed when it ends. A failing step does not stop the later ones; the target
 # fails at the end if any did.
 .PHONY: signoff signoff-build
 
@@ -459,13 +460,24 @@ signoff-build:
 	$(MAKE) THREADS=$(THREADS) eco-layout
 
 signoff: signoff-build
+	@mkdir -p build/logs
 	@status=0; \
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) > build/logs/signoff_$(TOP).log 2>&1 & \
+	top_run=$$!; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) > build/logs/signoff_$(TOP)_eco.log 2>&1 & \
+	eco_run=$$!; \
+	wait $$top_run || status=1; \
+	wait $$eco_run || status=1; \
+	cat build/logs/signoff_$(TOP).log build/logs/signoff_$(TOP)_eco.log; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
-	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) own-checks-eco || status=1; \
+	  $(MAKE) own-checks > build/logs/own_checks.log 2>&1 & \
+	  checks_run=$$!; \
+	  $(MAKE) own-checks-eco > build/logs/own_checks_eco.log 2>&1 & \
+	  eco_checks_run=$$!; \
+	  wait $$checks_run || status=1; \
+	  wait $$eco_checks_run || status=1; \
+	  cat build/logs/own_checks.log build/logs/own_checks_eco.log; \
 	else \
 	  echo "FAIL own checks: scripts/checks.mk has no own-checks target"; status=1; \
 	fi; \
