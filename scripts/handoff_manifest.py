@@ -51,7 +51,7 @@ def commit():
     return head.stdout.strip() + ("-dirty" if changed else "")
 
 
-def signoff_line(level, report_path, source, handoff_dir):
+def signoff_line(level, report_path, layout_folder, handoff_dir):
     """Verdict and time of the level's sign-off run, and whether it saw the handed-off layout."""
     if not os.path.isfile(report_path):
         return f"no sign-off report {report_path}"
@@ -66,7 +66,7 @@ def signoff_line(level, report_path, source, handoff_dir):
     inputs = report.get("inputs", {})
     compared = []
     for name in ("final.def", "final.gds"):
-        signed = inputs.get(f"{source}/{name}")
+        signed = inputs.get(f"{layout_folder}/{name}")
         handed = os.path.join(handoff_dir, level, name)
         if signed is None or not os.path.isfile(handed):
             compared.append(f"{name} not compared")

@@ -135,3 +135,17 @@ own-checks-eco:
 	  TOP_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef TOP_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef \
 	  TOP_REPORT=$(ECO_SIGNOFF)/report.json \
 	  REBUILD_DESIGN=$(ECO_DESIGN) REBUILD_RTL=$(ECO_SRC)/rtl
+
+# ----------------------------------------------------------------------------
+# Worst paths through the new cells, for the run record
+# ----------------------------------------------------------------------------
+.PHONY: eco-paths
+eco-paths:
+	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) eco-paths-run
+
+ifeq ($(LEVEL),$(TOP))
+.PHONY: eco-paths-run
+eco-paths-run: $(ECO_TOP)/final.def
+	$(ECO_LAYOUT_ENV) $(call run_layout,eco/$(ECO_NAME)/eco_paths.tcl) 2>&1 | tee $(ECO_TOP)/logs/eco_paths.log
+	$(call check_layout_log,$(ECO_TOP)/logs/eco_paths.log)
+endif
