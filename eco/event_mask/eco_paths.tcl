@@ -31,8 +31,13 @@ close $file
 set out [open $build_dir/reports/eco_paths.txt w]
 foreach corner $corners {
   foreach delay {max min} {
-    set path [find_timing_paths -through [concat {*}$pins] -path_delay $delay -corner $corner -group_path_count 1]
-    set slack [get_property $path slack]
+    set path {}
+    foreach candidate [find_timing_paths -through [concat {*}$pins] -path_delay $delay -corner $corner \
+                         -group_path_count 1] {
+      if {$path eq {} || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+    }
+    if {$path eq {}} { error "ECO paths: no $delay path through the new cells at $corner" }
+    set slack [expr {[get_property $path slack]}]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     set kind [expr {$delay eq "max" ? "setup" : "hold"}]
