@@ -14,14 +14,17 @@ placed with its south edge facing the sixteen channel engines. Its function
 is given in the *Dongying-SRE specification* and its ports and word formats
 in the *Dongying-SRE interface definition*.
 
-This document describes release 1.0, commit ``628be50``. ``make signoff``
-from a clean checkout of that commit gave SIGNOFF PASS for ``sre_channel``
-and for ``sre_top``, and every one of the project's own checks passed in
-the same run. The sign-off command's release bars (``--release``) passed
-at both levels on that build, and the hand-off views were built from it
-(release run record). Figures below come from that run unless the text
-names another source. Its layouts are the same as those of the earlier run
-at ``5798185``, whose figures it repeated.
+This document describes release 1.1, which adds the event mask of the
+*Dongying-SRE interface definition* (sections 4.2 and 5.2) as a functional
+ECO on the routed top of release 1.0. The partition, the outline, the pins
+and every placed cell of release 1.0 are unchanged, and the changes of the
+top are given in section 7. Release 1.0 is commit ``628be50``. Its release
+run, a ``make signoff`` from a clean checkout that gave SIGNOFF PASS for
+both levels with every own check passing and the release bars met, gave
+the figures of sections 1 to 6 unless the text names release 1.1. Its
+layouts are the same as those of the earlier run at ``5798185``, whose
+figures it repeated. The release run of release 1.1 is recorded in
+``runs/release_1.1.rst``.
 
 1 Outline and pins
 ==================
@@ -293,7 +296,8 @@ Scan flops (SDFH) are swapped in after the floorplan, and the chains are
 stitched by location after global placement. The ten chains of the top are
 listed below. Flop and latch counts come from the stitch lists of the
 routed layouts. The scan shift check of the release run shifted a pattern
-through all ten and counted the same 24,505 scan flops.
+through all ten and counted the same 24,505 scan flops. Release 1.1 adds
+five flops to chain 8 (section 7.3), 24,510 in all.
 
 ===========  ===============================  =====  =======  ============
 Chains       Clock tree while shifting        Flops  Lockup   Output
@@ -305,7 +309,8 @@ Chains       Clock tree while shifting        Flops  Lockup   Output
              chain 2p+1, lanes 0 to 3 in
              order, 82 flops each
 8            core tree of the top, the west   4,294  0        not inverted
-             half of its own flops
+             half of its own flops; 4,299
+             flops, inverted, in release 1.1
 9            core tree of the top, the east   4,295  0        inverted
              half of its own flops
 ===========  ===============================  =====  =======  ============
@@ -320,7 +325,8 @@ asynchronously and are not scan flops, and neither are the release flops of
 the reset synchronizers.
 
 The chains are shifted with the ports set as listed below. A full load
-takes 4,295 scan clock cycles, 43.0 us at 100 MHz.
+takes 4,295 scan clock cycles in release 1.0 and 4,299 in release 1.1,
+43.0 us at 100 MHz.
 
 =================================  ===============================================
 Port                               While shifting
@@ -613,3 +619,86 @@ lane at SS or FF (``make handoff-manifest-bad``). In the release run
 signoff``. Its manifest gives the commit as dirty, because ``--record``
 had renewed ``runs/signoff.csv`` in that tree, and gives both levels' GDS
 and DEF as the ones that sign-off read.
+
+7 Release 1.1
+=============
+
+7.1 Register and function
+-------------------------
+
+Release 1.1 adds CONFIG_WRITE register 0x02 EVENT_MASK. Bit n masks event
+code n for the codes 1, 2, 4, 5 and 6 (HDR_SLOT, HDR_TAG, LATE, DISCARD and
+CMD_REJECT). FRAMING can never be masked. A masked event is neither queued
+nor counted as lost, and result words are never masked. The core reset
+clears the mask. Register 0x03 and above are still rejected, so firmware
+that wrote 0x02 as an unknown register to provoke a CMD_REJECT must take
+0x03. The timing of a mask change and the free outcome for events already
+on their way from a partition are given in section 5.2 of the
+*Dongying-SRE interface definition*. Ports, pins, clocks, constraints and
+every other function are those of release 1.0.
+
+7.2 Physical change
+-------------------
+
+The ECO stage (``eco/event_mask/eco.tcl``) starts from the routed,
+signed-off top database of release 1.0 and adds the logic of the change on
+the existing nets. No cell of release 1.0 is moved, resized or removed, as
+the sign-off command's frozen check confirms. The added cells are listed
+below, with their places after legalization.
+
+==================================  =====  ================================  ===================
+Function                            Cells  Kind                              Place (um)
+==================================  =====  ================================  ===================
+Mask write decode                       6  AND5, AND4, NOR3, AND4, 2 INV     257 to 268, 148
+                                                                             to 185
+Mask flops                              5  SDFHx1 (scan), RVT                266 to 272, 144
+                                                                             to 154
+Mask next state                         5  AOI221                            265 to 267, 153
+                                                                             to 154
+CMD_REJECT gate                         1  AND3                              267, 152
+Record gate                            14  3 AND5, NOR3, AO22, AND2, 8 INV   270 to 284, 125
+                                                                             to 147
+==================================  =====  ================================  ===================
+
+The 31 cells take 4.6 um2 of cell area. Each was legalized within 1.6 um
+of the centre of the cells that it joins. The mask flops are clocked from
+the nearest leaf buffers of the core tree (three leaves, which gained one
+or three sinks each), take scan enable from the scan enable net of the
+flop ahead of which they are stitched, and their synchronous reset from
+the buffered core reset nearest to the command register. The D pins of
+``u_scoreboard.record_event_valid`` and ``u_scoreboard.command_event_valid``
+now take the gated next state. The stage touched 62 nets, and the frozen
+check counts 70 nets rerouted. The router found no marker after the
+incremental route, and no timing repair was needed, because no path
+through the new cells missed (section 7.4).
+
+7.3 Scan chain 8
+----------------
+
+The five mask flops are stitched into chain 8, the chain of the top's west
+half, ahead of ``u_drain.chunk_rebuilt``, the scan flop of release 1.0
+nearest to them. Only that flop's scan input changed. The chain now holds
+4,299 flops and, with an odd count of SDFH flops, inverts the pattern. The
+mask flops are its flops 3,345 to 3,349 counted from ``scan_in[8]``, in the
+order HDR_TAG, LATE, HDR_SLOT, CMD_REJECT, DISCARD, west to east by their
+first places. The other nine chains are unchanged.
+
+7.4 Timing of the change
+------------------------
+
+The sign-off figures of both releases are listed in ``runs/release_1.1.rst``.
+Through the new cells, the layout tool's timing on the flow's extraction
+(``make eco-paths``) gave a worst setup slack of +61.4 ps at SS (from
+``u_allocator.record_slot`` to ``u_scoreboard.command_event_valid``) and
+a worst hold slack of +31.4 ps at FF, on a scan link between two mask
+flops.
+
+7.5 Hand-off of release 1.1
+---------------------------
+
+``make handoff`` builds the hand-off of release 1.1: the top's GDS, DEF,
+netlist, SPEF, LEF, timing views and stand-alone constraints come from the
+ECO database, and the partition's from release 1.0. The manifest names the
+release and compares each level's DEF and GDS with those that its sign-off
+run (``sre_channel`` and ``sre_top_eco``) read. ``make handoff
+HANDOFF_RELEASE=1.0`` builds the hand-off of release 1.0.
