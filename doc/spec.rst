@@ -945,11 +945,11 @@ The change adds five mask flops on the core clock, one for each maskable
 code (1, 2, 4, 5 and 6). The plan counted six mask flops, but EVENT_MASK
 defines five maskable codes, so five are built. They have a synchronous
 reset to zero from the core reset, like the other configuration
-registers, and are scan flops like every core register. They join the
-top's own scan chains (``scan_in[9:8]``), which grow by five flops in all.
-Each SDFH flop passes its scan input to ``QN``, so a chain that takes an
-odd number of mask flops changes the polarity of its output against the
-chain table of the *Dongying-SRE integration notes*, section 3.2.
+registers, and are scan flops like every core register. They join chain
+8 (``scan_in[8]``), the chain of the top's west half, which grows from
+4,294 to 4,299 flops. Each SDFH flop passes its scan input to ``QN``, so
+the chain's output changes polarity (*Dongying-SRE integration notes*,
+section 7.3).
 
 11.3 Build
 ----------
