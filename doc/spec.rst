@@ -899,6 +899,18 @@ release 1.0. The RTL, model, testbench, flow and constraints of release
 1.0 stay as they are, and ``make`` still rebuilds the 1.0 database from
 them.
 
+The releases are listed below.
+
+=======  ======================================================================
+Release  Contents
+=======  ======================================================================
+1.0      The engine as specified in sections 1 to 10: both levels built from
+         the RTL to GDS, with the registers FILL_TIMEOUT and SCRAMBLE_SEED
+1.1      Release 1.0 with the event mask (EVENT_MASK, register 0x02), added by
+         a functional ECO on the routed top of release 1.0; the partition,
+         outline, pins and every placed cell of release 1.0 unchanged
+=======  ======================================================================
+
 11.1 RTL change
 ---------------
 
