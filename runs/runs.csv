@@ -22,3 +22,8 @@ release_5798185_channel,5798185,sre_channel,signoff,71.3,0.0,19.3,0,0,18503,3094
 release_5798185_top,5798185,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0
 release_1.0_channel,628be50,sre_channel,signoff,71.3,0.0,19.3,0,0,18503,3094.8
 release_1.0_top,628be50,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0
+eco_event_mask_stage,b1a36c3,sre_top_eco,eco,37.8,0.0,21.0,n/a,0,49320,6867.6
+eco_event_mask_first_signoff,b1a36c3,sre_top_eco,signoff,47.5,0.0,19.4,0,0,49342,6868.6
+release_1.1_channel,614d314,sre_channel,signoff,71.3,0.0,19.3,0,0,18503,3094.8
+release_1.1_top_1.0,614d314,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0
+release_1.1_eco,614d314,sre_top_eco,signoff,47.5,0.0,19.4,0,0,49342,6868.6

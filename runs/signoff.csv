@@ -1,6 +1,6 @@
 name,figure,value
 sre_channel,bench_lane_cycles_lost,0
-sre_channel,bench_rebuild_close_latency,1123
+sre_channel,bench_rebuild_close_latency,1125
 sre_channel,bench_rebuild_cycles,788
 sre_channel,bench_throughput_mb_per_s,25600
 sre_channel,cell_area_um2,3094.77
@@ -17,7 +17,7 @@ sre_channel,synth_cells,15450
 sre_channel,timed_endpoints,17244
 sre_channel,wire_length_um,148555
 sre_top,bench_lane_cycles_lost,0
-sre_top,bench_rebuild_close_latency,1123
+sre_top,bench_rebuild_close_latency,1125
 sre_top,bench_rebuild_cycles,788
 sre_top,bench_throughput_mb_per_s,25600
 sre_top,cell_area_um2,6864.03
