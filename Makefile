@@ -99,11 +99,11 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(FLOW_COMMON) flow/floorplan.tcl \
 PDN_INPUTS       := $(B)/floorplan/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/pdn/$(LEVEL).tcl
 SCAN_INPUTS      := $(B)/pdn/pdn.odb $(FLOW_COMMON) flow/scan.tcl
 PLACE_INPUTS     := $(B)/scan/scan.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl
-STITCH_INPUTS    := $(B)/place/place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/stitch.tcl \
-                    flow/stitch/$(LEVEL).tcl
-CTS_INPUTS       := $(B)/stitch/stitch.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl \
+CTS_INPUTS       := $(B)/place/place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl \
                     flow/cts/$(LEVEL).tcl $(LEVEL_VIEWS)
-GRT_INPUTS       := $(B)/cts/cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/grt.tcl $(LEVEL_VIEWS)
+STITCH_INPUTS    := $(B)/cts/cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/stitch.tcl \
+                    flow/stitch/$(LEVEL).tcl $(LEVEL_VIEWS)
+GRT_INPUTS       := $(B)/stitch/stitch.odb $(FLOW_SDC) $(FLOW_COMMON) flow/grt.tcl $(LEVEL_VIEWS)
 ROUTE_INPUTS     := $(B)/grt/grt.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl $(LEVEL_VIEWS)
 ECO_INPUTS       := $(B)/route/route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl $(LEVEL_VIEWS)
 FINAL_INPUTS     := $(B)/eco/eco.odb $(FLOW_SDC) $(FLOW_COMMON) flow/final.tcl $(LEVEL_VIEWS)
@@ -117,8 +117,8 @@ $(eval $(call stamp_rule,$(B)/floorplan/inputs.sha,$(FLOORPLAN_INPUTS),))
 $(eval $(call stamp_rule,$(B)/pdn/inputs.sha,$(PDN_INPUTS),))
 $(eval $(call stamp_rule,$(B)/scan/inputs.sha,$(SCAN_INPUTS),))
 $(eval $(call stamp_rule,$(B)/place/inputs.sha,$(PLACE_INPUTS),))
-$(eval $(call stamp_rule,$(B)/stitch/inputs.sha,$(STITCH_INPUTS),))
 $(eval $(call stamp_rule,$(B)/cts/inputs.sha,$(CTS_INPUTS),))
+$(eval $(call stamp_rule,$(B)/stitch/inputs.sha,$(STITCH_INPUTS),))
 $(eval $(call stamp_rule,$(B)/grt/inputs.sha,$(GRT_INPUTS),))
 $(eval $(call stamp_rule,$(B)/route/inputs.sha,$(ROUTE_INPUTS),))
 $(eval $(call stamp_rule,$(B)/eco/inputs.sha,$(ECO_INPUTS),))
@@ -137,8 +137,8 @@ floorplan: $(B)/floorplan/floorplan.odb
 pdn:       $(B)/pdn/pdn.odb
 scan:      $(B)/scan/scan.odb
 place:     $(B)/reports/place.figures
-stitch:    $(B)/stitch/stitch.odb
 cts:       $(B)/cts/cts.odb
+stitch:    $(B)/stitch/stitch.odb
 grt:       $(B)/grt/grt.odb
 route:     $(B)/route/route.odb
 eco:       $(B)/eco/eco.odb
@@ -190,11 +190,11 @@ $(B)/scan/scan.odb: $(B)/scan/inputs.sha
 $(B)/place/place.odb: $(B)/place/inputs.sha
 	$(call layout_stage,flow/place.tcl,place)
 
-$(B)/stitch/stitch.odb: $(B)/stitch/inputs.sha
-	$(call layout_stage,flow/stitch.tcl,stitch)
-
 $(B)/cts/cts.odb: $(B)/cts/inputs.sha
 	$(call layout_stage,flow/cts.tcl,cts)
+
+$(B)/stitch/stitch.odb: $(B)/stitch/inputs.sha
+	$(call layout_stage,flow/stitch.tcl,stitch)
 
 $(B)/grt/grt.odb: $(B)/grt/inputs.sha
 	$(call layout_stage,flow/grt.tcl,grt)
@@ -292,18 +292,12 @@ views: $(B)/abstract/views.done
 HANDOFF      := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(CURDIR)/build/handoff_work
 
-# Release of the hand-off. The top of release 1.1 is the ECO database; the
-# partition is that of release 1.0 in both.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_TOP_BUILD   := $(CURDIR)/build/eco/event_mask/$(TOP)
-HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_eco
-else ifeq ($(HANDOFF_RELEASE),1.0)
+# Release of the hand-off: both levels are built from the RTL of this
+# checkout. Earlier releases are built from their own commits (README,
+# release table).
+HANDOFF_RELEASE     := 2.0
 HANDOFF_TOP_BUILD   := $(CURDIR)/build/$(TOP)
 HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)
-else
-$(error HANDOFF_RELEASE must be 1.0 or 1.1)
-endif
 HANDOFF_LEVEL_BUILD = $(if $(filter $(TOP),$(LEVEL)),$(HANDOFF_TOP_BUILD),$(B))
 
 # Stand-alone constraints of both modes, target handoff-sdc
@@ -442,42 +436,29 @@ handoff-manifest-bad:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level is rebuilt to GDS, ECO included, then signed off: the
-# partition first, since both tops read its report, then the top of release
-# 1.0 and the ECO top of release 1.1 side by side, and the project's own
-# checks of both releases side by side on the sign-off results. Each run's
-# output is kept in build/logs and printed when it ends. A failing step does not stop the later ones; the target
+# Every level is rebuilt to GDS, then signed off: the partition first, since
+# the top reads its report, then the top, then the project's own checks on
+# the sign-off results. Each run's output is kept in build/logs and printed
+# when it ends. A failing step does not stop the later ones; the target
 # fails at the end if any did.
 .PHONY: signoff signoff-build
 
-SIGNOFF_TOP_CORES ?= 4
+SIGNOFF_TOP_CORES ?= $(THREADS)
 # --record renews runs/signoff.csv, which the record check compares with
 SIGNOFF_ARGS      ?=
 
 signoff-build:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) gds views
 	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) gds
-	$(MAKE) THREADS=$(THREADS) eco-layout
 
 signoff: signoff-build
 	@mkdir -p build/logs
 	@status=0; \
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) > build/logs/signoff_$(TOP).log 2>&1 & \
-	top_run=$$!; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) > build/logs/signoff_$(TOP)_eco.log 2>&1 & \
-	eco_run=$$!; \
-	wait $$top_run || status=1; \
-	wait $$eco_run || status=1; \
-	cat build/logs/signoff_$(TOP).log build/logs/signoff_$(TOP)_eco.log; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) || status=1; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
-	  $(MAKE) own-checks > build/logs/own_checks.log 2>&1 & \
-	  checks_run=$$!; \
-	  $(MAKE) own-checks-eco > build/logs/own_checks_eco.log 2>&1 & \
-	  eco_checks_run=$$!; \
-	  wait $$checks_run || status=1; \
-	  wait $$eco_checks_run || status=1; \
-	  cat build/logs/own_checks.log build/logs/own_checks_eco.log; \
+	  $(MAKE) own-checks > build/logs/own_checks.log 2>&1 || status=1; \
+	  cat build/logs/own_checks.log; \
 	else \
 	  echo "FAIL own checks: scripts/checks.mk has no own-checks target"; status=1; \
 	fi; \
@@ -511,8 +492,3 @@ record-run: $(B)/reports/place.figures
 # ----------------------------------------------------------------------------
 -include scripts/checks.mk
 -include scripts/ci.mk
-
-# ----------------------------------------------------------------------------
-# Release 1.1: the event mask, as an ECO on the routed top
-# ----------------------------------------------------------------------------
-include eco/event_mask/eco.mk

@@ -1,17 +1,28 @@
 # ============================================================================
-# cts.tcl: clock trees, timing and hold repair at both corners
+# cts.tcl: clock trees and setup repair at both corners
 # ============================================================================
+# Hold is repaired after the chains are stitched by clock leaf (stitch.tcl),
+# since most hold paths are scan shift paths that the stitch decides.
 
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/cts/$level.tcl
 
-read_db $build_dir/stitch/stitch.odb
+read_db $build_dir/place/place.odb
 read_corner_views
 read_constraints $::env(FLOW_SDC)
 set_wire_values
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+
+# The port register regions have served placement, and later legalizers
+# don't keep to them
+foreach group [$block getGroups] {
+  if {[$group getRegion] ne "NULL"} { odb::dbGroup_destroy $group }
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -118,7 +129,6 @@ if {[llength [info procs level_after_tree]]} { level_after_tree }
 report_clock_figures $build_dir/cts/clocks_built.rpt
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 check_supply_pins

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_built_stage cts
+load_built_stage stitch
 set_dont_use $dont_use_cells
 set stage_dir $build_dir/grt
 file mkdir $stage_dir

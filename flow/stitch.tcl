@@ -4,20 +4,11 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage place
+load_built_stage cts
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-
-# The port register regions have served placement, and later legalizers
-# don't keep to them
-foreach group [$block getGroups] {
-  if {[$group getRegion] ne "NULL"} { odb::dbGroup_destroy $group }
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
@@ -251,7 +242,14 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 check_placement -verbose
 check_supply_pins
+
+estimate_parasitics -placement
+report_stage_timing stitch
 
 save_stage stitch

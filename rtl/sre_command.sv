@@ -24,7 +24,8 @@ module sre_command (
 
   // configuration registers
   output logic [31:0] fill_timeout,
-  output logic [31:0] scramble_seed
+  output logic [31:0] scramble_seed,
+  output logic [6:0]  event_mask
 );
 
   localparam logic [3:0] OPCODE_OPEN   = 4'd1;
@@ -33,6 +34,7 @@ module sre_command (
 
   localparam logic [7:0] REGISTER_FILL_TIMEOUT  = 8'h00;
   localparam logic [7:0] REGISTER_SCRAMBLE_SEED = 8'h01;
+  localparam logic [7:0] REGISTER_EVENT_MASK    = 8'h02;
 
   logic [3:0]  opcode;
   logic [7:0]  register_number;
@@ -41,6 +43,11 @@ module sre_command (
   logic        accept_ready;
   logic        config_write;
   logic        known_register;
+  logic        mask_hdr_slot;
+  logic        mask_hdr_tag;
+  logic        mask_late;
+  logic        mask_discard;
+  logic        mask_cmd_reject;
 
   // cmd_ready is cleared at once by the reset and rises one cycle after the
   // synchronous reset ends. It is kept twice, so that the port flop drives
@@ -77,7 +84,8 @@ module sre_command (
   assign command_open    = opcode == OPCODE_OPEN;
   assign command_close   = opcode == OPCODE_CLOSE;
   assign config_write    = opcode == OPCODE_CONFIG;
-  assign known_register  = (register_number == REGISTER_FILL_TIMEOUT) | (register_number == REGISTER_SCRAMBLE_SEED);
+  assign known_register  = (register_number == REGISTER_FILL_TIMEOUT) | (register_number == REGISTER_SCRAMBLE_SEED)
+                         | (register_number == REGISTER_EVENT_MASK);
   assign command_invalid = ~(command_open | command_close | config_write) | (config_write & ~known_register);
   assign command_code    = opcode[1:0];
   assign command_slot    = slot & (command_open | command_close);
@@ -97,5 +105,26 @@ module sre_command (
       end
     end
   end
+
+  // event mask, one flop per maskable code
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_hdr_slot   <= 1'b0;
+      mask_hdr_tag    <= 1'b0;
+      mask_late       <= 1'b0;
+      mask_discard    <= 1'b0;
+      mask_cmd_reject <= 1'b0;
+    end else if (command_valid && config_write && register_number == REGISTER_EVENT_MASK) begin
+      mask_hdr_slot   <= value[1];
+      mask_hdr_tag    <= value[2];
+      mask_late       <= value[4];
+      mask_discard    <= value[5];
+      mask_cmd_reject <= value[6];
+    end
+  end
+
+  // Bits 0 and 3 stay low: FRAMING can never be masked, since the stopped
+  // lane would then go unreported until its lane reset
+  assign event_mask = {mask_cmd_reject, mask_discard, mask_late, 1'b0, mask_hdr_tag, mask_hdr_slot, 1'b0};
 
 endmodule

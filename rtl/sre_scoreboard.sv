@@ -25,6 +25,10 @@ module sre_scoreboard (
   input  logic                 command_slot,
   input  logic [31:0]          command_base,
   input  logic [31:0]          fill_timeout,
+  // bits 0 and 3 are never set: FRAMING has no mask
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]           event_mask,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // slot state for the allocator and the partitions
   output logic [1:0]           slot_filling,
@@ -73,6 +77,9 @@ module sre_scoreboard (
   localparam logic [1:0] KIND_COMPLETION = 2'd1;
   localparam logic [1:0] KIND_EVENT      = 2'd2;
 
+  localparam logic [3:0] EVENT_HDR_SLOT   = 4'd1;
+  localparam logic [3:0] EVENT_HDR_TAG    = 4'd2;
+  localparam logic [3:0] EVENT_LATE       = 4'd4;
   localparam logic [3:0] EVENT_DISCARD    = 4'd5;
   localparam logic [3:0] EVENT_CMD_REJECT = 4'd6;
 
@@ -381,19 +388,34 @@ module sre_scoreboard (
   // Events
   // ==========================================================================
   logic command_reject;
+  logic record_masked;
 
   assign command_reject = command_valid
                         & (command_invalid
                         | (command_open & ~(|open_done))
                         | (command_close & ~(|close_by_command)));
 
+  // A masked event is neither queued nor counted as lost
+  always_comb begin
+    if (record_discard) begin
+      record_masked = event_mask[EVENT_DISCARD[2:0]];
+    end else begin
+      case (record_code)
+        EVENT_HDR_SLOT: record_masked = event_mask[EVENT_HDR_SLOT[2:0]];
+        EVENT_HDR_TAG:  record_masked = event_mask[EVENT_HDR_TAG[2:0]];
+        EVENT_LATE:     record_masked = event_mask[EVENT_LATE[2:0]];
+        default:        record_masked = 1'b0;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_event_valid  <= 1'b0;
       command_event_valid <= 1'b0;
     end else begin
-      record_event_valid  <= record_event | record_discard;
-      command_event_valid <= command_reject;
+      record_event_valid  <= (record_event | record_discard) & ~record_masked;
+      command_event_valid <= command_reject & ~event_mask[EVENT_CMD_REJECT[2:0]];
     end
   end
 

@@ -237,6 +237,7 @@ module sre_top #(
   logic [31:0]             command_base;
   logic [31:0]             fill_timeout;
   logic [31:0]             scramble_seed;
+  logic [6:0]              event_mask;
 
   logic [3:0]              push_valid;
   logic [3:0]              push_slot;
@@ -770,6 +771,7 @@ module sre_top #(
     .command_slot         (command_slot),
     .command_base         (command_base),
     .fill_timeout         (fill_timeout),
+    .event_mask           (event_mask),
     .slot_filling         (slot_filling),
     .slot_rebuilding      (slot_rebuilding),
     .slot_gen             (slot_gen),
@@ -812,7 +814,8 @@ module sre_top #(
     .command_slot    (command_slot),
     .command_base    (command_base),
     .fill_timeout    (fill_timeout),
-    .scramble_seed   (scramble_seed)
+    .scramble_seed   (scramble_seed),
+    .event_mask      (event_mask)
   );
 
   sre_status_queue u_status_queue (

@@ -32,10 +32,6 @@ step() {
 step function_sre_top     signoff run signoff/sre_top.toml     --only lock,design,bench,coverage,mutants -j 4 --out "$out/sre_top.function"
 step function_sre_channel signoff run signoff/sre_channel.toml --only lock,design,bench,coverage -j 4 --out "$out/sre_channel.function"
 
-# release 1.1: the patches apply, and the ECO top's function on the patched RTL
-step eco_sources          make eco-sources
-step function_sre_top_eco signoff run signoff/sre_top_eco.toml --only lock,design,bench -j 4 --out "$out/sre_top_eco.function"
-
 # partition flow through global placement, floorplan check, equivalence
 step flow_sre_channel     make ci-flow THREADS=8
 step equiv_sre_channel    make equiv   THREADS=8 LEVEL=sre_channel

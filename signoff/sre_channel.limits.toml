@@ -69,3 +69,8 @@ against = "pin"
 [[goal]]
 figure = "die_area_um2"
 max = 7908
+
+# Workload power at TT from release 2.0: about 10% below the 16.4 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 15.0

@@ -107,3 +107,8 @@ max = 1000
 [[goal]]
 figure = "die_area_um2"
 max = 110250
+
+# Workload power at TT of the whole design from release 2.0: about 10% below the 137.6 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 124
