@@ -42,12 +42,8 @@ commands, and fail while it is not defined.
 Figures taken at the ``place`` stage rest on estimated parasitics and ideal
 clocks and are estimates. The checks of clock trees fail there by design.
 
-``make own-checks-eco`` runs the same checks on the design of release 1.1,
-the ECO top with the partitions of release 1.0. It takes the top's netlist,
-parasitics and report from the sign-off run of ``sre_top_eco`` under
-``build/signoff/sre_top_eco/``, runs the rebuild check on the patched RTL
-and testbench, and writes to ``build/checks_eco/``. ``make signoff`` runs
-both.
+The checks run on the design of this checkout. ``make signoff`` runs them
+after the sign-off command has judged both levels.
 
 2 Checks
 ========
@@ -296,7 +292,8 @@ The checks do not cover the following.
   tests no capture cycle.
 * The IR check adds the two reported drops. It does not analyze the
   combined grid.
-* No testbench run makes both slots enter rebuilding in the same cycle, so
-  the rebuild check asserts the slot order of a tie but never sees one. It
-  runs on the RTL only, and it finds the top's nets by name, so a renamed
-  net stops the simulation rather than passing it.
+* In the own checks of release 1.1 the rebuild check saw both slots enter
+  rebuilding in the same cycle once (the tie of the erasure run), and slot
+  0 started, so the slot order of a tie is seen in one case. It runs on
+  the RTL only, and it finds the top's nets by name, so a renamed net stops
+  the simulation rather than passing it.

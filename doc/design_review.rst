@@ -16,9 +16,10 @@ and gave five findings (section 4). Every fix is part of the
 *Dongying-SRE specification* and the *Dongying-SRE interface definition*.
 
 The covering runs are the testbench runs named in section 10 of the
-specification, and the layout runs named below. For release 1.1 they are
-the runs of the patched testbench and the sign-off run of the ECO
-(*Dongying-SRE specification*, section 11.4).
+specification, and the layout runs named below. For release 1.1 they were
+the runs of the patched testbench and the sign-off run of the ECO at the
+release's commit (*Dongying-SRE specification*, section 11.4). From
+release 2.0 the testbench carries the masking cases itself.
 
 1 Findings of the review
 ========================
@@ -290,8 +291,8 @@ The findings of the review of the event mask are listed below.
      - medium
      - The masking cases and their figure ``unmasked_events_lost`` go into
        the config run.
-     - the patched testbench's run list, twelve runs with the masking cases
-       in config
+     - the testbench's run list, twelve runs with the masking cases in
+       config (the patched testbench in release 1.1)
    * - R18
      - The header_errors run of release 1.0 writes register 0x02 as its
        unknown register and expects CMD_REJECT. On the patched RTL the
@@ -299,7 +300,7 @@ The findings of the review of the event mask are listed below.
      - medium
      - The patched testbench takes register 0x03 for the reject case and
        treats 0x02 as a mask write.
-     - the patched header_errors run, and config
+     - the header_errors run (patched in release 1.1), and config
    * - R19
      - The ECO replaces a decode gate. The gate is missing from the final
        database, and the frozen placement check reports it as removed.
@@ -307,4 +308,5 @@ The findings of the review of the event mask are listed below.
      - The ECO stage adds new gates on the existing nets, or names each
        replaced instance in ``frozen.except`` with its reason.
      - the frozen check of the sign-off run ``sre_top_eco``, with the ECO
-       stage's rule on replaced instances
+       stage's rule on replaced instances. This covered release 1.1 at its
+       commit ``614d314``. Release 2.0 has no functional ECO.

@@ -26,6 +26,12 @@ layouts are the same as those of the earlier run at ``5798185``, whose
 figures it repeated. The release run of release 1.1 is recorded in
 ``runs/release_1.1.rst``.
 
+The main line carries release 2.0, whose ports and function are those of
+release 1.1 with the event mask in the RTL. Both of its levels are built
+anew from the RTL, and clock gating, scan chains stitched by clock leaf
+and spare cells are being added. Its figures are not yet measured, so the
+figures given here are those of releases 1.0 and 1.1.
+
 1 Outline and pins
 ==================
 
@@ -467,11 +473,14 @@ slot                                left the drain 1,207 core cycles after its s
 ================
 
 ``make handoff`` collects the hand-off database in ``build/handoff/`` from
-the routed levels in ``build/``. It builds each level to GDS and its views
-first where they are out of date, writes the constraints of both modes with
-``make handoff-sdc``, runs the view check and the lane window check, and
-writes the manifest. A failing check does not stop the later steps, so the
-folder is complete, and the target then fails at the end.
+the routed levels in ``build/``, which on the main line are those of
+release 2.0 built from this checkout. The hand-off of an earlier release
+is built from a checkout of its commit. ``make handoff`` builds each level
+to GDS and its views first where they are out of date, writes the
+constraints of both modes with ``make handoff-sdc``, runs the view check
+and the lane window check, and writes the manifest. A failing check does
+not stop the later steps, so the folder is complete, and the target then
+fails at the end.
 
 The files in the folder of each level (``sre_channel/``, ``sre_top/``) are
 listed below.
@@ -623,6 +632,11 @@ and DEF as the ones that sign-off read.
 7 Release 1.1
 =============
 
+This section is the record of release 1.1. From release 2.0 the register
+is part of the RTL, and the hand-off is built from the RTL, so the ECO
+stage, its cells and the chain order of sections 7.2 and 7.3 belong to
+release 1.1 alone.
+
 7.1 Register and function
 -------------------------
 
@@ -640,11 +654,11 @@ every other function are those of release 1.0.
 7.2 Physical change
 -------------------
 
-The ECO stage (``eco/event_mask/eco.tcl``) starts from the routed,
-signed-off top database of release 1.0 and adds the logic of the change on
-the existing nets. No cell of release 1.0 is moved, resized or removed, as
-the sign-off command's frozen check confirms. The added cells are listed
-below, with their places after legalization.
+The ECO stage, a script of release 1.1 at commit ``614d314``, starts from
+the routed, signed-off top database of release 1.0 and adds the logic of
+the change on the existing nets. No cell of release 1.0 is moved, resized
+or removed, as the sign-off command's frozen check confirms. The added
+cells are listed below, with their places after legalization.
 
 ==================================  =====  ================================  ===================
 Function                            Cells  Kind                              Place (um)
@@ -688,17 +702,18 @@ first places. The other nine chains are unchanged.
 
 The sign-off figures of both releases are listed in ``runs/release_1.1.rst``.
 Through the new cells, the layout tool's timing on the flow's extraction
-(``make eco-paths``) gave a worst setup slack of +61.4 ps at SS (from
-``u_allocator.record_slot`` to ``u_scoreboard.command_event_valid``) and
-a worst hold slack of +31.4 ps at FF, on a scan link between two mask
-flops.
+(``make eco-paths`` at commit ``92c2536``) gave a worst setup slack of
++61.4 ps at SS (from ``u_allocator.record_slot`` to
+``u_scoreboard.command_event_valid``) and a worst hold slack of +31.4 ps at
+FF, on a scan link between two mask flops.
 
 7.5 Hand-off of release 1.1
 ---------------------------
 
-``make handoff`` builds the hand-off of release 1.1: the top's GDS, DEF,
-netlist, SPEF, LEF, timing views and stand-alone constraints come from the
-ECO database, and the partition's from release 1.0. The manifest names the
-release and compares each level's DEF and GDS with those that its sign-off
-run (``sre_channel`` and ``sre_top_eco``) read. ``make handoff
-HANDOFF_RELEASE=1.0`` builds the hand-off of release 1.0.
+In a checkout of release 1.1 ``make handoff`` builds the hand-off of
+release 1.1. The top's GDS, DEF, netlist, SPEF, LEF, timing views and
+stand-alone constraints come from the ECO database, and the partition's
+from release 1.0. The manifest names the release and compares each
+level's DEF and GDS with those that its sign-off run (``sre_channel`` and
+``sre_top_eco``) read. From release 2.0 ``make handoff`` builds both
+levels' files from the build of the RTL of the checkout (section 6).

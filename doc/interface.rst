@@ -12,8 +12,9 @@ single erased chunk by XOR and drains every chunk on a 256-bit AXI4-Stream
 port. This document gives what is seen at the ports of both levels, the
 formats of every word, the configuration registers and the outcome wherever
 two requests meet on one address or resource. It is the reference for the
-reference model and the testbench. It describes release 1.1, which adds an
-event mask to release 1.0 (section 9).
+reference model and the testbench. It describes release 2.0, whose ports
+and function are those of release 1.1, which added an event mask to
+release 1.0 (section 9).
 
 Bit fields are given as ``[msb:lsb]``. Reserved fields are driven as zero
 and ignored on input.
@@ -625,4 +626,7 @@ Release  Contents
 1.1      Adds the event mask, register 0x02 EVENT_MASK (sections 4.2 and
          5.2). Built as a functional ECO on the top of release 1.0, with
          the partition, the ports and the pins unchanged.
+2.0      Ports, formats, registers and ordering rules as in release 1.1.
+         The event mask is part of the RTL, and both levels are built anew
+         from it.
 =======  ====================================================================

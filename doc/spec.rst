@@ -12,8 +12,9 @@ stripe buffer of ``BANKS`` single-port banks, marks chunks that failed
 decode, CRC or tag checks as erasures, rebuilds a single erased chunk from
 the other seven by XOR and drains every chunk on a 256-bit AXI4-Stream
 port. The controller holds one instance. It is built in ASAP7 at a core
-clock of 1.0625 GHz (941 ps). Release 1.1 adds an event mask, built as an
-ECO on the signed-off top of release 1.0 (section 11).
+clock of 1.0625 GHz (941 ps). This document describes release 2.0. Its
+function is that of release 1.1, which added an event mask to release 1.0
+(section 11), and the mask is part of the RTL.
 
 Port formats, register fields, ordering rules and the outcome of colliding
 requests are given in the *Dongying-SRE interface definition*, which is
@@ -842,7 +843,7 @@ repeats            repeats of good and bad fragments, old generations, a repeat 
 framing            framing faults at words 0, 40 and 65 and inside a dropped fragment,
                    and a stripe that completes from fragments cut by a fault on every
                    lane, with no close
-config             SCRAMBLE_SEED and FILL_TIMEOUT changes under traffic
+config             SCRAMBLE_SEED, FILL_TIMEOUT and EVENT_MASK changes under traffic
 core_reset         a core reset alone in mid-traffic, idle and busy lanes, a reset
                    that begins and ends while the core clock is stopped, and a
                    transfer in the first cycle after it ends
@@ -863,15 +864,16 @@ and fails when either exceeds its bound (section 8.6), except test_mode,
 whose lanes run at the core's rate, so a fragment can wait in its FIFO
 long after its last word was sent.
 
-In release 1.1 the patched testbench keeps these twelve runs. The masking
-cases join the config run, among them a partition event in flight across
-a mask write and a framing fault with every mask bit set. The config run
-also prints ``unmasked_events_lost``, the number of events of unmasked
-codes lost at the status queue in those cases. The header_errors run takes
-register 0x03 as its unknown register, because 0x02 is EVENT_MASK in
-release 1.1. The patched model applies the mask where the event word is
+The masking cases are part of the config run, among them a partition
+event in flight across a mask write and a framing fault with every mask
+bit set. The config run also prints ``unmasked_events_lost``, the number
+of events of unmasked codes lost at the status queue in those cases. The
+header_errors run takes register 0x03 as its unknown register, because
+0x02 is EVENT_MASK. The model applies the mask where the event word is
 formed and accepts either outcome for a partition event in flight across
-a mask write (*Dongying-SRE interface definition*, section 5.2).
+a mask write (*Dongying-SRE interface definition*, section 5.2). In
+release 1.1 these cases and the mask of the model were patches of the
+testbench and model of release 1.0. Release 2.0 carries them as released.
 
 Every run sends the fragments of a chunk out of order and checks the
 result against the model. Scan is inserted after synthesis with SDFH
@@ -894,10 +896,10 @@ of the burst masked, those events keep their place in the queue. The
 register, its effect and the timing of a change are given in sections
 4.2 and 5.2 of the *Dongying-SRE interface definition*.
 
-Release 1.1 is a functional ECO on the routed, signed-off top database of
-release 1.0. The RTL, model, testbench, flow and constraints of release
-1.0 stay as they are, and ``make`` still rebuilds the 1.0 database from
-them.
+Release 1.1 was built as a functional ECO on the routed, signed-off top
+database of release 1.0, and left the sources of release 1.0 as they were.
+From release 2.0 the mask is part of the RTL, the model and the testbench,
+as released, and both levels are built from them (section 11.3).
 
 The releases are listed below.
 
@@ -909,6 +911,9 @@ Release  Contents
 1.1      Release 1.0 with the event mask (EVENT_MASK, register 0x02), added by
          a functional ECO on the routed top of release 1.0; the partition,
          outline, pins and every placed cell of release 1.0 unchanged
+2.0      The function of release 1.1, with the event mask in the RTL, and both
+         levels built anew from the RTL with clock gating, scan chains
+         stitched by clock leaf and spare cells; not yet declared
 =======  ======================================================================
 
 11.1 RTL change
@@ -957,20 +962,26 @@ The change adds five mask flops on the core clock, one for each maskable
 code (1, 2, 4, 5 and 6). The plan counted six mask flops, but EVENT_MASK
 defines five maskable codes, so five are built. They have a synchronous
 reset to zero from the core reset, like the other configuration
-registers, and are scan flops like every core register. They join chain
-8 (``scan_in[8]``), the chain of the top's west half, which grows from
-4,294 to 4,299 flops. Each SDFH flop passes its scan input to ``QN``, so
-the chain's output changes polarity (*Dongying-SRE integration notes*,
-section 7.3).
+registers, and are scan flops like every core register. In release 1.1
+they joined chain 8 (``scan_in[8]``), the chain of the top's west half,
+which grew from 4,294 to 4,299 flops. Each SDFH flop passes its scan input
+to ``QN``, so the chain's output changed polarity (*Dongying-SRE
+integration notes*, section 7.3). From release 2.0 the flow stitches them
+like every other scan flop of the top.
 
 11.3 Build
 ----------
 
-The RTL, model and testbench changes are patches in ``eco/event_mask/``.
-``make`` applies them to a copy of the released sources and builds
-release 1.1 from that copy. The patched top is synthesized as the
-reference for equivalence, and a scripted ECO stage then changes the
-routed top database of release 1.0 in the steps below.
+From release 2.0 the mask is built like any other logic of the top.
+``make signoff`` builds both levels from the RTL, runs the sign-off
+command on the partition and then on the top, and then runs the
+project's own checks. ``make handoff`` builds the hand-off from that build.
+
+Release 1.1 is built from a checkout of its commit. Its RTL, model and
+testbench changes were patches, which ``make`` applied to a copy of the
+released sources. The patched top was synthesized as the reference for
+equivalence, and a scripted ECO stage then changed the routed top database
+of release 1.0 in the steps below.
 
 ====  =======================================================================
 Step  Action
@@ -991,18 +1002,19 @@ Step  Action
 8     Insert fill and write the database and GDS.
 ====  =======================================================================
 
-``make signoff`` builds both levels of release 1.0 and then the ECO, and
-runs the sign-off command on the partition, the top and the ECO top. The
-project's own checks run on the design that ships, the ECO top with its
-partitions. The hand-off of release 1.1 is built from the ECO database,
-and the partition's views are those of release 1.0.
+In release 1.1 ``make signoff`` built both levels of release 1.0 and then
+the ECO, and ran the sign-off command on the partition, the top and the
+ECO top. The project's own checks ran on the design that shipped, the ECO
+top with its partitions. The hand-off of release 1.1 was built from the
+ECO database, and the partition's views were those of release 1.0.
 
 11.4 Sign-off of the ECO
 ------------------------
 
-The ECO has its own sign-off configuration, ``sre_top_eco``. It includes
-the locked limits of the top unchanged and adds a ``[frozen]`` table,
-whose items are listed below.
+The ECO of release 1.1 had its own sign-off configuration,
+``sre_top_eco``, which the main line no longer holds. It included the
+locked limits of the top unchanged and added a ``[frozen]`` table, whose
+items are listed below.
 
 =============  ================================================================
 Item           Setting
@@ -1012,20 +1024,22 @@ keep           ports, pins, pin order, outline and placement
 except         replaced instances, each with its reason
 =============  ================================================================
 
-Its own targets are the number of cells added and the number of nets
+Its own targets were the number of cells added and the number of nets
 rerouted (``cells_added`` and ``nets_rerouted`` of the frozen check),
 each derived in section 11.5 before the first run, and the bench figure
 ``unmasked_events_lost`` of the config run (section 10). Every target of
-the top still holds for the ECO database: flat timing, clock insertion
-and skew, lane capture windows, Gray buses, IR drop, and scan shift
-through the changed chain.
+the top also held for the ECO database: flat timing, clock insertion and
+skew, lane capture windows, Gray buses, IR drop, and scan shift through
+the changed chain. From release 2.0 ``unmasked_events_lost`` is no
+sign-off goal, and the config run fails by itself when a masked burst
+loses an event.
 
 11.5 ECO size
 -------------
 
-The ECO's size follows from the change of section 11.1, gate by gate, in
-the kit's cells with ``QN`` outputs only, so each register is read as its
-complement. The cells are listed below.
+The size of the ECO of release 1.1 follows from the change of section
+11.1, gate by gate, in the kit's cells with ``QN`` outputs only, so each
+register is read as its complement. The cells are listed below.
 
 =================================================  =====  ==================================
 Function                                           Cells  Kind

@@ -1,5 +1,5 @@
 ..  ===========================================================================
-..  release_1.1.rst: release run of the event mask ECO from a clean checkout
+..  release_1.1.rst: runs of release 1.1 from clean checkouts
 ..  ===========================================================================
 
 =====================================================
@@ -18,6 +18,10 @@ clone of commit ``614d314`` with an empty ``build/``. The commands were:
 * ``signoff run signoff/sre_top_eco.toml --release -j 4`` with its own
   ``--out`` on that build, started once the partition had passed,
 * ``make handoff THREADS=4`` on the same build.
+
+The ``make signoff`` of that run did not reach a verdict on the ECO top.
+A later ``make signoff`` from a clean checkout of ``92c2536`` did, at every
+level (below).
 
 ``make signoff`` ran for 9,152 s (2 hours 33 minutes). The sign-off of
 the partition passed, and the two tops then ran side by side. The release-
@@ -153,9 +157,10 @@ The own checks of both releases ran side by side after the sign-off
 runs, on the netlists and parasitics of each release's sign-off. Every
 check of release 1.0 passed, and every check of release 1.1 passed but
 ``ir_sum``, which found no report of the killed run of ``sre_top_eco``
-(see above); it passed once pointed at the report of the release-bar run
-of the same build. The figures that differ between the releases are
-listed below, and the rest are equal to the last digit.
+(see above). It passed once pointed at the report of the release-bar run
+of the same build, and it passed on its own run's report in the later run
+(below). The figures that differ between the releases are listed below,
+and the rest are equal to the last digit.
 
 =================  ==============================  ==============================
 Figure             Release 1.0 (``sre_top``)       Release 1.1 (``sre_top_eco``)
@@ -212,6 +217,56 @@ The commit is given as dirty because ``--record`` had renewed
 this record. It moves ``bench_rebuild_close_latency`` of both 1.0 levels
 from 1,123 to 1,125 cycles, since the erasure run now holds the rebuild
 tie; the worst latency from a close stays 1,207 in the conflict run.
+
+Later run from a clean checkout
+-------------------------------
+
+A ``make signoff THREADS=8`` was made later in a clean checkout of
+``92c2536`` on an otherwise idle machine. That commit differs from
+``614d314`` only in documents, the run tables, the ECO path report and the
+hand-off manifest script, so it builds the same design. At that commit
+the two tops run side by side at ``-j 4`` each, and no other run shared
+the machine. The run took 100 minutes and ended with status 0.
+
+Its verdicts are listed below.
+
+===============  ============  =============
+Level            Verdict       Checks passed
+===============  ============  =============
+``sre_channel``  SIGNOFF PASS  28
+``sre_top``      SIGNOFF PASS  29
+``sre_top_eco``  SIGNOFF PASS  30
+===============  ============  =============
+
+The frozen check of ``sre_top_eco`` passed 5 of 5 items, with
+``cells_added`` 31 and ``nets_rerouted`` 70. The own checks of both
+releases passed, thirteen of thirteen in each, and ``ir_sum`` of release
+1.1 read the report of ``sre_top_eco`` from the same run.
+
+The figures of both runs are listed below. They are equal to the last
+digit.
+
+==============================  =========================  ========================
+Figure                          Release run (``614d314``)  Later run (``92c2536``)
+==============================  =========================  ========================
+Top setup, func, SS             +47.5 ps                   +47.5 ps
+Top hold, func, FF              +19.4 ps                   +19.4 ps
+Power, workload, TT             137.6 mW                   137.6 mW
+Flat setup, func, SS            +46.5 ps                   +46.5 ps
+Flat hold, func, FF             +19.3 ps                   +19.3 ps
+Flat hold, shift, FF            +4.7 ps                    +4.7 ps
+Core insertion, SS              472.7 ps                   472.7 ps
+Core skew, partition and all    9.4 ps, 57.9 ps            9.4 ps, 57.9 ps
+IR drop, summed (VDD)           2.27%                      2.27%
+Scan chains 8 and 9             4,299 and 4,295 flops      4,299 and 4,295 flops
+Scan flops                      24,510                     24,510
+Cells added, nets rerouted      31, 70                     31, 70
+==============================  =========================  ========================
+
+The later run made no release-bar run, so the ``--release`` verdict of
+``sre_top_eco`` is still that of the release run. ``make handoff`` was not
+run on its build, and the hand-off of release 1.1 is the one described
+above.
 
 Not run or not judged
 ---------------------
