@@ -1065,3 +1065,175 @@ re-stitched flop and at most five clock leaf nets, 34 at most. The change
 touches at most 65 nets. The router may rip up one neighbour for each
 touched net while it fits the new wires in, so ``nets_rerouted`` may
 reach 130.
+
+12 Clock gating
+===============
+
+Register groups of the core domain that load together and then hold their
+value for several cycles take their clock from a clock gate and are
+clocked only in the cycles in which they load. Each gate is an instance of
+``sre_clock_gate``, the wrapper of the kit's integrated clock gate
+``ICGx2_ASAP7_75t_R`` (a latch and an AND), and covers one enable group of
+at least 16 flops. A smaller group keeps its feedback gate. The function
+is unchanged, so the testbench of release 1.1 applies as it is, and
+equivalence takes each gate as a load enable. The FIFO read clock gate of
+each lane (``u_read_gate``) is older than this release and is not counted
+here.
+
+12.1 Rules
+----------
+
+Every gate follows the rules listed below.
+
+===========  ==================================================================
+Item         Rule
+===========  ==================================================================
+Enable       The load condition of the group, formed from registers through a
+             few gates. The gate's setup time is about 58 ps at SS, against
+             25 to 36 ps at a flop's D pin. An enable that waits for an input
+             port or for a decision late in the cycle is therefore not used.
+Reset        A group with a synchronous reset has the reset of its group in
+             its enable, which lets the reset reach the flops with the clock
+             running.
+Next state   The outputs of the design are the same as before in every
+             cycle. Where the enable is the load condition itself, registers
+             without reset lose their enable mux.
+Test enable  ``scan_en``. Every gated register is clocked in scan shift, and
+             ``scan_en`` is low in functional mode and in capture.
+===========  ==================================================================
+
+12.2 Gated groups
+-----------------
+
+The gated groups are listed below. Flops are counted for one gate, and n,
+p, e and s stand for the lane, partition, entry and slot. The enable duty
+is the share of the 9,522 core cycles of the workload run, the core reset
+at its start included, in which the enable is high. It is the same in
+every partition to within 0.3 points.
+
+=========  =====================  ============================  =====  ==========================  ===================================================  ================  ================
+Level      Module                 Register group                Flops  Enable                      Gate instance                                        Enable duty       Gate drive
+=========  =====================  ============================  =====  ==========================  ===================================================  ================  ================
+Partition  ``sre_stage_queue``    head entry of lane n          142    dequeue of lane n, or an    ``u_stage_queue.g_lane[n].u_head_gate``              16.6%             set by the clock
+                                  (``head_entry``)                     item while its head is                                                                             tree stage
+                                                                       empty
+Partition  ``sre_stage_queue``    tail entry of lane n          142    dequeue of lane n, or an    ``u_stage_queue.g_lane[n].u_tail_gate``              8.3%              set by the clock
+                                  (``tail_entry``)                     item while its head is                                                                             tree stage
+                                                                       full
+Partition  ``sre_lane_read``      read pointer, next pointer,   21     FIFO read (``fifo_read``)   ``u_lane<n>.u_read.u_pointer_gate``                  17.1% to 17.4%    set by the clock
+                                  word count and reservation           or lane reset                                                                                      tree stage
+                                  (``read_pointer``,
+                                  ``read_next``,
+                                  ``word_count``,
+                                  ``reserves``)
+Partition  ``sre_lane_fragment``  header word (``header``)      64     header word in stage 2      ``u_lane<n>.u_fragment.u_header_gate``               0.25%             set by the clock
+                                                                                                                                                                          tree stage
+Partition  ``sre_lane_fragment``  first word of a beat          64     first data word of a pair   ``u_lane<n>.u_fragment.u_low_gate``                  8.1%              set by the clock
+                                  (``low``)                            in stage 3                                                                                         tree stage
+Partition  ``sre_descrambler``    keystream (``state``)         64     header or data word in      ``u_lane<n>.u_fragment.u_descrambler.u_state_gate``  16.4%             set by the clock
+                                                                       stage 2                                                                                            tree stage
+Partition  ``sre_crc32``          CRC state (``state``)         32     header in stage 2, or data  ``u_lane<n>.u_fragment.u_crc32.u_state_gate``        16.4%             set by the clock
+                                                                       word in stage 3                                                                                    tree stage
+Top        ``sre_source_queue``   entry e of the source queue   136    ``wr_valid`` of partition   ``u_source_queue<p>.g_entry[e].u_entry_gate``        8.3%              set by the clock
+                                  of partition p                       p, at write pointer e                                                                              tree stage
+                                  (``row_entry``,
+                                  ``data_entry``)
+Top        ``sre_source_queue``   entry e of the rebuild queue  136    rebuild port valid, at      ``u_rebuild_queue.g_entry[e].u_entry_gate``          0 (no rebuild in  set by the clock
+                                  (``row_entry``,                      write pointer e                                                                  the run)          tree stage
+                                  ``data_entry``)
+Top        ``sre_drain``          store entry e                 264    word at the end of the      ``u_drain.g_store[e].u_store_gate``                  64.5% for e = 0,  set by the clock
+                                  (``store_data``,                     read pipeline, at write                                                          0 for the others  tree stage
+                                  ``store_user``,                      pointer e
+                                  ``store_last``)
+Top        ``sre_status_queue``   all eight entries             144    queue not empty, or a       ``u_status_queue.u_entry_gate``                      0.25%             set by the clock
+                                  (``entry_type``,                     result or event offered                                                                            tree stage
+                                  ``entry_bits``)
+Top        ``sre_command``        FILL_TIMEOUT                  32     CONFIG_WRITE of register    ``u_command.u_fill_timeout_gate``                    0.91%             set by the clock
+                                  (``fill_timeout``)                   0x00, or core reset                                                                                tree stage
+Top        ``sre_command``        SCRAMBLE_SEED                 32     CONFIG_WRITE of register    ``u_command.u_scramble_seed_gate``                   0.91%             set by the clock
+                                  (``scramble_seed``)                  0x01, or core reset                                                                                tree stage
+Top        ``sre_scoreboard``     stripe base of slot s         32     STRIPE_OPEN of slot s, or   ``u_scoreboard.g_slot[s].u_base_gate``               0.98%             set by the clock
+                                  (``base``)                           core reset                                                                                         tree stage
+Top        ``sre_scoreboard``     fragment bits of slot s       64     counted completion of slot  ``u_scoreboard.g_slot[s].u_fragment_gate``           3.0%              set by the clock
+                                  (``received``, ``bad``)              s, STRIPE_OPEN of slot s,                                                                          tree stage
+                                                                       or core reset
+=========  =====================  ============================  =====  ==========================  ===================================================  ================  ================
+
+A partition contains 28 gates over 2,116 flops, and the top 32 gates over
+4,440 flops.
+
+The head entry of a staging queue lane takes the tail entry when the tail
+is full and the new item otherwise. A full tail implies a full head, and a
+full head loads only at a dequeue. The choice is therefore the one that
+the dequeue made before. The dequeue, the deepest signal of the staging queue,
+then reaches only the two gates of its lane and no data select.
+
+Two groups are gated by an enable wider than their load condition,
+because the load condition waits for a handshake input that arrives 470 ps
+into the cycle. The status queue shifts on ``sts_ready``. Its entries are
+clocked while the queue holds a word or a word is offered, and their next
+state still picks between both outcomes of the handshake. An empty queue
+with nothing offered holds every entry in any case, and the gated entries
+change in the same cycles as before. The drain store takes a word only when the output
+register cannot, which depends on ``m_axis_tready``. The store entry at
+the write pointer is clocked for every word at the end of the read
+pipeline. When the word goes to the output register instead, the store is
+empty. The entry that takes the copy is then free and is written again
+before it is read. With the drain always ready, as in the workload run,
+entry 0 is therefore clocked in 64.5% of the cycles.
+
+12.3 Groups left ungated
+------------------------
+
+The candidates that keep their clock are listed below with the reason.
+
+=========  =====================  ====================================  ============  ============================================
+Level      Module                 Registers                             Flops         Reason
+=========  =====================  ====================================  ============  ============================================
+Partition  ``sre_lane_write``     lane capture registers                67 per lane   pin window, on the lane clock
+                                  (``capture_data``,
+                                  ``async_capture_valid``,
+                                  ``async_capture_first``,
+                                  ``async_capture_last``)
+Partition  ``sre_lane_write``     write pointer in Gray code            7 per lane    Gray pointer
+                                  (``async_write_gray``)
+Partition  ``sre_lane_read``      read pointer in Gray code             7 per lane    Gray pointer, which loads with the pointer
+                                  (``read_gray_q``)                                   group but keeps the free clock
+Partition  ``sre_lane_write``     word count, write pointer, credit     19 per lane   on the lane clock, fewer than 16 flops for
+                                  count and stop flag (``async_*``)                   each enable
+Partition  ``sre_sync``           stages of ``u_write_sync``,           39 per lane   synchronizer
+                                  ``u_stop_sync``, ``u_read_sync`` and
+                                  ``u_ready_sync``
+Partition  ``sre_reset_sync``     ``u_core_reset``, ``u_write_reset``,  4 each        reset synchronizer
+                                  ``u_group_reset``
+Partition  ``sre_channel``        write port register (``wr_valid``,    143           registered partition port
+                                  ``wr_kind``, ``wr_addr``,
+                                  ``wr_data``)
+Partition  ``sre_stage_queue``,   flags and small fields                1 to 2 each   fewer than 16 flops
+           ``sre_lane_read``,     (``head_full``, ``tail_full``,
+           ``sre_lane_fragment``  ``last_lane``, ``framing_done``,
+                                  ``generation``, ``active``,
+                                  ``passed``, ``late``)
+Top        ``sre_allocator``      address copy of each source queue     400           late enable (an entry shifts on the grant of
+                                  (``word_reg``)                                      its source, the result of the one-cycle
+                                                                                      allocation)
+Top        ``sre_command``        command register (``opcode``,         45            late enable (``cmd_valid``, an input that
+                                  ``register_number``, ``slot``,                      arrives 470 ps into the cycle)
+                                  ``value``)
+Top        ``sre_drain``          output register (``m_axis_tdata``,    264           late enable (``m_axis_tready``, an input
+                                  ``output_user``, ``m_axis_tlast``)                  that arrives 470 ps into the cycle)
+Top        ``sre_drain``          chunk group entry (``group_slot``,    11 per entry  fewer than 16 flops
+                                  ``group_mask``, ``group_rebuilt``,
+                                  ``group_erased``)
+Top        ``sre_drain``          current chunk (``chunk_*``,           20 under      fewer than 16 flops for each enable
+                                  ``beat_index``)                       three
+                                                                        enables
+Top        ``sre_scoreboard``     close result of slot s (``erased``,   15            fewer than 16 flops
+                                  ``cause``, ``uncorrectable``,
+                                  ``rebuilt``, ``erased_chunk``)
+Top        ``sre_scoreboard``     fill timer of slot s (``timer``)      32            a counter that changes in every cycle of a
+                                                                                      filling slot, not a held value
+Top        ``sre_command``        EVENT_MASK (``mask_*``)               5             fewer than 16 flops
+Top        ``sre_rebuild``        ``request_slot``, ``request_chunk``   4             fewer than 16 flops
+Top        ``sre_reset_sync``     ``u_core_reset_sync``                 4             reset synchronizer
+=========  =====================  ====================================  ============  ============================================

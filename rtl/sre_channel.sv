@@ -117,6 +117,7 @@ module sre_channel (
     .lane_credit (lane0_credit),
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .slot_open   (slot_open_in),
     .slot_gen    (slot_gen_in),
     .slot_base0  (slot_base0_in),
@@ -143,6 +144,7 @@ module sre_channel (
     .lane_credit (lane1_credit),
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .slot_open   (slot_open_in),
     .slot_gen    (slot_gen_in),
     .slot_base0  (slot_base0_in),
@@ -169,6 +171,7 @@ module sre_channel (
     .lane_credit (lane2_credit),
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .slot_open   (slot_open_in),
     .slot_gen    (slot_gen_in),
     .slot_base0  (slot_base0_in),
@@ -195,6 +198,7 @@ module sre_channel (
     .lane_credit (lane3_credit),
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .slot_open   (slot_open_in),
     .slot_gen    (slot_gen_in),
     .slot_base0  (slot_base0_in),
@@ -223,6 +227,7 @@ module sre_channel (
   sre_stage_queue u_stage_queue (
     .clk        (core_clk),
     .rst_n      (core_sync_n),
+    .scan_en    (scan_en),
     .item_valid (item_valid),
     .item_kind  (item_kind),
     .item_addr  (item_addr),
@@ -275,12 +280,12 @@ module sre_channel (
   // Scan
   // --------------------------------------------------------------------------
 
-  // Chains are stitched after synthesis, so scan_en and scan_in stay unread
-  // here and the outputs are tied low. The low tag bits are unread because
-  // the tag rule ignores them.
+  // Chains are stitched after synthesis, so scan_in stays unread here and
+  // the outputs are tied low. The low tag bits are unread because the tag
+  // rule ignores them.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [6:0] unread;
-  assign unread = {scan_en, scan_in, slot_tag0[1:0], slot_tag1[1:0]};
+  logic [5:0] unread;
+  assign unread = {scan_in, slot_tag0[1:0], slot_tag1[1:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = 2'b00;

@@ -5,6 +5,7 @@ module sre_command (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_async_n,
+  input  logic        scan_en,
 
   // command stream
   input  logic        cmd_valid,
@@ -92,18 +93,34 @@ module sre_command (
   assign command_base    = value;
 
   // configuration registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_timeout  <= '0;
-      scramble_seed <= '0;
-    end else if (command_valid && config_write) begin
-      if (register_number == REGISTER_FILL_TIMEOUT) begin
-        fill_timeout <= value;
-      end
-      if (register_number == REGISTER_SCRAMBLE_SEED) begin
-        scramble_seed <= value;
-      end
-    end
+  logic fill_timeout_load;
+  logic scramble_seed_load;
+  logic fill_timeout_clk;
+  logic scramble_seed_clk;
+
+  assign fill_timeout_load  = !rst_n || (command_valid && config_write && register_number == REGISTER_FILL_TIMEOUT);
+  assign scramble_seed_load = !rst_n || (command_valid && config_write && register_number == REGISTER_SCRAMBLE_SEED);
+
+  sre_clock_gate u_fill_timeout_gate (
+    .clk         (clk),
+    .enable      (fill_timeout_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_timeout_clk)
+  );
+
+  sre_clock_gate u_scramble_seed_gate (
+    .clk         (clk),
+    .enable      (scramble_seed_load),
+    .test_enable (scan_en),
+    .gated_clk   (scramble_seed_clk)
+  );
+
+  always_ff @(posedge fill_timeout_clk) begin
+    fill_timeout <= rst_n ? value : '0;
+  end
+
+  always_ff @(posedge scramble_seed_clk) begin
+    scramble_seed <= rst_n ? value : '0;
   end
 
   // event mask, one flop per maskable code

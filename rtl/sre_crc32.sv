@@ -3,6 +3,7 @@
 // ============================================================================
 module sre_crc32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        init,
   input  logic [63:0] data,
   input  logic        update,
@@ -80,12 +81,20 @@ module sre_crc32 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (init) begin
-      state <= 32'hFFFFFFFF;
-    end else if (update) begin
-      state <= state_next;
-    end
+  logic state_load;
+  logic state_clk;
+
+  assign state_load = init || update;
+
+  sre_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    state <= init ? 32'hFFFFFFFF : state_next;
   end
 
   assign checksum = ~state;

@@ -3,6 +3,7 @@
 // ============================================================================
 module sre_descrambler (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        load,
   input  logic [63:0] seed,
   input  logic        advance,
@@ -21,12 +22,20 @@ module sre_descrambler (
   assign shift_b    = shift_a ^ (shift_a >> 7);
   assign state_next = shift_b ^ (shift_b << 17);
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      state <= seed;
-    end else if (advance) begin
-      state <= state_next;
-    end
+  logic state_load;
+  logic state_clk;
+
+  assign state_load = load || advance;
+
+  sre_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    state <= load ? seed : state_next;
   end
 
   assign word_clear = word_in ^ state;

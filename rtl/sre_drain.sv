@@ -7,6 +7,7 @@ module sre_drain #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        rst_async_n,
+  input  logic                        scan_en,
 
   // ready chunk groups from the scoreboard
   input  logic [3:0]                  push_valid,
@@ -211,9 +212,9 @@ module sre_drain #(
   // when m_axis_tready is low.
   localparam int STORE = OUTPUT_SIZE - 1;
 
-  logic [STORE-1:0][255:0] store_data;
-  logic [STORE-1:0][6:0]   store_user;
-  logic [STORE-1:0]        store_last;
+  logic [STORE-1:0][255:0] entry_data;
+  logic [STORE-1:0][6:0]   entry_user;
+  logic [STORE-1:0]        entry_last;
   logic [2:0]              store_write_pointer;
   logic [2:0]              store_read_pointer;
   logic [2:0]              store_count;
@@ -254,12 +255,35 @@ module sre_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_push) begin
-      store_data[store_write_pointer] <= pair_data;
-      store_user[store_write_pointer] <= stage_user[STAGES-1];
-      store_last[store_write_pointer] <= stage_last[STAGES-1];
+  // The entry clocks wait for the pipeline word alone, not for the late
+  // m_axis_tready. A word that goes straight to the output register is also
+  // written into the entry at the write pointer, which is free then, because
+  // the store is empty, and is written again before it is read.
+  for (genvar e = 0; e < STORE; e++) begin : g_store
+    logic [255:0] store_data;
+    logic [6:0]   store_user;
+    logic         store_last;
+    logic         store_load;
+    logic         store_clk;
+
+    assign store_load = push_word && (store_write_pointer == 3'(e));
+
+    sre_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_load),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      store_data <= pair_data;
+      store_user <= stage_user[STAGES-1];
+      store_last <= stage_last[STAGES-1];
     end
+
+    assign entry_data[e] = store_data;
+    assign entry_user[e] = store_user;
+    assign entry_last[e] = store_last;
   end
 
   // output register
@@ -280,7 +304,7 @@ module sre_drain #(
 
   always_ff @(posedge clk) begin
     if (output_from_store) begin
-      m_axis_tdata <= store_data[store_read_pointer];
+      m_axis_tdata <= entry_data[store_read_pointer];
     end else if (output_from_pipe) begin
       m_axis_tdata <= pair_data;
     end
@@ -291,8 +315,8 @@ module sre_drain #(
       output_user  <= '0;
       m_axis_tlast <= 1'b0;
     end else if (output_from_store) begin
-      output_user  <= store_user[store_read_pointer];
-      m_axis_tlast <= store_last[store_read_pointer];
+      output_user  <= entry_user[store_read_pointer];
+      m_axis_tlast <= entry_last[store_read_pointer];
     end else if (output_from_pipe) begin
       output_user  <= stage_user[STAGES-1];
       m_axis_tlast <= stage_last[STAGES-1];

@@ -15,6 +15,7 @@ module sre_lane #(
   output logic         lane_credit,
   input  logic         scan_clk,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [1:0]   slot_open,
   input  logic [1:0]   slot_gen,
   input  logic [29:0]  slot_base0,
@@ -129,6 +130,7 @@ module sre_lane #(
   sre_lane_read u_read (
     .core_clk        (core_clk),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .lane_rst_n      (group_rst_n),
     .core_up         (core_rst_n),
     .write_gray      (write_gray),
@@ -151,6 +153,7 @@ module sre_lane #(
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .lane_rst_n      (group_rst_n),
+    .scan_en         (scan_en),
     .word_read       (fifo_read),
     .word_index      (word_index),
     .word_reserves   (word_reserves),

@@ -7,6 +7,7 @@ module sre_lane_fragment #(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         lane_rst_n,
+  input  logic         scan_en,
   input  logic         word_read,
   input  logic [6:0]   word_index,
   input  logic         word_reserves,
@@ -92,10 +93,17 @@ module sre_lane_fragment #(
   logic [1:0]  header_status;
   logic [31:0] header_tag;
 
-  always_ff @(posedge core_clk) begin
-    if (s2_header) begin
-      header <= s2_word;
-    end
+  logic header_clk;
+
+  sre_clock_gate u_header_gate (
+    .clk         (core_clk),
+    .enable      (s2_header),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= s2_word;
   end
 
   assign header_chunk  = header[2:0];
@@ -186,6 +194,7 @@ module sre_lane_fragment #(
 
   sre_descrambler u_descrambler (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .load       (s2_header),
     .seed       (seed),
     .advance    (s2_data),
@@ -197,6 +206,7 @@ module sre_lane_fragment #(
   // The CRC takes the clear word in stage 2 and folds it in with stage 3
   sre_crc32 u_crc32 (
     .clk      (core_clk),
+    .scan_en  (scan_en),
     .init     (s2_header),
     .data     (clear_next),
     .update   (s3_data),
@@ -220,11 +230,20 @@ module sre_lane_fragment #(
   // --------------------------------------------------------------------------
 
   logic [63:0] low;
+  logic        low_load;
+  logic        low_clk;
 
-  always_ff @(posedge core_clk) begin
-    if (s3_data && !s3_beat) begin
-      low <= clear;
-    end
+  assign low_load = s3_data && !s3_beat;
+
+  sre_clock_gate u_low_gate (
+    .clk         (core_clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low <= clear;
   end
 
   // --------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 module sre_lane_read (
   input  logic       core_clk,
   input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       lane_rst_n,
   input  logic       core_up,
   input  logic [6:0] write_gray,
@@ -90,25 +91,42 @@ module sre_lane_read (
   assign read_gray_next = read_next ^ (read_next >> 1);
   assign count_next     = (word_count == 7'd65) ? 7'd0 : word_count + 7'd1;
 
-  always_ff @(posedge core_clk) begin
+  logic pointer_load;
+  logic pointer_clk;
+
+  assign pointer_load = fifo_read || !lane_rst_n;
+
+  sre_clock_gate u_pointer_gate (
+    .clk         (core_clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!lane_rst_n) begin
       read_pointer <= 6'd0;
       read_next    <= 7'd1;
-      read_gray_q  <= 7'd0;
       word_count   <= 7'd0;
       reserves     <= 1'b1;
-      not_empty    <= 1'b0;
     end else begin
-      if (fifo_read) begin
-        read_pointer <= read_next[5:0];
-        read_next    <= read_next + 7'd1;
-        read_gray_q  <= read_gray_next;
-        word_count   <= count_next;
-        reserves     <= !count_next[0] || (count_next == 7'd65);
-        not_empty    <= (read_gray_next != write_gray_sync);
-      end else begin
-        not_empty    <= (read_gray_q != write_gray_sync);
-      end
+      read_pointer <= read_next[5:0];
+      read_next    <= read_next + 7'd1;
+      word_count   <= count_next;
+      reserves     <= !count_next[0] || (count_next == 7'd65);
+    end
+  end
+
+  // The Gray pointer crosses to the lane side and keeps the free clock
+  always_ff @(posedge core_clk) begin
+    if (!lane_rst_n) begin
+      read_gray_q <= 7'd0;
+      not_empty   <= 1'b0;
+    end else if (fifo_read) begin
+      read_gray_q <= read_gray_next;
+      not_empty   <= (read_gray_next != write_gray_sync);
+    end else begin
+      not_empty   <= (read_gray_q != write_gray_sync);
     end
   end
 

@@ -4,6 +4,7 @@
 module sre_scoreboard (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // record register of the allocator
   input  logic                 record_valid,
@@ -149,7 +150,6 @@ module sre_scoreboard (
     logic        apply;
     logic [31:0] fragment_bit;
     logic [31:0] received_next;
-    logic [31:0] bad_next;
     logic [31:0] good_now;
     logic [7:0]  chunk_good;
     logic [7:0]  others_good;
@@ -170,7 +170,6 @@ module sre_scoreboard (
     assign apply         = record_counts & (record_slot == s);
     assign fragment_bit  = 32'd1 << record_index;
     assign received_next = apply ? (received[s] | fragment_bit) : received[s];
-    assign bad_next      = apply ? ((bad[s] & ~fragment_bit) | (record_code[0] ? 32'd0 : fragment_bit)) : bad[s];
     assign all_received  = &received_next;
 
     // The record changes one fragment, so each chunk's verdict is formed
@@ -272,26 +271,43 @@ module sre_scoreboard (
     end
 
     // fragment bits
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        received[s] <= '0;
-        bad[s]      <= '0;
-      end else if (open_done[s]) begin
+    logic fragment_load;
+    logic fragment_clk;
+
+    assign fragment_load = !rst_n || open_done[s] || apply;
+
+    sre_clock_gate u_fragment_gate (
+      .clk         (clk),
+      .enable      (fragment_load),
+      .test_enable (scan_en),
+      .gated_clk   (fragment_clk)
+    );
+
+    always_ff @(posedge fragment_clk) begin
+      if (!rst_n || open_done[s]) begin
         received[s] <= '0;
         bad[s]      <= '0;
       end else begin
-        received[s] <= received_next;
-        bad[s]      <= bad_next;
+        received[s] <= received[s] | fragment_bit;
+        bad[s]      <= (bad[s] & ~fragment_bit) | (record_code[0] ? 32'd0 : fragment_bit);
       end
     end
 
     // stripe base
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        base <= '0;
-      end else if (open_done[s]) begin
-        base <= command_base;
-      end
+    logic base_load;
+    logic base_clk;
+
+    assign base_load = !rst_n || open_done[s];
+
+    sre_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (base_load),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      base <= rst_n ? command_base : '0;
     end
 
     // close result

@@ -4,6 +4,7 @@
 module sre_source_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         push,
   input  logic [7:0]   push_row,
@@ -15,8 +16,8 @@ module sre_source_queue (
   output logic [127:0] head_data
 );
 
-  logic [3:0][7:0]   row_entry;
-  logic [3:0][127:0] data_entry;
+  logic [3:0][7:0]   entry_row;
+  logic [3:0][127:0] entry_data;
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
   logic              pop;
@@ -47,14 +48,31 @@ module sre_source_queue (
   end
 
   // entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      row_entry[write_pointer]  <= push_row;
-      data_entry[write_pointer] <= push_data;
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic [7:0]   row_entry;
+    logic [127:0] data_entry;
+    logic         entry_load;
+    logic         entry_clk;
+
+    assign entry_load = push && (write_pointer == 2'(e));
+
+    sre_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      row_entry  <= push_row;
+      data_entry <= push_data;
     end
+
+    assign entry_row[e]  = row_entry;
+    assign entry_data[e] = data_entry;
   end
 
-  assign head_row  = row_entry[read_pointer];
-  assign head_data = data_entry[read_pointer];
+  assign head_row  = entry_row[read_pointer];
+  assign head_data = entry_data[read_pointer];
 
 endmodule

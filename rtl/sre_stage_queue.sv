@@ -4,6 +4,7 @@
 module sre_stage_queue (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [3:0]        item_valid,
   input  logic [3:0][1:0]   item_kind,
   input  logic [3:0][11:0]  item_addr,
@@ -33,6 +34,10 @@ module sre_stage_queue (
     logic [WIDTH-1:0] tail_entry;
     logic             head_full;
     logic             tail_full;
+    logic             head_load;
+    logic             tail_load;
+    logic             head_clk;
+    logic             tail_clk;
 
     assign item = {item_kind[lane], item_addr[lane], item_data[lane]};
 
@@ -49,17 +54,33 @@ module sre_stage_queue (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (dequeue[lane]) begin
-        head_entry <= tail_full ? tail_entry : item;
-        tail_entry <= item;
-      end else if (item_valid[lane]) begin
-        if (head_full) begin
-          tail_entry <= item;
-        end else begin
-          head_entry <= item;
-        end
-      end
+    // entry clocks
+    assign head_load = dequeue[lane] || (item_valid[lane] && !head_full);
+    assign tail_load = dequeue[lane] || (item_valid[lane] && head_full);
+
+    sre_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    sre_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_load),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    // A full tail implies a full head, which loads only at a dequeue, so the
+    // tail flag alone selects the head's source. The dequeue, the deepest
+    // signal of the queue, then drives two gates instead of the data selects.
+    always_ff @(posedge head_clk) begin
+      head_entry <= tail_full ? tail_entry : item;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_entry <= item;
     end
 
     assign head_valid[lane] = head_full;

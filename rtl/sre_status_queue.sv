@@ -5,6 +5,7 @@ module sre_status_queue (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            rst_async_n,
+  input  logic            scan_en,
 
   // stripe results, never dropped
   input  logic [1:0]      result_pending,
@@ -76,6 +77,22 @@ module sre_status_queue (
   // ==========================================================================
   // Entries
   // ==========================================================================
+  // An empty queue with nothing to push holds every entry, so the entries
+  // are clocked only while a word is queued or offered. The enable leaves
+  // out sts_ready, which arrives too late for the gate, and the next state
+  // still picks between both handshake outcomes.
+  logic entry_load;
+  logic entry_clk;
+
+  assign entry_load = queue_valid | (|result_pending) | record_event_valid | command_event_valid;
+
+  sre_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
   for (genvar i = 0; i < SIZE; i++) begin : g_entry
     logic [1:0]       next_type;
     logic [1:0][16:0] next_bits;
@@ -112,7 +129,7 @@ module sre_status_queue (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entry_clk) begin
       entry_type[i] <= next_type[pop];
       entry_bits[i] <= next_bits[pop];
     end

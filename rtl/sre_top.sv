@@ -151,8 +151,8 @@ module sre_top #(
 
   input  logic         scan_clk,
   input  logic         test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0]   scan_out
@@ -498,6 +498,7 @@ module sre_top #(
   sre_source_queue u_source_queue0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (channel_wr_valid[0]),
     .push_row  (channel_wr_addr[0][10:3]),
     .push_data (channel_wr_data[0]),
@@ -526,6 +527,7 @@ module sre_top #(
   sre_source_queue u_source_queue1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (channel_wr_valid[1]),
     .push_row  (channel_wr_addr[1][10:3]),
     .push_data (channel_wr_data[1]),
@@ -554,6 +556,7 @@ module sre_top #(
   sre_source_queue u_source_queue2 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (channel_wr_valid[2]),
     .push_row  (channel_wr_addr[2][10:3]),
     .push_data (channel_wr_data[2]),
@@ -582,6 +585,7 @@ module sre_top #(
   sre_source_queue u_source_queue3 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (channel_wr_valid[3]),
     .push_row  (channel_wr_addr[3][10:3]),
     .push_data (channel_wr_data[3]),
@@ -610,6 +614,7 @@ module sre_top #(
   sre_source_queue u_rebuild_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (rebuild_port_valid),
     .push_row  (rebuild_port_addr[10:3]),
     .push_data (rebuild_port_data),
@@ -726,6 +731,7 @@ module sre_top #(
     .clk               (clk),
     .rst_n             (rst_n),
     .rst_async_n       (rst_async_n),
+    .scan_en           (scan_en),
     .push_valid        (push_valid),
     .push_slot         (push_slot),
     .push_mask         (push_mask),
@@ -754,6 +760,7 @@ module sre_top #(
   sre_scoreboard u_scoreboard (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .record_valid         (record_valid),
     .record_kind          (record_kind),
     .record_gen           (record_gen),
@@ -803,6 +810,7 @@ module sre_top #(
     .clk             (clk),
     .rst_n           (rst_n),
     .rst_async_n     (rst_async_n),
+    .scan_en         (scan_en),
     .cmd_valid       (cmd_valid),
     .cmd_data        (cmd_data),
     .cmd_ready       (cmd_ready),
@@ -822,6 +830,7 @@ module sre_top #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .rst_async_n         (rst_async_n),
+    .scan_en             (scan_en),
     .result_pending      (result_pending),
     .result_word         (result_word),
     .result_taken        (result_taken),
