@@ -182,6 +182,71 @@ proc report_clock_figures {file_name} {
   puts -nonewline $text
 }
 
+# Core registers by the clock gate above them, with their clock arrival at
+# the slow corner: gated and free registers must arrive together
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return $driver }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc report_clock_gates {file_name clock_name} {
+  set groups [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} { continue }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set gate [clock_gate_of $iterm]
+    set key [expr {$gate eq "" ? "free" : [$gate getName]}]
+    dict lappend groups $key [get_property $pin arrival_max_rise]
+  }
+  if {![dict exists $groups free]} { error "no free register on $clock_name" }
+
+  set lines [list [format "%-60s %-22s %6s %9s %9s %9s  %s" group cell sinks min_ps max_ps mean_ps drives]]
+  set all {}
+  dict for {key arrivals} $groups {
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set cell -
+    set drives -
+    if {$key ne "free"} {
+      set gate [[ord::get_db_block] findInst $key]
+      set cell [[$gate getMaster] getName]
+      set buffers 0
+      set registers 0
+      foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} { continue }
+        if {[[[$load getInst] getMaster] isSequential]} { incr registers } else { incr buffers }
+      }
+      set drives "$buffers buffers, $registers registers"
+    }
+    lappend lines [format "%-60s %-22s %6d %9.1f %9.1f %9.1f  %s" $key $cell [llength $arrivals] $low $high $mean $drives]
+    lappend all {*}$arrivals
+  }
+  set free [dict get $groups free]
+  lappend lines [format "gates %d, gated registers %d, free registers %d" [expr {[dict size $groups] - 1}] \
+    [expr {[llength $all] - [llength $free]}] [llength $free]]
+  lappend lines [format "arrival of all registers %.1f to %.1f ps, skew %.1f ps; free registers %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+    [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free]]
+  set file [open $file_name w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join [lrange $lines end-1 end] \n]
+}
+
 # Worst and total slack at each corner in ps, written as figures of the stage
 proc report_stage_timing {stage} {
   global build_dir corners

@@ -127,6 +127,7 @@ estimate_parasitics -placement
 if {[llength [info procs level_after_tree]]} { level_after_tree }
 
 report_clock_figures $build_dir/cts/clocks_built.rpt
+report_clock_gates $build_dir/cts/clock_gates_built.rpt core_clk
 
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
@@ -135,6 +136,7 @@ check_supply_pins
 
 estimate_parasitics -placement
 report_clock_figures $build_dir/cts/clocks.rpt
+report_clock_gates $build_dir/cts/clock_gates.rpt core_clk
 report_stage_timing cts
 
 save_stage cts

@@ -18,6 +18,35 @@ detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_laye
 
 set violations [finish_route]
 puts "Detailed route: $violations violations left"
+
+# A marker that the router's own rounds leave is cleared by routing its nets
+# again from scratch around the rest, with another seed
+proc nets_in_report {report} {
+  set nets {}
+  set file [open $report r]
+  foreach line [split [read $file] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] { lappend nets $name }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+set reroute_round 0
+while {$violations > 0 && $reroute_round < 2} {
+  incr reroute_round
+  detailed_route -check_only -output_drc $stage_dir/drc_left.rpt -verbose 0
+  set nets [nets_in_report $stage_dir/drc_left.rpt]
+  if {![llength $nets]} { break }
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "Detailed route: round $reroute_round routes [llength $nets] nets again: $nets"
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -or_seed $reroute_round -verbose 1
+  set violations [finish_route]
+  puts "Detailed route: $violations violations left"
+}
 set wiring_faults [check_wiring]
 puts "Detailed route: $wiring_faults wiring faults"
 set antenna_faults [check_antennas -report_file $stage_dir/antenna.rpt]
