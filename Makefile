@@ -247,8 +247,9 @@ check-floorplan: $(B)/reports/place.figures
 
 # The checker must reject a small floorplan with known faults: a FIFO macro
 # turned away from its lane, a cell and a row in a keep-out, a lane pin on
-# the north edge, two pins one track apart, no M6 bands and a scan flop
-# without scan enable
+# the north edge, two pins one track apart, no M6 bands, a scan flop
+# without scan enable, and two spare flops, one without scan enable and one
+# with its data input open
 BAD_FLOORPLAN := tests/cases/floorplan_bad/bad.def
 
 check-floorplan-bad:
@@ -258,9 +259,11 @@ check-floorplan-bad:
 	  --settings flow/settings/$(PARTITION).tcl > $(B)/tests/floorplan_bad.txt; \
 	  status=$$?; cat $(B)/tests/floorplan_bad.txt; test $$status -eq 1
 	for check in 'macro orientation' 'keep-outs' 'rows beside macros' 'pin sides' 'pin spacing' \
-	    'M6 bands' 'scan enable'; do \
+	    'M6 bands' 'scan enable' 'spare flops'; do \
 	  grep -q "^FAIL $$check:" $(B)/tests/floorplan_bad.txt || { echo "not caught: $$check"; exit 1; }; \
 	done
+	grep -q '^FAIL spare flops: .* 1 without scan enable, 1 with D not tied' $(B)/tests/floorplan_bad.txt || \
+	  { echo "not caught: a spare flop without scan enable and one with D open"; exit 1; }
 	@echo "The floorplan check rejects the faulty floorplan"
 
 ci-flow:

@@ -22,6 +22,7 @@ class Macro:
         self.height = 0.0
         self.kind = ""
         self.pins = {}
+        self.directions = {}
 
 
 def read_lef(paths):
@@ -59,6 +60,8 @@ def read_lef(paths):
                 elif macro and words[0] == "PIN":
                     pin = words[1]
                     macro.pins[pin] = []
+                elif macro and pin and words[0] == "DIRECTION":
+                    macro.directions[pin] = words[1]
                 elif macro and pin and words[0] == "RECT":
                     macro.pins[pin].append(tuple(float(w) for w in words[1:5]))
                 elif macro and words[0] == "END" and len(words) > 1:
@@ -217,6 +220,9 @@ def read_settings(path):
                 settings[match.group(1)] = float(value)
             except ValueError:
                 settings[match.group(1)] = value
+        match = re.match(r"\s*set\s+(spare_cells)\s+\{([^}]*)\}\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).split()
     return settings
 
 
@@ -450,6 +456,145 @@ def check_scan(report, design, macros):
                   f"{len(stitched)} of {len(scan_flops)} scan flops stitched, {len(faults)} SI pins with no chain driver")
 
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARE_NAME = re.compile(r"^spare_(\d+)_([A-Za-z0-9]+?)(?:_(\d+))?$")
+NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TIE = re.compile(r"^TIE(LO|HI)x")
+
+
+def pin_direction(macros, master, pin):
+    macro = macros.get(master)
+    return macro.directions.get(pin, "") if macro else ""
+
+
+def pins_of(design, macros, inst, direction):
+    macro = macros.get(design.components[inst][0])
+    return [pin for pin, kind in macro.directions.items() if kind == direction] if macro else []
+
+
+def check_spares(report, design, macros, settings, cells):
+    expected = settings.get("spare_group_count")
+    spares = sorted(n for n in design.components if n.startswith("spare_"))
+    if not isinstance(expected, float) and not spares:
+        report.skip("spare cells", "the settings give no spare groups")
+        return
+    pin_nets = pin_net_map(design)
+
+    # nets driven by a tie cell, and loads on every net
+    tie_nets = set()
+    loads = defaultdict(int)
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                loads[net] += 1
+                continue
+            master = design.components.get(inst, ("",))[0]
+            if TIE.match(master):
+                tie_nets.add(net)
+            elif pin_direction(macros, master, pin) != "OUTPUT":
+                loads[net] += 1
+
+    # groups and their cells
+    groups = defaultdict(list)
+    bad_names = []
+    for name in spares:
+        match = SPARE_NAME.match(name)
+        if not match:
+            bad_names.append(name)
+            continue
+        groups[int(match.group(1))].append(name)
+    wanted = sorted(settings.get("spare_cells", []) + [str(settings.get("spare_tie_cell", "TIELOx1"))])
+    faults = []
+    for group, names in sorted(groups.items()):
+        held = sorted(re.sub(r"_ASAP7_75t_\w+$", "", design.components[n][0]) for n in names)
+        if wanted and held != wanted:
+            faults.append(f"group {group} holds {' '.join(held)}")
+    if isinstance(expected, float) and len(groups) != int(expected):
+        faults.insert(0, f"{len(groups)} groups placed, the settings give {int(expected)}")
+    report.result("spare groups", not faults,
+                  "; ".join(faults[:4]) or f"{len(groups)} groups of {len(wanted)} cells, {len(spares)} spare cells")
+
+    # cells that drive nothing and whose inputs are all tied are spares by
+    # function, and must be named as such
+    unnamed = []
+    for name, component in design.components.items():
+        master = component[0]
+        if name.startswith("spare_") or NOT_LOGIC.match(master) or TIE.match(master) or master not in macros:
+            continue
+        if macros[master].kind.startswith("BLOCK"):
+            continue
+        ins = pins_of(design, macros, name, "INPUT")
+        outs = pins_of(design, macros, name, "OUTPUT")
+        if ins and outs and all(pin_nets[name].get(p) in tie_nets for p in ins) and \
+                all(loads.get(pin_nets[name].get(p), 0) == 0 for p in outs):
+            unnamed.append(name)
+    faults = [f"{n} is not named spare_<group>_<cell>" for n in bad_names] + \
+        [f"{n} drives nothing from tied inputs but is not named spare_" for n in unnamed]
+    report.result("spare names", not faults, "; ".join(faults[:4]) or
+                  f"all {len(spares)} named spare_<group>_<cell>, and no other cell with tied inputs and no load")
+
+    # gates: inputs tied, outputs open
+    faults = []
+    for name in spares:
+        master = design.components[name][0]
+        if master.startswith("SDF") or TIE.match(master):
+            continue
+        nets = pin_nets[name]
+        untied = [p for p in pins_of(design, macros, name, "INPUT") if nets.get(p) not in tie_nets]
+        driving = [p for p in pins_of(design, macros, name, "OUTPUT") if loads.get(nets.get(p), 0) > 0]
+        if untied:
+            faults.append(f"{name} has {', '.join(untied)} not tied")
+        if driving:
+            faults.append(f"{name} drives a load from {', '.join(driving)}")
+    gates = [n for n in spares if not design.components[n][0].startswith("SDF") and not TIE.match(design.components[n][0])]
+    report.result("spare gates", not faults, "; ".join(faults[:4]) or f"{len(gates)} gates, inputs tied and outputs open")
+
+    # flops: scan enable, data tied, clock on a clock net
+    def on_clock_net(name, net):
+        for inst, pin in design.nets.get(net, []):
+            if inst == "PIN" and "clk" in pin:
+                return True
+            if inst != name and not inst.startswith("spare_") and pin in ("CLK", "GCLK"):
+                return True
+        return False
+
+    flops = [n for n in spares if design.components[n][0].startswith("SDF")]
+    no_enable = [n for n in flops if pin_nets[n].get("SE") is None or pin_nets[n].get("SE") in tie_nets]
+    untied = [n for n in flops if pin_nets[n].get("D") not in tie_nets]
+    unclocked = [n for n in flops if not on_clock_net(n, pin_nets[n].get("CLK"))]
+    faults = len(no_enable) + len(untied) + len(unclocked)
+    names = (no_enable + untied + unclocked)[:3]
+    report.result("spare flops", faults == 0 and len(flops) > 0,
+                  f"{len(flops)} spare flops, {len(no_enable)} without scan enable, {len(untied)} with D not tied, "
+                  f"{len(unclocked)} with CLK on no clock net" + (f", such as {', '.join(names)}" if names else ""))
+
+    # every logic cell near a group
+    reach = settings.get("spare_reach")
+    centres = []
+    for names in groups.values():
+        boxes = [cells[n] for n in names if n in cells]
+        if boxes:
+            centres.append((sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes),
+                            sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes)))
+    if not isinstance(reach, float):
+        report.skip("spare reach", "the settings give no spare_reach")
+        return
+    farthest = 0.0
+    farthest_cell = ""
+    for name, box in cells.items():
+        if name.startswith("spare_") or NOT_LOGIC.match(design.components[name][0]):
+            continue
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+        if nearest > farthest:
+            farthest, farthest_cell = nearest, name
+    report.result("spare reach", farthest <= reach,
+                  f"every logic cell within {farthest:.1f} um of a spare group (at most {reach:.0f} um)"
+                  + (f", farthest {farthest_cell}" if farthest > reach else ""))
+
+
 def check_partition(report, design, macros, settings, blocks, cells):
     llx, lly, urx, ury = design.die
     width, height = urx - llx, ury - lly
@@ -617,6 +762,7 @@ def main():
     else:
         check_top(report, design, macros, settings, blocks, cells)
     check_scan(report, design, macros)
+    check_spares(report, design, macros, settings, cells)
 
     print(f"{report.failed} checks failed")
     return 1 if report.failed else 0

@@ -398,11 +398,14 @@ scan-shift-$(PARTITION) scan-shift-$(TOP): scan-shift-%: $(CHECK_PREPARE)
 	$(call netlist_simulation,scan_$*,$(sim_tb_$*),$(scan_netlists_$*),$(sim_macros_$*),SCAN CHECK,\
 	  --scan $(sim_scan_$*),$(CHECK_DIR)/scan_shift_$*.figures)
 
-# A partition whose second chain is open after its first flop
+# A partition whose second chain is open after its first flop, with a spare
+# flop on no chain
 check-scan-shift-bad:
+	@mkdir -p $(CHECK_DIR)/tests
 	$(call expect_rejection,$(MAKE) --no-print-directory scan-shift-bad-run,$(CHECK_DIR)/tests/scan_shift.txt,\
-	  'chain 1: scan_out.1. stays unknown' '1 of 6 scan flops have no scan input')
-	@echo "The scan shift simulation rejects the faulty chain"
+	  'chain 1: scan_out.1. stays unknown' '2 of 8 scan flops have no scan input' \
+	  'chain 1: the netlist chain to scan_out.1. is open' '1 of 2 spare flops are on no chain')
+	@echo "The scan shift simulation rejects the faulty chains"
 
 .PHONY: scan-shift-bad-run
 scan-shift-bad-run:

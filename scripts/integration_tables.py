@@ -277,8 +277,9 @@ def band_rows(top, partition, lef_path):
 
 
 def read_chains(path):
-    """Flops and lockup latches of each chain in a stitch list."""
-    chains = defaultdict(lambda: {"flops": 0, "latches": 0, "lanes": []})
+    """Flops, spare flops among them, and lockup latches of each chain in a
+    stitch list."""
+    chains = defaultdict(lambda: {"flops": 0, "spares": 0, "latches": 0, "lanes": []})
     with open(path) as source:
         for line in source:
             words = line.split()
@@ -292,6 +293,8 @@ def read_chains(path):
                 chain["latches"] += 1
                 continue
             chain["flops"] += 1
+            if name.startswith("spare_"):
+                chain["spares"] += 1
             lane = re.match(r"^u_lane(\d+)\.", name)
             if lane and int(lane.group(1)) not in chain["lanes"]:
                 chain["lanes"].append(int(lane.group(1)))
@@ -306,11 +309,11 @@ def chain_rows(top_path, partition_path):
     for index, chain in sorted(partition.items()):
         top_chains = ", ".join(str(2 * p + index) for p in range(4))
         lanes = " ".join(str(lane) for lane in chain["lanes"]) if chain["latches"] else "-"
-        rows.append([f"partition {index}", top_chains, f"{chain['flops']:,}", chain["latches"], lanes,
+        rows.append([f"partition {index}", top_chains, f"{chain['flops']:,}", chain["spares"], chain["latches"], lanes,
                      "yes" if chain["flops"] % 2 else "no"])
     top = read_chains(top_path)
     for index, chain in sorted(top.items()):
-        rows.append([f"top {index}", str(index), f"{chain['flops']:,}", chain["latches"], "-",
+        rows.append([f"top {index}", str(index), f"{chain['flops']:,}", chain["spares"], chain["latches"], "-",
                      "yes" if chain["flops"] % 2 else "no"])
     total = 4 * sum(chain["flops"] for chain in partition.values()) + sum(chain["flops"] for chain in top.values())
     return rows, total
@@ -348,7 +351,7 @@ def main():
         print(table(["Partition y (um)", "Top y (um)", "Tracks", f"Top {BAND_LAYER} wire (um)", "Track use"], bands))
         print()
         print(f"Scan flops at the top: {scan_flops:,}")
-        print(table(["Stitch list chain", "Top chains", "Flops", "Lockup latches", "Lanes in order",
+        print(table(["Stitch list chain", "Top chains", "Flops", "Spare flops", "Lockup latches", "Lanes in order",
                      "Inverted"], chains))
     except (OSError, ValueError, KeyError) as error:
         print(f"integration_tables: {error}", file=sys.stderr)

@@ -61,6 +61,19 @@ set max_slvt_pct       28
 set unconstrained_is_error 0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each point lies within pitch / sqrt(2) of its grid square's centre, 24.7 um at 35 um: 72 of 17 x 6 squares have room
+set spare_reach        25.0
+set spare_pitch        35.0
+set spare_group_count  72
+set spare_clock        core_clk
+# Regular Vt leaks least, and a spare can change flavor on its own footprint
+set spare_vt           R
+set spare_tie_cell     TIELOx1
+set spare_cells        {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 BUFx4 SDFHx1}
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -3,14 +3,31 @@
 # ============================================================================
 # Chains 0 to 7 run inside the partitions, whose scan pins the RTL already
 # joins to the top ports. Chains 8 and 9 take the top's own core-clock
-# flops, the west half and the east half.
+# flops, the west half and the east half. The halves are split between
+# whole leaves, taken west to east by centroid, where their flop counts come
+# closest.
 
 proc level_chains {} {
-  set flops [scan_flops_of core_clk]
-  set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [$inst getLocation] 0] $inst }]]
-  set half [expr {[llength $by_x] / 2}]
-  set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] { lindex $entry 1 }]
-  set east [lmap entry [lrange $by_x $half end] { lindex $entry 1 }]
+  set leaves [lsort -real -index 0 [leaves_of [chain_units [scan_flops_of core_clk]]]]
+  set sizes [lmap leaf $leaves { llength [concat {*}[lindex $leaf 3]] }]
+  set total [tcl::mathop::+ {*}$sizes]
+
+  set west_count 0
+  set cut 0
+  set best $total
+  for {set index 0} {$index < [llength $sizes]} {incr index} {
+    incr west_count [lindex $sizes $index]
+    set gap [expr {abs(2 * $west_count - $total)}]
+    if {$gap < $best} {
+      set best $gap
+      set cut [expr {$index + 1}]
+    }
+  }
+
+  set west {}
+  foreach leaf [lrange $leaves 0 [expr {$cut - 1}]] { lappend west {*}[concat {*}[lindex $leaf 3]] }
+  set east {}
+  foreach leaf [lrange $leaves $cut end] { lappend east {*}[concat {*}[lindex $leaf 3]] }
   return [list \
     [list 8 {scan_in[8]} {scan_out[8]} [list $west]] \
     [list 9 {scan_in[9]} {scan_out[9]} [list $east]]]

@@ -4,10 +4,13 @@
 # ============================================================================
 """prepare: writes the file list of a netlist simulation, with the kit's
 cell models, run-time copies of them for the LVT and SLVT cells, the macro
-models, the netlists and the testbench.
+models, the netlists and the testbench. For a scan shift it also counts the
+scan flops and traces each chain through the netlists.
 
 judge: reads the simulator's log and the testbench's own verdict line, and
-fails unless the simulator ended normally and the testbench said PASS."""
+fails unless the simulator ended normally and the testbench said PASS. For
+a scan shift each chain must shift through as many flops as the netlist
+chain holds, and every spare flop must be on a chain."""
 
 import argparse
 import os
@@ -55,11 +58,12 @@ def model_files(platform, copy_dir):
 SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\d+_ASAP7_75t_[A-Z]+\s")
 SCAN_INPUT = re.compile(r"\.SI\s*\(\s*([^)\s][^)]*?)\s*\)")
 CONSTANT = re.compile(r"^\d*'[bBhHdD][0-9a-fA-F_xXzZ]+$")
+SPARE_FLOP = re.compile(r"^\s*\S+\s+\\?spare_")
 
 
 def scan_flops(netlists, module_copies):
-    """Scan flops of the named modules, times their copies, and how many of
-    them have a scan input on a net."""
+    """Scan flops of the named modules, times their copies, how many of
+    them have a scan input on a net, and how many are spares."""
     bodies = {}
     for path in netlists:
         with open(path) as netlist:
@@ -69,17 +73,197 @@ def scan_flops(netlists, module_copies):
             bodies[match.group(1)] = match.group(0)
     total = 0
     stitched = 0
+    spares = 0
     for module, copies in module_copies.items():
         if module not in bodies:
             raise ValueError(f"no module {module} in the netlists")
         for statement in bodies[module].split(";"):
-            if not SCAN_FLOP.match(statement.replace("\n", " ")):
+            statement = statement.replace("\n", " ")
+            if not SCAN_FLOP.match(statement):
                 continue
             total += copies
+            if SPARE_FLOP.match(statement):
+                spares += copies
             connection = SCAN_INPUT.search(statement)
             if connection and not CONSTANT.match(connection.group(1)):
                 stitched += copies
-    return total, stitched
+    return total, stitched, spares
+
+
+# ----------------------------------------------------------------------------
+# Chains traced through the netlists
+# ----------------------------------------------------------------------------
+# output pins of the kit's cells
+CELL_OUTPUTS = {"Y", "Q", "QN", "L", "H", "GCLK", "CON", "SN"}
+
+
+def split_top(text, separator):
+    """Pieces of text split at separators outside braces and parentheses,
+    where an escaped name runs to the next white space."""
+    pieces, depth, start, index = [], 0, 0, 0
+    while index < len(text):
+        char = text[index]
+        if char == "\\":
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            continue
+        if char in "({":
+            depth += 1
+        elif char in ")}":
+            depth -= 1
+        elif char == separator and depth == 0:
+            pieces.append(text[start:index])
+            start = index + 1
+        index += 1
+    pieces.append(text[start:])
+    return [piece.strip() for piece in pieces if piece.strip()]
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.widths = {}
+        self.cells = {}
+
+    def bits(self, expression):
+        """Net names of an expression, most significant bit first."""
+        expression = expression.strip()
+        if not expression:
+            return []
+        if expression.startswith("{"):
+            return [bit for part in split_top(expression[1:-1], ",") for bit in self.bits(part)]
+        if CONSTANT.match(expression):
+            return ["constant"]
+        if expression.startswith("\\"):
+            return [expression[1:].strip()]
+        match = re.fullmatch(r"(\w+)\s*\[(\d+):(\d+)\]", expression)
+        if match:
+            return bit_range(match.group(1), int(match.group(2)), int(match.group(3)))
+        return self.port_bits(expression.replace(" ", ""))
+
+    def port_bits(self, name):
+        if name in self.widths:
+            return bit_range(name, *self.widths[name])
+        return [name]
+
+
+def bit_range(name, high, low):
+    step = -1 if high >= low else 1
+    return [f"{name}[{i}]" for i in range(high, low + step, step)]
+
+
+def read_modules(netlists):
+    modules = {}
+    for path in netlists:
+        with open(path) as netlist:
+            text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", netlist.read(), flags=re.S)
+        for match in re.finditer(r"\bmodule\s+(\S+?)\s*(?:\([^)]*\))?\s*;(.*?)\bendmodule\b", text, re.S):
+            module = Module(match.group(1))
+            for statement in split_top(match.group(2), ";"):
+                statement = " ".join(statement.split())
+                declaration = re.match(r"^(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(.*)$", statement)
+                if declaration:
+                    kind, high, low, names = declaration.groups()
+                    for name in split_top(names, ","):
+                        name = name.lstrip("\\").strip()
+                        if high is not None:
+                            module.widths[name] = (int(high), int(low))
+                        if kind in ("input", "output"):
+                            module.ports[name] = kind
+                    continue
+                assign = re.match(r"^assign\s+(.*?)\s*=\s*(.*)$", statement)
+                if assign:
+                    module.cells[f"assign {assign.group(1)}"] = ("assign", {"Y": assign.group(1), "A": assign.group(2)})
+                    continue
+                instance = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement)
+                if instance:
+                    connections = {}
+                    for item in split_top(instance.group(3), ","):
+                        pin = re.match(r"^\.(\w+)\s*\((.*)\)$", item, re.S)
+                        if pin:
+                            connections[pin.group(1)] = pin.group(2)
+                    module.cells[instance.group(2).lstrip("\\").strip()] = (instance.group(1), connections)
+            modules[module.name] = module
+    return modules
+
+
+class Chains:
+    """Flops and spare flops of each scan chain of a module, traced back
+    from each scan output through buffers, lockup latches and the chains of
+    its submodules to a scan input."""
+
+    def __init__(self, modules):
+        self.modules = modules
+        self.traced = {}
+
+    def of(self, name):
+        if name in self.traced:
+            return self.traced[name]
+        module = self.modules[name]
+        drivers = {}
+        pins = {}
+        for cell, (master, connections) in module.cells.items():
+            bits = {pin: module.bits(expression) for pin, expression in connections.items()}
+            pins[cell] = bits
+            sub = self.modules.get(master)
+            for pin, nets in bits.items():
+                if sub:
+                    if sub.ports.get(pin) != "output":
+                        continue
+                    for bit, net in zip(sub.port_bits(pin), nets):
+                        drivers[net] = (cell, bit)
+                elif master == "assign":
+                    if pin == "Y":
+                        for index, net in enumerate(nets):
+                            drivers[net] = (cell, index)
+                elif pin in CELL_OUTPUTS and nets:
+                    drivers[nets[0]] = (cell, pin)
+        inputs = {bit for port, kind in module.ports.items() if kind == "input" for bit in module.port_bits(port)}
+
+        chains = {}
+        for port, kind in module.ports.items():
+            if kind != "output" or not port.startswith("scan_out"):
+                continue
+            for bit in module.port_bits(port):
+                chains[bit] = self.trace(module, drivers, pins, inputs, bit)
+        self.traced[name] = chains
+        return chains
+
+    def trace(self, module, drivers, pins, inputs, net):
+        flops, spares, seen = 0, 0, set()
+        while net not in inputs:
+            if net in seen or net not in drivers:
+                return flops, spares, None
+            seen.add(net)
+            cell, pin = drivers[net]
+            master = module.cells[cell][0]
+            if master in self.modules:
+                sub_flops, sub_spares, start = self.of(master)[pin]
+                if start is None:
+                    return flops + sub_flops, spares + sub_spares, None
+                flops += sub_flops
+                spares += sub_spares
+                port = start.split("[")[0]
+                nets = pins[cell].get(port, [])
+                bits = self.modules[master].port_bits(port)
+                net = nets[bits.index(start)] if start in bits and len(nets) == len(bits) else None
+            elif master == "assign":
+                nets = module.bits(module.cells[cell][1]["A"])
+                net = nets[pin] if pin < len(nets) else None
+            elif re.match(r"SDF", master):
+                flops += 1
+                spares += cell.startswith("spare_")
+                net = (pins[cell].get("SI") or [None])[0]
+            elif re.match(r"DLL|DHL", master):
+                net = (pins[cell].get("D") or [None])[0]
+            elif set(pins[cell]) == {"A", "Y"}:
+                net = (pins[cell]["A"] or [None])[0]
+            else:
+                return flops, spares, None
+            if net is None:
+                return flops, spares, None
+        return flops, spares, net
 
 
 def prepare(args):
@@ -102,13 +286,22 @@ def prepare(args):
             module, _, count = entry.partition("=")
             copies[module] = int(count or 1)
         try:
-            total, stitched = scan_flops(args.netlists, copies)
-        except ValueError as error:
+            total, stitched, spares = scan_flops(args.netlists, copies)
+            modules = read_modules(args.netlists)
+        except (OSError, ValueError) as error:
             print(f"FAIL: {error}")
             return 1
+        # the chains of the module that no other listed module instantiates
+        used = {master for name in copies for master, _ in modules[name].cells.values()}
+        top = [name for name in copies if name not in used]
+        chains = Chains(modules).of(top[0]) if len(top) == 1 else {}
         with open(os.path.join(args.out, "scan.count"), "w") as count_file:
-            count_file.write(f"{total} {stitched}\n")
-        print(f"scan flops: {total}, with a scan input: {stitched}")
+            count_file.write(f"{total} {stitched} {spares}\n")
+            for port, (flops, chain_spares, start) in sorted(chains.items()):
+                count_file.write(f"chain {port} {flops} {chain_spares} {start or 'open'}\n")
+        print(f"scan flops: {total}, with a scan input: {stitched}, spares: {spares}")
+        for port, (flops, chain_spares, start) in sorted(chains.items()):
+            print(f"netlist chain to {port}: {flops} flops, {chain_spares} spare, from {start or 'an open input'}")
         if total == 0:
             print("FAIL: the netlists hold no scan flop")
             return 1
@@ -148,13 +341,32 @@ def judge(args):
         elif line.startswith("FAIL: "):
             check.fail(line[len("FAIL: "):])
     if args.scan_count and os.path.isfile(args.scan_count):
-        flops = dict(check.figures).get("scan_chain_flops")
+        figures = dict(check.figures)
+        flops = figures.get("scan_chain_flops")
         with open(args.scan_count) as count_file:
-            total, stitched = (int(word) for word in count_file.read().split())
+            lines = count_file.read().splitlines()
+        total, stitched, spares = (int(word) for word in lines[0].split())
         if total != stitched:
             check.fail(f"{total - stitched} of {total} scan flops have no scan input")
         if verdict == "PASS" and flops is not None and int(flops) != total:
             check.fail(f"the chains hold {flops} flops, and the netlists {total} scan flops")
+
+        # each chain's shift length against the chain traced in the netlist
+        spares_on_chains = 0
+        for line in lines[1:]:
+            _, port, chain_flops, chain_spares, start = line.split()
+            index = re.search(r"\[(\d+)\]", port).group(1)
+            spares_on_chains += int(chain_spares)
+            check.figure(f"scan_chain{index}_spares", int(chain_spares))
+            if start == "open":
+                check.fail(f"chain {index}: the netlist chain to {port} is open {chain_flops} flops before it")
+                continue
+            length = figures.get(f"scan_chain{index}_length")
+            if length is not None and int(length) != int(chain_flops):
+                check.fail(f"chain {index}: shifts through {length} flops, the netlist chain holds {chain_flops}")
+        check.figure("scan_spare_flops", spares)
+        if spares_on_chains != spares:
+            check.fail(f"{spares - spares_on_chains} of {spares} spare flops are on no chain")
     if verdict is None:
         check.fail(f"the testbench gave no verdict line ({args.verdict})")
     if args.status != 0:

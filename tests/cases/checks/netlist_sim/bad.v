@@ -2,7 +2,8 @@
 // bad.v: a partition netlist with an unreset credit and a broken chain
 // ============================================================================
 // lane0_credit comes from a flop without reset. Chain 0 holds three scan
-// flops; in chain 1 the second flop's scan input is left open.
+// flops and a spare flop; in chain 1 the second flop's scan input is left
+// open, and a second spare flop is on no chain.
 module sre_channel (core_clk, core_rst_n, lane0_clk, lane0_rst_n, lane0_data, lane0_valid, lane0_first,
     lane0_last, lane0_credit, lane1_clk, lane1_rst_n, lane1_data, lane1_valid, lane1_first, lane1_last,
     lane1_credit, lane2_clk, lane2_rst_n, lane2_data, lane2_valid, lane2_first, lane2_last, lane2_credit,
@@ -56,7 +57,7 @@ module sre_channel (core_clk, core_rst_n, lane0_clk, lane0_rst_n, lane0_data, la
   output [1:0] scan_out;
 
   wire credit_next;
-  wire [2:0] chain_0;
+  wire [3:0] chain_0;
   wire [2:0] chain_1;
 
   // Credit toggle without reset
@@ -67,13 +68,17 @@ module sre_channel (core_clk, core_rst_n, lane0_clk, lane0_rst_n, lane0_data, la
   SDFHx1_ASAP7_75t_R chain_0_flop_0 (.QN(chain_0[0]), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .CLK(scan_clk));
   SDFHx1_ASAP7_75t_R chain_0_flop_1 (.QN(chain_0[1]), .D(1'b0), .SE(scan_en), .SI(chain_0[0]), .CLK(scan_clk));
   SDFHx1_ASAP7_75t_R chain_0_flop_2 (.QN(chain_0[2]), .D(1'b0), .SE(scan_en), .SI(chain_0[1]), .CLK(scan_clk));
-  BUFx2_ASAP7_75t_R chain_0_out (.A(chain_0[2]), .Y(scan_out[0]));
+  SDFHx1_ASAP7_75t_R spare_0_SDFHx1 (.QN(chain_0[3]), .D(1'b0), .SE(scan_en), .SI(chain_0[2]), .CLK(scan_clk));
+  BUFx2_ASAP7_75t_R chain_0_out (.A(chain_0[3]), .Y(scan_out[0]));
 
   // Chain 1, open after its first flop
   SDFHx1_ASAP7_75t_R chain_1_flop_0 (.QN(chain_1[0]), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .CLK(scan_clk));
   SDFHx1_ASAP7_75t_R chain_1_flop_1 (.QN(chain_1[1]), .D(1'b0), .SE(scan_en), .CLK(scan_clk));
   SDFHx1_ASAP7_75t_R chain_1_flop_2 (.QN(chain_1[2]), .D(1'b0), .SE(scan_en), .SI(chain_1[1]), .CLK(scan_clk));
   BUFx2_ASAP7_75t_R chain_1_out (.A(chain_1[2]), .Y(scan_out[1]));
+
+  // Spare flop without a chain
+  SDFHx1_ASAP7_75t_R spare_1_SDFHx1 (.D(1'b0), .SE(scan_en), .CLK(scan_clk));
 
   assign lane1_credit = 1'b0;
   assign lane2_credit = 1'b0;
