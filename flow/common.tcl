@@ -261,15 +261,22 @@ proc report_stage_timing {stage} {
     dict set figures hold_slack_${corner}_ps  [format %.1f $hold]
     dict set figures hold_tns_${corner}_ps    [format %.1f [total_negative_slack -min -corner $corner]]
   }
+  # Spare cells are counted apart from the design's own
   set cells 0
+  set spares 0
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     incr cells
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   dict set figures cells $cells
+  dict set figures spare_cells $spares
   dict set figures area_um2 [format %.1f $area]
 
   set file [open $reports/$stage.figures w]

@@ -83,6 +83,7 @@ close $file
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set cells 0
+set spares 0
 set cell_area 0.0
 set macro_area 0.0
 set vt_count [dict create R 0 L 0 SL 0]
@@ -94,6 +95,10 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[string match TAPCELL* [$master getName]]} { continue }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} { dict incr vt_count $vt }
@@ -111,6 +116,7 @@ set figures [dict create \
   tns_ps          [picoseconds [sta::total_negative_slack_cmd max]] \
   hold_ps         [picoseconds [sta::worst_slack_cmd min]] \
   cells           $cells \
+  spare_cells     $spares \
   area_um2        [format %.1f $cell_area] \
   macro_area_um2  [format %.1f $macro_area] \
   core_area_um2   [format %.1f $core_area] \
