@@ -1237,3 +1237,106 @@ Top        ``sre_command``        EVENT_MASK (``mask_*``)               5       
 Top        ``sre_rebuild``        ``request_slot``, ``request_chunk``   4             fewer than 16 flops
 Top        ``sre_reset_sync``     ``u_core_reset_sync``                 4             reset synchronizer
 =========  =====================  ====================================  ============  ============================================
+
+13 Physical build of release 2.0
+================================
+
+Release 2.0 is built anew from the RTL at both levels. The floorplans,
+pins, bank count, constraints and sign-off limits of release 1.0 are kept.
+Three steps of the flow change: the clock tree takes the gates of section
+12, the scan chains are stitched by clock leaf once the tree is built,
+and spare cells are placed for later metal-only changes. The budgets below
+were derived before the first top run, from the release 1.1 figures and
+a trial of the partition up to the clock tree.
+
+13.1 Clock tree with gates
+--------------------------
+
+The tree builder takes each gate as a sink of the core tree and builds a
+subtree below it, and it balances a gated branch against the free leaves
+by the level at which the gate is tapped. In the partition trial (gated
+RTL, placed, tree built, estimated parasitics at SS) every gate was tapped
+from the first or second level below the root and drove one clock buffer,
+and the gated and free registers arrived together. The trial's figures
+are listed below.
+
+===================================  ============  ==============
+Figure                               Release 1.1   Trial
+===================================  ============  ==============
+Core registers, gated / free         0 / 3,665     2,116 / 1,553
+Latency and skew, tree builder       163 - 172 ps  171 - 183 ps
+                                     8.8 ps        12.2 ps
+Arrival of gated registers           none          179 - 192 ps
+Arrival of free registers            163 - 172 ps  183 - 190 ps
+===================================  ============  ==============
+
+The last two rows come from the flow's report of gated and free
+registers, which reads the latest arrival at each clock pin.
+
+The method is therefore the tree builder's own balancing, with the gate
+tapped high in the tree. Delay cells on the free branches were not
+needed. An ``ICGx2_ASAP7_75t_R`` driving one clock buffer takes 32 to 34 ps
+at SS, about as long as a level of the tree (32 to 38 ps), so every gate
+keeps the kit cell of its RTL wrapper and the buffers below it carry the
+group's load. The clock stage stops when the core skew of a partition
+exceeds 80 ps.
+
+The budgets are derived as follows, at SS.
+
+* Insertion (595 ps). A gate adds at most one level to its branch, and the
+  free branches are brought to the same arrival, so each level of the
+  hierarchy may grow by one level of the tree, about 40 ps. The top
+  balances its registers against the partition's, so both add:
+  472.7 + 2 x 40 = 553 ps, which leaves 42 ps under the target.
+* Skew (80 ps in a partition, 100 ps across the hierarchy). A gate tapped
+  at the wrong level would move its group by one tree level, 32 to 38 ps.
+  The partition therefore keeps 9.4 + 38 = 48 ps as its worst case, and
+  the hierarchy 57.9 + 38 = 96 ps, both within the targets.
+* Hold. The flow repairs hold with 20 ps of margin at both corners after
+  the stitch, on the built tree, so a gated group's offset is repaired
+  like any other skew. What sign-off sees beyond the flow is the change of
+  the tree from placement to routing, which in release 1.1 kept hold at
+  +19 ps.
+* Enable setup. A gate's enable comes from registers through a few gates
+  (section 12.1), and is timed with the gate's setup of about 58 ps.
+
+13.2 Scan chains by clock leaf
+------------------------------
+
+The chains are stitched after the tree is built. The flops of one leaf
+net, a gate's net included, run together in a serpentine, and the leaves
+follow each other in a serpentine over the area from the chain's scan
+input. The chain count, the lockup latches at each change of lane clock,
+the synchronizer stages kept in order, and the scan ports are those of
+release 1.0. At the top, chains 8 and 9 are split between whole leaves,
+west and east, at the cut that makes their lengths nearest equal. Hold
+is then repaired on the stitched database. The chain lengths are given in
+section 3 of the *Dongying-SRE integration notes*.
+
+13.3 Spare cells
+----------------
+
+A spare group holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one
+OAI22x1, one XOR2x1, one BUFx4 and one SDFHx1, and one TIELOx1 that ties
+every input of the group, 12 cells in the RVT flavor. The gate outputs are
+open. The spare flop's data input is tied low, its scan enable is
+``scan_en``, its clock is taken from the nearest core leaf by the tree
+builder, and the re-stitch puts it on the nearest core chain. Every spare
+cell's name starts with ``spare_``.
+
+The groups stand at the centres of a square grid over the core, and each
+is moved to the nearest place in the square where two rows hold it clear
+of macros, halos and blockages. Every point of a square of pitch p lies
+within p / sqrt(2) of its centre, so a pitch of 35 um keeps every logic
+cell within 24.7 um of a group. The counts are listed below.
+
+=========  ==================  ===========  ======  ===========
+Level      Core                Grid         Groups  Spare cells
+=========  ==================  ===========  ======  ===========
+Partition  118.5 x 59.4 um     4 x 2        8       96
+Top        575.7 x 185.8 um    17 x 6       72      864
+=========  ==================  ===========  ======  ===========
+
+At the top, 30 squares lie over the partitions and the channels between
+them and get no group. The design holds 4 x 8 + 72 = 104 groups, with
+1,248 spare cells and 104 spare flops.

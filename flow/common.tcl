@@ -245,6 +245,7 @@ proc report_clock_gates {file_name clock_name} {
   puts $file [join $lines \n]
   close $file
   puts [join [lrange $lines end-1 end] \n]
+  return [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
 }
 
 # Worst and total slack at each corner in ps, written as figures of the stage
@@ -267,11 +268,11 @@ proc report_stage_timing {stage} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
     if {[string match spare_* [$inst getName]]} {
       incr spares
       continue
     }
+    if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
     incr cells
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }

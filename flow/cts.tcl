@@ -136,7 +136,10 @@ check_supply_pins
 
 estimate_parasitics -placement
 report_clock_figures $build_dir/cts/clocks.rpt
-report_clock_gates $build_dir/cts/clock_gates.rpt core_clk
+set core_skew [report_clock_gates $build_dir/cts/clock_gates.rpt core_clk]
+if {[info exists clock_stop_skew] && $core_skew > $clock_stop_skew} {
+  error [format "core skew %.1f ps over gated and free registers exceeds %.0f ps" $core_skew $clock_stop_skew]
+}
 report_stage_timing cts
 
 save_stage cts

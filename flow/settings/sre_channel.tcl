@@ -82,6 +82,9 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew     40
+# The clock stage stops above the partition's core skew budget, gated and
+# free registers together
+set clock_stop_skew    80
 set setup_margin       10
 set hold_margin        20
 
