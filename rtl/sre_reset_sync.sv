@@ -20,7 +20,16 @@ module sre_reset_sync (
     end
   end
 
-  assign rst_async_n = test_mode ? rst_in_n : release_stage[1];
+  // The test-mode bypasses are built from kept AND terms. As a plain
+  // choice, synthesis adds the consensus term of its arms, which leaves the
+  // raw reset an arc that case analysis on test_mode does not cut, and the
+  // crossing check then sees the raw reset reach the core registers.
+  (* keep *) logic async_test_term;
+  (* keep *) logic async_func_term;
+
+  assign async_test_term = test_mode & rst_in_n;
+  assign async_func_term = !test_mode & release_stage[1];
+  assign rst_async_n     = async_test_term | async_func_term;
 
   // The asynchronous assertion can fall anywhere in a cycle, so synchronous
   // resets take it two plain flops later, where it moves on a clock edge.
@@ -30,6 +39,11 @@ module sre_reset_sync (
     clean_stage <= {clean_stage[0], rst_async_n};
   end
 
-  assign rst_sync_n = test_mode ? rst_in_n : clean_stage[1];
+  (* keep *) logic sync_test_term;
+  (* keep *) logic sync_func_term;
+
+  assign sync_test_term = test_mode & rst_in_n;
+  assign sync_func_term = !test_mode & clean_stage[1];
+  assign rst_sync_n     = sync_test_term | sync_func_term;
 
 endmodule

@@ -87,6 +87,7 @@ proc clear_of_m7_straps {x width count channel} {
 proc place_level_macros {} {
   global core_llx core_lly core_urx core_ury core_width
   global partition_master partition_channel partition_south_gap bank_pair_gap bank_north_margin
+  global site_width
 
   # partitions along the south core edge, centred, in channel order, raised
   # over a few rows that the halo leaves free beneath them: the top's lane
@@ -95,16 +96,22 @@ proc place_level_macros {} {
   if {[llength $partitions] != 4} { error "expected four partitions, found [llength $partitions]" }
   set master [[lindex $partitions 0 1] getMaster]
   set width [microns [$master getWidth]]
-  set row_width [expr {4 * $width + 3 * $partition_channel}]
+
+  # The placer puts each partition on the site grid, so the step between
+  # partitions is rounded down to whole sites and no channel grows past its
+  # width
+  set step [expr {floor(($width + $partition_channel) / $site_width + 1e-6) * $site_width}]
+  set channel [expr {$step - $width}]
+  set row_width [expr {4 * $width + 3 * $channel}]
   if {$row_width > $core_width} { error "the partitions need $row_width um, the core has $core_width" }
-  set x [clear_of_m7_straps [expr {$core_llx + ($core_width - $row_width) / 2.0}] \
-    $width 4 $partition_channel]
+  set x [expr {$core_llx + round(($core_width - $row_width) / 2.0 / $site_width) * $site_width}]
+  set x [clear_of_m7_straps $x $width 4 $channel]
   set height [microns [$master getHeight]]
   set y [clear_of_m6_straps_above [expr {$core_lly + $partition_south_gap}] $height]
   foreach entry $partitions {
     set inst [lindex $entry 1]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-    set x [expr {$x + $width + $partition_channel}]
+    set x [expr {$x + $step}]
   }
 
   # banks in mirrored pairs under the north margin, pins facing each other
