@@ -13,6 +13,9 @@ take, are covered by nine short checks of the project. Each prints its
 figures as ``FIGURE name value`` lines, writes them with its verdict to
 ``build/checks/NAME.figures``, and exits with status 1 when a target is
 missed or an input is missing or unreadable. A check that cannot run fails.
+The floorplan check of section 3 holds each placed level to the floorplan,
+scan and spare cell rules of its flow settings, and runs on the partition
+in continuous integration.
 
 1 Running the checks
 ====================
@@ -68,8 +71,10 @@ No.   Target                  Inputs                           Pass figures
 6     ``check-ir-sum``        sign-off reports of both levels  partition and top drops at most 3% on
                                                                every rail together
 7     ``check-reset-sim``     netlist of each level            no control output unknown after reset
-8     ``check-scan-shift``    stitched netlist of each level   every chain shifts the pattern, and
-                                                               the chains hold every scan flop
+8     ``check-scan-shift``    stitched netlist of each level   every chain shifts the pattern over
+                                                               its traced length, the chains hold
+                                                               every scan flop, and every spare flop
+                                                               is on a chain
 9     ``check-rebuild``       RTL testbench, the nine runs     each rebuild at most 1,000 cycles from
                               that rebuild, checker bound      its first survivor read to its last
                               into the top                     write, and the start rules of a rebuild
@@ -165,17 +170,55 @@ Top        ``lane0_credit`` to ``lane15_credit``, ``cmd_ready``, ``sts_valid``,
 2.8 Scan shift
 --------------
 
+Before the simulation the check traces every chain through the netlists.
+From each bit of ``scan_out`` it follows the net back through buffers,
+inverters, lockup latches and assignments to the flop that drives it, and
+on from each flop's scan input, until it reaches a bit of ``scan_in``. At
+the top the trace enters a partition instance at its ``scan_out`` pin,
+takes the partition's own traced chain, and leaves at the matching
+``scan_in`` pin. It counts the flops of each chain and the spare flops
+among them, which are the flops whose names start with ``spare_``. A
+chain that reaches an undriven net or any other cell is open. The check
+also counts the scan flops of the netlists, the partition's four times at
+the top, and those whose scan input is on a net rather than a constant or
+open. A netlist with no scan flop, or with none whose scan input is
+connected, fails before the simulation.
+
 The run holds ``test_mode``, ``scan_en`` and every reset high and the
-functional clocks low, as shift mode's constraints do, and shifts a pseudo-random pattern into every ``scan_in`` on the scan
-clock. All registers start unknown, so the first known bit at a
-``scan_out`` gives the length of its chain. The next 64 bits must follow
-the input delayed by that length. The inversion through the chain (each
-SDFH flop passes its scan input to ``QN``) is found from the first bit and
-reported. A chain fails when its output stays unknown, is known before any
-input can reach it, or leaves the pattern. The chain lengths must add up to
-the scan flops of the netlists, the partition's counted four times at the
-top, and every scan flop must have a scan input. A netlist whose chains are
-not stitched fails before the simulation.
+functional clocks low, as shift mode's constraints do, and shifts a
+pseudo-random pattern into every ``scan_in`` on the scan clock. All
+registers start unknown, so the first known bit at a ``scan_out`` gives
+the length of its chain. The next 64 bits must follow the input delayed
+by that length. The inversion through the chain (each SDFH flop passes its
+scan input to ``QN``) is found from the first bit and reported.
+
+The check fails when any of the following holds.
+
+* A chain's output stays unknown, is known before any input can reach it,
+  or leaves the pattern.
+* A traced chain is open, or a chain shifts through another number of
+  flops than its traced chain holds.
+* The chain lengths do not add up to the scan flops of the netlists.
+* A scan flop has no scan input.
+* The traced chains hold fewer spare flops than the netlists, so a spare
+  flop is on no chain.
+
+The figures give the length, inversion and spare flops of every chain
+(``scan_chainN_length``, ``scan_chainN_inverted``, ``scan_chainN_spares``)
+and the spare flops of the level (``scan_spare_flops``).
+
+The check was run outside sign-off on the routed netlists of the build of
+the main line at commit ``6aae2ee`` (``final.v`` of both levels), and it
+passed at both levels with the figures below.
+
+=========  ==========  ============================  ==================================
+Level      Scan flops  Chain lengths                 Spare flops
+=========  ==========  ============================  ==================================
+Partition  3,987       3,659 (chain 0), 328          8, all on chain 0
+Top        24,614      3,659 (chains 0, 2, 4, 6),    104, of which 8 on each of chains
+                       328 (1, 3, 5, 7), 4,327 (8),  0, 2, 4 and 6, 38 on chain 8 and
+                       4,339 (9)                     34 on chain 9
+=========  ==========  ============================  ==================================
 
 2.9 Rebuild time and start order
 --------------------------------
@@ -243,12 +286,110 @@ survivor reads lie four cycles apart (508 cycles), and the last beat is
 written nine cycles after its read. In two rebuilds a bank conflict delayed
 the grant of the last beat by one cycle, which gives 518.
 
-On the faulty copies of section 3 the slowed sequencer takes 1,533 cycles
+On the faulty copies of section 4 the slowed sequencer takes 1,533 cycles
 for every rebuild, and the held start comes four cycles after the last
 write. The testbench ends with ``BENCH PASS`` on both copies, and only the
 checker fails them.
 
-3 Faulty cases
+3 Floorplan check
+=================
+
+``scripts/check_floorplan.py`` reads a placed DEF with the LEF views and
+the flow settings of its level. ``make check-floorplan LEVEL=NAME`` runs
+it on ``place/place.def``, the layout after placement and before the clock
+tree and the scan stitch, and writes ``reports/check_floorplan.txt``. In
+continuous integration ``make ci-flow`` places the partition and runs the
+check and its faulty case. Each rule prints one ``PASS``, ``FAIL`` or
+``SKIP`` line, and the check exits with status 1 when a rule fails.
+
+The rules are listed below with the figures of the flow settings.
+
+=====================  =========  ===============================================================
+Rule                   Levels     Pass condition
+=====================  =========  ===============================================================
+views, placed          both       every component has a LEF view and a place
+macro placement        both       every macro inside the die, fixed and clear of the others
+keep-outs              both       no standard cell within 2.0 um of a macro
+rows beside macros     both       no row under a macro or its keep-out, and no row piece beside
+                                  a macro shorter than 14 um
+taps                   both       a tap cell in every row piece
+routing layers         both       signal wires and pins up to M6 in the partition and M7 at the
+                                  top, supply wires up to M6 and M9
+pin spacing            both       pins on one edge and layer at least 0.096 um apart
+utilization            both       cells and macros cover at most 70% of the core, and in the
+                                  partition at least 45%, the starting 50% less 5 points
+outline                partition  width over height within 5% of 2.0
+pin sides              partition  each lane's pins on the south edge in its quarter, the lane
+                                  clock within 1 um of the group's centre, the core ports on
+                                  the north edge with ``core_clk`` within 1% of the width from
+                                  the centre, the test pins on the west edge
+pin sides              top        each lane's pins on the south edge under its partition, the
+                                  lanes in order from west to east, the stream and core ports
+                                  on the north edge with ``core_clk`` at the centre, the test
+                                  pins on the west edge
+partitions             top        four partitions on the south edge, none turned, channels of
+                                  at most 12.0 um
+macro orientation      partition  one FIFO macro in each lane's quarter, pin edge towards the
+                                  middle of the quarter
+macro orientation      top        the banks in mirrored pairs with their pin edges facing each
+                                  other, and the north edge of each bank above the partitions'
+M6 bands               partition  M6 blockages across the whole width over at least a third of
+                                  the height (less one point)
+port registers         partition  every registered port reaches its register through at most
+                                  three buffers or inverters within 20 um of its pin (skipped
+                                  at the top)
+scan enable            both       ``SE`` connected on every SDFH flop
+scan chains            both       every scan input driven by a flop output, a lockup latch or a
+                                  ``scan_in`` pin (skipped while no scan input is connected, as
+                                  on the placed layout)
+spare groups           both       as many groups as the settings give (8 and 72), each with the
+                                  tie cell and the cells of the settings
+spare names            both       every spare named ``spare_<group>_<cell>`` with an optional
+                                  ``_<n>``, and no other cell whose inputs are all tied and whose
+                                  outputs drive nothing
+spare gates            both       every gate input on a tie net, no gate output with a load
+spare flops            both       at least one spare flop, and on each ``SE`` on a net that is
+                                  not tied, ``D`` on a tie net and ``CLK`` on a net shared with
+                                  the clock pin of a design cell or with a clock port
+spare reach            both       every logic cell within 25 um of the centre of a spare group
+=====================  =========  ===============================================================
+
+On the placed layouts of the build at commit ``6aae2ee`` the partition
+passed every rule, with every logic cell within 20.8 um of a spare group.
+The top failed the partitions rule with a channel of 12.03 um before
+``u_channel1`` and passed every other rule, with a reach of 22.9 um.
+
+The faulty case ``tests/cases/floorplan_bad/bad.def`` is a partition of 130
+x 65 um with four FIFO macros, two rows with their taps, a lane capture
+flop, an inverter and two spare groups. Its faults and the rules that
+reject them are listed below.
+
+=================================================  ==================
+Fault                                              Rule
+=================================================  ==================
+lane 0's FIFO macro mirrored, its pins away from   macro orientation
+the lane logic
+an inverter in the keep-out of lane 1's FIFO       keep-outs
+macro
+a row under lane 0's FIFO macro                    rows beside macros
+``lane0_clk`` on the north edge                    pin sides
+``core_clk`` and ``wr_valid`` 0.048 um apart       pin spacing
+no M6 blockage                                     M6 bands
+the capture flop and a spare flop without ``SE``   scan enable
+one spare flop without ``SE``, one with ``D``      spare flops
+open
+two spare groups instead of eight, short of most   spare groups
+of their cells
+=================================================  ==================
+
+``make check-floorplan-bad`` passes only if the check exits with status 1,
+fails the first eight rules of the table, and counts one spare flop
+without scan enable and one with ``D`` not tied. At commit ``6aae2ee`` the
+check failed eleven rules on the case: those of the table, the
+utilization (77.2%) and the spare reach (55.2 um), which follow from its
+small size.
+
+4 Faulty cases
 ==============
 
 Each check is shown to reject a small faulty input from
@@ -267,13 +408,15 @@ Target                        Faults named
 ``check-slvt-bad``            40% SLVT cells
 ``check-ir-sum-bad``          drops adding to 3.3% on one rail, a report of an early run
 ``check-reset-sim-bad``       a credit output from a flop without reset
-``check-scan-shift-bad``      a chain open after its first flop
+``check-scan-shift-bad``      a chain open after its first flop, seen as an output that stays
+                              unknown, an open traced chain and two scan flops without a scan
+                              input, and a spare flop on no chain
 ``check-rebuild-bad``         a sequencer slowed to one credit of its source queue, a queued
                               start held three cycles after each rebuild, each in the erasure
                               and conflict runs on a patched copy of the RTL
 ============================  ================================================================
 
-4 Limits
+5 Limits
 ========
 
 The checks do not cover the following.
@@ -289,7 +432,14 @@ The checks do not cover the following.
   hold the values of the *Dongying-SRE interface definition*.
 * The scan shift simulation runs without timing. It finds no hold fault on
   a shift path, which the sign-off timing of shift mode covers, and it
-  tests no capture cycle.
+  tests no capture cycle. Its trace passes only buffers, inverters, lockup
+  latches and assignments, so a chain through any other cell is reported
+  open, and it tells a spare flop by its name.
+* The floorplan check reads the placed layout, before the clock tree and
+  the stitch. It sees no chain, and it sees each spare flop on the clock
+  net that placement gave it, not on its leaf. The reach of the spare
+  groups is measured from the centres of their placed cells. Continuous
+  integration runs it on the partition only.
 * The IR check adds the two reported drops. It does not analyze the
   combined grid.
 * In the own checks of release 1.1 the rebuild check saw both slots enter

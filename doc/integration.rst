@@ -28,9 +28,16 @@ figures it repeated. The release run of release 1.1 is recorded in
 
 The main line carries release 2.0, whose ports and function are those of
 release 1.1 with the event mask in the RTL. Both of its levels are built
-anew from the RTL, and clock gating, scan chains stitched by clock leaf
-and spare cells are being added. Its figures are not yet measured, so the
-figures given here are those of releases 1.0 and 1.1.
+anew from the RTL, with clock gates on core register groups, scan chains
+stitched by clock leaf and spare cells for metal-only changes. Its release
+run has not been made. Sections 2.3, 3.2 and 3.3 describe these additions
+with tables printed by ``scripts/integration_tables.py`` from the build of
+the main line at commit ``6aae2ee``, which the release run is expected to
+reproduce. All other figures are those of releases 1.0 and 1.1. In that
+build the partition measures 120.690 x 61.560 um, so the places of the
+partitions, the lane pins of both levels, the partition's supply straps
+and its M6 bands differ from the tables of sections 1 and 4.1, which keep
+those of release 1.0.
 
 1 Outline and pins
 ==================
@@ -39,10 +46,9 @@ figures given here are those of releases 1.0 and 1.1.
 -----------
 
 The two levels are listed below. Positions in this section were read from
-the routed layouts of the release run by
-``scripts/integration_tables.py``, which prints the placement, pin and M6
-band tables of this section, the chain lengths of section 3.2 and the
-supply pins of section 4.1.
+the routed layouts of the release run of release 1.0 by
+``scripts/integration_tables.py``, which also prints the supply pins of
+section 4.1 and the tables of sections 2.3, 3.2 and 3.3.
 
 ===============  =================  ===========  ==============  ===========  =================================
 Level            Die (um)           Core margin  Signal routing  Supply pins  Macros
@@ -265,8 +271,119 @@ outside the partition, 565 ps against its mean core clock arrival, and its
 lane ports have the same budgets as the top's. The top meets them with
 the partition's views.
 
-3 Reset and test
-================
+2.3 Clock gates
+---------------
+
+From release 2.0, register groups of the core domain that load together
+and then hold their value take their clock from a clock gate
+(*Dongying-SRE specification*, section 12). Each gate is an instance of
+``sre_clock_gate``, the wrapper of the kit's integrated clock gate
+``ICGx2_ASAP7_75t_R`` (a latch and an AND gate). Its enable is the load
+condition of its group, with the group's synchronous reset included, and
+its test enable is ``scan_en``. Lane clock registers, synchronizers, Gray
+pointers, the partition's registered ports, groups of fewer than 16 flops
+and groups whose enable comes late in the cycle are not gated.
+
+Because ``scan_en`` is the test enable, every gated register is clocked in
+every cycle of shift mode, and the chains of section 3.2 pass through
+gated and free registers alike. While ``scan_en`` is low, in functional
+mode and in test mode between loads, a gated register is clocked only in
+the cycles in which its group's enable is high. The gates need no signal
+from the chip beyond the scan ports of section 3.2.
+
+The tree builder balances each gated branch against the free registers of
+its level (*Dongying-SRE specification*, section 13.1). The arrivals below
+are the latest clock arrival at each register at SS from the level's own
+clock pin, with the layout flow's extraction, as the flow's report of gated
+and free registers gives them for the build at commit ``6aae2ee``. The
+free registers include the spare flops of section 3.3. In the partition
+the 28 gates cover 2,116 registers, and all 3,669 core registers arrive
+within 170.7 to 188.1 ps, a skew of 17.4 ps. At the top the 32 gates cover
+4,440 of its own 8,674 core registers, which arrive within 515.2 to 555.2
+ps of the top's clock pin, a skew of 40.0 ps. These figures leave out the
+partitions' registers as seen from the top. The flat core clock check
+(*Dongying-SRE own checks*, section 2.2), which counts them, has not been
+run on this build.
+
+The gates of the partition are listed below. Each of the four lanes has
+five gates.
+
+=================================================  =================  =========  ==================
+Gate instance                                      Cell               Registers  Arrival at SS (ps)
+=================================================  =================  =========  ==================
+``u_lane0.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.7 to 177.8
+``u_lane0.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         186.0 to 188.1
+``u_lane0.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         178.5 to 181.7
+``u_lane0.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         178.5 to 182.5
+``u_lane0.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         174.9 to 176.1
+``u_lane1.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.0 to 177.1
+``u_lane1.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         178.0 to 180.0
+``u_lane1.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         177.6 to 179.7
+``u_lane1.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         178.1 to 182.4
+``u_lane1.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         173.7 to 174.4
+``u_lane2.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         177.2 to 178.5
+``u_lane2.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         181.0 to 182.9
+``u_lane2.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         175.3 to 178.7
+``u_lane2.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         176.4 to 179.5
+``u_lane2.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         170.7 to 171.8
+``u_lane3.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.8 to 178.2
+``u_lane3.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         174.5 to 176.4
+``u_lane3.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         182.2 to 185.9
+``u_lane3.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         178.8 to 182.7
+``u_lane3.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         175.7 to 176.9
+``u_stage_queue.g_lane[0].u_head_gate``            ICGx2_ASAP7_75t_R  142        181.5 to 186.5
+``u_stage_queue.g_lane[0].u_tail_gate``            ICGx2_ASAP7_75t_R  142        176.2 to 180.1
+``u_stage_queue.g_lane[1].u_head_gate``            ICGx2_ASAP7_75t_R  142        178.1 to 181.4
+``u_stage_queue.g_lane[1].u_tail_gate``            ICGx2_ASAP7_75t_R  142        182.5 to 185.9
+``u_stage_queue.g_lane[2].u_head_gate``            ICGx2_ASAP7_75t_R  142        181.6 to 185.0
+``u_stage_queue.g_lane[2].u_tail_gate``            ICGx2_ASAP7_75t_R  142        182.2 to 185.0
+``u_stage_queue.g_lane[3].u_head_gate``            ICGx2_ASAP7_75t_R  142        176.8 to 179.6
+``u_stage_queue.g_lane[3].u_tail_gate``            ICGx2_ASAP7_75t_R  142        180.5 to 183.2
+free registers                                     -                  1,553      173.8 to 183.8
+=================================================  =================  =========  ==================
+
+The gates of the top are listed below.
+
+===========================================  =================  =========  ==================
+Gate instance                                Cell               Registers  Arrival at SS (ps)
+===========================================  =================  =========  ==================
+``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         537.2 to 538.1
+``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         534.8 to 536.7
+``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        541.5 to 548.5
+``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        542.5 to 551.8
+``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        542.0 to 547.6
+``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        543.1 to 548.9
+``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        542.0 to 555.2
+``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        540.8 to 549.2
+``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        541.7 to 551.1
+``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.9 to 538.8
+``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.1 to 538.0
+``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         543.8 to 545.1
+``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         534.4 to 535.5
+``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         545.0 to 546.3
+``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         533.6 to 535.5
+``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        529.4 to 537.1
+``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.6 to 540.5
+``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.4 to 539.0
+``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        529.8 to 537.7
+``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        535.0 to 542.9
+``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        533.9 to 541.4
+``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.7 to 542.1
+``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.0 to 540.5
+``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        543.8 to 549.5
+``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        543.2 to 551.8
+``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        542.7 to 550.8
+``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        545.9 to 554.5
+``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        540.8 to 549.9
+``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        543.2 to 552.9
+``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        542.4 to 551.4
+``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        540.9 to 550.4
+``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        534.2 to 536.5
+free registers                               -                  4,234      515.2 to 551.6
+===========================================  =================  =========  ==================
+
+3 Reset, test and spare cells
+=============================
 
 3.1 Resets
 ----------
@@ -298,28 +415,58 @@ no credit, and it must answer every credit toggle within 16 lane cycles.
 3.2 Scan
 --------
 
-Scan flops (SDFH) are swapped in after the floorplan, and the chains are
-stitched by location after global placement. The ten chains of the top are
-listed below. Flop and latch counts come from the stitch lists of the
-routed layouts. The scan shift check of the release run shifted a pattern
-through all ten and counted the same 24,505 scan flops. Release 1.1 adds
-five flops to chain 8 (section 7.3), 24,510 in all.
+Scan flops (SDFH) are swapped in after the floorplan. From release 2.0 the
+chains are stitched by clock leaf after the clock tree is built. The flops
+of one leaf net, the net below a clock gate included, run together, and
+the leaves follow each other in a serpentine over the area from the
+chain's scan input (*Dongying-SRE specification*, section 13.2). The
+chains of releases 1.0 and 1.1 were stitched by location after global
+placement. The chain count, the lockup latches, the scan ports and the
+order of synchronizer stages are those of release 1.0.
 
-===========  ===============================  =====  =======  ============
-Chains       Clock tree while shifting        Flops  Lockup   Output
-                                                     latches
-===========  ===============================  =====  =======  ============
-0, 2, 4, 6   core tree of ``u_channelp``,     3,651  0        inverted
+The ten chains of the top are listed below, counted from the stitch lists
+of the build at commit ``6aae2ee``. The flop counts include the spare
+flops of section 3.3.
+
+===========  ===============================  =====  =====  =======  ============
+Chains       Clock tree while shifting        Flops  Spare  Lockup   Output
+                                                     flops  latches
+===========  ===============================  =====  =====  =======  ============
+0, 2, 4, 6   core tree of ``u_channelp``,     3,659  8      0        inverted
              chain 2p
-1, 3, 5, 7   lane trees of ``u_channelp``,    328    3        not inverted
+1, 3, 5, 7   lane trees of ``u_channelp``,    328    0      3        not inverted
              chain 2p+1, lanes 0 to 3 in
              order, 82 flops each
-8            core tree of the top, the west   4,294  0        not inverted
-             half of its own flops; 4,299
-             flops, inverted, in release 1.1
-9            core tree of the top, the east   4,295  0        inverted
-             half of its own flops
-===========  ===============================  =====  =======  ============
+8            core tree of the top, the west   4,327  38     0        inverted
+             part of its own flops
+9            core tree of the top, the east   4,339  34     0        inverted
+             part of its own flops
+===========  ===============================  =====  =====  =======  ============
+
+Chains 8 and 9 divide the top's flops between whole leaves, at the cut
+that makes their lengths nearest equal. The block holds 24,614 scan
+flops, 104 of them spare. The scan shift check (*Dongying-SRE own checks*,
+section 2.8), run outside sign-off on the routed netlists of the same
+build, shifted a pattern through all ten chains over these lengths and
+found every spare flop on a chain.
+
+The chain lengths of the earlier releases are listed below. They come from
+the routed layouts of their release runs, and the scan shift check of the
+release 1.0 run counted the same 24,505 scan flops.
+
+===========  ===========  ===========  ===============
+Chains       Release 1.0  Release 1.1  Release 2.0
+                                       (build)
+===========  ===========  ===========  ===============
+0, 2, 4, 6   3,651        3,651        3,659
+1, 3, 5, 7   328          328          328
+8            4,294        4,299        4,327
+9            4,295        4,295        4,339
+All          24,505       24,510       24,614
+===========  ===========  ===========  ===============
+
+Chain 8 did not invert the pattern in release 1.0 and did in release 1.1
+(section 7.3).
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each SDFH flop passes
 its scan input to ``QN``, so a chain with an odd number of flops inverts
@@ -331,13 +478,15 @@ asynchronously and are not scan flops, and neither are the release flops of
 the reset synchronizers.
 
 The chains are shifted with the ports set as listed below. A full load
-takes 4,295 scan clock cycles in release 1.0 and 4,299 in release 1.1,
-43.0 us at 100 MHz.
+takes as many scan clock cycles as the longest chain has flops: 4,339 in
+the build of release 2.0 (43.4 us at 100 MHz), 4,295 in release 1.0 and
+4,299 in release 1.1.
 
 =================================  ===============================================
 Port                               While shifting
 =================================  ===============================================
-``test_mode``, ``scan_en``         high
+``test_mode``, ``scan_en``         high, which also opens every clock gate
+                                   (section 2.3)
 ``core_rst_n``, ``laneN_rst_n``    high, because shift mode is timed with every
                                    reset inactive
 ``core_clk``, ``laneN_clk``        low
@@ -350,20 +499,182 @@ Port                               While shifting
 =================================  ===============================================
 
 Shift mode passed sign-off with +4,095.0 ps setup slack at SS at the top
-and +4,641.6 ps in the partition (release run). In functional mode a
-scan output shows the last register of its chain and has no receiver, and
-it keeps a nominal output delay of 100 ps (*Dongying-SRE timing
-constraints*, section 4.4).
+and +4,641.6 ps in the partition (release run of release 1.0). In
+functional mode a scan output shows the last register of its chain and
+has no receiver, and it keeps a nominal output delay of 100 ps
+(*Dongying-SRE timing constraints*, section 4.4).
 
 With ``test_mode`` high and ``scan_en`` low the block works as in
 functional mode, with every register and macro on ``scan_clk`` and the
 lane and core clock pins unused (*Dongying-SRE specification*, section
-2.2). The lane pins are then sampled on the rising edge of ``scan_clk``,
-the credit toggles change on it, and each reset pin holds its registers in
-reset while it is low and releases them at once. A tester can therefore
-run functional cycles at the scan clock's rate between loads. This state
-is used in simulation only. No timing mode covers it, and the clocks of a
-capture at speed are not defined.
+2.2), and the clock gates follow their enables. The lane pins are then
+sampled on the rising edge of ``scan_clk``, the credit toggles change on
+it, and each reset pin holds its registers in reset while it is low and
+releases them at once. A tester can therefore run functional cycles at
+the scan clock's rate between loads. This state is used in simulation
+only. No timing mode covers it, and the clocks of a capture at speed are
+not defined.
+
+3.3 Spare cells
+---------------
+
+From release 2.0 each level carries groups of spare cells for metal-only
+changes (*Dongying-SRE specification*, section 13.3). The groups stand on
+a grid of 35 um pitch over the standard-cell area of their level, 8 in the
+partition and 72 in the top's own area, so that every logic cell has a
+group within 25 um. On the placed layouts of the build at commit
+``6aae2ee`` the floorplan check found every logic cell within 20.8 um of a
+group in the partition and within 22.9 um at the top. Each partition
+instance carries the partition's eight groups, so the block holds 104
+groups with 1,248 spare cells. The cells of one group are listed below,
+where ``<g>`` is the index of the group within its level.
+
+===================  =====  ================================================
+Master               Count  Instance names
+===================  =====  ================================================
+TIELOx1_ASAP7_75t_R  1      ``spare_<g>_TIELOx1``
+AOI22x1_ASAP7_75t_R  1      ``spare_<g>_AOI22x1``
+BUFx4_ASAP7_75t_R    1      ``spare_<g>_BUFx4``
+INVx2_ASAP7_75t_R    2      ``spare_<g>_INVx2_0``, ``spare_<g>_INVx2_1``
+NAND2x1_ASAP7_75t_R  2      ``spare_<g>_NAND2x1_0``, ``spare_<g>_NAND2x1_1``
+NOR2x1_ASAP7_75t_R   2      ``spare_<g>_NOR2x1_0``, ``spare_<g>_NOR2x1_1``
+OAI22x1_ASAP7_75t_R  1      ``spare_<g>_OAI22x1``
+SDFHx1_ASAP7_75t_R   1      ``spare_<g>_SDFHx1``
+XOR2x1_ASAP7_75t_R   1      ``spare_<g>_XOR2x1``
+===================  =====  ================================================
+
+The tie cell drives the group's tie net ``spare_<g>_tie_low``, which holds
+every gate input and the data input of the spare flop low. The gate
+outputs are open. The spare flop has its scan enable on ``scan_en``, its
+clock pin on a leaf of the core tree, and its scan input and output on a
+chain of section 3.2. The layout flow keeps the gates and the tie cell
+from every repair, and the flop from the time its chain is stitched. No
+spare is in the RTL or drives functional logic.
+
+A spare gate is used by cutting the inputs that a change needs from the
+tie net, connecting them to the nets of the change, and connecting the
+gate's output to its loads. To use the spare flop, only its data input is
+cut from the tie net and connected. Its scan input, scan enable and clock
+stay as they are, and ``QN`` keeps driving the next scan input of its
+chain beside its new loads, so the chain stays whole and its length
+unchanged. The flop has no reset and only the inverted output ``QN``. Its
+clock comes from its leaf of the core tree, with the arrival of the free
+registers of its level (section 2.3). A register of another clock, or one
+that must be gated, needs its clock pin moved to that net, after which the
+balance of the tree must be timed again. A change in the partition is made
+once and appears in all four partition instances, so it must serve all
+four channels.
+
+Most spare flops share their leaf with core registers. At the top, 37
+spare flops, mostly of the groups near the west and east ends where the
+top has few registers of its own, hang on 15 leaf buffers that clock only
+spare flops, two or three to a leaf.
+
+The groups of each level are listed below. The place is the origin of the
+group's lower-left cell, the west end of its lowest row, in the level's
+own coordinates. The origins of a group's cells span at most 2.5 um in x
+and 2.2 um in y. The place of the spare flop on its chain
+is counted in flops from the scan input, and the last column counts the
+other clock sinks on the flop's leaf. A partition group lies in the top at
+the place of its partition instance plus its own coordinates, since the
+partitions are placed in orientation N. In the build the partitions stand
+at y = 5.136 um and at x = 33.120, 165.840, 298.512 and 431.184 um
+(``u_channel0`` to ``u_channel3``), and chain 0 of the partition in
+``u_channelp`` is chain 2p of the top.
+
+The eight groups of the partition are listed below.
+
+=====  =======  ======  =====  ==================  =====  =============  =======================
+Group  x (um)   y (um)  Cells  Spare flop          Chain  Flop in chain  Other sinks on its leaf
+=====  =======  ======  =====  ==================  =====  =============  =======================
+0      16.956   15.390  12     ``spare_0_SDFHx1``  0      57             20
+1      44.550   15.660  12     ``spare_1_SDFHx1``  0      602            15
+2      76.032   15.120  12     ``spare_2_SDFHx1``  0      441            17
+3      105.516  15.390  12     ``spare_3_SDFHx1``  0      426            14
+4      15.282   44.820  12     ``spare_4_SDFHx1``  0      2523           13
+5      44.874   45.090  12     ``spare_5_SDFHx1``  0      2871           13
+6      73.926   45.090  12     ``spare_6_SDFHx1``  0      1613           11
+7      103.302  45.090  12     ``spare_7_SDFHx1``  0      3537           11
+=====  =======  ======  =====  ==================  =====  =============  =======================
+
+The 72 groups of the top are listed below.
+
+=====  =======  =======  =====  ===================  =====  =============  =======================
+Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other sinks on its leaf
+=====  =======  =======  =====  ===================  =====  =============  =======================
+0      17.658   17.280   12     ``spare_0_SDFHx1``   8      2              0
+1      559.548  17.280   12     ``spare_1_SDFHx1``   9      126            0
+2      17.712   48.330   12     ``spare_2_SDFHx1``   8      1              0
+3      559.548  48.330   12     ``spare_3_SDFHx1``   9      125            0
+4      17.658   79.380   12     ``spare_4_SDFHx1``   8      1097           0
+5      51.570   79.380   12     ``spare_5_SDFHx1``   8      1096           0
+6      85.482   79.380   12     ``spare_6_SDFHx1``   8      1101           0
+7      119.286  79.380   12     ``spare_7_SDFHx1``   8      1069           24
+8      153.144  79.380   12     ``spare_8_SDFHx1``   8      1115           11
+9      187.920  79.110   12     ``spare_9_SDFHx1``   8      988            20
+10     220.374  78.840   12     ``spare_10_SDFHx1``  8      652            28
+11     254.718  79.380   12     ``spare_11_SDFHx1``  8      1674           23
+12     288.576  79.380   12     ``spare_12_SDFHx1``  8      137            18
+13     322.488  79.110   12     ``spare_13_SDFHx1``  9      991            21
+14     356.292  79.380   12     ``spare_14_SDFHx1``  9      390            41
+15     390.204  79.380   12     ``spare_15_SDFHx1``  9      312            19
+16     426.006  79.110   12     ``spare_16_SDFHx1``  9      159            19
+17     457.974  79.380   12     ``spare_17_SDFHx1``  9      123            18
+18     491.778  79.380   12     ``spare_18_SDFHx1``  9      128            0
+19     525.474  79.380   12     ``spare_19_SDFHx1``  9      127            0
+20     559.548  79.380   12     ``spare_20_SDFHx1``  9      124            0
+21     17.658   110.160  12     ``spare_21_SDFHx1``  8      1098           0
+22     41.850   110.160  12     ``spare_22_SDFHx1``  8      1099           0
+23     78.624   110.160  12     ``spare_23_SDFHx1``  8      1100           0
+24     119.286  110.160  12     ``spare_24_SDFHx1``  8      1102           0
+25     153.144  110.160  12     ``spare_25_SDFHx1``  8      1103           11
+26     186.030  110.160  12     ``spare_26_SDFHx1``  8      1168           14
+27     221.022  109.890  12     ``spare_27_SDFHx1``  8      1411           30
+28     256.716  109.890  12     ``spare_28_SDFHx1``  8      1758           18
+29     288.846  109.890  12     ``spare_29_SDFHx1``  8      2107           30
+30     324.486  109.620  12     ``spare_30_SDFHx1``  9      1247           27
+31     356.400  109.890  12     ``spare_31_SDFHx1``  9      1475           28
+32     391.230  110.160  12     ``spare_32_SDFHx1``  9      1778           17
+33     424.116  110.160  12     ``spare_33_SDFHx1``  9      1823           9
+34     457.974  110.160  12     ``spare_34_SDFHx1``  9      1824           7
+35     498.636  110.160  12     ``spare_35_SDFHx1``  9      3552           0
+36     535.410  110.160  12     ``spare_36_SDFHx1``  9      1832           0
+37     559.440  110.160  12     ``spare_37_SDFHx1``  9      1833           0
+38     17.712   141.210  12     ``spare_38_SDFHx1``  8      3313           0
+39     41.904   141.210  12     ``spare_39_SDFHx1``  8      3312           0
+40     78.678   141.210  12     ``spare_40_SDFHx1``  8      3317           0
+41     119.340  141.210  12     ``spare_41_SDFHx1``  8      3318           0
+42     153.198  141.210  12     ``spare_42_SDFHx1``  8      3321           0
+43     186.084  141.210  12     ``spare_43_SDFHx1``  8      1169           14
+44     220.914  141.210  12     ``spare_44_SDFHx1``  8      3285           26
+45     254.772  141.210  12     ``spare_45_SDFHx1``  8      3500           29
+46     288.630  140.940  12     ``spare_46_SDFHx1``  8      2428           24
+47     322.002  140.940  12     ``spare_47_SDFHx1``  9      2951           24
+48     358.290  140.670  12     ``spare_48_SDFHx1``  9      1967           22
+49     391.230  141.210  12     ``spare_49_SDFHx1``  9      1835           7
+50     424.116  141.210  12     ``spare_50_SDFHx1``  9      3550           0
+51     457.974  141.210  12     ``spare_51_SDFHx1``  9      3551           0
+52     498.636  141.210  12     ``spare_52_SDFHx1``  9      3553           0
+53     535.410  141.210  12     ``spare_53_SDFHx1``  9      1834           0
+54     559.548  141.210  12     ``spare_54_SDFHx1``  9      3557           0
+55     17.658   172.260  12     ``spare_55_SDFHx1``  8      3314           0
+56     51.462   177.390  12     ``spare_56_SDFHx1``  8      3315           0
+57     85.482   177.390  12     ``spare_57_SDFHx1``  8      3316           0
+58     119.286  172.260  12     ``spare_58_SDFHx1``  8      3319           0
+59     153.144  172.260  12     ``spare_59_SDFHx1``  8      3320           0
+60     186.084  172.260  12     ``spare_60_SDFHx1``  8      4327           6
+61     220.914  172.260  12     ``spare_61_SDFHx1``  8      4323           6
+62     254.556  171.990  12     ``spare_62_SDFHx1``  8      4069           25
+63     288.630  172.260  12     ``spare_63_SDFHx1``  8      4062           21
+64     323.460  171.990  12     ``spare_64_SDFHx1``  9      4262           27
+65     357.102  171.990  12     ``spare_65_SDFHx1``  9      3841           28
+66     391.230  172.260  12     ``spare_66_SDFHx1``  9      3750           19
+67     424.116  172.260  12     ``spare_67_SDFHx1``  9      3559           0
+68     457.974  172.260  12     ``spare_68_SDFHx1``  9      3558           0
+69     491.616  177.390  12     ``spare_69_SDFHx1``  9      3554           0
+70     525.474  177.390  12     ``spare_70_SDFHx1``  9      3555           0
+71     559.440  172.260  12     ``spare_71_SDFHx1``  9      3556           0
+=====  =======  =======  =====  ===================  =====  =============  =======================
 
 4 Supply and power
 ==================
@@ -458,6 +769,12 @@ Clock trees at FF                   Core and lane trees were measured flat at SS
                                     figures of section 2.1 come from the layout flow's report,
                                     which ends at the partitions' clock pins.
 Crosstalk                           Not included in the project's own timing checks.
+Release 2.0                         The release run has not been made. The tables of sections
+                                    2.3, 3.2 and 3.3 come from the build of the main line and
+                                    the layout flow's own reports. Of the project's checks,
+                                    only the scan shift check and the floorplan check are
+                                    quoted here for that build.
+Spare cells                         No change has yet been made with a spare cell.
 Chip supply                         The IR figures start at the top's M9 pins, and the two
                                     levels' drops are added, not solved as one grid.
 Antenna                             ASAP7 has no antenna rules, so the check had nothing to judge.

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 # ============================================================================
-# integration_tables.py: outline and pin tables of the integration notes
+# integration_tables.py: tables of the integration notes
 # ============================================================================
-"""Prints the placement, pin, supply pin, M6 band and scan chain tables of
-the integration notes as reStructuredText, read from the routed DEF and the
-stitch list of both levels and the partition's abstract. The notes carry
-its output, so run it again after a new layout and paste the tables."""
+"""Prints the placement, pin, supply pin, M6 band, scan chain, clock gate
+and spare group tables of the integration notes as reStructuredText, read
+from the routed DEF, the stitch list and the clock gate report of both
+levels and the partition's abstract. The notes carry its output, so run it
+again after a new layout and paste the tables."""
 
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 PARTITION_MASTER = "sre_channel"
 MACRO_MASTERS = ("sre_channel", "fakeram_256x128", "fakeregfile_64x64")
@@ -37,6 +38,9 @@ PARTITION_GROUPS = [
 
 EDGE_ORDER = {"south": 0, "north": 1, "west": 2, "east": 3}
 
+SPARE_NAME = re.compile(r"^spare_(?P<group>\d+)_(?P<cell>[A-Za-z0-9]+?)(?:_(?P<copy>\d+))?$")
+SPARE_TIE_NET = re.compile(r"^- (spare_(\d+)_tie_low)\b")
+
 
 # ----------------------------------------------------------------------------
 # DEF and LEF reading
@@ -48,6 +52,9 @@ class Layout:
         self.die = None
         self.pins = []
         self.components = []
+        self.spares = []
+        self.tie_nets = set()
+        self.clock_sinks = defaultdict(list)
         self.tracks = {}
         self.wires = []
         self.read()
@@ -55,6 +62,7 @@ class Layout:
     def read(self):
         section = None
         pin = None
+        net = None
         with open(self.path) as source:
             for line in source:
                 text = line.strip()
@@ -74,6 +82,7 @@ class Layout:
                 elif section == "COMPONENTS":
                     self.read_component(text)
                 elif section == "NETS":
+                    net = self.read_connections(text, net)
                     self.read_wire(text)
         if self.die is None or not self.pins:
             raise ValueError(f"{self.path}: no DIEAREA or no PINS")
@@ -105,11 +114,32 @@ class Layout:
 
     def read_component(self, text):
         match = re.match(r"- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text)
-        if match and match.group(2) in MACRO_MASTERS:
-            name, master, x, y, orientation = match.groups()
-            self.components.append({"name": name.replace("\\", ""), "master": master,
-                                    "at": (int(x) / self.dbu, int(y) / self.dbu),
-                                    "orientation": orientation})
+        if not match:
+            return
+        name, master, x, y, orientation = match.groups()
+        component = {"name": name.replace("\\", ""), "master": master,
+                     "at": (int(x) / self.dbu, int(y) / self.dbu), "orientation": orientation}
+        if master in MACRO_MASTERS:
+            self.components.append(component)
+        elif component["name"].startswith("spare_"):
+            self.spares.append(component)
+
+    def read_connections(self, text, net):
+        """Clock pins of every net and the spare groups' tie nets. A net's
+        connections run until its first option."""
+        start = re.match(r"^- (\S+)", text)
+        if start:
+            net = start.group(1)
+            tie = SPARE_TIE_NET.match(text)
+            if tie:
+                self.tie_nets.add(int(tie.group(2)))
+        if net is None:
+            return None
+        listed = re.split(r"(?:^|\s)\+\s", text, maxsplit=1)
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", listed[0]):
+            if pin == "CLK" and inst != "PIN":
+                self.clock_sinks[net].append(inst.replace("\\", ""))
+        return net if len(listed) == 1 and not text.endswith(";") else None
 
     def read_wire(self, text):
         # horizontal M6 segments only, for the top's use of the bands
@@ -278,8 +308,9 @@ def band_rows(top, partition, lef_path):
 
 def read_chains(path):
     """Flops, spare flops among them, and lockup latches of each chain in a
-    stitch list."""
-    chains = defaultdict(lambda: {"flops": 0, "spares": 0, "latches": 0, "lanes": []})
+    stitch list, with the place of each spare flop counted in flops from
+    the scan input."""
+    chains = defaultdict(lambda: {"flops": 0, "spares": 0, "latches": 0, "lanes": [], "spare_places": {}})
     with open(path) as source:
         for line in source:
             words = line.split()
@@ -295,6 +326,7 @@ def read_chains(path):
             chain["flops"] += 1
             if name.startswith("spare_"):
                 chain["spares"] += 1
+                chain["spare_places"][name] = chain["flops"]
             lane = re.match(r"^u_lane(\d+)\.", name)
             if lane and int(lane.group(1)) not in chain["lanes"]:
                 chain["lanes"].append(int(lane.group(1)))
@@ -303,20 +335,144 @@ def read_chains(path):
     return chains
 
 
-def chain_rows(top_path, partition_path):
+def chain_rows(partition, top):
     rows = []
-    partition = read_chains(partition_path)
     for index, chain in sorted(partition.items()):
         top_chains = ", ".join(str(2 * p + index) for p in range(4))
         lanes = " ".join(str(lane) for lane in chain["lanes"]) if chain["latches"] else "-"
         rows.append([f"partition {index}", top_chains, f"{chain['flops']:,}", chain["spares"], chain["latches"], lanes,
                      "yes" if chain["flops"] % 2 else "no"])
-    top = read_chains(top_path)
     for index, chain in sorted(top.items()):
         rows.append([f"top {index}", str(index), f"{chain['flops']:,}", chain["spares"], chain["latches"], "-",
                      "yes" if chain["flops"] % 2 else "no"])
     total = 4 * sum(chain["flops"] for chain in partition.values()) + sum(chain["flops"] for chain in top.values())
     return rows, total
+
+
+def natural(name):
+    return [int(piece) if piece.isdigit() else piece for piece in re.split(r"(\d+)", name)]
+
+
+def read_gate_report(path):
+    """Clock gates of a level with their registers' arrivals at SS, and the
+    free registers, from the flow's report of gated and free registers."""
+    gates = []
+    free = None
+    totals = None
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words or words[0] == "group":
+                continue
+            if words[0] == "gates":
+                totals = [int(value) for value in re.findall(r"\d+", line)]
+                continue
+            if words[0] == "arrival":
+                continue
+            if len(words) < 6:
+                raise ValueError(f"{path}: unreadable line {line.strip()!r}")
+            entry = {"sinks": int(words[2]), "low": float(words[3]), "high": float(words[4])}
+            if words[0] == "free":
+                free = entry
+                continue
+            icg = words[0].replace("\\", "")
+            entry["instance"] = icg.rsplit(".", 1)[0]
+            entry["cell"] = words[1]
+            gates.append(entry)
+    if free is None or totals is None or not gates:
+        raise ValueError(f"{path}: no free registers, no gate or no summary line")
+    gated = sum(gate["sinks"] for gate in gates)
+    if totals[:3] != [len(gates), gated, free["sinks"]]:
+        raise ValueError(f"{path}: summary {totals[:3]} against {len(gates)} gates over {gated} registers")
+    return sorted(gates, key=lambda gate: natural(gate["instance"])), free
+
+
+def gate_rows(gates, free):
+    rows = [[f"``{gate['instance']}``", gate["cell"], f"{gate['sinks']:,}",
+             f"{gate['low']:.1f} to {gate['high']:.1f}"] for gate in gates]
+    rows.append(["free registers", "-", f"{free['sinks']:,}", f"{free['low']:.1f} to {free['high']:.1f}"])
+    return rows
+
+
+def gate_summary(level, gates, free):
+    gated = sum(gate["sinks"] for gate in gates)
+    low = min([gate["low"] for gate in gates] + [free["low"]])
+    high = max([gate["high"] for gate in gates] + [free["high"]])
+    return (f"Clock gates of the {level}: {len(gates)} over {gated:,} registers, {free['sinks']:,} free, "
+            f"every register {low:.1f} to {high:.1f} ps at SS (skew {high - low:.1f} ps)")
+
+
+def spare_groups(layout):
+    groups = defaultdict(list)
+    for spare in layout.spares:
+        match = SPARE_NAME.match(spare["name"])
+        if not match:
+            raise ValueError(f"{layout.path}: spare {spare['name']} is not named spare_<group>_<cell>")
+        groups[int(match.group("group"))].append(dict(spare, cell=match.group("cell")))
+    if not groups:
+        raise ValueError(f"{layout.path}: no spare cell")
+    untied = sorted(set(groups) - layout.tie_nets)
+    if untied:
+        raise ValueError(f"{layout.path}: groups {untied} have no tie net")
+    return groups
+
+
+def content_rows(groups):
+    """The cells of the most common group, with their masters and instance
+    names."""
+    contents = Counter(tuple(sorted(spare["name"].split("_", 2)[2] for spare in spares))
+                       for spares in groups.values())
+    names = contents.most_common(1)[0][0]
+    cells = defaultdict(list)
+    masters = {}
+    for spares in groups.values():
+        for spare in spares:
+            masters[spare["cell"]] = spare["master"]
+    for name in names:
+        cell, _, copy = name.partition("_")
+        cells[cell].append(copy)
+    rows = []
+    for cell, copies in sorted(cells.items(), key=lambda item: (item[0] != "TIELOx1", item[0])):
+        pattern = f"``spare_<g>_{cell}``"
+        if copies[0]:
+            pattern = ", ".join(f"``spare_<g>_{cell}_{copy}``" for copy in sorted(copies))
+        rows.append([masters.get(cell, cell), len(copies), pattern])
+    return rows, names
+
+
+def spare_rows(layout, groups, names, chains):
+    """One row for each group: the lower-left cell (lowest row, then west),
+    the cells held, the chain and place of its spare flop, and the other
+    clock sinks on the flop's leaf net."""
+    places = {}
+    for index, chain in chains.items():
+        for flop, place in chain["spare_places"].items():
+            places[flop] = (index, place)
+    leaves = {}
+    alone = set()
+    for net, sinks in layout.clock_sinks.items():
+        core = sum(1 for sink in sinks if not sink.startswith("spare_"))
+        for sink in sinks:
+            if sink.startswith("spare_"):
+                leaves[sink] = core
+                if core == 0:
+                    alone.add(net)
+    rows = []
+    spread = [0.0, 0.0]
+    for group, spares in sorted(groups.items()):
+        corner = min(spares, key=lambda spare: (spare["at"][1], spare["at"][0]))
+        xs = [spare["at"][0] for spare in spares]
+        ys = [spare["at"][1] for spare in spares]
+        spread = [max(spread[0], max(xs) - min(xs)), max(spread[1], max(ys) - min(ys))]
+        held = sorted(spare["name"].split("_", 2)[2] for spare in spares)
+        cells = str(len(spares)) if tuple(held) == names else " ".join(held)
+        flops = [spare["name"] for spare in spares if spare["cell"].startswith("SDF")]
+        chain, place = places.get(flops[0], ("none", "-")) if flops else ("-", "-")
+        if flops and flops[0] not in leaves:
+            raise ValueError(f"{layout.path}: {flops[0]} has its clock pin on no net")
+        rows.append([group, number(corner["at"][0]), number(corner["at"][1]), cells,
+                     f"``{flops[0]}``" if flops else "-", chain, place, leaves[flops[0]] if flops else "-"])
+    return rows, spread, len(alone)
 
 
 def main():
@@ -326,13 +482,21 @@ def main():
     parser.add_argument("--partition-lef", default="build/sre_channel/abstract/sre_channel.lef")
     parser.add_argument("--top-chains", default="build/sre_top/stitch/chains.txt")
     parser.add_argument("--partition-chains", default="build/sre_channel/stitch/chains.txt")
+    parser.add_argument("--top-gates", default="build/sre_top/final/clock_gates.rpt")
+    parser.add_argument("--partition-gates", default="build/sre_channel/final/clock_gates.rpt")
     args = parser.parse_args()
 
     try:
         top = Layout(args.top_def)
         partition = Layout(args.partition_def)
         bands, share = band_rows(top, partition, args.partition_lef)
-        chains, scan_flops = chain_rows(args.top_chains, args.partition_chains)
+        partition_chains = read_chains(args.partition_chains)
+        top_chains = read_chains(args.top_chains)
+        chains, scan_flops = chain_rows(partition_chains, top_chains)
+        partition_gates = read_gate_report(args.partition_gates)
+        top_gates = read_gate_report(args.top_gates)
+        partition_spares = spare_groups(partition)
+        top_spares = spare_groups(top)
 
         print(f"Die: top {number(top.die[0])} x {number(top.die[1])}, "
               f"partition {number(partition.die[0])} x {number(partition.die[1])}\n")
@@ -353,6 +517,24 @@ def main():
         print(f"Scan flops at the top: {scan_flops:,}")
         print(table(["Stitch list chain", "Top chains", "Flops", "Spare flops", "Lockup latches", "Lanes in order",
                      "Inverted"], chains))
+        for level, gates in (("partition", partition_gates), ("top", top_gates)):
+            print()
+            print(gate_summary(level, *gates))
+            print(table(["Gate instance", "Cell", "Registers", "Arrival at SS (ps)"], gate_rows(*gates)))
+        contents, names = content_rows(partition_spares)
+        print()
+        print("Cells of a spare group")
+        print(table(["Master", "Count", "Instance names"], contents))
+        for level, layout, groups, level_chains in (("partition", partition, partition_spares, partition_chains),
+                                                     ("top", top, top_spares, top_chains)):
+            rows, spread, leaves = spare_rows(layout, groups, names, level_chains)
+            alone = sum(1 for row in rows if row[-1] == 0)
+            print()
+            print(f"Spare groups of the {level}: {len(groups)}, {len(layout.spares):,} cells, "
+                  f"each group's cell origins within {spread[0]:.3f} x {spread[1]:.3f} um, "
+                  f"{alone} spare flops on {leaves} leaves that clock only spare flops")
+            print(table(["Group", "x (um)", "y (um)", "Cells", "Spare flop", "Chain", "Flop in chain",
+                         "Other sinks on its leaf"], rows))
     except (OSError, ValueError, KeyError) as error:
         print(f"integration_tables: {error}", file=sys.stderr)
         return 1
