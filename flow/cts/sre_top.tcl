@@ -40,14 +40,25 @@ proc level_after_tree {} {
     set count 0
     set gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
     set first_gap $gap
+    # A delay cell that would leave the pins further apart, the scan clock
+    # pin now late, is taken out again: a late scan clock pin costs the
+    # core-to-lane synchronizer paths the hold that an early one costs the
+    # lane-to-core paths.
     while {$gap > $scan_clock_tolerance} {
       if {$count == $scan_clock_most_cells} { error "$name: scan clock pin still $gap ps early" }
       set buffer [insert_buffer -buffer_cell $scan_clock_delay_cell -load_pins [get_pins $name/scan_clk] \
         -buffer_name ${name}_scan_clk_delay -net_name ${name}_scan_clk_delay]
-      set_dont_touch $buffer
       estimate_parasitics -placement
+      set new_gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
+      if {abs($new_gap) > abs($gap)} {
+        remove_buffers [list $buffer]
+        estimate_parasitics -placement
+        set gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
+        break
+      }
+      set_dont_touch $buffer
       incr count
-      set gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
+      set gap $new_gap
     }
     puts [format "Clock tree: %s scan clock pin %.1f ps before its core clock pin, %.1f ps behind %d delay cells" \
       $name $first_gap $gap $count]
