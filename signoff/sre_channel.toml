@@ -105,16 +105,9 @@ reason   = "lane ready flag, high once the core side of the lane group has left 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "lane*_rst_n"]
-to     = ["u_core_reset.release_stage", "u_core_reset.clean_stage", "u_lane*.u_write_reset.release_stage", "u_lane*.u_write_reset.clean_stage", "u_lane*.u_group_reset.release_stage", "u_lane*.u_group_reset.clean_stage"]
+to     = ["u_core_reset.release_stage", "u_lane*.u_write_reset.release_stage", "u_lane*.u_group_reset.release_stage"]
 modes  = ["func"]
-reason = "asynchronous resets into their reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["lane*_rst_n"]
-to     = ["u_lane*.u_write.async_*"]
-modes  = ["func"]
-reason = "the lane-side registers of the lane group clear at once through the release flop of the lane reset synchronizer and leave reset two lane clocks after it"
+reason = "asynchronous resets into the release flops of their reset synchronizers; with test_mode low every later register takes the reset from the release flops"
 
 # ----------------------------------------------------------------------------
 # Structure and scan

@@ -62,17 +62,9 @@ lib  = { slow = "build/sre_channel/abstract/sre_channel_SS.lib", fast = "build/s
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.release_stage", "u_core_reset_sync.clean_stage"]
+to     = ["u_core_reset_sync.release_stage"]
 modes  = ["func"]
-reason = "asynchronous core reset into the top's reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-to     = ["u_command.cmd_ready", "u_drain.m_axis_tvalid", "u_status_queue.sts_valid",
-          "u_command.accept_ready", "u_drain.output_valid", "u_status_queue.queue_valid"]
-modes  = ["func"]
-reason = "the stream handshake outputs and their internal copies clear at once through the release flop of the core reset synchronizer, so no transfer is offered in reset, and leave reset with the synchronizer"
+reason = "asynchronous core reset into the release flops of the top's reset synchronizer; with test_mode low every later register, the stream handshake outputs included, takes the reset from the release flops"
 
 [[crossing]]
 scheme = "other"
