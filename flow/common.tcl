@@ -248,6 +248,19 @@ proc report_clock_gates {file_name clock_name} {
   return [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
 }
 
+# Hold repair. A shift path from a flop to the next flop's scan input mostly
+# stays on one clock leaf, where the full hold margin would buy a buffer for
+# nearly every one. The scan inputs are therefore left out of a first repair
+# with the full margin, and repaired afterwards with a margin of their own.
+proc repair_hold {} {
+  global hold_margin scan_hold_margin
+  set scan_cells [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+  if {[llength $scan_cells]} { set_disable_timing -from CLK -to SI $scan_cells }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[llength $scan_cells]} { unset_disable_timing -from CLK -to SI $scan_cells }
+  repair_timing -hold -hold_margin $scan_hold_margin
+}
+
 # Worst and total slack at each corner in ps, written as figures of the stage
 proc report_stage_timing {stage} {
   global build_dir corners

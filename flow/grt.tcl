@@ -37,7 +37,7 @@ puts "Global route: $limit_misses slew, capacitance and fanout violations"
 global_route -start_incremental
 if {$limit_misses > 0} { repair_design }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt

@@ -87,6 +87,8 @@ set clock_max_skew     40
 set clock_stop_skew    80
 set setup_margin       10
 set hold_margin        20
+# Scan inputs: the skew within a clock leaf and the estimate's error only
+set scan_hold_margin   5
 
 # ----------------------------------------------------------------------------
 # Routing
