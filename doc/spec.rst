@@ -1114,48 +1114,48 @@ every partition to within 0.3 points.
 =========  =====================  ============================  =====  ==========================  ===================================================  ================  ================
 Level      Module                 Register group                Flops  Enable                      Gate instance                                        Enable duty       Gate drive
 =========  =====================  ============================  =====  ==========================  ===================================================  ================  ================
-Partition  ``sre_stage_queue``    head entry of lane n          142    dequeue of lane n, or an    ``u_stage_queue.g_lane[n].u_head_gate``              16.6%             set by the clock
-                                  (``head_entry``)                     item while its head is                                                                             tree stage
+Partition  ``sre_stage_queue``    head entry of lane n          142    dequeue of lane n, or an    ``u_stage_queue.g_lane[n].u_head_gate``              16.6%             ICGx2 and the   
+                                  (``head_entry``)                     item while its head is                                                                             subtree (13.1)
                                                                        empty
-Partition  ``sre_stage_queue``    tail entry of lane n          142    dequeue of lane n, or an    ``u_stage_queue.g_lane[n].u_tail_gate``              8.3%              set by the clock
-                                  (``tail_entry``)                     item while its head is                                                                             tree stage
+Partition  ``sre_stage_queue``    tail entry of lane n          142    dequeue of lane n, or an    ``u_stage_queue.g_lane[n].u_tail_gate``              8.3%              ICGx2 and the   
+                                  (``tail_entry``)                     item while its head is                                                                             subtree (13.1)
                                                                        full
-Partition  ``sre_lane_read``      read pointer, next pointer,   21     FIFO read (``fifo_read``)   ``u_lane<n>.u_read.u_pointer_gate``                  17.1% to 17.4%    set by the clock
-                                  word count and reservation           or lane reset                                                                                      tree stage
+Partition  ``sre_lane_read``      read pointer, next pointer,   21     FIFO read (``fifo_read``)   ``u_lane<n>.u_read.u_pointer_gate``                  17.1% to 17.4%    ICGx2 and the   
+                                  word count and reservation           or lane reset                                                                                      subtree (13.1)
                                   (``read_pointer``,
                                   ``read_next``,
                                   ``word_count``,
                                   ``reserves``)
-Partition  ``sre_lane_fragment``  header word (``header``)      64     header word in stage 2      ``u_lane<n>.u_fragment.u_header_gate``               0.25%             set by the clock
-                                                                                                                                                                          tree stage
-Partition  ``sre_lane_fragment``  first word of a beat          64     first data word of a pair   ``u_lane<n>.u_fragment.u_low_gate``                  8.1%              set by the clock
-                                  (``low``)                            in stage 3                                                                                         tree stage
-Partition  ``sre_descrambler``    keystream (``state``)         64     header or data word in      ``u_lane<n>.u_fragment.u_descrambler.u_state_gate``  16.4%             set by the clock
-                                                                       stage 2                                                                                            tree stage
-Partition  ``sre_crc32``          CRC state (``state``)         32     header in stage 2, or data  ``u_lane<n>.u_fragment.u_crc32.u_state_gate``        16.4%             set by the clock
-                                                                       word in stage 3                                                                                    tree stage
-Top        ``sre_source_queue``   entry e of the source queue   136    ``wr_valid`` of partition   ``u_source_queue<p>.g_entry[e].u_entry_gate``        8.3%              set by the clock
-                                  of partition p                       p, at write pointer e                                                                              tree stage
+Partition  ``sre_lane_fragment``  header word (``header``)      64     header word in stage 2      ``u_lane<n>.u_fragment.u_header_gate``               0.25%             ICGx2 and the   
+                                                                                                                                                                          subtree (13.1)
+Partition  ``sre_lane_fragment``  first word of a beat          64     first data word of a pair   ``u_lane<n>.u_fragment.u_low_gate``                  8.1%              ICGx2 and the   
+                                  (``low``)                            in stage 3                                                                                         subtree (13.1)
+Partition  ``sre_descrambler``    keystream (``state``)         64     header or data word in      ``u_lane<n>.u_fragment.u_descrambler.u_state_gate``  16.4%             ICGx2 and the   
+                                                                       stage 2                                                                                            subtree (13.1)
+Partition  ``sre_crc32``          CRC state (``state``)         32     header in stage 2, or data  ``u_lane<n>.u_fragment.u_crc32.u_state_gate``        16.4%             ICGx2 and the   
+                                                                       word in stage 3                                                                                    subtree (13.1)
+Top        ``sre_source_queue``   entry e of the source queue   136    ``wr_valid`` of partition   ``u_source_queue<p>.g_entry[e].u_entry_gate``        8.3%              ICGx2 and the   
+                                  of partition p                       p, at write pointer e                                                                              subtree (13.1)
                                   (``row_entry``,
                                   ``data_entry``)
-Top        ``sre_source_queue``   entry e of the rebuild queue  136    rebuild port valid, at      ``u_rebuild_queue.g_entry[e].u_entry_gate``          0 (no rebuild in  set by the clock
-                                  (``row_entry``,                      write pointer e                                                                  the run)          tree stage
+Top        ``sre_source_queue``   entry e of the rebuild queue  136    rebuild port valid, at      ``u_rebuild_queue.g_entry[e].u_entry_gate``          0 (no rebuild in  ICGx2 and the   
+                                  (``row_entry``,                      write pointer e                                                                  the run)          subtree (13.1)
                                   ``data_entry``)
-Top        ``sre_drain``          store entry e                 264    word at the end of the      ``u_drain.g_store[e].u_store_gate``                  64.5% for e = 0,  set by the clock
-                                  (``store_data``,                     read pipeline, at write                                                          0 for the others  tree stage
+Top        ``sre_drain``          store entry e                 264    word at the end of the      ``u_drain.g_store[e].u_store_gate``                  64.5% for e = 0,  ICGx2 and the   
+                                  (``store_data``,                     read pipeline, at write                                                          0 for the others  subtree (13.1)
                                   ``store_user``,                      pointer e
                                   ``store_last``)
-Top        ``sre_status_queue``   all eight entries             144    queue not empty, or a       ``u_status_queue.u_entry_gate``                      0.25%             set by the clock
-                                  (``entry_type``,                     result or event offered                                                                            tree stage
+Top        ``sre_status_queue``   all eight entries             144    queue not empty, or a       ``u_status_queue.u_entry_gate``                      0.25%             ICGx2 and the   
+                                  (``entry_type``,                     result or event offered                                                                            subtree (13.1)
                                   ``entry_bits``)
-Top        ``sre_command``        FILL_TIMEOUT                  32     CONFIG_WRITE of register    ``u_command.u_fill_timeout_gate``                    0.91%             set by the clock
-                                  (``fill_timeout``)                   0x00, or core reset                                                                                tree stage
-Top        ``sre_command``        SCRAMBLE_SEED                 32     CONFIG_WRITE of register    ``u_command.u_scramble_seed_gate``                   0.91%             set by the clock
-                                  (``scramble_seed``)                  0x01, or core reset                                                                                tree stage
-Top        ``sre_scoreboard``     stripe base of slot s         32     STRIPE_OPEN of slot s, or   ``u_scoreboard.g_slot[s].u_base_gate``               0.98%             set by the clock
-                                  (``base``)                           core reset                                                                                         tree stage
-Top        ``sre_scoreboard``     fragment bits of slot s       64     counted completion of slot  ``u_scoreboard.g_slot[s].u_fragment_gate``           3.0%              set by the clock
-                                  (``received``, ``bad``)              s, STRIPE_OPEN of slot s,                                                                          tree stage
+Top        ``sre_command``        FILL_TIMEOUT                  32     CONFIG_WRITE of register    ``u_command.u_fill_timeout_gate``                    0.91%             ICGx2 and the   
+                                  (``fill_timeout``)                   0x00, or core reset                                                                                subtree (13.1)
+Top        ``sre_command``        SCRAMBLE_SEED                 32     CONFIG_WRITE of register    ``u_command.u_scramble_seed_gate``                   0.91%             ICGx2 and the   
+                                  (``scramble_seed``)                  0x01, or core reset                                                                                subtree (13.1)
+Top        ``sre_scoreboard``     stripe base of slot s         32     STRIPE_OPEN of slot s, or   ``u_scoreboard.g_slot[s].u_base_gate``               0.98%             ICGx2 and the   
+                                  (``base``)                           core reset                                                                                         subtree (13.1)
+Top        ``sre_scoreboard``     fragment bits of slot s       64     counted completion of slot  ``u_scoreboard.g_slot[s].u_fragment_gate``           3.0%              ICGx2 and the   
+                                  (``received``, ``bad``)              s, STRIPE_OPEN of slot s,                                                                          subtree (13.1)
                                                                        or core reset
 =========  =====================  ============================  =====  ==========================  ===================================================  ================  ================
 
@@ -1241,8 +1241,12 @@ Top        ``sre_reset_sync``     ``u_core_reset_sync``                 4       
 13 Physical build of release 2.0
 ================================
 
-Release 2.0 is built anew from the RTL at both levels. The floorplans,
-pins, bank count, constraints and sign-off limits of release 1.0 are kept.
+Release 2.0 is built anew from the RTL at both levels. The floorplan
+rules, pins, bank count, constraints and sign-off limits of release 1.0 are
+kept. The partition's outline is sized from its synthesized cell area at
+50% utilization, as before, and the gated RTL needs less: the partition
+measures 120.906 x 61.560 um against 124.632 x 63.450 um, and the top
+steps its partitions by whole sites with channels of just under 12 um.
 Three steps of the flow change: the clock tree takes the gates of section
 12, the scan chains are stitched by clock leaf once the tree is built,
 and spare cells are placed for later metal-only changes. The budgets below
