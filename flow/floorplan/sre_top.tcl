@@ -66,11 +66,11 @@ proc clear_of_m6_straps_above {y height} {
   error "no partition position clear of the M6 straps above $y"
 }
 
-proc clear_of_m7_straps {x width count channel} {
-  global core_llx site_width m7_strap_pitch m7_strap_offset m7_strap_set
+proc clear_of_m7_straps {x width count channel grid} {
+  global core_llx m7_strap_pitch m7_strap_offset m7_strap_set
   set phase [expr {$core_llx + $m7_strap_offset}]
-  for {set step 0} {$step * $site_width < 2 * $m7_strap_pitch} {incr step} {
-    set start [expr {$x + $step * $site_width}]
+  for {set step 0} {$step * $grid < 2 * $m7_strap_pitch} {incr step} {
+    set start [expr {$x + $step * $grid}]
     set edges {}
     for {set i 0} {$i < $count} {incr i} {
       set left [expr {$start + $i * ($width + $channel)}]
@@ -87,7 +87,6 @@ proc clear_of_m7_straps {x width count channel} {
 proc place_level_macros {} {
   global core_llx core_lly core_urx core_ury core_width
   global partition_master partition_channel partition_south_gap bank_pair_gap bank_north_margin
-  global site_width
 
   # partitions along the south core edge, centred, in channel order, raised
   # over a few rows that the halo leaves free beneath them: the top's lane
@@ -97,15 +96,16 @@ proc place_level_macros {} {
   set master [[lindex $partitions 0 1] getMaster]
   set width [microns [$master getWidth]]
 
-  # The placer puts each partition on the site grid, so the step between
-  # partitions is rounded down to whole sites and no channel grows past its
-  # width
-  set step [expr {floor(($width + $partition_channel) / $site_width + 1e-6) * $site_width}]
+  # place_macro puts a partition on a 48 nm grid and the rows are of 54 nm
+  # sites, so partitions step by whole 432 nm, rounded down, and no channel
+  # grows past its width
+  set grid 0.432
+  set step [expr {floor(($width + $partition_channel) / $grid + 1e-6) * $grid}]
   set channel [expr {$step - $width}]
   set row_width [expr {4 * $width + 3 * $channel}]
   if {$row_width > $core_width} { error "the partitions need $row_width um, the core has $core_width" }
-  set x [expr {$core_llx + round(($core_width - $row_width) / 2.0 / $site_width) * $site_width}]
-  set x [clear_of_m7_straps $x $width 4 $channel]
+  set x [expr {round(($core_llx + ($core_width - $row_width) / 2.0) / $grid) * $grid}]
+  set x [clear_of_m7_straps $x $width 4 $channel $grid]
   set height [microns [$master getHeight]]
   set y [clear_of_m6_straps_above [expr {$core_lly + $partition_south_gap}] $height]
   foreach entry $partitions {
