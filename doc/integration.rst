@@ -14,30 +14,33 @@ placed with its south edge facing the sixteen channel engines. Its function
 is given in the *Dongying-SRE specification* and its ports and word formats
 in the *Dongying-SRE interface definition*.
 
-This document describes release 1.1, which adds the event mask of the
-*Dongying-SRE interface definition* (sections 4.2 and 5.2) as a functional
-ECO on the routed top of release 1.0. The partition, the outline, the pins
-and every placed cell of release 1.0 are unchanged, and the changes of the
-top are given in section 7. Release 1.0 is commit ``628be50``. Its release
-run, a ``make signoff`` from a clean checkout that gave SIGNOFF PASS for
-both levels with every own check passing and the release bars met, gave
-the figures of sections 1 to 6 unless the text names release 1.1. Its
-layouts are the same as those of the earlier run at ``5798185``, whose
-figures it repeated. The release run of release 1.1 is recorded in
-``runs/release_1.1.rst``.
-
 The main line carries release 2.0, whose ports and function are those of
 release 1.1 with the event mask in the RTL. Both of its levels are built
 anew from the RTL, with clock gates on core register groups, scan chains
-stitched by clock leaf and spare cells for metal-only changes. Its release
-run has not been made. Sections 2.3, 3.2 and 3.3 describe these additions
-with tables printed by ``scripts/integration_tables.py`` from the build of
-the main line at commit ``6aae2ee``, which the release run is expected to
-reproduce. All other figures are those of releases 1.0 and 1.1. In that
-build the partition measures 120.690 x 61.560 um, so the places of the
-partitions, the lane pins of both levels, the partition's supply straps
-and its M6 bands differ from the tables of sections 1 and 4.1, which keep
-those of release 1.0.
+stitched by clock leaf and spare cells for metal-only changes. The gated
+RTL is smaller, so the partition outline of release 2.0 measures 120.906 x
+61.560 um, where that of releases 1.0 and 1.1 measured 124.632 x 63.450
+um. The places of the partitions, the lane pins of both levels, the
+partition's supply straps and its M6 bands have moved with it. The top's
+outline, its other pins and the places of its banks are those of release
+1.0. The release run of release 2.0 has not been made. The tables of
+sections 1, 2.3, 3.2, 3.3 and 4.1, and the figures that the text takes
+from them, were printed by ``scripts/integration_tables.py`` from the
+build of the main line at commit ``bb726e2``, which the release run is
+expected to reproduce.
+
+The other figures have not been measured on release 2.0 and are kept as
+the record of releases 1.0 and 1.1. Release 1.1 adds the event mask of the
+*Dongying-SRE interface definition* (sections 4.2 and 5.2) as a functional
+ECO on the routed top of release 1.0. It kept the partition, the outline,
+the pins and every placed cell of release 1.0, and its changes of the top
+are given in section 7. Release 1.0 is commit ``628be50``. Its release
+run, a ``make signoff`` from a clean checkout that gave SIGNOFF PASS for
+both levels with every own check passing and the release bars met, gave
+the figures of sections 2 to 6 unless the text names release 1.1 or the
+build of release 2.0. Its layouts are the same as those of the earlier run
+at ``5798185``, whose figures it repeated. The release run of release 1.1
+is recorded in ``runs/release_1.1.rst``.
 
 1 Outline and pins
 ==================
@@ -45,8 +48,8 @@ those of release 1.0.
 1.1 Outline
 -----------
 
-The two levels are listed below. Positions in this section were read from
-the routed layouts of the release run of release 1.0 by
+The two levels are listed below. Outlines and positions in this section
+were read from the routed layouts of the build at commit ``bb726e2`` by
 ``scripts/integration_tables.py``, which also prints the supply pins of
 section 4.1 and the tables of sections 2.3, 3.2 and 3.3.
 
@@ -56,7 +59,7 @@ Level            Die (um)           Core margin  Signal routing  Supply pins  Ma
 ===============  =================  ===========  ==============  ===========  =================================
 ``sre_top``      580.014 x 190.080  2.160        M2 to M7        M9           4 ``sre_channel``,
                                                                               8 ``fakeram_256x128``
-``sre_channel``  124.632 x 63.450   1.080        M2 to M6        M6           4 ``fakeregfile_64x64``
+``sre_channel``  120.906 x 61.560   1.080        M2 to M6        M6           4 ``fakeregfile_64x64``
 ===============  =================  ===========  ==============  ===========  =================================
 
 M1 carries only the cell rails at both levels. The top's abstract blocks
@@ -65,19 +68,19 @@ pass over the block.
 
 The macros of the top are placed as listed below, each at the lower left
 corner of its placed outline. The partitions stand in channel order from
-the west, in a row along the south edge with channels of 12.024 um, raised
-by eleven rows that hold the top's lane port buffers. The banks stand in
-four mirrored pairs about 12.8 um below the north core edge. The west bank
-of each pair is mirrored (``FN``), so that the pin edges of both banks face
-the crossbar logic in the 20 um gap between them.
+the west, in a row along the south edge with channels of 11.958 to 12.006
+um, raised by eleven rows that hold the top's lane port buffers. The banks
+stand in four mirrored pairs about 12.8 um below the north core edge. The
+west bank of each pair is mirrored (``FN``), so that the pin edges of both
+banks face the crossbar logic in the 20 um gap between them.
 
 ==================================  ===============  =======  ======  ===========
 Instance                            Master           x (um)   y (um)  Orientation
 ==================================  ===============  =======  ======  ===========
-u_channel0                          sre_channel      25.248   5.136   N
-u_channel1                          sre_channel      161.904  5.136   N
-u_channel2                          sre_channel      298.512  5.136   N
-u_channel3                          sre_channel      435.168  5.136   N
+u_channel0                          sre_channel      32.688   5.136   N
+u_channel1                          sre_channel      165.600  5.136   N
+u_channel2                          sre_channel      298.464  5.136   N
+u_channel3                          sre_channel      431.376  5.136   N
 g_bank[0].u_bank_slice.u_ram.u_ram  fakeram_256x128  47.402   91.152  FN
 g_bank[1].u_bank_slice.u_ram.u_ram  fakeram_256x128  84.122   91.152  N
 g_bank[2].u_bank_slice.u_ram.u_ram  fakeram_256x128  191.325  91.152  FN
@@ -106,22 +109,22 @@ from bit 0 upwards.
 ==========  =====  =====  =====  =========  =======  ==========  ================
 Pins        Count  Edge   Layer  From (um)  To (um)  Pitch (um)  Note
 ==========  =====  =====  =====  =========  =======  ==========  ================
-Lane 0      70     south  M5     35.004     48.252   0.192       clock at 41.724
-Lane 1      70     south  M5     65.628     78.876   0.192       clock at 72.348
-Lane 2      70     south  M5     96.252     109.500  0.192       clock at 102.972
-Lane 3      70     south  M5     126.876    140.124  0.192       clock at 133.596
-Lane 4      70     south  M5     171.660    184.908  0.192       clock at 178.380
-Lane 5      70     south  M5     202.284    215.532  0.192       clock at 209.004
-Lane 6      70     south  M5     232.908    246.156  0.192       clock at 239.628
-Lane 7      70     south  M5     263.532    276.780  0.192       clock at 270.252
-Lane 8      70     south  M5     308.268    321.516  0.192       clock at 314.988
-Lane 9      70     south  M5     338.892    352.140  0.192       clock at 345.612
-Lane 10     70     south  M5     369.516    382.764  0.192       clock at 376.236
-Lane 11     70     south  M5     400.140    413.388  0.192       clock at 406.860
-Lane 12     70     south  M5     444.924    458.172  0.192       clock at 451.644
-Lane 13     70     south  M5     475.548    488.796  0.192       clock at 482.268
-Lane 14     70     south  M5     506.172    519.420  0.192       clock at 512.892
-Lane 15     70     south  M5     536.796    550.044  0.192       clock at 543.516
+Lane 0      70     south  M5     41.964     55.212   0.192       clock at 48.684
+Lane 1      70     south  M5     71.676     84.924   0.192       clock at 78.396
+Lane 2      70     south  M5     101.340    114.588  0.192       clock at 108.060
+Lane 3      70     south  M5     131.052    144.300  0.192       clock at 137.772
+Lane 4      70     south  M5     174.876    188.124  0.192       clock at 181.596
+Lane 5      70     south  M5     204.588    217.836  0.192       clock at 211.308
+Lane 6      70     south  M5     234.252    247.500  0.192       clock at 240.972
+Lane 7      70     south  M5     263.964    277.212  0.192       clock at 270.684
+Lane 8      70     south  M5     307.740    320.988  0.192       clock at 314.460
+Lane 9      70     south  M5     337.452    350.700  0.192       clock at 344.172
+Lane 10     70     south  M5     367.116    380.364  0.192       clock at 373.836
+Lane 11     70     south  M5     396.828    410.076  0.192       clock at 403.548
+Lane 12     70     south  M5     440.652    453.900  0.192       clock at 447.372
+Lane 13     70     south  M5     470.364    483.612  0.192       clock at 477.084
+Lane 14     70     south  M5     500.028    513.276  0.192       clock at 506.748
+Lane 15     70     south  M5     529.740    542.988  0.192       clock at 536.460
 Command     66     north  M5     231.852    269.292  0.576
 Status      34     north  M5     269.868    288.876  0.576
 Core reset  1      north  M5     289.452    289.452  -
@@ -141,15 +144,15 @@ east of it.
 ==================  =====  =====  =====  =========  =======  ==========  ================
 Pins                Count  Edge   Layer  From (um)  To (um)  Pitch (um)  Note
 ==================  =====  =====  =====  =========  =======  ==========  ================
-Lane 0              70     south  M5     9.756      23.004   0.192       clock at 16.476
-Lane 1              70     south  M5     40.380     53.628   0.192       clock at 47.100
-Lane 2              70     south  M5     71.004     84.252   0.192       clock at 77.724
-Lane 3              70     south  M5     101.628    114.876  0.192       clock at 108.348
-Core reset          1      north  M5     23.532     23.532   -
-Slot state, seed    100    north  M5     23.916     61.932   0.384
-Core clock          1      north  M5     62.316     62.316   -
-Write port, credit  144    north  M5     62.700     117.612  0.384
-Test                7      west   M4     30.396     32.700   0.384
+Lane 0              70     south  M5     9.276      22.524   0.192       clock at 15.996
+Lane 1              70     south  M5     38.988     52.236   0.192       clock at 45.708
+Lane 2              70     south  M5     68.652     81.900   0.192       clock at 75.372
+Lane 3              70     south  M5     98.364     111.612  0.192       clock at 105.084
+Core reset          1      north  M5     21.660     21.660   -
+Slot state, seed    100    north  M5     22.044     60.060   0.384
+Core clock          1      north  M5     60.444     60.444   -
+Write port, credit  144    north  M5     60.828     115.740  0.384
+Test                7      west   M4     29.436     31.740   0.384
 ==================  =====  =====  =====  =========  =======  ==========  ================
 
 1.4 M6 bands over the partitions
@@ -157,17 +160,17 @@ Test                7      west   M4     30.396     32.700   0.384
 
 The partition's abstract blocks M6 except in three horizontal bands
 across its whole width, which are kept free of the partition's wiring and
-supply straps for the top's buses. They hold 334 of the partition's 991 M6
-tracks (33.7%). The bands and the top's own M6 wiring in them, summed over
+supply straps for the top's buses. They hold 336 of the partition's 962 M6
+tracks (34.9%). The bands and the top's own M6 wiring in them, summed over
 the four partitions, are listed below. The track use is that wire length
 over the length of all band tracks.
 
 ================  ================  ======  ================  =========
 Partition y (um)  Top y (um)        Tracks  Top M6 wire (um)  Track use
 ================  ================  ======  ================  =========
-6.893 to 14.100   12.029 to 19.236  113     4,266             7.6%
-28.200 to 35.250  33.336 to 40.386  110     920               1.7%
-49.350 to 56.400  54.486 to 61.536  111     2,733             4.9%
+6.840 to 13.680   11.976 to 18.816  107     4,364             8.4%
+27.360 to 34.765  32.496 to 39.901  115     1,448             2.6%
+47.393 to 54.720  52.529 to 59.856  114     1,442             2.6%
 ================  ================  ======  ================  =========
 
 The bands belong to the top's routing. The chip cannot use them, because
@@ -182,9 +185,9 @@ the top's abstract blocks M6 over the whole block.
 Each clock enters at one pin, where a scan clock mux puts ``scan_clk`` in
 its place while ``test_mode`` is high. The clocks are listed below with the
 insertion and skew that the project's own checks measured on the flat top
-at SS (release run). Insertion is the latest arrival at a register,
-with the late derate, and skew is the spread of the arrivals. Macro clock
-pins are left out.
+at SS in the release run of release 1.0. Insertion is the latest arrival
+at a register, with the late derate, and skew is the spread of the
+arrivals. Macro clock pins are left out.
 
 =============  =================  ========  ==========================  ============================
 Clock          Entry pin          Period    Insertion at SS             Skew at SS
@@ -214,12 +217,12 @@ Clock          SS                   FF
 At chip level the registers that face the stream ports should be clocked
 with the block's port registers, because the stream budgets of section 2.2
 count from the mean core clock arrival at those registers. The top's
-sign-off run gave that mean arrival (its figure ``clock_arrival_core_clk``)
-as 390.8 ps at SS, 290.0 ps at TT and 234.4 ps at FF. The
-lane clocks need no balancing, since the lane window and the credit budget
-are set against the lane clock at the block's pin and each lane tree is
-inside the block. The scan ports take half the scan period each way, so
-the scan clock needs no balancing either.
+sign-off run of release 1.0 gave that mean arrival (its figure
+``clock_arrival_core_clk``) as 390.8 ps at SS, 290.0 ps at TT and 234.4 ps
+at FF. The lane clocks need no balancing, since the lane window and the
+credit budget are set against the lane clock at the block's pin and each
+lane tree is inside the block. The scan ports take half the scan period
+each way, so the scan clock needs no balancing either.
 
 2.2 Port budgets
 ----------------
@@ -251,7 +254,8 @@ the chip's load must not exceed. In functional mode the chip holds
 mode is timed with them constant. The scan ports' budgets are given in
 section 3.2.
 
-The measured margins at the ports are listed below (release run).
+The measured margins at the ports are listed below (release run of
+release 1.0).
 
 ================================  ==============================================
 Ports                             Margin
@@ -295,12 +299,12 @@ The tree builder balances each gated branch against the free registers of
 its level (*Dongying-SRE specification*, section 13.1). The arrivals below
 are the latest clock arrival at each register at SS from the level's own
 clock pin, with the layout flow's extraction, as the flow's report of gated
-and free registers gives them for the build at commit ``6aae2ee``. The
+and free registers gives them for the build at commit ``bb726e2``. The
 free registers include the spare flops of section 3.3. In the partition
 the 28 gates cover 2,116 registers, and all 3,669 core registers arrive
-within 170.7 to 188.1 ps, a skew of 17.4 ps. At the top the 32 gates cover
-4,440 of its own 8,674 core registers, which arrive within 515.2 to 555.2
-ps of the top's clock pin, a skew of 40.0 ps. These figures leave out the
+within 170.8 to 193.0 ps, a skew of 22.2 ps. At the top the 32 gates cover
+4,440 of its own 8,674 core registers, which arrive within 496.9 to 539.2
+ps of the top's clock pin, a skew of 42.3 ps. These figures leave out the
 partitions' registers as seen from the top. The flat core clock check
 (*Dongying-SRE own checks*, section 2.2), which counts them, has not been
 run on this build.
@@ -311,35 +315,35 @@ five gates.
 =================================================  =================  =========  ==================
 Gate instance                                      Cell               Registers  Arrival at SS (ps)
 =================================================  =================  =========  ==================
-``u_lane0.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.7 to 177.8
-``u_lane0.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         186.0 to 188.1
-``u_lane0.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         178.5 to 181.7
-``u_lane0.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         178.5 to 182.5
-``u_lane0.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         174.9 to 176.1
-``u_lane1.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.0 to 177.1
-``u_lane1.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         178.0 to 180.0
-``u_lane1.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         177.6 to 179.7
-``u_lane1.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         178.1 to 182.4
-``u_lane1.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         173.7 to 174.4
-``u_lane2.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         177.2 to 178.5
-``u_lane2.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         181.0 to 182.9
-``u_lane2.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         175.3 to 178.7
-``u_lane2.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         176.4 to 179.5
-``u_lane2.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         170.7 to 171.8
-``u_lane3.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.8 to 178.2
-``u_lane3.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         174.5 to 176.4
-``u_lane3.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         182.2 to 185.9
-``u_lane3.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         178.8 to 182.7
-``u_lane3.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         175.7 to 176.9
-``u_stage_queue.g_lane[0].u_head_gate``            ICGx2_ASAP7_75t_R  142        181.5 to 186.5
-``u_stage_queue.g_lane[0].u_tail_gate``            ICGx2_ASAP7_75t_R  142        176.2 to 180.1
-``u_stage_queue.g_lane[1].u_head_gate``            ICGx2_ASAP7_75t_R  142        178.1 to 181.4
-``u_stage_queue.g_lane[1].u_tail_gate``            ICGx2_ASAP7_75t_R  142        182.5 to 185.9
-``u_stage_queue.g_lane[2].u_head_gate``            ICGx2_ASAP7_75t_R  142        181.6 to 185.0
-``u_stage_queue.g_lane[2].u_tail_gate``            ICGx2_ASAP7_75t_R  142        182.2 to 185.0
-``u_stage_queue.g_lane[3].u_head_gate``            ICGx2_ASAP7_75t_R  142        176.8 to 179.6
-``u_stage_queue.g_lane[3].u_tail_gate``            ICGx2_ASAP7_75t_R  142        180.5 to 183.2
-free registers                                     -                  1,553      173.8 to 183.8
+``u_lane0.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         188.5 to 189.4
+``u_lane0.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         188.0 to 190.1
+``u_lane0.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         181.6 to 184.5
+``u_lane0.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         180.5 to 184.7
+``u_lane0.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         186.5 to 187.2
+``u_lane1.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         175.1 to 177.1
+``u_lane1.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         186.3 to 188.1
+``u_lane1.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         181.7 to 185.2
+``u_lane1.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         184.8 to 188.3
+``u_lane1.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         173.4 to 175.1
+``u_lane2.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.1 to 178.0
+``u_lane2.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         184.7 to 186.5
+``u_lane2.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         174.9 to 177.6
+``u_lane2.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         176.3 to 182.0
+``u_lane2.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         171.9 to 172.9
+``u_lane3.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         180.5 to 182.1
+``u_lane3.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         183.3 to 184.9
+``u_lane3.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         170.8 to 173.0
+``u_lane3.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         183.3 to 186.9
+``u_lane3.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         177.3 to 178.3
+``u_stage_queue.g_lane[0].u_head_gate``            ICGx2_ASAP7_75t_R  142        177.2 to 193.0
+``u_stage_queue.g_lane[0].u_tail_gate``            ICGx2_ASAP7_75t_R  142        180.1 to 183.1
+``u_stage_queue.g_lane[1].u_head_gate``            ICGx2_ASAP7_75t_R  142        185.4 to 190.7
+``u_stage_queue.g_lane[1].u_tail_gate``            ICGx2_ASAP7_75t_R  142        183.4 to 187.2
+``u_stage_queue.g_lane[2].u_head_gate``            ICGx2_ASAP7_75t_R  142        176.8 to 179.1
+``u_stage_queue.g_lane[2].u_tail_gate``            ICGx2_ASAP7_75t_R  142        177.2 to 179.3
+``u_stage_queue.g_lane[3].u_head_gate``            ICGx2_ASAP7_75t_R  142        181.4 to 184.8
+``u_stage_queue.g_lane[3].u_tail_gate``            ICGx2_ASAP7_75t_R  142        179.4 to 184.9
+free registers                                     -                  1,553      173.6 to 186.0
 =================================================  =================  =========  ==================
 
 The gates of the top are listed below.
@@ -347,39 +351,39 @@ The gates of the top are listed below.
 ===========================================  =================  =========  ==================
 Gate instance                                Cell               Registers  Arrival at SS (ps)
 ===========================================  =================  =========  ==================
-``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         537.2 to 538.1
-``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         534.8 to 536.7
-``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        541.5 to 548.5
-``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        542.5 to 551.8
-``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        542.0 to 547.6
-``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        543.1 to 548.9
-``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        542.0 to 555.2
-``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        540.8 to 549.2
-``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        541.7 to 551.1
-``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.9 to 538.8
-``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.1 to 538.0
-``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         543.8 to 545.1
-``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         534.4 to 535.5
-``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         545.0 to 546.3
-``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         533.6 to 535.5
-``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        529.4 to 537.1
-``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.6 to 540.5
-``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.4 to 539.0
-``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        529.8 to 537.7
-``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        535.0 to 542.9
-``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        533.9 to 541.4
-``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.7 to 542.1
-``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.0 to 540.5
-``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        543.8 to 549.5
-``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        543.2 to 551.8
-``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        542.7 to 550.8
-``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        545.9 to 554.5
-``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        540.8 to 549.9
-``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        543.2 to 552.9
-``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        542.4 to 551.4
-``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        540.9 to 550.4
-``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        534.2 to 536.5
-free registers                               -                  4,234      515.2 to 551.6
+``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         522.5 to 524.1
+``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         525.4 to 526.7
+``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        527.8 to 535.8
+``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        526.6 to 534.2
+``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        527.3 to 535.8
+``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        528.6 to 535.7
+``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        530.4 to 537.9
+``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        525.7 to 533.7
+``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.1 to 533.0
+``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.8 to 528.0
+``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.0 to 527.6
+``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         526.2 to 527.5
+``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         522.7 to 524.7
+``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         525.4 to 527.1
+``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         523.4 to 525.4
+``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.8 to 527.9
+``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.7 to 528.0
+``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.0 to 527.6
+``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.3 to 529.7
+``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.0 to 529.2
+``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.6 to 527.9
+``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.7 to 528.5
+``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        525.1 to 528.0
+``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.9 to 539.2
+``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.9 to 534.8
+``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.4 to 533.4
+``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.6 to 531.2
+``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.8 to 531.2
+``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.4 to 534.5
+``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.0 to 533.0
+``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        527.4 to 532.3
+``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        523.4 to 526.4
+free registers                               -                  4,234      496.9 to 533.7
 ===========================================  =================  =========  ==================
 
 3 Reset, test and spare cells
@@ -425,7 +429,7 @@ placement. The chain count, the lockup latches, the scan ports and the
 order of synchronizer stages are those of release 1.0.
 
 The ten chains of the top are listed below, counted from the stitch lists
-of the build at commit ``6aae2ee``. The flop counts include the spare
+of the build at commit ``bb726e2``. The flop counts include the spare
 flops of section 3.3.
 
 ===========  ===============================  =====  =====  =======  ============
@@ -437,18 +441,20 @@ Chains       Clock tree while shifting        Flops  Spare  Lockup   Output
 1, 3, 5, 7   lane trees of ``u_channelp``,    328    0      3        not inverted
              chain 2p+1, lanes 0 to 3 in
              order, 82 flops each
-8            core tree of the top, the west   4,327  38     0        inverted
+8            core tree of the top, the west   4,346  38     0        not inverted
              part of its own flops
-9            core tree of the top, the east   4,339  34     0        inverted
+9            core tree of the top, the east   4,320  34     0        not inverted
              part of its own flops
 ===========  ===============================  =====  =====  =======  ============
 
 Chains 8 and 9 divide the top's flops between whole leaves, at the cut
 that makes their lengths nearest equal. The block holds 24,614 scan
 flops, 104 of them spare. The scan shift check (*Dongying-SRE own checks*,
-section 2.8), run outside sign-off on the routed netlists of the same
-build, shifted a pattern through all ten chains over these lengths and
-found every spare flop on a chain.
+section 2.8) has not been run on this build. Run outside sign-off on the
+routed netlists of the earlier build at commit ``6aae2ee``, whose chains 8
+and 9 held 4,327 and 4,339 flops and the other chains those listed above,
+it shifted a pattern through all ten chains and found every spare flop on
+a chain.
 
 The chain lengths of the earlier releases are listed below. They come from
 the routed layouts of their release runs, and the scan shift check of the
@@ -456,17 +462,18 @@ release 1.0 run counted the same 24,505 scan flops.
 
 ===========  ===========  ===========  ===============
 Chains       Release 1.0  Release 1.1  Release 2.0
-                                       (build)
+                                       (``bb726e2``)
 ===========  ===========  ===========  ===============
 0, 2, 4, 6   3,651        3,651        3,659
 1, 3, 5, 7   328          328          328
-8            4,294        4,299        4,327
-9            4,295        4,295        4,339
+8            4,294        4,299        4,346
+9            4,295        4,295        4,320
 All          24,505       24,510       24,614
 ===========  ===========  ===========  ===============
 
 Chain 8 did not invert the pattern in release 1.0 and did in release 1.1
-(section 7.3).
+(section 7.3). Chain 9 inverted it in both. In the build of release 2.0
+neither chain 8 nor chain 9 inverts it.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each SDFH flop passes
 its scan input to ``QN``, so a chain with an odd number of flops inverts
@@ -478,8 +485,8 @@ asynchronously and are not scan flops, and neither are the release flops of
 the reset synchronizers.
 
 The chains are shifted with the ports set as listed below. A full load
-takes as many scan clock cycles as the longest chain has flops: 4,339 in
-the build of release 2.0 (43.4 us at 100 MHz), 4,295 in release 1.0 and
+takes as many scan clock cycles as the longest chain has flops: 4,346 in
+the build of release 2.0 (43.5 us at 100 MHz), 4,295 in release 1.0 and
 4,299 in release 1.1.
 
 =================================  ===============================================
@@ -522,12 +529,13 @@ From release 2.0 each level carries groups of spare cells for metal-only
 changes (*Dongying-SRE specification*, section 13.3). The groups stand on
 a grid of 35 um pitch over the standard-cell area of their level, 8 in the
 partition and 72 in the top's own area, so that every logic cell has a
-group within 25 um. On the placed layouts of the build at commit
-``6aae2ee`` the floorplan check found every logic cell within 20.8 um of a
-group in the partition and within 22.9 um at the top. Each partition
-instance carries the partition's eight groups, so the block holds 104
-groups with 1,248 spare cells. The cells of one group are listed below,
-where ``<g>`` is the index of the group within its level.
+group within 25 um. The floorplan check has not been run on the build at
+commit ``bb726e2``. On the placed layouts of the earlier build at
+``6aae2ee`` it found every logic cell within 20.8 um of a group in the
+partition and within 22.9 um at the top. Each partition instance carries
+the partition's eight groups, so the block holds 104 groups with 1,248
+spare cells. The cells of one group are listed below, where ``<g>`` is the
+index of the group within its level.
 
 ===================  =====  ================================================
 Master               Count  Instance names
@@ -565,20 +573,22 @@ balance of the tree must be timed again. A change in the partition is made
 once and appears in all four partition instances, so it must serve all
 four channels.
 
-Most spare flops share their leaf with core registers. At the top, 37
-spare flops, mostly of the groups near the west and east ends where the
-top has few registers of its own, hang on 15 leaf buffers that clock only
-spare flops, two or three to a leaf.
+Most spare flops share their leaf with core registers, and in the
+partition every one does. At the top, 35 spare flops, mostly of the groups
+near the west and east ends where the top has few registers of its own,
+hang on 22 leaf buffers that clock only spare flops, one to three to a
+leaf.
 
 The groups of each level are listed below. The place is the origin of the
 group's lower-left cell, the west end of its lowest row, in the level's
-own coordinates. The origins of a group's cells span at most 2.5 um in x
-and 2.2 um in y. The place of the spare flop on its chain
-is counted in flops from the scan input, and the last column counts the
-other clock sinks on the flop's leaf. A partition group lies in the top at
-the place of its partition instance plus its own coordinates, since the
-partitions are placed in orientation N. In the build the partitions stand
-at y = 5.136 um and at x = 33.120, 165.840, 298.512 and 431.184 um
+own coordinates. The origins of a group's cells span at most 2.4 um in x
+and 0.9 um in y in the partition, and 4.3 um and 1.4 um at the top. The
+place of the spare flop on its chain is counted in flops from the scan
+input, and the last column counts the other clock sinks on the flop's
+leaf. A partition group lies in the top at the place of its partition
+instance plus its own coordinates, since the partitions are placed in
+orientation N. In the build at ``bb726e2`` the partitions stand at y =
+5.136 um and at x = 32.688, 165.600, 298.464 and 431.376 um
 (``u_channel0`` to ``u_channel3``), and chain 0 of the partition in
 ``u_channelp`` is chain 2p of the top.
 
@@ -587,14 +597,14 @@ The eight groups of the partition are listed below.
 =====  =======  ======  =====  ==================  =====  =============  =======================
 Group  x (um)   y (um)  Cells  Spare flop          Chain  Flop in chain  Other sinks on its leaf
 =====  =======  ======  =====  ==================  =====  =============  =======================
-0      16.956   15.390  12     ``spare_0_SDFHx1``  0      57             20
-1      44.550   15.660  12     ``spare_1_SDFHx1``  0      602            15
-2      76.032   15.120  12     ``spare_2_SDFHx1``  0      441            17
-3      105.516  15.390  12     ``spare_3_SDFHx1``  0      426            14
-4      15.282   44.820  12     ``spare_4_SDFHx1``  0      2523           13
-5      44.874   45.090  12     ``spare_5_SDFHx1``  0      2871           13
-6      73.926   45.090  12     ``spare_6_SDFHx1``  0      1613           11
-7      103.302  45.090  12     ``spare_7_SDFHx1``  0      3537           11
+0      15.444   15.390  12     ``spare_0_SDFHx1``  0      3403           15
+1      44.982   15.390  12     ``spare_1_SDFHx1``  0      3270           25
+2      73.926   15.660  12     ``spare_2_SDFHx1``  0      3122           14
+3      103.626  15.390  12     ``spare_3_SDFHx1``  0      3084           28
+4      16.254   45.090  12     ``spare_4_SDFHx1``  0      189            10
+5      44.388   45.090  12     ``spare_5_SDFHx1``  0      559            26
+6      73.980   45.360  12     ``spare_6_SDFHx1``  0      927            10
+7      105.786  45.090  12     ``spare_7_SDFHx1``  0      1227           24
 =====  =======  ======  =====  ==================  =====  =============  =======================
 
 The 72 groups of the top are listed below.
@@ -602,78 +612,78 @@ The 72 groups of the top are listed below.
 =====  =======  =======  =====  ===================  =====  =============  =======================
 Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other sinks on its leaf
 =====  =======  =======  =====  ===================  =====  =============  =======================
-0      17.658   17.280   12     ``spare_0_SDFHx1``   8      2              0
-1      559.548  17.280   12     ``spare_1_SDFHx1``   9      126            0
-2      17.712   48.330   12     ``spare_2_SDFHx1``   8      1              0
-3      559.548  48.330   12     ``spare_3_SDFHx1``   9      125            0
-4      17.658   79.380   12     ``spare_4_SDFHx1``   8      1097           0
-5      51.570   79.380   12     ``spare_5_SDFHx1``   8      1096           0
-6      85.482   79.380   12     ``spare_6_SDFHx1``   8      1101           0
-7      119.286  79.380   12     ``spare_7_SDFHx1``   8      1069           24
-8      153.144  79.380   12     ``spare_8_SDFHx1``   8      1115           11
-9      187.920  79.110   12     ``spare_9_SDFHx1``   8      988            20
-10     220.374  78.840   12     ``spare_10_SDFHx1``  8      652            28
-11     254.718  79.380   12     ``spare_11_SDFHx1``  8      1674           23
-12     288.576  79.380   12     ``spare_12_SDFHx1``  8      137            18
-13     322.488  79.110   12     ``spare_13_SDFHx1``  9      991            21
-14     356.292  79.380   12     ``spare_14_SDFHx1``  9      390            41
-15     390.204  79.380   12     ``spare_15_SDFHx1``  9      312            19
-16     426.006  79.110   12     ``spare_16_SDFHx1``  9      159            19
-17     457.974  79.380   12     ``spare_17_SDFHx1``  9      123            18
-18     491.778  79.380   12     ``spare_18_SDFHx1``  9      128            0
-19     525.474  79.380   12     ``spare_19_SDFHx1``  9      127            0
-20     559.548  79.380   12     ``spare_20_SDFHx1``  9      124            0
-21     17.658   110.160  12     ``spare_21_SDFHx1``  8      1098           0
-22     41.850   110.160  12     ``spare_22_SDFHx1``  8      1099           0
-23     78.624   110.160  12     ``spare_23_SDFHx1``  8      1100           0
-24     119.286  110.160  12     ``spare_24_SDFHx1``  8      1102           0
-25     153.144  110.160  12     ``spare_25_SDFHx1``  8      1103           11
-26     186.030  110.160  12     ``spare_26_SDFHx1``  8      1168           14
-27     221.022  109.890  12     ``spare_27_SDFHx1``  8      1411           30
-28     256.716  109.890  12     ``spare_28_SDFHx1``  8      1758           18
-29     288.846  109.890  12     ``spare_29_SDFHx1``  8      2107           30
-30     324.486  109.620  12     ``spare_30_SDFHx1``  9      1247           27
-31     356.400  109.890  12     ``spare_31_SDFHx1``  9      1475           28
-32     391.230  110.160  12     ``spare_32_SDFHx1``  9      1778           17
-33     424.116  110.160  12     ``spare_33_SDFHx1``  9      1823           9
-34     457.974  110.160  12     ``spare_34_SDFHx1``  9      1824           7
-35     498.636  110.160  12     ``spare_35_SDFHx1``  9      3552           0
-36     535.410  110.160  12     ``spare_36_SDFHx1``  9      1832           0
-37     559.440  110.160  12     ``spare_37_SDFHx1``  9      1833           0
-38     17.712   141.210  12     ``spare_38_SDFHx1``  8      3313           0
-39     41.904   141.210  12     ``spare_39_SDFHx1``  8      3312           0
-40     78.678   141.210  12     ``spare_40_SDFHx1``  8      3317           0
-41     119.340  141.210  12     ``spare_41_SDFHx1``  8      3318           0
-42     153.198  141.210  12     ``spare_42_SDFHx1``  8      3321           0
-43     186.084  141.210  12     ``spare_43_SDFHx1``  8      1169           14
-44     220.914  141.210  12     ``spare_44_SDFHx1``  8      3285           26
-45     254.772  141.210  12     ``spare_45_SDFHx1``  8      3500           29
-46     288.630  140.940  12     ``spare_46_SDFHx1``  8      2428           24
-47     322.002  140.940  12     ``spare_47_SDFHx1``  9      2951           24
-48     358.290  140.670  12     ``spare_48_SDFHx1``  9      1967           22
-49     391.230  141.210  12     ``spare_49_SDFHx1``  9      1835           7
-50     424.116  141.210  12     ``spare_50_SDFHx1``  9      3550           0
-51     457.974  141.210  12     ``spare_51_SDFHx1``  9      3551           0
-52     498.636  141.210  12     ``spare_52_SDFHx1``  9      3553           0
-53     535.410  141.210  12     ``spare_53_SDFHx1``  9      1834           0
-54     559.548  141.210  12     ``spare_54_SDFHx1``  9      3557           0
-55     17.658   172.260  12     ``spare_55_SDFHx1``  8      3314           0
-56     51.462   177.390  12     ``spare_56_SDFHx1``  8      3315           0
-57     85.482   177.390  12     ``spare_57_SDFHx1``  8      3316           0
-58     119.286  172.260  12     ``spare_58_SDFHx1``  8      3319           0
-59     153.144  172.260  12     ``spare_59_SDFHx1``  8      3320           0
-60     186.084  172.260  12     ``spare_60_SDFHx1``  8      4327           6
-61     220.914  172.260  12     ``spare_61_SDFHx1``  8      4323           6
-62     254.556  171.990  12     ``spare_62_SDFHx1``  8      4069           25
-63     288.630  172.260  12     ``spare_63_SDFHx1``  8      4062           21
-64     323.460  171.990  12     ``spare_64_SDFHx1``  9      4262           27
-65     357.102  171.990  12     ``spare_65_SDFHx1``  9      3841           28
-66     391.230  172.260  12     ``spare_66_SDFHx1``  9      3750           19
-67     424.116  172.260  12     ``spare_67_SDFHx1``  9      3559           0
-68     457.974  172.260  12     ``spare_68_SDFHx1``  9      3558           0
-69     491.616  177.390  12     ``spare_69_SDFHx1``  9      3554           0
-70     525.474  177.390  12     ``spare_70_SDFHx1``  9      3555           0
-71     559.440  172.260  12     ``spare_71_SDFHx1``  9      3556           0
+0      17.658   17.280   12     ``spare_0_SDFHx1``   8      1              0
+1      559.548  17.280   12     ``spare_1_SDFHx1``   9      2              0
+2      17.712   48.330   12     ``spare_2_SDFHx1``   8      2              0
+3      559.548  48.330   12     ``spare_3_SDFHx1``   9      1              0
+4      17.658   79.380   12     ``spare_4_SDFHx1``   8      3              0
+5      51.570   79.380   12     ``spare_5_SDFHx1``   8      9              2
+6      85.482   79.380   12     ``spare_6_SDFHx1``   8      6              2
+7      119.286  79.380   12     ``spare_7_SDFHx1``   8      50             3
+8      153.144  79.380   12     ``spare_8_SDFHx1``   8      96             8
+9      187.056  79.380   12     ``spare_9_SDFHx1``   8      132            15
+10     220.914  79.380   12     ``spare_10_SDFHx1``  8      233            17
+11     255.312  79.110   12     ``spare_11_SDFHx1``  8      823            20
+12     288.630  79.380   12     ``spare_12_SDFHx1``  8      1212           16
+13     322.974  78.840   12     ``spare_13_SDFHx1``  9      379            18
+14     356.940  79.110   12     ``spare_14_SDFHx1``  9      607            21
+15     390.204  79.380   12     ``spare_15_SDFHx1``  9      95             13
+16     426.006  79.110   12     ``spare_16_SDFHx1``  9      64             12
+17     457.974  79.380   12     ``spare_17_SDFHx1``  9      4              8
+18     491.778  79.380   12     ``spare_18_SDFHx1``  9      3              8
+19     525.474  79.380   12     ``spare_19_SDFHx1``  9      1074           0
+20     559.548  79.380   12     ``spare_20_SDFHx1``  9      1075           0
+21     17.658   110.160  12     ``spare_21_SDFHx1``  8      4              0
+22     41.850   110.160  12     ``spare_22_SDFHx1``  8      2347           0
+23     78.624   110.160  12     ``spare_23_SDFHx1``  8      5              2
+24     119.286  110.160  12     ``spare_24_SDFHx1``  8      51             3
+25     153.144  110.160  12     ``spare_25_SDFHx1``  8      2349           0
+26     186.030  110.160  12     ``spare_26_SDFHx1``  8      195            5
+27     220.914  110.160  12     ``spare_27_SDFHx1``  8      265            14
+28     256.014  109.890  12     ``spare_28_SDFHx1``  8      2162           18
+29     290.196  109.890  12     ``spare_29_SDFHx1``  8      1369           24
+30     323.460  109.620  12     ``spare_30_SDFHx1``  9      1417           21
+31     357.210  109.890  12     ``spare_31_SDFHx1``  9      1238           19
+32     391.230  110.160  12     ``spare_32_SDFHx1``  9      1010           14
+33     424.116  110.160  12     ``spare_33_SDFHx1``  9      1078           14
+34     457.974  110.160  12     ``spare_34_SDFHx1``  9      1073           6
+35     498.636  110.160  12     ``spare_35_SDFHx1``  9      2440           0
+36     535.410  110.160  12     ``spare_36_SDFHx1``  9      1077           0
+37     559.440  110.160  12     ``spare_37_SDFHx1``  9      1076           0
+38     17.712   141.210  12     ``spare_38_SDFHx1``  8      4131           0
+39     41.904   141.210  12     ``spare_39_SDFHx1``  8      4132           0
+40     78.678   141.210  12     ``spare_40_SDFHx1``  8      4128           0
+41     119.340  141.210  12     ``spare_41_SDFHx1``  8      2348           0
+42     153.198  141.210  12     ``spare_42_SDFHx1``  8      2350           0
+43     186.084  141.210  12     ``spare_43_SDFHx1``  8      2351           0
+44     220.914  141.210  12     ``spare_44_SDFHx1``  8      4125           0
+45     254.772  141.210  12     ``spare_45_SDFHx1``  8      2594           19
+46     288.738  140.940  12     ``spare_46_SDFHx1``  8      3156           21
+47     322.326  141.210  12     ``spare_47_SDFHx1``  9      3053           16
+48     356.346  140.940  12     ``spare_48_SDFHx1``  9      2760           18
+49     391.230  141.210  12     ``spare_49_SDFHx1``  9      3746           19
+50     424.116  141.210  12     ``spare_50_SDFHx1``  9      3828           0
+51     457.974  141.210  12     ``spare_51_SDFHx1``  9      2439           0
+52     498.636  141.210  12     ``spare_52_SDFHx1``  9      3831           0
+53     535.410  141.210  12     ``spare_53_SDFHx1``  9      2441           0
+54     559.548  141.210  12     ``spare_54_SDFHx1``  9      3832           0
+55     17.658   172.260  12     ``spare_55_SDFHx1``  8      4130           0
+56     51.462   177.390  12     ``spare_56_SDFHx1``  8      4129           0
+57     85.482   177.390  12     ``spare_57_SDFHx1``  8      4133           0
+58     119.286  172.260  12     ``spare_58_SDFHx1``  8      4134           0
+59     153.144  172.260  12     ``spare_59_SDFHx1``  8      4127           0
+60     186.030  172.260  12     ``spare_60_SDFHx1``  8      4126           0
+61     220.860  172.260  12     ``spare_61_SDFHx1``  8      4135           9
+62     256.338  171.720  12     ``spare_62_SDFHx1``  8      3974           19
+63     288.630  172.260  12     ``spare_63_SDFHx1``  8      3596           17
+64     322.488  172.260  12     ``spare_64_SDFHx1``  9      3394           17
+65     356.130  171.990  12     ``spare_65_SDFHx1``  9      4014           16
+66     391.230  172.260  12     ``spare_66_SDFHx1``  9      3810           4
+67     424.116  172.260  12     ``spare_67_SDFHx1``  9      3827           12
+68     457.974  172.260  12     ``spare_68_SDFHx1``  9      3829           0
+69     491.778  177.390  12     ``spare_69_SDFHx1``  9      3830           0
+70     525.474  177.390  12     ``spare_70_SDFHx1``  9      3834           0
+71     559.440  172.260  12     ``spare_71_SDFHx1``  9      3833           0
 =====  =======  =======  =====  ===================  =====  =============  =======================
 
 4 Supply and power
@@ -685,14 +695,15 @@ Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other
 The block has one supply pair, VDD and VSS, at 0.7 V typical and 0.63 V at
 the slow corner. The chip's bumps land on the top's supply pins, which are
 M9 straps running from the south to the north core edge. The supply pins
-of both levels are listed below. The top's M7 straps join the partitions'
-M6 pins, which is the only feed of a partition's grid.
+of both levels in the build at ``bb726e2`` are listed below. The top's M7
+straps join the partitions' M6 pins, which is the only feed of a
+partition's grid.
 
 =========  ========  =====  ==============  =========  ==========  ================
 Level      Nets      Layer  Straps per net  Direction  Width (um)  Least pitch (um)
 =========  ========  =====  ==============  =========  ==========  ================
 top        VDD, VSS  M9     27              upright    1.600       21.600
-partition  VDD, VSS  M6     14              level      0.288       2.700
+partition  VDD, VSS  M6     13              level      0.288       2.700
 =========  ========  =====  ==============  =========  ==========  ================
 
 Each VSS strap of the top runs 3.2 um west of a VDD strap. The partition's
@@ -724,7 +735,7 @@ on M6. The drop in the chip's bumps and package is therefore not part of
 these figures. The limit of 3% per rail is shared as 1.0% for the
 partition and 2.0% for the top, because the partition's grid is fed from
 the top's and their drops add (*Dongying-SRE specification*, section
-8.10). The figures are listed below (release run).
+8.10). The figures are listed below (release run of release 1.0).
 
 =========  ===========  ===========================  ==================================
 Level      Limit        Static IR drop               Power, workload at TT
@@ -751,10 +762,11 @@ The sign-off and the project's own checks leave out the items below.
 Item                                State
 ==================================  ==============================================================
 DRC                                 The kit has no sign-off deck. The deck runs on the windows
-                                    that sign-off draws, 36 of the partition's 91 and 236 of the
-                                    top's 1,180. Markers in rules that stock blocks break too are
-                                    not judged (15,076 and 146,098 in the release run). The SRAM
-                                    macros have no layout and enter DRC as their LEF pins.
+                                    that sign-off draws, which in the release run of release
+                                    1.0 were 36 of the partition's 91 and 236 of the top's
+                                    1,180. Markers in rules that stock blocks break too are not
+                                    judged (15,076 and 146,098 in that run). The SRAM macros
+                                    have no layout and enter DRC as their LEF pins.
 SRAM views                          Typical only. The macros are timed with 10% derate at every
                                     corner, and their power rests on the ``macro_mw`` estimates.
 Capture                             No capture mode is timed. Test mode with ``scan_en`` low is
@@ -770,10 +782,11 @@ Clock trees at FF                   Core and lane trees were measured flat at SS
                                     which ends at the partitions' clock pins.
 Crosstalk                           Not included in the project's own timing checks.
 Release 2.0                         The release run has not been made. The tables of sections
-                                    2.3, 3.2 and 3.3 come from the build of the main line and
-                                    the layout flow's own reports. Of the project's checks,
-                                    only the scan shift check and the floorplan check are
-                                    quoted here for that build.
+                                    1, 2.3, 3.2, 3.3 and 4.1 come from the build of the main
+                                    line at ``bb726e2`` and the layout flow's own reports. Of
+                                    the project's checks, only the scan shift check and the
+                                    floorplan check are quoted, for the earlier build at
+                                    ``6aae2ee``, and none for the build at ``bb726e2``.
 Spare cells                         No change has yet been made with a spare cell.
 Chip supply                         The IR figures start at the top's M9 pins, and the two
                                     levels' drops are added, not solved as one grid.
@@ -919,7 +932,7 @@ corner with the setup and hold margin, the insertion of the lane clock and
 the skew over the lane's capture registers. ``make handoff`` runs the
 check on the netlists and parasitics of the sign-off run, copies the
 report and gives the check's verdict in the manifest. In the release run
-the check passed with the worst figures below.
+of release 1.0 the check passed with the worst figures below.
 
 ==========================  ==========  =================
 Figure                      Value       Lanes
@@ -940,11 +953,11 @@ work tree differs from it, the verdict and time of each level's sign-off
 report in ``build/signoff`` and whether that run read the handed-off
 ``final.def`` and ``final.gds``, and the verdicts of the view and lane
 checks. Its script fails when a file is missing or the lane report lacks a
-lane at SS or FF (``make handoff-manifest-bad``). In the release run
-``make handoff`` ran on the build of a clean checkout, after ``make
-signoff``. Its manifest gives the commit as dirty, because ``--record``
-had renewed ``runs/signoff.csv`` in that tree, and gives both levels' GDS
-and DEF as the ones that sign-off read.
+lane at SS or FF (``make handoff-manifest-bad``). In the release run of
+release 1.0 ``make handoff`` ran on the build of a clean checkout, after
+``make signoff``. Its manifest gives the commit as dirty, because
+``--record`` had renewed ``runs/signoff.csv`` in that tree, and gives both
+levels' GDS and DEF as the ones that sign-off read.
 
 7 Release 1.1
 =============
