@@ -106,6 +106,9 @@ into ``u_channel0`` to ``u_channel3``. Insertion and skew are taken as for
 the lanes, over every register clocked by ``core_clk``, from the top's
 clock pin. Skew is reported for the top's own registers, for each
 partition and for all of them together. Macro clock pins are left out.
+Registers behind a clock gate count like any other, since the timer
+carries ``core_clk`` through the gates in functional mode, and so do the
+spare flops.
 
 2.3 Gray pointer buses
 ----------------------

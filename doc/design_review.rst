@@ -12,7 +12,8 @@ the plan. They worked concrete cases through it and reported only the
 faults they could show. A second reading of the plan found four more cases.
 The plan of release 1.1, the event mask, was reviewed in the same way
 against the requirements, the released interface definition and the RTL,
-and gave five findings (section 4). Every fix is part of the
+and gave five findings (section 4). The plan of release 2.0 gave two
+(section 5). Every fix is part of the
 *Dongying-SRE specification* and the *Dongying-SRE interface definition*.
 
 The covering runs are the testbench runs named in section 10 of the
@@ -310,3 +311,49 @@ The findings of the review of the event mask are listed below.
      - the frozen check of the sign-off run ``sre_top_eco``, with the ECO
        stage's rule on replaced instances. This covered release 1.1 at its
        commit ``614d314``. Release 2.0 has no functional ECO.
+
+5 Findings of the review of release 2.0
+=======================================
+
+The plan of release 2.0 (clock gating, chains by clock leaf and spare
+cells) was reviewed in the same way, and gave the two findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - A gate taken as a plain sink of the tree leaves its registers one
+       gate delay (80 to 110 ps at SS) behind the free ones, which breaks
+       the skew budgets of 80 ps in a partition and 100 ps across the
+       hierarchy, costs hold at FF on every path into a late group, and
+       lets hold repair add back the buffers that the release removes. A
+       small gate into a wide group also breaks the 60 ps clock slew limit.
+     - high
+     - Every gated branch is balanced with the free leaves, the gate tapped
+       high enough in the tree, and its drive chosen per group. The
+       insertion, skew and hold budgets are derived with the gate delay
+       counted, a partition trial up to the tree decides the method before
+       the top is built, every core register counts in the own clock
+       checks, and the clock stage stops on a partition skew over 80 ps.
+     - the partition trial and budgets (*Dongying-SRE specification*,
+       section 13.1), the flow's report of gated and free registers, the
+       own core clock check, and the slack and clocks checks of sign-off
+       at both levels
+   * - R21
+     - A spare flop that is tied but on no chain makes the scan-shift
+       check count more scan flops in the netlist than on the chains, and
+       the floorplan check in CI find scan inputs that no chain drives.
+     - medium
+     - Each spare flop is clocked from its nearest core leaf, has its data
+       input tied low, and is stitched into the nearest core chain by the
+       re-stitch, so it counts in the chain lengths.
+     - the scan-shift check on every chain, whose faulty case holds a
+       spare flop on no chain, and the floorplan check in CI, whose faulty
+       case holds a spare flop without scan enable and one with its data
+       input open
