@@ -20,28 +20,60 @@ set violations [finish_route]
 puts "Detailed route: $violations violations left"
 
 # A marker that the router's own rounds leave is cleared by routing its nets
-# again from scratch around the rest, with another seed
-proc nets_in_report {report} {
+# again around the rest, with another seed. From the second round the nets
+# whose wires pass near the marker are routed again too, since a fixed
+# neighbour can leave a marker's own net no legal way.
+proc markers_in_report {report} {
   set nets {}
+  set boxes {}
   set file [open $report r]
   foreach line [split [read $file] \n] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] { lappend nets $name }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
   }
   close $file
-  return [lsort -unique $nets]
+  return [list [lsort -unique $nets] $boxes]
+}
+
+proc nets_near {boxes distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set wire_box [$wire getBBox]
+    if {$wire_box eq "NULL" || $wire_box eq ""} { continue }
+    foreach box $boxes {
+      lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+      set reach [expr {round($distance * $dbu)}]
+      if {[$wire_box xMin] <= $x2 + $reach && [$wire_box xMax] >= $x1 - $reach &&
+          [$wire_box yMin] <= $y2 + $reach && [$wire_box yMax] >= $y1 - $reach} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
 }
 
 set reroute_round 0
-while {$violations > 0 && $reroute_round < 2} {
+while {$violations > 0 && $reroute_round < 3} {
   incr reroute_round
   detailed_route -check_only -output_drc $stage_dir/drc_left.rpt -verbose 0
-  set nets [nets_in_report $stage_dir/drc_left.rpt]
+  lassign [markers_in_report $stage_dir/drc_left.rpt] nets boxes
   if {![llength $nets]} { break }
+  if {$reroute_round > 1} {
+    set nets [lsort -unique [concat $nets [nets_near $boxes [expr {$reroute_round - 1}]]]]
+  }
   foreach name $nets {
     set net [[ord::get_db_block] findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "Detailed route: round $reroute_round routes [llength $nets] nets again: $nets"
+  puts "Detailed route: round $reroute_round routes [llength $nets] nets again: [lrange $nets 0 9]"
   detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -or_seed $reroute_round -verbose 1
   set violations [finish_route]
