@@ -1344,3 +1344,30 @@ Top        575.7 x 185.8 um    17 x 6       72      864
 At the top, 30 squares lie over the partitions and the channels between
 them and get no group. The design holds 4 x 8 + 72 = 104 groups, with
 1,248 spare cells and 104 spare flops.
+
+13.4 Cell count
+---------------
+
+The placed cells of each level, spare cells counted apart, are listed
+below against release 1.1 and the plan. The figures of release 2.0 are
+those of the final stage of its release run at commit ``0d6a93c``, without
+taps and fillers.
+
+=======================  ===============  ===============  ==========
+Count                    Release 1.1      Release 2.0      Plan
+=======================  ===============  ===============  ==========
+Partition, each          18,503           16,261           22,000
+Top's own cells          49,342           37,985           19,000
+Design                   123,354          103,029          107,000
+Spare cells, design      none             1,248            none
+=======================  ===============  ===============  ==========
+
+Most of the saving is in hold buffers and feedback gates. At the top the
+chains of hold buffers that end on a scan input fell from 3,622 (3,841
+buffers) to 322 (575 buffers) once the chains ran by clock leaf and the
+scan inputs were repaired with a margin of their own, and the flops that
+hold their value through a feedback gate fell from 4,855 to 732. The
+partition's fell from 161 chains to 28 and from 1,591 flops to 296. The
+hold buffers that remain are mostly those of the SRAM inputs (section
+8.9). The design is now 3.7%
+under the planned 107,000 cells, or 2.5% under with the spare cells.
