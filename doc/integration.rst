@@ -23,11 +23,10 @@ RTL is smaller, so the partition outline of release 2.0 measures 120.906 x
 um. The places of the partitions, the lane pins of both levels, the
 partition's supply straps and its M6 bands have moved with it. The top's
 outline, its other pins and the places of its banks are those of release
-1.0. The release run of release 2.0 has not been made. The tables of
-sections 1, 2.3, 3.2, 3.3 and 4.1, and the figures that the text takes
-from them, were printed by ``scripts/integration_tables.py`` from the
-build of the main line at commit ``bb726e2``, which the release run is
-expected to reproduce.
+1.0. The tables of sections 1, 2.3, 3.2, 3.3 and 4.1, and the figures
+that the text takes from them, were printed by
+``scripts/integration_tables.py`` from the routed layouts of the release
+run of release 2.0, built from a clean checkout of commit ``0d6a93c``.
 
 The other figures have not been measured on release 2.0 and are kept as
 the record of releases 1.0 and 1.1. Release 1.1 adds the event mask of the
@@ -37,8 +36,8 @@ the pins and every placed cell of release 1.0, and its changes of the top
 are given in section 7. Release 1.0 is commit ``628be50``. Its release
 run, a ``make signoff`` from a clean checkout that gave SIGNOFF PASS for
 both levels with every own check passing and the release bars met, gave
-the figures of sections 2 to 6 unless the text names release 1.1 or the
-build of release 2.0. Its layouts are the same as those of the earlier run
+the figures of sections 2 to 6 unless the text names release 1.1 or
+release 2.0. Its layouts are the same as those of the earlier run
 at ``5798185``, whose figures it repeated. The release run of release 1.1
 is recorded in ``runs/release_1.1.rst``.
 
@@ -49,9 +48,9 @@ is recorded in ``runs/release_1.1.rst``.
 -----------
 
 The two levels are listed below. Outlines and positions in this section
-were read from the routed layouts of the build at commit ``bb726e2`` by
-``scripts/integration_tables.py``, which also prints the supply pins of
-section 4.1 and the tables of sections 2.3, 3.2 and 3.3.
+were read from the routed layouts of the release run at commit
+``0d6a93c`` by ``scripts/integration_tables.py``, which also prints the
+supply pins of section 4.1 and the tables of sections 2.3, 3.2 and 3.3.
 
 ===============  =================  ===========  ==============  ===========  =================================
 Level            Die (um)           Core margin  Signal routing  Supply pins  Macros
@@ -68,8 +67,8 @@ pass over the block.
 
 The macros of the top are placed as listed below, each at the lower left
 corner of its placed outline. The partitions stand in channel order from
-the west, in a row along the south edge with channels of 11.958 to 12.006
-um, raised by eleven rows that hold the top's lane port buffers. The banks
+the west, in a row along the south edge with channels of 11.718 um,
+raised by eleven rows that hold the top's lane port buffers. The banks
 stand in four mirrored pairs about 12.8 um below the north core edge. The
 west bank of each pair is mirrored (``FN``), so that the pin edges of both
 banks face the crossbar logic in the 20 um gap between them.
@@ -77,10 +76,10 @@ banks face the crossbar logic in the 20 um gap between them.
 ==================================  ===============  =======  ======  ===========
 Instance                            Master           x (um)   y (um)  Orientation
 ==================================  ===============  =======  ======  ===========
-u_channel0                          sre_channel      32.688   5.136   N
-u_channel1                          sre_channel      165.600  5.136   N
-u_channel2                          sre_channel      298.464  5.136   N
-u_channel3                          sre_channel      431.376  5.136   N
+u_channel0                          sre_channel      33.264   5.136   N
+u_channel1                          sre_channel      165.888  5.136   N
+u_channel2                          sre_channel      298.512  5.136   N
+u_channel3                          sre_channel      431.136  5.136   N
 g_bank[0].u_bank_slice.u_ram.u_ram  fakeram_256x128  47.402   91.152  FN
 g_bank[1].u_bank_slice.u_ram.u_ram  fakeram_256x128  84.122   91.152  N
 g_bank[2].u_bank_slice.u_ram.u_ram  fakeram_256x128  191.325  91.152  FN
@@ -109,22 +108,22 @@ from bit 0 upwards.
 ==========  =====  =====  =====  =========  =======  ==========  ================
 Pins        Count  Edge   Layer  From (um)  To (um)  Pitch (um)  Note
 ==========  =====  =====  =====  =========  =======  ==========  ================
-Lane 0      70     south  M5     41.964     55.212   0.192       clock at 48.684
-Lane 1      70     south  M5     71.676     84.924   0.192       clock at 78.396
-Lane 2      70     south  M5     101.340    114.588  0.192       clock at 108.060
-Lane 3      70     south  M5     131.052    144.300  0.192       clock at 137.772
-Lane 4      70     south  M5     174.876    188.124  0.192       clock at 181.596
-Lane 5      70     south  M5     204.588    217.836  0.192       clock at 211.308
-Lane 6      70     south  M5     234.252    247.500  0.192       clock at 240.972
-Lane 7      70     south  M5     263.964    277.212  0.192       clock at 270.684
-Lane 8      70     south  M5     307.740    320.988  0.192       clock at 314.460
-Lane 9      70     south  M5     337.452    350.700  0.192       clock at 344.172
-Lane 10     70     south  M5     367.116    380.364  0.192       clock at 373.836
-Lane 11     70     south  M5     396.828    410.076  0.192       clock at 403.548
-Lane 12     70     south  M5     440.652    453.900  0.192       clock at 447.372
-Lane 13     70     south  M5     470.364    483.612  0.192       clock at 477.084
-Lane 14     70     south  M5     500.028    513.276  0.192       clock at 506.748
-Lane 15     70     south  M5     529.740    542.988  0.192       clock at 536.460
+Lane 0      70     south  M5     42.540     55.788   0.192       clock at 49.260
+Lane 1      70     south  M5     72.252     85.500   0.192       clock at 78.972
+Lane 2      70     south  M5     101.916    115.164  0.192       clock at 108.636
+Lane 3      70     south  M5     131.628    144.876  0.192       clock at 138.348
+Lane 4      70     south  M5     175.164    188.412  0.192       clock at 181.884
+Lane 5      70     south  M5     204.876    218.124  0.192       clock at 211.596
+Lane 6      70     south  M5     234.540    247.788  0.192       clock at 241.260
+Lane 7      70     south  M5     264.252    277.500  0.192       clock at 270.972
+Lane 8      70     south  M5     307.788    321.036  0.192       clock at 314.508
+Lane 9      70     south  M5     337.500    350.748  0.192       clock at 344.220
+Lane 10     70     south  M5     367.164    380.412  0.192       clock at 373.884
+Lane 11     70     south  M5     396.876    410.124  0.192       clock at 403.596
+Lane 12     70     south  M5     440.412    453.660  0.192       clock at 447.132
+Lane 13     70     south  M5     470.124    483.372  0.192       clock at 476.844
+Lane 14     70     south  M5     499.788    513.036  0.192       clock at 506.508
+Lane 15     70     south  M5     529.500    542.748  0.192       clock at 536.220
 Command     66     north  M5     231.852    269.292  0.576
 Status      34     north  M5     269.868    288.876  0.576
 Core reset  1      north  M5     289.452    289.452  -
@@ -168,9 +167,9 @@ over the length of all band tracks.
 ================  ================  ======  ================  =========
 Partition y (um)  Top y (um)        Tracks  Top M6 wire (um)  Track use
 ================  ================  ======  ================  =========
-6.840 to 13.680   11.976 to 18.816  107     4,364             8.4%
-27.360 to 34.765  32.496 to 39.901  115     1,448             2.6%
-47.393 to 54.720  52.529 to 59.856  114     1,442             2.6%
+6.840 to 13.680   11.976 to 18.816  107     4,621             8.9%
+27.360 to 34.765  32.496 to 39.901  115     1,657             3.0%
+47.393 to 54.720  52.529 to 59.856  114     1,843             3.3%
 ================  ================  ======  ================  =========
 
 The bands belong to the top's routing. The chip cannot use them, because
@@ -299,15 +298,15 @@ The tree builder balances each gated branch against the free registers of
 its level (*Dongying-SRE specification*, section 13.1). The arrivals below
 are the latest clock arrival at each register at SS from the level's own
 clock pin, with the layout flow's extraction, as the flow's report of gated
-and free registers gives them for the build at commit ``bb726e2``. The
-free registers include the spare flops of section 3.3. In the partition
-the 28 gates cover 2,116 registers, and all 3,669 core registers arrive
-within 170.8 to 193.0 ps, a skew of 22.2 ps. At the top the 32 gates cover
-4,440 of its own 8,674 core registers, which arrive within 496.9 to 539.2
-ps of the top's clock pin, a skew of 42.3 ps. These figures leave out the
-partitions' registers as seen from the top. The flat core clock check
-(*Dongying-SRE own checks*, section 2.2), which counts them, has not been
-run on this build.
+and free registers gives them for the release run at commit ``0d6a93c``.
+The free registers include the spare flops of section 3.3. In the
+partition the 28 gates cover 2,116 registers, and all 3,669 core registers
+arrive within 170.8 to 193.0 ps, a skew of 22.2 ps. At the top the 32
+gates cover 4,440 of its own 8,674 core registers, which arrive within
+497.3 to 540.7 ps of the top's clock pin, a skew of 43.4 ps. These figures
+leave out the partitions' registers as seen from the top. The flat core
+clock check (*Dongying-SRE own checks*, section 2.2), which counts them, is
+not quoted for the release run.
 
 The gates of the partition are listed below. Each of the four lanes has
 five gates.
@@ -351,39 +350,39 @@ The gates of the top are listed below.
 ===========================================  =================  =========  ==================
 Gate instance                                Cell               Registers  Arrival at SS (ps)
 ===========================================  =================  =========  ==================
-``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         522.5 to 524.1
-``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         525.4 to 526.7
-``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        527.8 to 535.8
-``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        526.6 to 534.2
-``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        527.3 to 535.8
-``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        528.6 to 535.7
-``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        530.4 to 537.9
-``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        525.7 to 533.7
-``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.1 to 533.0
-``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.8 to 528.0
-``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.0 to 527.6
-``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         526.2 to 527.5
-``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         522.7 to 524.7
-``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         525.4 to 527.1
-``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         523.4 to 525.4
-``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.8 to 527.9
-``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.7 to 528.0
-``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.0 to 527.6
-``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.3 to 529.7
-``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.0 to 529.2
-``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.6 to 527.9
-``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.7 to 528.5
-``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        525.1 to 528.0
-``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.9 to 539.2
-``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.9 to 534.8
-``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.4 to 533.4
-``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.6 to 531.2
-``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.8 to 531.2
-``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.4 to 534.5
-``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.0 to 533.0
-``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        527.4 to 532.3
-``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        523.4 to 526.4
-free registers                               -                  4,234      496.9 to 533.7
+``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         520.8 to 522.4
+``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         531.4 to 532.2
+``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        518.3 to 534.4
+``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        522.0 to 532.4
+``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        522.5 to 530.8
+``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        523.2 to 536.3
+``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        523.1 to 535.2
+``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.0 to 530.0
+``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.2 to 526.4
+``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.5 to 527.9
+``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.5 to 535.9
+``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         531.1 to 532.4
+``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         531.3 to 532.5
+``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         530.5 to 532.3
+``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         530.6 to 532.8
+``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        527.8 to 531.1
+``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.6 to 529.4
+``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.4 to 535.8
+``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.1 to 535.8
+``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.0 to 529.1
+``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.9 to 531.2
+``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.5 to 532.6
+``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.7 to 530.2
+``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.5 to 530.4
+``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        515.3 to 521.8
+``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.0 to 526.0
+``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        517.3 to 529.4
+``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        519.4 to 531.0
+``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        525.5 to 540.7
+``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.8 to 532.2
+``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.8 to 533.7
+``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        527.1 to 529.1
+free registers                               -                  4,234      497.3 to 534.7
 ===========================================  =================  =========  ==================
 
 3 Reset, test and spare cells
@@ -429,8 +428,8 @@ placement. The chain count, the lockup latches, the scan ports and the
 order of synchronizer stages are those of release 1.0.
 
 The ten chains of the top are listed below, counted from the stitch lists
-of the build at commit ``bb726e2``. The flop counts include the spare
-flops of section 3.3.
+of the release run at commit ``0d6a93c``. The flop counts include the
+spare flops of section 3.3.
 
 ===========  ===============================  =====  =====  =======  ============
 Chains       Clock tree while shifting        Flops  Spare  Lockup   Output
@@ -441,20 +440,20 @@ Chains       Clock tree while shifting        Flops  Spare  Lockup   Output
 1, 3, 5, 7   lane trees of ``u_channelp``,    328    0      3        not inverted
              chain 2p+1, lanes 0 to 3 in
              order, 82 flops each
-8            core tree of the top, the west   4,346  38     0        not inverted
+8            core tree of the top, the west   4,332  38     0        not inverted
              part of its own flops
-9            core tree of the top, the east   4,320  34     0        not inverted
+9            core tree of the top, the east   4,334  34     0        not inverted
              part of its own flops
 ===========  ===============================  =====  =====  =======  ============
 
 Chains 8 and 9 divide the top's flops between whole leaves, at the cut
 that makes their lengths nearest equal. The block holds 24,614 scan
 flops, 104 of them spare. The scan shift check (*Dongying-SRE own checks*,
-section 2.8) has not been run on this build. Run outside sign-off on the
-routed netlists of the earlier build at commit ``6aae2ee``, whose chains 8
-and 9 held 4,327 and 4,339 flops and the other chains those listed above,
-it shifted a pattern through all ten chains and found every spare flop on
-a chain.
+section 2.8) is not quoted for the release run. Run outside sign-off on
+the routed netlists of the earlier build at commit ``6aae2ee``, whose
+chains 8 and 9 held 4,327 and 4,339 flops and the other chains those
+listed above, it shifted a pattern through all ten chains and found every
+spare flop on a chain.
 
 The chain lengths of the earlier releases are listed below. They come from
 the routed layouts of their release runs, and the scan shift check of the
@@ -462,12 +461,12 @@ release 1.0 run counted the same 24,505 scan flops.
 
 ===========  ===========  ===========  ===============
 Chains       Release 1.0  Release 1.1  Release 2.0
-                                       (``bb726e2``)
+                                       (``0d6a93c``)
 ===========  ===========  ===========  ===============
 0, 2, 4, 6   3,651        3,651        3,659
 1, 3, 5, 7   328          328          328
-8            4,294        4,299        4,346
-9            4,295        4,295        4,320
+8            4,294        4,299        4,332
+9            4,295        4,295        4,334
 All          24,505       24,510       24,614
 ===========  ===========  ===========  ===============
 
@@ -485,8 +484,8 @@ asynchronously and are not scan flops, and neither are the release flops of
 the reset synchronizers.
 
 The chains are shifted with the ports set as listed below. A full load
-takes as many scan clock cycles as the longest chain has flops: 4,346 in
-the build of release 2.0 (43.5 us at 100 MHz), 4,295 in release 1.0 and
+takes as many scan clock cycles as the longest chain has flops: 4,334 in
+the build of release 2.0 (43.3 us at 100 MHz), 4,295 in release 1.0 and
 4,299 in release 1.1.
 
 =================================  ===============================================
@@ -529,13 +528,13 @@ From release 2.0 each level carries groups of spare cells for metal-only
 changes (*Dongying-SRE specification*, section 13.3). The groups stand on
 a grid of 35 um pitch over the standard-cell area of their level, 8 in the
 partition and 72 in the top's own area, so that every logic cell has a
-group within 25 um. The floorplan check has not been run on the build at
-commit ``bb726e2``. On the placed layouts of the earlier build at
-``6aae2ee`` it found every logic cell within 20.8 um of a group in the
-partition and within 22.9 um at the top. Each partition instance carries
-the partition's eight groups, so the block holds 104 groups with 1,248
-spare cells. The cells of one group are listed below, where ``<g>`` is the
-index of the group within its level.
+group within 25 um. The floorplan check is not quoted for the release
+run. On the placed layouts of the earlier build at ``6aae2ee`` it found
+every logic cell within 20.8 um of a group in the partition and within
+22.9 um at the top. Each partition instance carries the partition's eight
+groups, so the block holds 104 groups with 1,248 spare cells. The cells
+of one group are listed below, where ``<g>`` is the index of the group
+within its level.
 
 ===================  =====  ================================================
 Master               Count  Instance names
@@ -574,21 +573,22 @@ once and appears in all four partition instances, so it must serve all
 four channels.
 
 Most spare flops share their leaf with core registers, and in the
-partition every one does. At the top, 35 spare flops, mostly of the groups
+partition every one does. At the top, 42 spare flops, mostly of the groups
 near the west and east ends where the top has few registers of its own,
-hang on 22 leaf buffers that clock only spare flops, one to three to a
+hang on 27 leaf buffers that clock only spare flops, one to three to a
 leaf.
 
 The groups of each level are listed below. The place is the origin of the
 group's lower-left cell, the west end of its lowest row, in the level's
 own coordinates. The origins of a group's cells span at most 2.4 um in x
-and 0.9 um in y in the partition, and 4.3 um and 1.4 um at the top. The
-place of the spare flop on its chain is counted in flops from the scan
-input, and the last column counts the other clock sinks on the flop's
-leaf. A partition group lies in the top at the place of its partition
-instance plus its own coordinates, since the partitions are placed in
-orientation N. In the build at ``bb726e2`` the partitions stand at y =
-5.136 um and at x = 32.688, 165.600, 298.464 and 431.376 um
+and 0.9 um in y in the partition, and 5.9 um and 1.4 um at the top, except
+in group 71 of the top, whose spare flop stands 11.9 um west of the
+group's other cells. The place of the spare flop on its chain is counted
+in flops from the scan input, and the last column counts the other clock
+sinks on the flop's leaf. A partition group lies in the top at the place
+of its partition instance plus its own coordinates, since the partitions
+are placed in orientation N. In the release run the partitions stand at
+y = 5.136 um and at x = 33.264, 165.888, 298.512 and 431.136 um
 (``u_channel0`` to ``u_channel3``), and chain 0 of the partition in
 ``u_channelp`` is chain 2p of the top.
 
@@ -612,78 +612,78 @@ The 72 groups of the top are listed below.
 =====  =======  =======  =====  ===================  =====  =============  =======================
 Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other sinks on its leaf
 =====  =======  =======  =====  ===================  =====  =============  =======================
-0      17.658   17.280   12     ``spare_0_SDFHx1``   8      1              0
-1      559.548  17.280   12     ``spare_1_SDFHx1``   9      2              0
-2      17.712   48.330   12     ``spare_2_SDFHx1``   8      2              0
-3      559.548  48.330   12     ``spare_3_SDFHx1``   9      1              0
-4      17.658   79.380   12     ``spare_4_SDFHx1``   8      3              0
-5      51.570   79.380   12     ``spare_5_SDFHx1``   8      9              2
-6      85.482   79.380   12     ``spare_6_SDFHx1``   8      6              2
-7      119.286  79.380   12     ``spare_7_SDFHx1``   8      50             3
-8      153.144  79.380   12     ``spare_8_SDFHx1``   8      96             8
-9      187.056  79.380   12     ``spare_9_SDFHx1``   8      132            15
-10     220.914  79.380   12     ``spare_10_SDFHx1``  8      233            17
-11     255.312  79.110   12     ``spare_11_SDFHx1``  8      823            20
-12     288.630  79.380   12     ``spare_12_SDFHx1``  8      1212           16
-13     322.974  78.840   12     ``spare_13_SDFHx1``  9      379            18
-14     356.940  79.110   12     ``spare_14_SDFHx1``  9      607            21
-15     390.204  79.380   12     ``spare_15_SDFHx1``  9      95             13
-16     426.006  79.110   12     ``spare_16_SDFHx1``  9      64             12
-17     457.974  79.380   12     ``spare_17_SDFHx1``  9      4              8
-18     491.778  79.380   12     ``spare_18_SDFHx1``  9      3              8
-19     525.474  79.380   12     ``spare_19_SDFHx1``  9      1074           0
-20     559.548  79.380   12     ``spare_20_SDFHx1``  9      1075           0
-21     17.658   110.160  12     ``spare_21_SDFHx1``  8      4              0
-22     41.850   110.160  12     ``spare_22_SDFHx1``  8      2347           0
-23     78.624   110.160  12     ``spare_23_SDFHx1``  8      5              2
-24     119.286  110.160  12     ``spare_24_SDFHx1``  8      51             3
-25     153.144  110.160  12     ``spare_25_SDFHx1``  8      2349           0
-26     186.030  110.160  12     ``spare_26_SDFHx1``  8      195            5
-27     220.914  110.160  12     ``spare_27_SDFHx1``  8      265            14
-28     256.014  109.890  12     ``spare_28_SDFHx1``  8      2162           18
-29     290.196  109.890  12     ``spare_29_SDFHx1``  8      1369           24
-30     323.460  109.620  12     ``spare_30_SDFHx1``  9      1417           21
-31     357.210  109.890  12     ``spare_31_SDFHx1``  9      1238           19
-32     391.230  110.160  12     ``spare_32_SDFHx1``  9      1010           14
-33     424.116  110.160  12     ``spare_33_SDFHx1``  9      1078           14
-34     457.974  110.160  12     ``spare_34_SDFHx1``  9      1073           6
-35     498.636  110.160  12     ``spare_35_SDFHx1``  9      2440           0
-36     535.410  110.160  12     ``spare_36_SDFHx1``  9      1077           0
-37     559.440  110.160  12     ``spare_37_SDFHx1``  9      1076           0
-38     17.712   141.210  12     ``spare_38_SDFHx1``  8      4131           0
-39     41.904   141.210  12     ``spare_39_SDFHx1``  8      4132           0
-40     78.678   141.210  12     ``spare_40_SDFHx1``  8      4128           0
-41     119.340  141.210  12     ``spare_41_SDFHx1``  8      2348           0
-42     153.198  141.210  12     ``spare_42_SDFHx1``  8      2350           0
-43     186.084  141.210  12     ``spare_43_SDFHx1``  8      2351           0
-44     220.914  141.210  12     ``spare_44_SDFHx1``  8      4125           0
-45     254.772  141.210  12     ``spare_45_SDFHx1``  8      2594           19
-46     288.738  140.940  12     ``spare_46_SDFHx1``  8      3156           21
-47     322.326  141.210  12     ``spare_47_SDFHx1``  9      3053           16
-48     356.346  140.940  12     ``spare_48_SDFHx1``  9      2760           18
-49     391.230  141.210  12     ``spare_49_SDFHx1``  9      3746           19
-50     424.116  141.210  12     ``spare_50_SDFHx1``  9      3828           0
-51     457.974  141.210  12     ``spare_51_SDFHx1``  9      2439           0
-52     498.636  141.210  12     ``spare_52_SDFHx1``  9      3831           0
-53     535.410  141.210  12     ``spare_53_SDFHx1``  9      2441           0
-54     559.548  141.210  12     ``spare_54_SDFHx1``  9      3832           0
-55     17.658   172.260  12     ``spare_55_SDFHx1``  8      4130           0
-56     51.462   177.390  12     ``spare_56_SDFHx1``  8      4129           0
-57     85.482   177.390  12     ``spare_57_SDFHx1``  8      4133           0
-58     119.286  172.260  12     ``spare_58_SDFHx1``  8      4134           0
-59     153.144  172.260  12     ``spare_59_SDFHx1``  8      4127           0
-60     186.030  172.260  12     ``spare_60_SDFHx1``  8      4126           0
-61     220.860  172.260  12     ``spare_61_SDFHx1``  8      4135           9
-62     256.338  171.720  12     ``spare_62_SDFHx1``  8      3974           19
-63     288.630  172.260  12     ``spare_63_SDFHx1``  8      3596           17
-64     322.488  172.260  12     ``spare_64_SDFHx1``  9      3394           17
-65     356.130  171.990  12     ``spare_65_SDFHx1``  9      4014           16
-66     391.230  172.260  12     ``spare_66_SDFHx1``  9      3810           4
-67     424.116  172.260  12     ``spare_67_SDFHx1``  9      3827           12
-68     457.974  172.260  12     ``spare_68_SDFHx1``  9      3829           0
-69     491.778  177.390  12     ``spare_69_SDFHx1``  9      3830           0
-70     525.474  177.390  12     ``spare_70_SDFHx1``  9      3834           0
-71     559.440  172.260  12     ``spare_71_SDFHx1``  9      3833           0
+0      17.658   17.280   12     ``spare_0_SDFHx1``   8      2              0
+1      559.548  17.280   12     ``spare_1_SDFHx1``   9      1              0
+2      17.712   48.330   12     ``spare_2_SDFHx1``   8      1              0
+3      559.548  48.330   12     ``spare_3_SDFHx1``   9      2              0
+4      17.658   79.380   12     ``spare_4_SDFHx1``   8      307            0
+5      51.570   79.380   12     ``spare_5_SDFHx1``   8      306            6
+6      85.482   79.380   12     ``spare_6_SDFHx1``   8      302            6
+7      119.286  79.380   12     ``spare_7_SDFHx1``   8      298            11
+8      153.144  79.380   12     ``spare_8_SDFHx1``   8      206            7
+9      187.056  79.380   12     ``spare_9_SDFHx1``   8      198            7
+10     220.914  79.380   12     ``spare_10_SDFHx1``  8      370            20
+11     255.744  79.110   12     ``spare_11_SDFHx1``  8      711            10
+12     288.630  79.380   12     ``spare_12_SDFHx1``  8      1022           15
+13     323.460  78.840   12     ``spare_13_SDFHx1``  9      23             22
+14     356.184  79.110   12     ``spare_14_SDFHx1``  9      207            22
+15     390.204  79.380   12     ``spare_15_SDFHx1``  9      430            16
+16     426.006  79.110   12     ``spare_16_SDFHx1``  9      274            17
+17     457.974  79.380   12     ``spare_17_SDFHx1``  9      303            0
+18     491.778  79.380   12     ``spare_18_SDFHx1``  9      302            0
+19     525.474  79.380   12     ``spare_19_SDFHx1``  9      301            0
+20     559.548  79.380   12     ``spare_20_SDFHx1``  9      1516           0
+21     17.658   110.160  12     ``spare_21_SDFHx1``  8      2109           0
+22     41.850   110.160  12     ``spare_22_SDFHx1``  8      2110           0
+23     78.624   110.160  12     ``spare_23_SDFHx1``  8      2108           0
+24     119.286  110.160  12     ``spare_24_SDFHx1``  8      2107           0
+25     153.144  110.160  12     ``spare_25_SDFHx1``  8      2106           0
+26     186.030  110.160  12     ``spare_26_SDFHx1``  8      316            8
+27     220.914  110.160  12     ``spare_27_SDFHx1``  8      2113           0
+28     254.718  109.890  12     ``spare_28_SDFHx1``  8      1738           16
+29     289.278  109.890  12     ``spare_29_SDFHx1``  8      1239           12
+30     322.974  109.890  12     ``spare_30_SDFHx1``  9      1085           18
+31     357.750  109.620  12     ``spare_31_SDFHx1``  9      1231           10
+32     391.230  110.160  12     ``spare_32_SDFHx1``  9      1479           19
+33     424.116  110.160  12     ``spare_33_SDFHx1``  9      1512           7
+34     454.032  109.350  12     ``spare_34_SDFHx1``  9      1511           7
+35     498.636  110.160  12     ``spare_35_SDFHx1``  9      1513           0
+36     535.410  110.160  12     ``spare_36_SDFHx1``  9      1514           0
+37     559.440  110.160  12     ``spare_37_SDFHx1``  9      1515           0
+38     17.712   141.210  12     ``spare_38_SDFHx1``  8      3805           0
+39     41.904   141.210  12     ``spare_39_SDFHx1``  8      3804           0
+40     78.678   141.210  12     ``spare_40_SDFHx1``  8      2111           0
+41     119.340  141.210  12     ``spare_41_SDFHx1``  8      3809           0
+42     153.198  141.210  12     ``spare_42_SDFHx1``  8      3803           0
+43     186.084  141.210  12     ``spare_43_SDFHx1``  8      3801           0
+44     220.914  141.210  12     ``spare_44_SDFHx1``  8      2112           0
+45     254.772  141.210  12     ``spare_45_SDFHx1``  8      3707           13
+46     288.630  140.940  12     ``spare_46_SDFHx1``  8      3260           10
+47     322.542  140.940  12     ``spare_47_SDFHx1``  9      2563           19
+48     355.968  140.670  12     ``spare_48_SDFHx1``  9      2960           11
+49     391.230  141.210  12     ``spare_49_SDFHx1``  9      3189           0
+50     424.116  141.210  12     ``spare_50_SDFHx1``  9      3190           0
+51     457.974  141.210  12     ``spare_51_SDFHx1``  9      3191           0
+52     498.636  141.210  12     ``spare_52_SDFHx1``  9      3193           0
+53     535.410  141.210  12     ``spare_53_SDFHx1``  9      3194           0
+54     559.548  141.210  12     ``spare_54_SDFHx1``  9      3195           0
+55     17.658   172.260  12     ``spare_55_SDFHx1``  8      3806           0
+56     51.462   177.390  12     ``spare_56_SDFHx1``  8      3807           0
+57     85.482   177.390  12     ``spare_57_SDFHx1``  8      3808           0
+58     119.286  172.260  12     ``spare_58_SDFHx1``  8      3810           0
+59     153.144  172.260  12     ``spare_59_SDFHx1``  8      3811           0
+60     186.030  172.260  12     ``spare_60_SDFHx1``  8      3802           0
+61     220.860  172.260  12     ``spare_61_SDFHx1``  8      4332           11
+62     255.528  171.720  12     ``spare_62_SDFHx1``  8      3880           12
+63     287.496  171.990  12     ``spare_63_SDFHx1``  8      4212           6
+64     323.784  171.990  12     ``spare_64_SDFHx1``  9      3684           28
+65     356.562  171.990  12     ``spare_65_SDFHx1``  9      4055           12
+66     391.608  171.990  12     ``spare_66_SDFHx1``  9      3314           10
+67     424.116  172.260  12     ``spare_67_SDFHx1``  9      3196           0
+68     457.974  172.260  12     ``spare_68_SDFHx1``  9      3192           0
+69     491.778  177.390  12     ``spare_69_SDFHx1``  9      4332           0
+70     525.420  177.390  12     ``spare_70_SDFHx1``  9      4333           0
+71     559.440  172.260  12     ``spare_71_SDFHx1``  9      4334           0
 =====  =======  =======  =====  ===================  =====  =============  =======================
 
 4 Supply and power
@@ -695,9 +695,9 @@ Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other
 The block has one supply pair, VDD and VSS, at 0.7 V typical and 0.63 V at
 the slow corner. The chip's bumps land on the top's supply pins, which are
 M9 straps running from the south to the north core edge. The supply pins
-of both levels in the build at ``bb726e2`` are listed below. The top's M7
-straps join the partitions' M6 pins, which is the only feed of a
-partition's grid.
+of both levels in the release run are listed below. The top's M7 straps
+join the partitions' M6 pins, which is the only feed of a partition's
+grid.
 
 =========  ========  =====  ==============  =========  ==========  ================
 Level      Nets      Layer  Straps per net  Direction  Width (um)  Least pitch (um)
@@ -781,12 +781,12 @@ Clock trees at FF                   Core and lane trees were measured flat at SS
                                     figures of section 2.1 come from the layout flow's report,
                                     which ends at the partitions' clock pins.
 Crosstalk                           Not included in the project's own timing checks.
-Release 2.0                         The release run has not been made. The tables of sections
-                                    1, 2.3, 3.2, 3.3 and 4.1 come from the build of the main
-                                    line at ``bb726e2`` and the layout flow's own reports. Of
-                                    the project's checks, only the scan shift check and the
-                                    floorplan check are quoted, for the earlier build at
-                                    ``6aae2ee``, and none for the build at ``bb726e2``.
+Release 2.0                         The tables of sections 1, 2.3, 3.2, 3.3 and 4.1 come from the
+                                    routed layouts of the release run at ``0d6a93c`` and the
+                                    layout flow's own reports. No sign-off figure of that run is
+                                    given. Of the project's checks, only the scan shift check
+                                    and the floorplan check are quoted, for the earlier build at
+                                    ``6aae2ee``, and none for the release run.
 Spare cells                         No change has yet been made with a spare cell.
 Chip supply                         The IR figures start at the top's M9 pins, and the two
                                     levels' drops are added, not solved as one grid.
