@@ -1250,8 +1250,11 @@ steps its partitions by whole sites with channels of just under 12 um.
 Three steps of the flow change: the clock tree takes the gates of section
 12, the scan chains are stitched by clock leaf once the tree is built,
 and spare cells are placed for later metal-only changes. The budgets below
-were derived before the first top run, from the release 1.1 figures and
-a trial of the partition up to the clock tree.
+were derived from the release 1.1 figures and a trial of the partition up
+to the clock tree, before the first routed top. One trial of the top up to
+the tree, with the partition views of release 1.1, came before them and
+gave the same picture (gated and free registers within 33 ps of each
+other).
 
 13.1 Clock tree with gates
 --------------------------
