@@ -3,36 +3,38 @@ sre_channel,bench_lane_cycles_lost,0
 sre_channel,bench_rebuild_close_latency,1125
 sre_channel,bench_rebuild_cycles,788
 sre_channel,bench_throughput_mb_per_s,25600
-sre_channel,cell_area_um2,3094.77
-sre_channel,core_area_um2,7506.31
-sre_channel,die_area_um2,7907.9
-sre_channel,excepted_endpoints,466
+sre_channel,bench_unmasked_events_lost,0
+sre_channel,cell_area_um2,2851.69
+sre_channel,core_area_um2,7053.51
+sre_channel,die_area_um2,7442.97
+sre_channel,excepted_endpoints,180
 sre_channel,exceptions,16
-sre_channel,hold_slack_ns,0.019258
+sre_channel,hold_slack_ns,0.013024
 sre_channel,max_delays_ns,0.9
 sre_channel,period_ns,0.941
-sre_channel,power_mw,16.4161
-sre_channel,setup_slack_ns,0.071336
-sre_channel,synth_cells,15450
-sre_channel,timed_endpoints,17244
-sre_channel,wire_length_um,148555
+sre_channel,power_mw,12.9121
+sre_channel,setup_slack_ns,0.123485
+sre_channel,synth_cells,13811
+sre_channel,timed_endpoints,17298
+sre_channel,wire_length_um,116809
 sre_top,bench_lane_cycles_lost,0
 sre_top,bench_rebuild_close_latency,1125
 sre_top,bench_rebuild_cycles,788
 sre_top,bench_throughput_mb_per_s,25600
-sre_top,cell_area_um2,6864.03
+sre_top,bench_unmasked_events_lost,0
+sre_top,cell_area_um2,6084.45
 sre_top,core_area_um2,106941
 sre_top,die_area_um2,110249
-sre_top,excepted_endpoints,70
+sre_top,excepted_endpoints,54
 sre_top,exceptions,13
-sre_top,hold_slack_ns,0.01934
+sre_top,hold_slack_ns,0.015303
 sre_top,max_delays_ns,0.9
 sre_top,period_ns,0.941
-sre_top,power_mw,137.59
-sre_top,setup_slack_ns,0.047836
-sre_top,synth_cells,32234
-sre_top,timed_endpoints,40127
-sre_top,wire_length_um,963583
+sre_top,power_mw,117.302
+sre_top,setup_slack_ns,0.047583
+sre_top,synth_cells,24529
+sre_top,timed_endpoints,40354
+sre_top,wire_length_um,919387
 sre_top_eco,bench_lane_cycles_lost,0
 sre_top_eco,bench_rebuild_close_latency,1124
 sre_top_eco,bench_rebuild_cycles,788
