@@ -33,32 +33,42 @@ proc scan_clock_arrival {pin} {
 }
 
 proc level_after_tree {} {
-  global partition_master scan_clock_delay_cell scan_clock_tolerance scan_clock_most_cells
+  global partition_master scan_clock_delay_cells scan_clock_tolerance scan_clock_most_cells
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} { continue }
     set name [$inst getName]
     set count 0
     set gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
     set first_gap $gap
-    # A delay cell that would leave the pins further apart, the scan clock
-    # pin now late, is taken out again: a late scan clock pin costs the
-    # core-to-lane synchronizer paths the hold that an early one costs the
-    # lane-to-core paths.
+
+    # Each round tries every delay cell and keeps the one that brings the
+    # pins nearest together, or none if each would leave them further
+    # apart: a late scan clock pin costs the core-to-lane synchronizer
+    # paths the hold that an early one costs the lane-to-core paths.
     while {$gap > $scan_clock_tolerance} {
       if {$count == $scan_clock_most_cells} { error "$name: scan clock pin still $gap ps early" }
-      set buffer [insert_buffer -buffer_cell $scan_clock_delay_cell -load_pins [get_pins $name/scan_clk] \
-        -buffer_name ${name}_scan_clk_delay -net_name ${name}_scan_clk_delay]
-      estimate_parasitics -placement
-      set new_gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
-      if {abs($new_gap) > abs($gap)} {
+      set best_cell ""
+      set best_gap $gap
+      foreach cell $scan_clock_delay_cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/scan_clk] \
+          -buffer_name ${name}_scan_clk_delay -net_name ${name}_scan_clk_delay]
+        estimate_parasitics -placement
+        set trial_gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
         remove_buffers [list $buffer]
         estimate_parasitics -placement
-        set gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
-        break
+        if {abs($trial_gap) < abs($best_gap)} {
+          set best_cell $cell
+          set best_gap $trial_gap
+        }
       }
+      if {$best_cell eq ""} { break }
+      set buffer [insert_buffer -buffer_cell $best_cell -load_pins [get_pins $name/scan_clk] \
+        -buffer_name ${name}_scan_clk_delay -net_name ${name}_scan_clk_delay]
       set_dont_touch $buffer
+      estimate_parasitics -placement
       incr count
-      set gap $new_gap
+      set gap [expr {[scan_clock_arrival $name/core_clk] - [scan_clock_arrival $name/scan_clk]}]
+      puts [format "Clock tree: %s takes a %s, scan clock pin now %.1f ps early" $name $best_cell $gap]
     }
     puts [format "Clock tree: %s scan clock pin %.1f ps before its core clock pin, %.1f ps behind %d delay cells" \
       $name $first_gap $gap $count]

@@ -82,7 +82,7 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Delay cells ahead of each partition's scan clock pin, added one at a time
 # until it is within the tolerance (ps) of the partition's core clock pin
-set scan_clock_delay_cell BUFx2_ASAP7_75t_R
+set scan_clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set scan_clock_tolerance  8.0
 set scan_clock_most_cells 8
 set clock_max_skew     40
