@@ -1352,16 +1352,16 @@ them and get no group. The design holds 4 x 8 + 72 = 104 groups, with
 ---------------
 
 The placed cells of each level, spare cells counted apart, are listed
-below against release 1.1 and the plan. The figures of release 2.0 are
-those of the final stage of its release run at commit ``0d6a93c``, without
-taps and fillers.
+below against release 1.1 and the plan. The figures are sign-off's placed
+cells of each release run (``0d6a93c`` for release 2.0), less the spare
+cells.
 
 =======================  ===============  ===============  ==========
 Count                    Release 1.1      Release 2.0      Plan
 =======================  ===============  ===============  ==========
-Partition, each          18,503           16,261           22,000
-Top's own cells          49,342           37,985           19,000
-Design                   123,354          103,029          107,000
+Partition, each          18,503           16,549           22,000
+Top's own cells          49,342           38,003           19,000
+Design                   123,354          104,199          107,000
 Spare cells, design      none             1,248            none
 =======================  ===============  ===============  ==========
 
@@ -1372,5 +1372,5 @@ scan inputs were repaired with a margin of their own, and the flops that
 hold their value through a feedback gate fell from 4,855 to 732. The
 partition's fell from 161 chains to 28 and from 1,591 flops to 296. The
 hold buffers that remain are mostly those of the SRAM inputs (section
-8.9). The design is now 3.7%
-under the planned 107,000 cells, or 2.5% under with the spare cells.
+8.9). The design is now 2.6%
+under the planned 107,000 cells, or 1.5% under with the spare cells.

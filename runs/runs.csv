@@ -27,3 +27,5 @@ eco_event_mask_first_signoff,b1a36c3,sre_top_eco,signoff,47.5,0.0,19.4,0,0,49342
 release_1.1_channel,614d314,sre_channel,signoff,71.3,0.0,19.3,0,0,18503,3094.8
 release_1.1_top_1.0,614d314,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0
 release_1.1_eco,614d314,sre_top_eco,signoff,47.5,0.0,19.4,0,0,49342,6868.6
+release_2.0_channel,0d6a93c,sre_channel,signoff,123.5,0.0,13.0,0,0,16645,2851.7
+release_2.0_top,0d6a93c,sre_top,signoff,47.6,0.0,15.3,0,0,38867,6084.5
