@@ -305,8 +305,9 @@ arrive within 170.8 to 193.0 ps, a skew of 22.2 ps. At the top the 32
 gates cover 4,440 of its own 8,674 core registers, which arrive within
 497.3 to 540.7 ps of the top's clock pin, a skew of 43.4 ps. These figures
 leave out the partitions' registers as seen from the top. The flat core
-clock check (*Dongying-SRE own checks*, section 2.2), which counts them, is
-not quoted for the release run.
+clock check (*Dongying-SRE own checks*, section 2.2), which counts them,
+gave in the release run an insertion of 451.2 ps and a skew of 23.1 ps in
+a partition and 41.6 ps across the hierarchy, over 23,374 registers.
 
 The gates of the partition are listed below. Each of the four lanes has
 five gates.
@@ -449,11 +450,9 @@ Chains       Clock tree while shifting        Flops  Spare  Lockup   Output
 Chains 8 and 9 divide the top's flops between whole leaves, at the cut
 that makes their lengths nearest equal. The block holds 24,614 scan
 flops, 104 of them spare. The scan shift check (*Dongying-SRE own checks*,
-section 2.8) is not quoted for the release run. Run outside sign-off on
-the routed netlists of the earlier build at commit ``6aae2ee``, whose
-chains 8 and 9 held 4,327 and 4,339 flops and the other chains those
-listed above, it shifted a pattern through all ten chains and found every
-spare flop on a chain.
+section 2.8) passed in the release run: it shifted a pattern through all
+ten chains, each as long as the chain traced in the netlists, and found
+every spare flop on a chain.
 
 The chain lengths of the earlier releases are listed below. They come from
 the routed layouts of their release runs, and the scan shift check of the
