@@ -2,9 +2,9 @@
 ..  release_2.0.rst: release run of release 2.0
 ..  ===========================================================================
 
-=============================================================
-Release 2.0: gated clocks, chains by leaf and spares, run
-=============================================================
+======================================
+Release 2.0: release run of 0d6a93c
+======================================
 
 Release 2.0 carries the function of release 1.1 in the RTL and is built
 anew from it, with clock gating of the core register groups, scan chains
@@ -48,8 +48,9 @@ The locked limits of this release ask for 15.0 mW in the partition and
 Partition trial
 ---------------
 
-Before the top was built, the gated partition was taken to the clock
-tree (placement parasitics, SS). The tree builder tapped each of the 28
+Before the top was routed, the gated partition was taken to the clock
+tree (placement parasitics, SS), from the partition's gated RTL as first
+written, before it was committed with the top's gates in ``10eaf78``. The tree builder tapped each of the 28
 gates from the first or second level below the root, and each gate drove
 one clock buffer. The core registers came out as below, and the method
 was kept (*Dongying-SRE specification*, section 13.1).
@@ -75,7 +76,7 @@ counted on the routed netlists by ``scripts/feedback_flops.py`` and
 ======================================  ==============  ==============  ==============  ==============
 Figure                                  Partition 1.1   Partition 2.0   Top 1.1         Top 2.0
 ======================================  ==============  ==============  ==============  ==============
-Workload power, level                   16.4 mW         12.9 mW         137.6 mW        117.3 mW
+Workload power (top: whole design)      16.4 mW         12.9 mW         137.6 mW        117.3 mW
 Register power (sequential)             5.26 mW         2.94 mW         11.91 mW        7.61 mW
 Clock tree power                        2.11 mW         1.25 mW         5.23 mW         3.82 mW
 Placed cells (spares counted in)        18,503          16,645          49,342          38,867
@@ -107,8 +108,8 @@ Total         16.42        12.91        71.93        65.65        137.60       1
 The macros of the top are its eight banks, and of the partition its four
 FIFO macros, each with the ``macro_mw`` of section 8.11 of the
 specification. Registers and the clock tree gave 18.6 of the 20.3 mW
-saved. The registers' group here holds every flop's whole power, so it is
-a little above sign-off's sequential figure.
+saved. Sign-off's sequential figure and the registers' group are counted
+differently and differ by up to 0.1 mW.
 
 Timing
 ------
@@ -129,8 +130,12 @@ shift  FF      +4,741.5        +13.0           +4,516.0        +15.3
 =====  ======  ==============  ==============  ==============  ==============
 
 Release 1.1 had +71.3 and +47.5 ps of setup at SS and +19.3 and +19.4 ps
-of hold at FF at the two levels. Hold is lower now because the scan inputs
-are repaired with 5 ps of margin, where they took a buffer each before.
+of hold at FF at the two levels. The worst hold endpoint of each level is
+now a scan input (``u_lane3.u_fragment.low[24]`` in the partition,
+``u_drain.g_store[0].store_data[184]`` at the top), since the scan inputs
+are repaired to 5 ps of margin where they took a buffer each before. The
+worst setup path of the top runs from the ``m_axis_tready`` port budget to
+the drain's output register.
 IR drop was 0.28% in the partition and 1.35% at the top (0.69% and 1.57%
 in release 1.1).
 
