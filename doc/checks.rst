@@ -210,9 +210,8 @@ The figures give the length, inversion and spare flops of every chain
 (``scan_chainN_length``, ``scan_chainN_inverted``, ``scan_chainN_spares``)
 and the spare flops of the level (``scan_spare_flops``).
 
-The check was run outside sign-off on the routed netlists of the build of
-the main line at commit ``6aae2ee`` (``final.v`` of both levels), and it
-passed at both levels with the figures below.
+In the release run of release 2.0 at commit ``0d6a93c`` the check passed
+at both levels with the figures below.
 
 =========  ==========  ============================  ==================================
 Level      Scan flops  Chain lengths                 Spare flops
@@ -357,10 +356,11 @@ spare flops            both       at least one spare flop, and on each ``SE`` on
 spare reach            both       every logic cell within 25 um of the centre of a spare group
 =====================  =========  ===============================================================
 
-On the placed layouts of the build at commit ``6aae2ee`` the partition
-passed every rule, with every logic cell within 20.8 um of a spare group.
-The top failed the partitions rule with a channel of 12.03 um before
-``u_channel1`` and passed every other rule, with a reach of 22.9 um.
+On the placed layouts of the release run of ``0d6a93c`` both levels
+passed every rule, with every logic cell within 20.9 um of a spare group
+in the partition and within 22.9 um at the top. An earlier build had
+failed the partitions rule at the top with a channel of 12.03 um, which
+the floorplan's stepping of partitions by whole 432 nm has removed.
 
 The faulty case ``tests/cases/floorplan_bad/bad.def`` is a partition of 130
 x 65 um with four FIFO macros, two rows with their taps, a lane capture

@@ -527,10 +527,9 @@ From release 2.0 each level carries groups of spare cells for metal-only
 changes (*Dongying-SRE specification*, section 13.3). The groups stand on
 a grid of 35 um pitch over the standard-cell area of their level, 8 in the
 partition and 72 in the top's own area, so that every logic cell has a
-group within 25 um. The floorplan check is not quoted for the release
-run. On the placed layouts of the earlier build at ``6aae2ee`` it found
-every logic cell within 20.8 um of a group in the partition and within
-22.9 um at the top. Each partition instance carries the partition's eight
+group within 25 um. On the placed layouts of the release run the
+floorplan check found every logic cell within 20.9 um of a group in the
+partition and within 22.9 um at the top. Each partition instance carries the partition's eight
 groups, so the block holds 104 groups with 1,248 spare cells. The cells
 of one group are listed below, where ``<g>`` is the index of the group
 within its level.
@@ -782,10 +781,10 @@ Clock trees at FF                   Core and lane trees were measured flat at SS
 Crosstalk                           Not included in the project's own timing checks.
 Release 2.0                         The tables of sections 1, 2.3, 3.2, 3.3 and 4.1 come from the
                                     routed layouts of the release run at ``0d6a93c`` and the
-                                    layout flow's own reports. No sign-off figure of that run is
-                                    given. Of the project's checks, only the scan shift check
-                                    and the floorplan check are quoted, for the earlier build at
-                                    ``6aae2ee``, and none for the release run.
+                                    layout flow's own reports. Its sign-off and own-check
+                                    figures are in the run record of release 2.0. Its
+                                    partition views have not been checked against flat timing,
+                                    since its hand-off is not built.
 Spare cells                         No change has yet been made with a spare cell.
 Chip supply                         The IR figures start at the top's M9 pins, and the two
                                     levels' drops are added, not solved as one grid.
