@@ -218,8 +218,8 @@ Level      Scan flops  Chain lengths                 Spare flops
 =========  ==========  ============================  ==================================
 Partition  3,987       3,659 (chain 0), 328          8, all on chain 0
 Top        24,614      3,659 (chains 0, 2, 4, 6),    104, of which 8 on each of chains
-                       328 (1, 3, 5, 7), 4,327 (8),  0, 2, 4 and 6, 38 on chain 8 and
-                       4,339 (9)                     34 on chain 9
+                       328 (1, 3, 5, 7), 4,332 (8),  0, 2, 4 and 6, 38 on chain 8 and
+                       4,334 (9)                     34 on chain 9
 =========  ==========  ============================  ==================================
 
 2.9 Rebuild time and start order
