@@ -30,7 +30,16 @@ The verdict lines of the sign-off runs were::
     SIGNOFF PASS sre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``record`` is not applicable because ``--record`` renewed
-``runs/signoff.csv`` with this run's figures.
+``runs/signoff.csv`` with this run's figures. Coverage was 100% of lines
+and branches in the partition and 99.7% of both at the top. Mutants were
+90.0% of all and 90.0% of control in the partition, with survivors 23, 25
+and 30 (all) and 104 and 108 (control), and 100% and 90.0% at the top,
+with survivors 96 and 106 (control). Survivor 108 is in the new enable of
+the first-word register (``low_load``), which also loads in a beat cycle
+after the beat has taken the old word, and 104 is in the kept test term of
+the reset bypass, which lets the raw reset release two cycles early. The
+bench is locked in this release, so both are listed and not proved
+harmless. The other survivors are those of release 1.1, renumbered.
 
 Why the RTL changed
 -------------------
