@@ -38,9 +38,8 @@ with survivors 96 and 106 (control). Survivor 108 is in the new enable of
 the first-word register (``low_load``), which also loads in a beat cycle
 after the beat has taken the old word, and 104 is in the kept test term of
 the reset bypass, which releases the reset at once instead of two clocks
-later. The
-bench is locked in this release, so both are listed and not proved
-harmless. The other survivors are those of release 1.1, renumbered.
+later. The bench is locked in this release, so both are listed and not
+proved harmless. The other survivors are those of release 1.1, renumbered.
 
 Why the RTL changed
 -------------------
