@@ -248,7 +248,13 @@ partition, ``u_channel0`` took an SLVT cell and its scan clock pin ended
 late. The own flat timing check, run on that build's sign-off parasitics
 and the release run's partition, then passed: shift hold +3.8 ps at FF,
 func setup +42.7 ps at SS and hold +13.0 ps at FF. That build has not been
-through a release run, so the pending row stays until one passes.
+through a release run, so the pending row stays until one passes. A
+whole sign-off run of that development top (``-j 8``, with the release
+run's partition report for the partitions) had passed 25 groups when
+this record was written (slack, clocks, crossings, equiv, power, gatesim,
+mutants and the rest), with the workload power of the design at 117.2 mW.
+Its DRC, levels, goals and record had not ended, and the run stops with
+this landing, so it gives no verdict.
 
 The other figures are listed below.
 
