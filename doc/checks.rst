@@ -210,7 +210,7 @@ The figures give the length, inversion and spare flops of every chain
 (``scan_chainN_length``, ``scan_chainN_inverted``, ``scan_chainN_spares``)
 and the spare flops of the level (``scan_spare_flops``).
 
-In the release run of release 2.0 at commit ``0d6a93c`` the check passed
+In the release run of release 2.0 at commit ``a4de394`` the check passed
 at both levels with the figures below.
 
 =========  ==========  ============================  ==================================
@@ -356,7 +356,7 @@ spare flops            both       at least one spare flop, and on each ``SE`` on
 spare reach            both       every logic cell within 25 um of the centre of a spare group
 =====================  =========  ===============================================================
 
-On the placed layouts of the release run of ``0d6a93c`` both levels
+On the placed layouts of the release run of ``a4de394`` both levels
 passed every rule, with every logic cell within 20.9 um of a spare group
 in the partition and within 22.9 um at the top. An earlier build had
 failed the partitions rule at the top with a channel of 12.03 um, which

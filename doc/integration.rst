@@ -26,7 +26,7 @@ outline, its other pins and the places of its banks are those of release
 1.0. The tables of sections 1, 2.3, 3.2, 3.3 and 4.1, and the figures
 that the text takes from them, were printed by
 ``scripts/integration_tables.py`` from the routed layouts of the release
-run of release 2.0, built from a clean checkout of commit ``0d6a93c``.
+run of release 2.0, built from a clean checkout of commit ``a4de394``.
 
 The other figures have not been measured on release 2.0 and are kept as
 the record of releases 1.0 and 1.1. Release 1.1 adds the event mask of the
@@ -49,7 +49,7 @@ is recorded in ``runs/release_1.1.rst``.
 
 The two levels are listed below. Outlines and positions in this section
 were read from the routed layouts of the release run at commit
-``0d6a93c`` by ``scripts/integration_tables.py``, which also prints the
+``a4de394`` by ``scripts/integration_tables.py``, which also prints the
 supply pins of section 4.1 and the tables of sections 2.3, 3.2 and 3.3.
 
 ===============  =================  ===========  ==============  ===========  =================================
@@ -167,9 +167,9 @@ over the length of all band tracks.
 ================  ================  ======  ================  =========
 Partition y (um)  Top y (um)        Tracks  Top M6 wire (um)  Track use
 ================  ================  ======  ================  =========
-6.840 to 13.680   11.976 to 18.816  107     4,621             8.9%
-27.360 to 34.765  32.496 to 39.901  115     1,657             3.0%
-47.393 to 54.720  52.529 to 59.856  114     1,843             3.3%
+6.840 to 13.680   11.976 to 18.816  107     4,526             8.7%
+27.360 to 34.765  32.496 to 39.901  115     1,202             2.2%
+47.393 to 54.720  52.529 to 59.856  114     1,006             1.8%
 ================  ================  ======  ================  =========
 
 The bands belong to the top's routing. The chip cannot use them, because
@@ -298,16 +298,16 @@ The tree builder balances each gated branch against the free registers of
 its level (*Dongying-SRE specification*, section 13.1). The arrivals below
 are the latest clock arrival at each register at SS from the level's own
 clock pin, with the layout flow's extraction, as the flow's report of gated
-and free registers gives them for the release run at commit ``0d6a93c``.
+and free registers gives them for the release run at commit ``a4de394``.
 The free registers include the spare flops of section 3.3. In the
 partition the 28 gates cover 2,116 registers, and all 3,669 core registers
 arrive within 170.8 to 193.0 ps, a skew of 22.2 ps. At the top the 32
 gates cover 4,440 of its own 8,674 core registers, which arrive within
-497.3 to 540.7 ps of the top's clock pin, a skew of 43.4 ps. These figures
+500.8 to 549.3 ps of the top's clock pin, a skew of 48.5 ps. These figures
 leave out the partitions' registers as seen from the top. The flat core
 clock check (*Dongying-SRE own checks*, section 2.2), which counts them,
-gave in the release run an insertion of 451.2 ps and a skew of 23.1 ps in
-a partition and 41.6 ps across the hierarchy, over 23,374 registers.
+gave in the release run an insertion of 458.4 ps and a skew of 23.1 ps in
+a partition and 48.6 ps across the hierarchy, over 23,374 registers.
 
 The gates of the partition are listed below. Each of the four lanes has
 five gates.
@@ -351,39 +351,39 @@ The gates of the top are listed below.
 ===========================================  =================  =========  ==================
 Gate instance                                Cell               Registers  Arrival at SS (ps)
 ===========================================  =================  =========  ==================
-``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         520.8 to 522.4
-``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         531.4 to 532.2
-``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        518.3 to 534.4
-``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        522.0 to 532.4
-``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        522.5 to 530.8
-``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        523.2 to 536.3
-``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        523.1 to 535.2
-``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.0 to 530.0
-``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.2 to 526.4
-``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.5 to 527.9
-``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.5 to 535.9
-``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         531.1 to 532.4
-``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         531.3 to 532.5
-``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         530.5 to 532.3
-``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         530.6 to 532.8
-``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        527.8 to 531.1
-``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.6 to 529.4
-``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.4 to 535.8
-``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.1 to 535.8
-``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.0 to 529.1
-``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.9 to 531.2
-``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.5 to 532.6
-``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.7 to 530.2
-``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.5 to 530.4
-``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        515.3 to 521.8
-``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.0 to 526.0
-``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        517.3 to 529.4
-``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        519.4 to 531.0
-``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        525.5 to 540.7
-``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.8 to 532.2
-``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.8 to 533.7
-``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        527.1 to 529.1
-free registers                               -                  4,234      497.3 to 534.7
+``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         525.8 to 527.5
+``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         539.1 to 539.9
+``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        520.9 to 537.1
+``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        526.0 to 534.5
+``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        525.0 to 533.9
+``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        527.5 to 540.6
+``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        527.0 to 539.5
+``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.1 to 532.9
+``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.0 to 530.2
+``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        527.8 to 531.9
+``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        525.5 to 539.1
+``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         538.7 to 540.4
+``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         539.3 to 540.9
+``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         538.3 to 539.9
+``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         537.7 to 539.8
+``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        535.4 to 538.9
+``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.7 to 537.5
+``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.3 to 543.3
+``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        533.9 to 543.4
+``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.9 to 536.8
+``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.2 to 538.3
+``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        531.4 to 539.6
+``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.2 to 539.6
+``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        529.8 to 536.9
+``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        517.3 to 523.9
+``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        521.5 to 527.7
+``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.0 to 533.1
+``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.7 to 534.4
+``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.1 to 549.3
+``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.3 to 536.6
+``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        528.2 to 537.7
+``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        535.3 to 537.3
+free registers                               -                  4,234      500.8 to 540.5
 ===========================================  =================  =========  ==================
 
 3 Reset, test and spare cells
@@ -429,7 +429,7 @@ placement. The chain count, the lockup latches, the scan ports and the
 order of synchronizer stages are those of release 1.0.
 
 The ten chains of the top are listed below, counted from the stitch lists
-of the release run at commit ``0d6a93c``. The flop counts include the
+of the release run at commit ``a4de394``. The flop counts include the
 spare flops of section 3.3.
 
 ===========  ===============================  =====  =====  =======  ============
@@ -460,7 +460,7 @@ release 1.0 run counted the same 24,505 scan flops.
 
 ===========  ===========  ===========  ===============
 Chains       Release 1.0  Release 1.1  Release 2.0
-                                       (``0d6a93c``)
+                                       (``a4de394``)
 ===========  ===========  ===========  ===============
 0, 2, 4, 6   3,651        3,651        3,659
 1, 3, 5, 7   328          328          328
@@ -621,10 +621,10 @@ Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other
 8      153.144  79.380   12     ``spare_8_SDFHx1``   8      206            7
 9      187.056  79.380   12     ``spare_9_SDFHx1``   8      198            7
 10     220.914  79.380   12     ``spare_10_SDFHx1``  8      370            20
-11     255.744  79.110   12     ``spare_11_SDFHx1``  8      711            10
+11     255.474  79.110   12     ``spare_11_SDFHx1``  8      711            10
 12     288.630  79.380   12     ``spare_12_SDFHx1``  8      1022           15
 13     323.460  78.840   12     ``spare_13_SDFHx1``  9      23             22
-14     356.184  79.110   12     ``spare_14_SDFHx1``  9      207            22
+14     356.454  79.110   12     ``spare_14_SDFHx1``  9      207            22
 15     390.204  79.380   12     ``spare_15_SDFHx1``  9      430            16
 16     426.006  79.110   12     ``spare_16_SDFHx1``  9      274            17
 17     457.974  79.380   12     ``spare_17_SDFHx1``  9      303            0
@@ -640,11 +640,11 @@ Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other
 27     220.914  110.160  12     ``spare_27_SDFHx1``  8      2113           0
 28     254.718  109.890  12     ``spare_28_SDFHx1``  8      1738           16
 29     289.278  109.890  12     ``spare_29_SDFHx1``  8      1239           12
-30     322.974  109.890  12     ``spare_30_SDFHx1``  9      1085           18
-31     357.750  109.620  12     ``spare_31_SDFHx1``  9      1231           10
+30     322.920  109.890  12     ``spare_30_SDFHx1``  9      1085           18
+31     358.182  109.620  12     ``spare_31_SDFHx1``  9      1231           10
 32     391.230  110.160  12     ``spare_32_SDFHx1``  9      1479           19
 33     424.116  110.160  12     ``spare_33_SDFHx1``  9      1512           7
-34     454.032  109.350  12     ``spare_34_SDFHx1``  9      1511           7
+34     457.974  110.160  12     ``spare_34_SDFHx1``  9      1511           7
 35     498.636  110.160  12     ``spare_35_SDFHx1``  9      1513           0
 36     535.410  110.160  12     ``spare_36_SDFHx1``  9      1514           0
 37     559.440  110.160  12     ``spare_37_SDFHx1``  9      1515           0
@@ -656,9 +656,9 @@ Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other
 43     186.084  141.210  12     ``spare_43_SDFHx1``  8      3801           0
 44     220.914  141.210  12     ``spare_44_SDFHx1``  8      2112           0
 45     254.772  141.210  12     ``spare_45_SDFHx1``  8      3707           13
-46     288.630  140.940  12     ``spare_46_SDFHx1``  8      3260           10
-47     322.542  140.940  12     ``spare_47_SDFHx1``  9      2563           19
-48     355.968  140.670  12     ``spare_48_SDFHx1``  9      2960           11
+46     288.630  141.210  12     ``spare_46_SDFHx1``  8      3260           10
+47     322.596  140.940  12     ``spare_47_SDFHx1``  9      2563           19
+48     356.292  140.670  12     ``spare_48_SDFHx1``  9      2960           11
 49     391.230  141.210  12     ``spare_49_SDFHx1``  9      3189           0
 50     424.116  141.210  12     ``spare_50_SDFHx1``  9      3190           0
 51     457.974  141.210  12     ``spare_51_SDFHx1``  9      3191           0
@@ -673,10 +673,10 @@ Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other
 60     186.030  172.260  12     ``spare_60_SDFHx1``  8      3802           0
 61     220.860  172.260  12     ``spare_61_SDFHx1``  8      4332           11
 62     255.528  171.720  12     ``spare_62_SDFHx1``  8      3880           12
-63     287.496  171.990  12     ``spare_63_SDFHx1``  8      4212           6
-64     323.784  171.990  12     ``spare_64_SDFHx1``  9      3684           28
+63     288.630  172.260  12     ``spare_63_SDFHx1``  8      4212           6
+64     323.730  171.990  12     ``spare_64_SDFHx1``  9      3684           28
 65     356.562  171.990  12     ``spare_65_SDFHx1``  9      4055           12
-66     391.608  171.990  12     ``spare_66_SDFHx1``  9      3314           10
+66     391.230  172.260  12     ``spare_66_SDFHx1``  9      3314           10
 67     424.116  172.260  12     ``spare_67_SDFHx1``  9      3196           0
 68     457.974  172.260  12     ``spare_68_SDFHx1``  9      3192           0
 69     491.778  177.390  12     ``spare_69_SDFHx1``  9      4332           0
@@ -780,11 +780,12 @@ Clock trees at FF                   Core and lane trees were measured flat at SS
                                     which ends at the partitions' clock pins.
 Crosstalk                           Not included in the project's own timing checks.
 Release 2.0                         The tables of sections 1, 2.3, 3.2, 3.3 and 4.1 come from the
-                                    routed layouts of the release run at ``0d6a93c`` and the
+                                    routed layouts of the release run at ``a4de394`` and the
                                     layout flow's own reports. Its sign-off and own-check
                                     figures are in the run record of release 2.0. Its
-                                    partition views have not been checked against flat timing,
-                                    since its hand-off is not built.
+                                    partition's functional views passed the check of section
+                                    6.2 in its hand-off; the shift views and the top's own
+                                    views were not checked against flat timing.
 Spare cells                         No change has yet been made with a spare cell.
 Chip supply                         The IR figures start at the top's M9 pins, and the two
                                     levels' drops are added, not solved as one grid.
@@ -892,26 +893,29 @@ Path               Course
 =================  ================================================================
 
 The differences measured on the routed levels are listed below, in ps
-(view slack less flat slack).
+(view slack less flat slack), for release 1.0 and for the hand-off of
+release 2.0 built from the release run at ``a4de394``, whose check passed.
 
-=================  =====  =====  =====  =====
-Path               Check  SS     FF     TT
-=================  =====  =====  =====  =====
-``lane5_data47``   setup  -11.3  -7.3   -9.1
-``lane5_data47``   hold   -0.1   0.0    0.0
-``write_valid2``   setup  -1.0   -0.6   -0.7
-``write_valid2``   hold   +0.6   +0.2   +0.2
-``write_data2_2``  setup  +0.5   +2.9   +2.3
-``write_data2_2``  hold   +0.4   -1.8   -0.9
-``write_credit2``  setup  +0.1   +0.1   +0.1
-``write_credit2``  hold   -0.1   -0.1   -0.1
-``lane14_credit``  setup  -1.0   -0.5   -0.6
-``lane14_credit``  hold   -10.8  -7.2   -8.8
-=================  =====  =====  =====  =====
+=================  =====  ======  ======  ======  ======  ======  ======
+Path               Check  1.0 SS  1.0 FF  1.0 TT  2.0 SS  2.0 FF  2.0 TT
+=================  =====  ======  ======  ======  ======  ======  ======
+``lane5_data47``   setup  -11.3   -7.3    -9.1    -11.3   -7.3    -9.1
+``lane5_data47``   hold   -0.1    0.0     0.0     -0.2    -0.1    -0.2
+``write_valid2``   setup  -1.0    -0.6    -0.7    -0.5    -0.1    -0.1
+``write_valid2``   hold   +0.6    +0.2    +0.2    -0.1    0.0     -0.1
+``write_data2_2``  setup  +0.5    +2.9    +2.3    -1.0    -0.6    -0.5
+``write_data2_2``  hold   +0.4    -1.8    -0.9    +0.5    +0.2    +0.4
+``write_credit2``  setup  +0.1    +0.1    +0.1    -0.1    -0.1    -0.1
+``write_credit2``  hold   -0.1    -0.1    -0.1    0.0     0.0     +0.1
+``lane14_credit``  setup  -1.0    -0.5    -0.6    -1.0    -0.7    -0.7
+``lane14_credit``  hold   -10.8   -7.2    -8.8    -4.0    -3.0    -3.6
+=================  =====  ======  ======  ======  ======  ======  ======
 
-The views are pessimistic by 7 to 11 ps wherever the early arrival of a
-lane clock inside the partition counts, which is lane input setup and
-credit hold. The lane clock mux has a term that both ``scan_clk`` and the
+In release 2.0 the view was at most 0.5 ps optimistic and 11.3 ps
+pessimistic; its worst ``write_valid2`` path ends on the enable of a
+clock gate of the top's source queue. The views are pessimistic by 3 to
+11 ps wherever the early arrival of a lane clock inside the partition
+counts, which is lane input setup and credit hold. The lane clock mux has a term that both ``scan_clk`` and the
 lane clock pass, and with ``scan_clk`` free in the view the early lane
 clock takes that faster term. The top's functional mode holds ``scan_clk``
 low, so flat timing does not. A functional view written with ``scan_clk``
@@ -929,18 +933,19 @@ The lane window check (*Dongying-SRE own checks*, section 2.1) writes
 corner with the setup and hold margin, the insertion of the lane clock and
 the skew over the lane's capture registers. ``make handoff`` runs the
 check on the netlists and parasitics of the sign-off run, copies the
-report and gives the check's verdict in the manifest. In the release run
-of release 1.0 the check passed with the worst figures below.
+report and gives the check's verdict in the manifest. In the release runs
+of release 1.0 and 2.0 the check passed with the worst figures below.
 
-==========================  ==========  =================
-Figure                      Value       Lanes
-==========================  ==========  =================
-Setup margin at SS          190.2 ps    12
-Hold margin at SS           260.8 ps    0
-Hold margin at FF           308.3 ps    0
-Lane clock insertion at SS  247.3 ps    5
-Skew within a lane at SS    3.8 ps      0, 3, 4, 7, 8, 11, 12, 15
-==========================  ==========  =================
+==========================  ==========  =================  ==========  =================
+Figure                      1.0         Lanes              2.0         Lanes
+==========================  ==========  =================  ==========  =================
+Setup margin at SS          190.2 ps    12                 221.8 ps    6
+Hold margin at SS           260.8 ps    0                  235.3 ps    8
+Hold margin at FF           308.3 ps    0                  295.0 ps    8
+Lane clock insertion at SS  247.3 ps    5                  255.4 ps    8
+Skew within a lane at SS    3.8 ps      0, 3, 4, 7, 8,     2.4 ps      3, 7, 11, 15
+                                        11, 12, 15
+==========================  ==========  =================  ==========  =================
 
 6.4 Manifest
 ------------
@@ -955,7 +960,12 @@ lane at SS or FF (``make handoff-manifest-bad``). In the release run of
 release 1.0 ``make handoff`` ran on the build of a clean checkout, after
 ``make signoff``. Its manifest gives the commit as dirty, because
 ``--record`` had renewed ``runs/signoff.csv`` in that tree, and gives both
-levels' GDS and DEF as the ones that sign-off read.
+levels' GDS and DEF as the ones that sign-off read. The hand-off of
+release 2.0 was built the same way, on the build of the release run of
+``a4de394`` after its release-bar runs; its manifest names release 2.0,
+gives the commit as ``a4de394...-dirty`` for the same reason, both
+levels' sign-off as PASS with the handed-off GDS and DEF the ones it read,
+and the view and lane checks as PASS.
 
 7 Release 1.1
 =============

@@ -1353,24 +1353,30 @@ them and get no group. The design holds 4 x 8 + 72 = 104 groups, with
 
 The placed cells of each level, spare cells counted apart, are listed
 below against release 1.1 and the plan. The figures are sign-off's placed
-cells of each release run (``0d6a93c`` for release 2.0), less the spare
+cells of each release run (``a4de394`` for release 2.0), less the spare
 cells.
 
 =======================  ===============  ===============  ==========
 Count                    Release 1.1      Release 2.0      Plan
 =======================  ===============  ===============  ==========
 Partition, each          18,503           16,549           22,000
-Top's own cells          49,342           38,003           19,000
-Design                   123,354          104,199          107,000
+Top's own cells          49,342           38,704           19,000
+Design                   123,354          104,900          107,000
 Spare cells, design      none             1,248            none
 =======================  ===============  ===============  ==========
 
 Most of the saving is in hold buffers and feedback gates. At the top the
 chains of hold buffers that end on a scan input fell from 3,622 (3,841
-buffers) to 322 (575 buffers) once the chains ran by clock leaf and the
+buffers) to 363 (706 buffers) once the chains ran by clock leaf and the
 scan inputs were repaired with a margin of their own, and the flops that
-hold their value through a feedback gate fell from 4,855 to 732. The
+hold their value through a feedback gate fell from 4,855 to 689. The
 partition's fell from 161 chains to 28 and from 1,591 flops to 296. The
-hold buffers that remain are mostly those of the SRAM inputs (section
-8.9). The design is now 2.6%
-under the planned 107,000 cells, or 1.5% under with the spare cells.
+chains of hold buffers that remain, counted by the pins that they end on
+(``scripts/hold_buffers.py``; a chain that ends on pins of several kinds
+counts under each), end at the top's 3,408 on logic gates (1,829), flop
+data inputs (718), output ports (492), scan inputs (363) and macro pins
+(6), and in the partition's 482 on logic gates (314), flop data inputs
+(122), scan inputs (28), output ports (17) and macro pins (1). The SRAM
+and FIFO macro inputs, counted at five buffers each in section 8.9, took
+almost none. The design is now 2.0% under the planned 107,000 cells, or
+0.8% under with the spare cells.

@@ -29,3 +29,5 @@ release_1.1_top_1.0,614d314,sre_top,signoff,47.8,0.0,19.3,0,0,49311,6864.0
 release_1.1_eco,614d314,sre_top_eco,signoff,47.5,0.0,19.4,0,0,49342,6868.6
 release_2.0_channel,0d6a93c,sre_channel,signoff,123.5,0.0,13.0,0,0,16645,2851.7
 release_2.0_top,0d6a93c,sre_top,signoff,47.6,0.0,15.3,0,0,38867,6084.5
+release_2.0_channel_run2,a4de394,sre_channel,signoff,123.5,0.0,13.0,0,0,16645,2851.7
+release_2.0_top_run2,a4de394,sre_top,signoff,39.8,0.0,13.3,0,0,39568,6144.3

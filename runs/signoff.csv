@@ -22,19 +22,19 @@ sre_top,bench_rebuild_close_latency,1125
 sre_top,bench_rebuild_cycles,788
 sre_top,bench_throughput_mb_per_s,25600
 sre_top,bench_unmasked_events_lost,0
-sre_top,cell_area_um2,6084.45
+sre_top,cell_area_um2,6144.26
 sre_top,core_area_um2,106941
 sre_top,die_area_um2,110249
 sre_top,excepted_endpoints,54
 sre_top,exceptions,13
-sre_top,hold_slack_ns,0.015303
+sre_top,hold_slack_ns,0.013274
 sre_top,max_delays_ns,0.9
 sre_top,period_ns,0.941
-sre_top,power_mw,117.302
-sre_top,setup_slack_ns,0.047583
+sre_top,power_mw,117.239
+sre_top,setup_slack_ns,0.039778
 sre_top,synth_cells,24529
 sre_top,timed_endpoints,40354
-sre_top,wire_length_um,919387
+sre_top,wire_length_um,918966
 sre_top_eco,bench_lane_cycles_lost,0
 sre_top_eco,bench_rebuild_close_latency,1124
 sre_top_eco,bench_rebuild_cycles,788
