@@ -355,11 +355,10 @@ are not sign-off's figures; its report gave +4,686.2, +4,761.4 and
 Continuous integration
 ----------------------
 
-``.ci/run`` in a fresh clone of ``bb726e2`` with an empty ``HOME``, on an
-otherwise idle machine, passed its seven steps (``ci: 7 passed, 0
-failed``) in 1,085 s. The steps after it change only the flow's layout
-stages, which continuous integration does not reach past placement, the
-hold buffer count script and documents.
+``.ci/run`` in a fresh clone of ``70f333a``, the commit that declares
+this release, with an empty ``HOME``, on an otherwise idle machine,
+passed its seven steps (``ci: 7 passed, 0 failed``) in 994 s. An earlier
+run on ``bb726e2`` took 1,085 s.
 
 Fixes found on the way
 ----------------------
@@ -395,4 +394,3 @@ What was not run
   in ``sre_lane_fragment`` and 104 on the kept test term of the reset
   bypass) are listed, not proved harmless, since the bench is locked in
   this release.
-* ``.ci/run`` was not run again on ``a4de394``.
