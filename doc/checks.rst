@@ -135,6 +135,17 @@ Worst slack, total negative slack and the count of failing endpoints are
 reported for setup and hold, and the five worst paths of each side are
 written beside the table.
 
+Shift mode holds ``scan_en`` at 1, which reaches the test enable of every
+clock gate. A timer that passed no edge through a gate so held would leave
+the gated registers untimed in that mode. On the netlists and FF
+parasitics of the release run of ``a4de394``, in shift mode, the check's
+timer was asked for the hold path to the scan input and from the clock pin
+of three gated registers (``u_drain.g_store[0].store_data[187]``,
+``u_source_queue0.g_entry[0].data_entry[5]`` and
+``u_channel0/u_lane0.u_fragment.low[24]``). It reported each with the
+scan clock through the gate's ``GCLK`` (slack +23.4 to +30.4 ps), so the
+gated registers are timed in shift mode.
+
 2.5 SLVT share
 --------------
 
