@@ -495,3 +495,6 @@ record-run: $(B)/reports/place.figures
 # ----------------------------------------------------------------------------
 -include scripts/checks.mk
 -include scripts/ci.mk
+
+# Release 2.1: the DISCARD mask bit as a metal-only change on the 2.0 top
+include eco/discard_mask/eco.mk
