@@ -439,11 +439,13 @@ handoff-manifest-bad:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level is rebuilt to GDS, then signed off: the partition first, since
-# the top reads its report, then the top, then the project's own checks on
-# the sign-off results. Each run's output is kept in build/logs and printed
-# when it ends. A failing step does not stop the later ones; the target
-# fails at the end if any did.
+# Both levels of release 2.0 are rebuilt to GDS and the change of release
+# 2.1 is made on the routed top. The partition is signed off first, since
+# both tops read its report, then the top of release 2.0, then the ECO top
+# of release 2.1, one after another. The project's own checks of both
+# releases then run side by side on the sign-off results. Each run's
+# output is kept in build/logs and printed when it ends. A failing step
+# does not stop the later ones; the target fails at the end if any did.
 .PHONY: signoff signoff-build
 
 SIGNOFF_TOP_CORES ?= $(THREADS)
@@ -453,15 +455,24 @@ SIGNOFF_ARGS      ?=
 signoff-build:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) gds views
 	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) gds
+	$(MAKE) THREADS=$(THREADS) eco-layout
 
 signoff: signoff-build
 	@mkdir -p build/logs
 	@status=0; \
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(PARTITION) $(TOP) $(TOP)_eco; do \
+	  cores=$(SIGNOFF_TOP_CORES); [ $$config = $(PARTITION) ] && cores=$(THREADS); \
+	  signoff run signoff/$$config.toml -j $$cores $(SIGNOFF_ARGS) > build/logs/signoff_$$config.log 2>&1 || status=1; \
+	  cat build/logs/signoff_$$config.log; \
+	done; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
-	  $(MAKE) own-checks > build/logs/own_checks.log 2>&1 || status=1; \
-	  cat build/logs/own_checks.log; \
+	  $(MAKE) own-checks > build/logs/own_checks.log 2>&1 & \
+	  checks_run=$$!; \
+	  $(MAKE) own-checks-eco > build/logs/own_checks_eco.log 2>&1 & \
+	  eco_checks_run=$$!; \
+	  wait $$checks_run || status=1; \
+	  wait $$eco_checks_run || status=1; \
+	  cat build/logs/own_checks.log build/logs/own_checks_eco.log; \
 	else \
 	  echo "FAIL own checks: scripts/checks.mk has no own-checks target"; status=1; \
 	fi; \

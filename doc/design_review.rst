@@ -357,3 +357,68 @@ cells) was reviewed in the same way, and gave the two findings below.
        spare flop on no chain, and the floorplan check in CI, whose faulty
        case holds a spare flop without scan enable and one with its data
        input open
+
+6 Findings of the review of release 2.1
+=======================================
+
+The plan of release 2.1 (EVENT_MASK bit 8 as a metal-only change on the
+routed top of release 2.0) was reviewed in the same way, and gave the four
+findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The frozen layer list named the layers that the change uses (V1, M2,
+       V2, M3). The list names the layers that must stay as they were, so
+       the first ECO sign-off run fails on every wire of the change, and
+       M1, left out, goes unchecked. A new via onto an M1 pin changes M1
+       too.
+     - high
+     - ``frozen.layers`` lists the held layers (V0, V4 to V8 and M5 to M9).
+       M1 and the layers that the change uses are changed masks, named in
+       the run record and the hand-off. The wiring around the change is
+       fixed before the changed nets are routed, and only the changed nets
+       are spliced into the 2.0 layout, since the router otherwise moves
+       neighbours.
+     - the frozen check of the sign-off run ``sre_top_eco``, with the
+       changed masks listed in the run record of release 2.1
+   * - R23
+     - The plan called the outcome of a bit 8 write fixed. Repeats of a
+       retried chunk pass the pins at cycle n, a mask write of 0x100 is
+       accepted at n+5, and the repeats' records meet the scoreboard near
+       n+20 one by one, so some are reported and some hidden. A repeat
+       that races a STRIPE_CLOSE is a hidden reason 2 before the close or
+       a reported reason 0 after it. A model that decides each DISCARD as
+       its record leaves the lane reports a missing or an extra event.
+     - high
+     - A reason 2 DISCARD follows the rule of every DISCARD at a mask
+       change. Both cases are free outcomes in the interface definition,
+       and the patched model marks them free.
+     - config run cases with repeats in flight across a bit 8 write and
+       across a close, checked against the model
+   * - R24
+     - Survivors 104 and 108 are mutants of the partition, whose sign-off
+       runs the main-line testbench, so tests in the ECO's bench patch
+       cannot reach them and they stay listed.
+     - medium
+     - The main-line testbench is no longer locked after release 2.0 and
+       gains the tests, by added checks only, with the workload run
+       unchanged.
+     - the partition's mutant report on the main line
+   * - R25
+     - The 2.0 testbench writes 0xFFFF_FF89 as a mask of ignored bits
+       that hides nothing, and a 2.0 host that writes 0xFFFF_FFDF to hide
+       everything but DISCARD loses every reason 2 DISCARD on 2.1.
+     - medium
+     - Bits 31:9 are reserved and written as zero from release 2.1, the
+       interface definition's release notes state the difference, and the
+       patched bench moves the case of ignored bits to 0xFFFF_FE89 and
+       adds a case with bit 8 set and bit 5 clear.
+     - the patched config run

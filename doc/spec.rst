@@ -913,7 +913,10 @@ Release  Contents
          outline, pins and every placed cell of release 1.0 unchanged
 2.0      The function of release 1.1, with the event mask in the RTL, and both
          levels built anew from the RTL with clock gating, scan chains
-         stitched by clock leaf and spare cells; not yet declared
+         stitched by clock leaf and spare cells
+2.1      Release 2.0 with EVENT_MASK bit 8, which masks the DISCARDs of reason
+         2, made from spare cells by a metal-only change on the routed top of
+         release 2.0 (section 14); the partition of release 2.0 unchanged
 =======  ======================================================================
 
 11.1 RTL change
@@ -1380,3 +1383,196 @@ data inputs (718), output ports (492), scan inputs (363) and macro pins
 and FIFO macro inputs, counted at five buffers each in section 8.9, took
 almost none. The design is now 2.0% under the planned 107,000 cells, or
 0.8% under with the spare cells.
+
+14 Release 2.1: DISCARD mask bit 8
+==================================
+
+A read retry makes a channel engine send every fragment of the retried
+chunk again. The fragments that were already good arrive as completion
+records of a filling slot with the right generation, and each is
+discarded at the top with a DISCARD of reason 2. Retries on several lanes
+at once fill the eight-entry status queue with such events and push out
+the DISCARDs of reasons 0 and 1, which show stale data. EVENT_MASK bit 5
+masks every DISCARD, so it cannot keep those. Release 2.1 adds bit 8,
+which masks the DISCARDs of reason 2 and no other event (*Dongying-SRE
+interface definition*, sections 4.2, 5.2 and 7.3, and its release notes).
+
+Release 2.1 is the first change made after the masks of release 2.0, so
+it changes metal and vias only. Every cell of release 2.0 keeps its place
+and master, fill included, and the new logic is built from the spare
+cells of section 13.3. The sources, flow and constraints of release 2.0
+stay as they are and still build its database. The RTL, model and
+testbench changes of release 2.1 are patches in ``eco/discard_mask/``,
+which ``make`` applies to a copy.
+
+14.1 RTL change
+---------------
+
+The change is listed below by module.
+
+====================  ===========================================================
+Module                Change
+====================  ===========================================================
+``sre_command``       one more mask flop, ``mask_discard_good``, loaded from bit
+                      8 of the value with the other mask bits and cleared by
+                      the core reset; ``event_mask`` widens to nine bits, bit
+                      7 constant zero
+``sre_scoreboard``    the DISCARD branch of the mask select becomes bit 5, or
+                      bit 8 with the slot filling and the generation matching,
+                      which is reason 2 of a discarded record
+``sre_top``           the wider ``event_mask``
+====================  ===========================================================
+
+Bit 8 is loaded at E+1, as the other mask bits are, and the event
+registers take it at E+2. A reason 2 DISCARD is decided where its record
+meets the scoreboard, so it follows the mask-change rule of every DISCARD.
+
+14.2 Netlist change
+-------------------
+
+The RVT gates of one spare group carry the change. The ECO stage finds
+every object by query on the routed 2.0 top: the flop of mask bit 5 and
+the select on its next state, which gives the load (load or reset) and
+its complement; the next state of FILL_TIMEOUT bit 8, which is value bit
+8 with the reset folded in; the next state of bit 15 of the record event
+word, which is high exactly for a DISCARD of reason 2; and the next state
+of ``record_event_valid``. Of the groups whose needed cells are all
+unused, it takes the one with the least Manhattan distance to the cells
+that drive those nets and to ``record_event_valid``. That is group 45,
+at (257.0, 141.6) um, 142.6 um from them in all.
+
+The spare flop holds bit 8 true and gives it inverted, since SDFHx1 has
+only ``QN``. Its next state is load ? (value & !reset) : mask, one OAI22
+on the load, its complement, the inverted value and ``QN``. The mask
+select keeps a record event unless bit 8 meets reason 2, one AOI22 behind
+the old next state of ``record_event_valid``, which moves to the AOI22's
+output. A NAND2 with both inputs joined serves as the third inverter. The
+cells are listed below with the nets that they join.
+
+====================  =======  ========================================  ===========================
+Instance              Cell     Inputs                                    Output net
+====================  =======  ========================================  ===========================
+spare_45_NAND2x1_0    NAND2x1  value bit 8 with reset (``_14484_``) on   ``eco_value8_n``
+                               both inputs
+spare_45_OAI22x1      OAI22x1  load complement (``_26083_``),            ``eco_discard_good_next``
+                               ``eco_value8_n``, load (``_26081_``),
+                               ``spare_45_SDFHx1_QN``
+spare_45_SDFHx1       SDFHx1   D: ``eco_discard_good_next``; clock,      ``spare_45_SDFHx1_QN``
+                               SE and SI as in release 2.0                (its chain link)
+spare_45_INVx2_1      INVx2    ``spare_45_SDFHx1_QN``                    ``eco_discard_good``
+spare_45_INVx2_0      INVx2    old next state of ``record_event_valid``  ``eco_record_event_n``
+                               (``_25920_``)
+spare_45_AOI22x1      AOI22x1  ``eco_discard_good``, reason 2            ``eco_record_event_kept``,
+                               (``_14772_``), ``eco_record_event_n``     to ``record_event_valid``/D
+                               on both
+====================  =======  ========================================  ===========================
+
+The distances from the group to the joined cells are 6.6 um (the load's
+AO21), 6.2 um (its inverter), 23.5 um (value bit 8), 38.9 um (reason 2),
+31.8 um (the old next state) and 35.6 um (``record_event_valid``). The
+spare flop keeps its clock leaf, its scan enable and its place in its
+chain, whose link now also feeds the OAI22 and an inverter. No cell is
+added, removed, moved or resized, and the group's BUFx4 stays free for a
+hold repair.
+
+14.3 Timing of the joined paths
+-------------------------------
+
+The paths that the change joins were timed on the routed 2.0 top before
+the first routed run, and again with the netlist change in place and the
+new wires estimated from placement (``joined_before.rpt`` and
+``joined_estimate.rpt`` of the ECO stage). The worst setup slack at SS
+and hold slack at FF through each joined net are listed below, in ps.
+
+=================================  ==========  ==========  ==========  ==========
+Net                                2.0 setup   2.0 hold    Est. setup  Est. hold
+=================================  ==========  ==========  ==========  ==========
+load (``_26081_``)                 343.5       101.5       295.1       100.4
+load complement (``_26083_``)      343.5       114.5       295.1       125.5
+value bit 8 with reset             410.4       75.5        341.5       89.4
+reason 2 (``_14772_``)             473.1       70.1        362.1       82.2
+old next state (``_25920_``)       463.9       61.9        301.3       115.5
+spare flop link                    741.0       44.5        632.9       41.7
+``eco_discard_good_next``          new                     317.2       41.7
+``eco_record_event_kept``          new                     301.3       64.5
+=================================  ==========  ==========  ==========  ==========
+
+The change adds up to 162.6 ps to the path into ``record_event_valid``
+(two gates and about 65 um of wire to the group and back) and 48.4 ps to
+the paths behind the load, whose AO21 drives one more branch. Every
+joined path keeps more than 290 ps of setup slack at SS, against the top's
+worst of +39.8 ps in release 2.0, and more than 40 ps of hold slack at FF,
+so no repair is planned. A hold shortfall would take the group's BUFx4,
+and an antenna fault a layer jumper, never a diode.
+
+14.4 Wiring and masks
+---------------------
+
+Seven nets of release 2.0 gain or lose pins: the group's tie net, which
+loses the 13 inputs of the used cells, the load and its complement, value
+bit 8 with reset, reason 2, the old next state and the spare flop's
+link. With the five new nets, 12 nets are routed. Each of the seven old
+nets lies on M1 to M4 in release 2.0, so it is routed again whole on M2 to
+M4, with pin access on M1.
+
+The router moves neighbours to make way when it routes on a routed
+database: in a trial with the whole design loaded, two nets that the
+change does not join were moved on M2 to M4. The ECO stage therefore turns
+the wiring of every other net within 10 um of a changed net into fixed
+wiring for its own session, routes the 12 nets there, and splices only
+their wiring into the 2.0 layout. The spliced layout is then checked
+against every wire of the design (DRC, opens and antennas) before it is
+saved. ``nets_rerouted`` is therefore at most 12.
+
+The masks are listed below. A via onto a cell pin changes M1, so M1 is
+always changed.
+
+=======  ===========================================================
+Masks    Layers
+=======  ===========================================================
+Changed  M1, V1, M2, V2, M3, V3, M4
+Held     V0, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, and the base layers
+=======  ===========================================================
+
+14.5 Build and sign-off
+-----------------------
+
+``make signoff`` builds both levels of release 2.0 from the RTL, applies
+the patches to a copy of the sources and synthesizes the patched top as
+the reference for equivalence, runs the ECO stage on the routed 2.0 top,
+and then signs off the partition, the top of release 2.0 and the ECO top
+of release 2.1, one after another. The project's own checks run on both
+releases. The ECO stage has the steps below.
+
+====  =======================================================================
+Step  Action
+====  =======================================================================
+1     Read the routed top database of release 2.0 and time the joined
+      paths.
+2     Find the nets of the change and the spare group by query, cut the
+      used spares' inputs from the group's tie net and connect them.
+3     Time the joined paths with the new wires estimated.
+4     Fix the wiring of every other net near the change, route the 12
+      changed nets on M2 to M4, and write them out.
+5     Splice the changed nets into the DEF of release 2.0, read it back,
+      check DRC, wiring and antennas, time the joined paths extracted, and
+      save the database. The final stage and the GDS merge follow as for
+      any level.
+====  =======================================================================
+
+The sign-off configuration ``sre_top_eco`` includes the locked limits of
+the top unchanged and adds the ``[frozen]`` table below. Its own targets
+are ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` of 0, ``nets_rerouted`` of at most 12 (section 14.4),
+and ``bench_discard_mask_mismatches`` of 0.
+
+==========  ====================================================================
+Item        Setting
+==========  ====================================================================
+start       routed top DEF of release 2.0
+keep        ports, pins, pin order, outline, clock tree, base layers
+layers      V0, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
+==========  ====================================================================
+
+The hand-off of release 2.1 is the ECO top with the partition views of
+release 2.0, and lists the changed masks and the spares used and left.
