@@ -295,12 +295,22 @@ views: $(B)/abstract/views.done
 HANDOFF      := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(CURDIR)/build/handoff_work
 
-# Release of the hand-off: both levels are built from the RTL of this
-# checkout. Earlier releases are built from their own commits (README,
-# release table).
-HANDOFF_RELEASE     := 2.0
+# Release of the hand-off. The top of release 2.1 is the ECO database,
+# with the record of its change; the partition is that of release 2.0 in
+# both. Earlier releases are built from their own commits (README, release
+# table).
+HANDOFF_RELEASE ?= 2.1
+ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF_TOP_BUILD   := $(CURDIR)/build/eco/discard_mask/$(TOP)
+HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_eco
+HANDOFF_CHANGE      := $(HANDOFF_TOP_BUILD)/eco/change.txt
+else ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_TOP_BUILD   := $(CURDIR)/build/$(TOP)
 HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)
+HANDOFF_CHANGE      :=
+else
+$(error HANDOFF_RELEASE must be 2.0 or 2.1)
+endif
 HANDOFF_LEVEL_BUILD = $(if $(filter $(TOP),$(LEVEL)),$(HANDOFF_TOP_BUILD),$(B))
 
 # Stand-alone constraints of both modes, target handoff-sdc
@@ -317,6 +327,7 @@ handoff:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) handoff-level
 	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) handoff-level
 	$(MAKE) THREADS=$(THREADS) handoff-sdc
+	$(if $(HANDOFF_CHANGE),cp $(HANDOFF_CHANGE) $(HANDOFF)/change.txt)
 	@status=0; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) handoff-lanes || status=1; \
@@ -413,7 +424,8 @@ handoff-lanes:
 
 HANDOFF_MANIFEST_LEVELS = --report $(PARTITION)=build/signoff/$(PARTITION)/report.json \
   $(TOP)=$(HANDOFF_TOP_SIGNOFF)/report.json \
-  --source $(PARTITION)=build/$(PARTITION) $(TOP)=$(patsubst $(CURDIR)/%,%,$(HANDOFF_TOP_BUILD))
+  --source $(PARTITION)=build/$(PARTITION) $(TOP)=$(patsubst $(CURDIR)/%,%,$(HANDOFF_TOP_BUILD)) \
+  $(if $(HANDOFF_CHANGE),--change change.txt)
 
 handoff-manifest:
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --release $(HANDOFF_RELEASE) $(HANDOFF_MANIFEST_LEVELS) \

@@ -28,9 +28,46 @@ step() {
   tail -n 15 "$out/$name.log"
 }
 
-# function of both levels: lock, design, bench, coverage and mutants
-step function_sre_top     signoff run signoff/sre_top.toml     --only lock,design,bench,coverage,mutants -j 4 --out "$out/sre_top.function"
-step function_sre_channel signoff run signoff/sre_channel.toml --only lock,design,bench,coverage -j 4 --out "$out/sre_channel.function"
+# Steps that run side by side; each is judged and shown when all have ended
+background_names=()
+background_pids=()
+
+background() {
+  local name=$1
+  shift
+  echo "=== $name (side by side): $*"
+  ( "$@" > "$out/$name.log" 2>&1 ) &
+  background_names+=("$name")
+  background_pids+=("$!")
+}
+
+collect() {
+  local index
+  for index in "${!background_pids[@]}"; do
+    local name=${background_names[$index]}
+    if wait "${background_pids[$index]}"; then
+      passed=$((passed + 1))
+      echo "--- $name: pass"
+    else
+      failed=$((failed + 1))
+      failed_steps+=("$name")
+      echo "--- $name: FAIL (last lines of $out/$name.log)"
+    fi
+    tail -n 15 "$out/$name.log"
+  done
+  background_names=()
+  background_pids=()
+}
+
+# patched sources of release 2.1
+step eco_sources          make eco-sources
+
+# function of both levels and of the release 2.1 top: lock, design, bench,
+# coverage, and mutants of both tops
+background function_sre_top     signoff run signoff/sre_top.toml     --only lock,design,bench,coverage,mutants -j 4 --out "$out/sre_top.function"
+background function_sre_top_eco signoff run signoff/sre_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/sre_top_eco.function"
+background function_sre_channel signoff run signoff/sre_channel.toml --only lock,design,bench,coverage -j 4 --out "$out/sre_channel.function"
+collect
 
 # partition flow through global placement, floorplan check, equivalence
 step flow_sre_channel     make ci-flow THREADS=8

@@ -102,6 +102,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--lane-figures", required=True)
+    parser.add_argument("--change", help="record of a metal-only change in the hand-off folder: "
+                        "spares used and left, layers changed and held")
     args = parser.parse_args()
     reports = dict(entry.split("=", 1) for entry in args.report)
     sources = dict(entry.split("=", 1) for entry in args.source)
@@ -121,6 +123,17 @@ def main():
     rows.append(("views_check.txt", args.partition, "view check", "SS FF TT", "func"))
     rows.append(("lane_report.txt", args.top, "lane report", "SS FF", "func"))
     known.update(("sdc_check.txt", "views_check.txt", "lane_report.txt", "MANIFEST"))
+    change_text = None
+    if args.change:
+        relative = args.change
+        rows.append((relative, args.top, "ECO record", "-", "-"))
+        known.add(relative)
+        if os.path.isfile(os.path.join(args.handoff, relative)):
+            with open(os.path.join(args.handoff, relative)) as record:
+                change_text = record.read()
+            for needed in ("Spare used:", "Spares left:", "Layers changed:", "Layers held:"):
+                if needed not in change_text:
+                    faults.append(f"{relative} has no line '{needed}'")
 
     listed = []
     for relative, level, kind, corner, mode in rows:
@@ -180,6 +193,10 @@ def main():
             output.write(f"  {level:<11}  {os.path.dirname(report):<26}  {line}\n")
         output.write(f"\nPartition views against flat timing: {views_verdict}\n")
         output.write(f"Lane window check on the handed-off layout: {lane_verdict}\n\n")
+        if change_text is not None:
+            output.write(f"Metal-only change of release {args.release} on the top:\n\n")
+            output.write("".join(f"  {line}\n" for line in change_text.splitlines()))
+            output.write("\n")
         output.write("SPEF: one extraction of each level, for every corner.\n")
         output.write("SDC corner 'all': the constraints hold at every corner.\n\n")
         output.write("File                                    Level        Kind         Corner    Mode"
