@@ -10,3 +10,8 @@ patience = 3
 synth = "build/eco/discard_mask/sre_top/synth/netlist.v"
 def   = "build/eco/discard_mask/sre_top/final.def"
 gds   = "build/eco/discard_mask/sre_top/final.gds"
+
+# Mismatches of the DISCARD mask cases
+[[goal]]
+figure = "bench_discard_mask_mismatches"
+max    = 0
