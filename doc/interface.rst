@@ -12,9 +12,8 @@ single erased chunk by XOR and drains every chunk on a 256-bit AXI4-Stream
 port. This document gives what is seen at the ports of both levels, the
 formats of every word, the configuration registers and the outcome wherever
 two requests meet on one address or resource. It is the reference for the
-reference model and the testbench. It describes release 2.0, whose ports
-and function are those of release 1.1, which added an event mask to
-release 1.0 (section 9).
+reference model and the testbench. It describes release 2.1, which adds
+one bit to the event mask of release 2.0 (sections 9 and 10).
 
 Bit fields are given as ``[msb:lsb]``. Reserved fields are driven as zero
 and ignored on input.
@@ -307,7 +306,9 @@ Register  Name              Use
 0x02      EVENT_MASK        Event codes kept off the status stream (5.2)
 ========  ================  ============================================
 
-The fields of EVENT_MASK are listed below. Bit n masks event code n.
+The fields of EVENT_MASK are listed below. Bits 1 to 6 mask the event
+code of their number, and bit 8 masks the DISCARD events of reason 2
+alone.
 
 ============  ================================================
 Bits          Field
@@ -317,10 +318,20 @@ Bits          Field
 ``[2]``       Mask HDR_TAG (code 2)
 ``[3]``       Ignored, because FRAMING (code 3) is never masked
 ``[4]``       Mask LATE (code 4)
-``[5]``       Mask DISCARD (code 5)
+``[5]``       Mask DISCARD (code 5) of every reason
 ``[6]``       Mask CMD_REJECT (code 6)
-``[31:7]``    Ignored
+``[7]``       Ignored
+``[8]``       Mask DISCARD (code 5) of reason 2, fragment
+              already good
+``[31:9]``    Reserved, written as zero
 ============  ================================================
+
+A read retry makes a channel engine send every fragment of the retried
+chunk again, and the repeats of fragments already received good end as
+DISCARD events of reason 2. Bit 8 keeps such bursts off the status stream
+while DISCARD events of reasons 0 and 1, which show stale data, are still
+reported. A DISCARD is masked when bit 5 is set, or when bit 8 is set and
+its reason is 2.
 
 Cycles after a command are counted from the core clock edge E at which it
 is accepted, the n-th cycle after it ending at edge E+n. A new
@@ -398,8 +409,9 @@ Result words are never lost. Event words wait in a status queue of eight
 entries, and an event that finds the queue full is dropped and sets bit 16
 of the next event word.
 
-An event whose code is masked by EVENT_MASK (section 4.2) is neither
-queued nor counted as lost, so it never sets bit 16 of a later event word.
+An event whose code is masked by EVENT_MASK (section 4.2), or a DISCARD
+of reason 2 with bit 8 set, is neither queued nor counted as lost, so it
+never sets bit 16 of a later event word.
 A loss recorded before it is still reported by the next event word that
 is queued. Result words are never masked. FRAMING cannot be masked,
 because its lane stays stopped until its lane reset and nothing else would
@@ -408,8 +420,9 @@ scoreboard state, the drain, the ports and the pins are as in release 1.0.
 
 The mask acts where the event word is formed, in the scoreboard's event
 registers, from which the status queue takes the event. The timing of a
-mask change is listed below, for a CONFIG_WRITE of EVENT_MASK accepted at
-core clock edge E (``cmd_valid`` and ``cmd_ready`` both high at E).
+mask change, bit 8 included, is listed below, for a CONFIG_WRITE of
+EVENT_MASK accepted at core clock edge E (``cmd_valid`` and ``cmd_ready``
+both high at E).
 
 =====  ==============================================================
 Edge   Step
@@ -432,12 +445,14 @@ partition's staging queue and the top's source queue for a credit and a
 grant. So does the completion record behind a DISCARD, which the top
 raises when the record reaches the scoreboard. Such an event, raised or
 sent before the mask write, can reach the scoreboard after it and meet
-either mask, and which one it meets is free. An event caused by a command
-accepted after the mask write meets the new mask. Examples are the LATE
-and DISCARD events of fragments cut off when a later STRIPE_CLOSE closes
-their slot, and the HDR_SLOT events of the slot's later headers. A host
-that needs a definite outcome for every event writes the mask only while
-no fragment is in flight.
+either mask, and which one it meets is free. The reason of a DISCARD is
+also decided at the scoreboard, so a repeat of a good fragment whose record
+is on its way when bit 8 is written may be hidden or reported. An event
+caused by a command accepted after the mask write meets the new mask.
+Examples are the LATE and DISCARD events of fragments cut off when a later
+STRIPE_CLOSE closes their slot, and the HDR_SLOT events of the slot's later
+headers. A host that needs a definite outcome for every event writes the
+mask only while no fragment is in flight.
 
 6 Drain stream
 ==============
@@ -518,41 +533,49 @@ derivation in the specification, section 8.6).
 
 The outcome where requests meet on one address or resource is given below.
 
-=============================================  ==============================
-Case                                           Outcome
-=============================================  ==============================
-Two or more sources request one bank in a      One is granted, round robin
-cycle                                          over the five sources of that
-                                               bank; the others wait in their
-                                               source queues in order
-A read and a write want one bank in a cycle    The read wins; its claim is
-                                               made a cycle ahead
-Several completion records in one cycle        One is taken a cycle, round
-                                               robin; order between
-                                               partitions is free
-Completion of the last fragment and            The completion is applied
-STRIPE_CLOSE or the timeout in one cycle       first; a close that then
-                                               finds the slot not filling is
-                                               rejected (CMD_REJECT), the
-                                               timeout does nothing
-Repeat of a good fragment                      Discarded, one DISCARD event
-Repeat of a bad fragment                       Replaces the first copy
-Beat for a slot that is not filling            Discarded; DISCARD at its
-                                               record
-Beat with an old generation                    Discarded; DISCARD at its
-                                               record
-STRIPE_OPEN of a slot that is not free         Rejected, CMD_REJECT
-A header read while its slot is not filling    Dropped, HDR_SLOT
-A slot that closes during a fragment           The lane drops the rest,
-                                               LATE; beats already written
-                                               are discarded at the top if
-                                               they arrive after the close
-EVENT_MASK write and an event or completion    Either mask applies to the
-record sent by a partition before it           event (5.2)
-EVENT_MASK write and a CMD_REJECT              Old mask for a command
-                                               accepted before the write,
-                                               new mask after it (5.2)
-=============================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Two or more sources request one bank in a cycle
+     - One is granted, round robin over the five sources of that bank; the
+       others wait in their source queues in order
+   * - A read and a write want one bank in a cycle
+     - The read wins; its claim is made a cycle ahead
+   * - Several completion records in one cycle
+     - One is taken a cycle, round robin; order between partitions is free
+   * - Completion of the last fragment and STRIPE_CLOSE or the timeout in one
+       cycle
+     - The completion is applied first; a close that then finds the slot not
+       filling is rejected (CMD_REJECT), the timeout does nothing
+   * - Repeat of a good fragment
+     - Discarded, one DISCARD event of reason 2
+   * - STRIPE_CLOSE or the timeout and a repeat of a good fragment whose CRC
+       word has been read
+     - DISCARD of reason 2 if the record reaches the scoreboard before the
+       close, else of reason 0, and which one is free. With bit 8 set and bit
+       5 clear the repeat is then hidden or reported
+   * - Repeat of a bad fragment
+     - Replaces the first copy
+   * - Beat for a slot that is not filling
+     - Discarded; DISCARD at its record
+   * - Beat with an old generation
+     - Discarded; DISCARD at its record
+   * - STRIPE_OPEN of a slot that is not free
+     - Rejected, CMD_REJECT
+   * - A header read while its slot is not filling
+     - Dropped, HDR_SLOT
+   * - A slot that closes during a fragment
+     - The lane drops the rest, LATE; beats already written are discarded at
+       the top if they arrive after the close
+   * - EVENT_MASK write and an event or completion record sent by a partition
+       before it
+     - Either mask applies to the event (5.2), for bit 8 as for the other bits
+   * - EVENT_MASK write and a CMD_REJECT
+     - Old mask for a command accepted before the write, new mask after it
+       (5.2)
 
 8 Resets
 ========
@@ -629,4 +652,29 @@ Release  Contents
 2.0      Ports, formats, registers and ordering rules as in release 1.1.
          The event mask is part of the RTL, and both levels are built anew
          from it.
+2.1      Adds bit 8 of EVENT_MASK, which masks the DISCARD events of reason
+         2 (section 10). Made as a metal-only change on the top of release
+         2.0, with the partition, the ports and the pins unchanged.
 =======  ====================================================================
+
+10 Release 2.1 notes
+====================
+
+Release 2.1 changes the fields of EVENT_MASK against release 2.0 as listed
+below. Formats, commands, the other mask bits, the timing of a mask change,
+the ports and the pins are as in release 2.0.
+
+============  ========================  ==================================
+Bits          Release 2.0               Release 2.1
+============  ========================  ==================================
+``[7]``       Ignored                   Ignored
+``[8]``       Ignored                   Mask DISCARD of reason 2
+``[31:9]``    Ignored                   Reserved, written as zero
+============  ========================  ==================================
+
+A host written for release 2.0 that writes ones to the ignored bits of
+EVENT_MASK sets bit 8 on release 2.1, and every DISCARD of reason 2 is
+then hidden. For example, 0xFFFF_FFDF masks every event but DISCARD and
+FRAMING on release 2.0, and on release 2.1 it masks the DISCARD events of
+reason 2 as well. A host must therefore write zeros to bits 31:9, and set
+bit 8 only where the repeats of good fragments are to be hidden.
