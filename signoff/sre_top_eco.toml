@@ -45,3 +45,7 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"               # 7 nets of 2.0 that the change joins, 5 new
 max = 12
+
+[[goal]]
+figure = "bench_discard_mask_mismatches"  # the DISCARD mask cases of the config run
+max = 0
