@@ -1055,3 +1055,98 @@ from release 1.0. The manifest names the release and compares each
 level's DEF and GDS with those that its sign-off run (``sre_channel`` and
 ``sre_top_eco``) read. From release 2.0 ``make handoff`` builds both
 levels' files from the build of the RTL of the checkout (section 6).
+
+8 Release 2.1
+=============
+
+Release 2.1 is release 2.0 with EVENT_MASK bit 8, made as a metal-only
+change on the routed top of release 2.0. The partition, every placed cell
+of the top, fill included, the ports, the pins, the outline and the clock
+tree are those of release 2.0. Only the metal and via layers from M1 to M4
+differ.
+
+8.1 Register and function
+-------------------------
+
+EVENT_MASK bit 8 masks the DISCARD events of reason 2 (fragment already
+good), which the repeats of a read retry raise, and no other event. Bit 5
+still masks every DISCARD. Bits 31:9 are reserved and must be written as
+zero: a host of release 2.0 that wrote ones to ignored mask bits hides
+reason 2 DISCARDs on release 2.1. The timing of a change and the free
+outcomes of repeats on their way are given in sections 4.2, 5.2 and 7.3 of
+the *Dongying-SRE interface definition*, and its release notes list the
+difference from release 2.0.
+
+8.2 Physical change
+-------------------
+
+The ECO stage takes six cells of spare group 45 of the top, at (257.0,
+141.6) um, and leaves every other spare as it was. The cells used are
+listed below (*Dongying-SRE specification*, section 14.2).
+
+======================  ===================  ========================================
+Instance                Master               Use
+======================  ===================  ========================================
+``spare_45_SDFHx1``     SDFHx1_ASAP7_75t_R   mask bit 8, on its clock leaf and chain
+                                             as in release 2.0
+``spare_45_OAI22x1``    OAI22x1_ASAP7_75t_R  next state of the mask flop
+``spare_45_NAND2x1_0``  NAND2x1_ASAP7_75t_R  inverter of value bit 8 with reset
+``spare_45_INVx2_1``    INVx2_ASAP7_75t_R    mask bit 8, true
+``spare_45_INVx2_0``    INVx2_ASAP7_75t_R    old next state of ``record_event_valid``,
+                                             inverted
+``spare_45_AOI22x1``    AOI22x1_ASAP7_75t_R  next state of ``record_event_valid``
+======================  ===================  ========================================
+
+The D pin of ``u_scoreboard.record_event_valid`` now takes the AOI22's
+output. The spare flop keeps its place in chain 8, so the chain lengths of
+section 3.2 are unchanged, and its ``QN`` still drives the next scan input
+beside its two new loads. Twelve nets changed: seven nets of release 2.0
+that gain or lose pins, among them the group's tie net, and five new ones.
+They were routed on M2 to M4 with the wiring around them held, and spliced
+into the layout of release 2.0.
+
+The masks are listed below.
+
+=======  ===========================================================
+Masks    Layers
+=======  ===========================================================
+Changed  M1, V1, M2, V2, M3, V3, M4
+Held     V0, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, and the base layers
+=======  ===========================================================
+
+8.3 Spare inventory after the change
+------------------------------------
+
+The spares left in the block after release 2.1 are listed below. The
+partition is unchanged, so its four instances keep all 32 of their groups.
+
+===================  ==========  ==========  =====  ===========
+Master               Top, built  Top, used   Top    Block left
+                                             left
+===================  ==========  ==========  =====  ===========
+INVx2_ASAP7_75t_R    144         2           142    206
+NAND2x1_ASAP7_75t_R  144         1           143    207
+NOR2x1_ASAP7_75t_R   144         0           144    208
+AOI22x1_ASAP7_75t_R  72          1           71     103
+OAI22x1_ASAP7_75t_R  72          1           71     103
+XOR2x1_ASAP7_75t_R   72          0           72     104
+BUFx4_ASAP7_75t_R    72          0           72     104
+SDFHx1_ASAP7_75t_R   72          1           71     103
+===================  ==========  ==========  =====  ===========
+
+Group 45 keeps one NAND2x1, two NOR2x1, its XOR2x1 and its BUFx4 on its
+tie net. Every other group of both levels is whole. The hand-off's
+``change.txt`` lists the spares used and left as the ECO stage counted
+them.
+
+8.4 Hand-off of release 2.1
+---------------------------
+
+``make handoff`` builds the hand-off of release 2.1 (``HANDOFF_RELEASE=2.0``
+builds that of release 2.0 from the same checkout). The top's GDS, DEF,
+netlist, SPEF, LEF, timing views and stand-alone constraints come from the
+ECO database, and the partition's files are those of release 2.0. The
+manifest names the release, compares each level's DEF and GDS with those
+that its sign-off run (``sre_channel`` and ``sre_top_eco``) read, and
+repeats ``change.txt``, with the spares used and left and the layers
+changed and held.

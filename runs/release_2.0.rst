@@ -58,6 +58,23 @@ Release 2.0 is declared on these runs. ``runs/runs.csv`` gives them as
 ``release_2.0_channel_run2`` and ``release_2.0_top_run2``; the rows
 ``release_2.0_channel`` and ``release_2.0_top`` are the first run's.
 
+A later run of the plain command ``make signoff THREADS=8`` from a clean
+checkout of ``08cc791`` (the same sources, flow and constraints as
+``a4de394``), with an empty ``build/`` and nothing else on the machine,
+ran for 4,844 s and ended with status 0: SIGNOFF PASS for ``sre_channel``
+(28 passed) and ``sre_top`` (29 passed), with ``record`` passing at both
+against the committed ``runs/signoff.csv``, and all thirteen own checks
+passed. It gave every figure of the tables below again, among them setup
++123.5 and +39.8 ps at SS, hold +13.0 and +13.3 ps at FF, flat functional
+setup +42.7 ps, flat shift hold +3.8 ps at FF, core insertion 458.4 ps
+with skew 23.1 and 48.6 ps, a lane setup margin of 221.8 ps, a Gray spread
+of 23.8 ps with the slowest bit at 216.8 ps, a summed IR drop of 1.63% of
+VDD, SLVT shares of 0.6% and 3.4%, power of 12.91 and 117.24 mW, chains 8
+and 9 at 4,332 and 4,334 of 24,614 flops, and rebuilds of 517 to 518
+cycles. That plain command, which leaves the tree clean, is the one that
+reproduces the release; ``--record`` was the step that renewed
+``runs/signoff.csv``.
+
 An earlier release run, of ``0d6a93c``, failed one own check by 0.6 ps;
 it and its fix are described in section First release run. Commits
 between ``0d6a93c`` and ``a4de394`` change the top's clock tree stage and
@@ -179,10 +196,17 @@ Mode   Corner  Partition       Partition       Top setup       Top hold
 func   SS      +123.5          +38.5           +39.8           +45.1
 func   TT      +210.6          +26.4           +154.5          +25.0
 func   FF      +244.6          +13.0           +214.3          +13.3
-shift  SS      +4,686.2        +38.5           +4,226.6        +45.1
-shift  TT      +4,761.4        +26.4           +4,407.9        +25.0
-shift  FF      +4,796.7        +13.0           +4,514.7        +13.3
+shift  SS      +4,575.3        +38.5           +4,158.8        +45.1
+shift  TT      +4,681.8        +26.4           +4,380.1        +25.0
+shift  FF      +4,741.5        +13.0           +4,503.8        +13.3
 =====  ======  ==============  ==============  ==============  ==============
+
+In shift mode the worst setup paths are output paths, as sign-off counts
+them in ``setup_slack_shift_*``: the partition's ``lane1_credit`` and the
+top's ``scan_out[7]`` from ``u_channel3``. The register and input paths
+alone (the ``setup/shift`` items) give +4,686.2, +4,761.4 and +4,796.7 ps
+in the partition and +4,226.6, +4,407.9 and +4,514.7 ps at the top. An
+earlier version of this table gave those figures in the shift rows.
 
 Release 1.1 had +71.3 and +47.5 ps of setup at SS and +19.3 and +19.4 ps
 of hold at FF at the two levels; the first run of this release had +47.6
@@ -348,9 +372,9 @@ SLVT cell at three partitions (section Clock tree), and the check passed.
 The first run's other own checks passed with figures close to those
 above: flat func setup +48.0 ps at SS, core insertion 451.2 ps with skew
 23.1 and 41.6 ps, lane windows no less than 223.6 ps. Its record gave the
-partition's shift-mode setup as +4,575.3, +4,681.8 and +4,741.5 ps, which
-are not sign-off's figures; its report gave +4,686.2, +4,761.4 and
-+4,796.7 ps, the same as this run's.
+partition's shift-mode setup as +4,575.3, +4,681.8 and +4,741.5 ps, the
+same as this run's; these are sign-off's figures, with the output path of
+``lane1_credit`` counted.
 
 Continuous integration
 ----------------------
