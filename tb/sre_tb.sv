@@ -305,6 +305,29 @@ module sre_tb;
     end
   end
 
+  // The lane-side registers leave a lane reset two lane edges after its
+  // release and the synchronous ones two edges later, so the credit stays
+  // low over the first four edges. A pulse between two edges counts too,
+  // which is why the release is watched on the reset itself.
+  int lane_release_edges [LANES];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_credit_release
+    always @(lane_rst_n[n]) begin
+      if (lane_rst_n[n] !== 1'b1) begin
+        lane_release_edges[n] = 0;
+      end
+    end
+
+    always @(posedge lane_clk[n]) begin
+      if (!test_run && lane_rst_n[n] === 1'b1 && lane_release_edges[n] < 5) begin
+        lane_release_edges[n]++;
+        if (lane_credit[n] !== 1'b0) begin
+          fail($sformatf("lane %0d toggled its credit before lane edge %0d after its reset", n, lane_release_edges[n]));
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Core side: commands, status, drain and reset checks
   // ==========================================================================
@@ -1986,10 +2009,13 @@ module sre_tb;
     reset_in_turn(0, '{0, 2, 3, 4, 7});
     reset_in_turn(1, '{8, 9, 10, 13, 15});
 
-    // every lane carries a stripe after its reset
+    // every lane carries a stripe after its reset, and lane 0 takes a reset
+    // shorter than one lane period in mid-fragment
     open_slot(0, random_base());
     build_stripe(0);
     spread_even();
+    wait_word(0, 30);
+    reset_lane(0, 2.0, 1'b0, 1'b1);
     wait_free(0);
   endtask
 
@@ -2214,6 +2240,9 @@ module sre_tb;
       rebuild_waits[s]      = 1'b0;
       ready_low_at_close[s] = 0;
       rebuilt_drained_at[s] = -1;
+    end
+    for (int n = 0; n < LANES; n++) begin
+      lane_release_edges[n] = 0;
     end
     core_clock_run      = 1'b1;
     model = new();
