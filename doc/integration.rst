@@ -771,10 +771,12 @@ Capture                             No capture mode is timed. Test mode with ``s
                                     simulated only, and the reset bypass of test mode is timed
                                     in no mode.
 Test-mode logic in the testbench    The testbench's test_mode run drives test mode with
-                                    ``scan_en`` low on ``scan_clk`` alone. One mutant of a reset
-                                    bypass survives, since in test mode its select is already
-                                    high and in functional mode it only brings the first credit
-                                    toggle earlier.
+                                    ``scan_en`` low on ``scan_clk`` alone. The asynchronous test
+                                    term of a lane's write-side reset bypass, stuck on, is caught
+                                    in functional mode, where a lane reset shorter than one lane
+                                    period then brings the first credit toggle into the first
+                                    four lane edges after the reset (*Dongying-SRE
+                                    specification*, section 10).
 Clock trees at FF                   Core and lane trees were measured flat at SS only. The FF
                                     figures of section 2.1 come from the layout flow's report,
                                     which ends at the partitions' clock pins.

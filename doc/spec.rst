@@ -883,6 +883,94 @@ first stage. Besides the testbench, a scan shift simulation runs through
 every chain, and a four-state simulation checks that no control output is
 unknown after reset.
 
+Outside test mode every run also checks each lane's credit after each lane
+reset. The lane-side registers leave the reset two lane edges after its
+release and the synchronous ones two edges after that (*Dongying-SRE
+interface definition*, section 8.4), so ``laneN_credit`` must stay low over
+the first four lane edges after ``laneN_rst_n`` rises. The release is taken
+from the reset port itself, so a pulse that falls between two lane edges
+is checked too. The lane_reset run gives lanes 0 and 6 such a pulse in
+mid-fragment.
+
+10.1 Mutants that no port test catches
+--------------------------------------
+
+Sign-off draws mutants from the RTL of each level and runs this testbench
+on each one. A mutant of the partition is placed in ``u_channel0``, so it
+is seen only through the top's ports. The mutants below survive the
+testbench, and none changes what the specification fixes at those ports.
+The numbers are those of sign-off's draw at the level given.
+
+=========  ======  ========================================  ==============================================
+Level      Number  Mutant                                    Reason
+=========  ======  ========================================  ==============================================
+Partition  23      ``send_valid`` stuck at 1 as the load     In a cycle without a write port credit the
+                   condition of the staging queue's          pointer moves on to the lane that it would
+                   round-robin pointer (``last_lane``)       have sent, so another waiting lane may go
+                                                             first once a credit returns. Every send still
+                                                             takes a lane that holds a word, and no word is
+                                                             lost or changed. The order of words from
+                                                             different lanes of one partition depends on
+                                                             when each crosses its FIFO, which the ports do
+                                                             not fix to the cycle, so no check at the top's
+                                                             ports can expect one order. The workload run
+                                                             keeps 25,600 MB/s with no lane cycle lost.
+Partition  25      bit 9 of lane 3's event records stuck at  Bits 63 to 8 of an event record are reserved.
+                   1 (``item_data`` after the header event   The top reads bits 3 to 0 and 7 to 6 of a
+                   select)                                   record and sends the record to the scoreboard,
+                                                             never to a bank, so the bit reaches no top
+                                                             port. It shows only at the partition's
+                                                             ``wr_data``, which a testbench of the top
+                                                             cannot see.
+Partition  30      ``room_count[0]`` stuck at 0 in lane 1's  The lane reserves a staging entry only while
+                   ``room``                                  both of its entries are free, so it keeps one
+                                                             record in flight instead of two. This slows
+                                                             its FIFO reads only while its records wait for
+                                                             a credit. Every functional run loses the same
+                                                             lane cycles as on the RTL (none in the
+                                                             workload run), and the specification bounds a
+                                                             lane's throughput only at full load. The
+                                                             test_mode run, where a lane sends at the
+                                                             core's rate, shows more credit waits on lane 1
+                                                             (682 against 531 lane cycles), and test mode
+                                                             has no throughput target.
+Partition  108     ``!s3_beat`` stuck at 1 in lane 2's       ``low`` is read only by a beat item, in a
+                   ``low_load``, so ``low`` also loads at    cycle with ``s3_beat``. Words reach stage 3 in
+                   the end of a beat cycle                   the order of the word counter, so between two
+                                                             beats the first word of the second pair passes
+                                                             stage 3 and loads ``low`` in both designs. The
+                                                             extra load comes after the beat has taken
+                                                             ``low`` and is overwritten before the next
+                                                             beat. Only a core reset drops words from
+                                                             stages 1 to 3, and it clears ``passed``, so no
+                                                             beat item is formed until a header has passed
+                                                             again. A lane reset restarts the counter at a
+                                                             header and keeps the stages in order.
+Top        96      the load condition of slot 0's close      ``received`` and ``bad`` change only at a
+                   result inverted for ``erased``, so it     counting record, which needs the slot filling,
+                   loads in every cycle but the close        at STRIPE_OPEN and at the core reset. From the
+                                                             close to the next STRIPE_OPEN they hold, with
+                                                             the record taken at the close included, so
+                                                             ``erased_next`` equals the value that the RTL
+                                                             loads at the close, and the mutant loads it at
+                                                             the next edge. ``erased`` is read only in the
+                                                             result word, which the status queue takes only
+                                                             while ``pending`` is set, at the earliest from
+                                                             that edge until the result is accepted.
+Top        106     the constant of ``active <= 1'b0`` at     The mutant differs only from a CRC word in
+                   the CRC word inverted in                  stage 3 to the next header in stage 2, which
+                   ``u_channel0.u_lane3``, so ``active``     sets ``active`` in both designs. Words leave
+                   stays set until the next header or reset  stage 2 in the order of the word counter, so
+                                                             that window holds no data word, no CRC word
+                                                             and no header check (``check2`` follows a
+                                                             header by two cycles), and every item that
+                                                             reads ``active`` is off. A ``late`` that the
+                                                             mutant sets in the window, when the slot
+                                                             changes while ``passed`` is still set, is
+                                                             cleared by the next header before an item
+                                                             reads it.
+=========  ======  ========================================  ==============================================
+
 11 Release 1.1: event mask
 ==========================
 
