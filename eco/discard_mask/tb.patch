@@ -1,8 +1,7 @@
-diff --git a/tb/sre_tb.sv b/tb/sre_tb.sv
-index 0a8792d..6d6257f 100644
+diff -ru a/tb/sre_tb.sv b/tb/sre_tb.sv
 --- a/tb/sre_tb.sv
 +++ b/tb/sre_tb.sv
-@@ -1352,8 +1352,18 @@ module sre_tb;
+@@ -1375,8 +1375,18 @@
      issue(config_command(8'h03, 32'd5));
      issue(config_command(8'hFF, 32'd5));
  
@@ -22,11 +21,10 @@ index 0a8792d..6d6257f 100644
  
      // a closed slot that cannot drain: close, open and headers are refused
      drain_mode = 2;
-@@ -1815,6 +1825,237 @@ module sre_tb;
-     wait_cycles(QUIET_MARGIN);
+@@ -1839,6 +1849,237 @@
    endtask
  
-+  // ==========================================================================
+   // ==========================================================================
 +  // Run: config, DISCARD mask
 +  // ==========================================================================
 +  // A read retry on lanes 0 to 5 sends every fragment of chunks 0 to 3 again
@@ -257,10 +255,11 @@ index 0a8792d..6d6257f 100644
 +    $display("FIGURE discard_mask_mismatches %0d", errors - errors_before);
 +  endtask
 +
-   // ==========================================================================
++  // ==========================================================================
    // Run: core_reset
    // ==========================================================================
-@@ -2253,6 +2494,7 @@ module sre_tb;
+   // Eight lanes are inside their second of four fragments of a stripe when
+@@ -2282,6 +2523,7 @@
      end else if (test_name == "config") begin
        run_config();
        run_event_mask();
@@ -268,3 +267,4 @@ index 0a8792d..6d6257f 100644
      end else if (test_name == "core_reset") begin
        run_core_reset();
      end else if (test_name == "lane_reset") begin
+Only in b/tb: sre_tb.sv.orig
