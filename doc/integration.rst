@@ -520,6 +520,80 @@ the scan clock's rate between loads. This state is used in simulation
 only. No timing mode covers it, and the clocks of a capture at speed are
 not defined.
 
+In shift mode the scan clock reaches each partition at two pins. It enters
+at ``scan_clk``, which feeds the lane trees through the lane clock muxes,
+and through the top's core tree at ``core_clk``. The first stages of the
+lane-to-core synchronizers (write pointer and stop flag of each lane) and
+of the core-to-lane synchronizers (read pointer) are therefore clocked from
+different pins. The offset d between the pins, the arrival at ``scan_clk``
+less the arrival at ``core_clk``, adds to the hold slack of the
+lane-to-core paths and is taken from that of the core-to-lane paths. The
+partition's shift constraints start the scan clock at both pins at the same
+time, so the partition's hold repair leaves no room for d. The top's clock
+tree must keep d of every partition instance inside the window below, at
+both corners.
+
+For the window, d is read as the hold check reads it. For lane-to-core
+paths it is the early arrival at ``scan_clk`` less the late arrival at
+``core_clk``, and for core-to-lane paths the late arrival at ``scan_clk``
+less the early arrival at ``core_clk``. In both cases the reconvergence
+credit of the clock path that the two pins share is counted in favour of
+the check. The lower bound is minus the partition's worst lane-to-core hold
+slack, and the upper bound is its worst core-to-lane hold slack. The lower
+bound is moved in by the largest amount by which flat hold fell below the
+partition's slack plus d (3.0 ps at FF and 4.6 ps at SS), which comes
+mostly from the driver that the partition's constraints put on its clock
+pins.
+
+The window and the partition's figures are listed below. At both corners
+the worst partition paths end on the first stages of lane 0's pointer
+synchronizers, at bit 4 (FF) or bit 2 (SS) of the write pointer and at bit
+0 of the read pointer.
+
+======  ===================  ===================  ==============
+Corner  Partition hold,      Partition hold,      Window for d
+        lane to core (ps)    core to lane (ps)    (ps)
+======  ===================  ===================  ==============
+FF      +32.4                +29.3                -29.3 to +29.3
+SS      +84.1                +76.3                -79.5 to +76.3
+======  ===================  ===================  ==============
+
+The offsets and the flat shift hold of the four instances in the shipped
+design are listed below. Every instance lies inside the window. The
+tightest is ``u_channel3`` at FF, whose core-to-lane paths keep +3.8 ps,
+the worst shift hold of the flat top at FF.
+
+==============  ======  ============  ============  ============  ============
+Instance        Corner  d, lane to    d, core to    Flat hold,    Flat hold,
+                        core (ps)     lane (ps)     lane to       core to
+                                                    core (ps)     lane (ps)
+==============  ======  ============  ============  ============  ============
+``u_channel0``  FF      -20.3         +14.7         +9.0          +19.5
+``u_channel1``  FF      -22.2         +9.9          +9.4          +21.7
+``u_channel2``  FF      -10.4         +24.8         +21.6         +6.1
+``u_channel3``  FF      -8.6          +26.6         +24.0         +3.8
+``u_channel0``  SS      -33.7         +23.4         +45.9         +63.5
+``u_channel1``  SS      -45.8         +6.4          +35.3         +78.8
+``u_channel2``  SS      -25.3         +32.2         +59.1         +48.9
+``u_channel3``  SS      -21.0         +36.4         +63.8         +44.4
+==============  ======  ============  ============  ============  ============
+
+The figures come from sign-off runs of the partition and of the ECO top on
+the layouts of release 2.1, made before its release run, at FF and SS with
+the 5% OCV derate. The partition was timed alone on its sign-off
+netlist and parasitics with its shift constraints. The flat figures were
+timed on the sign-off netlist and parasitics of the ECO top, with the
+partition's netlist and parasitics in each instance and the top's shift
+constraints, as the flat timing check reads them (*Dongying-SRE own
+checks*, section 2.4). Flat hold matched the partition's slack plus d
+within -4.6 to +0.7 ps on the lane-to-core paths and within +1.0 to +10.5
+ps on the core-to-lane paths.
+
+Release 2.1 changes metal only and adds no cell, so it cannot move the
+offsets. A later base should budget the offset in the partition's shift
+constraints, so that the partition's hold repair covers the window and the
+top's tree stage no longer has to balance the two pins.
+
 3.3 Spare cells
 ---------------
 
