@@ -340,9 +340,14 @@ Reset simulation             no unknown sample at either level
 Rebuild                      29 rebuilds of 517 to 518 cycles, one slot tie
 ===========================  ==================================================
 
-The flat shift hold of +3.8 ps at FF is on the lane-to-core synchronizer
-inputs of ``u_channel0`` that failed in the first run (section First
-release run).
+The flat shift hold of +3.8 ps at FF is on the core-to-lane read pointer
+synchronizer of lane 0 in ``u_channel3`` (``u_lane0.u_read.read_gray_q[0]``
+to ``u_lane0.u_write.u_read_sync.stage[0][0]``). The lane-to-core
+synchronizer inputs of ``u_channel0``, which failed in the first run
+(section First release run), keep +9.0 ps. An earlier version of this
+record placed the +3.8 ps on those inputs; a timing of the same layouts
+rebuilt for release 2.1 found it on ``u_channel3`` (*Dongying-SRE
+integration notes*, section 3.2).
 
 First release run
 -----------------
