@@ -35,21 +35,22 @@ sre_top,setup_slack_ns,0.039778
 sre_top,synth_cells,24529
 sre_top,timed_endpoints,40354
 sre_top,wire_length_um,918966
+sre_top_eco,bench_discard_mask_mismatches,0
 sre_top_eco,bench_lane_cycles_lost,0
-sre_top_eco,bench_rebuild_close_latency,1124
+sre_top_eco,bench_rebuild_close_latency,1125
 sre_top_eco,bench_rebuild_cycles,788
 sre_top_eco,bench_throughput_mb_per_s,25600
 sre_top_eco,bench_unmasked_events_lost,0
-sre_top_eco,cell_area_um2,6868.61
+sre_top_eco,cell_area_um2,6144.26
 sre_top_eco,core_area_um2,106941
 sre_top_eco,die_area_um2,110249
-sre_top_eco,excepted_endpoints,70
+sre_top_eco,excepted_endpoints,54
 sre_top_eco,exceptions,13
-sre_top_eco,hold_slack_ns,0.019363
+sre_top_eco,hold_slack_ns,0.013274
 sre_top_eco,max_delays_ns,0.9
 sre_top_eco,period_ns,0.941
-sre_top_eco,power_mw,137.599
-sre_top_eco,setup_slack_ns,0.047461
-sre_top_eco,synth_cells,32156
-sre_top_eco,timed_endpoints,40147
-sre_top_eco,wire_length_um,964355
+sre_top_eco,power_mw,117.239
+sre_top_eco,setup_slack_ns,0.039459
+sre_top_eco,synth_cells,24502
+sre_top_eco,timed_endpoints,40356
+sre_top_eco,wire_length_um,919109
