@@ -31,3 +31,6 @@ release_2.0_channel,0d6a93c,sre_channel,signoff,123.5,0.0,13.0,0,0,16645,2851.7
 release_2.0_top,0d6a93c,sre_top,signoff,47.6,0.0,15.3,0,0,38867,6084.5
 release_2.0_channel_run2,a4de394,sre_channel,signoff,123.5,0.0,13.0,0,0,16645,2851.7
 release_2.0_top_run2,a4de394,sre_top,signoff,39.8,0.0,13.3,0,0,39568,6144.3
+release_2.1_channel,432c96e,sre_channel,signoff,123.5,0.0,13.0,0,0,16645,2851.7
+release_2.1_top,432c96e,sre_top,signoff,39.8,0.0,13.3,0,0,39568,6144.3
+release_2.1_top_eco,432c96e,sre_top_eco,signoff,39.5,0.0,13.3,0,0,39568,6144.3
