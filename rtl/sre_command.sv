@@ -26,7 +26,7 @@ module sre_command (
   // configuration registers
   output logic [31:0] fill_timeout,
   output logic [31:0] scramble_seed,
-  output logic [6:0]  event_mask
+  output logic [8:0]  event_mask
 );
 
   localparam logic [3:0] OPCODE_OPEN   = 4'd1;
@@ -49,6 +49,7 @@ module sre_command (
   logic        mask_late;
   logic        mask_discard;
   logic        mask_cmd_reject;
+  logic        mask_discard_good;
 
   // cmd_ready is cleared at once by the reset and rises one cycle after the
   // synchronous reset ends. It is kept twice, so that the port flop drives
@@ -131,17 +132,20 @@ module sre_command (
       mask_late       <= 1'b0;
       mask_discard    <= 1'b0;
       mask_cmd_reject <= 1'b0;
+      mask_discard_good <= 1'b0;
     end else if (command_valid && config_write && register_number == REGISTER_EVENT_MASK) begin
       mask_hdr_slot   <= value[1];
       mask_hdr_tag    <= value[2];
       mask_late       <= value[4];
       mask_discard    <= value[5];
       mask_cmd_reject <= value[6];
+      mask_discard_good <= value[8];
     end
   end
 
   // Bits 0 and 3 stay low: FRAMING can never be masked, since the stopped
-  // lane would then go unreported until its lane reset
-  assign event_mask = {mask_cmd_reject, mask_discard, mask_late, 1'b0, mask_hdr_tag, mask_hdr_slot, 1'b0};
+  // lane would then go unreported until its lane reset. Bit 8 masks the
+  // DISCARD events of reason 2 (fragment already good).
+  assign event_mask = {mask_discard_good, 1'b0, mask_cmd_reject, mask_discard, mask_late, 1'b0, mask_hdr_tag, mask_hdr_slot, 1'b0};
 
 endmodule

@@ -26,9 +26,9 @@ module sre_scoreboard (
   input  logic                 command_slot,
   input  logic [31:0]          command_base,
   input  logic [31:0]          fill_timeout,
-  // bits 0 and 3 are never set: FRAMING has no mask
+  // bits 0, 3 and 7 are never set: FRAMING has no mask
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [6:0]           event_mask,
+  input  logic [8:0]           event_mask,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // slot state for the allocator and the partitions
@@ -414,7 +414,8 @@ module sre_scoreboard (
   // A masked event is neither queued nor counted as lost
   always_comb begin
     if (record_discard) begin
-      record_masked = event_mask[EVENT_DISCARD[2:0]];
+      record_masked = event_mask[EVENT_DISCARD[2:0]]
+                    | (event_mask[8] & record_filling & record_gen_ok);
     end else begin
       case (record_code)
         EVENT_HDR_SLOT: record_masked = event_mask[EVENT_HDR_SLOT[2:0]];

@@ -237,7 +237,7 @@ module sre_top #(
   logic [31:0]             command_base;
   logic [31:0]             fill_timeout;
   logic [31:0]             scramble_seed;
-  logic [6:0]              event_mask;
+  logic [8:0]              event_mask;
 
   logic [3:0]              push_valid;
   logic [3:0]              push_slot;
