@@ -12,6 +12,11 @@ THREADS ?= 8
 # with the hold buffers counted, so the smallest accepted count is taken
 BANKS   ?= 8
 
+# Speed grade of the constraints: the layout is built and repaired at the
+# 1.2 GHz grade, and sign-off times the same database at both
+GRADE ?= 1200
+export SRE_GRADE := $(GRADE)
+
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR ?= /opt/signoff
 PARTITION       := sre_channel
@@ -295,22 +300,13 @@ views: $(B)/abstract/views.done
 HANDOFF      := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(CURDIR)/build/handoff_work
 
-# Release of the hand-off. The top of release 2.1 is the ECO database,
-# with the record of its change; the partition is that of release 2.0 in
-# both. Earlier releases are built from their own commits (README, release
-# table).
-HANDOFF_RELEASE ?= 2.1
-ifeq ($(HANDOFF_RELEASE),2.1)
-HANDOFF_TOP_BUILD   := $(CURDIR)/build/eco/discard_mask/$(TOP)
-HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_eco
-HANDOFF_CHANGE      := $(HANDOFF_TOP_BUILD)/eco/change.txt
-else ifeq ($(HANDOFF_RELEASE),2.0)
+# Release of the hand-off: the 1.2 GHz grade of release 3.0, with the
+# constraints of both grades. Earlier releases are built from their own
+# commits (README, release table).
+HANDOFF_RELEASE     := 3.0
 HANDOFF_TOP_BUILD   := $(CURDIR)/build/$(TOP)
-HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)
+HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_1200
 HANDOFF_CHANGE      :=
-else
-$(error HANDOFF_RELEASE must be 2.0 or 2.1)
-endif
 HANDOFF_LEVEL_BUILD = $(if $(filter $(TOP),$(LEVEL)),$(HANDOFF_TOP_BUILD),$(B))
 
 # Stand-alone constraints of both modes, target handoff-sdc
@@ -452,12 +448,13 @@ handoff-manifest-bad:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels of release 2.0 are rebuilt to GDS and the change of release
-# 2.1 is made on the routed top. The partition is signed off first, since
-# both tops read its report, then the top of release 2.0, then the ECO top
-# of release 2.1, one after another. The project's own checks of both
-# releases then run side by side on the sign-off results. Each run's
-# output is kept in build/logs and printed when it ends. A failing step
-# does not stop the later ones; the target fails at the end if any did.
+# Both levels are built once, at the 1.2 GHz grade. The partition is signed
+# off first in each grade, since the tops read its report, then each top, one
+# after another. The project's own checks then run on the sign-off results:
+# all of them in the 1.2 GHz grade, and flat timing again in the 1.0625 GHz
+# grade. Each run's output is kept in build/logs and printed when it ends. A
+# failing step does not stop the later ones; the target fails at the end if
+# any did.
 .PHONY: signoff signoff-build
 
 SIGNOFF_TOP_CORES ?= $(THREADS)
@@ -467,24 +464,25 @@ SIGNOFF_ARGS      ?=
 signoff-build:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) gds views
 	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) gds
-	$(MAKE) THREADS=$(THREADS) eco-layout
+
+SIGNOFF_CONFIGS := $(PARTITION) $(PARTITION)_1200 $(TOP) $(TOP)_1200
 
 signoff: signoff-build
 	@mkdir -p build/logs
 	@status=0; \
-	for config in $(PARTITION) $(TOP) $(TOP)_eco; do \
-	  cores=$(SIGNOFF_TOP_CORES); [ $$config = $(PARTITION) ] && cores=$(THREADS); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  cores=$(SIGNOFF_TOP_CORES); case $$config in $(PARTITION)*) cores=$(THREADS);; esac; \
 	  signoff run signoff/$$config.toml -j $$cores $(SIGNOFF_ARGS) > build/logs/signoff_$$config.log 2>&1 || status=1; \
 	  cat build/logs/signoff_$$config.log; \
 	done; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
-	  $(MAKE) own-checks > build/logs/own_checks.log 2>&1 & \
+	  $(MAKE) own-checks GRADE=1200 > build/logs/own_checks.log 2>&1 & \
 	  checks_run=$$!; \
-	  $(MAKE) own-checks-eco > build/logs/own_checks_eco.log 2>&1 & \
-	  eco_checks_run=$$!; \
+	  $(MAKE) own-checks-1062 GRADE=1062 > build/logs/own_checks_1062.log 2>&1 & \
+	  grade_checks_run=$$!; \
 	  wait $$checks_run || status=1; \
-	  wait $$eco_checks_run || status=1; \
-	  cat build/logs/own_checks.log build/logs/own_checks_eco.log; \
+	  wait $$grade_checks_run || status=1; \
+	  cat build/logs/own_checks.log build/logs/own_checks_1062.log; \
 	else \
 	  echo "FAIL own checks: scripts/checks.mk has no own-checks target"; status=1; \
 	fi; \
@@ -518,6 +516,3 @@ record-run: $(B)/reports/place.figures
 # ----------------------------------------------------------------------------
 -include scripts/checks.mk
 -include scripts/ci.mk
-
-# Release 2.1: the DISCARD mask bit as a metal-only change on the 2.0 top
-include eco/discard_mask/eco.mk

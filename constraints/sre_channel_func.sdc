@@ -6,7 +6,8 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 941 [get_ports core_clk]
+source [file join [file dirname [info script]] sre_grade.sdc]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
 

@@ -25,10 +25,13 @@ set core_outside [at_mean_arrival core_clk]
 set core_inputs  [get_ports {wr_credit slot_open* slot_gen* slot_tag0* slot_tag1* cfg_seed*}]
 set core_outputs [get_ports {wr_valid wr_kind* wr_addr* wr_data*}]
 
-set_input_delay  {*}$core_outside -max 565 $core_inputs
-set_input_delay  {*}$core_outside -min   0 $core_inputs
-set_output_delay {*}$core_outside -max 565 $core_outputs
-set_output_delay {*}$core_outside -min   0 $core_outputs
+# 60% of the core period lies at the top, 40% inside the partition
+set core_budget [expr {round(0.6 * $::core_period)}]
+
+set_input_delay  {*}$core_outside -max $core_budget $core_inputs
+set_input_delay  {*}$core_outside -min 0            $core_inputs
+set_output_delay {*}$core_outside -max $core_budget $core_outputs
+set_output_delay {*}$core_outside -min 0            $core_outputs
 
 # ----------------------------------------------------------------------------
 # Lane and core clock crossings

@@ -124,6 +124,12 @@ own-checks:
 checks-bad:
 	$(MAKE) -k $(BAD_TARGETS)
 
+# The other grade: only flat timing depends on the core period, so it alone
+# runs again, into a folder of its own
+.PHONY: own-checks-1062
+own-checks-1062:
+	$(MAKE) own-checks GRADE=1062 CHECK_DIR=$(CURDIR)/build/checks_1062 CHECK_TARGETS=check-flat-timing
+
 # ----------------------------------------------------------------------------
 # Placed stand-ins
 # ----------------------------------------------------------------------------

@@ -59,24 +59,25 @@ collect() {
   background_pids=()
 }
 
-# patched sources of release 2.1
-step eco_sources          make eco-sources
-
-# function of both levels and of the release 2.1 top: lock, design, bench,
-# coverage, and mutants of both tops
-background function_sre_top     signoff run signoff/sre_top.toml     --only lock,design,bench,coverage,mutants -j 4 --out "$out/sre_top.function"
-background function_sre_top_eco signoff run signoff/sre_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/sre_top_eco.function"
-background function_sre_channel signoff run signoff/sre_channel.toml --only lock,design,bench,coverage -j 4 --out "$out/sre_channel.function"
+# function of both levels: lock, design, bench, coverage and mutants in the
+# 1.0625 GHz grade; lock, design and bench in the 1.2 GHz
+# grade, where a lane cycle is 6.0 core cycles against 5.3
+background function_sre_top          signoff run signoff/sre_top.toml          --only lock,design,bench,coverage,mutants -j 4 --out "$out/sre_top.function"
+background function_sre_channel      signoff run signoff/sre_channel.toml      --only lock,design,bench,coverage,mutants -j 4 --out "$out/sre_channel.function"
+background function_sre_top_1200     signoff run signoff/sre_top_1200.toml     --only lock,design,bench -j 2 --out "$out/sre_top_1200.function"
+background function_sre_channel_1200 signoff run signoff/sre_channel_1200.toml --only lock,design,bench -j 2 --out "$out/sre_channel_1200.function"
 collect
 
 # partition flow through global placement, floorplan check, equivalence
 step flow_sre_channel     make ci-flow THREADS=8
 step equiv_sre_channel    make equiv   THREADS=8 LEVEL=sre_channel
 
-# constraints of both levels before routing
-step early_sre_channel    signoff run signoff/sre_channel.toml --early build/sre_channel/place/place.def -j 4 --out "$out/sre_channel.early"
-step synth_sre_top        make synth   THREADS=8 LEVEL=sre_top
-step early_sre_top        signoff run signoff/sre_top.toml     --early build/sre_top/synth/netlist.v     -j 4 --out "$out/sre_top.early"
+# constraints of both levels and both grades before routing
+step early_sre_channel      signoff run signoff/sre_channel.toml      --early build/sre_channel/place/place.def -j 4 --out "$out/sre_channel.early"
+step early_sre_channel_1200 signoff run signoff/sre_channel_1200.toml --early build/sre_channel/place/place.def -j 4 --out "$out/sre_channel_1200.early"
+step synth_sre_top          make synth   THREADS=8 LEVEL=sre_top
+step early_sre_top          signoff run signoff/sre_top.toml          --early build/sre_top/synth/netlist.v     -j 4 --out "$out/sre_top.early"
+step early_sre_top_1200     signoff run signoff/sre_top_1200.toml     --early build/sre_top/synth/netlist.v     -j 4 --out "$out/sre_top_1200.early"
 
 echo
 if [ "$failed" -gt 0 ]; then

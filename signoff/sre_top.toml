@@ -1,5 +1,5 @@
 # ============================================================================
-# sre_top.toml: sign-off configuration of the top level
+# sre_top.toml: sign-off of the top level, 1.0625 GHz grade
 # ============================================================================
 
 include  = ["signoff/sre_top.limits.toml", "signoff/sre_top_common.toml"]
@@ -11,3 +11,27 @@ synth = "build/sre_top/synth/netlist.v"
 def   = "build/sre_top/final.def"
 gds   = "build/sre_top/final.gds"
 
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sre_top_func.sdc"]
+vars = { SRE_GRADE = "1062" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sre_top_shift.sdc"]
+vars = { SRE_GRADE = "1062" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Each bank is taken at the specified 6 mW: the figure below is added to its
+# Liberty power in the workload run of this grade. Each partition counts
+# with the power of its own run at this grade.
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x128 = 2.96

@@ -1,18 +1,6 @@
 # ============================================================================
-# sre_top_common.toml: top-level settings of both releases
+# sre_top_common.toml: top-level settings of both speed grades
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/sre_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sre_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -106,16 +94,3 @@ names  = ["cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_d
           "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]",
           "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
 reason = "reserved command fields, ignored on input by the interface definition"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-# Each bank is taken at 6 mW. Its Liberty power at full load is about
-# 3.1 mW (clock every core cycle 2.86, leakage 0.13, pins), so 2.9 mW is
-# added. This rests on the typical-only model and is an estimate until the
-# workload run gives the Liberty power. Each partition counts with its own
-# run's power.
-[power]
-workload = "test=workload"
-macro_mw.fakeram_256x128 = 2.9
