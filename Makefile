@@ -516,3 +516,6 @@ record-run: $(B)/reports/place.figures
 # ----------------------------------------------------------------------------
 -include scripts/checks.mk
 -include scripts/ci.mk
+
+# Lockstep benches of the units changed across a register, against release 2.1
+include $(sort $(wildcard tests/lockstep/*/lockstep.mk))

@@ -41,7 +41,8 @@ module sre_allocator #(
 
   localparam int SOURCES   = 5;
   localparam int DEPTH     = 4;
-  localparam int WIDTH     = 20;
+  localparam int TARGETS   = BANKS + 1;
+  localparam int WIDTH     = 20 + TARGETS;
   localparam int BANK_BITS = $clog2(BANKS);
 
   localparam logic [1:0] KIND_BEAT       = 2'd0;
@@ -55,7 +56,7 @@ module sre_allocator #(
   logic [SOURCES-1:0][11:0]                 head_addr;
   logic [SOURCES-1:0][5:0]                  head_info;
 
-  logic [SOURCES-1:0][BANK_BITS-1:0]        head_bank;
+  logic [SOURCES-1:0][TARGETS-1:0]          head_target;
   logic [SOURCES-1:0]                       head_counts;
   logic [SOURCES-1:0]                       head_already_good;
 
@@ -68,13 +69,32 @@ module sre_allocator #(
   // The copy is a shift queue, so the head is always entry 0 and the
   // request logic starts straight from flops. The pop comes late in the
   // cycle and only selects between two next states prepared in parallel.
+  // Each entry also holds its one-hot target, a bank or the record bank,
+  // decoded from the port address as the entry is loaded, so the adder of
+  // the bank number stays out of the round robin's cycle.
   for (genvar q = 0; q < SOURCES; q++) begin : g_copy
-    logic [WIDTH-1:0] incoming;
+    logic [5:0]           incoming_sum;
+    logic [BANK_BITS-1:0] incoming_bank;
+    logic                 incoming_beat;
+    logic [TARGETS-1:0]   incoming_target;
+    logic [WIDTH-1:0]     incoming;
+
+    // bank = (chunk + fragment + beat) mod BANKS
+    assign incoming_sum  = {3'd0, port_addr[q][9:7]} + {4'd0, port_addr[q][6:5]} + {1'd0, port_addr[q][4:0]};
+    assign incoming_bank = BANK_BITS'(incoming_sum % 6'(BANKS));
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_target
+      assign incoming_target[b] = incoming_beat & (incoming_bank == BANK_BITS'(b));
+    end
+
+    assign incoming_target[BANKS] = ~incoming_beat;
 
     if (q < SOURCES - 1) begin : g_partition
-      assign incoming = {port_info[q], port_kind[q], port_addr[q]};
+      assign incoming_beat = port_kind[q] == KIND_BEAT;
+      assign incoming      = {incoming_target, port_info[q], port_kind[q], port_addr[q]};
     end else begin : g_rebuild
-      assign incoming = {6'd0, KIND_BEAT, port_addr[q]};
+      assign incoming_beat = 1'b1;
+      assign incoming      = {incoming_target, 6'd0, KIND_BEAT, port_addr[q]};
     end
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -126,8 +146,9 @@ module sre_allocator #(
       assign entry_word[q][i]  = word_reg;
     end
 
-    assign head_valid[q] = entry_valid[q][0];
-    assign head_addr[q]  = entry_word[q][0][11:0];
+    assign head_valid[q]  = entry_valid[q][0];
+    assign head_addr[q]   = entry_word[q][0][11:0];
+    assign head_target[q] = entry_word[q][0][WIDTH-1:20];
 
     if (q < SOURCES - 1) begin : g_partition_head
       assign head_kind[q] = entry_word[q][0][13:12];
@@ -139,18 +160,13 @@ module sre_allocator #(
   end
 
   // ==========================================================================
-  // Bank decode and write decision
+  // Write decision
   // ==========================================================================
   for (genvar q = 0; q < SOURCES; q++) begin : g_decode
-    logic [5:0] bank_sum;
     logic       slot;
     logic       gen;
     logic [4:0] fragment_index;
     logic       record_match;
-
-    // bank = (chunk + fragment + beat) mod BANKS
-    assign bank_sum     = {3'd0, head_addr[q][9:7]} + {4'd0, head_addr[q][6:5]} + {1'd0, head_addr[q][4:0]};
-    assign head_bank[q] = BANK_BITS'(bank_sum % 6'(BANKS));
 
     assign slot           = head_addr[q][10];
     assign gen            = head_addr[q][11];
@@ -177,15 +193,12 @@ module sre_allocator #(
   // requests
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_request
     for (genvar q = 0; q < SOURCES; q++) begin : g_source
-      assign request[b][q] = head_valid[q]
-                           & (head_kind[q] == KIND_BEAT)
-                           & (head_bank[q] == BANK_BITS'(b))
-                           & ~claim_mask[b];
+      assign request[b][q] = head_valid[q] & head_target[q][b] & ~claim_mask[b];
     end
   end
 
   for (genvar q = 0; q < SOURCES; q++) begin : g_record_request
-    assign request[BANKS][q] = head_valid[q] & (head_kind[q] != KIND_BEAT);
+    assign request[BANKS][q] = head_valid[q] & head_target[q][BANKS];
   end
 
   // ==========================================================================

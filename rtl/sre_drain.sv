@@ -58,14 +58,85 @@ module sre_drain #(
   logic [3:0]              group_read_pointer;
   logic [4:0]              group_count;
   logic                    group_pop;
-  logic [2:0]              push_total;
+  logic [4:0]              group_count_less;
+  logic [3:0][3:0]         push_rank;
+  logic [4:0]              push_total;
+  logic [3:0]              rank_slot;
+  logic [3:0][7:0]         rank_mask;
+  logic [3:0]              rank_rebuilt;
+  logic [3:0]              rank_erased;
+  logic [GROUPS-1:0][3:0]  group_offset;
+  logic [GROUPS-1:0]       group_write_select;
+  logic [3:0]              group_room;
 
+  // Push k takes the entry at the write pointer plus its rank, the number of
+  // valid pushes below it. Ranks and the push total are decoded one-hot from
+  // the four flags by table, so no adder stands between the flags and the
+  // entry enables, the pointer or the count.
   always_comb begin
+    push_rank  = '0;
     push_total = '0;
-    for (int k = 0; k < 4; k++) begin
-      push_total = push_total + {2'd0, push_valid[k]};
+    case (push_valid)
+      4'b0000: begin push_total = 5'b00001; end
+      4'b0001: begin push_total = 5'b00010; push_rank[0] = 4'b0001; end
+      4'b0010: begin push_total = 5'b00010; push_rank[1] = 4'b0001; end
+      4'b0011: begin push_total = 5'b00100; push_rank[0] = 4'b0001; push_rank[1] = 4'b0010; end
+      4'b0100: begin push_total = 5'b00010; push_rank[2] = 4'b0001; end
+      4'b0101: begin push_total = 5'b00100; push_rank[0] = 4'b0001; push_rank[2] = 4'b0010; end
+      4'b0110: begin push_total = 5'b00100; push_rank[1] = 4'b0001; push_rank[2] = 4'b0010; end
+      4'b0111: begin push_total = 5'b01000; push_rank[0] = 4'b0001; push_rank[1] = 4'b0010; push_rank[2] = 4'b0100; end
+      4'b1000: begin push_total = 5'b00010; push_rank[3] = 4'b0001; end
+      4'b1001: begin push_total = 5'b00100; push_rank[0] = 4'b0001; push_rank[3] = 4'b0010; end
+      4'b1010: begin push_total = 5'b00100; push_rank[1] = 4'b0001; push_rank[3] = 4'b0010; end
+      4'b1011: begin push_total = 5'b01000; push_rank[0] = 4'b0001; push_rank[1] = 4'b0010; push_rank[3] = 4'b0100; end
+      4'b1100: begin push_total = 5'b00100; push_rank[2] = 4'b0001; push_rank[3] = 4'b0010; end
+      4'b1101: begin push_total = 5'b01000; push_rank[0] = 4'b0001; push_rank[2] = 4'b0010; push_rank[3] = 4'b0100; end
+      4'b1110: begin push_total = 5'b01000; push_rank[1] = 4'b0001; push_rank[2] = 4'b0010; push_rank[3] = 4'b0100; end
+      default: begin push_total = 5'b10000; push_rank[0] = 4'b0001; push_rank[1] = 4'b0010; push_rank[2] = 4'b0100; push_rank[3] = 4'b1000; end
+    endcase
+  end
+
+  // push of each rank
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      rank_slot[j]    = 1'b0;
+      rank_mask[j]    = '0;
+      rank_rebuilt[j] = 1'b0;
+      rank_erased[j]  = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        rank_slot[j]    = rank_slot[j] | (push_rank[k][j] & push_slot[k]);
+        rank_mask[j]    = rank_mask[j] | ({8{push_rank[k][j]}} & push_mask[k]);
+        rank_rebuilt[j] = rank_rebuilt[j] | (push_rank[k][j] & push_rebuilt[k]);
+        rank_erased[j]  = rank_erased[j] | (push_rank[k][j] & push_erased[k]);
+      end
     end
   end
+
+  // entry distance from the write pointer
+  always_comb begin
+    for (int e = 0; e < GROUPS; e++) begin
+      for (int j = 0; j < 4; j++) begin
+        group_offset[e][j] = group_write_select[(e - j + GROUPS) % GROUPS];
+      end
+    end
+  end
+
+  // The write pointer is also kept one-hot, so that the sixteen entry
+  // enables need no decode of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_write_select <= GROUPS'(1);
+    end else begin
+      for (int j = 0; j <= 4; j++) begin
+        if (push_total[j]) begin
+          group_write_select <= (group_write_select << j) | (group_write_select >> (GROUPS - j));
+        end
+      end
+    end
+  end
+
+  // pointer and count
+  assign group_count_less = group_count - {4'd0, group_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,23 +144,36 @@ module sre_drain #(
       group_read_pointer  <= '0;
       group_count         <= '0;
     end else begin
-      group_write_pointer <= group_write_pointer + {1'b0, push_total};
-      group_read_pointer  <= group_read_pointer + {3'd0, group_pop};
-      group_count         <= group_count + {2'd0, push_total} - {4'd0, group_pop};
+      for (int j = 0; j <= 4; j++) begin
+        if (push_total[j]) begin
+          group_write_pointer <= group_write_pointer + 4'(j);
+          group_count         <= group_count_less + 5'(j);
+        end
+      end
+      group_read_pointer <= group_read_pointer + {3'd0, group_pop};
     end
   end
 
-  // pushes of one cycle take consecutive entries
+  // Each free entry among the four from the write pointer on is written
+  // every cycle, with zeros where no push has that rank, so the entry
+  // enables rest on registered state alone. An entry is read only after a
+  // push has filled it.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      group_room[j] = group_count <= 5'(GROUPS - 1 - j);
+    end
+  end
+
+  // entries
   always_ff @(posedge clk) begin
-    logic [3:0] position;
-    position = group_write_pointer;
-    for (int k = 0; k < 4; k++) begin
-      if (push_valid[k]) begin
-        group_slot[position]    <= push_slot[k];
-        group_mask[position]    <= push_mask[k];
-        group_rebuilt[position] <= push_rebuilt[k];
-        group_erased[position]  <= push_erased[k];
-        position                = position + 4'd1;
+    for (int e = 0; e < GROUPS; e++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (group_offset[e][j] && group_room[j]) begin
+          group_slot[e]    <= rank_slot[j];
+          group_mask[e]    <= rank_mask[j];
+          group_rebuilt[e] <= rank_rebuilt[j];
+          group_erased[e]  <= rank_erased[j];
+        end
       end
     end
   end
@@ -166,9 +250,10 @@ module sre_drain #(
   // Read pipeline
   // ==========================================================================
   logic [STAGES-1:0]                stage_valid;
-  logic [STAGES-1:0][BANK_BITS-1:0] stage_bank;
+  logic [STAGES-2:0][BANK_BITS-1:0] stage_bank;
   logic [STAGES-1:0][6:0]           stage_user;
   logic [STAGES-1:0]                stage_last;
+  logic [BANKS-1:0]                 stage_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,10 +267,20 @@ module sre_drain #(
     stage_bank[0] <= request_bank;
     stage_user[0] <= {chunk_slot, chunk_erased, chunk_rebuilt, chunk_number == 3'd7, chunk_number};
     stage_last[0] <= beat_index == 6'd63;
-    for (int s = 1; s < STAGES; s++) begin
+    for (int s = 1; s < STAGES - 1; s++) begin
       stage_bank[s] <= stage_bank[s-1];
+    end
+    for (int s = 1; s < STAGES; s++) begin
       stage_user[s] <= stage_user[s-1];
       stage_last[s] <= stage_last[s-1];
+    end
+  end
+
+  // The bank of the last stage is kept decoded, so the late read data passes
+  // an AND-OR select with its enables already settled.
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < BANKS; x++) begin
+      stage_select[x] <= stage_bank[STAGES-2] == BANK_BITS'(x);
     end
   end
 
@@ -195,22 +290,19 @@ module sre_drain #(
   always_comb begin
     pair_data = '0;
     for (int x = 0; x < BANKS; x++) begin
-      if (stage_bank[STAGES-1] == BANK_BITS'(x)) begin
-        pair_data[127:0] = read_data[x];
-      end
-      if (stage_bank[STAGES-1] == BANK_BITS'((x + BANKS - 1) % BANKS)) begin
-        pair_data[255:128] = read_data[x];
-      end
+      pair_data[127:0]   = pair_data[127:0]   | ({128{stage_select[x]}} & read_data[x]);
+      pair_data[255:128] = pair_data[255:128] | ({128{stage_select[(x + BANKS - 1) % BANKS]}} & read_data[x]);
     end
   end
 
   // ==========================================================================
   // Output queue
   // ==========================================================================
-  // The output register is the head of the queue. A read is claimed only
-  // while it holds a credit for a queue entry, so the queue never overflows
-  // when m_axis_tready is low.
-  localparam int STORE = OUTPUT_SIZE - 1;
+  // Words queue in a store and then in a two-entry output buffer that drives
+  // the port. A read is claimed only while it holds a credit for a queue
+  // entry, so the queue never overflows when m_axis_tready is low.
+  localparam int STORE   = OUTPUT_SIZE - 1;
+  localparam int SELECTS = 8;
 
   logic [STORE-1:0][255:0] entry_data;
   logic [STORE-1:0][6:0]   entry_user;
@@ -219,26 +311,31 @@ module sre_drain #(
   logic [2:0]              store_read_pointer;
   logic [2:0]              store_count;
 
-  logic                    output_valid;
-  logic                    handshake;
-  logic                    output_free;
-  logic                    output_from_store;
-  logic                    output_from_pipe;
-  logic                    store_push;
   logic                    push_word;
-  logic [6:0]              output_user;
+  logic                    store_push;
+  logic                    buffer_open;
+  logic                    load_from_store;
+  logic                    load_from_pipe;
+  logic                    buffer_load;
+  logic                    handshake;
 
   function automatic logic [2:0] store_next(input logic [2:0] pointer);
     return (pointer == 3'(STORE - 1)) ? 3'd0 : pointer + 3'd1;
   endfunction
 
-  assign push_word         = stage_valid[STAGES-1];
-  assign handshake         = output_valid & m_axis_tready;
-  assign output_free       = ~output_valid | m_axis_tready;
-  assign output_from_store = output_free & (store_count != 3'd0);
-  assign output_from_pipe  = output_free & (store_count == 3'd0) & push_word;
-  assign store_push        = push_word & ~output_from_pipe;
+  // The buffer takes a word whenever the entry at its write pointer is empty
+  // at the start of the cycle. Every load decision therefore rests on
+  // registered state, and m_axis_tready reaches only the read pointers and
+  // the valid flags.
+  assign push_word       = stage_valid[STAGES-1];
+  assign load_from_store = buffer_open & (store_count != 3'd0);
+  assign load_from_pipe  = buffer_open & (store_count == 3'd0) & push_word;
+  assign buffer_load     = load_from_store | load_from_pipe;
+  assign store_push      = push_word & ~load_from_pipe;
 
+  // ==========================================================================
+  // Store
+  // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_write_pointer <= '0;
@@ -248,17 +345,16 @@ module sre_drain #(
       if (store_push) begin
         store_write_pointer <= store_next(store_write_pointer);
       end
-      if (output_from_store) begin
+      if (load_from_store) begin
         store_read_pointer <= store_next(store_read_pointer);
       end
-      store_count <= store_count + {2'd0, store_push} - {2'd0, output_from_store};
+      store_count <= store_count + {2'd0, store_push} - {2'd0, load_from_store};
     end
   end
 
-  // The entry clocks wait for the pipeline word alone, not for the late
-  // m_axis_tready. A word that goes straight to the output register is also
-  // written into the entry at the write pointer, which is free then, because
-  // the store is empty, and is written again before it is read.
+  // A word that goes straight to the buffer is also written into the store
+  // entry at the write pointer, which is free then, because the store is
+  // empty, and is written again before it is read.
   for (genvar e = 0; e < STORE; e++) begin : g_store
     logic [255:0] store_data;
     logic [6:0]   store_user;
@@ -286,55 +382,140 @@ module sre_drain #(
     assign entry_last[e] = store_last;
   end
 
-  // output register
-  // The valid flag is kept twice, so that the port flop drives the pin
-  // alone. Both clear at once with the reset.
+  // ==========================================================================
+  // Output buffer
+  // ==========================================================================
+  logic [1:0][255:0]       buffer_data;
+  logic [1:0][6:0]         buffer_user;
+  logic [1:0]              buffer_last;
+  logic [1:0]              buffer_valid;
+  logic [1:0]              buffer_valid_next;
+  logic                    buffer_write_pointer;
+  logic                    buffer_read_pointer;
+  logic [SELECTS-1:0]      read_select;
+
+  logic [255:0]            source_data;
+  logic [6:0]              source_user;
+  logic                    source_last;
+
+  assign buffer_open = ~buffer_valid[buffer_write_pointer];
+  assign handshake   = m_axis_tvalid & m_axis_tready;
+
+  always_comb begin
+    if (load_from_store) begin
+      source_data = entry_data[store_read_pointer];
+      source_user = entry_user[store_read_pointer];
+      source_last = entry_last[store_read_pointer];
+    end else begin
+      source_data = pair_data;
+      source_user = stage_user[STAGES-1];
+      source_last = stage_last[STAGES-1];
+    end
+  end
+
+  // The user and last fields clear with the reset, so the port shows the
+  // same zeros as the output register of release 2.1 until the first word.
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic [255:0] word_data;
+    logic [6:0]   word_user;
+    logic         word_last;
+    logic         buffer_enable;
+    logic         buffer_clk;
+
+    assign buffer_enable = (buffer_load && buffer_write_pointer == 1'(b)) || !rst_n;
+
+    sre_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_enable),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      word_data <= source_data;
+    end
+
+    always_ff @(posedge buffer_clk) begin
+      if (!rst_n) begin
+        word_user <= '0;
+        word_last <= 1'b0;
+      end else begin
+        word_user <= source_user;
+        word_last <= source_last;
+      end
+    end
+
+    assign buffer_data[b] = word_data;
+    assign buffer_user[b] = word_user;
+    assign buffer_last[b] = word_last;
+  end
+
+  // valid flags and pointers
+  always_comb begin
+    buffer_valid_next = buffer_valid;
+    if (handshake) begin
+      buffer_valid_next[buffer_read_pointer] = 1'b0;
+    end
+    if (buffer_load) begin
+      buffer_valid_next[buffer_write_pointer] = 1'b1;
+    end
+  end
+
+  // The port valid is a copy of the head entry's flag, so that its own flop
+  // drives the pin. All clear at once with the reset.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      output_valid  <= 1'b0;
+      buffer_valid  <= '0;
       m_axis_tvalid <= 1'b0;
     end else if (!rst_n) begin
-      output_valid  <= 1'b0;
+      buffer_valid  <= '0;
       m_axis_tvalid <= 1'b0;
-    end else if (output_free) begin
-      output_valid  <= output_from_store | output_from_pipe;
-      m_axis_tvalid <= output_from_store | output_from_pipe;
+    end else begin
+      buffer_valid  <= buffer_valid_next;
+      m_axis_tvalid <= buffer_valid_next[buffer_read_pointer ^ handshake];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_from_store) begin
-      m_axis_tdata <= entry_data[store_read_pointer];
-    end else if (output_from_pipe) begin
-      m_axis_tdata <= pair_data;
-    end
-  end
-
+  // The read pointer is kept in several equal copies, each of which selects
+  // 32 data bits, to avoid a buffer tree between the pointer and the pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_user  <= '0;
-      m_axis_tlast <= 1'b0;
-    end else if (output_from_store) begin
-      output_user  <= entry_user[store_read_pointer];
-      m_axis_tlast <= entry_last[store_read_pointer];
-    end else if (output_from_pipe) begin
-      output_user  <= stage_user[STAGES-1];
-      m_axis_tlast <= stage_last[STAGES-1];
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer  <= 1'b0;
+      read_select          <= '0;
+    end else begin
+      buffer_write_pointer <= buffer_write_pointer ^ buffer_load;
+      buffer_read_pointer  <= buffer_read_pointer ^ handshake;
+      read_select          <= {SELECTS{buffer_read_pointer ^ handshake}};
     end
   end
 
-  assign m_axis_tuser = {1'b0, output_user};
+  // port select
+  always_comb begin
+    for (int g = 0; g < SELECTS; g++) begin
+      m_axis_tdata[32*g +: 32] = buffer_data[read_select[g]][32*g +: 32];
+    end
+  end
 
-  // credits
+  assign m_axis_tlast = buffer_last[buffer_read_pointer];
+  assign m_axis_tuser = {1'b0, buffer_user[buffer_read_pointer]};
+
+  // ==========================================================================
+  // Credits and drained chunks
+  // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 4'(OUTPUT_SIZE);
     end else begin
-      credit <= credit - {3'd0, claim} + {3'd0, handshake};
+      if (claim && !handshake) begin
+        credit <= credit - 4'd1;
+      end else if (handshake && !claim) begin
+        credit <= credit + 4'd1;
+      end
     end
   end
 
-  // chunk left the drain
+  // A chunk counts as drained only once the port has taken its last beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drained_valid <= 1'b0;
@@ -344,7 +525,7 @@ module sre_drain #(
   end
 
   always_ff @(posedge clk) begin
-    drained_slot <= output_user[6];
+    drained_slot <= m_axis_tuser[6];
   end
 
 endmodule

@@ -20,7 +20,10 @@ module sre_source_queue (
   logic [3:0][127:0] entry_data;
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
+  logic [1:0]        read_next;
   logic              pop;
+  logic              head_load;
+  logic              head_clk;
 
   // The head advances one cycle after the grant, at the edge where the bank
   // input register takes the head word.
@@ -72,7 +75,32 @@ module sre_source_queue (
     assign entry_data[e] = data_entry;
   end
 
-  assign head_row  = entry_row[read_pointer];
-  assign head_data = entry_data[read_pointer];
+  // ==========================================================================
+  // Head register
+  // ==========================================================================
+  // The head word is held in a register of its own that loads the entry the
+  // read pointer moves to, or the pushed word when it is written there at
+  // the same edge. The wide routes to the banks then start at a flop and
+  // not behind the read pointer's select. It loads in every reset cycle as
+  // well, so it equals the entry at the read pointer from the first reset on.
+  assign read_next = !rst_n ? 2'd0 : read_pointer + {1'b0, pop};
+  assign head_load = !rst_n || pop || (push && (write_pointer == read_next));
+
+  sre_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (push && (write_pointer == read_next)) begin
+      head_row  <= push_row;
+      head_data <= push_data;
+    end else begin
+      head_row  <= entry_row[read_next];
+      head_data <= entry_data[read_next];
+    end
+  end
 
 endmodule
