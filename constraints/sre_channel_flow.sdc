@@ -24,6 +24,10 @@ create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk core_clk}]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 
+# Offset window of the scan clock between the two pins, as in shift mode
+set_clock_latency -source -clock [get_clocks scan_clk] -early -50 [get_ports core_clk]
+set_clock_latency -source -clock [get_clocks scan_clk] -late   50 [get_ports core_clk]
+
 # Scan and functional clocks never run together: the muxes pass one or the
 # other, and the core clock pin carries one or the other.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk lane*_clk}]

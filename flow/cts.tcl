@@ -64,6 +64,33 @@ foreach entry $detached {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flop clock pins
+# ----------------------------------------------------------------------------
+# Left on the tree, spare flops far from other registers were given leaf
+# buffers of their own. They are held off while the tree is built and then
+# hung on the leaf of the nearest core register of their clock.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} { continue }
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] eq "NULL"} { continue }
+  set net_name [[$iterm getNet] getName]
+  lappend spare_flops [list $iterm $net_name]
+  if {![dict exists $register_clock_nets $net_name]} {
+    set registers {}
+    foreach other [[$iterm getNet] getITerms] {
+      set register [$other getInst]
+      if {[[$register getMaster] isSequential] && ![string match spare_* [$register getName]]} {
+        lappend registers [$register getName]
+      }
+    }
+    dict set register_clock_nets $net_name $registers
+  }
+}
+foreach entry $spare_flops { [lindex $entry 0] disconnect }
+puts "Clock tree: [llength $spare_flops] spare flops held off the tree"
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 level_clock_tree
@@ -114,6 +141,14 @@ foreach entry $detached {
   $iterm connect $net
   puts "Clock tree: [$macro getName]/$pin_name from [$buffer getName] beside [$leaf getName]"
 }
+
+foreach entry $spare_flops {
+  lassign $entry iterm old_net_name
+  lassign [[$iterm getInst] getLocation] x y
+  set leaf [leaf_buffer_near $old_net_name $x $y]
+  $iterm connect [[$leaf findITerm Y] getNet]
+}
+puts "Clock tree: [llength $spare_flops] spare flops on the leaves of their nearest core registers"
 global_connect
 detailed_placement
 
