@@ -449,12 +449,12 @@ handoff-manifest-bad:
 # ----------------------------------------------------------------------------
 # Both levels of release 2.0 are rebuilt to GDS and the change of release
 # Both levels are built once, at the 1.2 GHz grade. The partition is signed
-# off first in each grade, since the tops read its report, then each top, one
-# after another. The project's own checks then run on the sign-off results:
-# all of them in the 1.2 GHz grade, and flat timing again in the 1.0625 GHz
-# grade. Each run's output is kept in build/logs and printed when it ends. A
-# failing step does not stop the later ones; the target fails at the end if
-# any did.
+# off in both grades side by side, since each top reads the partition's run
+# of its grade, then both tops side by side. The project's own checks then
+# run on the sign-off results: all of them in the 1.2 GHz grade, and flat
+# timing again in the 1.0625 GHz grade. Each run's output is kept in
+# build/logs and printed when it ends. A failing step does not stop the
+# later ones; the target fails at the end if any did.
 .PHONY: signoff signoff-build
 
 SIGNOFF_TOP_CORES ?= $(THREADS)
@@ -465,16 +465,20 @@ signoff-build:
 	$(MAKE) LEVEL=$(PARTITION) THREADS=$(THREADS) gds views
 	$(MAKE) LEVEL=$(TOP) THREADS=$(THREADS) gds
 
-SIGNOFF_CONFIGS := $(PARTITION) $(PARTITION)_1200 $(TOP) $(TOP)_1200
+# The two grades of a level are signed off side by side, each with half the
+# cores: the partition's pair first, then the tops'
+signoff_pair = \
+	  for config in $(1) $(1)_1200; do \
+	    signoff run signoff/$$config.toml -j $(2) $(SIGNOFF_ARGS) > build/logs/signoff_$$config.log 2>&1 & \
+	  done; \
+	  for config in $(1) $(1)_1200; do wait -n || status=1; done; \
+	  cat build/logs/signoff_$(1).log build/logs/signoff_$(1)_1200.log;
 
 signoff: signoff-build
 	@mkdir -p build/logs
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  cores=$(SIGNOFF_TOP_CORES); case $$config in $(PARTITION)*) cores=$(THREADS);; esac; \
-	  signoff run signoff/$$config.toml -j $$cores $(SIGNOFF_ARGS) > build/logs/signoff_$$config.log 2>&1 || status=1; \
-	  cat build/logs/signoff_$$config.log; \
-	done; \
+	$(call signoff_pair,$(PARTITION),$(THREADS)) \
+	$(call signoff_pair,$(TOP),$(SIGNOFF_TOP_CORES)) \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
 	  $(MAKE) own-checks GRADE=1200 > build/logs/own_checks.log 2>&1 & \
 	  checks_run=$$!; \

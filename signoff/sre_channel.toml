@@ -32,4 +32,4 @@ vars = { SRE_GRADE = "1062" }
 # to its Liberty power in the workload run of this grade.
 [power]
 workload = "test=workload"
-macro_mw.fakeregfile_64x64 = 0.85
+macro_mw.fakeregfile_64x64 = 0.844

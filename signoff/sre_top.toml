@@ -26,6 +26,18 @@ sdc  = ["constraints/sre_top_shift.sdc"]
 vars = { SRE_GRADE = "1062" }
 
 # ----------------------------------------------------------------------------
+# Hardened partition
+# ----------------------------------------------------------------------------
+
+# The partition's run of the same grade gives its verdict and power
+[[macro]]
+name   = "sre_channel"
+lef    = "build/sre_channel/abstract/sre_channel.lef"
+gds    = "build/sre_channel/final.gds"
+lib    = { slow = "build/sre_channel/abstract/sre_channel_SS.lib", fast = "build/sre_channel/abstract/sre_channel_FF.lib", typical = "build/sre_channel/abstract/sre_channel_TT.lib" }
+report = "build/signoff/sre_channel/report.json"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
