@@ -145,8 +145,19 @@ foreach entry $detached {
 foreach entry $spare_flops {
   lassign $entry iterm old_net_name
   lassign [[$iterm getInst] getLocation] x y
-  set leaf [leaf_buffer_near $old_net_name $x $y]
-  $iterm connect [[$leaf findITerm Y] getNet]
+  set best ""
+  set best_distance 1e30
+  foreach name [dict get $register_clock_nets $old_net_name] {
+    set register [$block findInst $name]
+    lassign [$register getLocation] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $register
+    }
+  }
+  if {$best eq ""} { error "no core register on $old_net_name for [[$iterm getInst] getName]" }
+  $iterm connect [[$best findITerm CLK] getNet]
 }
 puts "Clock tree: [llength $spare_flops] spare flops on the leaves of their nearest core registers"
 global_connect
