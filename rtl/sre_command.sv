@@ -37,6 +37,8 @@ module sre_command (
   localparam logic [7:0] REGISTER_SCRAMBLE_SEED = 8'h01;
   localparam logic [7:0] REGISTER_EVENT_MASK    = 8'h02;
 
+  logic        command_seen;
+  logic        command_enable;
   logic [3:0]  opcode;
   logic [7:0]  register_number;
   logic        slot;
@@ -64,23 +66,24 @@ module sre_command (
     end
   end
 
-  // command register
+  // command capture
+  // The pins go straight into flops that load in every cycle, so the input
+  // paths hold no logic. The transfer is judged one cycle later from the
+  // cmd_ready of the capture cycle and the reset, so the decoded fields
+  // are meaningful only while command_valid is set.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      command_valid <= 1'b0;
-    end else begin
-      command_valid <= cmd_valid & accept_ready;
-    end
+    command_seen    <= cmd_valid;
+    opcode          <= cmd_data[63:60];
+    register_number <= cmd_data[47:40];
+    slot            <= cmd_data[32];
+    value           <= cmd_data[31:0];
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_valid && accept_ready) begin
-      opcode          <= cmd_data[63:60];
-      register_number <= cmd_data[47:40];
-      slot            <= cmd_data[32];
-      value           <= cmd_data[31:0];
-    end
+    command_enable <= rst_n & accept_ready;
   end
+
+  assign command_valid = command_seen & command_enable;
 
   // decode
   assign command_open    = opcode == OPCODE_OPEN;

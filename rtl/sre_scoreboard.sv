@@ -88,6 +88,24 @@ module sre_scoreboard (
   localparam logic [1:0] CAUSE_CLOSE    = 2'd1;
   localparam logic [1:0] CAUSE_TIMEOUT  = 2'd2;
 
+  // ==========================================================================
+  // Fill timer compare
+  // ==========================================================================
+  // value >= limit, from greater and equal flags merged in pairs
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic [31:0] greater;
+    logic [31:0] equal;
+    greater = value & ~limit;
+    equal   = ~(value ^ limit);
+    for (int level = 0; level < 5; level++) begin
+      for (int j = 0; j < (16 >> level); j++) begin
+        greater[j] = greater[2*j+1] | (equal[2*j+1] & greater[2*j]);
+        equal[j]   = equal[2*j+1] & equal[2*j];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
+
   slot_state_t [1:0]       state;
   logic [1:0]              gen;
   logic [1:0][31:0]        received;
@@ -322,6 +340,34 @@ module sre_scoreboard (
     end
 
     // fill timer
+    // The carries of the increment and the compare are built as prefix
+    // trees. The span levels are kept, because synthesis otherwise folds
+    // them back into a 32-bit ripple that misses the 833 ps clock.
+    (* keep *) logic [4:0][31:0] span;
+    logic [31:0] carry;
+    logic        timer_full;
+    logic        timer_reached;
+
+    for (genvar level = 0; level < 5; level++) begin : g_span
+      for (genvar j = 0; j < 32; j++) begin : g_bit
+        if (level == 0 && j == 0) begin : g_first
+          assign span[level][j] = timer[j];
+        end else if (level == 0) begin : g_pair
+          assign span[level][j] = timer[j] & timer[j-1];
+        end else if (j >= (1 << level)) begin : g_join
+          assign span[level][j] = span[level-1][j] & span[level-1][j - (1 << level)];
+        end else begin : g_pass
+          assign span[level][j] = span[level-1][j];
+        end
+      end
+    end
+
+    assign carry         = {span[4][30:0], 1'b1};
+    assign timer_full    = span[4][31];
+    assign timer_reached = at_least(timer, fill_timeout);
+
+    // A full timer stays full: the increment wraps to zero there and the
+    // OR restores every bit.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         timer   <= '0;
@@ -329,10 +375,10 @@ module sre_scoreboard (
       end else begin
         if (open_done[s]) begin
           timer <= '0;
-        end else if (filling && timer != 32'hffff_ffff) begin
-          timer <= timer + 32'd1;
+        end else if (filling) begin
+          timer <= (timer ^ carry) | {32{timer_full}};
         end
-        expired <= filling & (fill_timeout != 32'd0) & (timer >= fill_timeout);
+        expired <= filling & (fill_timeout != 32'd0) & timer_reached;
       end
     end
 

@@ -38,12 +38,16 @@ module sre_status_queue (
 
   logic                   pop;
   logic                   queue_valid;
+  logic                   any_result;
   logic [1:0]             result_push;
   logic [1:0]             record_push;
   logic [1:0]             command_push;
-  logic [1:0][3:0]        record_position;
-  logic [1:0][3:0]        command_position;
   logic [1:0][3:0]        count_next;
+  logic [1:0]             valid_next;
+  logic [1:0][SIZE-1:0]   below_base;
+  logic [1:0][SIZE-1:0]   result_at;
+  logic [1:0][SIZE-1:0]   record_at;
+  logic [1:0][SIZE-1:0]   command_at;
   logic                   result_slot;
   logic [16:0]            record_bits;
   logic [1:0][16:0]       command_bits;
@@ -54,20 +58,60 @@ module sre_status_queue (
   // sts_ready arrives late in the cycle, so the positions are worked out for
   // both outcomes of the handshake (index 1 with a pop) and picked at the
   // end. A result goes first in its cycle and waits while the queue is full.
+  // Each push position is decoded from the count and the offers of the
+  // cycle, so no push waits for the sum of the one before.
   assign pop         = queue_valid & sts_ready;
+  assign any_result  = |result_pending;
   assign result_slot = ~result_pending[0];
 
   for (genvar k = 0; k < 2; k++) begin : g_outcome
-    logic [3:0] base;
+    logic [3:0]      base;
+    logic [SIZE-1:0] at_base;
+    logic [3:0]      room;
+    logic [1:0]      record_offset;
+    logic [1:0]      command_offset;
 
-    assign base                = count - 4'(k);
-    assign result_push[k]      = (|result_pending) & (base < 4'(SIZE));
-    assign record_position[k]  = base + {3'd0, result_push[k]};
-    assign record_push[k]      = record_event_valid & (record_position[k] < 4'(SIZE));
-    assign command_position[k] = record_position[k] + {3'd0, record_push[k]};
-    assign command_push[k]     = command_event_valid & (command_position[k] < 4'(SIZE));
-    assign count_next[k]       = command_position[k] + {3'd0, command_push[k]};
-    assign command_bits[k]     = {lost & ~record_push[k], command_event_word};
+    assign base = count - 4'(k);
+
+    for (genvar i = 0; i < SIZE; i++) begin : g_position
+      assign at_base[i]       = base == 4'(i);
+      assign below_base[k][i] = 4'(i) < base;
+    end
+
+    // room[j]: an entry is free j places past the base
+    for (genvar j = 0; j < 4; j++) begin : g_room
+      assign room[j] = base < 4'(SIZE - j);
+    end
+
+    assign record_offset   = {1'b0, any_result};
+    assign command_offset  = {1'b0, any_result} + {1'b0, record_event_valid};
+    assign result_push[k]  = any_result & room[0];
+    assign record_push[k]  = record_event_valid & room[record_offset];
+    assign command_push[k] = command_event_valid & room[command_offset];
+    assign count_next[k]   = base + {3'd0, result_push[k]} + {3'd0, record_push[k]} + {3'd0, command_push[k]};
+    assign valid_next[k]   = (base != 4'd0) | any_result | record_event_valid | command_event_valid;
+    assign command_bits[k] = {lost & ~record_push[k], command_event_word};
+
+    // entry i holds the base when i equals base plus the offset
+    for (genvar i = 0; i < SIZE; i++) begin : g_push
+      logic [2:0] base_behind;
+
+      assign base_behind[0] = at_base[i];
+      if (i >= 1) begin : g_one
+        assign base_behind[1] = at_base[i-1];
+      end else begin : g_no_one
+        assign base_behind[1] = 1'b0;
+      end
+      if (i >= 2) begin : g_two
+        assign base_behind[2] = at_base[i-2];
+      end else begin : g_no_two
+        assign base_behind[2] = 1'b0;
+      end
+
+      assign result_at[k][i]  = result_push[k] & base_behind[0];
+      assign record_at[k][i]  = record_push[k] & base_behind[record_offset];
+      assign command_at[k][i] = command_push[k] & base_behind[command_offset];
+    end
   end
 
   assign record_bits     = {lost, record_event_word};
@@ -110,16 +154,16 @@ module sre_status_queue (
       end
 
       always_comb begin
-        if (4'(i) < count - 4'(k)) begin
+        if (below_base[k][i]) begin
           next_type[k] = shifted_type;
           next_bits[k] = shifted_bits;
-        end else if (result_push[k] && 4'(i) == count - 4'(k)) begin
+        end else if (result_at[k][i]) begin
           next_type[k] = TYPE_RESULT;
           next_bits[k] = result_word[result_slot];
-        end else if (record_push[k] && 4'(i) == record_position[k]) begin
+        end else if (record_at[k][i]) begin
           next_type[k] = TYPE_EVENT;
           next_bits[k] = record_bits;
-        end else if (command_push[k] && 4'(i) == command_position[k]) begin
+        end else if (command_at[k][i]) begin
           next_type[k] = TYPE_EVENT;
           next_bits[k] = command_bits[k];
         end else begin
@@ -160,8 +204,8 @@ module sre_status_queue (
       queue_valid <= 1'b0;
       sts_valid   <= 1'b0;
     end else begin
-      queue_valid <= count_next[pop] != 4'd0;
-      sts_valid   <= count_next[pop] != 4'd0;
+      queue_valid <= valid_next[pop];
+      sts_valid   <= valid_next[pop];
     end
   end
 
