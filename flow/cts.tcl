@@ -58,7 +58,9 @@ foreach entry $detached {
   set registers {}
   foreach iterm [[$block findNet $net_name] getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential]} { lappend registers [$inst getName] }
+    if {[[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]} {
+      lappend registers [$inst getName]
+    }
   }
   dict set register_clock_nets $net_name $registers
 }
