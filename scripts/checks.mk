@@ -101,7 +101,7 @@ define expect_rejection
 	done
 endef
 
-CHECK_TARGETS := check-lane-window check-core-clock check-gray-buses check-flat-timing check-slvt \
+CHECK_TARGETS := check-lane-window check-core-clock check-gray-buses check-flat-timing check-slvt check-lockstep \
                  check-ir-sum check-reset-sim check-scan-shift check-rebuild
 BAD_TARGETS   := check-lane-window-bad check-core-clock-bad check-gray-buses-bad check-flat-timing-bad \
                  check-slvt-bad check-ir-sum-bad check-reset-sim-bad check-scan-shift-bad check-rebuild-bad
@@ -472,3 +472,27 @@ rebuild-bad-run:
 	patch -s -d $(REBUILD_COPY) -p1 < $(CHECK_CASES)/rebuild/$(REBUILD_FAULT).patch
 	$(call rebuild_simulation,$(REBUILD_COPY),$(REBUILD_COPY)/rtl,$(REBUILD_BAD_RUNS),rebuild_$(REBUILD_FAULT),\
 	  $(REBUILD_COPY).figures)
+
+# ----------------------------------------------------------------------------
+# Lockstep benches against release 2.1
+# ----------------------------------------------------------------------------
+# Each unit whose logic moved across a register runs its lockstep bench, and
+# each wrong copy of the unit must fail it. Sign-off runs the benches too, as
+# extra benches, but not at a release.
+LOCKSTEP_UNITS := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/lockstep/*/lockstep.mk))))
+
+check-lockstep:
+	@mkdir -p $(CHECK_DIR)/lockstep
+	@test -n "$(LOCKSTEP_UNITS)" || { echo "FAIL: no lockstep bench"; exit 1; }
+	@{ echo "STAGE rtl"; status=0; \
+	for unit in $(LOCKSTEP_UNITS); do \
+	  if $(MAKE) --no-print-directory lockstep-$$unit > $(CHECK_DIR)/lockstep/$$unit.log 2>&1; then \
+	    echo "FIGURE lockstep_$$unit pass"; \
+	  else echo "FAIL lockstep bench of $$unit"; status=1; fi; \
+	  if $(MAKE) --no-print-directory lockstep-$$unit-bad > $(CHECK_DIR)/lockstep/$$unit-bad.log 2>&1; then \
+	    echo "FIGURE lockstep_$${unit}_wrong_copies rejected"; \
+	  else echo "FAIL wrong copy of $$unit not rejected"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; fi; } > $(CHECK_DIR)/lockstep.figures
+	@cat $(CHECK_DIR)/lockstep.figures
+	@grep -qx 'RESULT PASS' $(CHECK_DIR)/lockstep.figures
