@@ -151,6 +151,8 @@ foreach entry $spare_flops {
   set best_distance 1e30
   foreach name [dict get $register_clock_nets $old_net_name] {
     set register [$block findInst $name]
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
     lassign [$register getLocation] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$distance < $best_distance} {
