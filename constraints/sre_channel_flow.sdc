@@ -25,8 +25,8 @@ set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 
 # Offset window of the scan clock between the two pins, as in shift mode
-set_clock_latency -source -clock [get_clocks scan_clk] -early -50 [get_ports scan_clk]
-set_clock_latency -source -clock [get_clocks scan_clk] -late   50 [get_ports scan_clk]
+set_clock_latency -source -early -25 [get_clocks scan_clk]
+set_clock_latency -source -late   25 [get_clocks scan_clk]
 
 # Scan and functional clocks never run together: the muxes pass one or the
 # other, and the core clock pin carries one or the other.

@@ -14,12 +14,12 @@ set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 
 # The top's tree delivers the scan clock to the two pins up to 50 ps apart
-# either way. The window is budgeted here, so that the partition's own hold
-# repair covers the paths between the core and lane trees. It is put on the
-# scan clock pin, which feeds the lane trees alone, so that the core tree's
-# arrivals keep their meaning.
-set_clock_latency -source -clock [get_clocks scan_clk] -early -50 [get_ports scan_clk]
-set_clock_latency -source -clock [get_clocks scan_clk] -late   50 [get_ports scan_clk]
+# either way. A source latency window of 50 ps budgets that offset, so that
+# the partition's own hold repair covers the paths between the core and lane
+# trees. Paths inside one tree share the pin and get the window back as
+# reconvergence credit.
+set_clock_latency -source -early -25 [get_clocks scan_clk]
+set_clock_latency -source -late   25 [get_clocks scan_clk]
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -13,7 +13,8 @@ faults they could show. A second reading of the plan found four more cases.
 The plan of release 1.1, the event mask, was reviewed in the same way
 against the requirements, the released interface definition and the RTL,
 and gave five findings (section 4). The plan of release 2.0 gave two
-(section 5). Every fix is part of the
+(section 5), that of release 2.1 four (section 6) and that of release 3.0,
+the 1.2 GHz grade, five (section 7). Every fix is part of the
 *Dongying-SRE specification* and the *Dongying-SRE interface definition*.
 
 The covering runs are the testbench runs named in section 10 of the
@@ -422,3 +423,79 @@ findings below.
        patched bench moves the case of ignored bits to 0xFFFF_FE89 and
        adds a case with bit 8 set and bit 5 clear.
      - the patched config run
+
+7 Findings of the review of release 3.0
+=======================================
+
+The plan of release 3.0 (the 1.2 GHz grade, a new base signed off at
+833 ps and at 941 ps on one database) was reviewed in the same way, and
+gave the five findings below. The sign-off configurations named are
+``sre_top_1200`` and ``sre_channel_1200`` for the 1.2 GHz grade, and
+``sre_top`` and ``sre_channel`` for the 1.0625 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - A full-rate register slice on the drain output keeps
+       ``m_axis_tready`` on every TDATA, TLAST and TUSER enable, about
+       -84 ps at 833 ps. A slice that counts a beat as sent when it loads
+       would accept a slot's result word while its last TLAST waits. The
+       drain of release 2.1 already counted a chunk as drained only on the
+       handshake of its last beat, so the second case concerns the slice
+       that the draft proposed, not the released RTL.
+     - high
+     - The drain's output is a two-entry buffer whose entries load from
+       registered state. ``m_axis_tready`` drives only the read pointer,
+       the valid flops, the credit and the drained flag, and TDATA, TLAST
+       and TUSER leave through a select on registered pointer copies. A
+       chunk counts as drained only on the handshake of its last beat.
+     - the testbench's back-pressure runs in both grades, the drain's
+       lockstep bench against release 2.1 (with a wrong copy that counts
+       a chunk when its last beat enters the buffer), and the stream
+       output and ``m_axis_tready`` paths in the slack check of
+       ``sre_top_1200``
+   * - R27
+     - The draft power goals scaled macro power, which does not scale,
+       and sign-off took each bank at 5.94 mW and each FIFO macro at
+       1.85 mW, from an older workload.
+     - medium
+     - The goals take every macro at 6 or 2 mW and scale only the logic
+       of release 2.1 (14.2 and 125.3 mW), and ``macro_mw`` is derived
+       again at each grade from the workload run's Liberty power.
+     - the power goals of ``sre_channel_1200`` and ``sre_top_1200``, and
+       the macro power figure of each sign-off run
+   * - R28
+     - The locked testbench cannot cover logic moved across a register,
+       such as a flag computed a cycle early that misses a configuration
+       write in that cycle.
+     - medium
+     - Each unit whose logic moved across a register is compared cycle by
+       cycle at its outputs with the unit of release 2.1 in a lockstep
+       bench of its own, with each reset, writes in the cycle that the
+       moved logic reads and back-pressure. The fill timer kept its
+       compare in the cycle that reads the timeout, so no flag moved.
+     - the lockstep benches of the write crossbar, the drain and the
+       command unit, run as extra benches of both tops and by the own
+       check of the lockstep benches, each with its wrong copies
+   * - R29
+     - CI simulated only the 1.0625 GHz grade, where a lane cycle is 5.3
+       core cycles against 6.0 at 1.2 GHz.
+     - medium
+     - CI runs the lock, design and bench checks of both 1.2 GHz
+       configurations beside the full function checks of the others.
+     - CI
+   * - R30
+     - The draft scaled the stream budgets to 416 and 376 ps, giving the
+       block 54 and 49 ps that the stated environment does not allow.
+     - medium
+     - Both grades keep the input delay of 470 ps and the output delay of
+       425 ps, which leaves 333 ps inside for an input path and 378 ps for
+       an output path at 833 ps.
+     - the sdc and slack checks of ``sre_top_1200``

@@ -17,12 +17,13 @@ set classes {
   drain_internal   {u_drain\..*}              {u_drain\..*}
   slot_timer       {.*}                       {u_scoreboard\..*(timer|fill|age).*}
   status_internal  {u_status_queue\..*}       {u_status_queue\..*}
-  source_to_bank   {u_(source|rebuild)_queue.*} {u_bank_slice.*}
-  bank_to_drain    {.*bank.*}                 {u_drain\..*}
+  source_to_bank   {u_(source|rebuild)_queue.*} {g_bank.*}
+  bank_to_drain    {g_bank.*}                 {u_drain\..*}
 }
 
 set limit_ps [env_value CLASS_SLACK_PS 130]
-# Slacks are in the Liberty's unit, ps
+# Path slacks are in ps, the Liberty unit. The timer's own worst slack is in
+# seconds.
 set paths [find_timing_paths -path_delay max -slack_max $limit_ps \
              -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 
@@ -52,6 +53,7 @@ foreach path $paths {
 }
 
 set table [open_table {class endpoints worst_ps example}]
+puts $table [join [list all [llength $paths] [picoseconds [expr {[sta::worst_slack_cmd max] * 1e12}]] -] \t]
 foreach class [lsort [array names count]] {
   puts $table [join [list $class $count($class) [picoseconds $worst($class)] $example($class)] \t]
 }

@@ -46,4 +46,4 @@ report = "build/signoff/sre_channel_1200/report.json"
 # with the power of its own run at this grade.
 [power]
 workload = "test=workload"
-macro_mw.fakeram_256x128 = 2.96
+macro_mw.fakeram_256x128 = 2.59
