@@ -114,7 +114,8 @@ ECO_INPUTS       := $(B)/route/route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl
 FINAL_INPUTS     := $(B)/eco/eco.odb $(FLOW_SDC) $(FLOW_COMMON) flow/final.tcl $(LEVEL_VIEWS)
 GDS_INPUTS       := $(B)/final.def flow/gds.py $(GDS_FILES)
 REPORT_INPUTS    := $(B)/place/place.odb $(REPORT_SDC) $(FLOW_COMMON) flow/report.tcl
-ABSTRACT_INPUTS  := $(B)/final.def $(ABSTRACT_SDC) $(ABSTRACT_SHIFT_SDC) $(FLOW_COMMON) \
+ABSTRACT_INPUTS  := $(B)/final.def $(sort $(wildcard constraints/$(LEVEL)_*.sdc)) constraints/sre_grade.sdc \
+                    $(FLOW_COMMON) \
                     flow/abstract.tcl flow/abstract_timing.tcl $(SHIFT_VIEWS)
 
 $(eval $(call stamp_rule,$(B)/synth/inputs.sha,$(SYNTH_INPUTS),$(SYNTH_PARAMETERS) $(SLVT_LEAK_PRICE)))
@@ -304,6 +305,7 @@ HANDOFF_WORK := $(CURDIR)/build/handoff_work
 # constraints of both grades. Earlier releases are built from their own
 # commits (README, release table).
 HANDOFF_RELEASE     := 3.0
+HANDOFF_GRADES      := 1062 1200
 HANDOFF_TOP_BUILD   := $(CURDIR)/build/$(TOP)
 HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_1200
 HANDOFF_CHANGE      :=
@@ -337,68 +339,8 @@ handoff-level: $(HANDOFF_LEVEL_BUILD)/final.gds $(HANDOFF_LEVEL_BUILD)/abstract/
 	cd $(HANDOFF_LEVEL_BUILD)/abstract && cp $(LEVEL).lef $(foreach view,$(VIEW_NAMES),$(LEVEL)_$(view).lib) \
 	  $(HANDOFF)/$(LEVEL)/
 
-# ----------------------------------------------------------------------------
-# Partition views against flat timing
-# ----------------------------------------------------------------------------
-# Named paths through the partition pins are timed on the top twice at each
-# corner: flat, with the partition's netlist and parasitics in each
-# instance, and with the partition's view. Both read the routed databases
-# in build/, so the difference is that of the view alone.
-VIEW_CHECK        := $(HANDOFF_WORK)/views/check
-# A view may be pessimistic by up to 15 ps: the functional view leaves
-# scan_clk free, so the early lane clock takes the faster input of the lane
-# clock mux (7 to 11 ps on lane paths). A view held to scan_clk low matched
-# flat timing within 0.3 ps, but would lose the shift arcs of the lane pins.
-VIEW_OPTIMISM_PS  := 5
-VIEW_PESSIMISM_PS := 15
-
-VIEW_TOP_NETLIST     = $(HANDOFF_TOP_BUILD)/final.v
-VIEW_TOP_SPEF        = $(HANDOFF_TOP_BUILD)/final.spef
-VIEW_CHANNEL_NETLIST = $(CURDIR)/build/$(PARTITION)/final.v
-VIEW_CHANNEL_SPEF    = $(CURDIR)/build/$(PARTITION)/final.spef
-
-# $(call view_paths_flat,CORNER,TABLE): flat timing of the top
-define view_paths_flat
-	CHECK_TOP=$(TOP) CHECK_NETLISTS="$(VIEW_CHANNEL_NETLIST) $(VIEW_TOP_NETLIST)" \
-	CHECK_SPEF=$(VIEW_TOP_SPEF) CHECK_BLOCK_SPEF=$(VIEW_CHANNEL_SPEF) \
-	CHECK_BLOCK_INSTANCES="$(flat_INSTANCES)" CHECK_SDC="$(flat_SDC_func)" \
-	CHECK_MACRO_LIBS="$(BANK_LIB) $(FIFO_LIB)" CHECK_CLOCKS=propagated CHECK_CORNER=$(1) \
-	CHECK_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(call check_layout,scripts/view_paths.tcl) \
-	  > $(2:.tsv=.log) 2>&1 || grep -h '^FAIL' $(2:.tsv=.log) || tail -n 5 $(2:.tsv=.log)
-endef
-
-# $(call view_paths_view,CORNER,LIBERTY,TABLE): the top with the partition's view
-define view_paths_view
-	CHECK_TOP=$(TOP) CHECK_NETLISTS="$(VIEW_TOP_NETLIST)" CHECK_SPEF=$(VIEW_TOP_SPEF) \
-	CHECK_SDC="constraints/$(TOP)_func.sdc" CHECK_MACRO_LIBS="$(BANK_LIB) $(2)" \
-	CHECK_CLOCKS=propagated CHECK_CORNER=$(1) CHECK_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(call check_layout,scripts/view_paths.tcl) \
-	  > $(3:.tsv=.log) 2>&1 || grep -h '^FAIL' $(3:.tsv=.log) || tail -n 5 $(3:.tsv=.log)
-endef
-
-views-check:
-	@rm -rf $(VIEW_CHECK) $(HANDOFF)/views_check.txt && mkdir -p $(VIEW_CHECK) $(HANDOFF)
-	$(call view_paths_flat,SS,$(VIEW_CHECK)/flat_SS.tsv)
-	$(call view_paths_view,SS,$(PARTITION_LIB_SS),$(VIEW_CHECK)/view_SS.tsv)
-	$(call view_paths_flat,FF,$(VIEW_CHECK)/flat_FF.tsv)
-	$(call view_paths_view,FF,$(PARTITION_LIB_FF),$(VIEW_CHECK)/view_FF.tsv)
-	$(call view_paths_flat,TT,$(VIEW_CHECK)/flat_TT.tsv)
-	$(call view_paths_view,TT,$(PARTITION_LIB_TT),$(VIEW_CHECK)/view_TT.tsv)
-	python3 scripts/views_check.py --dir $(VIEW_CHECK) --corners SS FF TT --top $(TOP) \
-	  --views "$(PARTITION_ABSTRACT)/$(PARTITION)_CORNER.lib" --optimism $(VIEW_OPTIMISM_PS) --pessimism $(VIEW_PESSIMISM_PS) \
-	  --out $(HANDOFF)/views_check.txt
-
-# The slow view read at the fast corner, as a view written with several
-# corners loaded would be: the check must name the paths that it moves
-views-check-bad:
-	@rm -rf $(VIEW_CHECK)_bad && mkdir -p $(VIEW_CHECK)_bad
-	$(call view_paths_flat,FF,$(VIEW_CHECK)_bad/flat_FF.tsv)
-	$(call view_paths_view,FF,$(PARTITION_LIB_SS),$(VIEW_CHECK)_bad/view_FF.tsv)
-	$(call expect_rejection,python3 scripts/views_check.py --dir $(VIEW_CHECK)_bad --corners FF --top $(TOP) \
-	  --views "$(PARTITION_LIB_SS) at FF" --optimism $(VIEW_OPTIMISM_PS) --pessimism $(VIEW_PESSIMISM_PS) \
-	  --out $(VIEW_CHECK)_bad/views_check.txt,$(VIEW_CHECK)_bad/rejection.txt,\
-	  'write_valid2 setup at FF' 'write_valid2 hold at FF' 'write_credit2 setup at FF')
-	@echo "The view check rejects the slow view at the fast corner"
+# Timing views of both levels against flat timing, target views-check
+include scripts/views.mk
 
 # ----------------------------------------------------------------------------
 # Lane report and manifest
@@ -425,7 +367,7 @@ HANDOFF_MANIFEST_LEVELS = --report $(PARTITION)=build/signoff/$(PARTITION)/repor
 
 handoff-manifest:
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --release $(HANDOFF_RELEASE) $(HANDOFF_MANIFEST_LEVELS) \
-	  --levels $(PARTITION) $(TOP) --partition $(PARTITION) --top $(TOP) --lanes 16 \
+	  --levels $(PARTITION) $(TOP) --grades $(HANDOFF_GRADES) --partition $(PARTITION) --top $(TOP) --lanes 16 \
 	  --lane-figures $(LANE_CHECK_DIR)/lane_window_$(TOP).figures
 
 # A copy of the hand-off folder, as links, without the top's fast shift view
@@ -439,7 +381,7 @@ handoff-manifest-bad:
 	grep -v '^  15 ' $(HANDOFF)/lane_report.txt > $(MANIFEST_BAD)/lane_report.txt
 	$(call expect_rejection,python3 scripts/handoff_manifest.py --handoff $(MANIFEST_BAD) --release $(HANDOFF_RELEASE) \
 	  $(HANDOFF_MANIFEST_LEVELS) \
-	  --levels $(PARTITION) $(TOP) --partition $(PARTITION) --top $(TOP) --lanes 16 \
+	  --levels $(PARTITION) $(TOP) --grades $(HANDOFF_GRADES) --partition $(PARTITION) --top $(TOP) --lanes 16 \
 	  --lane-figures $(LANE_CHECK_DIR)/lane_window_$(TOP).figures,$(MANIFEST_BAD)/rejection.txt,\
 	  '$(TOP)/$(TOP)_shift_FF.lib is missing' 'lane report has no row of lane 15 at SS')
 	@echo "The manifest rejects a missing view and a lane report without lane 15"

@@ -13,21 +13,22 @@ import subprocess
 import sys
 
 
-def expected_files(level):
-    """(name, kind, corner, mode) of every file in a level's folder."""
+def expected_files(level, grades):
+    """(name, kind, corner, mode, grade) of every file in a level's folder."""
     files = [
-        ("final.gds", "GDS", "-", "-"),
-        ("final.def", "DEF", "-", "-"),
-        ("final.v", "netlist", "-", "-"),
-        ("final.spef", "SPEF", "all", "-"),
-        (f"{level}.lef", "LEF", "-", "-"),
+        ("final.gds", "GDS", "-", "-", "-"),
+        ("final.def", "DEF", "-", "-", "-"),
+        ("final.v", "netlist", "-", "-", "-"),
+        ("final.spef", "SPEF", "all", "-", "-"),
+        (f"{level}.lef", "LEF", "-", "-", "-"),
     ]
     for corner in ("SS", "FF", "TT"):
-        files.append((f"{level}_{corner}.lib", "Liberty", corner, "func"))
+        files.append((f"{level}_{corner}.lib", "Liberty", corner, "func", "all"))
     for corner in ("SS", "FF"):
-        files.append((f"{level}_shift_{corner}.lib", "Liberty", corner, "shift"))
-    for mode in ("func", "shift"):
-        files.append((f"{level}_{mode}.sdc", "SDC", "all", mode))
+        files.append((f"{level}_shift_{corner}.lib", "Liberty", corner, "shift", "all"))
+    for grade in grades:
+        for mode in ("func", "shift"):
+            files.append((f"{level}_{mode}_{grade}.sdc", "SDC", "all", mode, grade))
     return files
 
 
@@ -98,6 +99,7 @@ def main():
     parser.add_argument("--source", nargs="+", required=True, metavar="LEVEL=FOLDER",
                         help="folder of each level's signed-off layout, as sign-off names it")
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--grades", nargs="+", required=True, help="speed grades of the constraints")
     parser.add_argument("--partition", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--lanes", type=int, required=True)
@@ -115,18 +117,18 @@ def main():
     rows = []
     known = set()
     for level in args.levels:
-        for name, kind, corner, mode in expected_files(level):
+        for name, kind, corner, mode, grade in expected_files(level, args.grades):
             relative = f"{level}/{name}"
             known.add(relative)
-            rows.append((relative, level, kind, corner, mode))
-    rows.append(("sdc_check.txt", "both", "SDC check", "SS FF", "both"))
-    rows.append(("views_check.txt", args.partition, "view check", "SS FF TT", "func"))
-    rows.append(("lane_report.txt", args.top, "lane report", "SS FF", "func"))
+            rows.append((relative, level, kind, corner, mode, grade))
+    rows.append(("sdc_check.txt", "both", "SDC check", "SS FF", "both", "all"))
+    rows.append(("views_check.txt", "both", "view check", "SS FF TT", "both", "all"))
+    rows.append(("lane_report.txt", args.top, "lane report", "SS FF", "func", "-"))
     known.update(("sdc_check.txt", "views_check.txt", "lane_report.txt", "MANIFEST"))
     change_text = None
     if args.change:
         relative = args.change
-        rows.append((relative, args.top, "ECO record", "-", "-"))
+        rows.append((relative, args.top, "ECO record", "-", "-", "-"))
         known.add(relative)
         if os.path.isfile(os.path.join(args.handoff, relative)):
             with open(os.path.join(args.handoff, relative)) as record:
@@ -136,13 +138,13 @@ def main():
                     faults.append(f"{relative} has no line '{needed}'")
 
     listed = []
-    for relative, level, kind, corner, mode in rows:
+    for relative, level, kind, corner, mode, grade in rows:
         path = os.path.join(args.handoff, relative)
         if os.path.isfile(path):
-            listed.append(f"{relative:<38}  {level:<11}  {kind:<11}  {corner:<8}  {mode:<5}"
+            listed.append(f"{relative:<38}  {level:<11}  {kind:<11}  {corner:<8}  {mode:<5}  {grade:<5}"
                           f"  {os.path.getsize(path):>11}  {sha256(path)[:16]}")
         else:
-            listed.append(f"{relative:<38}  {level:<11}  {kind:<11}  {corner:<8}  {mode:<5}"
+            listed.append(f"{relative:<38}  {level:<11}  {kind:<11}  {corner:<8}  {mode:<5}  {grade:<5}"
                           f"  {'missing':>11}")
             faults.append(f"{relative} is missing")
 
@@ -175,7 +177,8 @@ def main():
         result = re.search(r"^RESULT (\S+)", text, re.M)
         misses = len(re.findall(r"^FAIL: ", text, re.M))
         if result:
-            views_verdict = result.group(1) + (f" ({misses} paths over the tolerance or untimed)" if misses else "")
+            views_verdict = result.group(1) + (f" ({misses} path or port groups over the tolerance, "
+                                               f"or untimed)" if misses else "")
 
     revision = commit()
     if revision is None:
@@ -191,17 +194,20 @@ def main():
             report = reports.get(level, "")
             line = signoff_line(level, report, sources.get(level, ""), args.handoff)
             output.write(f"  {level:<11}  {os.path.dirname(report):<26}  {line}\n")
-        output.write(f"\nPartition views against flat timing: {views_verdict}\n")
+        output.write(f"\nTiming views of both levels against flat timing, grades {' and '.join(args.grades)}: "
+                     f"{views_verdict}\n")
         output.write(f"Lane window check on the handed-off layout: {lane_verdict}\n\n")
         if change_text is not None:
             output.write(f"Metal-only change of release {args.release} on the top:\n\n")
             output.write("".join(f"  {line}\n" for line in change_text.splitlines()))
             output.write("\n")
         output.write("SPEF: one extraction of each level, for every corner.\n")
-        output.write("SDC corner 'all': the constraints hold at every corner.\n\n")
-        output.write("File                                    Level        Kind         Corner    Mode"
-                     "         Bytes  SHA-256\n")
-        output.write("--------------------------------------  -----------  -----------  --------  -----"
+        output.write("SDC corner 'all': the constraints hold at every corner.\n")
+        output.write("SDC grade: the core clock period that the file declares. Liberty grade 'all': the views "
+                     "are written in the 1.2 GHz grade and checked against flat timing in every grade.\n\n")
+        output.write("File                                    Level        Kind         Corner    Mode   Grade"
+                     "        Bytes  SHA-256\n")
+        output.write("--------------------------------------  -----------  -----------  --------  -----  -----"
                      "  -----------  ----------------\n")
         output.write("\n".join(listed) + "\n")
         if others:

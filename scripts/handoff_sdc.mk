@@ -29,6 +29,8 @@ handoff_$(TOP)_KIND     := top
 
 handoff_func_TEXT  := functional mode
 handoff_shift_TEXT := scan shift mode
+handoff_1062_TEXT  := 1.0625 GHz
+handoff_1200_TEXT  := 1.2 GHz
 
 # $(call handoff_session,SCRIPT,LEVEL,SDC,LOG,SETTINGS): one session of the
 # level at both corners. A session that stops leaves no output, which the
@@ -41,68 +43,82 @@ define handoff_session
 	  || grep -h '^FAIL' $(4) || tail -n 5 $(4)
 endef
 
-# $(call handoff_readback,LEVEL,SDC,NAME,LABEL): worst slacks and the
+# $(call handoff_readback,LEVEL,SDC,NAME,LABEL,GRADE): worst slacks and the
 # constraints as read, in build/handoff_work/sdc/NAME.*
 define handoff_readback
 	@rm -f $(HANDOFF_SDC_WORK)/$(3).tsv $(HANDOFF_SDC_WORK)/$(3).timer.sdc $(HANDOFF_SDC_WORK)/$(3).warnings
 	$(call handoff_session,read_back.tcl,$(1),$(2),$(HANDOFF_SDC_WORK)/$(3).log,\
-	  HANDOFF_LABEL=$(4) HANDOFF_TABLE=$(HANDOFF_SDC_WORK)/$(3).tsv)
+	  SRE_GRADE=$(5) HANDOFF_LABEL=$(4) HANDOFF_TABLE=$(HANDOFF_SDC_WORK)/$(3).tsv)
 endef
 
-# $(call handoff_write,LEVEL,MODE,OUT,LOG): the hand-off file of one level
-# and mode from the project's file
+# $(call handoff_write,LEVEL,MODE,GRADE,OUT,LOG): the hand-off file of one
+# level, mode and grade from the project's file. The grade's core period is
+# written out, so each hand-off file holds one grade.
 define handoff_write
-	@rm -f $(3)
-	$(call handoff_session,write_sdc.tcl,$(1),constraints/$(1)_$(2).sdc,$(4),\
-	  HANDOFF_OUT=$(3) HANDOFF_DESCRIPTION="$(handoff_$(1)_KIND) hand-off constraints in $(handoff_$(2)_TEXT)")
+	@rm -f $(4)
+	$(call handoff_session,write_sdc.tcl,$(1),constraints/$(1)_$(2).sdc,$(5),\
+	  SRE_GRADE=$(3) HANDOFF_OUT=$(4) \
+	  HANDOFF_DESCRIPTION="$(handoff_$(1)_KIND) constraints in $(handoff_$(2)_TEXT) at $(handoff_$(3)_TEXT)")
 endef
 
-# $(call handoff_level_mode,LEVEL,MODE)
+# $(call handoff_level_mode,LEVEL,MODE,GRADE)
 define handoff_level_mode
 	@mkdir -p $(HANDOFF_SDC_OUT)/$(1) $(HANDOFF_SDC_WORK)
-	$(call handoff_write,$(1),$(2),$(HANDOFF_SDC_OUT)/$(1)/$(1)_$(2).sdc,$(HANDOFF_SDC_WORK)/$(1)_$(2)_write.log)
-	$(call handoff_readback,$(1),constraints/$(1)_$(2).sdc,$(1)_$(2)_project,project)
-	$(call handoff_readback,$(1),$(HANDOFF_SDC_OUT)/$(1)/$(1)_$(2).sdc,$(1)_$(2)_handoff,hand-off)
+	$(call handoff_write,$(1),$(2),$(3),$(HANDOFF_SDC_OUT)/$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_write.log)
+	$(call handoff_readback,$(1),constraints/$(1)_$(2).sdc,$(1)_$(2)_$(3)_project,project,$(3))
+	$(call handoff_readback,$(1),$(HANDOFF_SDC_OUT)/$(1)/$(1)_$(2)_$(3).sdc,$(1)_$(2)_$(3)_handoff,hand-off,$(3))
 endef
 
-handoff_pair = --pair $(1) $(2) $(HANDOFF_SDC_WORK)/$(1)_$(2)_project.tsv $(HANDOFF_SDC_WORK)/$(1)_$(2)_handoff.tsv
+handoff_pair = --pair $(1) '$(2) $(3)' $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_project.tsv \
+  $(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3)_handoff.tsv
 
 .PHONY: handoff-sdc handoff-sdc-bad
 
 # ----------------------------------------------------------------------------
 # Hand-off constraints and their read-back
 # ----------------------------------------------------------------------------
+# Shift mode does not depend on the core period, but each grade gets both
+# modes, so that an integrator takes one grade's files as a set
 handoff-sdc:
-	$(call handoff_level_mode,$(PARTITION),func)
-	$(call handoff_level_mode,$(PARTITION),shift)
-	$(call handoff_level_mode,$(TOP),func)
-	$(call handoff_level_mode,$(TOP),shift)
+	$(call handoff_level_mode,$(PARTITION),func,1062)
+	$(call handoff_level_mode,$(PARTITION),shift,1062)
+	$(call handoff_level_mode,$(PARTITION),func,1200)
+	$(call handoff_level_mode,$(PARTITION),shift,1200)
+	$(call handoff_level_mode,$(TOP),func,1062)
+	$(call handoff_level_mode,$(TOP),shift,1062)
+	$(call handoff_level_mode,$(TOP),func,1200)
+	$(call handoff_level_mode,$(TOP),shift,1200)
 	python3 $(HANDOFF_SDC_SCRIPTS)/compare_sdc.py --out $(HANDOFF_SDC_OUT)/sdc_check.txt \
-	  $(call handoff_pair,$(PARTITION),func) $(call handoff_pair,$(PARTITION),shift) \
-	  $(call handoff_pair,$(TOP),func) $(call handoff_pair,$(TOP),shift)
+	  $(foreach level,$(PARTITION) $(TOP),$(foreach grade,$(HANDOFF_GRADES),\
+	    $(call handoff_pair,$(level),func,$(grade)) $(call handoff_pair,$(level),shift,$(grade))))
 
 # ----------------------------------------------------------------------------
 # Faulty hand-off files
 # ----------------------------------------------------------------------------
-# A copy of the partition's functional file with the input budget of the
-# core ports raised from 565 to 700 ps, then a copy cut short inside a
-# bracket, each compared with the project's file
+# A copy of the partition's functional file of the grade in use with the
+# input budget of the core ports raised to 700 ps, then a copy cut short
+# inside a bracket, each compared with the project's file. The budget is 60%
+# of the core period that the file declares (565 ps at 1062, 500 ps at 1200).
 HANDOFF_SDC_BAD := $(HANDOFF_SDC_WORK)/bad
+HANDOFF_BAD_PAIR = --pair $(PARTITION) 'func $(GRADE)' $(HANDOFF_SDC_BAD)/project.tsv
 
 handoff-sdc-bad:
-	@mkdir -p $(HANDOFF_SDC_BAD)
-	$(call handoff_write,$(PARTITION),func,$(HANDOFF_SDC_BAD)/written.sdc,$(HANDOFF_SDC_BAD)/written.log)
-	$(call handoff_readback,$(PARTITION),constraints/$(PARTITION)_func.sdc,bad/project,project)
-	sed '0,/ -max 565 /s// -max 700 /' $(HANDOFF_SDC_BAD)/written.sdc > $(HANDOFF_SDC_BAD)/budget.sdc
+	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
+	$(call handoff_write,$(PARTITION),func,$(GRADE),$(HANDOFF_SDC_BAD)/written.sdc,$(HANDOFF_SDC_BAD)/written.log)
+	$(call handoff_readback,$(PARTITION),constraints/$(PARTITION)_func.sdc,bad/project,project,$(GRADE))
+	budget=$$(awk '/^create_clock .*-name core_clk/ { for (i = 1; i < NF; i++) if ($$i == "-period") \
+	  printf "%d", $$(i + 1) * 0.6 + 0.5 }' $(HANDOFF_SDC_BAD)/written.sdc); \
+	echo "core port budget of the written file: $$budget ps"; \
+	sed "0,/ -max $$budget /s// -max 700 /" $(HANDOFF_SDC_BAD)/written.sdc > $(HANDOFF_SDC_BAD)/budget.sdc
 	test "$$(diff $(HANDOFF_SDC_BAD)/written.sdc $(HANDOFF_SDC_BAD)/budget.sdc | grep -c '^>')" -eq 1
-	$(call handoff_readback,$(PARTITION),$(HANDOFF_SDC_BAD)/budget.sdc,bad/budget,hand-off)
+	$(call handoff_readback,$(PARTITION),$(HANDOFF_SDC_BAD)/budget.sdc,bad/budget,hand-off,$(GRADE))
 	$(call expect_rejection,python3 $(HANDOFF_SDC_SCRIPTS)/compare_sdc.py --out $(HANDOFF_SDC_BAD)/budget_check.txt \
-	  --pair $(PARTITION) func $(HANDOFF_SDC_BAD)/project.tsv $(HANDOFF_SDC_BAD)/budget.tsv,\
-	  $(HANDOFF_SDC_BAD)/budget.txt,'$(PARTITION) func SS: setup slack' '$(PARTITION) func: constraints as read differ')
+	  $(HANDOFF_BAD_PAIR) $(HANDOFF_SDC_BAD)/budget.tsv,$(HANDOFF_SDC_BAD)/budget.txt,\
+	  '$(PARTITION) func $(GRADE) SS: setup slack' '$(PARTITION) func $(GRADE): constraints as read differ')
 	head -n 60 $(HANDOFF_SDC_BAD)/written.sdc > $(HANDOFF_SDC_BAD)/cut.sdc
 	printf 'set_load 5 [all_outputs\n' >> $(HANDOFF_SDC_BAD)/cut.sdc
-	$(call handoff_readback,$(PARTITION),$(HANDOFF_SDC_BAD)/cut.sdc,bad/cut,hand-off)
+	$(call handoff_readback,$(PARTITION),$(HANDOFF_SDC_BAD)/cut.sdc,bad/cut,hand-off,$(GRADE))
 	$(call expect_rejection,python3 $(HANDOFF_SDC_SCRIPTS)/compare_sdc.py --out $(HANDOFF_SDC_BAD)/cut_check.txt \
-	  --pair $(PARTITION) func $(HANDOFF_SDC_BAD)/project.tsv $(HANDOFF_SDC_BAD)/cut.tsv,\
-	  $(HANDOFF_SDC_BAD)/cut.txt,'$(PARTITION) func hand-off: no table')
+	  $(HANDOFF_BAD_PAIR) $(HANDOFF_SDC_BAD)/cut.tsv,$(HANDOFF_SDC_BAD)/cut.txt,\
+	  '$(PARTITION) func $(GRADE) hand-off: no table')
 	@echo "The hand-off constraint check rejects a changed port budget and a file that can't be read"
