@@ -24,9 +24,13 @@ create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk core_clk}]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 
-# Offset window of the scan clock between the two pins, as in shift mode
-set_clock_latency -source -early -25 [get_clocks scan_clk]
-set_clock_latency -source -late   25 [get_clocks scan_clk]
+# Offset window of the scan clock between the two pins, as in shift mode.
+# It is left out while the tree is built, since the tree builder balanced
+# the core tree 13 ps worse with it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_clock_latency -source -early -25 [get_clocks scan_clk]
+  set_clock_latency -source -late   25 [get_clocks scan_clk]
+}
 
 # Scan and functional clocks never run together: the muxes pass one or the
 # other, and the core clock pin carries one or the other.

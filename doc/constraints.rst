@@ -8,7 +8,8 @@ Dongying-SRE timing constraints
 
 Both levels are timed in functional mode and in scan shift mode, at the
 slow and fast corners with 5% on-chip variation. The core clock runs at
-1.0625 GHz (941 ps), the sixteen lane clocks at 200 MHz with unrelated
+1.2 GHz (833 ps) in the 1.2 GHz grade and at 1.0625 GHz (941 ps) in the
+1.0625 GHz grade, the sixteen lane clocks at 200 MHz with unrelated
 phases, and the scan clock at 100 MHz. This note derives the budgets that
 the constraint files state and gives the reason for every exception. Times
 in the files are in ps and loads in fF.
@@ -33,7 +34,15 @@ File                            Level      Use
 ``sre_top_flow.sdc``            top        synthesis and layout, both modes at once
 ``sre_top_common.sdc``          top        drivers, loads, derates, reset bounds (shared)
 ``sre_top_interfaces.sdc``      top        functional port budgets (shared)
+``sre_grade.sdc``               both       core period of the speed grade (shared)
 ==============================  =========  ===================================================
+
+Every set that defines the core clock reads its period from
+``sre_grade.sdc``, which maps the grade setting ``SRE_GRADE`` to 941 ps
+(1062) or 833 ps (1200). Each sign-off mode sets the grade as a Tcl and
+environment variable, and the layout flow and the project's checks take
+it from ``GRADE`` in the Makefile, 1200 by default. A set read without a
+grade stops with an error.
 
 The layout sets leave ``test_mode`` and ``scan_en`` free, so the scan
 clock and the functional clocks reach the registers together and shift
@@ -52,7 +61,7 @@ The clocks are listed below with their entry points.
 Clock          Period (ps)  Uncertainty     Entry
                             setup / hold
 =============  ===========  ==============  ==================================================
-``core_clk``   941          30 / 8          top port, through the top's scan clock mux
+``core_clk``   833 or 941   30 / 8          top port, through the top's scan clock mux
 ``laneN_clk``  5,000        100 / 8         lane clock pin of the partition, through the
                                             partition's scan clock mux
 ``scan_clk``   10,000       100 / 8         every scan clock mux
@@ -60,7 +69,13 @@ Clock          Period (ps)  Uncertainty     Entry
 
 In shift mode the top's mux drives the scan clock into the partition's
 ``core_clk`` pin. The partition's shift set therefore defines ``scan_clk``
-on both its ``scan_clk`` and ``core_clk`` pins.
+on both its ``scan_clk`` and ``core_clk`` pins. The top's tree may deliver
+it to the two pins up to 50 ps apart either way, so the partition's shift
+and layout sets give ``scan_clk`` a source latency of -25 ps early and
++25 ps late. A path between the core and lane trees then carries 50 ps of
+hold margin, and a path inside one tree gets the window back as
+reconvergence credit at the shared pin. The shift views are written
+without the window, since the top times the real offset.
 
 3 Modes
 =======
@@ -97,31 +112,36 @@ arrival, because the clock is forwarded with the data.
 The stream ports of the top are counted from the mean core clock arrival
 at the registers. The budgets are derived below.
 
-======================  ============  ===================================
-Ports                   Outside (ps)  Inside, after 30 ps uncertainty (ps)
-======================  ============  ===================================
-inputs (``cmd_valid``,  470           441, port to register setup
-``cmd_data``,
+======================  ============  ==============================
+Ports                   Outside (ps)  Inside, after 30 ps uncertainty
+                                      (ps), 833 / 941 ps period
+======================  ============  ==============================
+inputs (``cmd_valid``,  470           333 / 441, port to register
+``cmd_data``,                         setup
 ``sts_ready``,
 ``m_axis_tready``)
-outputs                 425           486, register clock to port
-======================  ============  ===================================
+outputs                 425           378 / 486, register clock to
+                                      port
+======================  ============  ==============================
 
-The minimum delays are 0 ps in both directions.
+The minimum delays are 0 ps in both directions. The budgets outside are
+the same in both grades, because the neighbours' delays do not shrink
+with this block's clock.
 
 4.3 Partition core ports
 ------------------------
 
 A core path that crosses the partition boundary gets 40% of the period
-inside the partition and 60% at the top. With 941 ps these are 376.4 ps
-and 564.6 ps, and the partition's input and output delays are set to the
-rounded 565 ps against the mean core clock arrival. Every partition port
+inside the partition and 60% at the top. With 833 ps these are 333.2 ps
+and 499.8 ps, and with 941 ps 376.4 ps and 564.6 ps. The partition's input
+and output delays are set to 60% of the grade's period, rounded (500 or
+565 ps), against the mean core clock arrival. Every partition port
 is registered next to its pin on both sides except the write port
 (``wr_valid``, ``wr_kind``, ``wr_addr``, ``wr_data``), whose top-side
 registers are the source queue entry above the partition and the
-allocator's address copy at the centre. The top's 565 ps, less 30 ps of
-uncertainty and the register setup, therefore covers about 250 um of
-repeated wire to the allocator. The minimum delays are 0 ps.
+allocator's address copy at the centre. The top's 500 ps at 833 ps, less
+30 ps of uncertainty and the register setup, therefore covers about
+250 um of repeated wire to the allocator. The minimum delays are 0 ps.
 
 4.4 Scan ports
 --------------
