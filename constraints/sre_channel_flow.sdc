@@ -25,8 +25,8 @@ set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 
 # Offset window of the scan clock between the two pins, as in shift mode.
-# It is left out while the tree is built, since the tree builder balanced
-# the core tree 13 ps worse with it.
+# It is left out while the tree is built, since with it the tree builder
+# left 93.3 ps of skew on the core tree, over its bound of 80 ps.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_clock_latency -source -early -25 [get_clocks scan_clk]
   set_clock_latency -source -late   25 [get_clocks scan_clk]

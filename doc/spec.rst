@@ -1664,3 +1664,183 @@ layers      V0, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
 
 The hand-off of release 2.1 is the ECO top with the partition views of
 release 2.0, and lists the changed masks and the spares used and left.
+
+15 Release 3.0: the 1.2 GHz grade
+=================================
+
+Release 3.0 is a new base built from the RTL. One layout of both levels
+serves two speed grades: it is built and repaired at 1.2 GHz and signed
+off at 1.2 GHz and at the 1.0625 GHz of sections 1 to 9. The function is
+that of release 2.1, whose EVENT_MASK bit 8 is now part of the RTL and the
+model. Every target of sections 8 and 9 holds in both grades.
+
+15.1 Grades
+-----------
+
+The two grades are listed below. Only the core period and the power goals
+differ.
+
+===========================  =====================  =====================
+Item                         1.0625 GHz grade       1.2 GHz grade
+===========================  =====================  =====================
+Core period                  941 ps                 833 ps
+Core setup / hold            30 / 8 ps              30 / 8 ps
+uncertainty
+Stream input / output delay  470 / 425 ps           470 / 425 ps
+Left inside for a stream     441 / 486 ps           333 / 378 ps
+input / output path
+Partition core port budget   565 ps outside,        500 ps outside,
+(60% of the period)          376 ps inside          333 ps inside
+Sign-off configurations      ``sre_channel``,       ``sre_channel_1200``,
+                             ``sre_top``            ``sre_top_1200``
+Power goal, partition / all  15.0 / 124 mW          14.2 / 125.3 mW
+===========================  =====================  =====================
+
+The time left inside for a stream path is the period less the stated
+delay and the 30 ps of setup uncertainty. The neighbours' delays at the
+stream ports do not shrink with this block's clock, so the stated budgets
+stand in both grades and the block absorbs the whole 108 ps. The lane
+clocks, the lane window, the credit delay, the scan clock and every clock
+and IR target are the same in both grades.
+
+The constraints take the core period from the grade setting
+``SRE_GRADE`` (1062 or 1200), which each sign-off mode sets and the flow
+sets to 1200. A session that names no grade stops. Each configuration's
+design description gives its core clock, so the testbench runs at 833 ps
+in the 1.2 GHz configurations, where a lane cycle is 6.0 core cycles, and
+at 941 ps in the others.
+
+The 1.2 GHz power goals take every macro at its specified figure and
+scale only the logic power of release 2.1 by 941 / 833: 8 + 5.51 x 1.13 =
+14.2 mW for the partition, and 48 + 4 x 14.2 + 18.09 x 1.13 = 125.3 mW for
+the whole design.
+
+15.2 Path classes
+-----------------
+
+The path classes of the 1.2 GHz plan were timed flat on the routed
+layouts, with the partition's netlist and parasitics in each instance, at
+SS in functional mode, with the layout tool's extraction
+(``scripts/path_classes.tcl``). The table below gives each class's worst
+slack on the layouts of release 2.1 rebuilt at 941 ps and timed at 833 ps,
+the fix, and the worst slack on the release 3.0 layout at 833 ps. A class
+counts an endpoint once, under the first class that matches.
+
+==============================  =========  ============================================  =========
+Class                           2.1 at     Fix                                           3.0 at
+                                833 ps                                                   833 ps
+==============================  =========  ============================================  =========
+Allocator loop                  -69.7      bank target decoded one-hot as the            +89.1
+                                           allocator's copy is loaded
+``cmd_*`` inputs to             -66.4      command fields captured raw at the pins,      +36.4
+``u_command``                              accept condition in a register of its own
+``m_axis_tready`` to the        -65.5      two-entry output buffer (section 15.3)        +30.5
+drain
+``sts_ready`` to the status     -57.9      placement and repair only                     +26.0
+queue
+Scoreboard push to drain        -53.9      push ranks and one-hot group write pointer    +118.8
+``group_count``                            precomputed
+Drain outputs to the ports      -36.5      launch from buffer entries beside the pins    +58.8
+Slot timer                      -32.6      fill timer increment and timeout compare as   +180.7
+                                           trees, in the same cycle
+Drain internal                  -14.8      decoded bank select and counter updates       +83.3
+                                           chosen among precomputed values
+Source queue to bank input      -12.1      head register in each source queue            +100.3
+registers
+Partition ``tag_sum``           +10.3      none                                          +24.8
+Design, worst endpoint          -69.7                                                    +24.8
+==============================  =========  ============================================  =========
+
+The allocator stays one cycle from registered requests to registered
+grants, and a beat still reaches its SRAM write four cycles after the
+partition's port register without a bank conflict. No cycle-level
+behaviour that the interface definition fixes has moved.
+
+15.3 Changes across a register and lockstep benches
+---------------------------------------------------
+
+The RTL changes are listed below. A change inside a cycle is proven equal
+to release 2.1 by the equivalence checker. A change that moves logic
+across a register is compared cycle by cycle at its unit's outputs with
+the unit of release 2.1 in a lockstep bench (``tests/lockstep``), whose
+reference copies of the release 2.1 modules are generated by
+``tests/lockstep/reference.sh``. Each bench runs in the sign-off
+configurations of both tops as an extra bench and in the project's own
+checks, and each is seen to fail on its wrong copies.
+
+===================  ==================================================  ========================
+Unit                 Change                                              Covered by
+===================  ==================================================  ========================
+Allocator and        one-hot bank target of each copy entry, decoded     write crossbar lockstep
+source queues        from the address as the entry is loaded; a head     bench (two allocators of
+                     register in each queue that loads the next head     8 and 12 banks, five
+                     word, so the crossbar starts at a flop              queues, 94 resets)
+Drain                two-entry output buffer loaded from registered      drain lockstep bench
+                     state; ``m_axis_tready`` on the read pointer and    (60,000 cycles, stalls,
+                     valid flops only; push ranks and one-hot group      full rate, 12 resets)
+                     write pointer; decoded bank select
+Command              every command field captured raw at its pin each    command lockstep bench
+                     cycle, accept condition registered apart            (26,289 commands, 3,631
+                                                                         timeout writes, 26
+                                                                         resets)
+Scoreboard           fill timer increment as a prefix tree and its       equivalence proof
+                     timeout compare as a tree, in the same cycle
+Status queue         push positions decoded from the count and the       equivalence proof
+                     cycle's offers
+===================  ==================================================  ========================
+
+The drain's lockstep bench compares ``request``, ``m_axis_tvalid`` and
+``drained_valid`` in every cycle, the request fields while ``request`` is
+high, TDATA, TLAST and TUSER while ``m_axis_tvalid`` is high and
+``drained_slot`` while ``drained_valid`` is high, since the buffer shows
+another entry than the old output register while nothing is offered. It
+checks on its own that a chunk is drained exactly one cycle after the
+handshake of its last beat. The drain has no configuration register.
+
+The fill timer keeps its compare against ``fill_timeout`` in the cycle
+that reads it, so a CONFIG_WRITE of a longer timeout in any cycle acts as
+in release 2.1. The command lockstep bench writes the fill timeout back to
+back and in the first cycle after ``cmd_ready`` rises.
+
+15.4 Stream ports
+-----------------
+
+Every command input is captured by a register with no logic ahead of it,
+and every stream output leaves a register or a two-way select on
+registered pointers. The registers are held in the north-edge port
+regions of section 6.1. The two ready inputs cannot be captured raw:
+a transfer in one cycle must show in the next cycle's outputs, so
+``sts_ready`` and ``m_axis_tready`` reach the status queue's and the
+drain's state through one select each.
+
+15.5 Scan clock offset
+----------------------
+
+In shift mode the scan clock reaches each partition at two pins, the core
+clock pin through the top's core tree and the scan clock pin straight
+from the port. The partition's shift and layout constraints budget an
+offset of up to 50 ps either way between the two (a source latency of -50
+to +50 ps on the scan clock pin), so the partition's own hold repair
+covers the paths between its core and lane trees. The offset of each
+instance is given in the *Dongying-SRE integration notes*.
+
+15.6 Macro power
+----------------
+
+Sign-off adds ``macro_mw`` to each macro's Liberty power in the workload
+run, so that each bank is taken at 6 mW and each FIFO macro at 2 mW in
+power and IR drop. The Liberty power of the bank follows the core clock,
+and that of the FIFO macro follows the lane traffic, so the figures are
+derived for each grade from its run. They are listed below.
+
+PLACEHOLDER_MACRO_POWER
+
+15.7 Spare cells
+----------------
+
+The spare groups are those of section 13.3, on the same grid, since the
+outlines have not changed. The tree builder gave 17 leaves of the top to
+spare flops alone, so the flops are now held off the tree while it is
+built and then take the clock net of their nearest core register. No
+clock buffer serves spare flops alone. The inventory is given in the
+*Dongying-SRE integration notes*.
