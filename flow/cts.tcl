@@ -153,6 +153,8 @@ foreach entry $spare_flops {
     set register [$block findInst $name]
     set clock_pin [$register findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
+    # clock gates are sequential too, but sit higher up the tree
+    if {![regexp {^S?DFF|^SDF} [[$register getMaster] getName]]} { continue }
     lassign [$register getLocation] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$distance < $best_distance} {
