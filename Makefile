@@ -399,7 +399,8 @@ handoff-manifest-bad:
 # later ones; the target fails at the end if any did.
 .PHONY: signoff signoff-build
 
-SIGNOFF_TOP_CORES ?= $(THREADS)
+SIGNOFF_TOP_CORES       ?= $(THREADS)
+SIGNOFF_PARTITION_CORES ?= $(THREADS)
 # --record renews runs/signoff.csv, which the record check compares with
 SIGNOFF_ARGS      ?=
 
@@ -419,7 +420,7 @@ signoff_pair = \
 signoff: signoff-build
 	@mkdir -p build/logs
 	@status=0; \
-	$(call signoff_pair,$(PARTITION),$(THREADS)) \
+	$(call signoff_pair,$(PARTITION),$(SIGNOFF_PARTITION_CORES)) \
 	$(call signoff_pair,$(TOP),$(SIGNOFF_TOP_CORES)) \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
 	  $(MAKE) own-checks GRADE=1200 > build/logs/own_checks.log 2>&1 & \

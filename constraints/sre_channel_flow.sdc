@@ -24,13 +24,9 @@ create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk core_clk}]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 
-# Offset window of the scan clock between the two pins, as in shift mode.
-# It is left out while the tree is built, since with it the tree builder
-# left 93.3 ps of skew on the core tree, over its bound of 80 ps.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_clock_latency -source -early -25 [get_clocks scan_clk]
-  set_clock_latency -source -late   25 [get_clocks scan_clk]
-}
+# Offset of the scan clock between the two pins, as in shift mode
+set offset_pins [get_pins -regexp {u_lane[0-3]\.u_(read\.u_write|read\.u_stop|write\.u_read|write\.u_ready)_sync\.stage\[0\].*/CLK}]
+set_clock_uncertainty -hold 58 $offset_pins
 
 # Scan and functional clocks never run together: the muxes pass one or the
 # other, and the core clock pin carries one or the other.

@@ -13,13 +13,13 @@ create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 
-# The top's tree delivers the scan clock to the two pins up to 50 ps apart
-# either way. A source latency window of 50 ps budgets that offset, so that
-# the partition's own hold repair covers the paths between the core and lane
-# trees. Paths inside one tree share the pin and get the window back as
-# reconvergence credit.
-set_clock_latency -source -early -25 [get_clocks scan_clk]
-set_clock_latency -source -late   25 [get_clocks scan_clk]
+# The top's tree may deliver the scan clock to the two pins up to 50 ps
+# apart either way. The first stages of the synchronizers between the core
+# and lane trees take that offset as 50 ps of extra hold uncertainty, so the
+# partition's own hold repair covers it. A source latency window would also
+# take it from the tester's output hold, and a second clock has no limits.
+set offset_pins [get_pins -regexp {u_lane[0-3]\.u_(read\.u_write|read\.u_stop|write\.u_read|write\.u_ready)_sync\.stage\[0\].*/CLK}]
+set_clock_uncertainty -hold 58 $offset_pins
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -14,6 +14,3 @@ create_clock -name scan_core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_core_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_core_clk]
 
-# The views carry the partition's own arcs. The top times the real offset
-# between the two clock pins, so the offset window is left out.
-set_clock_latency -source 0 [get_clocks scan_clk]

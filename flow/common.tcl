@@ -200,11 +200,7 @@ proc clock_gate_of {iterm} {
   return ""
 }
 
-# The scan clock reaches the core registers too, and its offset window of
-# source latency would count in their arrivals. It is taken out here, so
-# timing that follows in the same session must read the constraints again.
 proc report_clock_gates {file_name clock_name} {
-  foreach other [get_clocks -quiet scan_clk] { set_clock_latency -source 0 $other }
   set groups [dict create]
   foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]

@@ -180,8 +180,6 @@ if {[llength [info procs level_after_tree]]} { level_after_tree }
 
 report_clock_figures $build_dir/cts/clocks_built.rpt
 report_clock_gates $build_dir/cts/clock_gates_built.rpt core_clk
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
@@ -194,8 +192,6 @@ set core_skew [report_clock_gates $build_dir/cts/clock_gates.rpt core_clk]
 if {[info exists clock_stop_skew] && $core_skew > $clock_stop_skew} {
   error [format "core skew %.1f ps over gated and free registers exceeds %.0f ps" $core_skew $clock_stop_skew]
 }
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 report_stage_timing cts
 
 save_stage cts

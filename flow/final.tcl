@@ -39,8 +39,8 @@ write_spef $build_dir/final.spef
 # Figures
 # ----------------------------------------------------------------------------
 report_clock_figures $stage_dir/clocks.rpt
-report_stage_timing final
 report_clock_gates $stage_dir/clock_gates.rpt core_clk
+report_stage_timing final
 set file [open $build_dir/reports/final.figures a]
 puts $file "drc_markers $drc_markers"
 puts $file "wiring_faults $wiring_faults"
