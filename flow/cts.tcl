@@ -68,16 +68,38 @@ foreach entry $detached {
 # ----------------------------------------------------------------------------
 # Spare flop clock pins
 # ----------------------------------------------------------------------------
-# Left on the tree, spare flops far from other registers were given leaf
-# buffers of their own. They are held off while the tree is built and then
-# hung on the leaf of the nearest core register of their clock.
+# Left on the tree, spare flops far from other registers get leaf buffers of
+# their own. A spare flop with a core flip-flop of its clock within reach is
+# held off while the tree is built and then hung on that flip-flop's leaf.
+# Hung on far leaves as well, the top's spare flops broke the clock slew
+# limit of 60 ps on 80 clock pins.
+proc nearest_core_flop {iterm names} {
+  set block [ord::get_db_block]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach name $names {
+    set register [$block findInst $name]
+    if {![regexp {^S?DFF|^SDF} [[$register getMaster] getName]]} { continue }
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
+    lassign [$register getLocation] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $register
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set spare_flops {}
+set spare_reach_dbu [expr {$spare_leaf_reach * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} { continue }
   set iterm [$inst findITerm CLK]
   if {[$iterm getNet] eq "NULL"} { continue }
   set net_name [[$iterm getNet] getName]
-  lappend spare_flops [list $iterm $net_name]
   if {![dict exists $register_clock_nets $net_name]} {
     set registers {}
     foreach other [[$iterm getNet] getITerms] {
@@ -88,9 +110,11 @@ foreach inst [$block getInsts] {
     }
     dict set register_clock_nets $net_name $registers
   }
+  lassign [nearest_core_flop $iterm [dict get $register_clock_nets $net_name]] register distance
+  if {$register ne "" && $distance <= $spare_reach_dbu} { lappend spare_flops [list $iterm $net_name] }
 }
 foreach entry $spare_flops { [lindex $entry 0] disconnect }
-puts "Clock tree: [llength $spare_flops] spare flops held off the tree"
+puts "Clock tree: [llength $spare_flops] spare flops within $spare_leaf_reach um of a core flip-flop held off the tree"
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -146,24 +170,9 @@ foreach entry $detached {
 
 foreach entry $spare_flops {
   lassign $entry iterm old_net_name
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance 1e30
-  foreach name [dict get $register_clock_nets $old_net_name] {
-    set register [$block findInst $name]
-    set clock_pin [$register findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
-    # clock gates are sequential too, but sit higher up the tree
-    if {![regexp {^S?DFF|^SDF} [[$register getMaster] getName]]} { continue }
-    lassign [$register getLocation] rx ry
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $register
-    }
-  }
-  if {$best eq ""} { error "no core register on $old_net_name for [[$iterm getInst] getName]" }
-  $iterm connect [[$best findITerm CLK] getNet]
+  set register [lindex [nearest_core_flop $iterm [dict get $register_clock_nets $old_net_name]] 0]
+  if {$register eq ""} { error "no core flip-flop on $old_net_name for [[$iterm getInst] getName]" }
+  $iterm connect [[$register findITerm CLK] getNet]
 }
 puts "Clock tree: [llength $spare_flops] spare flops on the leaves of their nearest core registers"
 global_connect

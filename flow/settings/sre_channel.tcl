@@ -67,6 +67,8 @@ set unconstrained_is_error 1
 # ----------------------------------------------------------------------------
 # Each point lies within pitch / sqrt(2) of its grid square's centre, 24.7 um at 35 um: 4 x 2 groups on a 120 x 60 um core
 set spare_reach        25.0
+# A spare flop shares the leaf of a core flip-flop within this distance
+set spare_leaf_reach   10.0
 set spare_pitch        35.0
 set spare_group_count  8
 set spare_clock        core_clk

@@ -65,6 +65,8 @@ set unconstrained_is_error 0
 # ----------------------------------------------------------------------------
 # Each point lies within pitch / sqrt(2) of its grid square's centre, 24.7 um at 35 um: 72 of 17 x 6 squares have room
 set spare_reach        25.0
+# A spare flop shares the leaf of a core flip-flop within this distance
+set spare_leaf_reach   10.0
 set spare_pitch        35.0
 set spare_group_count  72
 set spare_clock        core_clk
