@@ -9,7 +9,7 @@ Dongying-SRE own checks
 The sign-off command measures timing per level, layout, power, IR drop,
 DRC and LVS. The targets of the *Dongying-SRE specification* (section 9)
 that it does not measure, and the flat and simulated views that it does not
-take, are covered by nine short checks of the project. Each prints its
+take, are covered by ten short checks of the project. Each prints its
 figures as ``FIGURE name value`` lines, writes them with its verdict to
 ``build/checks/NAME.figures``, and exits with status 1 when a target is
 missed or an input is missing or unreadable. A check that cannot run fails.
@@ -65,8 +65,8 @@ No.   Target                  Inputs                           Pass figures
                                                                across the hierarchy
 3     ``check-gray-buses``    partition alone, SS              each bit at most 900 ps, bit spread at
                                                                most 150 ps, both buses of every lane
-4     ``check-flat-timing``   top flat, func and shift, SS     no negative setup or hold slack
-                              and FF
+4     ``check-flat-timing``   top flat, func and shift, SS     no negative setup or hold slack, in
+                              and FF                           each speed grade
 5     ``check-slvt``          netlist of each level            SLVT at most 28% of the cells
 6     ``check-ir-sum``        sign-off reports of both levels  partition and top drops at most 3% on
                                                                every rail together
@@ -78,7 +78,14 @@ No.   Target                  Inputs                           Pass figures
 9     ``check-rebuild``       RTL testbench, the nine runs     each rebuild at most 1,000 cycles from
                               that rebuild, checker bound      its first survivor read to its last
                               into the top                     write, and the start rules of a rebuild
+10    ``check-lockstep``      lockstep benches of the units    each bench passes, and each wrong copy
+                              changed across a register        of its unit fails it
 ====  ======================  ===============================  =======================================
+
+The checks run in the grade that ``GRADE`` names, 1200 by default. Only
+flat timing depends on the core period, so ``make own-checks-1062`` runs it
+again in the 1.0625 GHz grade into ``build/checks_1062``, and ``make
+signoff`` runs both.
 
 2.1 Lane capture window
 -----------------------
@@ -303,6 +310,30 @@ On the faulty copies of section 4 the slowed sequencer takes 1,533 cycles
 for every rebuild, and the held start comes four cycles after the last
 write. The testbench ends with ``BENCH PASS`` on both copies, and only the
 checker fails them.
+
+2.10 Lockstep benches
+---------------------
+
+Each unit whose logic moved across a register in release 3.0 has a
+lockstep bench under ``tests/lockstep/UNIT``, which runs the unit beside
+its module of release 2.1 and compares their outputs in every cycle
+(*Dongying-SRE specification*, section 15.3). The check runs each bench
+with the simulator and then each of the unit's wrong copies, which must
+end in BENCH FAIL. A bench that does not end in BENCH PASS, or a wrong
+copy that is not rejected, fails the check. The wrong copies are those of
+the table below.
+
+==================  ==================================================================
+Unit                Wrong copies
+==================  ==================================================================
+write crossbar      the bank target decoded from the chunk bits in place of the
+                    fragment bits, and a head register that misses a word pushed
+                    into the entry it moves to
+drain               a chunk counted as drained when its last beat enters the output
+                    buffer, and a pipeline word that passes words waiting in the
+                    store
+command             the accept flag loaded in the cycle before ``cmd_ready`` rises
+==================  ==================================================================
 
 3 Floorplan check
 =================

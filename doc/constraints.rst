@@ -70,12 +70,14 @@ Clock          Period (ps)  Uncertainty     Entry
 In shift mode the top's mux drives the scan clock into the partition's
 ``core_clk`` pin. The partition's shift set therefore defines ``scan_clk``
 on both its ``scan_clk`` and ``core_clk`` pins. The top's tree may deliver
-it to the two pins up to 50 ps apart either way, so the partition's shift
-and layout sets give ``scan_clk`` a source latency of -25 ps early and
-+25 ps late. A path between the core and lane trees then carries 50 ps of
-hold margin, and a path inside one tree gets the window back as
-reconvergence credit at the shared pin. The shift views are written
-without the window, since the top times the real offset.
+it to the two pins up to 50 ps apart either way. The first stages of the
+synchronizers between the core and lane trees (write pointer, stop flag,
+read pointer and ready flag of each lane, 64 registers) therefore carry
+58 ps of hold uncertainty in the partition's shift and layout sets, 50 ps
+above the clock's own, so the partition's hold repair covers the offset.
+A source latency window on the scan clock would have taken the same 50 ps
+from the tester's output hold at every port, and a second scan clock has
+no limits in the specification.
 
 3 Modes
 =======

@@ -957,7 +957,7 @@ Top        96      the load condition of slot 0's close      ``received`` and ``
                                                              result word, which the status queue takes only
                                                              while ``pending`` is set, at the earliest from
                                                              that edge until the result is accepted.
-Top        106     the constant of ``active <= 1'b0`` at     The mutant differs only from a CRC word in
+Top        108     the constant of ``active <= 1'b0`` at     The mutant differs only from a CRC word in
                    the CRC word inverted in                  stage 3 to the next header in stage 2, which
                    ``u_channel0.u_lane3``, so ``active``     sets ``active`` in both designs. Words leave
                    stays set until the next header or reset  stage 2 in the order of the word counter, so
@@ -969,7 +969,23 @@ Top        106     the constant of ``active <= 1'b0`` at     The mutant differs 
                                                              changes while ``passed`` is still set, is
                                                              cleared by the next header before an item
                                                              reads it.
+Top        31      ``span[3][26]`` of slot 1's fill timer    The span is set only while bits 11 to 26 of
+                   stuck at 0                                the timer are all set, more than 2^26 cycles
+                                                             after the slot opens, which no run of the
+                                                             testbench reaches. The timer is proven equal
+                                                             to that of release 2.1 by the equivalence
+                                                             checker (section 15.3).
+Top        100     ``base_behind[0]`` of entry 5 stuck at 1  No run of the testbench reaches a cycle in
+                   in the status queue's record position     which this term decides the entry of a
+                                                             record. The push positions are proven equal
+                                                             to those of release 2.1 by the equivalence
+                                                             checker (section 15.3), so the term is
+                                                             covered by the proof and not by simulation.
 =========  ======  ========================================  ==============================================
+
+The top's numbers are those of the draw on the RTL of release 3.0, where
+the mutant numbered 106 in release 2.1 is numbered 108. The lockstep
+benches run as extra benches in that draw.
 
 11 Release 1.1: event mask
 ==========================
@@ -1819,9 +1835,10 @@ drain's state through one select each.
 In shift mode the scan clock reaches each partition at two pins, the core
 clock pin through the top's core tree and the scan clock pin straight
 from the port. The partition's shift and layout constraints budget an
-offset of up to 50 ps either way between the two (a source latency of -50
-to +50 ps on the scan clock pin), so the partition's own hold repair
-covers the paths between its core and lane trees. The offset of each
+offset of up to 50 ps either way between the two: the first stages of the
+synchronizers between the core and lane trees carry 50 ps of hold
+uncertainty above the clock's own, so the partition's own hold repair
+covers the paths between its trees. The offset of each
 instance is given in the *Dongying-SRE integration notes*.
 
 15.6 Macro power
