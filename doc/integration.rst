@@ -8,38 +8,37 @@ Dongying-SRE integration notes
 
 The stripe reassembly engine is delivered as one hardened block,
 ``sre_top``, which holds four placed copies of the hardened partition
-``sre_channel`` and eight stripe buffer banks. It is built in ASAP7 for a
-core clock of 1.0625 GHz (941 ps). The controller holds one instance,
-placed with its south edge facing the sixteen channel engines. Its function
-is given in the *Dongying-SRE specification* and its ports and word formats
-in the *Dongying-SRE interface definition*.
+``sre_channel`` and eight stripe buffer banks. It is built in ASAP7. The
+controller holds one instance, placed with its south edge facing the
+sixteen channel engines. Its function is given in the *Dongying-SRE
+specification* and its ports and word formats in the *Dongying-SRE
+interface definition*.
 
-The main line carries release 2.0, whose ports and function are those of
-release 1.1 with the event mask in the RTL. Both of its levels are built
-anew from the RTL, with clock gates on core register groups, scan chains
-stitched by clock leaf and spare cells for metal-only changes. The gated
-RTL is smaller, so the partition outline of release 2.0 measures 120.906 x
-61.560 um, where that of releases 1.0 and 1.1 measured 124.632 x 63.450
-um. The places of the partitions, the lane pins of both levels, the
-partition's supply straps and its M6 bands have moved with it. The top's
-outline, its other pins and the places of its banks are those of release
-1.0. The tables of sections 1, 2.3, 3.2, 3.3 and 4.1, and the figures
-that the text takes from them, were printed by
-``scripts/integration_tables.py`` from the routed layouts of the release
-run of release 2.0, built from a clean checkout of commit ``a4de394``.
+The main line carries release 3.0, a new base built from the RTL with the
+function of release 2.1. One layout of both levels serves two speed
+grades. It is built and repaired with a core clock of 1.2 GHz (833 ps)
+and signed off at 833 ps and at the 941 ps of the 1.0625 GHz grade, in
+the configurations ``sre_channel_1200`` and ``sre_top_1200`` and
+``sre_channel`` and ``sre_top`` (*Dongying-SRE specification*, section
+15). The ports, the pins, the outlines and the places of the partitions
+and banks are those of release 2.0, except that the partition's outline
+and pins and the top's lane pins have moved by less than 0.06 um (section
+1). The tables of sections 1, 2.3, 3.2, 3.3 and 4.1, and the figures that
+the text takes from them, were printed by
+``scripts/integration_tables.py`` from the routed layouts of the
+development build of the release 3.0 sources at commit ``03cec01``. The
+release run rebuilds those sources with the same thread count.
 
-The other figures have not been measured on release 2.0 and are kept as
-the record of releases 1.0 and 1.1. Release 1.1 adds the event mask of the
-*Dongying-SRE interface definition* (sections 4.2 and 5.2) as a functional
-ECO on the routed top of release 1.0. It kept the partition, the outline,
-the pins and every placed cell of release 1.0, and its changes of the top
-are given in section 7. Release 1.0 is commit ``628be50``. Its release
-run, a ``make signoff`` from a clean checkout that gave SIGNOFF PASS for
-both levels with every own check passing and the release bars met, gave
-the figures of sections 2 to 6 unless the text names release 1.1 or
-release 2.0. Its layouts are the same as those of the earlier run
-at ``5798185``, whose figures it repeated. The release run of release 1.1
-is recorded in ``runs/release_1.1.rst``.
+Figures that the text marks as those of an earlier release were not
+measured again. Release 1.0 (``628be50``) is the first base, and its
+release run gave the figures of sections 2 to 6 that name it. Release 1.1
+added the event mask as a functional ECO on the top of release 1.0
+(section 7). Release 2.0 (``a4de394``) was the second base, with clock
+gates, scan chains stitched by clock leaf and spare cells, and release
+2.1 (``432c96e``) added EVENT_MASK bit 8 to it as a metal-only change
+(section 8). Both ECO stages, their patches and ``sre_top_eco`` have left
+the main line, and each older release is built from a checkout of its
+commit.
 
 1 Outline and pins
 ==================
@@ -48,9 +47,9 @@ is recorded in ``runs/release_1.1.rst``.
 -----------
 
 The two levels are listed below. Outlines and positions in this section
-were read from the routed layouts of the release run at commit
-``a4de394`` by ``scripts/integration_tables.py``, which also prints the
-supply pins of section 4.1 and the tables of sections 2.3, 3.2 and 3.3.
+were read from the routed layouts of the development build of release 3.0
+by ``scripts/integration_tables.py``, which also prints the supply pins of
+section 4.1 and the tables of sections 2.3, 3.2 and 3.3.
 
 ===============  =================  ===========  ==============  ===========  =================================
 Level            Die (um)           Core margin  Signal routing  Supply pins  Macros
@@ -58,7 +57,7 @@ Level            Die (um)           Core margin  Signal routing  Supply pins  Ma
 ===============  =================  ===========  ==============  ===========  =================================
 ``sre_top``      580.014 x 190.080  2.160        M2 to M7        M9           4 ``sre_channel``,
                                                                               8 ``fakeram_256x128``
-``sre_channel``  120.906 x 61.560   1.080        M2 to M6        M6           4 ``fakeregfile_64x64``
+``sre_channel``  120.960 x 61.560   1.080        M2 to M6        M6           4 ``fakeregfile_64x64``
 ===============  =================  ===========  ==============  ===========  =================================
 
 M1 carries only the cell rails at both levels. The top's abstract blocks
@@ -67,7 +66,7 @@ pass over the block.
 
 The macros of the top are placed as listed below, each at the lower left
 corner of its placed outline. The partitions stand in channel order from
-the west, in a row along the south edge with channels of 11.718 um,
+the west, in a row along the south edge with channels of 11.664 um,
 raised by eleven rows that hold the top's lane port buffers. The banks
 stand in four mirrored pairs about 12.8 um below the north core edge. The
 west bank of each pair is mirrored (``FN``), so that the pin edges of both
@@ -108,22 +107,22 @@ from bit 0 upwards.
 ==========  =====  =====  =====  =========  =======  ==========  ================
 Pins        Count  Edge   Layer  From (um)  To (um)  Pitch (um)  Note
 ==========  =====  =====  =====  =========  =======  ==========  ================
-Lane 0      70     south  M5     42.540     55.788   0.192       clock at 49.260
+Lane 0      70     south  M5     42.588     55.836   0.192       clock at 49.308
 Lane 1      70     south  M5     72.252     85.500   0.192       clock at 78.972
-Lane 2      70     south  M5     101.916    115.164  0.192       clock at 108.636
-Lane 3      70     south  M5     131.628    144.876  0.192       clock at 138.348
-Lane 4      70     south  M5     175.164    188.412  0.192       clock at 181.884
+Lane 2      70     south  M5     101.964    115.212  0.192       clock at 108.684
+Lane 3      70     south  M5     131.676    144.924  0.192       clock at 138.396
+Lane 4      70     south  M5     175.212    188.460  0.192       clock at 181.932
 Lane 5      70     south  M5     204.876    218.124  0.192       clock at 211.596
-Lane 6      70     south  M5     234.540    247.788  0.192       clock at 241.260
-Lane 7      70     south  M5     264.252    277.500  0.192       clock at 270.972
-Lane 8      70     south  M5     307.788    321.036  0.192       clock at 314.508
+Lane 6      70     south  M5     234.588    247.836  0.192       clock at 241.308
+Lane 7      70     south  M5     264.300    277.548  0.192       clock at 271.020
+Lane 8      70     south  M5     307.836    321.084  0.192       clock at 314.556
 Lane 9      70     south  M5     337.500    350.748  0.192       clock at 344.220
-Lane 10     70     south  M5     367.164    380.412  0.192       clock at 373.884
-Lane 11     70     south  M5     396.876    410.124  0.192       clock at 403.596
-Lane 12     70     south  M5     440.412    453.660  0.192       clock at 447.132
+Lane 10     70     south  M5     367.212    380.460  0.192       clock at 373.932
+Lane 11     70     south  M5     396.924    410.172  0.192       clock at 403.644
+Lane 12     70     south  M5     440.460    453.708  0.192       clock at 447.180
 Lane 13     70     south  M5     470.124    483.372  0.192       clock at 476.844
-Lane 14     70     south  M5     499.788    513.036  0.192       clock at 506.508
-Lane 15     70     south  M5     529.500    542.748  0.192       clock at 536.220
+Lane 14     70     south  M5     499.836    513.084  0.192       clock at 506.556
+Lane 15     70     south  M5     529.548    542.796  0.192       clock at 536.268
 Command     66     north  M5     231.852    269.292  0.576
 Status      34     north  M5     269.868    288.876  0.576
 Core reset  1      north  M5     289.452    289.452  -
@@ -143,14 +142,14 @@ east of it.
 ==================  =====  =====  =====  =========  =======  ==========  ================
 Pins                Count  Edge   Layer  From (um)  To (um)  Pitch (um)  Note
 ==================  =====  =====  =====  =========  =======  ==========  ================
-Lane 0              70     south  M5     9.276      22.524   0.192       clock at 15.996
+Lane 0              70     south  M5     9.324      22.572   0.192       clock at 16.044
 Lane 1              70     south  M5     38.988     52.236   0.192       clock at 45.708
-Lane 2              70     south  M5     68.652     81.900   0.192       clock at 75.372
-Lane 3              70     south  M5     98.364     111.612  0.192       clock at 105.084
-Core reset          1      north  M5     21.660     21.660   -
-Slot state, seed    100    north  M5     22.044     60.060   0.384
-Core clock          1      north  M5     60.444     60.444   -
-Write port, credit  144    north  M5     60.828     115.740  0.384
+Lane 2              70     south  M5     68.700     81.948   0.192       clock at 75.420
+Lane 3              70     south  M5     98.412     111.660  0.192       clock at 105.132
+Core reset          1      north  M5     21.708     21.708   -
+Slot state, seed    100    north  M5     22.092     60.108   0.384
+Core clock          1      north  M5     60.492     60.492   -
+Write port, credit  144    north  M5     60.876     115.788  0.384
 Test                7      west   M4     29.436     31.740   0.384
 ==================  =====  =====  =====  =========  =======  ==========  ================
 
@@ -167,9 +166,9 @@ over the length of all band tracks.
 ================  ================  ======  ================  =========
 Partition y (um)  Top y (um)        Tracks  Top M6 wire (um)  Track use
 ================  ================  ======  ================  =========
-6.840 to 13.680   11.976 to 18.816  107     4,526             8.7%
-27.360 to 34.765  32.496 to 39.901  115     1,202             2.2%
-47.393 to 54.720  52.529 to 59.856  114     1,006             1.8%
+6.840 to 13.680   11.976 to 18.816  107     4,520             8.7%
+27.360 to 34.765  32.496 to 39.901  115     1,675             3.0%
+47.393 to 54.720  52.529 to 59.856  114     3,862             7.0%
 ================  ================  ======  ================  =========
 
 The bands belong to the top's routing. The chip cannot use them, because
@@ -182,17 +181,20 @@ the top's abstract blocks M6 over the whole block.
 ----------
 
 Each clock enters at one pin, where a scan clock mux puts ``scan_clk`` in
-its place while ``test_mode`` is high. The clocks are listed below with the
-insertion and skew that the project's own checks measured on the flat top
-at SS in the release run of release 1.0. Insertion is the latest arrival
+its place while ``test_mode`` is high. The core clock runs at 833 ps in
+the 1.2 GHz grade and at 941 ps in the 1.0625 GHz grade, on the same
+layout, with 30 ps of setup and 8 ps of hold uncertainty in both. The lane
+and scan clocks are the same in both grades. The clocks are listed below
+with the insertion and skew that the project's own checks measured on the
+flat top at SS in the release run of release 1.0. Insertion is the latest arrival
 at a register, with the late derate, and skew is the spread of the
 arrivals. Macro clock pins are left out.
 
 =============  =================  ========  ==========================  ============================
 Clock          Entry pin          Period    Insertion at SS             Skew at SS
 =============  =================  ========  ==========================  ============================
-``core_clk``   north at 290.028   941 ps    414.8 to 472.7 ps over all  9.4 ps within a partition,
-               um, mux at the               registers (own check        57.9 ps across the hierarchy
+``core_clk``   north at 290.028   833 or    414.8 to 472.7 ps over all  9.4 ps within a partition,
+               um, mux at the     941 ps    registers (own check        57.9 ps across the hierarchy
                top's pin                    ``core_clock``)
 ``laneN_clk``  south at the       5.0 ns    at most 247.3 ps, worst of  at most 3.8 ps within a lane
                centre of lane               16 (own check
@@ -228,7 +230,11 @@ each way, so the scan clock needs no balancing either.
 
 The functional budgets that the block is timed to are listed below. They
 are the locked limits of both levels and the constraints (*Dongying-SRE
-timing constraints*, section 4). A budget given against the mean clock
+timing constraints*, section 4), and they are the same in both grades,
+because the neighbours' delays at the stream ports do not shrink with this
+block's clock. The 1.2 GHz grade therefore leaves 333 ps inside the block
+for a stream input path and 378 ps for an output path, against 441 and
+486 ps at 941 ps. A budget given against the mean clock
 arrival counts from the mean arrival of that clock at the block's port
 registers.
 
@@ -270,9 +276,17 @@ margin and lane skew at SS and FF that the hand-off includes
 (*Dongying-SRE own checks*, section 2.1).
 
 Inside the block the partition's core-clock ports take 60% of the period
-outside the partition, 565 ps against its mean core clock arrival, and its
-lane ports have the same budgets as the top's. The top meets them with
-the partition's views.
+outside the partition, against its mean core clock arrival. The budgets of
+both grades are listed below. The partition's lane ports have the same
+budgets as the top's, and the top meets them with the partition's views.
+
+==========  ===========  ===============  ==============
+Grade       Period (ps)  Outside the      Inside the
+                         partition (ps)   partition (ps)
+==========  ===========  ===============  ==============
+1.2 GHz     833          500              333
+1.0625 GHz  941          565              376
+==========  ===========  ===============  ==============
 
 2.3 Clock gates
 ---------------
@@ -298,16 +312,17 @@ The tree builder balances each gated branch against the free registers of
 its level (*Dongying-SRE specification*, section 13.1). The arrivals below
 are the latest clock arrival at each register at SS from the level's own
 clock pin, with the layout flow's extraction, as the flow's report of gated
-and free registers gives them for the release run at commit ``a4de394``.
-The free registers include the spare flops of section 3.3. In the
-partition the 28 gates cover 2,116 registers, and all 3,669 core registers
-arrive within 170.8 to 193.0 ps, a skew of 22.2 ps. At the top the 32
-gates cover 4,440 of its own 8,674 core registers, which arrive within
-500.8 to 549.3 ps of the top's clock pin, a skew of 48.5 ps. These figures
-leave out the partitions' registers as seen from the top. The flat core
-clock check (*Dongying-SRE own checks*, section 2.2), which counts them,
-gave in the release run an insertion of 458.4 ps and a skew of 23.1 ps in
-a partition and 48.6 ps across the hierarchy, over 23,374 registers.
+and free registers gives them for the layouts of release 3.0. The free
+registers include the spare flops of section 3.3. In the partition the 28
+gates cover 2,116 registers, and all 3,669 core registers arrive within
+169.5 to 188.9 ps, a skew of 19.4 ps. At the top the 39 gates cover 5,648
+of its own 9,749 core registers, which arrive within 499.2 to 542.6 ps of
+the top's clock pin, a skew of 43.4 ps. The top gained seven gates in
+release 3.0, on the two entries of the drain's output buffer and on the
+head registers of the rebuild queue and of each source queue. These
+figures leave out the partitions' registers as seen from the top, which
+the flat core clock check (*Dongying-SRE own checks*, section 2.2) counts.
+That check was not run for these notes.
 
 The gates of the partition are listed below. Each of the four lanes has
 five gates.
@@ -315,35 +330,35 @@ five gates.
 =================================================  =================  =========  ==================
 Gate instance                                      Cell               Registers  Arrival at SS (ps)
 =================================================  =================  =========  ==================
-``u_lane0.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         188.5 to 189.4
-``u_lane0.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         188.0 to 190.1
-``u_lane0.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         181.6 to 184.5
-``u_lane0.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         180.5 to 184.7
-``u_lane0.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         186.5 to 187.2
-``u_lane1.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         175.1 to 177.1
-``u_lane1.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         186.3 to 188.1
-``u_lane1.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         181.7 to 185.2
-``u_lane1.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         184.8 to 188.3
-``u_lane1.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         173.4 to 175.1
-``u_lane2.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.1 to 178.0
-``u_lane2.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         184.7 to 186.5
-``u_lane2.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         174.9 to 177.6
-``u_lane2.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         176.3 to 182.0
-``u_lane2.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         171.9 to 172.9
-``u_lane3.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         180.5 to 182.1
-``u_lane3.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         183.3 to 184.9
-``u_lane3.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         170.8 to 173.0
-``u_lane3.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         183.3 to 186.9
-``u_lane3.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         177.3 to 178.3
-``u_stage_queue.g_lane[0].u_head_gate``            ICGx2_ASAP7_75t_R  142        177.2 to 193.0
-``u_stage_queue.g_lane[0].u_tail_gate``            ICGx2_ASAP7_75t_R  142        180.1 to 183.1
-``u_stage_queue.g_lane[1].u_head_gate``            ICGx2_ASAP7_75t_R  142        185.4 to 190.7
-``u_stage_queue.g_lane[1].u_tail_gate``            ICGx2_ASAP7_75t_R  142        183.4 to 187.2
-``u_stage_queue.g_lane[2].u_head_gate``            ICGx2_ASAP7_75t_R  142        176.8 to 179.1
-``u_stage_queue.g_lane[2].u_tail_gate``            ICGx2_ASAP7_75t_R  142        177.2 to 179.3
-``u_stage_queue.g_lane[3].u_head_gate``            ICGx2_ASAP7_75t_R  142        181.4 to 184.8
-``u_stage_queue.g_lane[3].u_tail_gate``            ICGx2_ASAP7_75t_R  142        179.4 to 184.9
-free registers                                     -                  1,553      173.6 to 186.0
+``u_lane0.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         181.4 to 182.0
+``u_lane0.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         174.1 to 175.5
+``u_lane0.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         175.3 to 176.8
+``u_lane0.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         173.5 to 175.6
+``u_lane0.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         177.2 to 178.0
+``u_lane1.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         175.0 to 176.1
+``u_lane1.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         174.4 to 176.4
+``u_lane1.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         175.2 to 176.9
+``u_lane1.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         174.4 to 188.9
+``u_lane1.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         177.6 to 178.6
+``u_lane2.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.0 to 177.3
+``u_lane2.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         172.2 to 173.6
+``u_lane2.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         171.5 to 174.5
+``u_lane2.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         173.3 to 175.9
+``u_lane2.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         173.3 to 174.3
+``u_lane3.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         170.7 to 171.7
+``u_lane3.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         171.9 to 173.8
+``u_lane3.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         172.5 to 174.3
+``u_lane3.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         174.5 to 177.6
+``u_lane3.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         175.1 to 182.7
+``u_stage_queue.g_lane[0].u_head_gate``            ICGx2_ASAP7_75t_R  142        182.1 to 187.0
+``u_stage_queue.g_lane[0].u_tail_gate``            ICGx2_ASAP7_75t_R  142        178.9 to 186.8
+``u_stage_queue.g_lane[1].u_head_gate``            ICGx2_ASAP7_75t_R  142        179.6 to 185.9
+``u_stage_queue.g_lane[1].u_tail_gate``            ICGx2_ASAP7_75t_R  142        181.9 to 188.0
+``u_stage_queue.g_lane[2].u_head_gate``            ICGx2_ASAP7_75t_R  142        174.6 to 176.8
+``u_stage_queue.g_lane[2].u_tail_gate``            ICGx2_ASAP7_75t_R  142        177.9 to 179.8
+``u_stage_queue.g_lane[3].u_head_gate``            ICGx2_ASAP7_75t_R  142        176.8 to 181.1
+``u_stage_queue.g_lane[3].u_tail_gate``            ICGx2_ASAP7_75t_R  142        177.3 to 181.8
+free registers                                     -                  1,553      169.5 to 184.8
 =================================================  =================  =========  ==================
 
 The gates of the top are listed below.
@@ -351,39 +366,46 @@ The gates of the top are listed below.
 ===========================================  =================  =========  ==================
 Gate instance                                Cell               Registers  Arrival at SS (ps)
 ===========================================  =================  =========  ==================
-``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         525.8 to 527.5
-``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         539.1 to 539.9
-``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        520.9 to 537.1
-``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        526.0 to 534.5
-``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        525.0 to 533.9
-``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        527.5 to 540.6
-``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        527.0 to 539.5
-``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.1 to 532.9
-``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        526.0 to 530.2
-``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        527.8 to 531.9
-``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        525.5 to 539.1
-``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         538.7 to 540.4
-``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         539.3 to 540.9
-``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         538.3 to 539.9
-``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         537.7 to 539.8
-``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        535.4 to 538.9
-``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.7 to 537.5
-``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.3 to 543.3
-``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        533.9 to 543.4
-``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.9 to 536.8
-``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.2 to 538.3
-``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        531.4 to 539.6
-``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.2 to 539.6
-``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        529.8 to 536.9
-``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        517.3 to 523.9
-``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        521.5 to 527.7
-``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.0 to 533.1
-``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        522.7 to 534.4
-``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        530.1 to 549.3
-``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.3 to 536.6
-``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        528.2 to 537.7
-``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        535.3 to 537.3
-free registers                               -                  4,234      500.8 to 540.5
+``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         540.0 to 541.4
+``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         533.9 to 535.8
+``u_drain.g_buffer[0].u_buffer_gate``        ICGx2_ASAP7_75t_R  264        518.6 to 524.0
+``u_drain.g_buffer[1].u_buffer_gate``        ICGx2_ASAP7_75t_R  264        516.4 to 526.8
+``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        518.7 to 525.1
+``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        520.6 to 530.1
+``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        520.7 to 526.9
+``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        519.3 to 527.2
+``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        521.1 to 526.4
+``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.3 to 528.7
+``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        519.4 to 523.3
+``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        521.8 to 525.3
+``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        521.3 to 524.8
+``u_rebuild_queue.u_head_gate``              ICGx2_ASAP7_75t_R  136        519.4 to 523.9
+``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         534.5 to 536.2
+``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         530.2 to 531.1
+``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         534.8 to 536.8
+``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         531.8 to 532.8
+``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.9 to 537.6
+``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        537.5 to 540.6
+``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        539.2 to 542.6
+``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.5 to 537.4
+``u_source_queue0.u_head_gate``              ICGx2_ASAP7_75t_R  136        533.6 to 538.0
+``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.8 to 539.6
+``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.5 to 538.0
+``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        536.1 to 541.0
+``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        535.2 to 540.8
+``u_source_queue1.u_head_gate``              ICGx2_ASAP7_75t_R  136        534.0 to 537.4
+``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.4 to 527.7
+``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.0 to 525.7
+``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        521.2 to 525.4
+``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.7 to 525.9
+``u_source_queue2.u_head_gate``              ICGx2_ASAP7_75t_R  136        522.1 to 528.5
+``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.7 to 524.8
+``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        519.1 to 527.3
+``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.4 to 526.2
+``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.3 to 528.3
+``u_source_queue3.u_head_gate``              ICGx2_ASAP7_75t_R  136        520.1 to 529.1
+``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        530.9 to 534.0
+free registers                               -                  4,101      499.2 to 541.4
 ===========================================  =================  =========  ==================
 
 3 Reset, test and spare cells
@@ -419,8 +441,8 @@ no credit, and it must answer every credit toggle within 16 lane cycles.
 3.2 Scan
 --------
 
-Scan flops (SDFH) are swapped in after the floorplan. From release 2.0 the
-chains are stitched by clock leaf after the clock tree is built. The flops
+Scan flops (SDFH) are swapped in after the floorplan. As in release 2.0,
+the chains are stitched by clock leaf after the clock tree is built. The flops
 of one leaf net, the net below a clock gate included, run together, and
 the leaves follow each other in a serpentine over the area from the
 chain's scan input (*Dongying-SRE specification*, section 13.2). The
@@ -429,49 +451,46 @@ placement. The chain count, the lockup latches, the scan ports and the
 order of synchronizer stages are those of release 1.0.
 
 The ten chains of the top are listed below, counted from the stitch lists
-of the release run at commit ``a4de394``. The flop counts include the
-spare flops of section 3.3.
+of the layouts of release 3.0. Chain 0 of the partition in ``u_channelp``
+is chain 2p of the top and shifts on the partition's core tree, and its
+chain 1 is chain 2p+1 and runs through the lane trees of lanes 0 to 3 in
+order, 82 flops each. Chains 8 and 9 hold the west and east parts of the
+top's own flops and shift on the top's core tree. The flop counts include
+the spare flops of section 3.3.
 
-===========  ===============================  =====  =====  =======  ============
-Chains       Clock tree while shifting        Flops  Spare  Lockup   Output
-                                                     flops  latches
-===========  ===============================  =====  =====  =======  ============
-0, 2, 4, 6   core tree of ``u_channelp``,     3,659  8      0        inverted
-             chain 2p
-1, 3, 5, 7   lane trees of ``u_channelp``,    328    0      3        not inverted
-             chain 2p+1, lanes 0 to 3 in
-             order, 82 flops each
-8            core tree of the top, the west   4,332  38     0        not inverted
-             part of its own flops
-9            core tree of the top, the east   4,334  34     0        not inverted
-             part of its own flops
-===========  ===============================  =====  =====  =======  ============
+=================  ==========  =====  ===========  ==============  ==============  ========
+Stitch list chain  Top chains  Flops  Spare flops  Lockup latches  Lanes in order  Inverted
+=================  ==========  =====  ===========  ==============  ==============  ========
+partition 0        0, 2, 4, 6  3,659  8            0               -               yes
+partition 1        1, 3, 5, 7  328    0            3               0 1 2 3         no
+top 8              8           4,870  38           0               -               no
+top 9              9           4,870  34           0               -               no
+=================  ==========  =====  ===========  ==============  ==============  ========
 
 Chains 8 and 9 divide the top's flops between whole leaves, at the cut
-that makes their lengths nearest equal. The block holds 24,614 scan
+that makes their lengths nearest equal. The block holds 25,688 scan
 flops, 104 of them spare. The scan shift check (*Dongying-SRE own checks*,
-section 2.8) passed in the release run: it shifted a pattern through all
-ten chains, each as long as the chain traced in the netlists, and found
-every spare flop on a chain.
+section 2.8) shifts a pattern through all ten chains, each as long as the
+chain traced in the netlists, and finds every spare flop on a chain. It
+was not run for these notes.
 
-The chain lengths of the earlier releases are listed below. They come from
-the routed layouts of their release runs, and the scan shift check of the
-release 1.0 run counted the same 24,505 scan flops.
+The chain lengths of the releases are listed below, each from the routed
+layouts of its release run, and those of release 3.0 from the layouts of
+the tables.
 
-===========  ===========  ===========  ===============
-Chains       Release 1.0  Release 1.1  Release 2.0
-                                       (``a4de394``)
-===========  ===========  ===========  ===============
-0, 2, 4, 6   3,651        3,651        3,659
-1, 3, 5, 7   328          328          328
-8            4,294        4,299        4,332
-9            4,295        4,295        4,334
-All          24,505       24,510       24,614
-===========  ===========  ===========  ===============
+===========  ===========  ===========  ===========  ===========
+Chains       Release 1.0  Release 1.1  Release 2.0  Release 3.0
+===========  ===========  ===========  ===========  ===========
+0, 2, 4, 6   3,651        3,651        3,659        3,659
+1, 3, 5, 7   328          328          328          328
+8            4,294        4,299        4,332        4,870
+9            4,295        4,295        4,334        4,870
+All          24,505       24,510       24,614       25,688
+===========  ===========  ===========  ===========  ===========
 
-Chain 8 did not invert the pattern in release 1.0 and did in release 1.1
-(section 7.3). Chain 9 inverted it in both. In the build of release 2.0
-neither chain 8 nor chain 9 inverts it.
+The top's chains grew with the registers that release 3.0 adds for the
+1.2 GHz grade (*Dongying-SRE specification*, section 15.3). Neither chain
+8 nor chain 9 inverts the pattern, and the partition's core chains do.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each SDFH flop passes
 its scan input to ``QN``, so a chain with an odd number of flops inverts
@@ -483,9 +502,8 @@ asynchronously and are not scan flops, and neither are the release flops of
 the reset synchronizers.
 
 The chains are shifted with the ports set as listed below. A full load
-takes as many scan clock cycles as the longest chain has flops: 4,334 in
-the build of release 2.0 (43.3 us at 100 MHz), 4,295 in release 1.0 and
-4,299 in release 1.1.
+takes as many scan clock cycles as the longest chain has flops: 4,870 in
+release 3.0 (48.7 us at 100 MHz), 4,334 in release 2.0.
 
 =================================  ===============================================
 Port                               While shifting
@@ -524,89 +542,89 @@ In shift mode the scan clock reaches each partition at two pins. It enters
 at ``scan_clk``, which feeds the lane trees through the lane clock muxes,
 and through the top's core tree at ``core_clk``. The first stages of the
 lane-to-core synchronizers (write pointer and stop flag of each lane) and
-of the core-to-lane synchronizers (read pointer) are therefore clocked from
-different pins. The offset d between the pins, the arrival at ``scan_clk``
-less the arrival at ``core_clk``, adds to the hold slack of the
-lane-to-core paths and is taken from that of the core-to-lane paths. The
-partition's shift constraints start the scan clock at both pins at the same
-time, so the partition's hold repair leaves no room for d. The top's clock
-tree must keep d of every partition instance inside the window below, at
-both corners.
+of the core-to-lane synchronizers (read pointer and ready flag) are
+therefore clocked from different pins. The offset d between the pins, the
+arrival at ``scan_clk`` less the arrival at ``core_clk``, adds to the hold
+slack of the lane-to-core paths and is taken from that of the core-to-lane
+paths.
+
+From release 3.0 the offset is budgeted in the partition as hold
+uncertainty. Its shift and layout constraints give the 64 first-stage
+registers of the synchronizers between the core and lane trees 58 ps of
+hold uncertainty, 50 ps above the 8 ps of the scan clock itself
+(*Dongying-SRE timing constraints*, section 2). The offset is not given as
+a source latency of the scan clock, which would also have taken it from
+the tester's output hold at every port. The partition's own hold repair
+therefore covers every d from -50 to +50 ps on the core-to-lane and
+lane-to-core paths, and the top's clock tree must keep d of each partition
+instance inside that window at SS and FF. In releases 2.0 and 2.1 the
+partition's constraints started the scan clock at both pins at the same
+time, and flat shift hold rested on the balance of the top's tree, down to
++3.8 ps at FF.
 
 For the window, d is read as the hold check reads it. For lane-to-core
 paths it is the early arrival at ``scan_clk`` less the late arrival at
 ``core_clk``, and for core-to-lane paths the late arrival at ``scan_clk``
 less the early arrival at ``core_clk``. In both cases the reconvergence
 credit of the clock path that the two pins share is counted in favour of
-the check. The lower bound is minus the partition's worst lane-to-core hold
-slack, and the upper bound is its worst core-to-lane hold slack. The lower
-bound is moved in by the largest amount by which flat hold fell below the
-partition's slack plus d (3.0 ps at FF and 4.6 ps at SS), which comes
-mostly from the driver that the partition's constraints put on its clock
-pins.
+the check.
 
-The window and the partition's figures are listed below. At both corners
-the worst partition paths end on the first stages of lane 0's pointer
-synchronizers, at bit 4 (FF) or bit 2 (SS) of the write pointer and at bit
-0 of the read pointer.
-
-======  ===================  ===================  ==============
-Corner  Partition hold,      Partition hold,      Window for d
-        lane to core (ps)    core to lane (ps)    (ps)
-======  ===================  ===================  ==============
-FF      +32.4                +29.3                -29.3 to +29.3
-SS      +84.1                +76.3                -79.5 to +76.3
-======  ===================  ===================  ==============
-
-The offsets and the flat shift hold of the four instances in the shipped
-design are listed below. Every instance lies inside the window. The
-tightest is ``u_channel3`` at FF, whose core-to-lane paths keep +3.8 ps,
-the worst shift hold of the flat top at FF.
+The offsets of the four instances are listed below, with the worst flat
+shift hold slack over the 32 first stages of each direction in the
+instance. Every instance lies inside the window. The tightest is
+``u_channel1`` at SS, whose lane-to-core offset of -48.5 ps is 1.5 ps
+inside it. The worst flat hold slack is +46.0 ps, on the lane-to-core
+paths of ``u_channel1`` at FF.
 
 ==============  ======  ============  ============  ============  ============
 Instance        Corner  d, lane to    d, core to    Flat hold,    Flat hold,
                         core (ps)     lane (ps)     lane to       core to
                                                     core (ps)     lane (ps)
 ==============  ======  ============  ============  ============  ============
-``u_channel0``  FF      -20.3         +14.7         +9.0          +19.5
-``u_channel1``  FF      -22.2         +9.9          +9.4          +21.7
-``u_channel2``  FF      -10.4         +24.8         +21.6         +6.1
-``u_channel3``  FF      -8.6          +26.6         +24.0         +3.8
-``u_channel0``  SS      -33.7         +23.4         +45.9         +63.5
-``u_channel1``  SS      -45.8         +6.4          +35.3         +78.8
-``u_channel2``  SS      -25.3         +32.2         +59.1         +48.9
-``u_channel3``  SS      -21.0         +36.4         +63.8         +44.4
+``u_channel0``  FF      -17.8         +18.4         +59.6         +55.4
+``u_channel1``  FF      -31.3         +4.0          +46.0         +69.8
+``u_channel2``  FF      -16.8         +18.7         +60.0         +55.5
+``u_channel3``  FF      -9.6          +25.4         +67.5         +48.6
+``u_channel0``  SS      -27.2         +32.7         +148.6        +149.8
+``u_channel1``  SS      -48.5         +9.7          +126.7        +173.6
+``u_channel2``  SS      -31.3         +26.9         +143.3        +157.0
+``u_channel3``  SS      -19.0         +38.0         +156.7        +145.0
 ==============  ======  ============  ============  ============  ============
 
-The figures come from sign-off runs of the partition and of the ECO top on
-the layouts of release 2.1, made before its release run, at FF and SS with
-the 5% OCV derate. The partition was timed alone on its sign-off
-netlist and parasitics with its shift constraints. The flat figures were
-timed on the sign-off netlist and parasitics of the ECO top, with the
-partition's netlist and parasitics in each instance and the top's shift
-constraints, as the flat timing check reads them (*Dongying-SRE own
-checks*, section 2.4). Flat hold matched the partition's slack plus d
-within -4.6 to +0.7 ps on the lane-to-core paths and within +1.0 to +10.5
-ps on the core-to-lane paths.
-
-Release 2.1 changes metal only and adds no cell, so it cannot move the
-offsets. A later base should budget the offset in the partition's shift
-constraints, so that the partition's hold repair covers the window and the
-top's tree stage no longer has to balance the two pins.
+The figures come from the layouts of the tables, with the layout tool's
+extraction, not from a sign-off run. The top was timed flat
+in the layout tool, with the partition's netlist and parasitics in each
+instance and the top's shift constraints, as the flat timing check reads
+them (*Dongying-SRE own checks*, section 2.4), at SS and FF with the 5%
+OCV derate and the 1.2 GHz grade set. Shift mode does not depend on the
+core period, so the figures hold for both grades. The arrivals were taken
+at the input of the first buffer behind each pin. The shared clock path
+ends at ``clkbuf_2_0__f_scan_clk`` in the top's scan clock tree and gave
+a reconvergence credit of 17.8 ps at SS and 10.6 ps at FF. The flat hold
+slacks carry the scan clock's 8 ps of hold uncertainty of the top's
+constraints, not the 58 ps of the partition's.
 
 3.3 Spare cells
 ---------------
 
-From release 2.0 each level carries groups of spare cells for metal-only
-changes (*Dongying-SRE specification*, section 13.3). The groups stand on
-a grid of 35 um pitch over the standard-cell area of their level, 8 in the
-partition and 72 in the top's own area, so that every logic cell has a
-group within 25 um. On the placed layouts of the release run the
-floorplan check found every logic cell within 20.9 um of a group in the
-partition and within 22.9 um at the top. Each partition instance carries the partition's eight
-groups, so the block holds 104 groups with 1,248 spare cells. The cells
-of one group are listed below, where ``<g>`` is the index of the group
-within its level.
+As from release 2.0, each level carries groups of spare cells for
+metal-only changes (*Dongying-SRE specification*, sections 13.3 and
+15.7). The groups stand on a grid of 35 um pitch over the standard-cell
+area of their level, so that every logic cell has a group within 25 um.
+No spare cell of release 3.0 has been used, so every group is whole. The
+inventory is listed below.
+
+====================================  ======  =====  ===========
+Level                                 Groups  Cells  Spare flops
+====================================  ======  =====  ===========
+``sre_channel``                       8       96     8
+``sre_top``, own area                 72      864    72
+Block, with four partition instances  104     1,248  104
+====================================  ======  =====  ===========
+
+The cells
+The cells of one group are listed below, where ``<g>`` is the index of the
+group within its level.
 
 ===================  =====  ================================================
 Master               Count  Instance names
@@ -625,10 +643,10 @@ XOR2x1_ASAP7_75t_R   1      ``spare_<g>_XOR2x1``
 The tie cell drives the group's tie net ``spare_<g>_tie_low``, which holds
 every gate input and the data input of the spare flop low. The gate
 outputs are open. The spare flop has its scan enable on ``scan_en``, its
-clock pin on a leaf of the core tree, and its scan input and output on a
-chain of section 3.2. The layout flow keeps the gates and the tie cell
-from every repair, and the flop from the time its chain is stitched. No
-spare is in the RTL or drives functional logic.
+clock pin on a leaf net of the core tree (below), and its scan input and
+output on a chain of section 3.2. The layout flow keeps the gates and the
+tie cell from every repair, and the flop from the time its chain is
+stitched. No spare is in the RTL or drives functional logic.
 
 A spare gate is used by cutting the inputs that a change needs from the
 tie net, connecting them to the nets of the change, and connecting the
@@ -637,29 +655,43 @@ cut from the tie net and connected. Its scan input, scan enable and clock
 stay as they are, and ``QN`` keeps driving the next scan input of its
 chain beside its new loads, so the chain stays whole and its length
 unchanged. The flop has no reset and only the inverted output ``QN``. Its
-clock comes from its leaf of the core tree, with the arrival of the free
-registers of its level (section 2.3). A register of another clock, or one
-that must be gated, needs its clock pin moved to that net, after which the
-balance of the tree must be timed again. A change in the partition is made
-once and appears in all four partition instances, so it must serve all
-four channels.
+clock comes from its leaf net, with the arrival of that leaf (section
+2.3). A register of another clock, or one that must be gated, needs its
+clock pin moved to that net, after which the balance of the tree must be
+timed again. A change in the partition is made once and appears in all
+four partition instances, so it must serve all four channels.
 
-Most spare flops share their leaf with core registers, and in the
-partition every one does. At the top, 42 spare flops, mostly of the groups
-near the west and east ends where the top has few registers of its own,
-hang on 27 leaf buffers that clock only spare flops, one to three to a
-leaf.
+From release 3.0 a spare flop with a core flip-flop within 10 um (flow
+setting ``spare_leaf_reach``) is held off the clock tree while it is
+built, and then takes the clock net of that nearest core flip-flop. The
+tree builder clocks the other spare flops. The reach is bounded because
+hanging every spare flop on the leaf of its nearest flip-flop, however
+far, broke the clock slew limit of 60 ps on 80 clock pins of the top.
+
+In the partition all eight spare flops lie within reach, and each shares
+its leaf with 14 to 28 other clock sinks, so no leaf of the partition
+clocks only spare flops. At the top 21 of the 72 spare flops lie within
+reach. The tree builder hung 22 of the other 51 on leaves with other clock
+sinks, and the remaining 29 on 17 leaf buffers that clock only spare
+flops. Of these 17 leaves, nine carry one spare flop, five carry two, two
+carry three and one carries four. They serve groups 0 to 4, 19 to 23, 25,
+35 to 41, 50 to 57 and 69 to 71, whose spare flops have no core flip-flop
+within 10 um. All of these groups but group 25 stand at the west and east
+ends of the top. The 43 spare flops that share a leaf hang on 37 leaves
+with 1 to 25 other clock sinks each. In release 2.0, 42 spare flops of the
+top hung on 27 leaf buffers of their own.
 
 The groups of each level are listed below. The place is the origin of the
 group's lower-left cell, the west end of its lowest row, in the level's
 own coordinates. The origins of a group's cells span at most 2.4 um in x
-and 0.9 um in y in the partition, and 5.9 um and 1.4 um at the top, except
-in group 71 of the top, whose spare flop stands 11.9 um west of the
-group's other cells. The place of the spare flop on its chain is counted
-in flops from the scan input, and the last column counts the other clock
-sinks on the flop's leaf. A partition group lies in the top at the place
-of its partition instance plus its own coordinates, since the partitions
-are placed in orientation N. In the release run the partitions stand at
+and 1.1 um in y in the partition, and 3.5 um and 1.9 um at the top, except
+in top group 34. Its spare flop stands 12.4 um west and 11.3 um south of
+the other cells, so the flop is the cell whose place is listed. The place
+of the spare flop on its chain is counted in flops from the scan input,
+and the last column counts the other clock sinks on the flop's leaf, where
+0 marks a leaf that clocks only spare flops. A partition group lies in the
+top at the place of its partition instance plus its own coordinates, since
+the partitions are placed in orientation N. The partitions stand at
 y = 5.136 um and at x = 33.264, 165.888, 298.512 and 431.136 um
 (``u_channel0`` to ``u_channel3``), and chain 0 of the partition in
 ``u_channelp`` is chain 2p of the top.
@@ -669,14 +701,14 @@ The eight groups of the partition are listed below.
 =====  =======  ======  =====  ==================  =====  =============  =======================
 Group  x (um)   y (um)  Cells  Spare flop          Chain  Flop in chain  Other sinks on its leaf
 =====  =======  ======  =====  ==================  =====  =============  =======================
-0      15.444   15.390  12     ``spare_0_SDFHx1``  0      3403           15
-1      44.982   15.390  12     ``spare_1_SDFHx1``  0      3270           25
-2      73.926   15.660  12     ``spare_2_SDFHx1``  0      3122           14
-3      103.626  15.390  12     ``spare_3_SDFHx1``  0      3084           28
-4      16.254   45.090  12     ``spare_4_SDFHx1``  0      189            10
-5      44.388   45.090  12     ``spare_5_SDFHx1``  0      559            26
-6      73.980   45.360  12     ``spare_6_SDFHx1``  0      927            10
-7      105.786  45.090  12     ``spare_7_SDFHx1``  0      1227           24
+0      14.634   15.390  12     ``spare_0_SDFHx1``  0      75             19
+1      44.280   15.390  12     ``spare_1_SDFHx1``  0      80             28
+2      74.196   15.390  12     ``spare_2_SDFHx1``  0      285            14
+3      104.004  15.660  12     ``spare_3_SDFHx1``  0      478            27
+4      14.580   45.090  12     ``spare_4_SDFHx1``  0      2174           28
+5      44.658   45.090  12     ``spare_5_SDFHx1``  0      2694           25
+6      75.222   44.820  12     ``spare_6_SDFHx1``  0      2923           16
+7      104.490  44.820  12     ``spare_7_SDFHx1``  0      1395           26
 =====  =======  ======  =====  ==================  =====  =============  =======================
 
 The 72 groups of the top are listed below.
@@ -688,74 +720,74 @@ Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other
 1      559.548  17.280   12     ``spare_1_SDFHx1``   9      1              0
 2      17.712   48.330   12     ``spare_2_SDFHx1``   8      1              0
 3      559.548  48.330   12     ``spare_3_SDFHx1``   9      2              0
-4      17.658   79.380   12     ``spare_4_SDFHx1``   8      307            0
-5      51.570   79.380   12     ``spare_5_SDFHx1``   8      306            6
-6      85.482   79.380   12     ``spare_6_SDFHx1``   8      302            6
-7      119.286  79.380   12     ``spare_7_SDFHx1``   8      298            11
-8      153.144  79.380   12     ``spare_8_SDFHx1``   8      206            7
-9      187.056  79.380   12     ``spare_9_SDFHx1``   8      198            7
-10     220.914  79.380   12     ``spare_10_SDFHx1``  8      370            20
-11     255.474  79.110   12     ``spare_11_SDFHx1``  8      711            10
-12     288.630  79.380   12     ``spare_12_SDFHx1``  8      1022           15
-13     323.460  78.840   12     ``spare_13_SDFHx1``  9      23             22
-14     356.454  79.110   12     ``spare_14_SDFHx1``  9      207            22
-15     390.204  79.380   12     ``spare_15_SDFHx1``  9      430            16
-16     426.006  79.110   12     ``spare_16_SDFHx1``  9      274            17
-17     457.974  79.380   12     ``spare_17_SDFHx1``  9      303            0
-18     491.778  79.380   12     ``spare_18_SDFHx1``  9      302            0
-19     525.474  79.380   12     ``spare_19_SDFHx1``  9      301            0
-20     559.548  79.380   12     ``spare_20_SDFHx1``  9      1516           0
-21     17.658   110.160  12     ``spare_21_SDFHx1``  8      2109           0
-22     41.850   110.160  12     ``spare_22_SDFHx1``  8      2110           0
-23     78.624   110.160  12     ``spare_23_SDFHx1``  8      2108           0
-24     119.286  110.160  12     ``spare_24_SDFHx1``  8      2107           0
-25     153.144  110.160  12     ``spare_25_SDFHx1``  8      2106           0
-26     186.030  110.160  12     ``spare_26_SDFHx1``  8      316            8
-27     220.914  110.160  12     ``spare_27_SDFHx1``  8      2113           0
-28     254.718  109.890  12     ``spare_28_SDFHx1``  8      1738           16
-29     289.278  109.890  12     ``spare_29_SDFHx1``  8      1239           12
-30     322.920  109.890  12     ``spare_30_SDFHx1``  9      1085           18
-31     358.182  109.620  12     ``spare_31_SDFHx1``  9      1231           10
-32     391.230  110.160  12     ``spare_32_SDFHx1``  9      1479           19
-33     424.116  110.160  12     ``spare_33_SDFHx1``  9      1512           7
-34     457.974  110.160  12     ``spare_34_SDFHx1``  9      1511           7
-35     498.636  110.160  12     ``spare_35_SDFHx1``  9      1513           0
-36     535.410  110.160  12     ``spare_36_SDFHx1``  9      1514           0
-37     559.440  110.160  12     ``spare_37_SDFHx1``  9      1515           0
-38     17.712   141.210  12     ``spare_38_SDFHx1``  8      3805           0
-39     41.904   141.210  12     ``spare_39_SDFHx1``  8      3804           0
-40     78.678   141.210  12     ``spare_40_SDFHx1``  8      2111           0
-41     119.340  141.210  12     ``spare_41_SDFHx1``  8      3809           0
-42     153.198  141.210  12     ``spare_42_SDFHx1``  8      3803           0
-43     186.084  141.210  12     ``spare_43_SDFHx1``  8      3801           0
-44     220.914  141.210  12     ``spare_44_SDFHx1``  8      2112           0
-45     254.772  141.210  12     ``spare_45_SDFHx1``  8      3707           13
-46     288.630  141.210  12     ``spare_46_SDFHx1``  8      3260           10
-47     322.596  140.940  12     ``spare_47_SDFHx1``  9      2563           19
-48     356.292  140.670  12     ``spare_48_SDFHx1``  9      2960           11
-49     391.230  141.210  12     ``spare_49_SDFHx1``  9      3189           0
-50     424.116  141.210  12     ``spare_50_SDFHx1``  9      3190           0
-51     457.974  141.210  12     ``spare_51_SDFHx1``  9      3191           0
-52     498.636  141.210  12     ``spare_52_SDFHx1``  9      3193           0
-53     535.410  141.210  12     ``spare_53_SDFHx1``  9      3194           0
-54     559.548  141.210  12     ``spare_54_SDFHx1``  9      3195           0
-55     17.658   172.260  12     ``spare_55_SDFHx1``  8      3806           0
-56     51.462   177.390  12     ``spare_56_SDFHx1``  8      3807           0
-57     85.482   177.390  12     ``spare_57_SDFHx1``  8      3808           0
-58     119.286  172.260  12     ``spare_58_SDFHx1``  8      3810           0
-59     153.144  172.260  12     ``spare_59_SDFHx1``  8      3811           0
-60     186.030  172.260  12     ``spare_60_SDFHx1``  8      3802           0
-61     220.860  172.260  12     ``spare_61_SDFHx1``  8      4332           11
-62     255.528  171.720  12     ``spare_62_SDFHx1``  8      3880           12
-63     288.630  172.260  12     ``spare_63_SDFHx1``  8      4212           6
-64     323.730  171.990  12     ``spare_64_SDFHx1``  9      3684           28
-65     356.562  171.990  12     ``spare_65_SDFHx1``  9      4055           12
-66     391.230  172.260  12     ``spare_66_SDFHx1``  9      3314           10
-67     424.116  172.260  12     ``spare_67_SDFHx1``  9      3196           0
-68     457.974  172.260  12     ``spare_68_SDFHx1``  9      3192           0
-69     491.778  177.390  12     ``spare_69_SDFHx1``  9      4332           0
-70     525.420  177.390  12     ``spare_70_SDFHx1``  9      4333           0
-71     559.440  172.260  12     ``spare_71_SDFHx1``  9      4334           0
+4      17.658   79.380   12     ``spare_4_SDFHx1``   8      2313           0
+5      51.570   79.380   12     ``spare_5_SDFHx1``   8      395            1
+6      85.482   79.380   12     ``spare_6_SDFHx1``   8      393            10
+7      119.286  79.380   12     ``spare_7_SDFHx1``   8      396            2
+8      153.144  79.380   12     ``spare_8_SDFHx1``   8      300            11
+9      187.056  79.380   12     ``spare_9_SDFHx1``   8      296            20
+10     220.914  79.380   12     ``spare_10_SDFHx1``  8      454            20
+11     255.366  79.110   12     ``spare_11_SDFHx1``  8      1027           19
+12     288.630  79.380   12     ``spare_12_SDFHx1``  8      1217           11
+13     322.650  78.570   12     ``spare_13_SDFHx1``  9      369            17
+14     356.346  78.840   12     ``spare_14_SDFHx1``  9      609            15
+15     390.204  79.380   12     ``spare_15_SDFHx1``  9      1054           25
+16     426.006  79.110   12     ``spare_16_SDFHx1``  9      1121           12
+17     457.974  79.380   12     ``spare_17_SDFHx1``  9      1140           6
+18     491.778  79.380   12     ``spare_18_SDFHx1``  9      1141           6
+19     525.474  79.380   12     ``spare_19_SDFHx1``  9      4              0
+20     559.548  79.380   12     ``spare_20_SDFHx1``  9      3              0
+21     17.658   110.160  12     ``spare_21_SDFHx1``  8      2314           0
+22     41.850   110.160  12     ``spare_22_SDFHx1``  8      2312           0
+23     78.624   110.160  12     ``spare_23_SDFHx1``  8      2315           0
+24     119.286  110.160  12     ``spare_24_SDFHx1``  8      399            2
+25     153.144  110.160  12     ``spare_25_SDFHx1``  8      2311           0
+26     186.084  110.160  12     ``spare_26_SDFHx1``  8      400            13
+27     220.914  110.160  12     ``spare_27_SDFHx1``  8      2339           25
+28     255.204  110.160  12     ``spare_28_SDFHx1``  8      2043           17
+29     289.332  109.620  12     ``spare_29_SDFHx1``  8      1614           19
+30     323.460  109.890  12     ``spare_30_SDFHx1``  9      1666           15
+31     357.102  109.620  12     ``spare_31_SDFHx1``  9      1499           19
+32     390.798  108.540  12     ``spare_32_SDFHx1``  9      2478           11
+33     424.116  110.160  12     ``spare_33_SDFHx1``  9      1164           9
+34     445.608  98.820   12     ``spare_34_SDFHx1``  9      1163           21
+35     498.636  110.160  12     ``spare_35_SDFHx1``  9      2498           0
+36     535.410  110.160  12     ``spare_36_SDFHx1``  9      2499           0
+37     559.440  110.160  12     ``spare_37_SDFHx1``  9      2500           0
+38     17.712   141.210  12     ``spare_38_SDFHx1``  8      4204           0
+39     41.904   141.210  12     ``spare_39_SDFHx1``  8      4203           0
+40     78.678   141.210  12     ``spare_40_SDFHx1``  8      2316           0
+41     119.340  141.210  12     ``spare_41_SDFHx1``  8      4202           0
+42     153.198  141.210  12     ``spare_42_SDFHx1``  8      4212           2
+43     186.084  141.210  12     ``spare_43_SDFHx1``  8      4213           1
+44     220.914  141.210  12     ``spare_44_SDFHx1``  8      4166           13
+45     254.610  140.940  12     ``spare_45_SDFHx1``  8      4041           13
+46     289.818  140.940  12     ``spare_46_SDFHx1``  8      3622           19
+47     323.244  140.670  12     ``spare_47_SDFHx1``  9      3084           14
+48     357.750  140.940  12     ``spare_48_SDFHx1``  9      2609           10
+49     391.716  140.400  12     ``spare_49_SDFHx1``  9      3954           15
+50     424.116  141.210  12     ``spare_50_SDFHx1``  9      2504           0
+51     457.974  141.210  12     ``spare_51_SDFHx1``  9      2503           0
+52     498.636  141.210  12     ``spare_52_SDFHx1``  9      4012           0
+53     535.410  141.210  12     ``spare_53_SDFHx1``  9      2502           0
+54     559.548  141.210  12     ``spare_54_SDFHx1``  9      2501           0
+55     17.658   172.260  12     ``spare_55_SDFHx1``  8      4205           0
+56     51.462   177.390  12     ``spare_56_SDFHx1``  8      4206           0
+57     85.482   177.390  12     ``spare_57_SDFHx1``  8      4207           0
+58     119.286  172.260  12     ``spare_58_SDFHx1``  8      4208           2
+59     153.144  172.260  12     ``spare_59_SDFHx1``  8      4211           2
+60     186.084  172.260  12     ``spare_60_SDFHx1``  8      4214           1
+61     220.536  172.260  12     ``spare_61_SDFHx1``  8      4218           8
+62     254.610  172.260  12     ``spare_62_SDFHx1``  8      4511           20
+63     288.630  172.260  12     ``spare_63_SDFHx1``  8      4708           16
+64     322.596  171.720  12     ``spare_64_SDFHx1``  9      4502           18
+65     356.562  171.990  12     ``spare_65_SDFHx1``  9      4205           21
+66     391.176  172.260  12     ``spare_66_SDFHx1``  9      4038           6
+67     425.682  171.990  12     ``spare_67_SDFHx1``  9      4028           12
+68     457.974  172.260  12     ``spare_68_SDFHx1``  9      4016           12
+69     491.832  177.390  12     ``spare_69_SDFHx1``  9      4015           0
+70     525.474  177.390  12     ``spare_70_SDFHx1``  9      4013           0
+71     559.440  172.260  12     ``spare_71_SDFHx1``  9      4014           0
 =====  =======  =======  =====  ===================  =====  =============  =======================
 
 4 Supply and power
@@ -767,7 +799,7 @@ Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other
 The block has one supply pair, VDD and VSS, at 0.7 V typical and 0.63 V at
 the slow corner. The chip's bumps land on the top's supply pins, which are
 M9 straps running from the south to the north core edge. The supply pins
-of both levels in the release run are listed below. The top's M7 straps
+of both levels in release 3.0 are listed below. The top's M7 straps
 join the partitions' M6 pins, which is the only feed of a partition's
 grid.
 
@@ -855,14 +887,15 @@ Clock trees at FF                   Core and lane trees were measured flat at SS
                                     figures of section 2.1 come from the layout flow's report,
                                     which ends at the partitions' clock pins.
 Crosstalk                           Not included in the project's own timing checks.
-Release 2.0                         The tables of sections 1, 2.3, 3.2, 3.3 and 4.1 come from the
-                                    routed layouts of the release run at ``a4de394`` and the
-                                    layout flow's own reports. Its sign-off and own-check
-                                    figures are in the run record of release 2.0. Its
-                                    partition's functional views passed the check of section
-                                    6.2 in its hand-off; the shift views and the top's own
-                                    views were not checked against flat timing.
-Spare cells                         No change has yet been made with a spare cell.
+Release 3.0                         The tables of sections 1, 2.3, 3.2, 3.3 and 4.1 and the
+                                    offsets of section 3.2 come from the routed layouts of the
+                                    development build of the release 3.0 sources and the layout
+                                    flow's own reports and extraction. Sign-off, the own checks
+                                    and the view check of section 6.2 were not run on these
+                                    layouts for the notes. The run record of the release run gives
+                                    their figures in both grades.
+Spare cells                         No spare cell of release 3.0 has been used. Release 2.1
+                                    used six cells of top group 45 on the base of release 2.0.
 Chip supply                         The IR figures start at the top's M9 pins, and the two
                                     levels' drops are added, not solved as one grid.
 Antenna                             ASAP7 has no antenna rules, so the check had nothing to judge.
@@ -879,10 +912,11 @@ slot                                left the drain 1,207 core cycles after its s
 
 ``make handoff`` collects the hand-off database in ``build/handoff/`` from
 the routed levels in ``build/``, which on the main line are those of
-release 2.0 built from this checkout. The hand-off of an earlier release
+release 3.0 built from this checkout at 1.2 GHz. The one database serves
+both grades, so the constraints and the view check cover both. The hand-off of an earlier release
 is built from a checkout of its commit. ``make handoff`` builds each level
 to GDS and its views first where they are out of date, writes the
-constraints of both modes with ``make handoff-sdc``, runs the view check
+constraints of both modes and both grades with ``make handoff-sdc``, runs the view check
 and the lane window check, and writes the manifest. A failing check does
 not stop the later steps, so the folder is complete, and the target then
 fails at the end.
@@ -906,8 +940,10 @@ Liberty  timing view                                ``LEVEL_SS.lib``,          S
                                                     ``LEVEL_TT.lib``
 Liberty  timing view                                ``LEVEL_shift_SS.lib``,    SS and FF, shift
                                                     ``LEVEL_shift_FF.lib``
-SDC      stand-alone constraints                    ``LEVEL_func.sdc``,        func and shift, every
-                                                    ``LEVEL_shift.sdc``        corner
+SDC      stand-alone constraints                    ``LEVEL_func_1062.sdc``,   func and shift, both
+                                                    ``LEVEL_func_1200.sdc``,   grades, every corner
+                                                    ``LEVEL_shift_1062.sdc``,
+                                                    ``LEVEL_shift_1200.sdc``
 =======  =========================================  =========================  ======================
 
 Beside the two folders lie ``sdc_check.txt``, the read-back of the
@@ -939,24 +975,39 @@ shift views, since its functional ones have no lane chain arcs.
 6.2 Views against flat timing
 -----------------------------
 
-``make views-check`` times five paths through the partition pins on the
-top, once flat with the partition's netlist and parasitics in each
-instance, and once with the partition's view, at SS, FF and TT. Only the
-functional views are compared; the shift views and the top's own views
-were not checked against flat timing. Both read
-the same routed levels, so the difference is that of the view alone. The
-view may give at most 5 ps more slack than flat timing, and at most 15 ps
-less. An optimistic view can hide a miss at the chip level, a pessimistic
-one only costs margin, so the bound on pessimism is set by its one known
-cause (below). The paths on the core clock came within 3 ps, the size expected from the
-interpolation of the view's slew and load tables and from the split of a
-net's parasitics at the partition pin. The faults that the check is meant
-to catch are far larger. The slow view read at FF, as a view written with
-several corners loaded behaves, moved eight of the ten rows at FF by 27
-to 212 ps and made hold optimistic by up to 178 ps
-(``make views-check-bad``).
+``make views-check`` compares each timing view of both levels with flat
+timing of the top, in which the partition's netlist and parasitics stand
+in each instance, in both grades at every corner of the view. Both sides
+read the same routed levels, so the difference is that of the view alone.
+The views compared are listed below.
 
-The paths are listed below.
+=======================  =====  =======  ==========================================
+View                     Mode   Corners  Compared on
+=======================  =====  =======  ==========================================
+Partition, functional    func   SS, FF,  five paths through the partition pins of
+                                TT       the top (below)
+Partition, shift         shift  SS, FF   the same paths and the scan inputs and
+                                         outputs of both chains of ``u_channel2``
+Top, functional          func   SS, FF,  every port of the top, with the top's view
+                                TT       alone in a wrapper
+Top, shift               shift  SS, FF   every port of the top, with the top's view
+                                         alone in a wrapper
+=======================  =====  =======  ==========================================
+
+For each setup and hold check the view may give at most 5 ps more slack
+than flat timing, and at most 15 ps less, in each grade and corner.
+Ports of one bus, and the same port of every lane, are judged as one
+group by their worst difference. An optimistic view can hide a miss at
+the chip level, and a pessimistic one only costs margin, so the bound on
+pessimism is set by its one known cause (below). The faults that the
+check is meant to catch are far larger. The slow view read at FF, as a
+view written with several corners loaded behaves, moved eight of the ten
+rows of the partition's functional view at FF by 27 to 212 ps and made
+hold optimistic by up to 178 ps in release 2.0 (``make views-check-bad``).
+The check writes ``views_check.txt`` with the worst differences of each
+view, grade and corner.
+
+The paths through the partition pins are listed below.
 
 =================  ================================================================
 Path               Course
@@ -968,38 +1019,23 @@ Path               Course
 ``lane14_credit``  lane-clock register in ``u_channel3`` to ``lane14_credit``
 =================  ================================================================
 
-The differences measured on the routed levels are listed below, in ps
-(view slack less flat slack), for release 1.0 and for the hand-off of
-release 2.0 built from the release run at ``a4de394``, whose check passed.
-
-=================  =====  ======  ======  ======  ======  ======  ======
-Path               Check  1.0 SS  1.0 FF  1.0 TT  2.0 SS  2.0 FF  2.0 TT
-=================  =====  ======  ======  ======  ======  ======  ======
-``lane5_data47``   setup  -11.3   -7.3    -9.1    -11.3   -7.3    -9.1
-``lane5_data47``   hold   -0.1    0.0     0.0     -0.2    -0.1    -0.2
-``write_valid2``   setup  -1.0    -0.6    -0.7    -0.5    -0.1    -0.1
-``write_valid2``   hold   +0.6    +0.2    +0.2    -0.1    0.0     -0.1
-``write_data2_2``  setup  +0.5    +2.9    +2.3    -1.0    -0.6    -0.5
-``write_data2_2``  hold   +0.4    -1.8    -0.9    +0.5    +0.2    +0.4
-``write_credit2``  setup  +0.1    +0.1    +0.1    -0.1    -0.1    -0.1
-``write_credit2``  hold   -0.1    -0.1    -0.1    0.0     0.0     +0.1
-``lane14_credit``  setup  -1.0    -0.5    -0.6    -1.0    -0.7    -0.7
-``lane14_credit``  hold   -10.8   -7.2    -8.8    -4.0    -3.0    -3.6
-=================  =====  ======  ======  ======  ======  ======  ======
-
-In release 2.0 the view was at most 0.5 ps optimistic and 11.3 ps
-pessimistic; its worst ``write_valid2`` path ends on the enable of a
-clock gate of the top's source queue. The views are pessimistic by 3 to
-11 ps wherever the early arrival of a lane clock inside the partition
-counts, which is lane input setup and credit hold. The lane clock mux has a term that both ``scan_clk`` and the
-lane clock pass, and with ``scan_clk`` free in the view the early lane
-clock takes that faster term. The top's functional mode holds ``scan_clk``
-low, so flat timing does not. A functional view written with ``scan_clk``
-held low matched flat timing within 0.3 ps on both paths at SS. It was not
+On a development build of the release 3.0 sources, older than the
+layouts of the tables, every view passed in both grades. The worst
+differences were +4.9 ps (the top's shift view) and -14.9 ps (the top's
+functional view, lane data setup at SS). The functional views of both
+levels are pessimistic by 3 to 15 ps wherever the early arrival of a lane
+clock inside the partition counts, which is lane input setup and credit
+hold. The lane clock mux has a term that both ``scan_clk`` and the lane
+clock pass, and with ``scan_clk`` free in the view the early lane clock
+takes that faster term. The top's functional mode holds ``scan_clk`` low,
+so flat timing does not. A functional view written with ``scan_clk`` held
+low matched flat timing within 0.3 ps on both paths at SS. It was not
 adopted, because sign-off reads one view of each corner in both modes, and
 the top's shift mode would then lose the scan clock arcs of the lane pins
 and of the lane chain's scan pins. The lane margins exceed 200 ps, so the
-pessimism costs nothing there, and the check allows up to 15 ps of it.
+pessimism costs nothing there. In release 2.0 the partition's functional
+view was at most 0.5 ps optimistic and 11.3 ps pessimistic, and the other
+views were not compared.
 
 6.3 Lane report
 ---------------
@@ -1009,8 +1045,10 @@ The lane window check (*Dongying-SRE own checks*, section 2.1) writes
 corner with the setup and hold margin, the insertion of the lane clock and
 the skew over the lane's capture registers. ``make handoff`` runs the
 check on the netlists and parasitics of the sign-off run, copies the
-report and gives the check's verdict in the manifest. In the release runs
-of release 1.0 and 2.0 the check passed with the worst figures below.
+report and gives the check's verdict in the manifest. The lane window
+does not depend on the core period, so one report serves both grades. Its
+figures for release 3.0 were not taken for these notes. In the release
+runs of release 1.0 and 2.0 the check passed with the worst figures below.
 
 ==========================  ==========  =================  ==========  =================
 Figure                      1.0         Lanes              2.0         Lanes
@@ -1032,22 +1070,19 @@ work tree differs from it, the verdict and time of each level's sign-off
 report in ``build/signoff`` and whether that run read the handed-off
 ``final.def`` and ``final.gds``, and the verdicts of the view and lane
 checks. Its script fails when a file is missing or the lane report lacks a
-lane at SS or FF (``make handoff-manifest-bad``). In the release run of
-release 1.0 ``make handoff`` ran on the build of a clean checkout, after
-``make signoff``. Its manifest gives the commit as dirty, because
-``--record`` had renewed ``runs/signoff.csv`` in that tree, and gives both
-levels' GDS and DEF as the ones that sign-off read. The hand-off of
-release 2.0 was built the same way, on the build of the release run of
-``a4de394`` after its release-bar runs; its manifest names release 2.0,
-gives the commit as ``a4de394...-dirty`` for the same reason, both
-levels' sign-off as PASS with the handed-off GDS and DEF the ones it read,
-and the view and lane checks as PASS.
+lane at SS or FF (``make handoff-manifest-bad``). The manifest of release
+3.0 names the release and both grades, and compares the partition's DEF
+and GDS with those that ``sre_channel`` read and the top's with those
+that ``sre_top_1200`` read. In the release runs of releases 1.0 and 2.0
+``make handoff`` ran on the build of a clean checkout after ``make
+signoff``, and each manifest gave the commit as dirty, because
+``--record`` had renewed ``runs/signoff.csv`` in that tree.
 
 7 Release 1.1
 =============
 
-This section is the record of release 1.1. From release 2.0 the register
-is part of the RTL, and the hand-off is built from the RTL, so the ECO
+This section is the record of release 1.1, built from a checkout of its
+commit. From release 2.0 the register is part of the RTL, and the hand-off is built from the RTL, so the ECO
 stage, its cells and the chain order of sections 7.2 and 7.3 belong to
 release 1.1 alone.
 
@@ -1135,8 +1170,12 @@ levels' files from the build of the RTL of the checkout (section 6).
 8 Release 2.1
 =============
 
-Release 2.1 is release 2.0 with EVENT_MASK bit 8, made as a metal-only
-change on the routed top of release 2.0. The partition, every placed cell
+This section is the record of release 2.1, built from a checkout of
+``432c96e``. From release 3.0 EVENT_MASK bit 8 is part of the RTL and the
+model, and the ECO stage, its patches and ``sre_top_eco`` have left the
+main line, so the cells of sections 8.2 and 8.3 belong to release 2.1
+alone. Release 2.1 is release 2.0 with EVENT_MASK bit 8, made as a
+metal-only change on the routed top of release 2.0. The partition, every placed cell
 of the top, fill included, the ports, the pins, the outline and the clock
 tree are those of release 2.0. Only the metal and via layers from M1 to M4
 differ.
@@ -1218,8 +1257,9 @@ them.
 8.4 Hand-off of release 2.1
 ---------------------------
 
-``make handoff`` builds the hand-off of release 2.1 (``HANDOFF_RELEASE=2.0``
-builds that of release 2.0 from the same checkout). The top's GDS, DEF,
+In a checkout of release 2.1 ``make handoff`` builds the hand-off of
+release 2.1 (``HANDOFF_RELEASE=2.0`` builds that of release 2.0 from the
+same checkout). The top's GDS, DEF,
 netlist, SPEF, LEF, timing views and stand-alone constraints come from the
 ECO database, and the partition's files are those of release 2.0. The
 manifest names the release, compares each level's DEF and GDS with those

@@ -11,10 +11,12 @@ LDPC-decoded fragments from sixteen channel lanes, writes them into a
 stripe buffer of ``BANKS`` single-port banks, marks chunks that failed
 decode, CRC or tag checks as erasures, rebuilds a single erased chunk from
 the other seven by XOR and drains every chunk on a 256-bit AXI4-Stream
-port. The controller holds one instance. It is built in ASAP7 at a core
-clock of 1.0625 GHz (941 ps). This document describes release 2.0. Its
-function is that of release 1.1, which added an event mask to release 1.0
-(section 11), and the mask is part of the RTL.
+port. The controller holds one instance. It is built in ASAP7 for a core
+clock of 1.2 GHz (833 ps) and signed off on the same layout at 1.0625 GHz
+(941 ps) as well. This document describes release 3.0 (section 15). Its
+function is that of release 2.1, which added EVENT_MASK bit 8 (section 14)
+to the event mask of release 1.1 (section 11), and both are part of the
+RTL.
 
 Port formats, register fields, ordering rules and the outcome of colliding
 requests are given in the *Dongying-SRE interface definition*, which is
@@ -81,12 +83,14 @@ in its place.
 Clock      Port           Period     Uncertainty          Scan clock mux
                                      (setup / hold)
 =========  =============  =========  ===================  ===================================
-Core       ``core_clk``   941 ps     30 / 8 ps            top, at the ``core_clk`` port
+Core       ``core_clk``   833 ps     30 / 8 ps            top, at the ``core_clk`` port
 Lane N     ``laneN_clk``  5.0 ns     100 / 8 ps           partition, at the lane clock pin
 Scan       ``scan_clk``   10.0 ns    100 / 8 ps           feeds every mux
 =========  =============  =========  ===================  ===================================
 
-The sixteen lane clocks are forwarded with their data. Their phases are
+The core period is that of the 1.2 GHz grade. The 1.0625 GHz grade of
+releases 1.0 to 2.1 runs it at 941 ps, with the other clocks unchanged
+(section 15.1). The sixteen lane clocks are forwarded with their data. Their phases are
 unrelated to one another and to the core clock. The read clock of each lane
 FIFO macro is the core clock gated to read cycles through
 ``sre_clock_gate`` (section 8.11).
@@ -1850,14 +1854,29 @@ power and IR drop. The Liberty power of the bank follows the core clock,
 and that of the FIFO macro follows the lane traffic, so the figures are
 derived for each grade from its run. They are listed below.
 
-PLACEHOLDER_MACRO_POWER
+==============  ========  =============  ============  ==========
+Macro           Grade     Liberty power  ``macro_mw``  Taken at
+==============  ========  =============  ============  ==========
+Bank            1.0625    3.04 mW        2.96 mW       6.00 mW
+Bank            1.2       3.41 mW        2.59 mW       6.00 mW
+FIFO macro      1.0625    1.15 mW        0.844 mW      1.99 mW
+FIFO macro      1.2       1.16 mW        0.844 mW      2.00 mW
+==============  ========  =============  ============  ==========
+
+The figures are those of the sign-off runs of the development build of
+release 3.0, whose macro power was 47.99 and 48.01 mW for the eight banks
+and 7.98 and 8.00 mW for the four FIFO macros of a partition.
 
 15.7 Spare cells
 ----------------
 
 The spare groups are those of section 13.3, on the same grid, since the
-outlines have not changed. The tree builder gave 17 leaves of the top to
-spare flops alone, so the flops are now held off the tree while it is
-built and then take the clock net of their nearest core register. No
-clock buffer serves spare flops alone. The inventory is given in the
+outlines have not changed. A spare flop with a core flip-flop of its
+clock within 10 um is held off the tree while it is built and then takes
+that flip-flop's leaf. Hung on its nearest flip-flop's leaf however far,
+every spare flop of the top shared a leaf, but 80 clock pins broke the
+clock slew limit of 60 ps (126 ps at TT), so the others are left to the
+tree builder. At the top 29 spare flops still hang on 17 leaves that
+clock only spare flops (42 on 27 in release 2.1). In the partition every
+spare flop shares its leaf. The inventory is given in the
 *Dongying-SRE integration notes*.
