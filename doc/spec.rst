@@ -1738,38 +1738,43 @@ the whole design.
 15.2 Path classes
 -----------------
 
-The path classes of the 1.2 GHz plan were timed flat on the routed
-layouts, with the partition's netlist and parasitics in each instance, at
-SS in functional mode, with the layout tool's extraction
-(``scripts/path_classes.tcl``). The table below gives each class's worst
-slack on the layouts of release 2.1 rebuilt at 941 ps and timed at 833 ps,
-the fix, and the worst slack on the release 3.0 layout at 833 ps. A class
+The path classes of the 1.2 GHz plan were timed flat, with the
+partition's netlist and parasitics in each instance, at SS in functional
+mode (``scripts/path_classes.tcl``). The table below gives each class's
+worst slack at 833 ps on the layouts of release 2.1 rebuilt, with the
+layout tool's extraction, the fix, and the worst slack at 833 ps on the
+release 3.0 layout of its release run, with sign-off's parasitics. A class
 counts an endpoint once, under the first class that matches.
 
 ==============================  =========  ============================================  =========
 Class                           2.1 at     Fix                                           3.0 at
                                 833 ps                                                   833 ps
 ==============================  =========  ============================================  =========
-Allocator loop                  -69.7      bank target decoded one-hot as the            +89.1
+Allocator loop                  -69.7      bank target decoded one-hot as the            +36.9
                                            allocator's copy is loaded
-``cmd_*`` inputs to             -66.4      command fields captured raw at the pins,      +36.4
+``cmd_*`` inputs to             -66.4      command fields captured raw at the pins,      +10.4
 ``u_command``                              accept condition in a register of its own
-``m_axis_tready`` to the        -65.5      two-entry output buffer (section 15.3)        +30.5
+``m_axis_tready`` to the        -65.5      two-entry output buffer (section 15.3)        +1.7
 drain
-``sts_ready`` to the status     -57.9      placement and repair only                     +26.0
+``sts_ready`` to the status     -57.9      placement and repair only                     +1.8
 queue
-Scoreboard push to drain        -53.9      push ranks and one-hot group write pointer    +118.8
+Scoreboard push to drain        -53.9      push ranks and one-hot group write pointer    +113.9
 ``group_count``                            precomputed
-Drain outputs to the ports      -36.5      launch from buffer entries beside the pins    +58.8
-Slot timer                      -32.6      fill timer increment and timeout compare as   +180.7
+Drain outputs to the ports      -36.5      launch from buffer entries beside the pins    +71.7
+Slot timer                      -32.6      fill timer increment and timeout compare as   +212.9
                                            trees, in the same cycle
-Drain internal                  -14.8      decoded bank select and counter updates       +83.3
+Drain internal                  -14.8      decoded bank select and counter updates       +101.9
                                            chosen among precomputed values
-Source queue to bank input      -12.1      head register in each source queue            +100.3
+Source queue to bank input      -12.1      head register in each source queue            +112.1
 registers
-Partition ``tag_sum``           +10.3      none                                          +24.8
-Design, worst endpoint          -69.7                                                    +24.8
+Partition ``tag_sum``           +10.3      none                                          +103.3
+Design, worst endpoint          -69.7                                                    +1.7
 ==============================  =========  ============================================  =========
+
+The two ready inputs limit the 1.2 GHz grade. Through one select each
+(section 15.4), ``sts_ready`` reaches 159 registers and ``m_axis_tready``
+17 within the 333 ps that the stream budget leaves inside, with under
+2 ps to spare.
 
 The allocator stays one cycle from registered requests to registered
 grants, and a beat still reaches its SRAM write four cycles after the

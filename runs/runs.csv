@@ -34,3 +34,7 @@ release_2.0_top_run2,a4de394,sre_top,signoff,39.8,0.0,13.3,0,0,39568,6144.3
 release_2.1_channel,432c96e,sre_channel,signoff,123.5,0.0,13.0,0,0,16645,2851.7
 release_2.1_top,432c96e,sre_top,signoff,39.8,0.0,13.3,0,0,39568,6144.3
 release_2.1_top_eco,432c96e,sre_top_eco,signoff,39.5,0.0,13.3,0,0,39568,6144.3
+release_3.0_channel,03cec01,sre_channel,signoff,149.7,0.0,8.8,0,0,17149,2897.1
+release_3.0_channel_1200,03cec01,sre_channel_1200,signoff,64.3,0.0,8.8,0,0,17149,2897.1
+release_3.0_top,03cec01,sre_top,signoff,108.1,0.0,15.8,0,0,46234,7034.5
+release_3.0_top_1200,03cec01,sre_top_1200,signoff,0.1,0.0,15.8,0,0,46234,7034.5
