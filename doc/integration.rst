@@ -1019,10 +1019,13 @@ Path               Course
 ``lane14_credit``  lane-clock register in ``u_channel3`` to ``lane14_credit``
 =================  ================================================================
 
-On a development build of the release 3.0 sources, older than the
-layouts of the tables, every view passed in both grades. The worst
-differences were +4.9 ps (the top's shift view) and -14.9 ps (the top's
-functional view, lane data setup at SS). The functional views of both
+In the hand-off of the release run of release 3.0 the check failed in
+both grades on one group: the top's fast shift view is 5.1 ps optimistic
+on lane data hold at FF (flat +4,755.6 ps, view +4,760.7 ps), against the
+bound of 5 ps. Every other view and group lay within its bounds. On an
+earlier development build the same group read +4.9 ps. The view gives
+each lane port one lumped load, where flat timing sees the long lane wire
+spread over its segments, which is the likely cause. The functional views of both
 levels are pessimistic by 3 to 15 ps wherever the early arrival of a lane
 clock inside the partition counts, which is lane input setup and credit
 hold. The lane clock mux has a term that both ``scan_clk`` and the lane
