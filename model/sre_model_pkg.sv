@@ -235,6 +235,7 @@ package sre_model_pkg;
     int          events_seen;
     bit          lost_flag_due;
     bit          lost_flag_free;
+    logic [63:0] uncertain_headers [$];
 
     function new();
       for (int n = 0; n < LANES; n++) begin
@@ -283,6 +284,14 @@ package sre_model_pkg;
         end
         passed[n] = 1'b0;
         late[n]   = 1'b0;
+      end
+
+      // A lane stays stopped across a core reset, and its stop is owed
+      // again to the cleared status queue.
+      for (int n = 0; n < LANES; n++) begin
+        if (stopped[n]) begin
+          expect_event(event_word(EV_FRAMING, n, 0, 0, 0, 0), 32'hF000_00FF, 1'b0);
+        end
       end
     endfunction
 
@@ -530,9 +539,9 @@ package sre_model_pkg;
       late[lane]       = 1'b0;
       discarding[lane] = 1'b0;
       if (state[slot] != SLOT_FILLING) begin
-        expect_event(event_word(EV_HDR_SLOT, lane, slot, chunk, int'(tag[1:0]), 0), 32'hF000_3FFF, 1'b0);
+        expect_fragment_event(lane, event_word(EV_HDR_SLOT, lane, slot, chunk, int'(tag[1:0]), 0), 32'hF000_3FFF, 1'b0);
       end else if (!tag_matches(tag, base[slot], chunk)) begin
-        expect_event(event_word(EV_HDR_TAG, lane, slot, chunk, int'(tag[1:0]), 0), 32'hF000_3FFF, 1'b0);
+        expect_fragment_event(lane, event_word(EV_HDR_TAG, lane, slot, chunk, int'(tag[1:0]), 0), 32'hF000_3FFF, 1'b0);
       end else begin
         passed[lane]             = 1'b1;
         latched_generation[lane] = generation[slot];
@@ -565,16 +574,16 @@ package sre_model_pkg;
       good     = header[lane][5:4] < 2 && crc_ok && !framing_fault;
 
       if (late[lane]) begin
-        expect_event(event_word(EV_LATE, lane, slot, chunk, fragment, 0), 32'hF000_3FFF, 1'b0);
+        expect_fragment_event(lane, event_word(EV_LATE, lane, slot, chunk, fragment, 0), 32'hF000_3FFF, 1'b0);
         return;
       end
 
       if (state[slot] != SLOT_FILLING) begin
-        expect_event(event_word(EV_DISCARD, lane, slot, chunk, fragment, DISCARD_NOT_FILLING), 32'hF000_FF0F, 1'b1);
+        expect_fragment_event(lane, event_word(EV_DISCARD, lane, slot, chunk, fragment, DISCARD_NOT_FILLING), 32'hF000_FF0F, 1'b1);
       end else if (latched_generation[lane] != generation[slot]) begin
-        expect_event(event_word(EV_DISCARD, lane, slot, chunk, fragment, DISCARD_GENERATION), 32'hF000_FF0F, 1'b1);
+        expect_fragment_event(lane, event_word(EV_DISCARD, lane, slot, chunk, fragment, DISCARD_GENERATION), 32'hF000_FF0F, 1'b1);
       end else if (received[slot][index] && !bad[slot][index]) begin
-        expect_event(event_word(EV_DISCARD, lane, slot, chunk, fragment, DISCARD_GOOD), 32'hF000_FF0F, 1'b1);
+        expect_fragment_event(lane, event_word(EV_DISCARD, lane, slot, chunk, fragment, DISCARD_GOOD), 32'hF000_FF0F, 1'b1);
       end else begin
         received[slot][index] = 1'b1;
         bad[slot][index]      = !good;
@@ -621,6 +630,25 @@ package sre_model_pkg;
       event_mask.push_back(mask);
       event_any_lane.push_back(any_lane);
       event_expectation.push_back(expectation_under(event_code_mask, word, mask));
+    endfunction
+
+    // A header that the bench sends into a race may be checked on either
+    // side of it, so each event of its fragment may or may not come. The
+    // bench adds the other outcomes and counts what was seen itself.
+    function void expect_fragment_event(int lane, logic [31:0] word, logic [31:0] mask, bit any_lane);
+      expect_event(word, mask, any_lane);
+      foreach (uncertain_headers[i]) begin
+        if (uncertain_headers[i] == header[lane] && event_expectation[event_expectation.size() - 1] == EXPECT_DUE) begin
+          event_expectation[event_expectation.size() - 1] = EXPECT_FREE;
+        end
+      end
+    endfunction
+
+    function void allow_event(logic [31:0] word, logic [31:0] mask, bit any_lane);
+      event_expected.push_back(word);
+      event_mask.push_back(mask);
+      event_any_lane.push_back(any_lane);
+      event_expectation.push_back(EXPECT_FREE);
     endfunction
 
     function void drop_event(int index);
@@ -680,12 +708,17 @@ package sre_model_pkg;
     // Events dropped on a full status queue: the ones still expected are
     // taken as lost, and the next event word must carry the flag. Masked
     // events are never lost, and one that met either mask may have been.
+    // FRAMING waits for room instead, so it stays expected.
     function int forgive_lost_events();
       int count;
       int free;
-      count = events_left();
+      count = events_left() - events_left(EV_FRAMING);
       free  = free_events_left();
-      drop_all_events();
+      for (int i = event_expected.size() - 1; i >= 0; i--) begin
+        if (int'(event_expected[i][3:0]) != EV_FRAMING) begin
+          drop_event(i);
+        end
+      end
       lost_flag_due  = count > 0;
       lost_flag_free = count == 0 && free > 0;
       return count;

@@ -22,6 +22,8 @@ module sre_tb;
   logic         lane_clk [LANES];
   logic         lane_rst_n [LANES];
   bit           lane_clock_run [LANES];
+  real          core_edge_time;
+  real          lane_edge_time [LANES];
 
   logic [63:0]  lane_data [LANES];
   logic         lane_valid [LANES];
@@ -259,11 +261,14 @@ module sre_tb;
     $display("ERROR at %0t ps, core cycle %0d: %s", $time, cycle, text);
   endfunction
 
+  // The simulator exits non-zero only on $error, so a failing run raises
+  // one after its verdict line.
   task automatic finish_bench();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $error("run %s failed with %0d errors", test_name, errors);
     end
     $finish;
   endtask
@@ -281,6 +286,7 @@ module sre_tb;
       logic [63:0] data;
       bit          first;
       bit          last;
+      lane_edge_time[n] = $realtime;
       if (engine[n] != null) begin
         if (engine[n].step(lane_credit[n], lane_rst_n[n], data, first, last)) begin
           lane_data[n]       <= data;
@@ -340,7 +346,11 @@ module sre_tb;
 
   int           drain_mode;
   int           status_mode;
+  int           status_budget;
   bit           hold_ready;
+  logic [31:0]  status_log [$];
+  longint       drain_beats_taken;
+  longint       drain_last_beat_at;
 
   int           drain_count;
   logic [7:0]   drain_user_seen;
@@ -371,8 +381,11 @@ module sre_tb;
   // The bench sees the ports only. A rebuild counts as waiting when the
   // other slot's rebuilt chunk was still pending at its close or left the
   // drain after it, which takes some idle rebuilds for waiting ones but
-  // never the reverse. Both bounds hold with m_axis_tready high, so a chunk
-  // whose drain was held after its close is not timed.
+  // never the reverse. It also counts as waiting when more than eight
+  // chunks stand ahead of it in the drain at its close, because they take
+  // longer than the rebuild itself and the interval then times the drain.
+  // Both bounds hold with m_axis_tready high, so a chunk whose drain was
+  // held after its close is not timed.
   function automatic void time_rebuild(int slot, int chunk);
     longint latency;
     bit     waits;
@@ -408,6 +421,20 @@ module sre_tb;
     end
   endfunction
 
+  // chunks queued for the drain ahead of a slot's erased chunks
+  function automatic int drain_backlog(int slot);
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int c = 0; c < CHUNKS; c++) begin
+        if (model.queued[s][c] && !model.drained[s][c] && !(s == slot && model.erased[s][c])) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   function automatic bit next_ready(int mode);
     if (mode == 0) begin
       return 1'b1;
@@ -420,6 +447,7 @@ module sre_tb;
   always @(posedge host_clk) begin
     string text;
     cycle++;
+    core_edge_time = $realtime;
     model.advance(cycle);
 
     // closes of slots with a chunk to rebuild
@@ -427,7 +455,7 @@ module sre_tb;
       if (model.state[s] == SLOT_CLOSED && model.closed_at[s] != noted_close[s]) begin
         noted_close[s] = model.closed_at[s];
         if (model.rebuilt_chunk[s] >= 0) begin
-          rebuild_waits[s]      = rebuild_pending[1 - s];
+          rebuild_waits[s]      = rebuild_pending[1 - s] || drain_backlog(s) > 8;
           rebuild_pending[s]    = 1'b1;
           ready_low_at_close[s] = ready_low_cycles;
         end
@@ -463,6 +491,8 @@ module sre_tb;
         fail("drain beat changed or was withdrawn before it was accepted");
       end
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        drain_beats_taken++;
+        drain_last_beat_at = cycle;
         if (drain_count == 0) begin
           drain_user_seen = m_axis_tuser;
         end else if (m_axis_tuser !== drain_user_seen) begin
@@ -497,6 +527,10 @@ module sre_tb;
         fail("status word changed or was withdrawn before it was accepted");
       end
       if (sts_valid === 1'b1 && sts_ready === 1'b1) begin
+        status_log.push_back(sts_data);
+        if (status_budget > 0) begin
+          status_budget--;
+        end
         text = model.take_status(sts_data);
         if (text != "") begin
           fail(text);
@@ -535,7 +569,7 @@ module sre_tb;
       ready_low_cycles++;
     end
     m_axis_tready <= !hold_ready && next_ready(drain_mode);
-    sts_ready     <= !hold_ready && next_ready(status_mode);
+    sts_ready     <= !hold_ready && next_ready(status_mode) && status_budget != 0;
 
     if (errors > ERROR_LIMIT) begin
       finish_bench();
@@ -2451,6 +2485,809 @@ module sre_tb;
   endtask
 
   // ==========================================================================
+  // Helpers of the later runs
+  // ==========================================================================
+  // Waits for the next edge and lets the bookkeeping of that edge finish.
+  task automatic next_cycle();
+    @(posedge host_clk);
+    #0.1;
+  endtask
+
+  task automatic wait_status_offered(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (sts_valid !== 1'b1) begin
+      next_cycle();
+      waited++;
+      if (waited > limit) begin
+        abort($sformatf("no status word was offered within %0d cycles", limit));
+      end
+    end
+  endtask
+
+  // status words taken since the log was cleared: code 0 counts results,
+  // a negative field matches any value
+  function automatic int count_status(int code, int lane = -1, int chunk = -1, int fragment = -1,
+                                      int reason = -1);
+    int count;
+    count = 0;
+    foreach (status_log[i]) begin
+      if (code == 0) begin
+        if (status_log[i][31:28] == 4'd0) begin
+          count++;
+        end
+      end else if (status_log[i][31:28] == 4'd1 && int'(status_log[i][3:0]) == code &&
+                   (lane < 0 || int'(status_log[i][7:4]) == lane) &&
+                   (chunk < 0 || int'(status_log[i][11:9]) == chunk) &&
+                   (fragment < 0 || int'(status_log[i][13:12]) == fragment) &&
+                   (reason < 0 || int'(status_log[i][15:14]) == reason)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic string describe_status_log();
+    string text;
+    text = "";
+    foreach (status_log[i]) begin
+      text = {text, $sformatf(" %08h", status_log[i])};
+    end
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Run: drain_rate
+  // ==========================================================================
+  // The fragments of each chunk go out in two random pairs, the first pair of
+  // every chunk on the first round of lanes and the second pair on the
+  // second, so the eight chunks become ready together at the stripe's end.
+  // With hold_crc the second round stops before its CRC words.
+  function automatic void spread_together(bit hold_crc);
+    int first_round [$];
+    int second_round [$];
+    int fragments [$];
+    for (int c = 0; c < CHUNKS; c++) begin
+      fragments = '{0, 1, 2, 3};
+      shuffle(fragments);
+      first_round.push_back(c * 4 + fragments[0]);
+      first_round.push_back(c * 4 + fragments[1]);
+      second_round.push_back(c * 4 + fragments[2]);
+      second_round.push_back(c * 4 + fragments[3]);
+    end
+    shuffle(first_round);
+    shuffle(second_round);
+    for (int n = 0; n < LANES; n++) begin
+      engine[n].queue.push_back(stripe[first_round[n]]);
+      if (hold_crc) begin
+        stripe[second_round[n]].hold_at = FRAGMENT_WORDS - 1;
+      end
+      engine[n].queue.push_back(stripe[second_round[n]]);
+    end
+  endfunction
+
+  // Eight chunks ready in the same few cycles leave at 64 cycles a chunk
+  // with m_axis_tready high (specification, sections 8.1 and 8.6), so the
+  // stripe's 512 beats take 512 consecutive cycles.
+  task automatic drain_burst();
+    longint beats_before;
+    longint first_at;
+    longint span;
+    int     waited;
+
+    beats_before = drain_beats_taken;
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_together(1'b1);
+    for (int n = 0; n < LANES; n++) begin
+      wait_holding(n);
+    end
+    wait_cycles(QUIET_MARGIN);
+    if (drain_beats_taken != beats_before) begin
+      fail("a chunk drained before its last fragment was sent");
+    end
+
+    for (int n = 0; n < LANES; n++) begin
+      engine[n].release_hold();
+    end
+    waited = 0;
+    while (drain_beats_taken == beats_before) begin
+      next_cycle();
+      waited++;
+      if (waited > 2000) begin
+        abort("no chunk drained within 2000 cycles of the last CRC words");
+      end
+    end
+    first_at = drain_last_beat_at;
+    while (drain_beats_taken < beats_before + CHUNKS * DRAIN_BEATS) begin
+      next_cycle();
+      if (cycle > first_at + 4 * CHUNKS * DRAIN_BEATS) begin
+        abort("the stripe did not drain within four times its beats");
+      end
+    end
+    span = drain_last_beat_at - first_at + 1;
+    $display("drain_rate: eight chunks ready together took %0d cycles for %0d beats", span, CHUNKS * DRAIN_BEATS);
+    if (span != CHUNKS * DRAIN_BEATS) begin
+      fail($sformatf("eight ready chunks took %0d cycles to drain with m_axis_tready high, not %0d",
+                     span, CHUNKS * DRAIN_BEATS));
+    end
+    wait_free(0);
+  endtask
+
+  // Full load of the specification, section 8.1, with every slot reopened
+  // exactly 100 cycles after its result word, the latest that full load
+  // allows. Lane cycles are counted over stripes 1 to 7 as in the workload
+  // run, and a cycle without a word counts as lost whether the lane waited
+  // for credit or for its next fragment.
+  task automatic drain_full_load();
+    sre_fragment window_first [LANES];
+    sre_fragment window_last [LANES];
+    logic [31:0] base;
+    longint      sum;
+    longint      words;
+    longint      cycles;
+    longint      stalled;
+    longint      starved;
+    int          slot;
+
+    for (int s = 0; s < 8; s++) begin
+      slot = s % 2;
+      base = random_base();
+      if (s >= 2) begin
+        wait_free(slot);
+        issue_at(open_command(slot, base), result_accepted_at[slot] + 100);
+      end else begin
+        issue(open_command(slot, base));
+      end
+      if (!model.slot_filling(slot)) begin
+        fail($sformatf("STRIPE_OPEN of slot %0d was not taken", slot));
+      end
+      stripe_base[slot] = base;
+      wait_cycles(10);
+      build_stripe(slot);
+      spread_together(1'b0);
+      for (int n = 0; n < LANES; n++) begin
+        if (s == 1) begin
+          window_first[n] = engine[n].queue[engine[n].queue.size() - 2];
+        end
+        if (s == 7) begin
+          window_last[n] = engine[n].queue[engine[n].queue.size() - 1];
+        end
+      end
+    end
+    wait_lanes_idle();
+    wait_free(0);
+    wait_free(1);
+
+    sum     = 0;
+    stalled = 0;
+    starved = 0;
+    for (int n = 0; n < LANES; n++) begin
+      words   = window_last[n].end_count - window_first[n].start_count;
+      cycles  = window_last[n].end_lane_cycle - window_first[n].start_lane_cycle + 1;
+      sum     = sum + words * 1_600_000 / cycles;
+      stalled = stalled + window_last[n].end_stalls - window_first[n].start_stalls;
+      starved = starved + cycles - words - (window_last[n].end_stalls - window_first[n].start_stalls);
+    end
+    $display("drain_rate: full load with reopen after 100 cycles, %0d MB/s, %0d lane cycles lost to credits, %0d without a fragment",
+             sum / 1000, stalled, starved);
+    if (stalled + starved != 0) begin
+      fail($sformatf("full load with the slowest reopen lost %0d lane cycles (%0d MB/s), expected none",
+                     stalled + starved, sum / 1000));
+    end
+  endtask
+
+  // Both slots lack one fragment, and the last fragment of each of their 14
+  // good chunks waits at its CRC word. The CRC words go out together, and
+  // the given number of cycles later a FILL_TIMEOUT below the slots' age
+  // closes both at the second edge after it (interface definition, section
+  // 4.2). Each rebuilt chunk must then leave within 1,300 cycles of the
+  // close (interface definition, section 7.2).
+  task automatic rebuild_after_close(int delay);
+    sre_fragment held [$];
+    sre_fragment early [$];
+    int          missing [SLOTS];
+    int          last_fragment;
+    int          lanes [$];
+    longint      wanted;
+    longint      closed;
+    longint      latency;
+
+    for (int s = 0; s < SLOTS; s++) begin
+      open_slot(s, random_base());
+      build_stripe(s);
+      missing[s] = $urandom_range(CHUNKS - 1);
+      stripe[missing[s] * 4 + $urandom_range(3)] = null;
+      for (int c = 0; c < CHUNKS; c++) begin
+        last_fragment = c == missing[s] ? -1 : $urandom_range(3);
+        for (int f = 0; f < 4; f++) begin
+          if (stripe[c * 4 + f] == null) begin
+            continue;
+          end
+          if (f == last_fragment) begin
+            stripe[c * 4 + f].hold_at = FRAGMENT_WORDS - 1;
+            held.push_back(stripe[c * 4 + f]);
+          end else begin
+            early.push_back(stripe[c * 4 + f]);
+          end
+        end
+      end
+    end
+
+    for (int i = 0; i < early.size(); i++) begin
+      lanes.push_back(i % LANES);
+    end
+    shuffle(lanes);
+    foreach (early[i]) begin
+      engine[lanes[i]].queue.push_back(early[i]);
+    end
+    lanes.delete();
+    for (int n = 0; n < LANES; n++) begin
+      lanes.push_back(n);
+    end
+    shuffle(lanes);
+    foreach (held[i]) begin
+      engine[lanes[i]].queue.push_back(held[i]);
+    end
+    for (int i = 0; i < held.size(); i++) begin
+      wait_holding(lanes[i]);
+    end
+    wait_cycles(QUIET_MARGIN);
+
+    for (int i = 0; i < held.size(); i++) begin
+      engine[lanes[i]].release_hold();
+    end
+    wanted = cycle + delay;
+    issue_at(config_command(REG_FILL_TIMEOUT, 32'd100), wanted);
+    closed = wanted + 2;
+    wait_free(0);
+    wait_free(1);
+    issue(config_command(REG_FILL_TIMEOUT, 32'd0));
+
+    for (int s = 0; s < SLOTS; s++) begin
+      if (model.close_cause[s] != CLOSE_TIMEOUT) begin
+        fail($sformatf("slot %0d was not closed by the fill timeout", s));
+      end
+      latency = rebuilt_drained_at[s] - closed;
+      if (latency < 0) begin
+        fail($sformatf("slot %0d drained no rebuilt chunk after the close", s));
+        continue;
+      end
+      $display("drain_rate: CRC words %0d cycles before the timeout write, rebuilt chunk %0d of slot %0d left %0d cycles after the close at cycle %0d",
+               delay, missing[s], s, latency, closed);
+      if (latency > 1300) begin
+        fail($sformatf("rebuilt chunk of slot %0d left %0d cycles after both slots closed, more than 1300", s, latency));
+      end
+    end
+  endtask
+
+  task automatic run_drain_rate();
+    int delays [$];
+    drain_burst();
+    drain_full_load();
+    delays = '{40, 50, 70};
+    foreach (delays[i]) begin
+      rebuild_after_close(delays[i]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: reopen_race
+  // ==========================================================================
+  // Slot 0 is reopened the given gap after the result word of its stripe A,
+  // and a late copy of a fragment of A, with other data, has its header on
+  // the lane the given number of core cycles from the open's accept edge.
+  // Six headers of the new stripe B are sent around the open as well. The
+  // late copy must end as HDR_SLOT or HDR_TAG (interface definition,
+  // section 3.3), or at worst as LATE or DISCARD, and never count for B
+  // (specification, section 4.2). An early header of B ends as HDR_SLOT when
+  // it was checked before the open, else it counts and its second copy is a
+  // DISCARD of reason 2. A header of B checked with the slot open passes.
+  //
+  // The late header leaves at the 20th edge of its lane from the planning
+  // cycle. Its lane is the one whose edge falls closest to the given
+  // fraction of a core period ahead of a core edge, so that its crossing
+  // into the core clock takes the same number of cycles in every round and
+  // each offset meets the open one cycle later than the one before.
+  task automatic release_at(int lane, real at);
+    #(at - $realtime);
+    engine[lane].release_hold();
+  endtask
+
+  task automatic reopen_round(int gap, int offset, real phase);
+    sre_fragment stale;
+    sre_fragment own;
+    sre_fragment early [$];
+    sre_fragment closers [$];
+    sre_fragment rest [$];
+    int          early_lanes [$];
+    int          lanes [$];
+    int          chunks [$];
+    int          chunk;
+    int          fragment;
+    int          stale_lane;
+    int          own_lane;
+    int          pick;
+    int          other;
+    int          seen;
+    int          before_open;
+    string       outcome;
+    logic [31:0] old_base;
+    logic [31:0] new_base;
+    real         period;
+    real         edge_at;
+    real         lead;
+    real         distance;
+    real         best;
+    real         header_time;
+    longint      edges;
+    longint      header_cycle;
+    longint      open_at;
+    longint      result_at;
+
+    // stripe A has drained and its result waits
+    wait_drained(0);
+    wait_status_offered();
+    if (sts_data[31:28] != 4'd0) begin
+      abort($sformatf("status word %08h waits ahead of the result of slot 0", sts_data));
+    end
+
+    // lane and core cycle of the late header
+    period = real'(int'(core_period_ns * 1000.0)) / 1000.0;
+    next_cycle();
+    best = -1.0;
+    for (int n = 0; n < LANES; n++) begin
+      edge_at  = lane_edge_time[n] + 20 * 5.0;
+      edges    = longint'($ceil((edge_at - core_edge_time) / period - 0.0001));
+      lead     = core_edge_time + edges * period - edge_at;
+      distance = lead > phase * period ? lead - phase * period : phase * period - lead;
+      if (distance > period / 2) begin
+        distance = period - distance;
+      end
+      if (best < 0.0 || distance < best) begin
+        best         = distance;
+        stale_lane   = n;
+        header_time  = edge_at;
+        header_cycle = cycle + edges;
+      end
+    end
+    open_at   = header_cycle - offset;
+    result_at = open_at - gap;
+
+    old_base = stripe_base[0];
+    do begin
+      new_base = random_base();
+    end while (new_base[31:2] == old_base[31:2]);
+    chunk         = $urandom_range(CHUNKS - 1);
+    fragment      = $urandom_range(3);
+    stale         = fragment_of(0, chunk, fragment);
+    stale.hold_at = 0;
+
+    // stripe B: six early fragments, a closer for each of their chunks, its
+    // own copy of the late fragment and the rest
+    stripe_base[0] = new_base;
+    build_stripe(0);
+    own = stripe[chunk * 4 + fragment];
+    stripe[chunk * 4 + fragment] = null;
+    for (int c = 0; c < CHUNKS; c++) begin
+      if (c != chunk) begin
+        chunks.push_back(c);
+      end
+    end
+    shuffle(chunks);
+    for (int n = 0; n < LANES; n++) begin
+      if (n != stale_lane) begin
+        lanes.push_back(n);
+      end
+    end
+    shuffle(lanes);
+    own_lane = lanes[6];
+    for (int j = 0; j < 6; j++) begin
+      pick  = $urandom_range(3);
+      other = (pick + 1 + $urandom_range(2)) % 4;
+      early.push_back(stripe[chunks[j] * 4 + pick]);
+      closers.push_back(stripe[chunks[j] * 4 + other]);
+      stripe[chunks[j] * 4 + pick]  = null;
+      stripe[chunks[j] * 4 + other] = null;
+      early_lanes.push_back(lanes[j]);
+    end
+    for (int i = 0; i < FRAGMENTS; i++) begin
+      if (stripe[i] != null) begin
+        rest.push_back(stripe[i]);
+      end
+    end
+    lanes.push_back(stale_lane);
+
+    // outcomes that the race leaves open
+    model.uncertain_headers.delete();
+    model.uncertain_headers.push_back(stale.word[0]);
+    model.allow_event(event_word(EV_HDR_SLOT, stale_lane, 0, chunk, fragment, 0), 32'hF000_3FFF, 1'b0);
+    model.allow_event(event_word(EV_HDR_TAG, stale_lane, 0, chunk, fragment, 0), 32'hF000_3FFF, 1'b0);
+    model.allow_event(event_word(EV_LATE, stale_lane, 0, chunk, fragment, 0), 32'hF000_3FFF, 1'b0);
+    model.allow_event(event_word(EV_DISCARD, stale_lane, 0, chunk, fragment, DISCARD_NOT_FILLING), 32'hF000_FF0F, 1'b1);
+    model.allow_event(event_word(EV_DISCARD, stale_lane, 0, chunk, fragment, DISCARD_GENERATION), 32'hF000_FF0F, 1'b1);
+    foreach (early[j]) begin
+      model.uncertain_headers.push_back(early[j].word[0]);
+      model.allow_event(event_word(EV_HDR_SLOT, early_lanes[j], 0, early[j].chunk, early[j].fragment, 0),
+                        32'hF000_3FFF, 1'b0);
+      model.allow_event(event_word(EV_DISCARD, early_lanes[j], 0, early[j].chunk, early[j].fragment, DISCARD_GOOD),
+                        32'hF000_FF0F, 1'b1);
+    end
+
+    engine[stale_lane].queue.push_back(stale);
+    foreach (early[j]) begin
+      early[j].hold_at = 0;
+      engine[early_lanes[j]].queue.push_back(early[j]);
+    end
+    wait_holding(stale_lane);
+    foreach (early_lanes[j]) begin
+      wait_holding(early_lanes[j]);
+    end
+    if ($realtime > header_time - 20.0) begin
+      abort("the late header could not be placed in time");
+    end
+    status_log.delete();
+
+    // early headers from three lane cycles before the late one to two after
+    fork
+      release_at(stale_lane, header_time - 4.5);
+      release_at(early_lanes[0], header_time - 19.5);
+      release_at(early_lanes[1], header_time - 14.5);
+      release_at(early_lanes[2], header_time - 9.5);
+      release_at(early_lanes[3], header_time - 4.5);
+      release_at(early_lanes[4], header_time + 0.5);
+      release_at(early_lanes[5], header_time + 5.5);
+      begin
+        #(header_time + 0.5 - $realtime);
+        if (engine[stale_lane].current != stale || engine[stale_lane].index != 1) begin
+          fail($sformatf("the late header did not leave lane %0d at its planned edge", stale_lane));
+        end
+      end
+      begin
+        while (cycle < result_at - 2) begin
+          next_cycle();
+        end
+        status_mode = 0;
+        issue_at(open_command(0, new_base), open_at);
+        if (result_accepted_at[0] != result_at) begin
+          fail($sformatf("result of slot 0 accepted at cycle %0d, not %0d", result_accepted_at[0], result_at));
+        end
+      end
+    join
+
+    // the rest of B, and the second copies of the early fragments
+    wait_cycles(10);
+    engine[own_lane].queue.push_back(own);
+    shuffle(lanes);
+    foreach (rest[i]) begin
+      engine[lanes[i % LANES]].queue.push_back(rest[i]);
+    end
+    foreach (early[j]) begin
+      early[j].hold_at = -1;
+      engine[early_lanes[j]].queue.push_back(early[j]);
+    end
+    wait_lanes_idle();
+
+    // one outcome for the late copy, one for each early fragment
+    seen = count_status(EV_HDR_SLOT, stale_lane, chunk, fragment) +
+           count_status(EV_HDR_TAG, stale_lane, chunk, fragment) +
+           count_status(EV_LATE, stale_lane, chunk, fragment) +
+           count_status(EV_DISCARD, -1, chunk, fragment, DISCARD_NOT_FILLING) +
+           count_status(EV_DISCARD, -1, chunk, fragment, DISCARD_GENERATION);
+    if (count_status(EV_HDR_SLOT, stale_lane, chunk, fragment) != 0) begin
+      outcome = "HDR_SLOT";
+    end else if (count_status(EV_HDR_TAG, stale_lane, chunk, fragment) != 0) begin
+      outcome = "HDR_TAG";
+    end else if (seen != 0) begin
+      outcome = "LATE or DISCARD";
+    end else begin
+      outcome = "no event";
+    end
+    if (seen != 1) begin
+      fail($sformatf("late copy of chunk %0d fragment %0d on lane %0d, header %0d cycles from the reopen %0d cycles after the result, gave %0d drop events:%s",
+                     chunk, fragment, stale_lane, offset, gap, seen, describe_status_log()));
+    end
+    if (count_status(EV_DISCARD, -1, chunk, fragment, DISCARD_GOOD) != 0) begin
+      fail($sformatf("stripe B's own copy of chunk %0d fragment %0d was discarded as a repeat, so the late copy counted for B",
+                     chunk, fragment));
+    end
+    if (count_status(EV_HDR_TAG) != count_status(EV_HDR_TAG, stale_lane, chunk, fragment)) begin
+      fail($sformatf("%0d headers of stripe B with passing tags were dropped with HDR_TAG (late header %0d cycles from the reopen %0d cycles after the result):%s",
+                     count_status(EV_HDR_TAG) - count_status(EV_HDR_TAG, stale_lane, chunk, fragment),
+                     offset, gap, describe_status_log()));
+    end
+    before_open = 0;
+    foreach (early[j]) begin
+      before_open += count_status(EV_HDR_SLOT, early_lanes[j], early[j].chunk, early[j].fragment);
+      if (count_status(EV_HDR_SLOT, early_lanes[j], early[j].chunk, early[j].fragment) +
+          count_status(EV_HDR_TAG, early_lanes[j], early[j].chunk, early[j].fragment) +
+          count_status(EV_DISCARD, -1, early[j].chunk, early[j].fragment, DISCARD_GOOD) != 1) begin
+        fail($sformatf("early fragment %0d of chunk %0d on lane %0d is neither dropped before the open nor counted once",
+                       early[j].fragment, early[j].chunk, early_lanes[j]));
+      end
+    end
+    $display("reopen_race: reopen %0d cycles after the result, late header at %0d on lane %0d: %s, %0d of 6 early headers before the open",
+             gap, offset, stale_lane, outcome, before_open);
+    void'(model.settle_events());
+    model.uncertain_headers.delete();
+
+    // B completes with the status stream held, for the next round
+    status_mode = 2;
+    foreach (closers[j]) begin
+      engine[early_lanes[j]].queue.push_back(closers[j]);
+    end
+  endtask
+
+  // Each gap is swept at two lane phases half a core period apart, so that
+  // at least one of them keeps clear of the cycle boundary of the crossing.
+  task automatic run_reopen_race();
+    int  gaps [$];
+    real phases [$];
+    status_mode = 2;
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_even();
+    gaps   = '{1, 60};
+    phases = '{0.25, 0.75};
+    foreach (gaps[g]) begin
+      foreach (phases[p]) begin
+        for (int offset = -20; offset <= 5; offset++) begin
+          reopen_round(gaps[g], offset, phases[p]);
+        end
+      end
+    end
+    status_mode = 0;
+    wait_free(0);
+  endtask
+
+  // ==========================================================================
+  // Run: status_room
+  // ==========================================================================
+  // The status queue keeps eight event entries beside the result words
+  // (specification, section 7), and only an event that finds those eight
+  // full is dropped, setting bit 16 of the next event word (interface
+  // definition, section 5.2).
+  task automatic open_and_close(int slot);
+    logic [31:0] base;
+    base = random_base();
+    issue(open_command(slot, base));
+    stripe_base[slot] = base;
+    issue(close_command(slot));
+  endtask
+
+  task automatic reject_burst(int count);
+    for (int i = 0; i < count; i++) begin
+      issue({4'(4 + i % 4), 60'd0});
+    end
+  endtask
+
+  // The log must hold the given results first, then rejects of the given
+  // opcodes in order, the lost flag on the last one alone when asked for.
+  function automatic void check_status_order(string name, int results, int opcodes [$], bit last_lost);
+    int index;
+    if (status_log.size() != results + opcodes.size()) begin
+      fail($sformatf("%s: %0d status words taken, expected %0d results and %0d rejects:%s",
+                     name, status_log.size(), results, opcodes.size(), describe_status_log()));
+      return;
+    end
+    for (int i = 0; i < results; i++) begin
+      if (status_log[i][31:28] != 4'd0) begin
+        fail($sformatf("%s: word %0d is %08h, expected a result:%s", name, i, status_log[i], describe_status_log()));
+      end
+    end
+    foreach (opcodes[k]) begin
+      index = results + k;
+      if (status_log[index][31:28] != 4'd1 || int'(status_log[index][3:0]) != EV_CMD_REJECT ||
+          int'(status_log[index][15:14]) != opcodes[k] % 4) begin
+        fail($sformatf("%s: word %0d is %08h, expected CMD_REJECT of opcode %0d:%s",
+                       name, index, status_log[index], opcodes[k], describe_status_log()));
+      end
+      if (status_log[index][16] != (last_lost && k == opcodes.size() - 1)) begin
+        fail($sformatf("%s: word %0d is %08h with the lost flag %0s:%s", name, index, status_log[index],
+                       status_log[index][16] ? "set" : "clear", describe_status_log()));
+      end
+    end
+    $display("status_room: %s:%s", name, describe_status_log());
+  endfunction
+
+  task automatic run_status_room();
+    int opcodes [$];
+    int lost;
+
+    // one result waits, eight events beside it, one more after
+    status_mode = 2;
+    status_log.delete();
+    open_and_close(0);
+    wait_drained(0);
+    wait_status_offered();
+    wait_cycles(20);
+    reject_burst(8);
+    wait_cycles(20);
+    status_mode = 0;
+    wait_cycles(20);
+    issue({4'd7, 60'd0});
+    wait_cycles(50);
+    opcodes = '{4, 5, 6, 7, 4, 5, 6, 7, 7};
+    check_status_order("one result and eight rejects held, one more after", 1, opcodes, 1'b0);
+
+    // both results wait, eight events beside them
+    status_mode = 2;
+    status_log.delete();
+    open_and_close(0);
+    open_and_close(1);
+    wait_drained(0);
+    wait_drained(1);
+    wait_cycles(50);
+    reject_burst(8);
+    wait_cycles(20);
+    status_mode = 0;
+    wait_cycles(50);
+    opcodes = '{4, 5, 6, 7, 4, 5, 6, 7};
+    check_status_order("two results and eight rejects held", 2, opcodes, 1'b0);
+
+    // nine events held: the ninth is dropped and the next word says so
+    status_mode = 2;
+    status_log.delete();
+    reject_burst(9);
+    wait_cycles(20);
+    status_mode = 0;
+    wait_cycles(50);
+    lost = model.forgive_lost_events();
+    if (lost != 1) begin
+      fail($sformatf("nine rejects held: %0d of them lost, expected 1", lost));
+    end
+    issue({4'd6, 60'd0});
+    wait_cycles(50);
+    opcodes = '{4, 5, 6, 7, 4, 5, 6, 7, 6};
+    check_status_order("nine rejects held, one more after", 0, opcodes, 1'b1);
+
+    // the same with both results waiting
+    status_mode = 2;
+    status_log.delete();
+    open_and_close(0);
+    open_and_close(1);
+    wait_drained(0);
+    wait_drained(1);
+    wait_cycles(50);
+    reject_burst(9);
+    wait_cycles(20);
+    status_mode = 0;
+    wait_cycles(50);
+    lost = model.forgive_lost_events();
+    if (lost != 1) begin
+      fail($sformatf("two results and nine rejects held: %0d rejects lost, expected 1", lost));
+    end
+    issue({4'd5, 60'd0});
+    wait_cycles(50);
+    opcodes = '{4, 5, 6, 7, 4, 5, 6, 7, 5};
+    check_status_order("two results and nine rejects held, one more after", 2, opcodes, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Run: framing_owed
+  // ==========================================================================
+  // Every stop of a lane is reported by one FRAMING word, which is neither
+  // masked nor dropped (interface definition, sections 2.7 and 5.2). A stop
+  // is owed until its word is in the status queue, so a FRAMING that meets
+  // a full queue waits, and a core reset makes every lane that is still
+  // stopped report again.
+  function automatic sre_fragment fragment_without_first();
+    sre_fragment faulty;
+    faulty          = fragment_of(0, 2, 1);
+    faulty.first[0] = 1'b0;
+    return faulty;
+  endfunction
+
+  task automatic wait_stopped(int lane);
+    int waited;
+    waited = 0;
+    while (!model.stopped[lane]) begin
+      next_cycle();
+      waited++;
+      if (waited > 1000) begin
+        abort($sformatf("lane %0d did not send its faulty header", lane));
+      end
+    end
+  endtask
+
+  task automatic check_framing_words(string name, int lane, int count);
+    if (count_status(EV_FRAMING, lane) != count || count_status(EV_FRAMING) != count) begin
+      fail($sformatf("%s: %0d FRAMING words for lane %0d and %0d for other lanes, expected %0d and none:%s",
+                     name, count_status(EV_FRAMING, lane), lane,
+                     count_status(EV_FRAMING) - count_status(EV_FRAMING, lane), count, describe_status_log()));
+    end else begin
+      $display("framing_owed: %s: %0d FRAMING word for lane %0d", name, count, lane);
+    end
+  endtask
+
+  task automatic recover_lane(int lane);
+    engine[lane].queue.delete();
+    reset_lane(lane, 12.0, 1'b0, 1'b0);
+    open_slot(0, random_base());
+    build_stripe(0);
+    spread_even();
+    wait_free(0);
+  endtask
+
+  task automatic run_framing_owed();
+    sre_fragment no_fragment [LANES];
+    int          waited;
+    int          lost;
+
+    // A: eight rejects fill the event entries and two are dropped before
+    // lane 5 stops
+    status_mode = 2;
+    status_log.delete();
+    reject_burst(10);
+    wait_cycles(20);
+    engine[5].queue.push_back(fragment_without_first());
+    wait_stopped(5);
+    wait_cycles(300);
+    status_budget = 8;
+    status_mode   = 0;
+    wait_cycles(50);
+    for (int i = 0; i < status_log.size(); i++) begin
+      if (status_log[i][31:28] != 4'd1 || int'(status_log[i][3:0]) != EV_CMD_REJECT || status_log[i][16]) begin
+        fail($sformatf("queued word %0d is %08h, expected a CMD_REJECT without the lost flag", i, status_log[i]));
+      end
+    end
+    if (status_log.size() != 8) begin
+      fail($sformatf("%0d of the eight queued words were taken:%s", status_log.size(), describe_status_log()));
+    end
+    lost = model.forgive_lost_events();
+    if (lost != 2) begin
+      fail($sformatf("%0d rejects counted as lost, expected 2", lost));
+    end
+    status_budget = -1;
+    waited = 0;
+    while (model.events_left(EV_FRAMING) != 0 && waited < 1000) begin
+      next_cycle();
+      waited++;
+    end
+    wait_cycles(100);
+    check_framing_words("after a full queue", 5, 1);
+    recover_lane(5);
+
+    // B: the FRAMING word is offered and not taken when a short core reset
+    // comes
+    status_mode = 2;
+    wait_cycles(50);
+    if (sts_valid === 1'b1) begin
+      fail($sformatf("status word %08h still waits before the second fault", sts_data));
+    end
+    engine[5].queue.push_back(fragment_without_first());
+    wait_stopped(5);
+    wait_status_offered(1000);
+    if (sts_data[31:28] != 4'd1 || int'(sts_data[3:0]) != EV_FRAMING || int'(sts_data[7:4]) != 5) begin
+      fail($sformatf("status word %08h offered, expected FRAMING of lane 5", sts_data));
+    end
+    wait_cycles(20);
+    status_log.delete();
+    reset_core(5, '0, '0, no_fragment);
+    status_mode = 0;
+    wait_cycles(1000);
+    check_framing_words("offered and not taken at a core reset", 5, 1);
+
+    // C: the stop was reported, and the lane is still stopped at the next
+    // core reset
+    status_log.delete();
+    reset_core(4, '0, '0, no_fragment);
+    wait_cycles(1000);
+    check_framing_words("reported before a core reset", 5, 1);
+
+    // a lane that runs again reports nothing at a core reset
+    recover_lane(5);
+    status_log.delete();
+    reset_core(5, '0, '0, no_fragment);
+    wait_cycles(1000);
+    check_framing_words("lane reset before the core reset", 5, 0);
+    open_slot(1, random_base());
+    build_stripe(1);
+    spread_even();
+    wait_free(1);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2461,6 +3298,9 @@ module sre_tb;
     command_accepted_at = 0;
     command_previous_at = 0;
     drain_count         = 0;
+    drain_beats_taken   = 0;
+    drain_last_beat_at  = 0;
+    status_budget       = -1;
     drain_waiting       = 1'b0;
     status_waiting      = 1'b0;
     rebuilds_measured   = 0;
@@ -2513,13 +3353,17 @@ module sre_tb;
       run_conflict();
     end else if (test_name == "backpressure") begin
       run_backpressure();
+      run_drain_rate();
+      run_status_room();
     end else if (test_name == "header_errors") begin
       run_header_errors();
     end else if (test_name == "repeats") begin
       run_repeats();
       late_fragments();
+      run_reopen_race();
     end else if (test_name == "framing") begin
       run_framing();
+      run_framing_owed();
     end else if (test_name == "config") begin
       run_config();
       run_event_mask();
