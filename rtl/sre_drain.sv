@@ -41,7 +41,8 @@ module sre_drain #(
 
   localparam int BANK_BITS   = $clog2(BANKS);
   localparam int GROUPS      = 16;
-  localparam int OUTPUT_SIZE = 6;
+  localparam int STORE       = 5;
+  localparam int CREDITS     = STORE + 2;
   localparam int STAGES      = 5;
 
   // ==========================================================================
@@ -191,6 +192,7 @@ module sre_drain #(
   logic [7:0] head_mask;
   logic [7:0] rest_mask;
   logic [3:0] credit;
+  logic       chunk_end;
 
   function automatic logic [2:0] lowest_chunk(input logic [7:0] mask);
     logic [2:0] index;
@@ -205,14 +207,18 @@ module sre_drain #(
 
   assign head_mask = group_mask[group_read_pointer];
   assign rest_mask = chunk_mask & ~(8'd1 << chunk_number);
-  assign group_pop = ~chunk_valid & (group_count != 5'd0);
+  assign chunk_end = claim && beat_index == 6'd63 && rest_mask == 8'd0;
+
+  // The next group is taken in the cycle of the last claim of the one
+  // before, so chunks leave back to back at 64 cycles a chunk
+  assign group_pop = (~chunk_valid | chunk_end) & (group_count != 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chunk_valid <= 1'b0;
     end else if (group_pop) begin
       chunk_valid <= 1'b1;
-    end else if (claim && beat_index == 6'd63 && rest_mask == 8'd0) begin
+    end else if (chunk_end) begin
       chunk_valid <= 1'b0;
     end
   end
@@ -299,9 +305,10 @@ module sre_drain #(
   // Output queue
   // ==========================================================================
   // Words queue in a store and then in a two-entry output buffer that drives
-  // the port. A read is claimed only while it holds a credit for a queue
-  // entry, so the queue never overflows when m_axis_tready is low.
-  localparam int STORE   = OUTPUT_SIZE - 1;
+  // the port. A read is claimed only while it holds a credit for one of the
+  // seven words they hold, so the queue never overflows when m_axis_tready
+  // is low. A credit comes back six cycles after its claim, so seven keep
+  // one read in every cycle. More than seven would overflow the store.
   localparam int SELECTS = 8;
 
   logic [STORE-1:0][255:0] entry_data;
@@ -505,7 +512,7 @@ module sre_drain #(
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 4'(OUTPUT_SIZE);
+      credit <= 4'(CREDITS);
     end else begin
       if (claim && !handshake) begin
         credit <= credit - 4'd1;

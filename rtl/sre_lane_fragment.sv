@@ -111,8 +111,9 @@ module sre_lane_fragment #(
   assign header_status = header[5:4];
   assign header_tag    = header[63:32];
 
-  // Slot base taken with the header, sum in the first check cycle and
-  // compare in the second
+  // Slot state taken with the header, all of it in one cycle, since the top
+  // changes a slot's open bit, generation and base together. Sum in the
+  // first check cycle and compare in the second.
   logic        check1;
   logic        check2;
   logic [29:0] tag_base;
@@ -134,11 +135,11 @@ module sre_lane_fragment #(
   end
 
   always_ff @(posedge core_clk) begin
-    tag_base       <= s2_word[3] ? slot_base1 : slot_base0;
-    tag_sum        <= tag_base + {27'd0, header_chunk};
-    open_at_header <= slot_open[header_slot];
-    if (check1) begin
-      generation <= slot_gen[header_slot];
+    tag_base <= s2_word[3] ? slot_base1 : slot_base0;
+    tag_sum  <= tag_base + {27'd0, header_chunk};
+    if (s2_header) begin
+      open_at_header <= slot_open[s2_word[3]];
+      generation     <= slot_gen[s2_word[3]];
     end
   end
 

@@ -135,9 +135,11 @@ module sre_lane_read (
   // --------------------------------------------------------------------------
   // Framing event, once per stop
   // --------------------------------------------------------------------------
+  // A core reset clears the queues that may hold the event, so the lane
+  // sends it again if it is still stopped after the reset.
 
   always_ff @(posedge core_clk) begin
-    if (!lane_rst_n) begin
+    if (!lane_rst_n || !core_up) begin
       framing_done <= 1'b0;
     end else if (framing_sent) begin
       framing_done <= 1'b1;

@@ -1,5 +1,5 @@
 // ============================================================================
-// sre_status_queue.sv: eight-entry status queue and status port
+// sre_status_queue.sv: status queue and status port
 // ============================================================================
 module sre_status_queue (
   input  logic            clk,
@@ -13,7 +13,7 @@ module sre_status_queue (
   output logic [1:0]      result_taken,
   output logic [1:0]      result_accepted,
 
-  // events, dropped when the queue is full
+  // events, dropped when the event entries are full, FRAMING excepted
   input  logic            record_event_valid,
   input  logic [15:0]     record_event_word,
   input  logic            command_event_valid,
@@ -25,7 +25,12 @@ module sre_status_queue (
   input  logic            sts_ready
 );
 
-  localparam int SIZE = 8;
+  // Eight entries for events and two for the result words, of which at
+  // most two wait, one a slot
+  localparam int EVENTS = 8;
+  localparam int SIZE   = EVENTS + 2;
+
+  localparam logic [3:0] EVENT_FRAMING = 4'd3;
 
   localparam logic TYPE_RESULT = 1'b0;
   localparam logic TYPE_EVENT  = 1'b1;
@@ -34,6 +39,7 @@ module sre_status_queue (
   logic [SIZE-1:0]        entry_type;
   logic [SIZE-1:0][16:0]  entry_bits;
   logic [3:0]             count;
+  logic [3:0]             event_count;
   logic                   lost;
 
   logic                   pop;
@@ -43,6 +49,7 @@ module sre_status_queue (
   logic [1:0]             record_push;
   logic [1:0]             command_push;
   logic [1:0][3:0]        count_next;
+  logic [1:0][3:0]        event_count_next;
   logic [1:0]             valid_next;
   logic [1:0][SIZE-1:0]   below_base;
   logic [1:0][SIZE-1:0]   result_at;
@@ -53,25 +60,77 @@ module sre_status_queue (
   logic [1:0][16:0]       command_bits;
 
   // ==========================================================================
+  // FRAMING events owed
+  // ==========================================================================
+  // FRAMING is never dropped. One that finds the event entries full waits
+  // here, one flag a lane, and is queued in a later cycle in which no other
+  // record event comes and an event entry is free. Both decisions rest on
+  // the event count at the start of the cycle, which a pop only lowers.
+  logic [15:0]            owed;
+  logic                   event_room_now;
+  logic                   framing_wait;
+  logic                   owed_go;
+  logic [3:0]             owed_lane;
+  logic                   event_valid;
+  logic [15:0]            event_word;
+
+  function automatic logic [3:0] lowest_lane(input logic [15:0] flags);
+    logic [3:0] lane;
+    lane = '0;
+    for (int n = 15; n >= 0; n--) begin
+      if (flags[n]) begin
+        lane = 4'(n);
+      end
+    end
+    return lane;
+  endfunction
+
+  assign event_room_now = event_count < 4'(EVENTS);
+  assign framing_wait   = record_event_valid & (record_event_word[3:0] == EVENT_FRAMING) & ~event_room_now;
+  assign owed_go        = ~record_event_valid & (|owed) & event_room_now;
+  assign owed_lane      = lowest_lane(owed);
+  assign event_valid    = (record_event_valid & ~framing_wait) | owed_go;
+  assign event_word     = record_event_valid ? record_event_word : {8'd0, owed_lane, EVENT_FRAMING};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      for (int n = 0; n < 16; n++) begin
+        if (framing_wait && record_event_word[7:4] == 4'(n)) begin
+          owed[n] <= 1'b1;
+        end else if (owed_go && owed_lane == 4'(n)) begin
+          owed[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Push positions
   // ==========================================================================
   // sts_ready arrives late in the cycle, so the positions are worked out for
   // both outcomes of the handshake (index 1 with a pop) and picked at the
   // end. A result goes first in its cycle and waits while the queue is full.
   // Each push position is decoded from the count and the offers of the
-  // cycle, so no push waits for the sum of the one before.
+  // cycle, so no push waits for the sum of the one before. A result always
+  // finds room, since the other slot's result and eight events leave one
+  // entry free, so its push does not wait for the handshake.
   assign pop         = queue_valid & sts_ready;
   assign any_result  = |result_pending;
   assign result_slot = ~result_pending[0];
 
   for (genvar k = 0; k < 2; k++) begin : g_outcome
     logic [3:0]      base;
+    logic [3:0]      event_base;
     logic [SIZE-1:0] at_base;
     logic [3:0]      room;
+    logic [1:0]      event_room;
     logic [1:0]      record_offset;
     logic [1:0]      command_offset;
 
-    assign base = count - 4'(k);
+    assign base       = count - 4'(k);
+    assign event_base = event_count - 4'(k & entry_type[0]);
 
     for (genvar i = 0; i < SIZE; i++) begin : g_position
       assign at_base[i]       = base == 4'(i);
@@ -83,14 +142,20 @@ module sre_status_queue (
       assign room[j] = base < 4'(SIZE - j);
     end
 
-    assign record_offset   = {1'b0, any_result};
-    assign command_offset  = {1'b0, any_result} + {1'b0, record_event_valid};
-    assign result_push[k]  = any_result & room[0];
-    assign record_push[k]  = record_event_valid & room[record_offset];
-    assign command_push[k] = command_event_valid & room[command_offset];
-    assign count_next[k]   = base + {3'd0, result_push[k]} + {3'd0, record_push[k]} + {3'd0, command_push[k]};
-    assign valid_next[k]   = (base != 4'd0) | any_result | record_event_valid | command_event_valid;
-    assign command_bits[k] = {lost & ~record_push[k], command_event_word};
+    // event_room[j]: an event entry is free j events past the event base
+    for (genvar j = 0; j < 2; j++) begin : g_event_room
+      assign event_room[j] = event_base < 4'(EVENTS - j);
+    end
+
+    assign record_offset       = {1'b0, any_result};
+    assign command_offset      = {1'b0, any_result} + {1'b0, event_valid};
+    assign result_push[k]      = any_result & (count < 4'(SIZE));
+    assign record_push[k]      = event_valid & room[record_offset] & event_room[0];
+    assign command_push[k]     = command_event_valid & room[command_offset] & event_room[event_valid];
+    assign count_next[k]       = base + {3'd0, result_push[k]} + {3'd0, record_push[k]} + {3'd0, command_push[k]};
+    assign event_count_next[k] = event_base + {3'd0, record_push[k]} + {3'd0, command_push[k]};
+    assign valid_next[k]       = (base != 4'd0) | any_result | event_valid | command_event_valid;
+    assign command_bits[k]     = {lost & ~record_push[k], command_event_word};
 
     // entry i holds the base when i equals base plus the offset
     for (genvar i = 0; i < SIZE; i++) begin : g_push
@@ -114,9 +179,9 @@ module sre_status_queue (
     end
   end
 
-  assign record_bits     = {lost, record_event_word};
-  assign result_taken[0] = result_push[pop] & ~result_slot;
-  assign result_taken[1] = result_push[pop] & result_slot;
+  assign record_bits     = {lost, event_word};
+  assign result_taken[0] = result_push[0] & ~result_slot;
+  assign result_taken[1] = result_push[0] & result_slot;
 
   // ==========================================================================
   // Entries
@@ -128,7 +193,7 @@ module sre_status_queue (
   logic entry_load;
   logic entry_clk;
 
-  assign entry_load = queue_valid | (|result_pending) | record_event_valid | command_event_valid;
+  assign entry_load = queue_valid | (|result_pending) | event_valid | command_event_valid;
 
   sre_clock_gate u_entry_gate (
     .clk         (clk),
@@ -181,13 +246,15 @@ module sre_status_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      lost  <= 1'b0;
+      count       <= '0;
+      event_count <= '0;
+      lost        <= 1'b0;
     end else begin
-      count <= count_next[pop];
-      lost  <= (lost & ~record_push[pop] & ~command_push[pop])
-             | (record_event_valid & ~record_push[pop])
-             | (command_event_valid & ~command_push[pop]);
+      count       <= count_next[pop];
+      event_count <= event_count_next[pop];
+      lost        <= (lost & ~record_push[pop] & ~command_push[pop])
+                   | (event_valid & ~record_push[pop])
+                   | (command_event_valid & ~command_push[pop]);
     end
   end
 

@@ -9,6 +9,14 @@
 // nothing is offered. Beside the comparison, drained_valid of the new drain
 // must follow exactly the handshakes of a last beat, one cycle later and
 // with that beat's slot. The drain has no configuration register.
+// Release 2.1 holds six words and claims with six credits, and takes a
+// chunk group only in the cycle after the last claim of the one before. The
+// design holds seven words, claims with seven credits and takes the next
+// group in the cycle of the last claim, so that chunks leave back to back.
+// The reference copy carries the same two changes (tests/lockstep/drain/
+// r21.sed, applied by the generator), so the queue structure is what the
+// bench compares; the pacing itself is checked by the top-level bench
+// (run drain_rate).
 `timescale 1ns / 1ps
 
 module drain_lockstep_tb;
