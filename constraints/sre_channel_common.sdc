@@ -31,9 +31,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set reset_ports [get_ports {core_rst_n lane*_rst_n}]
 
 # The resets are asynchronous to every clock and enter through reset
-# synchronizers, so they are bounded instead of timed against an edge. The
-# bound keeps the lane and core sides of a lane FIFO entering reset within
-# one core cycle of each other.
+# synchronizers, so they are bounded instead of timed against an edge. A
+# false write pointer that the core side samples after a lane reset causes
+# no read, because the core side's FIFO read is gated by its lane reset.
 set_max_delay 900 -ignore_clock_latency -from $reset_ports
 
 # Assertion is asynchronous and release is resynchronized, so the reset

@@ -41,8 +41,8 @@ foreach lane {0 1 2 3} {
   set lane_clock [get_clocks lane${lane}_clk]
 
   # The lane clock is asynchronous to the core clock, and every path from it
-  # ends on a synchronizer (Gray write pointer, framing stop). The bound keeps
-  # each bit within one core cycle.
+  # ends on a synchronizer (Gray write pointer, framing stop). At most one
+  # Gray bit is in flight because the bit spread is held to 150 ps.
   set_max_delay 900 -ignore_clock_latency -from $lane_clock -to [get_clocks core_clk]
 
   # Core to lane paths end on synchronizers too (Gray read pointer, lane

@@ -163,21 +163,25 @@ clock of lane 3 of the partition for chain 2p+1.
 Every lane clock is asynchronous to the core clock and to every other
 lane. Each path between them ends on a synchronizer and keeps a bound of
 900 ps (``set_max_delay -ignore_clock_latency``) with its hold check
-removed. The bound is the specification's limit for every crossing. It
-lies under the core period, so a Gray pointer bit, the framing stop and the
-lane ready flag each settle within one core cycle and at most one Gray bit
-is in flight when the destination samples.
+removed. The bound is the specification's limit for every crossing, and
+it is longer than the 833 ps core period of the 1.2 GHz grade. At most one
+Gray bit is in flight when the destination samples because the bit spread
+of each bus is held to 150 ps. The framing stop and the lane ready flag
+are single bits, so a longer delay only makes them arrive later.
 
 The resets are asynchronous inputs. They take the same bound from the port
-to every register they reach, and no hold check. At the top the lane
-resets only pass to the partitions, so they are bounded up to the
-partition reset pins. In test mode the reset synchronizers are bypassed.
-Shift mode holds every reset inactive by case analysis, as the scan
-protocol does and the scan shift simulation drives them: with the scan
-enable high no flop takes its functional input, so a reset during shift
-could only upset the chains. The bypass paths from the reset ports are
-therefore timed in no mode. A capture mode that pulses a reset would need
-them timed against the tester, and has not been defined.
+to every register they reach, and no hold check. After a lane reset the
+core side can sample a false write pointer up to one core edge ahead of its
+own lane reset, which causes no read, because the core side's FIFO read is
+gated by its lane reset. At the top the lane resets only pass to the
+partitions, so they are bounded up to the partition reset pins. In test
+mode the reset synchronizers are bypassed. Shift mode holds every reset
+inactive by case analysis, as the scan protocol does and the scan shift
+simulation drives them: with the scan enable high no flop takes its
+functional input, so a reset during shift could only upset the chains. The
+bypass paths from the reset ports are therefore timed in no mode. A capture
+mode that pulses a reset would need them timed against the tester, and has
+not been defined.
 
 6 Drivers, loads and derates
 ============================

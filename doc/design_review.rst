@@ -200,8 +200,9 @@ The four cases found in the second reading of the plan are listed below.
        empty flag takes a false write-pointer value.
      - high
      - Synchronous resets take the synchronizer output through two more
-       plain flops. The core-side write-pointer synchronizer has a third
-       stage, so a lane clear arrives before any false pointer value.
+       plain flops. A false write-pointer value after a lane clear leads
+       the core-side lane reset by at most one core edge, and the FIFO
+       read is gated by that reset, so no word is read.
      - core_reset, lane_reset
    * - N3
      - The tag rule compares ``tag[31:2]`` with the slot's base LBA alone.

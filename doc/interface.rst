@@ -183,7 +183,12 @@ on word 65 of every fragment. Any other pattern is a framing fault. The
 lane then stops: it drops every later word, completes a fragment that was
 in progress in its FIFO with filler words and a CRC word flagged as a
 framing fault, and stays stopped until its lane reset. Exactly one FRAMING
-event is reported for each stop, whether or not a fragment was in progress.
+event is reported for each stop, whether or not a fragment was in progress,
+except in the two cases below. A lane reset asserted within two lane cycles
+after the faulty word may clear the stop before it is reported, and then no
+FRAMING event is raised. A stop stays owed until its FRAMING word is queued,
+and a core reset makes every lane that is still stopped report FRAMING once
+more, so a stop reported before a core reset is reported again after it.
 
 3 Partition ports
 =================
@@ -256,7 +261,11 @@ fragment. Partition events are HDR_SLOT, HDR_TAG, FRAMING and LATE
 3.3 Header checks in the partition
 ----------------------------------
 
-A header is checked when it is read from the lane FIFO. It is dropped,
+A header is checked when it is read from the lane FIFO. A header sent on
+its lane after the accept edge of its slot's STRIPE_OPEN finds the slot
+open unless the slot has closed since, and one sent before that edge may
+find it open or not. The check takes ``slot_open``, ``slot_gen`` and
+``slot_tagS`` of the slot from one and the same cycle. A header is dropped,
 with all of its words and without a completion record, when its slot's
 ``slot_open`` bit is low (event HDR_SLOT) or when its tag fails the rule of
 2.2 against ``slot_tagS`` (event HDR_TAG). A passing header latches
@@ -300,8 +309,8 @@ The registers are written by CONFIG_WRITE and cleared by the core reset.
 ========  ================  ============================================
 Register  Name              Use
 ========  ================  ============================================
-0x00      FILL_TIMEOUT      Core cycles from STRIPE_OPEN to an automatic
-                            close; 0 disables the timeout
+0x00      FILL_TIMEOUT      Fill timeout of a filling slot (below); 0
+                            disables the timeout
 0x01      SCRAMBLE_SEED     ``cfg_seed`` of the descrambler (2.3)
 0x02      EVENT_MASK        Event codes kept off the status stream (5.2)
 ========  ================  ============================================
@@ -338,9 +347,14 @@ is accepted, the n-th cycle after it ending at edge E+n. A new
 SCRAMBLE_SEED applies to every header read from a lane FIFO from the
 fourth core cycle after the command is accepted. A header read within those
 four cycles may take either value, so the host changes the seed only while
-no header is waiting in a lane FIFO. A new FILL_TIMEOUT applies
-to slots that are filling from the next cycle on, counted from their open.
-A new EVENT_MASK applies as given in section 5.2.
+no header is waiting in a lane FIFO. A new EVENT_MASK applies as given in
+section 5.2.
+
+The timeout closes a filling slot at the first edge C at which C - E - 2 is
+at least the FILL_TIMEOUT accepted at or before edge C - 2, E being the
+accept edge of the slot's STRIPE_OPEN. The slot then closes as if a
+STRIPE_CLOSE were accepted at C. A STRIPE_CLOSE accepted at C or earlier
+closes the slot itself (close cause 1), and one accepted later is rejected.
 
 5 Status stream
 ===============
@@ -359,7 +373,7 @@ Bits         Field (stripe result)
 ``[0]``      Slot
 ``[1]``      Uncorrectable: two or more chunks erased
 ``[2]``      One chunk was rebuilt
-``[5:3]``    Rebuilt chunk
+``[5:3]``    Rebuilt chunk, 0 when bit 2 is clear
 ``[7:6]``    Close cause: 0 all fragments received, 1 STRIPE_CLOSE,
              2 fill timeout
 ``[15:8]``   Erased chunks, one bit per chunk, before any rebuild
@@ -379,12 +393,17 @@ Bits         Field (event)
 ``[3:0]``    Event code
 ``[7:4]``    Lane (0 to 15) for HDR_SLOT, HDR_TAG, FRAMING, LATE and
              DISCARD, else 0
-``[8]``      Slot
-``[11:9]``   Chunk
-``[13:12]``  Fragment
+``[8]``      Slot of the header for HDR_SLOT, HDR_TAG, LATE and
+             DISCARD, of the command for a rejected STRIPE_OPEN or
+             STRIPE_CLOSE, else 0
+``[11:9]``   Chunk of the header for HDR_SLOT, HDR_TAG, LATE and
+             DISCARD, else 0
+``[13:12]``  Fragment of the header for HDR_SLOT, HDR_TAG, LATE and
+             DISCARD, else 0
 ``[15:14]``  Discard reason for DISCARD: 0 slot not filling,
-             1 generation mismatch, 2 fragment already good;
-             for CMD_REJECT the command opcode's low two bits
+             whatever its generation, 1 generation mismatch,
+             2 fragment already good; for CMD_REJECT the command
+             opcode's low two bits, else 0
 ``[16]``     Events were lost before this one
 ``[27:17]``  Reserved
 ``[31:28]``  1
@@ -405,9 +424,14 @@ Code  Name          Raised when
 6     CMD_REJECT    A command could not be carried out
 ====  ============  =======================================================
 
-Result words are never lost. Event words wait in a status queue of eight
-entries, and an event that finds the queue full is dropped and sets bit 16
-of the next event word.
+The status queue holds eight event words beside the result words, of
+which at most two wait. Result words are never lost and never take an
+event entry. An event other than FRAMING that finds the eight event
+entries full is dropped and sets bit 16 of the next event word. An event
+that reaches a full queue in the cycle in which an event word leaves it is
+queued. FRAMING is never dropped. A FRAMING event that finds the event
+entries full waits, one for each lane, and is queued later once an entry
+is free.
 
 An event whose code is masked by EVENT_MASK (section 4.2), or a DISCARD
 of reason 2 with bit 8 set, is neither queued nor counted as lost, so it
@@ -515,7 +539,8 @@ or when its fill timeout expires; every fragment not yet received then
 counts as bad, and a chunk is erased when any of its fragments is bad.
 With one erased chunk the slot rebuilds it, with none or more it drains
 what remains. The slot reports once its last chunk has been drained, and is
-free when its result word has been accepted.
+free when its result word has been accepted. A STRIPE_OPEN accepted at the
+same edge as the result word finds the slot free.
 
 One rebuild runs at a time. A rebuild takes at most 1,000 cycles from its
 first survivor read to the write of its last rebuilt beat (519 without bank
@@ -524,7 +549,8 @@ no other rebuild runs, or within two cycles after the running rebuild's
 last write; when both slots enter rebuilding together, slot 0 goes first.
 The rebuilt chunk then drains behind the chunks that became ready before
 it. With ``m_axis_tready`` held high, its last beat leaves the drain at most
-1,300 cycles after its slot's close, the worst case being both slots
+1,300 cycles after its slot's close, which for a slot closed by its fill
+timeout is the edge C of section 4.2. The worst case is both slots
 closing together with one erased chunk each (about 1,284 cycles by the
 derivation in the specification, section 8.6).
 
@@ -619,6 +645,10 @@ toggles change on its rising edge, the stream ports move on it, and the
 lane and core clock ports are not used. This state has no timing mode and
 is checked in simulation only.
 
+In test mode a reset pulse must hold at least one rising edge of
+``scan_clk``. A shorter pulse clears the lane-side registers alone, and the
+lane then returns a credit toggle too many.
+
 8.4 Reset synchronizers
 -----------------------
 
@@ -631,9 +661,10 @@ can fall anywhere in a cycle, reaches synchronous logic on a clock edge.
 
 The lane's write pointer crosses into the core domain through a
 three-stage synchronizer. A lane reset clears the write pointer at once,
-so its cleared value reaches the core side no earlier than the third core
-edge, while the core-side lane group is already held in reset from the
-second, and no false pointer value is ever compared with the read pointer.
+so the core side can sample a false pointer value. It leads the core-side
+lane reset by at most one core edge and can make the FIFO look non-empty
+for a cycle, but the FIFO read is gated by the core-side lane reset in
+that cycle, so no word is read.
 
 9 Release history
 =================

@@ -113,10 +113,13 @@ are clocked by ``scan_clk``, and the lane and core clock ports are not
 used. The lane ports are then sampled on the rising edge of ``scan_clk``
 and the credit toggles change on it. The reset synchronizers are bypassed,
 so each reset port holds its registers in reset while it is low (the
-synchronous ones at each ``scan_clk`` edge) and releases them at once. A tester can therefore load or unload the chains with
-``scan_en`` high and run functional cycles at the scan clock's rate with it
-low. This state is used in simulation only; the clocks of a capture at
-speed are not defined, and no timing mode covers it.
+synchronous ones at each ``scan_clk`` edge) and releases them at once. A
+tester can therefore load or unload the chains with ``scan_en`` high and
+run functional cycles at the scan clock's rate with it low. In test mode a
+reset pulse must hold at least one rising edge of ``scan_clk``. A shorter
+pulse clears the lane-side registers alone, and the lane then returns a
+credit toggle too many. This state is used in simulation only; the clocks
+of a capture at speed are not defined, and no timing mode covers it.
 
 Both modes are timed at SS (0.63 V, 100 C, maximum RC) for setup and hold
 and at FF (minimum RC) for hold. On-chip variation is 5% on cells and nets
@@ -166,13 +169,11 @@ Core        core    everything else in the partition and the top    core reset
 The write-pointer synchronizer has three stages. A lane reset clears the
 lane-side write pointer at once, so several Gray bits can change together
 and the core side can sample a false pointer value. The same reset reaches
-the core side through the reset synchronizer and its two plain flops. The
-false value takes a longer path (the lane-side clear, the Gray register
-and the bus) and cannot enter the first stage before the reset enters the
-first plain flop. Both then take two more edges. With three stages the
-clear is applied at the latest at the edge where a false value could first
-reach the output, and the empty flag never sees it. With two stages it
-could reach the empty flag a cycle before the clear.
+the core side through the reset synchronizer and its two plain flops.
+Both paths start at the same reset and each is bounded to 900 ps, so a
+false pointer leads the core-side lane reset by at most one core edge. It
+can make the FIFO look non-empty for a cycle, but the FIFO read is gated by
+the core-side lane reset in that cycle, so no word is read.
 
 2.5 Reset of one domain alone
 -----------------------------
@@ -343,8 +344,9 @@ framing fault stops the lane. It drops every later word, completes a
 fragment in progress in its FIFO with filler words and a CRC word flagged
 as a framing fault, and stays stopped until its lane reset. The stop is
 also a level that reaches the core side through its own synchronizer, so
-exactly one FRAMING event is raised for each stop, also when no fragment
-was in progress.
+one FRAMING event is raised for each stop, also when no fragment was in
+progress. The cases of a lane reset just after the fault and of a core
+reset are given in section 2.7 of the *Dongying-SRE interface definition*.
 
 5 Top data flow
 ===============
@@ -514,7 +516,7 @@ Stripe buffer bank             256 x 128 bits, 16.72 x 84.0 um
 Stripe buffer                  2 slots x 8 chunks x 128 beats of 128 bits
 Staging queue                  8 entries of 128 bits in each partition
 Source queue                   4 entries, 5 queues
-Status queue                   8 event entries
+Status queue                   8 event entries and 2 result entries
 =============================  ===========================================
 
 8 Derived sizes and margins
@@ -661,24 +663,25 @@ the same cycle
 The rebuilt chunk is ready once its last beat is written, and drains behind
 the chunks that became ready before it, at 64 cycles a chunk. While a
 rebuild runs the drain has three cycles in four. The latency of a rebuilt
-chunk from its slot's close (STRIPE_CLOSE accepted, or the last fragment's
-CRC word sent) to its last beat on the drain is therefore the wait for a
-running rebuild, the rebuild itself and the drain queue ahead of it, with
-``m_axis_tready`` high. The worst case is both slots closing in the same
-cycle with one erased chunk each and every good chunk still queued. Slot
-1's rebuild then ends about 1,040 cycles after the close. Ahead of its
-rebuilt chunk stand 14 good chunks and slot 0's rebuilt chunk, 960 drain
-cycles, of which 780 fit into the three cycles in four of the two rebuilds.
-The remaining 180 cycles and the 64 of the chunk itself give a latency of
-about 1,284 cycles, and at most 1,300 is required of the design. A chunk
-queued behind the drain can therefore leave it later than 1,000 cycles
-after its close, although its rebuild takes about 519. No rebuild rate can
-bound that latency at 1,000, since sixteen chunks take 1,024 drain cycles
-alone.
+chunk from its slot's close (STRIPE_CLOSE accepted, the last fragment's CRC
+word sent, or the edge C at which the fill timeout closes the slot, given
+in section 4.2 of the *Dongying-SRE interface definition*) to its last beat
+on the drain is therefore the wait for a running rebuild, the rebuild
+itself and the drain queue ahead of it, with ``m_axis_tready`` high. The
+worst case is both slots closing in the same cycle with one erased chunk
+each and every good chunk still queued. Slot 1's rebuild then ends about
+1,040 cycles after the close. Ahead of its rebuilt chunk stand 14 good
+chunks and slot 0's rebuilt chunk, 960 drain cycles, of which 780 fit into
+the three cycles in four of the two rebuilds. The remaining 180 cycles and
+the 64 of the chunk itself give a latency of about 1,284 cycles, and at
+most 1,300 is required of the design. A chunk queued behind the drain can
+therefore leave it later than 1,000 cycles after its close, although its
+rebuild takes about 519. No rebuild rate can bound that latency at 1,000,
+since sixteen chunks take 1,024 drain cycles alone.
 
 The testbench sees only the ports. It times ``rebuild_cycles`` for each
-rebuild that found the sequencer idle, from the slot's close to the last
-rebuilt beat on the drain. That interval holds the rebuild, so the figure
+rebuild that found the sequencer idle and at most eight chunks ahead of it
+in the drain, from the slot's close to the last rebuilt beat on the drain. That interval holds the rebuild, so the figure
 is an upper bound of the rebuild time (788 cycles in the erasure run). It
 prints the worst latency from the close of every rebuilt chunk, waits
 included, as ``rebuild_close_latency`` (1,207 cycles in the conflict run),
@@ -715,12 +718,13 @@ reported for every lane at SS and FF.
 
 Each Gray bus that crosses between a lane and the core is bounded to
 900 ps (``set_max_delay 0.9 ns``), and its bit spread to 150 ps. A Gray
-pointer changes one bit at each source edge. The read pointer changes at
-most once a core cycle, so a spread under 941 ps keeps at most one bit in
-flight and every sampled value is the old or the new pointer. The 150 ps
-spread leaves most of that period free. The 900 ps bound keeps the bus
-under one core period, which the synchronizer delays of section 8.4
-assume.
+pointer changes one bit at each source edge, and the read pointer changes
+at most once a core cycle. At most one bit is in flight because the bit
+spread is held to 150 ps, well under the core period, so every sampled
+value is the old or the new pointer. The 900 ps bound is longer than the
+833 ps core period. It sets the bus delay that the credit loop of section
+8.4 counts and limits the lead of a false pointer after a lane reset
+(section 2.4).
 
 8.9 Cell count and BANKS
 ------------------------
@@ -837,16 +841,23 @@ erasure            single data, parity-only and double erasures by failed decode
                    ahead of slot 0, where slot 1's must
 conflict           completion bursts of several lanes onto the same banks, and both
                    slots closing together with a rebuild each
-backpressure       drain and status back-pressure
+backpressure       drain and status back-pressure; eight ready chunks draining back
+                   to back in 512 cycles, full load with each slot reopened 100
+                   cycles after its result word, both slots closed by a fill
+                   timeout write with one erased chunk each; result words
+                   waiting beside eight events, then one event more
 header_errors      HDR_SLOT, HDR_TAG with the tag rule for every chunk, CMD_REJECT,
                    failed decode and bad CRC
 repeats            repeats of good and bad fragments, old generations, a repeat that
                    straddles a drain and the reopen of its slot, and a fragment
                    paused while its slot closes and reopens twice with the same
-                   generation bit, dropped with a LATE event
+                   generation bit, dropped with a LATE event; a late copy of a
+                   fragment with its header read at every offset around its
+                   slot's reopen, and the new stripe's headers around it
 framing            framing faults at words 0, 40 and 65 and inside a dropped fragment,
                    and a stripe that completes from fragments cut by a fault on every
-                   lane, with no close
+                   lane, with no close; a stop while the event entries are full,
+                   and a stop whose FRAMING word is still offered at a core reset
 config             SCRAMBLE_SEED, FILL_TIMEOUT and EVENT_MASK changes under traffic
 core_reset         a core reset alone in mid-traffic, idle and busy lanes, a reset
                    that begins and ends while the core clock is stopped, and a
@@ -998,8 +1009,8 @@ Release 1.1 lets the host mask event codes. A slot that closes early, by
 STRIPE_CLOSE or its fill timeout, turns every fragment still on its way
 into a LATE event at the partition and a DISCARD event at the top, and
 every later header of that slot into HDR_SLOT, up to 32 of each. Such a
-burst fills the eight-entry status queue and pushes out the HDR_TAG,
-FRAMING and CMD_REJECT events that firmware must act on. With the codes
+burst fills the eight event entries of the status queue and pushes out the
+HDR_TAG and CMD_REJECT events that firmware must act on. With the codes
 of the burst masked, those events keep their place in the queue. The
 register, its effect and the timing of a change are given in sections
 4.2 and 5.2 of the *Dongying-SRE interface definition*.
@@ -1499,7 +1510,7 @@ A read retry makes a channel engine send every fragment of the retried
 chunk again. The fragments that were already good arrive as completion
 records of a filling slot with the right generation, and each is
 discarded at the top with a DISCARD of reason 2. Retries on several lanes
-at once fill the eight-entry status queue with such events and push out
+at once fill the eight event entries of the status queue and push out
 the DISCARDs of reasons 0 and 1, which show stale data. EVENT_MASK bit 5
 masks every DISCARD, so it cannot keep those. Release 2.1 adds bit 8,
 which masks the DISCARDs of reason 2 and no other event (*Dongying-SRE

@@ -100,6 +100,12 @@ Level            Mode   Corner  Setup, 833 ps  Setup, 941 ps  Hold
 ``sre_top``      shift  FF      +4,490.0       +4,490.0       +20.7
 ===============  =====  ======  =============  =============  ======
 
+The figures of paths that start or end at an SRAM macro, here and in
+sections 1 and 4, are estimates. Both macros (``fakeregfile_64x64`` and
+``fakeram_256x128``) have a typical view only and are timed at SS and FF
+with a 10% derate, while the kit's own cells scale by about 1.5 from TT to
+SS and 0.7 from TT to FF, so such paths are optimistic at both corners.
+
 3 Power
 -------
 
