@@ -135,6 +135,7 @@ dict for {key value} $figures {
 close $file
 
 set worst_ps [expr {$worst_setup * 1e12}]
+set setup_target_ps [expr {-$setup_target_share * $::core_period}]
 puts [format "Target: worst setup slack %.1f ps against %.1f ps, %s" $worst_ps $setup_target_ps \
   [expr {$worst_ps >= $setup_target_ps ? "met" : "missed"}]]
 

@@ -56,7 +56,8 @@ set port_register_reach 20.0
 set credit_register_ports      {lane*_credit}
 set credit_register_band       8.0
 set credit_register_half_width 6.0
-set setup_target_ps    -47
+# Worst setup slack that the layout aims at, as a share of the core period
+set setup_target_share 0.05
 set max_slvt_pct       28
 
 # Continuous integration holds the partition to fully constrained endpoints

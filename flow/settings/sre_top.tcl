@@ -53,7 +53,8 @@ set m7_strap_set       [expr {2 * $m7_strap_width + $m7_strap_spacing}]
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.60
-set setup_target_ps    -47
+# Worst setup slack that the layout aims at, as a share of the core period
+set setup_target_share 0.05
 set max_slvt_pct       28
 
 # The top reports its unconstrained endpoints without stopping, since its
