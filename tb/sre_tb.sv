@@ -9,6 +9,8 @@ module sre_tb;
 
   localparam int OPEN_MARGIN  = 40;
   localparam int QUIET_MARGIN = 300;
+  localparam int MEET_FIRST   = 14;
+  localparam int MEET_STEPS   = 20;
   localparam int ERROR_LIMIT  = 20;
 
   // ==========================================================================
@@ -1081,6 +1083,19 @@ module sre_tb;
     // both slots enter rebuilding in one cycle
     rebuild_tie();
 
+    // Empty stripes closed in turn, each while the other slot drains, so
+    // that an uncorrectable chunk group waits in every chunk queue entry
+    wait_free(0);
+    wait_free(1);
+    open_slot(0, random_base());
+    issue(close_command(0));
+    for (int k = 1; k <= 17; k++) begin
+      open_slot(k % 2, random_base());
+      issue(close_command(k % 2));
+      wait_free(1 - k % 2);
+    end
+    wait_free(1);
+
     if (rebuilds_measured != 10) begin
       fail($sformatf("%0d rebuilt chunks drained, expected 10", rebuilds_measured));
     end
@@ -1457,6 +1472,48 @@ module sre_tb;
     end
     engine[14].queue.push_back(fragment_of(1, 0, 0));
     wait_lanes_idle();
+
+    event_meets_reject();
+  endtask
+
+  // A header event and a rejected command reach the status queue in one
+  // cycle, the cycle in which its first word is taken with three words
+  // queued and no result waiting. The lane crossing does not fix the cycle
+  // of the header's event, so the command steps across it. Lanes 4 to 11
+  // take the headers in turn, so that a step need not wait for a whole
+  // fragment.
+  task automatic event_meets_reject();
+    int     lane;
+    longint start;
+    longint accept;
+    wait_cycles(QUIET_MARGIN);
+    for (int offset = 0; offset < MEET_STEPS; offset++) begin
+      lane = 4 + offset % 8;
+      while (engine[lane].current != null || engine[lane].queue.size() != 0) begin
+        @(posedge host_clk);
+      end
+      status_mode = 2;
+      repeat (3) begin
+        issue(64'd0);
+      end
+      engine[lane].queue.push_back(fragment_of(1, 2, 1));
+      wait_word(lane, 0);
+      start  = cycle;
+      accept = start + MEET_FIRST + offset;
+      fork
+        issue_at(64'd0, accept);
+        // status port ready from the cycle in which the reject reaches it
+        begin
+          while (cycle < accept - 1) begin
+            @(posedge host_clk);
+          end
+          #0.1;
+          status_mode = 0;
+        end
+      join
+      wait_cycles(MEET_FIRST + MEET_STEPS);
+    end
+    wait_lanes_idle();
   endtask
 
   // ==========================================================================
@@ -1628,6 +1685,13 @@ module sre_tb;
     for (int n = 0; n < LANES; n++) begin
       engine[n].queue.delete();
       reset_lane(n, 12.0, 1'b0, 1'b0);
+    end
+
+    // every stop reported before the next core reset clears the queue
+    wait_cycles(QUIET_MARGIN);
+    if (model.events_left() != 0) begin
+      fail($sformatf("%0d expected events were not seen after the stops on every lane:%s",
+                     model.events_left(), model.describe_expected_events()));
     end
   endtask
 
