@@ -13,10 +13,13 @@ decode, CRC or tag checks as erasures, rebuilds a single erased chunk from
 the other seven by XOR and drains every chunk on a 256-bit AXI4-Stream
 port. The controller holds one instance. It is built in ASAP7 for a core
 clock of 1.2 GHz (833 ps) and signed off on the same layout at 1.0625 GHz
-(941 ps) as well. This document describes release 3.0 (section 15). Its
-function is that of release 2.1, which added EVENT_MASK bit 8 (section 14)
-to the event mask of release 1.1 (section 11), and both are part of the
-RTL.
+(941 ps) as well. This document describes release 3.1: the layout plan
+of release 3.0 (section 15), with the drain's pacing, the lane header
+check, the status queue's event room and the FRAMING report repaired as
+sections 4, 7 and 8 and the *Dongying-SRE interface definition* state
+them. Its function is otherwise that of release 2.1, which added
+EVENT_MASK bit 8 (section 14) to the event mask of release 1.1 (section
+11), and both are part of the RTL.
 
 Port formats, register fields, ordering rules and the outcome of colliding
 requests are given in the *Dongying-SRE interface definition*, which is
@@ -913,13 +916,15 @@ mid-fragment.
 Sign-off draws mutants from the RTL of each level and runs this testbench
 on each one. A mutant of the partition is placed in ``u_channel0``, so it
 is seen only through the top's ports. The mutants below survive the
-testbench, and none changes what the specification fixes at those ports.
-The numbers are those of sign-off's draw at the level given.
+testbench. Mutant 31 of the top changes the ports only after a slot has
+filled for 2^27 core cycles, and none of the others changes what the
+specification fixes at those ports. The numbers are those of sign-off's
+draw on the RTL of release 3.1 at the level given.
 
 =========  ======  ========================================  ==============================================
 Level      Number  Mutant                                    Reason
 =========  ======  ========================================  ==============================================
-Partition  23      ``send_valid`` stuck at 1 as the load     In a cycle without a write port credit the
+Partition  24      ``send_valid`` stuck at 1 as the load     In a cycle without a write port credit the
                    condition of the staging queue's          pointer moves on to the lane that it would
                    round-robin pointer (``last_lane``)       have sent, so another waiting lane may go
                                                              first once a credit returns. Every send still
@@ -930,37 +935,13 @@ Partition  23      ``send_valid`` stuck at 1 as the load     In a cycle without 
                                                              not fix to the cycle, so no check at the top's
                                                              ports can expect one order. The workload run
                                                              keeps 25,600 MB/s with no lane cycle lost.
-Partition  25      bit 9 of lane 3's event records stuck at  Bits 63 to 8 of an event record are reserved.
+Partition  26      bit 9 of lane 3's event records stuck at  Bits 63 to 8 of an event record are reserved.
                    1 (``item_data`` after the header event   The top reads bits 3 to 0 and 7 to 6 of a
                    select)                                   record and sends the record to the scoreboard,
                                                              never to a bank, so the bit reaches no top
                                                              port. It shows only at the partition's
                                                              ``wr_data``, which a testbench of the top
                                                              cannot see.
-Partition  30      ``room_count[0]`` stuck at 0 in lane 1's  The lane reserves a staging entry only while
-                   ``room``                                  both of its entries are free, so it keeps one
-                                                             record in flight instead of two. This slows
-                                                             its FIFO reads only while its records wait for
-                                                             a credit. Every functional run loses the same
-                                                             lane cycles as on the RTL (none in the
-                                                             workload run), and the specification bounds a
-                                                             lane's throughput only at full load. The
-                                                             test_mode run, where a lane sends at the
-                                                             core's rate, shows more credit waits on lane 1
-                                                             (682 against 531 lane cycles), and test mode
-                                                             has no throughput target.
-Partition  108     ``!s3_beat`` stuck at 1 in lane 2's       ``low`` is read only by a beat item, in a
-                   ``low_load``, so ``low`` also loads at    cycle with ``s3_beat``. Words reach stage 3 in
-                   the end of a beat cycle                   the order of the word counter, so between two
-                                                             beats the first word of the second pair passes
-                                                             stage 3 and loads ``low`` in both designs. The
-                                                             extra load comes after the beat has taken
-                                                             ``low`` and is overwritten before the next
-                                                             beat. Only a core reset drops words from
-                                                             stages 1 to 3, and it clears ``passed``, so no
-                                                             beat item is formed until a header has passed
-                                                             again. A lane reset restarts the counter at a
-                                                             header and keeps the stages in order.
 Top        96      the load condition of slot 0's close      ``received`` and ``bad`` change only at a
                    result inverted for ``erased``, so it     counting record, which needs the slot filling,
                    loads in every cycle but the close        at STRIPE_OPEN and at the core reset. From the
@@ -972,7 +953,7 @@ Top        96      the load condition of slot 0's close      ``received`` and ``
                                                              result word, which the status queue takes only
                                                              while ``pending`` is set, at the earliest from
                                                              that edge until the result is accepted.
-Top        108     the constant of ``active <= 1'b0`` at     The mutant differs only from a CRC word in
+Top        106     the constant of ``active <= 1'b0`` at     The mutant differs only from a CRC word in
                    the CRC word inverted in                  stage 3 to the next header in stage 2, which
                    ``u_channel0.u_lane3``, so ``active``     sets ``active`` in both designs. Words leave
                    stays set until the next header or reset  stage 2 in the order of the word counter, so
@@ -984,23 +965,19 @@ Top        108     the constant of ``active <= 1'b0`` at     The mutant differs 
                                                              changes while ``passed`` is still set, is
                                                              cleared by the next header before an item
                                                              reads it.
-Top        31      ``span[3][26]`` of slot 1's fill timer    The span is set only while bits 11 to 26 of
-                   stuck at 0                                the timer are all set, more than 2^26 cycles
-                                                             after the slot opens, which no run of the
-                                                             testbench reaches. The timer is proven equal
-                                                             to that of release 2.1 by the equivalence
-                                                             checker (section 15.3).
-Top        100     ``base_behind[0]`` of entry 5 stuck at 1  No run of the testbench reaches a cycle in
-                   in the status queue's record position     which this term decides the entry of a
-                                                             record. The push positions are proven equal
-                                                             to those of release 2.1 by the equivalence
-                                                             checker (section 15.3), so the term is
-                                                             covered by the proof and not by simulation.
+Top        31      ``span[3][26]`` of slot 1's fill timer    The span feeds only the carry into timer bit
+                   stuck at 0 (bit 122 of ``span``)          27, so the timer returns to zero after 2^27 - 1
+                                                             cycles of filling instead of counting on. The
+                                                             ports differ only for a FILL_TIMEOUT of 2^27
+                                                             or more, or one written after the slot has
+                                                             filled that long, which takes at least 126 ms
+                                                             of simulated time at the 1.0625 GHz clock and
+                                                             is beyond any run of the testbench. The timer
+                                                             is proven equal to that of release 2.1 by the
+                                                             equivalence checker (section 15.3).
 =========  ======  ========================================  ==============================================
 
-The top's numbers are those of the draw on the RTL of release 3.0, where
-the mutant numbered 106 in release 2.1 is numbered 108. The lockstep
-benches run as extra benches in that draw.
+The lockstep benches run as extra benches in the draw of the top.
 
 11 Release 1.1: event mask
 ==========================
@@ -1886,13 +1863,15 @@ and 7.98 and 8.00 mW for the four FIFO macros of a partition.
 15.7 Spare cells
 ----------------
 
-The spare groups are those of section 13.3, on the same grid, since the
-outlines have not changed. A spare flop with a core flip-flop of its
+The spare groups are those of section 13.3, on the same grid. The
+partition's outline, sized from its cell area, is one site wider and one
+row taller in release 3.1. A spare flop with a core flip-flop of its
 clock within 10 um is held off the tree while it is built and then takes
 that flip-flop's leaf. Hung on its nearest flip-flop's leaf however far,
 every spare flop of the top shared a leaf, but 80 clock pins broke the
 clock slew limit of 60 ps (126 ps at TT), so the others are left to the
 tree builder. At the top 29 spare flops still hang on 17 leaves that
-clock only spare flops (42 on 27 in release 2.1). In the partition every
+clock only spare flops in release 3.0, and 39 on 24 in release 3.1 (42 on
+27 in release 2.1). In the partition every
 spare flop shares its leaf. The inventory is given in the
 *Dongying-SRE integration notes*.
