@@ -14,20 +14,29 @@ sixteen channel engines. Its function is given in the *Dongying-SRE
 specification* and its ports and word formats in the *Dongying-SRE
 interface definition*.
 
-The main line carries release 3.0, a new base built from the RTL with the
-function of release 2.1. One layout of both levels serves two speed
-grades. It is built and repaired with a core clock of 1.2 GHz (833 ps)
-and signed off at 833 ps and at the 941 ps of the 1.0625 GHz grade, in
-the configurations ``sre_channel_1200`` and ``sre_top_1200`` and
-``sre_channel`` and ``sre_top`` (*Dongying-SRE specification*, section
-15). The ports, the pins, the outlines and the places of the partitions
-and banks are those of release 2.0, except that the partition's outline
-and pins and the top's lane pins have moved by less than 0.06 um (section
-1). The tables of sections 1, 2.3, 3.2, 3.3 and 4.1, and the figures that
-the text takes from them, were printed by
-``scripts/integration_tables.py`` from the routed layouts of the
-development build of the release 3.0 sources at commit ``03cec01``. The
-release run rebuilds those sources with the same thread count.
+The main line carries release 3.1. Release 3.0 was a new base built from
+the RTL with the function of release 2.1, and release 3.1 changes its RTL
+in four places: the drain's pacing, the lane header check, a status queue
+of ten entries and the FRAMING report that is owed until it is queued.
+One layout of both levels serves two speed grades. It is built and
+repaired with a core clock of 1.2 GHz (833 ps) and signed off at 833 ps
+and at the 941 ps of the 1.0625 GHz grade, in the configurations
+``sre_channel_1200`` and ``sre_top_1200`` and ``sre_channel`` and
+``sre_top`` (*Dongying-SRE specification*, section 15). The ports, the
+top's outline, the top's pins on the north and west edges and the places
+of the banks are those of release 2.0. The partition's outline, which the
+floorplan sizes from the synthesized cell area, grew in release 3.1 from
+120.960 x 61.560 um to 121.014 x 61.830 um, one site wider and one row
+taller. Against release 3.0 the partitions therefore stand 0.432 um
+further west, the top's lane pins have moved west by 0.432 um (lanes 0,
+4, 8 and 12) or 0.384 um (every other lane), and in the partition's own
+coordinates the pins of lanes 1 to 3 have moved 0.048 um east and the
+test pins 0.144 um north (section 1). The pins of release 3.0 lay within
+0.06 um of those of release 2.0. The tables of sections 1, 2.3, 3.2, 3.3
+and 4.1, and the figures that the text takes from them, were printed by
+``scripts/integration_tables.py`` from the routed layouts of the release
+3.1 sources at commit ``3a7d9f4``. The release run rebuilds those
+sources with the same thread count.
 
 Figures that the text marks as those of an earlier release were not
 measured again. Release 1.0 (``628be50``) is the first base, and its
@@ -36,9 +45,10 @@ added the event mask as a functional ECO on the top of release 1.0
 (section 7). Release 2.0 (``a4de394``) was the second base, with clock
 gates, scan chains stitched by clock leaf and spare cells, and release
 2.1 (``432c96e``) added EVENT_MASK bit 8 to it as a metal-only change
-(section 8). Both ECO stages, their patches and ``sre_top_eco`` have left
-the main line, and each older release is built from a checkout of its
-commit.
+(section 8). Release 3.0 (``03cec01``) was the third base, which added
+the 1.2 GHz grade. Both ECO stages, their patches and ``sre_top_eco``
+have left the main line, and each older release is built from a checkout
+of its commit.
 
 1 Outline and pins
 ==================
@@ -47,8 +57,8 @@ commit.
 -----------
 
 The two levels are listed below. Outlines and positions in this section
-were read from the routed layouts of the development build of release 3.0
-by ``scripts/integration_tables.py``, which also prints the supply pins of
+were read from the routed layouts of release 3.1 by
+``scripts/integration_tables.py``, which also prints the supply pins of
 section 4.1 and the tables of sections 2.3, 3.2 and 3.3.
 
 ===============  =================  ===========  ==============  ===========  =================================
@@ -57,7 +67,7 @@ Level            Die (um)           Core margin  Signal routing  Supply pins  Ma
 ===============  =================  ===========  ==============  ===========  =================================
 ``sre_top``      580.014 x 190.080  2.160        M2 to M7        M9           4 ``sre_channel``,
                                                                               8 ``fakeram_256x128``
-``sre_channel``  120.960 x 61.560   1.080        M2 to M6        M6           4 ``fakeregfile_64x64``
+``sre_channel``  121.014 x 61.830   1.080        M2 to M6        M6           4 ``fakeregfile_64x64``
 ===============  =================  ===========  ==============  ===========  =================================
 
 M1 carries only the cell rails at both levels. The top's abstract blocks
@@ -66,7 +76,7 @@ pass over the block.
 
 The macros of the top are placed as listed below, each at the lower left
 corner of its placed outline. The partitions stand in channel order from
-the west, in a row along the south edge with channels of 11.664 um,
+the west, in a row along the south edge with channels of 11.610 um,
 raised by eleven rows that hold the top's lane port buffers. The banks
 stand in four mirrored pairs about 12.8 um below the north core edge. The
 west bank of each pair is mirrored (``FN``), so that the pin edges of both
@@ -75,10 +85,10 @@ banks face the crossbar logic in the 20 um gap between them.
 ==================================  ===============  =======  ======  ===========
 Instance                            Master           x (um)   y (um)  Orientation
 ==================================  ===============  =======  ======  ===========
-u_channel0                          sre_channel      33.264   5.136   N
-u_channel1                          sre_channel      165.888  5.136   N
-u_channel2                          sre_channel      298.512  5.136   N
-u_channel3                          sre_channel      431.136  5.136   N
+u_channel0                          sre_channel      32.832   5.136   N
+u_channel1                          sre_channel      165.456  5.136   N
+u_channel2                          sre_channel      298.080  5.136   N
+u_channel3                          sre_channel      430.704  5.136   N
 g_bank[0].u_bank_slice.u_ram.u_ram  fakeram_256x128  47.402   91.152  FN
 g_bank[1].u_bank_slice.u_ram.u_ram  fakeram_256x128  84.122   91.152  N
 g_bank[2].u_bank_slice.u_ram.u_ram  fakeram_256x128  191.325  91.152  FN
@@ -107,22 +117,22 @@ from bit 0 upwards.
 ==========  =====  =====  =====  =========  =======  ==========  ================
 Pins        Count  Edge   Layer  From (um)  To (um)  Pitch (um)  Note
 ==========  =====  =====  =====  =========  =======  ==========  ================
-Lane 0      70     south  M5     42.588     55.836   0.192       clock at 49.308
-Lane 1      70     south  M5     72.252     85.500   0.192       clock at 78.972
-Lane 2      70     south  M5     101.964    115.212  0.192       clock at 108.684
-Lane 3      70     south  M5     131.676    144.924  0.192       clock at 138.396
-Lane 4      70     south  M5     175.212    188.460  0.192       clock at 181.932
-Lane 5      70     south  M5     204.876    218.124  0.192       clock at 211.596
-Lane 6      70     south  M5     234.588    247.836  0.192       clock at 241.308
-Lane 7      70     south  M5     264.300    277.548  0.192       clock at 271.020
-Lane 8      70     south  M5     307.836    321.084  0.192       clock at 314.556
-Lane 9      70     south  M5     337.500    350.748  0.192       clock at 344.220
-Lane 10     70     south  M5     367.212    380.460  0.192       clock at 373.932
-Lane 11     70     south  M5     396.924    410.172  0.192       clock at 403.644
-Lane 12     70     south  M5     440.460    453.708  0.192       clock at 447.180
-Lane 13     70     south  M5     470.124    483.372  0.192       clock at 476.844
-Lane 14     70     south  M5     499.836    513.084  0.192       clock at 506.556
-Lane 15     70     south  M5     529.548    542.796  0.192       clock at 536.268
+Lane 0      70     south  M5     42.156     55.404   0.192       clock at 48.876
+Lane 1      70     south  M5     71.868     85.116   0.192       clock at 78.588
+Lane 2      70     south  M5     101.580    114.828  0.192       clock at 108.300
+Lane 3      70     south  M5     131.292    144.540  0.192       clock at 138.012
+Lane 4      70     south  M5     174.780    188.028  0.192       clock at 181.500
+Lane 5      70     south  M5     204.492    217.740  0.192       clock at 211.212
+Lane 6      70     south  M5     234.204    247.452  0.192       clock at 240.924
+Lane 7      70     south  M5     263.916    277.164  0.192       clock at 270.636
+Lane 8      70     south  M5     307.404    320.652  0.192       clock at 314.124
+Lane 9      70     south  M5     337.116    350.364  0.192       clock at 343.836
+Lane 10     70     south  M5     366.828    380.076  0.192       clock at 373.548
+Lane 11     70     south  M5     396.540    409.788  0.192       clock at 403.260
+Lane 12     70     south  M5     440.028    453.276  0.192       clock at 446.748
+Lane 13     70     south  M5     469.740    482.988  0.192       clock at 476.460
+Lane 14     70     south  M5     499.452    512.700  0.192       clock at 506.172
+Lane 15     70     south  M5     529.164    542.412  0.192       clock at 535.884
 Command     66     north  M5     231.852    269.292  0.576
 Status      34     north  M5     269.868    288.876  0.576
 Core reset  1      north  M5     289.452    289.452  -
@@ -143,14 +153,14 @@ east of it.
 Pins                Count  Edge   Layer  From (um)  To (um)  Pitch (um)  Note
 ==================  =====  =====  =====  =========  =======  ==========  ================
 Lane 0              70     south  M5     9.324      22.572   0.192       clock at 16.044
-Lane 1              70     south  M5     38.988     52.236   0.192       clock at 45.708
-Lane 2              70     south  M5     68.700     81.948   0.192       clock at 75.420
-Lane 3              70     south  M5     98.412     111.660  0.192       clock at 105.132
+Lane 1              70     south  M5     39.036     52.284   0.192       clock at 45.756
+Lane 2              70     south  M5     68.748     81.996   0.192       clock at 75.468
+Lane 3              70     south  M5     98.460     111.708  0.192       clock at 105.180
 Core reset          1      north  M5     21.708     21.708   -
 Slot state, seed    100    north  M5     22.092     60.108   0.384
 Core clock          1      north  M5     60.492     60.492   -
 Write port, credit  144    north  M5     60.876     115.788  0.384
-Test                7      west   M4     29.436     31.740   0.384
+Test                7      west   M4     29.580     31.884   0.384
 ==================  =====  =====  =====  =========  =======  ==========  ================
 
 1.4 M6 bands over the partitions
@@ -158,17 +168,17 @@ Test                7      west   M4     29.436     31.740   0.384
 
 The partition's abstract blocks M6 except in three horizontal bands
 across its whole width, which are kept free of the partition's wiring and
-supply straps for the top's buses. They hold 336 of the partition's 962 M6
-tracks (34.9%). The bands and the top's own M6 wiring in them, summed over
+supply straps for the top's buses. They hold 338 of the partition's 966 M6
+tracks (35.0%). The bands and the top's own M6 wiring in them, summed over
 the four partitions, are listed below. The track use is that wire length
 over the length of all band tracks.
 
 ================  ================  ======  ================  =========
 Partition y (um)  Top y (um)        Tracks  Top M6 wire (um)  Track use
 ================  ================  ======  ================  =========
-6.840 to 13.680   11.976 to 18.816  107     4,520             8.7%
-27.360 to 34.765  32.496 to 39.901  115     1,675             3.0%
-47.393 to 54.720  52.529 to 59.856  114     3,862             7.0%
+6.870 to 13.740   12.006 to 18.876  107     3,006             5.8%
+27.480 to 34.765  32.616 to 39.901  113     1,418             2.6%
+47.393 to 54.960  52.529 to 60.096  118     1,961             3.4%
 ================  ================  ======  ================  =========
 
 The bands belong to the top's routing. The chip cannot use them, because
@@ -186,44 +196,52 @@ the 1.2 GHz grade and at 941 ps in the 1.0625 GHz grade, on the same
 layout, with 30 ps of setup and 8 ps of hold uncertainty in both. The lane
 and scan clocks are the same in both grades. The clocks are listed below
 with the insertion and skew that the project's own checks measured on the
-flat top at SS in the release run of release 1.0. Insertion is the latest arrival
-at a register, with the late derate, and skew is the spread of the
-arrivals. Macro clock pins are left out.
+flat top at SS, from the netlists and parasitics of the sign-off run of the
+release 3.1 layouts. Insertion is the latest arrival at a register, with
+the late derate, and skew is the spread of the arrivals. Macro clock pins
+are left out.
 
 =============  =================  ========  ==========================  ============================
 Clock          Entry pin          Period    Insertion at SS             Skew at SS
 =============  =================  ========  ==========================  ============================
-``core_clk``   north at 290.028   833 or    414.8 to 472.7 ps over all  9.4 ps within a partition,
-               um, mux at the     941 ps    registers (own check        57.9 ps across the hierarchy
+``core_clk``   north at 290.028   833 or    426.1 to 487.9 ps over all  15.4 ps within a partition,
+               um, mux at the     941 ps    registers (own check        61.8 ps across the hierarchy
                top's pin                    ``core_clock``)
-``laneN_clk``  south at the       5.0 ns    at most 247.3 ps, worst of  at most 3.8 ps within a lane
+``laneN_clk``  south at the       5.0 ns    at most 252.7 ps, worst of  at most 2.7 ps within a lane
                centre of lane               16 (own check
                N's pins, mux in             ``lane_window``)
                the partition
 ``scan_clk``   west at 90.636 um  10.0 ns   not measured flat           not measured flat
 =============  =================  ========  ==========================  ============================
 
-The earliest core arrival, 414.8 ps, is the latest less the skew across
-the hierarchy. Neither tree was measured flat at FF. The layout flow's
-clock report of the same routed top, which ends at the partitions' clock
-pins and takes the bank clock pins in, gives the ranges below.
+The earliest core arrival, 426.1 ps, is the latest less the skew across
+the hierarchy. The worst lane is lane 8 for insertion and lanes 1, 5, 9
+and 13 for skew. At FF the lane window check gives at most 145.2 ps of
+lane insertion and 2.4 ps of skew within a lane, and the core tree was not
+measured flat. In release 1.0 the same checks gave 414.8 to 472.7 ps of
+core insertion, 9.4 and 57.9 ps of core skew, and 247.3 and 3.8 ps for the
+lanes. The layout flow's clock report of the routed top of release 3.1,
+with the flow's extraction, ends at the partitions' clock pins and takes
+the bank clock pins in. It gives the ranges below.
 
 =============  ===================  ===================
 Clock          SS                   FF
 =============  ===================  ===================
-``core_clk``   338.7 to 466.3 ps    203.4 to 295.0 ps
-``scan_clk``   436.0 to 576.4 ps    271.0 to 371.5 ps
+``core_clk``   346.9 to 486.6 ps    210.9 to 312.9 ps
+``scan_clk``   417.5 to 559.0 ps    257.4 to 361.1 ps
 =============  ===================  ===================
 
 At chip level the registers that face the stream ports should be clocked
 with the block's port registers, because the stream budgets of section 2.2
 count from the mean core clock arrival at those registers. The top's
-sign-off run of release 1.0 gave that mean arrival (its figure
-``clock_arrival_core_clk``) as 390.8 ps at SS, 290.0 ps at TT and 234.4 ps
-at FF. The lane clocks need no balancing, since the lane window and the
-credit budget are set against the lane clock at the block's pin and each
-lane tree is inside the block. The scan ports take half the scan period
-each way, so the scan clock needs no balancing either.
+sign-off report on the layouts of release 3.1 (configuration ``sre_top``)
+gives that mean arrival (its figure ``clock_arrival_core_clk``) as
+405.9 ps at SS, 305.5 ps at TT and 248.7 ps at FF, against 390.8, 290.0
+and 234.4 ps in release 1.0. The lane clocks need no balancing, since the
+lane window and the credit budget are set against the lane clock at the
+block's pin and each lane tree is inside the block. The scan ports take
+half the scan period each way, so the scan clock needs no balancing
+either.
 
 2.2 Port budgets
 ----------------
@@ -312,17 +330,19 @@ The tree builder balances each gated branch against the free registers of
 its level (*Dongying-SRE specification*, section 13.1). The arrivals below
 are the latest clock arrival at each register at SS from the level's own
 clock pin, with the layout flow's extraction, as the flow's report of gated
-and free registers gives them for the layouts of release 3.0. The free
+and free registers gives them for the layouts of release 3.1. The free
 registers include the spare flops of section 3.3. In the partition the 28
 gates cover 2,116 registers, and all 3,669 core registers arrive within
-169.5 to 188.9 ps, a skew of 19.4 ps. At the top the 39 gates cover 5,648
-of its own 9,749 core registers, which arrive within 499.2 to 542.6 ps of
-the top's clock pin, a skew of 43.4 ps. The top gained seven gates in
-release 3.0, on the two entries of the drain's output buffer and on the
-head registers of the rebuild queue and of each source queue. These
-figures leave out the partitions' registers as seen from the top, which
-the flat core clock check (*Dongying-SRE own checks*, section 2.2) counts.
-That check was not run for these notes.
+170.1 to 184.3 ps, a skew of 14.2 ps (19.4 ps in release 3.0). At the top
+the 39 gates cover 5,684 of its own 9,805 core registers, which arrive
+within 497.2 to 526.7 ps of the top's clock pin, a skew of 29.5 ps
+(43.4 ps in release 3.0). The top gained seven gates in release 3.0, on
+the two entries of the drain's output buffer and on the head registers of
+the rebuild queue and of each source queue. In release 3.1 the status
+queue's gate covers 180 registers instead of 144, and the top has 20 more
+free registers. These figures leave out the partitions' registers as seen
+from the top, which the flat core clock check (*Dongying-SRE own checks*,
+section 2.2) counts. Its figures are those of section 2.1.
 
 The gates of the partition are listed below. Each of the four lanes has
 five gates.
@@ -330,35 +350,35 @@ five gates.
 =================================================  =================  =========  ==================
 Gate instance                                      Cell               Registers  Arrival at SS (ps)
 =================================================  =================  =========  ==================
-``u_lane0.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         181.4 to 182.0
-``u_lane0.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         174.1 to 175.5
-``u_lane0.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         175.3 to 176.8
-``u_lane0.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         173.5 to 175.6
-``u_lane0.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         177.2 to 178.0
-``u_lane1.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         175.0 to 176.1
-``u_lane1.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         174.4 to 176.4
-``u_lane1.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         175.2 to 176.9
-``u_lane1.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         174.4 to 188.9
-``u_lane1.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         177.6 to 178.6
-``u_lane2.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         176.0 to 177.3
-``u_lane2.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         172.2 to 173.6
-``u_lane2.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         171.5 to 174.5
-``u_lane2.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         173.3 to 175.9
-``u_lane2.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         173.3 to 174.3
-``u_lane3.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         170.7 to 171.7
-``u_lane3.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         171.9 to 173.8
-``u_lane3.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         172.5 to 174.3
-``u_lane3.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         174.5 to 177.6
-``u_lane3.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         175.1 to 182.7
-``u_stage_queue.g_lane[0].u_head_gate``            ICGx2_ASAP7_75t_R  142        182.1 to 187.0
-``u_stage_queue.g_lane[0].u_tail_gate``            ICGx2_ASAP7_75t_R  142        178.9 to 186.8
-``u_stage_queue.g_lane[1].u_head_gate``            ICGx2_ASAP7_75t_R  142        179.6 to 185.9
-``u_stage_queue.g_lane[1].u_tail_gate``            ICGx2_ASAP7_75t_R  142        181.9 to 188.0
-``u_stage_queue.g_lane[2].u_head_gate``            ICGx2_ASAP7_75t_R  142        174.6 to 176.8
-``u_stage_queue.g_lane[2].u_tail_gate``            ICGx2_ASAP7_75t_R  142        177.9 to 179.8
-``u_stage_queue.g_lane[3].u_head_gate``            ICGx2_ASAP7_75t_R  142        176.8 to 181.1
-``u_stage_queue.g_lane[3].u_tail_gate``            ICGx2_ASAP7_75t_R  142        177.3 to 181.8
-free registers                                     -                  1,553      169.5 to 184.8
+``u_lane0.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         177.9 to 180.0
+``u_lane0.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         173.2 to 175.2
+``u_lane0.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         174.5 to 178.4
+``u_lane0.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         174.5 to 177.3
+``u_lane0.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         171.7 to 172.6
+``u_lane1.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         171.9 to 172.7
+``u_lane1.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         177.2 to 179.5
+``u_lane1.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         174.4 to 177.0
+``u_lane1.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         180.5 to 184.3
+``u_lane1.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         171.2 to 172.6
+``u_lane2.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         173.0 to 173.7
+``u_lane2.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         172.3 to 174.7
+``u_lane2.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         173.1 to 176.2
+``u_lane2.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         176.9 to 183.5
+``u_lane2.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         170.6 to 171.9
+``u_lane3.u_fragment.u_crc32.u_state_gate``        ICGx2_ASAP7_75t_R  32         173.9 to 175.0
+``u_lane3.u_fragment.u_descrambler.u_state_gate``  ICGx2_ASAP7_75t_R  64         171.1 to 173.1
+``u_lane3.u_fragment.u_header_gate``               ICGx2_ASAP7_75t_R  64         171.7 to 176.1
+``u_lane3.u_fragment.u_low_gate``                  ICGx2_ASAP7_75t_R  64         172.3 to 174.1
+``u_lane3.u_read.u_pointer_gate``                  ICGx2_ASAP7_75t_R  21         177.3 to 180.1
+``u_stage_queue.g_lane[0].u_head_gate``            ICGx2_ASAP7_75t_R  142        175.1 to 180.5
+``u_stage_queue.g_lane[0].u_tail_gate``            ICGx2_ASAP7_75t_R  142        173.1 to 183.7
+``u_stage_queue.g_lane[1].u_head_gate``            ICGx2_ASAP7_75t_R  142        179.7 to 184.0
+``u_stage_queue.g_lane[1].u_tail_gate``            ICGx2_ASAP7_75t_R  142        177.0 to 179.5
+``u_stage_queue.g_lane[2].u_head_gate``            ICGx2_ASAP7_75t_R  142        179.0 to 182.7
+``u_stage_queue.g_lane[2].u_tail_gate``            ICGx2_ASAP7_75t_R  142        178.6 to 181.8
+``u_stage_queue.g_lane[3].u_head_gate``            ICGx2_ASAP7_75t_R  142        179.0 to 181.9
+``u_stage_queue.g_lane[3].u_tail_gate``            ICGx2_ASAP7_75t_R  142        179.2 to 182.1
+free registers                                     -                  1,553      170.1 to 179.6
 =================================================  =================  =========  ==================
 
 The gates of the top are listed below.
@@ -366,46 +386,46 @@ The gates of the top are listed below.
 ===========================================  =================  =========  ==================
 Gate instance                                Cell               Registers  Arrival at SS (ps)
 ===========================================  =================  =========  ==================
-``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         540.0 to 541.4
-``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         533.9 to 535.8
-``u_drain.g_buffer[0].u_buffer_gate``        ICGx2_ASAP7_75t_R  264        518.6 to 524.0
-``u_drain.g_buffer[1].u_buffer_gate``        ICGx2_ASAP7_75t_R  264        516.4 to 526.8
-``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        518.7 to 525.1
-``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        520.6 to 530.1
-``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        520.7 to 526.9
-``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        519.3 to 527.2
-``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        521.1 to 526.4
-``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        524.3 to 528.7
-``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        519.4 to 523.3
-``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        521.8 to 525.3
-``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        521.3 to 524.8
-``u_rebuild_queue.u_head_gate``              ICGx2_ASAP7_75t_R  136        519.4 to 523.9
-``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         534.5 to 536.2
-``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         530.2 to 531.1
-``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         534.8 to 536.8
-``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         531.8 to 532.8
-``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        532.9 to 537.6
-``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        537.5 to 540.6
-``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        539.2 to 542.6
-``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.5 to 537.4
-``u_source_queue0.u_head_gate``              ICGx2_ASAP7_75t_R  136        533.6 to 538.0
-``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.8 to 539.6
-``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        534.5 to 538.0
-``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        536.1 to 541.0
-``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        535.2 to 540.8
-``u_source_queue1.u_head_gate``              ICGx2_ASAP7_75t_R  136        534.0 to 537.4
-``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.4 to 527.7
-``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.0 to 525.7
-``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        521.2 to 525.4
-``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.7 to 525.9
-``u_source_queue2.u_head_gate``              ICGx2_ASAP7_75t_R  136        522.1 to 528.5
-``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.7 to 524.8
-``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        519.1 to 527.3
-``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        520.4 to 526.2
-``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        523.3 to 528.3
-``u_source_queue3.u_head_gate``              ICGx2_ASAP7_75t_R  136        520.1 to 529.1
-``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  144        530.9 to 534.0
-free registers                               -                  4,101      499.2 to 541.4
+``u_command.u_fill_timeout_gate``            ICGx2_ASAP7_75t_R  32         520.8 to 522.2
+``u_command.u_scramble_seed_gate``           ICGx2_ASAP7_75t_R  32         519.3 to 520.8
+``u_drain.g_buffer[0].u_buffer_gate``        ICGx2_ASAP7_75t_R  264        507.6 to 515.6
+``u_drain.g_buffer[1].u_buffer_gate``        ICGx2_ASAP7_75t_R  264        515.5 to 524.2
+``u_drain.g_store[0].u_store_gate``          ICGx2_ASAP7_75t_R  264        516.8 to 522.0
+``u_drain.g_store[1].u_store_gate``          ICGx2_ASAP7_75t_R  264        514.5 to 520.9
+``u_drain.g_store[2].u_store_gate``          ICGx2_ASAP7_75t_R  264        515.4 to 519.5
+``u_drain.g_store[3].u_store_gate``          ICGx2_ASAP7_75t_R  264        515.7 to 521.5
+``u_drain.g_store[4].u_store_gate``          ICGx2_ASAP7_75t_R  264        513.2 to 519.3
+``u_rebuild_queue.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        514.6 to 518.8
+``u_rebuild_queue.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        513.0 to 518.3
+``u_rebuild_queue.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        513.5 to 520.3
+``u_rebuild_queue.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        514.9 to 518.5
+``u_rebuild_queue.u_head_gate``              ICGx2_ASAP7_75t_R  136        514.1 to 519.8
+``u_scoreboard.g_slot[0].u_base_gate``       ICGx2_ASAP7_75t_R  32         519.4 to 521.0
+``u_scoreboard.g_slot[0].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         518.1 to 519.6
+``u_scoreboard.g_slot[1].u_base_gate``       ICGx2_ASAP7_75t_R  32         519.6 to 520.4
+``u_scoreboard.g_slot[1].u_fragment_gate``   ICGx2_ASAP7_75t_R  64         517.5 to 519.0
+``u_source_queue0.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        516.7 to 519.7
+``u_source_queue0.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        515.5 to 517.4
+``u_source_queue0.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        516.9 to 520.0
+``u_source_queue0.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        516.0 to 518.6
+``u_source_queue0.u_head_gate``              ICGx2_ASAP7_75t_R  136        519.4 to 522.3
+``u_source_queue1.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        516.8 to 520.0
+``u_source_queue1.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        516.6 to 522.0
+``u_source_queue1.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        515.6 to 519.2
+``u_source_queue1.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        515.8 to 519.7
+``u_source_queue1.u_head_gate``              ICGx2_ASAP7_75t_R  136        514.5 to 519.3
+``u_source_queue2.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        513.2 to 518.3
+``u_source_queue2.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        516.5 to 522.8
+``u_source_queue2.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        514.2 to 521.5
+``u_source_queue2.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        516.1 to 523.1
+``u_source_queue2.u_head_gate``              ICGx2_ASAP7_75t_R  136        514.4 to 519.6
+``u_source_queue3.g_entry[0].u_entry_gate``  ICGx2_ASAP7_75t_R  136        513.7 to 519.7
+``u_source_queue3.g_entry[1].u_entry_gate``  ICGx2_ASAP7_75t_R  136        513.7 to 517.6
+``u_source_queue3.g_entry[2].u_entry_gate``  ICGx2_ASAP7_75t_R  136        515.2 to 519.6
+``u_source_queue3.g_entry[3].u_entry_gate``  ICGx2_ASAP7_75t_R  136        515.4 to 523.0
+``u_source_queue3.u_head_gate``              ICGx2_ASAP7_75t_R  136        513.5 to 517.6
+``u_status_queue.u_entry_gate``              ICGx2_ASAP7_75t_R  180        516.7 to 519.0
+free registers                               -                  4,121      497.2 to 526.7
 ===========================================  =================  =========  ==================
 
 3 Reset, test and spare cells
@@ -451,7 +471,7 @@ placement. The chain count, the lockup latches, the scan ports and the
 order of synchronizer stages are those of release 1.0.
 
 The ten chains of the top are listed below, counted from the stitch lists
-of the layouts of release 3.0. Chain 0 of the partition in ``u_channelp``
+of the layouts of release 3.1. Chain 0 of the partition in ``u_channelp``
 is chain 2p of the top and shifts on the partition's core tree, and its
 chain 1 is chain 2p+1 and runs through the lane trees of lanes 0 to 3 in
 order, 82 flops each. Chains 8 and 9 hold the west and east parts of the
@@ -463,34 +483,36 @@ Stitch list chain  Top chains  Flops  Spare flops  Lockup latches  Lanes in orde
 =================  ==========  =====  ===========  ==============  ==============  ========
 partition 0        0, 2, 4, 6  3,659  8            0               -               yes
 partition 1        1, 3, 5, 7  328    0            3               0 1 2 3         no
-top 8              8           4,870  38           0               -               no
-top 9              9           4,870  34           0               -               no
+top 8              8           4,900  38           0               -               no
+top 9              9           4,896  34           0               -               no
 =================  ==========  =====  ===========  ==============  ==============  ========
 
 Chains 8 and 9 divide the top's flops between whole leaves, at the cut
-that makes their lengths nearest equal. The block holds 25,688 scan
+that makes their lengths nearest equal. The block holds 25,744 scan
 flops, 104 of them spare. The scan shift check (*Dongying-SRE own checks*,
 section 2.8) shifts a pattern through all ten chains, each as long as the
 chain traced in the netlists, and finds every spare flop on a chain. It
 was not run for these notes.
 
 The chain lengths of the releases are listed below, each from the routed
-layouts of its release run, and those of release 3.0 from the layouts of
-the tables.
+layouts of its release run, those of release 3.0 from the layouts of its
+development build and those of release 3.1 from the layouts of the tables.
 
-===========  ===========  ===========  ===========  ===========
-Chains       Release 1.0  Release 1.1  Release 2.0  Release 3.0
-===========  ===========  ===========  ===========  ===========
-0, 2, 4, 6   3,651        3,651        3,659        3,659
-1, 3, 5, 7   328          328          328          328
-8            4,294        4,299        4,332        4,870
-9            4,295        4,295        4,334        4,870
-All          24,505       24,510       24,614       25,688
-===========  ===========  ===========  ===========  ===========
+===========  ===========  ===========  ===========  ===========  ===========
+Chains       Release 1.0  Release 1.1  Release 2.0  Release 3.0  Release 3.1
+===========  ===========  ===========  ===========  ===========  ===========
+0, 2, 4, 6   3,651        3,651        3,659        3,659        3,659
+1, 3, 5, 7   328          328          328          328          328
+8            4,294        4,299        4,332        4,870        4,900
+9            4,295        4,295        4,334        4,870        4,896
+All          24,505       24,510       24,614       25,688       25,744
+===========  ===========  ===========  ===========  ===========  ===========
 
 The top's chains grew with the registers that release 3.0 adds for the
-1.2 GHz grade (*Dongying-SRE specification*, section 15.3). Neither chain
-8 nor chain 9 inverts the pattern, and the partition's core chains do.
+1.2 GHz grade (*Dongying-SRE specification*, section 15.3), and by 56
+flops in release 3.1, as many as the top's core registers grew (section
+2.3). Neither chain 8 nor chain 9 inverts the pattern, and the
+partition's core chains do.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each SDFH flop passes
 its scan input to ``QN``, so a chain with an odd number of flops inverts
@@ -502,8 +524,9 @@ asynchronously and are not scan flops, and neither are the release flops of
 the reset synchronizers.
 
 The chains are shifted with the ports set as listed below. A full load
-takes as many scan clock cycles as the longest chain has flops: 4,870 in
-release 3.0 (48.7 us at 100 MHz), 4,334 in release 2.0.
+takes as many scan clock cycles as the longest chain has flops: 4,900 in
+release 3.1 (49.0 us at 100 MHz), 4,870 in release 3.0 and 4,334 in
+release 2.0.
 
 =================================  ===============================================
 Port                               While shifting
@@ -569,40 +592,54 @@ less the early arrival at ``core_clk``. In both cases the reconvergence
 credit of the clock path that the two pins share is counted in favour of
 the check.
 
-The offsets of the four instances are listed below, with the worst flat
-shift hold slack over the 32 first stages of each direction in the
-instance. Every instance lies inside the window. The tightest is
-``u_channel1`` at SS, whose lane-to-core offset of -48.5 ps is 1.5 ps
-inside it. The worst flat hold slack is +46.0 ps, on the lane-to-core
-paths of ``u_channel1`` at FF.
+The offsets of the four instances in release 3.1 are listed below, with
+the worst flat shift hold slack of each direction in the instance. It is
+taken over the 32 first stages of the lane-to-core synchronizers and 28
+of the 32 core-to-lane ones, because the first stages of the four ready
+flags have no timed path in shift mode. Every instance lies inside the
+window at both corners. The tightest is ``u_channel3`` at SS, whose
+core-to-lane offset of +42.8 ps is 7.2 ps inside it. The worst flat hold
+slack is +44.2 ps, on the core-to-lane paths of ``u_channel3`` at FF.
 
 ==============  ======  ============  ============  ============  ============
 Instance        Corner  d, lane to    d, core to    Flat hold,    Flat hold,
                         core (ps)     lane (ps)     lane to       core to
                                                     core (ps)     lane (ps)
 ==============  ======  ============  ============  ============  ============
-``u_channel0``  FF      -17.8         +18.4         +59.6         +55.4
-``u_channel1``  FF      -31.3         +4.0          +46.0         +69.8
-``u_channel2``  FF      -16.8         +18.7         +60.0         +55.5
-``u_channel3``  FF      -9.6          +25.4         +67.5         +48.6
-``u_channel0``  SS      -27.2         +32.7         +148.6        +149.8
-``u_channel1``  SS      -48.5         +9.7          +126.7        +173.6
-``u_channel2``  SS      -31.3         +26.9         +143.3        +157.0
-``u_channel3``  SS      -19.0         +38.0         +156.7        +145.0
+``u_channel0``  FF      -28.8         +7.9          +47.0         +63.8
+``u_channel1``  FF      -27.3         +9.9          +49.2         +60.9
+``u_channel2``  FF      -18.9         +17.9         +57.2         +53.1
+``u_channel3``  FF      -14.8         +25.3         +62.9         +44.2
+``u_channel0``  SS      -38.6         +21.0         +139.8        +144.7
+``u_channel1``  SS      -34.0         +26.5         +145.2        +138.3
+``u_channel2``  SS      -23.3         +35.5         +155.1        +130.0
+``u_channel3``  SS      -22.5         +42.8         +160.0        +117.7
 ==============  ======  ============  ============  ============  ============
 
-The figures come from the layouts of the tables, with the layout tool's
-extraction, not from a sign-off run. The top was timed flat
-in the layout tool, with the partition's netlist and parasitics in each
-instance and the top's shift constraints, as the flat timing check reads
-them (*Dongying-SRE own checks*, section 2.4), at SS and FF with the 5%
-OCV derate and the 1.2 GHz grade set. Shift mode does not depend on the
-core period, so the figures hold for both grades. The arrivals were taken
-at the input of the first buffer behind each pin. The shared clock path
-ends at ``clkbuf_2_0__f_scan_clk`` in the top's scan clock tree and gave
-a reconvergence credit of 17.8 ps at SS and 10.6 ps at FF. The flat hold
-slacks carry the scan clock's 8 ps of hold uncertainty of the top's
-constraints, not the 58 ps of the partition's.
+The top was timed flat in the layout tool, with the partition's netlist
+and parasitics in each instance and the top's shift constraints, as the
+flat timing check reads them (*Dongying-SRE own checks*, section 2.4), at
+SS and FF with the 5% OCV derate and the 1.2 GHz grade set. The netlists
+and parasitics were those of the sign-off run of the release 3.1 layouts
+(``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` of
+``sre_channel`` and ``sre_top``), not the layout flow's extraction. Shift
+mode does not depend on the core period, so the figures hold for both
+grades. The arrivals were taken at the input of the first buffer behind
+each pin (``clkbuf_0_scan_clk`` and ``clkbuf_0_core_clk`` of the
+instance), and the slacks over the data inputs of the first stages. The
+shared clock path ends at ``clkbuf_2_0__f_scan_clk`` in the top's scan
+clock tree and gave a reconvergence credit of 17.5 ps at SS and 10.4 ps at
+FF. The flat hold slacks carry the scan clock's 8 ps of hold uncertainty
+of the top's constraints, not the 58 ps of the partition's. The same
+timing with the layout flow's netlists and extraction (``final.v`` and
+``final.spef`` of both levels) moved every offset by at most 3.9 ps and
+kept every instance inside the window, the tightest offset being +39.8 ps
+and the worst flat hold slack +46.5 ps (lane to core, ``u_channel0`` at
+FF).
+
+In release 3.0, with the layout flow's extraction, the tightest offset was
+-48.5 ps (lane to core, ``u_channel1`` at SS), the worst flat hold slack
++46.0 ps and the reconvergence credit 17.8 ps at SS and 10.6 ps at FF.
 
 3.3 Spare cells
 ---------------
@@ -611,7 +648,7 @@ As from release 2.0, each level carries groups of spare cells for
 metal-only changes (*Dongying-SRE specification*, sections 13.3 and
 15.7). The groups stand on a grid of 35 um pitch over the standard-cell
 area of their level, so that every logic cell has a group within 25 um.
-No spare cell of release 3.0 has been used, so every group is whole. The
+No spare cell of release 3.1 has been used, so every group is whole. The
 inventory is listed below.
 
 ====================================  ======  =====  ===========
@@ -622,7 +659,6 @@ Level                                 Groups  Cells  Spare flops
 Block, with four partition instances  104     1,248  104
 ====================================  ======  =====  ===========
 
-The cells
 The cells of one group are listed below, where ``<g>`` is the index of the
 group within its level.
 
@@ -669,30 +705,31 @@ hanging every spare flop on the leaf of its nearest flip-flop, however
 far, broke the clock slew limit of 60 ps on 80 clock pins of the top.
 
 In the partition all eight spare flops lie within reach, and each shares
-its leaf with 14 to 28 other clock sinks, so no leaf of the partition
+its leaf with 23 to 30 other clock sinks, so no leaf of the partition
 clocks only spare flops. At the top 21 of the 72 spare flops lie within
-reach. The tree builder hung 22 of the other 51 on leaves with other clock
-sinks, and the remaining 29 on 17 leaf buffers that clock only spare
-flops. Of these 17 leaves, nine carry one spare flop, five carry two, two
-carry three and one carries four. They serve groups 0 to 4, 19 to 23, 25,
-35 to 41, 50 to 57 and 69 to 71, whose spare flops have no core flip-flop
-within 10 um. All of these groups but group 25 stand at the west and east
-ends of the top. The 43 spare flops that share a leaf hang on 37 leaves
-with 1 to 25 other clock sinks each. In release 2.0, 42 spare flops of the
-top hung on 27 leaf buffers of their own.
+reach. The tree builder hung 12 of the other 51 on leaves with other clock
+sinks, and the remaining 39 on 24 leaf buffers that clock only spare
+flops. Of these 24 leaves, twelve carry one spare flop, nine carry two and
+three carry three. They serve groups 0 to 5, 18 to 26, 35 to 43, 50 to 60
+and 68 to 71, whose spare flops have no core flip-flop within 10 um. All
+of these groups stand west of x = 190 um or east of x = 420 um. The 33
+spare flops that share a leaf hang on 32 leaves with 1 to 28 other clock
+sinks each. In release 3.0, 29 spare flops of the top hung on 17 leaf
+buffers of their own, and in release 2.0, 42 on 27.
 
 The groups of each level are listed below. The place is the origin of the
 group's lower-left cell, the west end of its lowest row, in the level's
-own coordinates. The origins of a group's cells span at most 2.4 um in x
-and 1.1 um in y in the partition, and 3.5 um and 1.9 um at the top, except
-in top group 34. Its spare flop stands 12.4 um west and 11.3 um south of
-the other cells, so the flop is the cell whose place is listed. The place
-of the spare flop on its chain is counted in flops from the scan input,
-and the last column counts the other clock sinks on the flop's leaf, where
-0 marks a leaf that clocks only spare flops. A partition group lies in the
+own coordinates. The origins of a group's cells span at most 2.8 um in x
+and 1.1 um in y in the partition, and 3.4 um and 3.0 um at the top, except
+in top groups 27, 32, 33 and 51. In groups 27, 32 and 33 the spare flop
+stands 5.7 to 9.7 um south of the other cells, so the flop is the cell
+whose place is listed, and in group 51 it stands 13.2 um north of them.
+The place of the spare flop on its chain is counted in flops from the scan
+input, and the last column counts the other clock sinks on the flop's
+leaf, where 0 marks a leaf that clocks only spare flops. A partition group lies in the
 top at the place of its partition instance plus its own coordinates, since
 the partitions are placed in orientation N. The partitions stand at
-y = 5.136 um and at x = 33.264, 165.888, 298.512 and 431.136 um
+y = 5.136 um and at x = 32.832, 165.456, 298.080 and 430.704 um
 (``u_channel0`` to ``u_channel3``), and chain 0 of the partition in
 ``u_channelp`` is chain 2p of the top.
 
@@ -701,14 +738,14 @@ The eight groups of the partition are listed below.
 =====  =======  ======  =====  ==================  =====  =============  =======================
 Group  x (um)   y (um)  Cells  Spare flop          Chain  Flop in chain  Other sinks on its leaf
 =====  =======  ======  =====  ==================  =====  =============  =======================
-0      14.634   15.390  12     ``spare_0_SDFHx1``  0      75             19
-1      44.280   15.390  12     ``spare_1_SDFHx1``  0      80             28
-2      74.196   15.390  12     ``spare_2_SDFHx1``  0      285            14
-3      104.004  15.660  12     ``spare_3_SDFHx1``  0      478            27
-4      14.580   45.090  12     ``spare_4_SDFHx1``  0      2174           28
-5      44.658   45.090  12     ``spare_5_SDFHx1``  0      2694           25
-6      75.222   44.820  12     ``spare_6_SDFHx1``  0      2923           16
-7      104.490  44.820  12     ``spare_7_SDFHx1``  0      1395           26
+0      14.634   15.390  12     ``spare_0_SDFHx1``  0      64             26
+1      44.658   15.660  12     ``spare_1_SDFHx1``  0      105            28
+2      74.250   15.390  12     ``spare_2_SDFHx1``  0      327            23
+3      103.734  15.390  12     ``spare_3_SDFHx1``  0      355            27
+4      14.634   45.360  12     ``spare_4_SDFHx1``  0      3073           27
+5      46.008   45.090  12     ``spare_5_SDFHx1``  0      2661           26
+6      73.818   45.360  12     ``spare_6_SDFHx1``  0      3576           30
+7      103.734  45.360  12     ``spare_7_SDFHx1``  0      1577           28
 =====  =======  ======  =====  ==================  =====  =============  =======================
 
 The 72 groups of the top are listed below.
@@ -717,77 +754,77 @@ The 72 groups of the top are listed below.
 Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other sinks on its leaf
 =====  =======  =======  =====  ===================  =====  =============  =======================
 0      17.658   17.280   12     ``spare_0_SDFHx1``   8      2              0
-1      559.548  17.280   12     ``spare_1_SDFHx1``   9      1              0
+1      559.548  17.280   12     ``spare_1_SDFHx1``   9      3              0
 2      17.712   48.330   12     ``spare_2_SDFHx1``   8      1              0
 3      559.548  48.330   12     ``spare_3_SDFHx1``   9      2              0
-4      17.658   79.380   12     ``spare_4_SDFHx1``   8      2313           0
-5      51.570   79.380   12     ``spare_5_SDFHx1``   8      395            1
-6      85.482   79.380   12     ``spare_6_SDFHx1``   8      393            10
-7      119.286  79.380   12     ``spare_7_SDFHx1``   8      396            2
-8      153.144  79.380   12     ``spare_8_SDFHx1``   8      300            11
-9      187.056  79.380   12     ``spare_9_SDFHx1``   8      296            20
-10     220.914  79.380   12     ``spare_10_SDFHx1``  8      454            20
-11     255.366  79.110   12     ``spare_11_SDFHx1``  8      1027           19
-12     288.630  79.380   12     ``spare_12_SDFHx1``  8      1217           11
-13     322.650  78.570   12     ``spare_13_SDFHx1``  9      369            17
-14     356.346  78.840   12     ``spare_14_SDFHx1``  9      609            15
-15     390.204  79.380   12     ``spare_15_SDFHx1``  9      1054           25
-16     426.006  79.110   12     ``spare_16_SDFHx1``  9      1121           12
-17     457.974  79.380   12     ``spare_17_SDFHx1``  9      1140           6
-18     491.778  79.380   12     ``spare_18_SDFHx1``  9      1141           6
-19     525.474  79.380   12     ``spare_19_SDFHx1``  9      4              0
-20     559.548  79.380   12     ``spare_20_SDFHx1``  9      3              0
-21     17.658   110.160  12     ``spare_21_SDFHx1``  8      2314           0
-22     41.850   110.160  12     ``spare_22_SDFHx1``  8      2312           0
-23     78.624   110.160  12     ``spare_23_SDFHx1``  8      2315           0
-24     119.286  110.160  12     ``spare_24_SDFHx1``  8      399            2
-25     153.144  110.160  12     ``spare_25_SDFHx1``  8      2311           0
-26     186.084  110.160  12     ``spare_26_SDFHx1``  8      400            13
-27     220.914  110.160  12     ``spare_27_SDFHx1``  8      2339           25
-28     255.204  110.160  12     ``spare_28_SDFHx1``  8      2043           17
-29     289.332  109.620  12     ``spare_29_SDFHx1``  8      1614           19
-30     323.460  109.890  12     ``spare_30_SDFHx1``  9      1666           15
-31     357.102  109.620  12     ``spare_31_SDFHx1``  9      1499           19
-32     390.798  108.540  12     ``spare_32_SDFHx1``  9      2478           11
-33     424.116  110.160  12     ``spare_33_SDFHx1``  9      1164           9
-34     445.608  98.820   12     ``spare_34_SDFHx1``  9      1163           21
-35     498.636  110.160  12     ``spare_35_SDFHx1``  9      2498           0
-36     535.410  110.160  12     ``spare_36_SDFHx1``  9      2499           0
-37     559.440  110.160  12     ``spare_37_SDFHx1``  9      2500           0
-38     17.712   141.210  12     ``spare_38_SDFHx1``  8      4204           0
-39     41.904   141.210  12     ``spare_39_SDFHx1``  8      4203           0
-40     78.678   141.210  12     ``spare_40_SDFHx1``  8      2316           0
-41     119.340  141.210  12     ``spare_41_SDFHx1``  8      4202           0
-42     153.198  141.210  12     ``spare_42_SDFHx1``  8      4212           2
-43     186.084  141.210  12     ``spare_43_SDFHx1``  8      4213           1
-44     220.914  141.210  12     ``spare_44_SDFHx1``  8      4166           13
-45     254.610  140.940  12     ``spare_45_SDFHx1``  8      4041           13
-46     289.818  140.940  12     ``spare_46_SDFHx1``  8      3622           19
-47     323.244  140.670  12     ``spare_47_SDFHx1``  9      3084           14
-48     357.750  140.940  12     ``spare_48_SDFHx1``  9      2609           10
-49     391.716  140.400  12     ``spare_49_SDFHx1``  9      3954           15
-50     424.116  141.210  12     ``spare_50_SDFHx1``  9      2504           0
-51     457.974  141.210  12     ``spare_51_SDFHx1``  9      2503           0
-52     498.636  141.210  12     ``spare_52_SDFHx1``  9      4012           0
-53     535.410  141.210  12     ``spare_53_SDFHx1``  9      2502           0
-54     559.548  141.210  12     ``spare_54_SDFHx1``  9      2501           0
-55     17.658   172.260  12     ``spare_55_SDFHx1``  8      4205           0
-56     51.462   177.390  12     ``spare_56_SDFHx1``  8      4206           0
-57     85.482   177.390  12     ``spare_57_SDFHx1``  8      4207           0
-58     119.286  172.260  12     ``spare_58_SDFHx1``  8      4208           2
-59     153.144  172.260  12     ``spare_59_SDFHx1``  8      4211           2
-60     186.084  172.260  12     ``spare_60_SDFHx1``  8      4214           1
-61     220.536  172.260  12     ``spare_61_SDFHx1``  8      4218           8
-62     254.610  172.260  12     ``spare_62_SDFHx1``  8      4511           20
-63     288.630  172.260  12     ``spare_63_SDFHx1``  8      4708           16
-64     322.596  171.720  12     ``spare_64_SDFHx1``  9      4502           18
-65     356.562  171.990  12     ``spare_65_SDFHx1``  9      4205           21
-66     391.176  172.260  12     ``spare_66_SDFHx1``  9      4038           6
-67     425.682  171.990  12     ``spare_67_SDFHx1``  9      4028           12
-68     457.974  172.260  12     ``spare_68_SDFHx1``  9      4016           12
-69     491.832  177.390  12     ``spare_69_SDFHx1``  9      4015           0
-70     525.474  177.390  12     ``spare_70_SDFHx1``  9      4013           0
-71     559.440  172.260  12     ``spare_71_SDFHx1``  9      4014           0
+4      17.658   79.380   12     ``spare_4_SDFHx1``   8      292            0
+5      51.570   79.380   12     ``spare_5_SDFHx1``   8      2200           0
+6      85.482   79.380   12     ``spare_6_SDFHx1``   8      285            6
+7      119.286  79.380   12     ``spare_7_SDFHx1``   8      284            12
+8      153.144  79.380   12     ``spare_8_SDFHx1``   8      216            20
+9      187.056  79.380   12     ``spare_9_SDFHx1``   8      183            23
+10     220.914  79.380   12     ``spare_10_SDFHx1``  8      333            28
+11     254.718  79.380   12     ``spare_11_SDFHx1``  8      719            18
+12     288.576  79.380   12     ``spare_12_SDFHx1``  8      965            21
+13     323.352  78.840   12     ``spare_13_SDFHx1``  9      642            20
+14     356.292  79.380   12     ``spare_14_SDFHx1``  9      359            15
+15     390.204  79.380   12     ``spare_15_SDFHx1``  9      65             26
+16     426.006  79.110   12     ``spare_16_SDFHx1``  9      1335           27
+17     457.974  79.380   12     ``spare_17_SDFHx1``  9      1384           17
+18     491.778  79.380   12     ``spare_18_SDFHx1``  9      4              0
+19     525.474  79.380   12     ``spare_19_SDFHx1``  9      1385           0
+20     559.548  79.380   12     ``spare_20_SDFHx1``  9      1              0
+21     17.658   110.160  12     ``spare_21_SDFHx1``  8      2202           0
+22     41.850   110.160  12     ``spare_22_SDFHx1``  8      2201           0
+23     78.624   110.160  12     ``spare_23_SDFHx1``  8      2199           0
+24     119.286  110.160  12     ``spare_24_SDFHx1``  8      2198           0
+25     153.144  110.160  12     ``spare_25_SDFHx1``  8      2197           0
+26     186.030  110.160  12     ``spare_26_SDFHx1``  8      2196           0
+27     224.262  104.220  12     ``spare_27_SDFHx1``  8      2194           1
+28     256.230  109.890  12     ``spare_28_SDFHx1``  8      1822           16
+29     289.386  109.620  12     ``spare_29_SDFHx1``  8      1413           21
+30     324.162  109.890  12     ``spare_30_SDFHx1``  9      1736           21
+31     358.074  109.620  12     ``spare_31_SDFHx1``  9      1590           19
+32     391.932  100.170  12     ``spare_32_SDFHx1``  9      1240           22
+33     425.250  104.490  12     ``spare_33_SDFHx1``  9      1366           9
+34     457.974  110.160  12     ``spare_34_SDFHx1``  9      1387           3
+35     498.636  110.160  12     ``spare_35_SDFHx1``  9      2854           0
+36     535.410  110.160  12     ``spare_36_SDFHx1``  9      1386           0
+37     559.440  110.160  12     ``spare_37_SDFHx1``  9      2855           0
+38     17.712   141.210  12     ``spare_38_SDFHx1``  8      4094           0
+39     41.904   141.210  12     ``spare_39_SDFHx1``  8      4093           0
+40     78.678   141.210  12     ``spare_40_SDFHx1``  8      4092           0
+41     119.340  141.210  12     ``spare_41_SDFHx1``  8      4091           0
+42     153.198  141.210  12     ``spare_42_SDFHx1``  8      4090           0
+43     186.084  141.210  12     ``spare_43_SDFHx1``  8      4088           0
+44     220.914  141.210  12     ``spare_44_SDFHx1``  8      4060           21
+45     256.446  140.400  12     ``spare_45_SDFHx1``  8      3903           19
+46     289.548  140.940  12     ``spare_46_SDFHx1``  8      3402           27
+47     324.432  140.940  12     ``spare_47_SDFHx1``  9      3320           17
+48     356.400  141.210  12     ``spare_48_SDFHx1``  9      2612           10
+49     393.336  140.670  12     ``spare_49_SDFHx1``  9      2810           21
+50     422.604  140.670  12     ``spare_50_SDFHx1``  9      2858           0
+51     457.974  141.210  12     ``spare_51_SDFHx1``  9      4179           0
+52     498.636  141.210  12     ``spare_52_SDFHx1``  9      2853           0
+53     535.410  141.210  12     ``spare_53_SDFHx1``  9      2857           0
+54     559.548  141.210  12     ``spare_54_SDFHx1``  9      2856           0
+55     17.658   172.260  12     ``spare_55_SDFHx1``  8      4095           0
+56     51.462   177.390  12     ``spare_56_SDFHx1``  8      4096           0
+57     85.482   177.390  12     ``spare_57_SDFHx1``  8      4097           0
+58     119.286  172.260  12     ``spare_58_SDFHx1``  8      4098           0
+59     153.144  172.260  12     ``spare_59_SDFHx1``  8      4099           0
+60     186.030  172.260  12     ``spare_60_SDFHx1``  8      4089           0
+61     220.860  172.260  12     ``spare_61_SDFHx1``  8      4100           6
+62     254.556  171.990  12     ``spare_62_SDFHx1``  8      4325           21
+63     288.630  172.260  12     ``spare_63_SDFHx1``  8      4706           23
+64     323.298  171.990  12     ``spare_64_SDFHx1``  9      3816           19
+65     356.076  171.990  12     ``spare_65_SDFHx1``  9      4359           16
+66     391.176  172.260  12     ``spare_66_SDFHx1``  9      4185           2
+67     424.116  172.260  12     ``spare_67_SDFHx1``  9      4184           2
+68     457.974  172.260  12     ``spare_68_SDFHx1``  9      4180           0
+69     491.238  177.390  12     ``spare_69_SDFHx1``  9      4183           0
+70     525.474  177.390  12     ``spare_70_SDFHx1``  9      4182           0
+71     559.440  172.260  12     ``spare_71_SDFHx1``  9      4181           0
 =====  =======  =======  =====  ===================  =====  =============  =======================
 
 4 Supply and power
@@ -799,7 +836,7 @@ Group  x (um)   y (um)   Cells  Spare flop           Chain  Flop in chain  Other
 The block has one supply pair, VDD and VSS, at 0.7 V typical and 0.63 V at
 the slow corner. The chip's bumps land on the top's supply pins, which are
 M9 straps running from the south to the north core edge. The supply pins
-of both levels in release 3.0 are listed below. The top's M7 straps
+of both levels in release 3.1 are listed below. The top's M7 straps
 join the partitions' M6 pins, which is the only feed of a partition's
 grid.
 
@@ -883,18 +920,22 @@ Test-mode logic in the testbench    The testbench's test_mode run drives test mo
                                     period then brings the first credit toggle into the first
                                     four lane edges after the reset (*Dongying-SRE
                                     specification*, section 10).
-Clock trees at FF                   Core and lane trees were measured flat at SS only. The FF
-                                    figures of section 2.1 come from the layout flow's report,
-                                    which ends at the partitions' clock pins.
+Clock trees at FF                   The core tree was measured flat at SS only, and the lane
+                                    trees at SS and FF. The FF figures of the core tree in
+                                    section 2.1 come from the layout flow's report, which ends
+                                    at the partitions' clock pins.
 Crosstalk                           Not included in the project's own timing checks.
-Release 3.0                         The tables of sections 1, 2.3, 3.2, 3.3 and 4.1 and the
-                                    offsets of section 3.2 come from the routed layouts of the
-                                    development build of the release 3.0 sources and the layout
-                                    flow's own reports and extraction. Sign-off, the own checks
-                                    and the view check of section 6.2 were not run on these
-                                    layouts for the notes. The run record of the release run gives
-                                    their figures in both grades.
-Spare cells                         No spare cell of release 3.0 has been used. Release 2.1
+Release 3.1                         The tables of sections 1, 2.3, 3.2, 3.3 and 4.1 come from
+                                    the routed layouts of the release 3.1 sources and the layout
+                                    flow's own reports. The offsets of section 3.2, the flat
+                                    clock figures of section 2.1 and the lane report figures of
+                                    section 6.3 were measured on the netlists and parasitics of
+                                    the sign-off run of those layouts. The flat timing check,
+                                    the scan shift check and the view check were not run for
+                                    the notes, and the figures of section 6.2 are release 3.0's.
+                                    The run record of the release run gives the sign-off
+                                    figures in both grades.
+Spare cells                         No spare cell of release 3.1 has been used. Release 2.1
                                     used six cells of top group 45 on the base of release 2.0.
 Chip supply                         The IR figures start at the top's M9 pins, and the two
                                     levels' drops are added, not solved as one grid.
@@ -912,7 +953,7 @@ slot                                left the drain 1,207 core cycles after its s
 
 ``make handoff`` collects the hand-off database in ``build/handoff/`` from
 the routed levels in ``build/``, which on the main line are those of
-release 3.0 built from this checkout at 1.2 GHz. The one database serves
+release 3.1 built from this checkout at 1.2 GHz. The one database serves
 both grades, so the constraints and the view check cover both. The hand-off of an earlier release
 is built from a checkout of its commit. ``make handoff`` builds each level
 to GDS and its views first where they are out of date, writes the
@@ -1049,20 +1090,23 @@ corner with the setup and hold margin, the insertion of the lane clock and
 the skew over the lane's capture registers. ``make handoff`` runs the
 check on the netlists and parasitics of the sign-off run, copies the
 report and gives the check's verdict in the manifest. The lane window
-does not depend on the core period, so one report serves both grades. Its
-figures for release 3.0 were not taken for these notes. In the release
-runs of release 1.0 and 2.0 the check passed with the worst figures below.
+does not depend on the core period, so one report serves both grades. For
+release 3.1 the check was run for these notes, outside ``make handoff``,
+on the netlists and parasitics of the sign-off run of the release 3.1
+layouts, and it passed. Its worst figures are listed below with those of
+the release runs of releases 1.0 and 2.0, in which the check also passed.
+Release 3.0 has no figures here.
 
-==========================  ==========  =================  ==========  =================
-Figure                      1.0         Lanes              2.0         Lanes
-==========================  ==========  =================  ==========  =================
-Setup margin at SS          190.2 ps    12                 221.8 ps    6
-Hold margin at SS           260.8 ps    0                  235.3 ps    8
-Hold margin at FF           308.3 ps    0                  295.0 ps    8
-Lane clock insertion at SS  247.3 ps    5                  255.4 ps    8
-Skew within a lane at SS    3.8 ps      0, 3, 4, 7, 8,     2.4 ps      3, 7, 11, 15
+==========================  ==========  =================  ==========  =================  ==========  =================
+Figure                      1.0         Lanes              2.0         Lanes              3.1         Lanes
+==========================  ==========  =================  ==========  =================  ==========  =================
+Setup margin at SS          190.2 ps    12                 221.8 ps    6                  194.0 ps    6
+Hold margin at SS           260.8 ps    0                  235.3 ps    8                  248.1 ps    0
+Hold margin at FF           308.3 ps    0                  295.0 ps    8                  302.1 ps    0
+Lane clock insertion at SS  247.3 ps    5                  255.4 ps    8                  252.7 ps    8
+Skew within a lane at SS    3.8 ps      0, 3, 4, 7, 8,     2.4 ps      3, 7, 11, 15       2.7 ps      1, 5, 9, 13
                                         11, 12, 15
-==========================  ==========  =================  ==========  =================
+==========================  ==========  =================  ==========  =================  ==========  =================
 
 6.4 Manifest
 ------------
