@@ -317,7 +317,11 @@ checker fails them.
 Each unit whose logic moved across a register in release 3.0 has a
 lockstep bench under ``tests/lockstep/UNIT``, which runs the unit beside
 its module of release 2.1 and compares their outputs in every cycle
-(*Dongying-SRE specification*, section 15.3). The check runs each bench
+(*Dongying-SRE specification*, section 15.3). The drain's reference is
+that module with the two pacing changes of release 3.1 applied by the
+reference generator (``tests/lockstep/drain/r21.sed``: seven credits and
+words, and the next chunk group taken in the cycle of the last claim), so
+that the bench compares the queue structure. The check runs each bench
 with the simulator and then each of the unit's wrong copies, which must
 end in BENCH FAIL. A bench that does not end in BENCH PASS, or a wrong
 copy that is not rejected, fails the check. The wrong copies are those of
