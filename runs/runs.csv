@@ -38,3 +38,7 @@ release_3.0_channel,03cec01,sre_channel,signoff,149.7,0.0,8.8,0,0,17149,2897.1
 release_3.0_channel_1200,03cec01,sre_channel_1200,signoff,64.3,0.0,8.8,0,0,17149,2897.1
 release_3.0_top,03cec01,sre_top,signoff,108.1,0.0,15.8,0,0,46234,7034.5
 release_3.0_top_1200,03cec01,sre_top_1200,signoff,0.1,0.0,15.8,0,0,46234,7034.5
+release_3.1_channel,3a7d9f4,sre_channel,signoff,140.3,0.0,6.9,0,0,17005,2892.0
+release_3.1_channel_1200,3a7d9f4,sre_channel_1200,signoff,96.6,0.0,6.9,0,0,17005,2892.0
+release_3.1_top,3a7d9f4,sre_top,signoff,119.9,0.0,9.8,0,0,45484,6958.3
+release_3.1_top_1200,3a7d9f4,sre_top_1200,signoff,11.9,0.0,9.8,0,0,45484,6958.3
