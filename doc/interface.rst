@@ -184,11 +184,14 @@ lane then stops: it drops every later word, completes a fragment that was
 in progress in its FIFO with filler words and a CRC word flagged as a
 framing fault, and stays stopped until its lane reset. Exactly one FRAMING
 event is reported for each stop, whether or not a fragment was in progress,
-except in the two cases below. A lane reset asserted within two lane cycles
+except in the three cases below. A lane reset asserted within two lane cycles
 after the faulty word may clear the stop before it is reported, and then no
 FRAMING event is raised. A stop stays owed until its FRAMING word is queued,
 and a core reset makes every lane that is still stopped report FRAMING once
-more, so a stop reported before a core reset is reported again after it.
+more, so a stop reported before a core reset is reported again after it. A
+stop whose FRAMING event finds the event entries full while a FRAMING word
+of its lane still waits (section 5.2) adds no word: the waiting word, queued
+after both stops, reports both.
 
 3 Partition ports
 =================

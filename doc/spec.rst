@@ -348,8 +348,8 @@ fragment in progress in its FIFO with filler words and a CRC word flagged
 as a framing fault, and stays stopped until its lane reset. The stop is
 also a level that reaches the core side through its own synchronizer, so
 one FRAMING event is raised for each stop, also when no fragment was in
-progress. The cases of a lane reset just after the fault and of a core
-reset are given in section 2.7 of the *Dongying-SRE interface definition*.
+progress. The exceptions are given in section 2.7 of the *Dongying-SRE
+interface definition*.
 
 5 Top data flow
 ===============
