@@ -3230,11 +3230,11 @@ module sre_tb;
   // ==========================================================================
   // Run: framing_owed
   // ==========================================================================
-  // Every stop of a lane is reported by one FRAMING word, which is neither
-  // masked nor dropped (interface definition, sections 2.7 and 5.2). A stop
-  // is owed until its word is in the status queue, so a FRAMING that meets
-  // a full queue waits, and a core reset makes every lane that is still
-  // stopped report again.
+  // A stop of a lane is reported by one FRAMING word, which is neither
+  // masked nor dropped, but for the exceptions of the interface definition,
+  // section 2.7 (queueing in section 5.2). A stop is owed until its word is
+  // in the status queue, so a FRAMING that meets a full queue waits, and a
+  // core reset makes every lane that is still stopped report again.
   function automatic sre_fragment fragment_without_first();
     sre_fragment faulty;
     faulty          = fragment_of(0, 2, 1);
