@@ -111,7 +111,7 @@ module sre_status_queue (
   // ==========================================================================
   // sts_ready arrives late in the cycle, so the positions are worked out for
   // both outcomes of the handshake (index 1 with a pop) and picked at the
-  // end. A result goes first in its cycle and waits while the queue is full.
+  // end. A result goes first in its cycle.
   // Each push position is decoded from the count and the offers of the
   // cycle, so no push waits for the sum of the one before. A result always
   // finds room, since the other slot's result and eight events leave one
