@@ -24,7 +24,12 @@ create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk core_clk}]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 
-# Offset of the scan clock between the two pins, as in shift mode
+# Offset of the scan clock between the two pins, as in shift mode. The
+# hold uncertainty is given alone: the router times each clock's own setup
+# uncertainty at these pins, but a timer that follows SDC strictly times
+# their setup with none. Kept until the levels are laid out again, since
+# one setup value for all clocks of a pin moves the layout (Dongying-SRE
+# timing constraints, section 2).
 set offset_pins [get_pins -regexp {u_lane[0-3]\.u_(read\.u_write|read\.u_stop|write\.u_read|write\.u_ready)_sync\.stage\[0\].*/CLK}]
 set_clock_uncertainty -hold 58 $offset_pins
 

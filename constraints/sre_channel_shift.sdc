@@ -18,8 +18,11 @@ set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 # and lane trees take that offset as 50 ps of extra hold uncertainty, so the
 # partition's own hold repair covers it. A source latency window would also
 # take it from the tester's output hold, and a second clock has no limits.
+# A pin's uncertainty replaces its clock's in both checks, so the pins are
+# given the scan clock's setup uncertainty as well.
 set offset_pins [get_pins -regexp {u_lane[0-3]\.u_(read\.u_write|read\.u_stop|write\.u_read|write\.u_ready)_sync\.stage\[0\].*/CLK}]
-set_clock_uncertainty -hold 58 $offset_pins
+set_clock_uncertainty -setup 100 $offset_pins
+set_clock_uncertainty -hold   58 $offset_pins
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -79,6 +79,21 @@ A source latency window on the scan clock would have taken the same 50 ps
 from the tester's output hold at every port, and a second scan clock has
 no limits in the specification.
 
+An uncertainty set on a pin replaces that of its clocks there, for setup
+as well as hold, so the shift set gives the 64 registers the scan clock's
+100 ps of setup uncertainty too. The layout set still gives them the hold
+uncertainty alone. The router, whose timing reports show each clock's own
+setup uncertainty at these registers (30 ps for the core clock, 100 ps for
+the lane and scan clocks), lays them out as intended, but a timer that
+follows the SDC strictly, such as OpenSTA 3.1, times their setup with
+none. A pin takes one value for all of its clocks, and the core-side
+registers carry both the core clock (30 ps) and the scan clock (100 ps)
+in layout, so no setup value keeps the layout of release 3.1: either one
+moved the partition's placement and every stage after it in trial
+layouts (record of release 3.2). The layout set keeps its form until the
+levels are laid out again, and is listed among the known weaknesses
+(*Dongying-SRE*, section 1).
+
 3 Modes
 =======
 

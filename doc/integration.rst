@@ -574,8 +574,9 @@ paths.
 From release 3.0 the offset is budgeted in the partition as hold
 uncertainty. Its shift and layout constraints give the 64 first-stage
 registers of the synchronizers between the core and lane trees 58 ps of
-hold uncertainty, 50 ps above the 8 ps of the scan clock itself
-(*Dongying-SRE timing constraints*, section 2). The offset is not given as
+hold uncertainty, 50 ps above the 8 ps of the scan clock itself, and the
+shift constraints give them the scan clock's 100 ps of setup uncertainty
+as well (*Dongying-SRE timing constraints*, section 2). The offset is not given as
 a source latency of the scan clock, which would also have taken it from
 the tester's output hold at every port. The partition's own hold repair
 therefore covers every d from -50 to +50 ps on the core-to-lane and
