@@ -301,10 +301,10 @@ views: $(B)/abstract/views.done
 HANDOFF      := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(CURDIR)/build/handoff_work
 
-# Release of the hand-off: the 1.2 GHz grade of release 3.1, with the
+# Release of the hand-off: the 1.2 GHz grade of release 3.2, with the
 # constraints of both grades. Earlier releases are built from their own
 # commits (README, release table).
-HANDOFF_RELEASE     := 3.1
+HANDOFF_RELEASE     := 3.2
 HANDOFF_GRADES      := 1062 1200
 HANDOFF_TOP_BUILD   := $(CURDIR)/build/$(TOP)
 HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_1200

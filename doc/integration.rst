@@ -14,7 +14,11 @@ sixteen channel engines. Its function is given in the *Dongying-SRE
 specification* and its ports and word formats in the *Dongying-SRE
 interface definition*.
 
-The main line carries release 3.1. Release 3.0 was a new base built from
+The main line carries release 3.2, which is release 3.1 with the
+partition's shift constraints giving the first stages of the
+synchronizers between the core and lane trees a setup uncertainty beside
+their hold uncertainty (section 3.2); its layouts are those of release
+3.1. Release 3.0 was a new base built from
 the RTL with the function of release 2.1, and release 3.1 changes its RTL
 in four places: the drain's pacing, the lane header check, a status queue
 of ten entries and the FRAMING report that is owed until it is queued.
@@ -954,7 +958,7 @@ slot                                left the drain 1,207 core cycles after its s
 
 ``make handoff`` collects the hand-off database in ``build/handoff/`` from
 the routed levels in ``build/``, which on the main line are those of
-release 3.1 built from this checkout at 1.2 GHz. The one database serves
+release 3.1, and so of release 3.2, built from this checkout at 1.2 GHz. The one database serves
 both grades, so the constraints and the view check cover both. The hand-off of an earlier release
 is built from a checkout of its commit. ``make handoff`` builds each level
 to GDS and its views first where they are out of date, writes the

@@ -13,7 +13,8 @@ decode, CRC or tag checks as erasures, rebuilds a single erased chunk from
 the other seven by XOR and drains every chunk on a 256-bit AXI4-Stream
 port. The controller holds one instance. It is built in ASAP7 for a core
 clock of 1.2 GHz (833 ps) and signed off on the same layout at 1.0625 GHz
-(941 ps) as well. This document describes release 3.1: the layout plan
+(941 ps) as well. This document describes release 3.1, which release 3.2
+keeps but for the partition's shift constraints: the layout plan
 of release 3.0 (section 15), with the drain's pacing, the lane header
 check, the status queue's event room and the FRAMING report repaired as
 sections 4, 7 and 8 and the *Dongying-SRE interface definition* state
