@@ -920,7 +920,10 @@ is seen only through the top's ports. The mutants below survive the
 testbench. Mutant 31 of the top changes the ports only after a slot has
 filled for 2^27 core cycles, and none of the others changes what the
 specification fixes at those ports. The numbers are those of sign-off's
-draw on the RTL of release 3.1 at the level given.
+draw on the RTL of release 3.1 at the level given. Sign-off sets mutant
+109 of the partition aside by its rule for scan mode, idle pins and
+unused reads in some runs of the draw and runs it in others; in the
+1.2 GHz grade's run of release 3.2 it survived.
 
 =========  ======  ========================================  ==============================================
 Level      Number  Mutant                                    Reason
@@ -943,6 +946,19 @@ Partition  26      bit 9 of lane 3's event records stuck at  Bits 63 to 8 of an 
                                                              port. It shows only at the partition's
                                                              ``wr_data``, which a testbench of the top
                                                              cannot see.
+Partition  109     ``!s3_beat`` stuck at 1 in lane 2's       ``low`` is read only by a beat item, in a
+                   ``low_load``, so ``low`` also loads at    cycle with ``s3_beat``. Words reach stage 3 in
+                   the end of a beat cycle                   the order of the word counter, so between two
+                                                             beats the first word of the second pair passes
+                                                             stage 3 and loads ``low`` in both designs. The
+                                                             extra load comes after the beat has taken
+                                                             ``low`` and is overwritten before the next
+                                                             beat. Only a core reset drops words from
+                                                             stages 1 to 3, and it clears ``active`` and
+                                                             ``passed``, so no beat item is formed until a
+                                                             header has passed again. A lane reset
+                                                             restarts the counter at a header and keeps
+                                                             the stages in order.
 Top        96      the load condition of slot 0's close      ``received`` and ``bad`` change only at a
                    result inverted for ``erased``, so it     counting record, which needs the slot filling,
                    loads in every cycle but the close        at STRIPE_OPEN and at the core reset. From the
