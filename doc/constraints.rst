@@ -90,9 +90,9 @@ none. A pin takes one value for all of its clocks, and the core-side
 registers carry both the core clock (30 ps) and the scan clock (100 ps)
 in layout, so no setup value keeps the layout of release 3.1: either one
 moved the partition's placement and every stage after it in trial
-layouts (record of release 3.2). The layout set keeps its form until the
-levels are laid out again, and is listed among the known weaknesses
-(*Dongying-SRE*, section 1).
+layouts (*Release 3.2: release run of a1ee8f8*, section 1). The layout
+set keeps its form until the levels are laid out again, and is listed
+among the known weaknesses (*Dongying-SRE*, section 1).
 
 3 Modes
 =======

@@ -42,3 +42,7 @@ release_3.1_channel,3a7d9f4,sre_channel,signoff,140.3,0.0,6.9,0,0,17005,2892.0
 release_3.1_channel_1200,3a7d9f4,sre_channel_1200,signoff,96.6,0.0,6.9,0,0,17005,2892.0
 release_3.1_top,3a7d9f4,sre_top,signoff,119.9,0.0,9.8,0,0,45484,6958.3
 release_3.1_top_1200,3a7d9f4,sre_top_1200,signoff,11.9,0.0,9.8,0,0,45484,6958.3
+release_3.2_channel,a1ee8f8,sre_channel,signoff,140.3,0.0,6.9,0,0,17005,2892.0
+release_3.2_channel_1200,a1ee8f8,sre_channel_1200,signoff,96.6,0.0,6.9,0,0,17005,2892.0
+release_3.2_top,a1ee8f8,sre_top,signoff,119.9,0.0,9.8,0,0,45484,6958.3
+release_3.2_top_1200,a1ee8f8,sre_top_1200,signoff,11.9,0.0,9.8,0,0,45484,6958.3
