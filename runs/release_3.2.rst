@@ -33,7 +33,8 @@ configurations side by side and then both top configurations side by side
 with the release bars, and ran the own checks of the 1.2 GHz grade and
 flat timing of the 1.0625 GHz grade. It ended with status 2 after 4,126 s,
 because ``sre_top_1200`` failed its one open item. The DEF, netlist and
-SPEF of both levels equal those of the development build byte for byte,
+SPEF of both levels equal those of the development build of ``14aacf3``
+byte for byte,
 and their GDS files differ only in the dates of their records. The clone
 lay under the project's working folder, where the sign-off command finds
 the locked limits, and the lock check passed in all four configurations.
@@ -57,8 +58,8 @@ The failing item of ``sre_top_1200`` is ``goals:power_mw``, 125.45 mW
 against at most 125.3 mW, which ``tb/pending`` lists as open.
 
 An earlier release run, of ``14aacf3`` in the same way, gave the same
-verdicts and figures; it named its hand-off release 3.1, which
-``a1ee8f8`` corrects.
+verdicts and the same timing and power figures; it named its hand-off
+release 3.1, which ``a1ee8f8`` corrects.
 
 1 Layout constraints
 --------------------
